@@ -1,0 +1,49 @@
+{
+  "top": "snoop_filter",
+  "files": [
+    "rtl/sf_pkg.sv",
+    "rtl/sf_sram_256x64.sv",
+    "rtl/sf_sram_256x128.sv",
+    "rtl/sf_clock_gate.sv",
+    "rtl/sf_sync.sv",
+    "rtl/sf_prefix_table.sv",
+    "rtl/sf_way_select.sv",
+    "rtl/sf_walker.sv",
+    "rtl/sf_bank_queue.sv",
+    "rtl/sf_rsp_queue.sv",
+    "rtl/sf_binv_queue.sv",
+    "rtl/sf_bank_pipe.sv",
+    "rtl/sf_bank.sv",
+    "rtl/sf_ingress.sv",
+    "rtl/sf_req_xbar.sv",
+    "rtl/sf_rsp_xbar.sv",
+    "rtl/sf_binv_arb.sv",
+    "rtl/sf_reset.sv",
+    "rtl/sf_ring_node.sv",
+    "rtl/sf_cfg_regs.sv",
+    "rtl/sf_event_counters.sv",
+    "rtl/snoop_filter.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "bench": {
+    "top": "sf_tb",
+    "files": ["model/sf_ref_model.sv", "tb/sf_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/sf_ref_model.sv",
+  "macros": ["fakeram_256x64", "fakeram_256x128", "sf_bank"],
+  "platform": "asap7",
+  "flow": {"config": "flow/snoop_filter.mk", "sdc": ["constraints/snoop_filter.func.sdc"]},
+  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
