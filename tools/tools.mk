@@ -1,0 +1,31 @@
+# SYNTHESIS
+# $(call synthesize,RECORD,WORDS): the synthesis script with NAME=value words; RECORD gets the run's record.
+synthesize = gatesyn --run-record $(1) tools/synth.tcl $(2)
+
+# The RTL files that a synthesis run read, from its record
+synthesis_sources = python3 -c 'import json, sys; print(" ".join(sorted(i["path"] for i in json.load(open(sys.argv[1]))["inputs"] if i["role"] == "rtl")))' $(1)
+
+# PLACE AND ROUTE
+# Four threads, pinned so that runs repeat.
+PNR_THREADS = 4
+PNR_CMD     = laypnr -exit -no_splash -no_init -threads $(PNR_THREADS)
+
+# SIMULATION
+SIM_CMD = poppy sim
+
+# EQUIVALENCE
+comma := ,
+empty :=
+space := $(empty) $(empty)
+
+# $(call equivalence_reference,TOP,OUTPUT,LIBERTY,LIBRARY_FOLDERS,SOURCES): the RTL as the checker's
+# reference, without the scan outputs that only the layout drives.
+equivalence_reference = gatesyn ref --top $(1) --remove-port scan_out $(addprefix --lib ,$(3)) \
+    $(addprefix -y ,$(4)) +libext+.sv --findings $(2).findings -o $(2) $(5)
+
+# $(call equivalence_job,TEMPLATE,JOB,LIBERTY): a job file from its template
+equivalence_job = sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(3))))|" $(1) > $(2)
+
+# Run in the job's own folder, which must be a real one with the inputs one level below.
+EQUIV_CMD      = eqcheck --config
+EQUIV_JOB_DIR  = tools/eqcheck
