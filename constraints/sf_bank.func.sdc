@@ -1,0 +1,70 @@
+# CLOCK
+create_clock -name clk -period 1250 [get_ports clk]
+set_clock_uncertainty -setup 40 [get_clocks clk]
+set_clock_uncertainty -hold 10 [get_clocks clk]
+
+# MODE
+# Scan shift is off in functional mode, so the scan multiplexers and the clock gates' test enables hold still.
+set_case_analysis 0 [get_ports scan_en]
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The SRAM views are typical only, so their arcs carry 10% instead of 5%, and so does their setup check.
+# An early derate on the hold check would shrink it, so that check keeps its library value.
+set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -early 0.90 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_delay $sram_cells
+set_timing_derate -late 1.10 -cell_check $sram_cells
+
+# PORT BUDGETS
+# Every bank port is a register at the foot and a register in the bank, so each crossing is one
+# register-to-register wire. The top gets 850 ps of the 1250 ps period on each side because its wire runs
+# up to 470 um along the spine. These are first estimates, to be rebudgeted from flat timing.
+# The minimum delays are 0 so that the bank alone holds its own hold margin at its edge.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# Reset from stage 2 of the foot's reset pipeline, registered once on entry
+set_input_delay {*}$outside -max 850 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Requests from the foot's per-bank crossbar register, credits back to its counter
+set request_inputs [get_ports {req_valid req_data*}]
+set_input_delay {*}$outside -max 850 $request_inputs
+set_input_delay {*}$outside -min 0 $request_inputs
+set_output_delay {*}$outside -max 850 [get_ports req_credit]
+set_output_delay {*}$outside -min 0 [get_ports req_credit]
+
+# Responses into the foot's response buffer, credits from it
+set response_outputs [get_ports {rsp_valid rsp_data*}]
+set_output_delay {*}$outside -max 850 $response_outputs
+set_output_delay {*}$outside -min 0 $response_outputs
+set_input_delay {*}$outside -max 850 [get_ports rsp_credit]
+set_input_delay {*}$outside -min 0 [get_ports rsp_credit]
+
+# Back-invalidations into the foot's binv registers, credits from the binv port handshake
+set binv_outputs [get_ports {binv_valid binv_data*}]
+set_output_delay {*}$outside -max 850 $binv_outputs
+set_output_delay {*}$outside -min 0 $binv_outputs
+set_input_delay {*}$outside -max 850 [get_ports binv_credit]
+set_input_delay {*}$outside -min 0 [get_ports binv_credit]
+
+# Status to the foot's all-done flag and event pulses to the ring nodes' counters, all registered there
+set status_outputs [get_ports {clear_done events*}]
+set_output_delay {*}$outside -max 850 $status_outputs
+set_output_delay {*}$outside -min 0 $status_outputs
+
+# Scan chains, timed like data so that no chain end is left unconstrained in this mode. The neighbour
+# on a chain is the previous bank's last flop or the top's scan port.
+set_input_delay {*}$outside -max 850 [get_ports {scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
+set_output_delay {*}$outside -max 850 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

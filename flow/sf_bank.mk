@@ -1,0 +1,170 @@
+# BANK PARTITION
+FLOW_HOME        ?= /opt/orfs/flow
+SF_BANK          := $(BUILD)/sf_bank
+SF_BANK_SCRIPTS  := flow/sf_bank
+SF_BANK_FUNC     := constraints/sf_bank.func.sdc
+SF_BANK_SHIFT    := constraints/sf_bank.shift.sdc
+SF_BANK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+SF_BANK_COMMON   := $(SF_BANK_SCRIPTS)/libraries.tcl $(SF_BANK_SCRIPTS)/checks.tcl
+
+# Slow-corner Liberty of the three thresholds, macros last
+SF_BANK_LIB_DIR := $(SF_BANK_PLATFORM)/lib/NLDM
+SF_BANK_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(SF_BANK_LIB_DIR)/asap7sc7p5t_, \
+    SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
+    $(SF_BANK_LIB_DIR)/fakeram_256x64.lib $(SF_BANK_LIB_DIR)/fakeram_256x128.lib
+SF_BANK_LEF := $(addprefix $(SF_BANK_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+
+# The package and the top are named, and synthesis finds the other modules in rtl/ by file name. The
+# files that the last run read are its dependencies, and every RTL file before the first run. The run
+# rewrites its own stamp over the files it read, so the narrower list does not start it again.
+SF_BANK_TOP_FILES := rtl/sf_pkg.sv rtl/sf_bank.sv
+-include $(SF_BANK)/synth/sources.mk
+SF_BANK_RTL ?= $(wildcard rtl/*.sv)
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: its stamp holds their hashes
+# and is rewritten only when these differ.
+define sf_bank_stamp
+$(SF_BANK)/stamps/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call sf_bank_run,LOG,COMMAND): the command with its log kept, and the log's end shown on failure
+sf_bank_run = ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
+
+SF_BANK_PNR = FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(SF_BANK) SDC_FUNC=$(SF_BANK_FUNC)
+
+.PHONY: FORCE
+
+# SYNTHESIS
+$(eval $(call sf_bank_stamp,synth,$(wildcard $(SF_BANK_RTL)) $(SF_BANK_FUNC) tools/synth.tcl tools/tools.mk))
+$(SF_BANK)/synth/sf_bank.v: $(SF_BANK)/stamps/synth.sha256
+	@mkdir -p $(@D)
+	rm -rf $(SF_BANK)/synth/stages
+	$(call sf_bank_run,$(SF_BANK)/synth/synth.log,$(call synthesize,$(SF_BANK)/synth/run.json, \
+	    TOP=sf_bank "RTL_FILES=$(SF_BANK_TOP_FILES)" RTL_LIBDIRS=rtl SDC=$(SF_BANK_FUNC) NETLIST=$@ \
+	    STAGES=$(SF_BANK)/synth/stages REPORTS=$(SF_BANK)/synth THREADS=4))
+	echo "SF_BANK_RTL := $$($(call synthesis_sources,$(SF_BANK)/synth/run.json))" > $(SF_BANK)/synth/sources.mk
+	sha256sum $$($(call synthesis_sources,$(SF_BANK)/synth/run.json)) $(SF_BANK_FUNC) tools/synth.tcl tools/tools.mk \
+	    > $(SF_BANK)/stamps/synth.sha256
+	touch $@
+	scripts/slvt_share $@ > $(SF_BANK)/synth/slvt_share.txt || true
+	cat $(SF_BANK)/synth/slvt_share.txt
+
+# FLOORPLAN
+$(eval $(call sf_bank_stamp,floorplan,$(SF_BANK)/synth/sf_bank.v $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/floorplan.tcl $(SF_BANK_COMMON)))
+$(SF_BANK)/floorplan.odb: $(SF_BANK)/stamps/floorplan.sha256
+	$(call sf_bank_run,$(SF_BANK)/floorplan.log,NETLIST=$(SF_BANK)/synth/sf_bank.v $(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/floorplan.tcl)
+	grep '^floorplan:' $(SF_BANK)/floorplan.log
+
+# SCAN FLOPS
+$(eval $(call sf_bank_stamp,scan,$(SF_BANK)/floorplan.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/scan.tcl flow/scan.tcl $(SF_BANK_COMMON)))
+$(SF_BANK)/scan.odb: $(SF_BANK)/stamps/scan.sha256
+	$(call sf_bank_run,$(SF_BANK)/scan.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/scan.tcl)
+	grep '^scan:' $(SF_BANK)/scan.log
+
+# POWER GRID
+$(eval $(call sf_bank_stamp,pdn,$(SF_BANK)/scan.odb $(SF_BANK_SCRIPTS)/pdn.tcl $(SF_BANK_COMMON)))
+$(SF_BANK)/pdn.odb: $(SF_BANK)/stamps/pdn.sha256
+	$(call sf_bank_run,$(SF_BANK)/pdn.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/pdn.tcl)
+
+# PLACEMENT
+$(eval $(call sf_bank_stamp,global,$(SF_BANK)/pdn.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/place_global.tcl $(SF_BANK_COMMON)))
+$(SF_BANK)/global.odb: $(SF_BANK)/stamps/global.sha256
+	$(call sf_bank_run,$(SF_BANK)/global.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_global.tcl)
+
+$(eval $(call sf_bank_stamp,stitch,$(SF_BANK)/global.odb $(SF_BANK_SCRIPTS)/stitch.tcl flow/scan.tcl $(SF_BANK_COMMON)))
+$(SF_BANK)/stitched.odb: $(SF_BANK)/stamps/stitch.sha256
+	$(call sf_bank_run,$(SF_BANK)/stitch.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/stitch.tcl)
+	grep '^stitch:' $(SF_BANK)/stitch.log
+
+$(eval $(call sf_bank_stamp,placed,$(SF_BANK)/stitched.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/place_detail.tcl $(SF_BANK_COMMON)))
+$(SF_BANK)/placed.odb: $(SF_BANK)/stamps/placed.sha256
+	$(call sf_bank_run,$(SF_BANK)/placed.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_detail.tcl)
+
+# PLACED TIMING
+$(SF_BANK)/timing_%.txt: $(SF_BANK)/placed.odb constraints/sf_bank.%.sdc $(SF_BANK_SCRIPTS)/report.tcl $(SF_BANK_COMMON)
+	$(call sf_bank_run,$(SF_BANK)/timing_$*.log,$(SF_BANK_PNR) SDC=constraints/sf_bank.$*.sdc MODE=$* REPORT=$@ \
+	    $(PNR_CMD) $(SF_BANK_SCRIPTS)/report.tcl)
+	cat $@
+
+# PICTURE
+$(SF_BANK)/sf_bank.png: $(SF_BANK)/placed.odb $(SF_BANK_SCRIPTS)/picture.tcl
+	$(call sf_bank_run,$(SF_BANK)/picture.log,QT_QPA_PLATFORM=offscreen DEF=$(SF_BANK)/placed.def IMAGE=$@ \
+	    openroad -exit -no_splash $(SF_BANK_SCRIPTS)/picture.tcl)
+
+# VIEWS FOR THE TOP
+# Each corner's timing model comes from a session of its own, with constraints that name no driving cell.
+SF_BANK_CORNERS := SS TT FF
+$(SF_BANK)/views/sf_bank.sdc: $(SF_BANK_FUNC)
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(SF_BANK)/views/sf_bank_%.lib: $(SF_BANK)/placed.odb $(SF_BANK)/views/sf_bank.sdc $(SF_BANK_SCRIPTS)/views.tcl $(SF_BANK_COMMON)
+	$(call sf_bank_run,$(SF_BANK)/views/views_$*.log,$(SF_BANK_PNR) CORNER=$* SDC=$(SF_BANK)/views/sf_bank.sdc \
+	    $(PNR_CMD) $(SF_BANK_SCRIPTS)/views.tcl)
+
+$(SF_BANK)/views/sf_bank.lef: $(SF_BANK)/views/sf_bank_SS.lib
+
+# EQUIVALENCE
+# The placed netlist against the RTL, with scan_en held at 0 and the scan outputs left out of both. The
+# checker runs in the real build folder, never through the build link.
+$(SF_BANK)/equiv/passed: $(SF_BANK)/placed.odb $(SF_BANK)/synth/sf_bank.v $(SF_BANK_SCRIPTS)/equiv_netlist.tcl \
+    $(EQUIV_JOB_DIR)/sf_bank.yaml $(wildcard $(SF_BANK_RTL))
+	rm -rf $(SF_BANK)/equiv
+	mkdir -p $(SF_BANK)/equiv/in
+	$(call sf_bank_run,$(SF_BANK)/equiv/netlist.log,$(SF_BANK_PNR) STAGE=placed NETLIST=$(SF_BANK)/equiv/in/netlist.v \
+	    $(PNR_CMD) $(SF_BANK_SCRIPTS)/equiv_netlist.tcl)
+	$(call sf_bank_run,$(SF_BANK)/equiv/reference.log,$(call equivalence_reference,sf_bank,$(SF_BANK)/equiv/in/reference.v, \
+	    $(SF_BANK_LIBERTY),rtl,$(SF_BANK_TOP_FILES)))
+	cp -r $(SF_BANK)/synth/stages $(SF_BANK)/equiv/in/stages
+	$(call equivalence_job,$(EQUIV_JOB_DIR)/sf_bank.yaml,$(SF_BANK)/equiv/job.yaml,$(SF_BANK_LIBERTY))
+	cd "$$(readlink -f $(SF_BANK)/equiv)" && $(call sf_bank_run,run.log,$(EQUIV_CMD) job.yaml)
+	grep -i 'verdict' $(SF_BANK)/equiv/run.log | tail -1
+	touch $@
+
+# CHECKS
+sf_bank-slvt: $(SF_BANK)/synth/sf_bank.v $(SF_BANK)/placed.odb
+	scripts/slvt_share $(SF_BANK)/synth/sf_bank.v
+	scripts/slvt_share $(SF_BANK)/placed.def
+
+sf_bank-check: $(SF_BANK)/placed.odb
+	scripts/check_floorplan --floorplan $(SF_BANK)/floorplan.def --placed $(SF_BANK)/placed.def \
+	    --flow $(SF_BANK_SCRIPTS) --lef $(SF_BANK_LEF)
+
+sf_bank-early: $(SF_BANK)/placed.odb
+	signoff run signoff/sf_bank.toml --early $(SF_BANK)/placed.def
+
+# TARGETS
+.PHONY: sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-place sf_bank-timing \
+    sf_bank-picture sf_bank-views sf_bank-equiv sf_bank-slvt sf_bank-check sf_bank-early ci-flow
+sf_bank-synth: $(SF_BANK)/synth/sf_bank.v
+sf_bank-floorplan: $(SF_BANK)/floorplan.odb
+sf_bank-scan: $(SF_BANK)/scan.odb
+sf_bank-pdn: $(SF_BANK)/pdn.odb
+sf_bank-global: $(SF_BANK)/stitched.odb
+sf_bank-place: $(SF_BANK)/placed.odb
+sf_bank-timing: $(SF_BANK)/timing_func.txt $(SF_BANK)/timing_shift.txt
+sf_bank-picture: $(SF_BANK)/sf_bank.png
+sf_bank-views: $(foreach corner,$(SF_BANK_CORNERS),$(SF_BANK)/views/sf_bank_$(corner).lib) $(SF_BANK)/views/sf_bank.lef
+sf_bank-equiv: $(SF_BANK)/equiv/passed
+
+synth: sf_bank-synth
+place: sf_bank-place
+
+# CONTINUOUS INTEGRATION
+# The bank through placement, the equivalence proof of its placed netlist, the early sign-off of its placed
+# DEF and the floorplan check, each timed. The whole must stay within 20 minutes.
+SF_BANK_CI_STEPS := synth floorplan scan pdn global place timing slvt equiv early check
+sf_bank_timed = ( start=$$(date +%s); $(MAKE) --no-print-directory sf_bank-$(1); status=$$?; \
+    echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(SF_BANK)/ci_times.txt; exit $$status )
+
+ci-flow:
+	@mkdir -p $(SF_BANK)
+	@: > $(SF_BANK)/ci_times.txt
+	@$(foreach step,$(SF_BANK_CI_STEPS),$(call sf_bank_timed,$(step)) && ) true
+	@awk '{total += $$2} END {print "ci-flow total", total, "s"}' $(SF_BANK)/ci_times.txt
