@@ -1,0 +1,89 @@
+=========================
+Mayville-SF design review
+=========================
+
+Mayville-SF steers requests from four ports to eight banks, each with a three-stage pipeline over single-port SRAMs and a shared prefix table, and reports dropped lines on a back-invalidation port. Its plan was reviewed against the requirements before any design work. Every finding below was shown with a concrete case worked through the plan, and the plan was changed before the RTL was written. No requirement was eased.
+
+After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4.
+
+Test names are runs of the top-level testbench (``+test=NAME``). The message model and the pipeline model are the two Murphi models run by ``make model``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 28 23
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A write to set s reads in cycle t and writes at t+2. A request to the same set read at t+1 and compared the old row, so a line got a second way or lost a presence bit, and a prefix count drifted.
+     - High
+     - M is the queue head's own read cycle, entered only when U does not write and C holds no write to the head's set. The request reads after the write.
+     - ``hazards`` (every write opcode followed by every opcode on one set and one line, from one port and from two), an assertion that the SRAMs never read and write in one cycle, the pipeline model
+   * - DR-2
+     - With ``binv_ready`` low, a fill victimized line V, held unique by cluster 1. A READ_UNIQUE of V from cluster 3 then missed, and the home node granted V without a snoop.
+     - High
+     - A back-invalidation stays in its bank until the ``binv`` port accepts it, and no request to its set is served meanwhile. After acceptance the snoop generator orders later requests for the line.
+     - ``binv_hold`` (V held with ``binv_ready`` low, then a request for V on another port), ``walk`` (the same after a walk), the message model
+   * - DR-3
+     - ``req<i>_ready`` came from a register, so a flit was accepted at the first reset edge and lost. With the spine reset before the banks, a foot credit count reached 6 against a four-entry queue, the stale clear flag reopened the ports about 256 cycles early, and old responses appeared during the clear.
+     - High
+     - ``req<i>_ready`` is gated by the raw ``rst_n``. Every core flop is reset exactly three edges after the port. A response valid at the first reset edge completes there, and the response and ``binv`` ports then stay idle until the clear ends.
+     - ``reset`` (``rst_n`` pulses of 1, 2, 3 and 20 cycles in saturating traffic, a request in the first cycle that ready is high), the four-state reset simulation
+   * - DR-4
+     - With toggle handshakes, a ring reset alone returned the ring's toggle to 0, which the core took as a new write of reset data. A core reset alone replayed the last write or returned a counter value nobody had asked for.
+     - High
+     - Four-phase handshakes. Each side resets only its own registers, a side in reset follows the synchronized level of the other, and a new request starts only when the acknowledge is low.
+     - ``ring`` (each reset alone after one and two accesses and in mid-handshake, an access in the first cycle after each reset)
+   * - DR-5
+     - Clock gates opened only by their function or by ``scan_en`` did not clock during reset. Prefix entries kept valid bits and counts after a reset in traffic, and were unknown after power-up.
+     - Medium
+     - Each gate's enable includes its domain's reset.
+     - ``reset`` (every entry and counter zero after a reset in traffic), the four-state reset simulation, the sign-off's random-start netlist runs
+   * - DR-6
+     - With every prefix entry in use, an allocation with a new prefix waited for a 512-cycle walk before its response, against 12 cycles.
+     - Medium
+     - The response (hit 0, unique 0, presence 0) goes out at the normal time. The fill completes after the walk, and the bank issues nothing else until then.
+     - ``latency`` (a full-table allocation in every bank), ``walk``, the pipeline model's comparison with a one-at-a-time reference
+   * - DR-7
+     - With 21 uniform high-tag bits every fill needs a new prefix, and throughput falls to about 0.06 lookups per cycle.
+     - Medium
+     - Address-uniform traffic is read as uniform over banks, sets and low tags, with high tags from a pool of at most ``PREFIX_ENTRIES`` - 1 values.
+     - ``workload``, which prints the pool size with the figure and then the figure for a pool larger than the table, reported beside the target
+   * - DR-8
+     - An EVICT of the last line of entry 17 was in C when an allocation found the table full. Entry 17 was free after the drain, but the lowest-count rule walked all 256 sets for nothing.
+     - Low
+     - An entry freed during the drain is taken without a walk, and a walk victim always has a non-zero count.
+     - ``walk`` (the full-table case with the WALK counter staying at zero), the pipeline model's check that no walk starts on a free entry
+   * - DR-9
+     - The foot response buffers limit throughput too. With one-entry buffers the estimate fell from 3.1 to about 2.1 lookups per cycle.
+     - Low
+     - Four-entry foot response buffers per bank, included in the estimate.
+     - ``workload``, ``backpressure``, the BUFFER_FULL counters
+   * - DR-10
+     - The bank's IR run fed every point of its M5 straps and the top loaded the bank only at its pins, so the drop along the straps between M8 crossings (0.1% at a 10 um pitch, 0.9% at 30 um) was counted at neither level.
+     - Low to medium
+     - The top's M8 straps are at most 10 um apart per rail over the banks, and the bank's IR run is fed at their crossings with its M5 straps.
+     - The bank's sign-off IR check with those feed points, our own flat IR figure for the assembled top
+   * - R2-1
+     - Cluster 2 reads line X on port 0 while ``rsp0_ready`` is low, and a later fill in X's set victimizes X. The back-invalidation reached the snoop generator first, cluster 2 was invalidated before it had the line, and the grant that followed left an untracked copy.
+     - High
+     - A bank sends a back-invalidation only when its response queue and output register are empty, and the foot offers it only when no response of that bank is waiting. It therefore follows every earlier response of its bank.
+     - ``binv_hold`` and ``backpressure`` with the port-order assertion, the message model
+   * - R2-2
+     - A one-cycle ``rst_n`` pulse. While the pipelined reset still held the core for three edges, the raw ``rst_n`` was high again and the ready and clear flags still showed the state before the reset, so a request was accepted and then lost.
+     - High
+     - ``ports_open`` is cleared at every edge at which ``rst_n`` is sampled low, and set only when all three reset stages are high and every bank has reported its clear.
+     - ``reset`` (pulses of 1, 2 and 3 cycles, a request in the first cycle that ready is high)
+   * - R2-3
+     - Cluster 1 evicts X on port 0 and then reads X again on port 1. The bank takes the READ first and the EVICT second, so the filter stops tracking a copy that cluster 1 holds.
+     - Medium
+     - Specified, not changed. Order holds only within a port. The home node keeps the requests for one line on one port, or waits for the earlier response.
+     - The message model with two ports, the testbench's random traffic, which obeys the rule
+   * - R2-4
+     - A core reset during a ring access. The core side dropped its acknowledge, and after the reset it ignored the request that was already high, so the ring side waited for good.
+     - Medium
+     - After a core reset, the core side acknowledges a request that is already high with status 1 (aborted by a core reset) and zero data.
+     - ``ring`` (a core reset in mid-handshake, then an access in the first cycle after it)

@@ -1,0 +1,356 @@
+================
+Mayville-SF plan
+================
+
+Mayville-SF is the snoop filter of one home node in a 64-core server processor. For every private L2 line in the home node's share of the address space, it records which of the 16 core clusters may hold the line. The home-node pipeline sends lookups and updates on four 64-bit request ports. The filter answers each request on the response port of the same number with the line's state before the request.
+
+A crossbar in a central spine steers each request by its three low line-address bits to one of eight identical banks. A bank tracks 256 sets of 8 ways, so the filter tracks 16,384 lines. Each way stores a 6-bit pointer into the bank's prefix table in place of the 21 high tag bits, which keeps a way at 16 bits of tag state and 16 bits of presence. When the filter drops a line that clusters may still hold, it sends a back-invalidation to the snoop generator on its own 64-bit port. A daisy-chained register ring on its own 100 MHz clock reaches the configuration registers and the event counters.
+
+The block is built in ASAP7 for 800 MHz at the SS corner as two levels. The bank partition ``sf_bank`` is hardened once and placed eight times as ``u_bank0`` to ``u_bank7``. The top ``snoop_filter`` holds the spine logic and the eight bank instances. Everything seen at the ports and registers, with the exact outcome of every operation, is specified in Mayville-SF interface. This document is the rest of the specification.
+
+Units
+=====
+
+The spine logic sits mostly in a foot band at the south edge, next to the ports. Only the ring nodes of the bank pairs and their counters sit in the spine proper.
+
+.. list-table:: Spine units (``snoop_filter``)
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Copies
+     - Work
+   * - ``sf_ingress``
+     - 4
+     - Two-entry skid buffer per request port, so that ``req<i>_ready`` comes from a register.
+   * - ``sf_req_xbar``
+     - 1
+     - Round-robin arbiter per bank over the four port heads, a counter of four credits per bank, and one output register per bank that drives the bank boundary.
+   * - ``sf_rsp_xbar``
+     - 1
+     - Four-entry response buffer per bank at the foot end of the boundary, round-robin arbiter per response port over the eight buffer heads, output register per port.
+   * - ``sf_binv_arb``
+     - 1
+     - Two message registers per bank, round-robin over the banks, insertion of the bank bits into the line address, output register.
+   * - ``sf_reset``
+     - 1
+     - Core reset pipeline, the ``ports_open`` flag and the all-banks-clear flag.
+   * - ``sf_ring_node``
+     - 5
+     - Node 0 at the foot and nodes 1 to 4 beside the bank pairs. Each passes ring bytes on and crosses its accesses into the ``clk`` domain.
+   * - ``sf_cfg_regs``
+     - 1
+     - ID, CONTROL, SCRATCH and the foot counters, behind node 0.
+   * - ``sf_event_counters``
+     - 4
+     - Six 32-bit event counters for each of the two banks of a pair.
+
+.. list-table:: Bank units (``sf_bank``), hardest first
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Unit
+     - Work
+   * - ``sf_prefix_table``
+     - ``PREFIX_ENTRIES`` entries of valid bit, 21-bit prefix and 12-bit reference count, in flops. Match and allocation complete in one cycle.
+   * - ``sf_bank_pipe``
+     - Stages M, C and U, the SRAM port schedule and the hazard interlock.
+   * - ``sf_way_select``
+     - Way compare, hit, free way and victim way.
+   * - ``sf_walker``
+     - Zero fill of the SRAMs after reset, and the prefix walk.
+   * - ``sf_bank_queue``
+     - Four-entry request queue whose freed entries return credits to the foot.
+   * - ``sf_rsp_queue``, ``sf_binv_queue``
+     - Output queues. A back-invalidation stays in ``sf_binv_queue`` until the top's ``binv`` port has accepted it.
+   * - Wrappers
+     - ``sf_sram_256x64``, ``sf_sram_256x128``, ``sf_clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``) and ``sf_sync`` (two flops without reset).
+
+``PREFIX_ENTRIES`` is 64 until the first synthesis gives a cell count. The specification accepts 40 to 64, and a smaller table is the first lever if the bank does not fit its outline. The pointer stays 6 bits wide for any size in that range. The reference count is 12 bits because all 2,048 ways of a bank can point to one entry.
+
+Bank pipeline
+=============
+
+A request passes through three stages.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - M
+     - The head of the bank queue presents its set to all three SRAMs. The prefix table matches the high tag and, for a READ_SHARED or READ_UNIQUE whose prefix is absent, allocates the lowest free entry.
+   * - C
+     - Way compare on the SRAM outputs (pointer and low tag, way valid when its presence is non-zero). Hit way, unique and presence, then the lowest invalid way, else a victim way from the bank's LFSR.
+   * - U
+     - The response goes into the response queue. A write builds the three new rows and writes them. Reference counts change, and a victim way goes into the back-invalidation queue.
+
+M is the head's own cycle, so there is no register between the queue and the SRAM address. The SRAMs are single-port, so in each cycle they either read for M or write for U. The head enters M only in a cycle in which U does not write, C holds no write to the head's set, the head's set matches no back-invalidation still held by the bank, the response and back-invalidation queues have room for everything in flight, and no drain or walk is in progress. A request behind a write to its own set therefore reads in the cycle after that write, three cycles after the write's own read. Every READ_SHARED, READ_UNIQUE and EVICT writes, whether or not the row changes, so a writing request costs two SRAM cycles and bank throughput does not depend on data.
+
+Since M allocates in the same cycle in which it matches, the next request in M sees the new entry. An entry counts as free when its valid bit is clear, or when its count is zero and no request in C or U carries its index. The second condition keeps a pending fill from losing its entry.
+
+When an allocation finds no free entry, the response goes out at the normal time, since no way can match an absent prefix. The bank then stops issuing and drains C and U. If an entry became free during the drain, the waiting request takes it. Otherwise the walker takes the entry with the lowest non-zero count, reads every set, clears each way that points to it, sends each such line as a back-invalidation and writes the row back. A walk takes 512 SRAM cycles plus any wait for back-invalidation queue room. The waiting request then re-reads its set, takes the freed entry and fills its way, and issue resumes.
+
+After reset the walker writes a zero row to each of the 256 sets, one per cycle, and then raises ``clear_done``. The contents of the SRAMs are never assumed at power-up.
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Instance
+     - Macro
+     - Contents
+   * - ``u_tag_lo``
+     - ``fakeram_256x64``
+     - Ways 0 to 3, 16 bits each: unique, low tag [8:0], prefix pointer [5:0]
+   * - ``u_tag_hi``
+     - ``fakeram_256x64``
+     - Ways 4 to 7, same layout
+   * - ``u_presence``
+     - ``fakeram_256x128``
+     - Presence of ways 0 to 7, 16 bits each
+
+The macros have no write mask, so every write is a full row built from the row read in M. The kit's behavioural model ORs a write into the array. The testbench and the sign-off therefore use our own model of each macro, with the same pins, in which a write replaces the row and read data is defined only in the cycle after a read.
+
+The fakeram Liberty views exist for the typical corner only (0.7 V, 25 C). Their arcs and checks carry a 10% derate in every corner instead of the 5% of the standard cells. The read path starts with 0.218 ns of clock-to-output in that view, 0.240 ns with the derate, and the address, enable and data setup is 0.050 ns, 0.055 ns with the derate. Every timing or power figure that rests on these views is an estimate.
+
+Clocks, resets and crossings
+============================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 16 52
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - Banks, foot, core side of the ring nodes, counters
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - Ring side of the five nodes, asynchronous to ``clk``
+
+Both resets are active low and synchronous to their own clock, because the ASAP7 scan flops have no asynchronous reset. The core reset goes through a pipeline of three register stages in ``sf_reset``. Spine flops are reset from stage 3. Each bank's ``rst_n`` port is driven from stage 2 and registered once inside the bank, so every core flop, in the spine or in a bank, enters and leaves reset on the same edge, three edges behind the port. The ring flops use ``ring_rst_n`` directly, since the ring holds no state that has to agree with the core.
+
+The request ports close at the first ``clk`` edge at which ``rst_n`` is low, before the pipelined reset has reached any flop. ``req<i>_ready`` is the skid buffer's registered ready ANDed with ``ports_open`` and with the raw ``rst_n``. ``ports_open`` is cleared at every edge at which ``rst_n`` is sampled low and set again only when all three stages are high and every bank has reported its clear done. The path from ``rst_n`` to ``req<i>_ready`` is therefore combinational, 270 ps port to port (see Timing budgets).
+
+Clock gates (``sf_clock_gate``) sit on the prefix-table entries, queue storage, wide pipeline registers and counters. A gate's enable is the function's enable ORed with its domain's reset, so that the synchronous reset reaches every gated flop, and its test enable is ``scan_en``.
+
+Each ring node crosses between the clocks with a four-phase request and acknowledge. The ring side holds the address, write flag and write data stable while its request is high. The core side performs the access, holds the read data and status stable while its acknowledge is high, and each level is synchronized by ``sf_sync``. The data and status are sampled only when the synchronized level is seen high, which the crossing check knows as a qualified crossing. Each side resets only its own registers, and ``sf_sync`` has no reset, so a level that is already high is not seen as a new edge when a side leaves reset. The outcome of an access that meets a reset of either side is given in Mayville-SF interface.
+
+Every path between ``clk`` and ``ring_clk`` is bounded by ``set_max_delay -ignore_clock_latency`` to 1.25 ns, with hold cut. Held data then settles before the receiving side can see the synchronized level two of its own edges later, for either direction. There are no divided or generated clocks.
+
+Modes and test
+==============
+
+There are two modes. In ``func`` the case analysis holds ``scan_en`` at 0. In ``shift`` it holds ``scan_en`` at 1 and both clocks run at 10 ns, and every port has 5 ns of the period on the outside.
+
+Every flop is a scan flop. The chains are stitched by location after the first global placement, so the RTL ties ``scan_out`` low and leaves ``scan_in`` unread. A chain never mixes clocks and never ends on the first stage of a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Chains
+     - Route
+   * - ``sf_bank``
+     - 4
+     - ``scan_in[3:0]`` to ``scan_out[3:0]``, all on ``clk``, about 850 flops each
+   * - ``snoop_filter`` chains 0 to 3
+     - 4
+     - Through the banks in series, bank 0 to bank 7, about 6,800 flops each
+   * - ``snoop_filter`` chain 4
+     - 1
+     - Foot and spine flops on ``clk``, about 4,000 flops
+   * - ``snoop_filter`` chain 5
+     - 1
+     - Ring-side flops on ``ring_clk``, about 600 flops
+
+The flop counts are estimates from the unit sizes above. The longest chain takes about 68 us to load at 100 MHz.
+
+Power
+=====
+
+The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128``. A bank's three macros draw 2 x 2.5 + 4.5 = 9.5 mW, and the 24 macros draw 76 mW. These figures are used for IR in place of the macros' Liberty, whose clock-pin energy of 1.345 pJ per edge gives only about 2.2 mW at 800 MHz for either macro and is typical-only. The standard-cell power comes from the sign-off's power run on the workload and is not estimated here.
+
+The specification allows 2% static IR drop per rail. Since the drops of the two levels add, the bank takes 0.6% and the top 1.4%. The sign-off judges IR at the typical corner, so the shares are 4.2 mV and 9.8 mV of the 0.7 V supply.
+
+The bank has M1 and M2 rails along the rows and vertical M5 straps, 0.12 um wide, one pair every 5.4 um across the whole block. Each macro is crossed by three straps of each net, which reach its M4 supply bars, and the straps take under 8% of the M5 tracks. The M5 straps are the bank's supply pins.
+
+The top has M1 and M2 rails and M5 straps every 4.32 um in the spine and the foot, and a mesh of M8 (horizontal) and M9 (vertical) over the whole die. Each rail has a 1.6 um strap every 10 um on both layers, and M8 drops onto the M5 straps of the spine and of every bank. Feed points on each M9 strap every 40 um stand for the chip grid above, with the VSS points halfway between the VDD points.
+
+The M8 pitch sets the bank's feed pitch, because a bank's M5 strap is fed only where an M8 strap of the top crosses it. Along a strap segment fed at both ends and loaded evenly, the drop grows with the square of its length. At a 10 um M8 pitch the drop along the M5 straps is about 0.1%, which leaves 0.5% of the bank's share for its vias and rails, and at 30 um it would be about 0.9%, over the whole share (see Mayville-SF design review, DR-10). The bank's own IR run is therefore fed at the points where the top's M8 straps cross its M5 straps, so that this drop is counted in the bank's share.
+
+Floorplan
+=========
+
+Bank
+----
+
+The bank's outline is fixed by 56% starting utilization, counted over cells and macros, and is near square. Its area is estimated as follows.
+
+* Macros: 2 x (16.72 x 42.0) + 16.72 x 84.0 = 2 x 702.2 + 1,404.5 = 2,809 um².
+* Standard cells: about 24,000. About one in seven is a flop (2,176 in the prefix table at 64 entries, about 800 in the queues and boundary registers, about 400 in the pipeline), and a scan flop ``SDFHx1_ASAP7_75t_R`` is 0.365 um². The remaining gates average about 0.085 um² (``NAND2xp5`` 0.058, ``AOI22xp5`` 0.087, ``AO22x1`` 0.131). That gives (3,400 x 0.365 + 20,600 x 0.085) / 24,000 = 0.125 um² per cell and 3,000 um² of cells.
+* Outline: (2,809 + 3,000) / 0.56 = 10,373 um², a square of about 101.8 um.
+
+The floorplan script recomputes the outline from the first synthesis with the same rule, rounded to the row and site grid, and the outline is frozen with the RTL.
+
+The macros stand in a column on the west side. ``u_tag_hi`` and ``u_tag_lo`` sit one above the other, flush with the west and south edges, mirrored (MY) so that their pins, which the kit puts on the west long edge on M4, face east. A compare channel 20 um wide east of them holds the C and U logic. ``u_presence`` stands east of the channel unmirrored, so its pins face west into the same channel. The macros reach x = 16.72 + 20 + 16.72 = 53.4 um and y = 84 um.
+
+* East of ``u_presence`` a region about 48 um wide holds the prefix table, the queues and the boundary registers, and every port sits on the east edge, which faces the spine.
+* Above the macros a strip of about 17 um carries the few signals between the prefix table and the compare channel.
+* Each macro has a 1.08 um keep-out. The narrowest rows beside a macro are in the compare channel, 20 - 2 x 1.08 = 17.8 um wide, so no row is narrower than 14 um and every row gets a tap.
+
+The bank has 174 ports: the request bus (63 with its credit), the response bus (36), the back-invalidation bus (57), ``clear_done``, six event bits, ``clk``, ``rst_n`` and nine scan ports. They sit on M4 along the east edge, grouped by interface from north to south. At 174 pins plus gaps on about 94 um of edge, the pitch is about ten M4 tracks, so pin access is no concern. The bank routes on M1 to M5.
+
+Top
+---
+
+The top is a tall rectangle. The foot band across the full width at the south edge holds the ingress buffers, the crossbars, the arbiters, ring node 0 and the port registers. Above it stand four rows of bank pairs. Bank 2r is placed R0 on the left and bank 2r+1 MY on the right, row r counted from the foot, so that both face the spine with their ports. The spine, 25 um wide, runs between the two bank columns from the foot to the north edge and holds ring nodes 1 to 4 and their counters beside their bank pairs. All ports but the ring sit on the south edge under the spine, and the ring enters and leaves at the north end of the spine.
+
+* Width: 2 x 101.8 + 25 = 228.6 um, with the banks flush with the west and east edges.
+* Height: a 40 um foot, four bank rows and three channels of 4 um, 40 + 4 x 101.8 + 3 x 4 = 459 um.
+
+That is about 230 x 460 um, the tall rectangle of about 240 x 470 um in the first estimate, and it moves with the bank outline. The plain channels are those between bank rows. They are 4 um, a little more after the bank corners are snapped to the 2.16 um grid, against at most 10 um. The row halo covers half a channel from each side, so no short row without taps is left in a channel. The foot is 40 x 229 = 9,160 um². The spine logic, about 15,000 cells or 1,900 um² at 0.125 um² per cell, fills about a fifth of it, which leaves room for the bus funnel.
+
+The top routes on M1 to M7, and only M6 and M7 are free above the banks. Each bank bus carries about 164 signals (the request bus, the response bus, the back-invalidation bus, ``clear_done``, the events and ``rst_n``). The buses run vertically on M7 over the bank columns next to the spine and enter the spine on M6 at their own row. At the lowest row a column carries four banks' buses, 656 wires. The spine's own M7, 25 um at a 0.064 um pitch, has 390 tracks, about half of them for each column. The other 460 or so wires need 29 um of M7 over the bank at full track use, or about 60 um at half, of the bank's 102 um width.
+
+The 481 south ports take about 48 um of the south edge, centred under the spine, on M3 and M5. The 20 ring ports take a few micrometres of the north edge inside the spine.
+
+Timing budgets
+==============
+
+Ports of the top
+----------------
+
+Port budgets count from the mean clock arrival at the registers. Drivers are ``BUFx4_ASAP7_75t_R`` and loads 10 fF. Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 14 38
+
+   * - Ports
+     - Outside
+     - Inside
+     - Inside path
+   * - ``req<i>_valid``, ``req<i>_flit``, ``rsp<i>_ready``, ``rst_n``, ``scan_en``, ``scan_in``
+     - 440 ps in
+     - 770 ps
+     - Pin to a foot register within about 40 um
+   * - ``req<i>_ready``, ``rsp<i>_valid``, ``rsp<i>_flit``, ``scan_out``
+     - 500 ps out
+     - 710 ps
+     - Output register or AND gate at the pin
+   * - ``binv_ready``, ``binv_valid``, ``binv_flit``
+     - 625 ps both
+     - 585 ps
+     - The snoop generator sits farther. Registers at the pins.
+   * - Ring ports
+     - 5 ns both
+     - 4.96 ns
+     - Up to 460 um along the spine to node 0 at the foot
+   * - Every port in ``shift``
+     - 5 ns both
+     - 4.96 ns
+     -
+
+The inside figure is the 1.25 ns period less the outside delay and the 40 ps setup uncertainty. The one combinational port-to-port path is ``rst_n`` to ``req<i>_ready``, with 1250 - 440 - 500 - 40 = 270 ps for the input buffer, one AND gate, the output buffer and the wires between the pins. At the SS corner that is about 100 ps of cells, so ``rst_n`` sits beside the ready pins and the gates sit at the pins.
+
+Bank boundary
+-------------
+
+Every bank port is registered at both ends, so each crossing is one register-to-register wire. The bank gets 850 ps of outside delay on every port in both directions, and keeps 1250 - 850 - 40 = 360 ps for the route between its pin and its own register, which needs about 100 ps. The top has the 850 ps for the foot register's clock-to-output, about 100 ps at SS, and the wire. The longest wire runs from the foot to the top row, about 420 um on M7. With the kit's 12.5 ohm/um and 0.147 fF/um that is an Elmore delay of about 160 ps unbuffered, and less with two or three repeaters, so the crossing has several hundred picoseconds of margin at SS. The budgets hold in both placements, because MY keeps the order of the pins along the edge and both placements face the spine. They are first estimates, rebudgeted once from flat timing.
+
+SRAM paths
+----------
+
+The C stage starts from the SRAM outputs, 0.240 ns after the clock with the derate, and ends at the C register, which leaves about 0.93 ns for the compare of eight pointers and low tags and the hit and free-way choice. The M stage ends at the SRAM address and at the prefix-table allocation, and its 21-bit match over 64 entries, the lowest-free search and the allocation in one cycle form the bank's hardest path. Both rest on the typical-only SRAM view and are estimates until the first placed timing.
+
+Threshold voltages
+------------------
+
+Synthesis maps to RVT cells. Timing repair may use LVT cells freely and SLVT cells up to the specification's limit of 25% of the cells at each level, about 6,000 in a bank and 3,750 in the top's own logic. The share is checked by a script of our own at each level.
+
+Latency
+=======
+
+Latency is defined in Mayville-SF interface (Measured figures). It is budgeted as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Cycle
+     - Step
+   * - 1
+     - Ingress register
+   * - 2
+     - Arbitration into the bank's crossbar register at the foot
+   * - 3
+     - Wire to the bank's queue register
+   * - 4 to 6
+     - M, C, U
+   * - 7
+     - Wire to the foot's response buffer
+   * - 8
+     - Port arbitration into the response register
+
+That is 8 of the 12 cycles allowed, the same for every bank since every bank bus is one register stage each way whatever its length. A request that starts a prefix walk has the same latency, because its response does not wait for the walk. An extra register at either end of the boundary costs one cycle each and stays within the margin of four. The testbench run ``latency`` measures it for every bank.
+
+Throughput
+==========
+
+The specification asks for at least 2.5 lookups per cycle under address-uniform traffic with half the requests writing. A bank serves a lookup in one SRAM cycle and a write in two, so with half writing it averages 1.5 cycles per request, 0.67 requests per cycle, and eight banks could take 5.3. The four ports limit the block to 4. Head-of-line blocking at the four ingress buffers, the bank queues and the foot response buffers takes it lower. A cycle model of four two-entry ingress buffers, eight four-entry bank queues, foot response buffers, a four-cycle credit loop and half the requests writing gives about 3.1 lookups per cycle. With one-entry foot response buffers it falls to about 2.1, so the foot has four entries per bank.
+
+The credit loops set how much of this survives. With four credits and a round trip of L cycles a bank can take at most 4/L requests per cycle. The request loop as planned is four cycles (the bank's credit register, the foot's register, arbitration into the crossbar register, the bank's input register), so a bank can take one request per cycle in a burst. A loop of six cycles would still meet the average of 0.67 but would leave no room for bursts.
+
+We read "address-uniform" as uniform over banks, sets and low tags, with the high tags that a prefix-compressed filter is built for, drawn from a pool of at most ``PREFIX_ENTRIES`` - 1 values. With 21 uniform high-tag bits every fill would need a new prefix, the table would be full after 64 fills, and every later allocation would cost a walk of about 512 cycles, about 0.06 lookups per cycle (see Mayville-SF design review, DR-7). The workload that measures throughput draws bank, set and low tag uniformly and the high tag from such a pool, and keeps the tracked lines under half of the 16,384 by evicting lines it holds, so that walks do not occur after warm-up and way victims are rare. The run prints the pool size beside the figure. It then repeats the traffic with a pool larger than the table and prints the cost of walks as a second figure, which stands beside the target and not in its place.
+
+Estimates and open figures
+==========================
+
+These figures are estimates until the runs named beside them replace them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Figure
+     - Estimate
+     - Replaced by
+   * - Cells per bank
+     - 24,000
+     - First synthesis
+   * - Average cell area
+     - 0.125 um²
+     - First synthesis
+   * - Bank outline
+     - 101.8 x 101.8 um
+     - Floorplan from the first synthesis
+   * - Top outline
+     - 230 x 460 um
+     - Top floorplan
+   * - ``PREFIX_ENTRIES``
+     - 64
+     - First synthesis count (40 to 64 allowed)
+   * - SRAM timing margins
+     - See SRAM paths
+     - Placed timing, typical-only view
+   * - SRAM power
+     - 9.5 mW per bank
+     - The specification's figures, typical-only view
+   * - Throughput
+     - 3.1 lookups per cycle
+     - Testbench run ``workload``
+   * - Latency
+     - 8 cycles
+     - Testbench run ``latency``
