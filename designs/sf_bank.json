@@ -16,14 +16,24 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "sf_tb",
     "instance": "dut.u_bank0",
     "files": [
       "rtl/sf_sync.sv",
+      "rtl/sf_rr_arbiter.sv",
+      "rtl/sf_counter_array.sv",
       "rtl/sf_ingress.sv",
       "rtl/sf_req_xbar.sv",
       "rtl/sf_rsp_xbar.sv",
@@ -39,13 +49,29 @@
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sf_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/sf_bank.mk", "sdc": ["constraints/sf_bank.func.sdc"]},
-  "goal": {"figure": "core_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/sf_bank.mk",
+    "sdc": [
+      "constraints/sf_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "core_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -14,6 +14,8 @@
     "rtl/sf_binv_queue.sv",
     "rtl/sf_bank_pipe.sv",
     "rtl/sf_bank.sv",
+    "rtl/sf_rr_arbiter.sv",
+    "rtl/sf_counter_array.sv",
     "rtl/sf_ingress.sv",
     "rtl/sf_req_xbar.sv",
     "rtl/sf_rsp_xbar.sv",
@@ -26,24 +28,62 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": true}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": true
+    }
+  ],
   "bench": {
     "top": "sf_tb",
-    "files": ["model/sf_ref_model.sv", "tb/sf_tb.sv"],
+    "files": [
+      "model/sf_ref_model.sv",
+      "tb/sf_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/sf_ref_model.sv",
-  "macros": ["fakeram_256x64", "fakeram_256x128", "sf_bank"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram_256x128",
+    "sf_bank"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/snoop_filter.mk", "sdc": ["constraints/snoop_filter.func.sdc"]},
-  "goal": {"figure": "bench_lookups_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/snoop_filter.mk",
+    "sdc": [
+      "constraints/snoop_filter.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_lookups_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
