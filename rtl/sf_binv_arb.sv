@@ -1,0 +1,165 @@
+// Foot end of the eight back-invalidation buses and the arbiter to the binv port.
+module sf_binv_arb
+  import sf_pkg::*;
+(
+  input  logic                              clk,
+  input  logic                              rst_n,          // core reset, stage 3
+  input  logic                              scan_en,
+
+  // BANK BOUNDARY
+  input  logic       [NUM_BANKS-1:0]        bank_binv_valid,
+  input  bank_binv_t [NUM_BANKS-1:0]        bank_binv_data,
+  output logic       [NUM_BANKS-1:0]        bank_binv_credit,
+
+  // ORDERING AGAINST RESPONSES
+  input  logic       [NUM_BANKS-1:0]        bank_rsp_pending,
+
+  // BINV PORT
+  output logic                              binv_valid_q,   // gated by ports_open at the port
+  output binv_flit_t                        binv_flit,
+  input  logic                              binv_accept     // port handshake
+);
+
+  localparam int COUNT_W = $clog2(FOOT_BINV_DEPTH + 1);
+
+  logic       [NUM_BANKS-1:0][COUNT_W-1:0] count_q;
+  logic       [NUM_BANKS-1:0]              read_index_q;
+  logic       [NUM_BANKS-1:0]              write_index_q;
+  bank_binv_t [NUM_BANKS-1:0]              head;
+  logic       [NUM_BANKS-1:0]              eligible;
+  logic       [NUM_BANKS-1:0]              grant;
+  logic       [NUM_BANKS-1:0]              pop;
+  logic                                    output_free;
+  logic                                    load;
+  logic       [NUM_BANKS-1:0]              out_bank_q;      // one-hot source bank of the output register
+  binv_flit_t                              out_flit_q;
+  logic       [NUM_BANKS-1:0]              credit_q;
+  binv_flit_t                              selected;
+  logic                                    data_clk;
+
+  // FOOT ENTRIES
+  for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_buffer
+    bank_binv_t [FOOT_BINV_DEPTH-1:0] entry;
+
+    for (genvar i = 0; i < FOOT_BINV_DEPTH; i++) begin : gen_entry
+      logic       write_entry;
+      logic       entry_clk;
+      bank_binv_t entry_q;
+
+      assign write_entry = bank_binv_valid[b] & (write_index_q[b] == 1'(i));
+
+      sf_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (write_entry | ~rst_n),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (!rst_n) begin
+          entry_q <= '0;
+        end else begin
+          entry_q <= bank_binv_data[b];
+        end
+      end
+
+      assign entry[i] = entry_q;
+    end
+
+    assign head[b] = entry[read_index_q[b]];
+
+    // A bank's message waits until every earlier response of that bank has left at its port
+    assign eligible[b] = (count_q[b] != '0) & ~bank_rsp_pending[b];
+
+    assign pop[b] = grant[b] & load;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        count_q[b]       <= '0;
+        read_index_q[b]  <= 1'b0;
+        write_index_q[b] <= 1'b0;
+      end else begin
+        // The pop comes from the late binv_ready input, so it picks between two prepared counts
+        count_q[b]       <= pop[b] ? count_q[b] + COUNT_W'(bank_binv_valid[b]) - 1'b1
+                                   : count_q[b] + COUNT_W'(bank_binv_valid[b]);
+        read_index_q[b]  <= read_index_q[b] ^ pop[b];
+        write_index_q[b] <= write_index_q[b] ^ bank_binv_valid[b];
+      end
+    end
+
+`ifndef SYNTHESIS
+    held_within_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      count_q[b] + COUNT_W'(binv_valid_q & out_bank_q[b]) <= COUNT_W'(FOOT_BINV_DEPTH));
+    entries_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(bank_binv_valid[b] && count_q[b] == COUNT_W'(FOOT_BINV_DEPTH)));
+    offered_after_responses: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+      !(pop[b] && bank_rsp_pending[b]));
+`endif
+  end
+
+  // BANK ARBITRATION
+  assign output_free = ~binv_valid_q | binv_accept;
+  assign load        = (|eligible) & output_free;
+
+  sf_rr_arbiter #(
+    .WIDTH (NUM_BANKS)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .request (eligible),
+    .advance (output_free),
+    .grant   (grant)
+  );
+
+  // LINE ADDRESS WITH THE BANK BITS
+  always_comb begin
+    selected = '0;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      if (grant[b]) begin
+        selected.cause    = selected.cause | head[b].cause;
+        selected.presence = selected.presence | head[b].presence;
+        selected.tag_hi   = selected.tag_hi | head[b].tag_hi;
+        selected.tag_lo   = selected.tag_lo | head[b].tag_lo;
+        selected.set      = selected.set | head[b].set;
+        selected.bank     = selected.bank | 3'(b);
+      end
+    end
+  end
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      binv_valid_q <= 1'b0;
+      credit_q     <= '0;
+    end else begin
+      binv_valid_q <= load | (binv_valid_q & ~binv_accept);
+      credit_q     <= binv_accept ? out_bank_q : '0;
+    end
+  end
+
+  sf_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (load | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (!rst_n) begin
+      out_flit_q <= '0;
+      out_bank_q <= '0;
+    end else begin
+      out_flit_q <= selected;
+      out_bank_q <= grant;
+    end
+  end
+
+  assign binv_flit        = out_flit_q;
+  assign bank_binv_credit = credit_q;
+
+`ifndef SYNTHESIS
+  accept_only_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(binv_accept && !binv_valid_q));
+  zero_field_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_flit_q.zero == '0);
+`endif
+
+endmodule
