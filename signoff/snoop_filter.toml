@@ -2,7 +2,7 @@ include = "signoff/snoop_filter.limits.toml"
 design = "designs/snoop_filter.json"
 
 [files]
-synth = "build/snoop_filter/synth/snoop_filter.v"
+synth = "build/snoop_filter/synth.v"
 def = "build/snoop_filter/final/snoop_filter.def"
 gds = "build/snoop_filter/final/snoop_filter.gds"
 
@@ -30,7 +30,7 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "sf_bank"
 lef = "build/sf_bank/views/sf_bank.lef"
 gds = "build/sf_bank/final/sf_bank.gds"
-lib = { slow = "build/sf_bank/views/sf_bank_slow.lib", fast = "build/sf_bank/views/sf_bank_fast.lib", typical = "build/sf_bank/views/sf_bank_typical.lib" }
+lib = { slow = "build/sf_bank/views/sf_bank_SS.lib", fast = "build/sf_bank/views/sf_bank_FF.lib", typical = "build/sf_bank/views/sf_bank_TT.lib" }
 
 # SCAN
 
