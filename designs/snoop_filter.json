@@ -55,13 +55,24 @@
     "top": "sf_tb",
     "files": [
       "model/sf_ref_model.sv",
+      "tb/sf_tb_pkg.sv",
       "tb/sf_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=hazards",
+      "+test=binv_hold",
+      "+test=walk",
+      "+test=reset",
+      "+test=ring",
+      "+test=backpressure",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",

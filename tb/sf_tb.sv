@@ -1,0 +1,1732 @@
+`timescale 1ns/1ps
+
+module sf_tb;
+
+  import sf_pkg::*;
+  import sf_ref_model::*;
+  import sf_tb_pkg::*;
+
+  // CLOCKS AND RESETS
+  real  clk_period_ns  = 1.25;
+  real  ring_period_ns = 10.02;   // within 1% of 10 ns, so the phase to clk drifts
+  logic clk            = 1'b0;
+  logic ring_clk       = 1'b0;
+  logic rst_n          = 1'b0;
+  logic ring_rst_n     = 1'b0;
+
+  // PORTS
+  logic        req_valid [NUM_PORTS] = '{default: 1'b0};
+  wire         req_ready [NUM_PORTS];
+  logic [63:0] req_flit  [NUM_PORTS] = '{default: 64'd0};
+  wire         rsp_valid [NUM_PORTS];
+  logic        rsp_ready [NUM_PORTS] = '{default: 1'b0};
+  wire  [31:0] rsp_flit  [NUM_PORTS];
+  wire         binv_valid;
+  logic        binv_ready     = 1'b0;
+  wire  [63:0] binv_flit;
+  logic        scan_en        = 1'b0;
+  logic [5:0]  scan_in        = 6'd0;
+  wire  [5:0]  scan_out;
+  logic        ring_in_valid  = 1'b0;
+  logic [7:0]  ring_in_data   = 8'd0;
+  wire         ring_out_valid;
+  wire  [7:0]  ring_out_data;
+
+  snoop_filter dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .req0_valid     (req_valid[0]),
+    .req0_ready     (req_ready[0]),
+    .req0_flit      (req_flit[0]),
+    .req1_valid     (req_valid[1]),
+    .req1_ready     (req_ready[1]),
+    .req1_flit      (req_flit[1]),
+    .req2_valid     (req_valid[2]),
+    .req2_ready     (req_ready[2]),
+    .req2_flit      (req_flit[2]),
+    .req3_valid     (req_valid[3]),
+    .req3_ready     (req_ready[3]),
+    .req3_flit      (req_flit[3]),
+    .rsp0_valid     (rsp_valid[0]),
+    .rsp0_ready     (rsp_ready[0]),
+    .rsp0_flit      (rsp_flit[0]),
+    .rsp1_valid     (rsp_valid[1]),
+    .rsp1_ready     (rsp_ready[1]),
+    .rsp1_flit      (rsp_flit[1]),
+    .rsp2_valid     (rsp_valid[2]),
+    .rsp2_ready     (rsp_ready[2]),
+    .rsp2_flit      (rsp_flit[2]),
+    .rsp3_valid     (rsp_valid[3]),
+    .rsp3_ready     (rsp_ready[3]),
+    .rsp3_flit      (rsp_flit[3]),
+    .binv_valid     (binv_valid),
+    .binv_ready     (binv_ready),
+    .binv_flit      (binv_flit),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // RUN OPTIONS
+  string  test_name  = "random";
+  int     seed       = 1;
+  longint max_cycles = 100000;
+
+  // The sign-off adds +period_ns for clk. The ring clock starts off the clk grid.
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period_ns));
+    forever #(clk_period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    void'($value$plusargs("ring_period_ns=%f", ring_period_ns));
+    #(0.37);
+    forever #(ring_period_ns / 2.0) ring_clk = ~ring_clk;
+  end
+
+  sf_scoreboard scoreboard = new();
+
+  // READY CONTROL
+  typedef enum int {READY_HIGH, READY_LOW, READY_RANDOM} ready_mode_e;
+
+  ready_mode_e rsp_mode [NUM_PORTS] = '{default: READY_HIGH};
+  int          rsp_percent [NUM_PORTS] = '{default: 50};
+  ready_mode_e binv_mode    = READY_HIGH;
+  int          binv_percent = 50;
+
+  // REQUEST DRIVERS
+  request_item port_queue [NUM_PORTS][$];
+  request_item current [NUM_PORTS];
+  bit          presenting [NUM_PORTS] = '{default: 1'b0};
+
+  // PORT MONITOR STATE
+  logic        last_rst_n = 1'b0;
+  logic        last_rsp_valid [NUM_PORTS] = '{default: 1'b0};
+  logic        last_rsp_ready [NUM_PORTS] = '{default: 1'b0};
+  logic [31:0] last_rsp_flit  [NUM_PORTS] = '{default: 32'd0};
+  logic        last_binv_valid = 1'b0;
+  logic        last_binv_ready = 1'b0;
+  logic [63:0] last_binv_flit  = 64'd0;
+  bit          armed          = 0;       // outputs are judged from the first reset edge on
+  bit          ports_closed   = 0;       // from a reset edge until the clear ends
+  longint      last_reset_edge = 0;
+  longint      last_core_reset_cycle = 0;
+  longint      resets_seen     = 0;
+  int          clear_cycles    = 0;
+  longint      reset_edges_with_request = 0;
+  longint      opening_accepts = 0;
+  request_item opening_items [$];
+  longint      binv_offers     = 0;
+  longint      binv_accepts_seen = 0;
+  longint      responses_accepted = 0;
+  longint      requests_accepted   = 0;
+  longint      writes_accepted     = 0;
+  longint      reserved_accepted   = 0;
+  longint      all_ports_valid_cycles = 0;
+  longint      responses_at_reset  = 0;       // valid at a first reset edge
+  longint      binvs_at_reset      = 0;
+  longint      high_bits_accepted  = 0;
+
+  // RESET REQUESTS
+  // Resets are driven by the edge blocks only: a sequence asks for a pulse of a
+  // number of edges, so the design and the monitors see the same edges.
+  int          core_reset_left = 8;
+  int          ring_reset_left = 4;
+
+  // TEST STATE
+  int          probe_sources [4] = '{1, 2, 5, 6};
+  int          two_port_write [4] = '{0, 2, 1, 3};
+  int          two_port_other [4] = '{1, 3, 0, 2};
+  int          hazard_pairs    = 0;
+  int          held_checks     = 0;
+  int          order_checks    = 0;
+  logic [31:0] last_scratch    = 32'h2222_0002;
+  int          aborted_writes  = 0;
+  int          landed_writes   = 0;
+  int          aborted_checks  = 0;
+  int          counter_reads   = 0;
+  tally_t      saved_tally [NUM_BANKS];
+  longint      saved_ports [NUM_PORTS];
+  longint      saved_binv;
+
+  // A CLK EDGE
+  // Everything read here is the value before the edge. The drivers use nonblocking
+  // assignments, so the design samples the same values at this edge.
+  always @(posedge clk) begin : edge_monitor
+    bit          handshake [NUM_PORTS];
+    bit          opening;
+    bit          any_ready;
+    logic [63:0] binv_sample;
+
+    cycle++;
+    opening   = 0;
+    any_ready = 0;
+    foreach (req_ready[p])
+      if (req_ready[p] === 1'b1)
+        any_ready = 1;
+
+    // valid held until ready
+    if (armed) begin
+      foreach (rsp_valid[p])
+        if (last_rsp_valid[p] === 1'b1 && last_rsp_ready[p] !== 1'b1 && last_rst_n === 1'b1 &&
+            (rsp_valid[p] !== 1'b1 || rsp_flit[p] !== last_rsp_flit[p])) begin
+          fail($sformatf("response port %0d dropped or changed its flit before ready", p));
+        end
+      if (last_binv_valid === 1'b1 && last_binv_ready !== 1'b1 && last_rst_n === 1'b1 &&
+          (binv_valid !== 1'b1 || binv_flit !== last_binv_flit))
+        fail("back-invalidation port dropped or changed its flit before ready");
+    end
+
+    // no unknown control output once reset has acted (four-state simulation)
+    if (armed) begin
+      foreach (req_ready[p]) begin
+        if ($isunknown(req_ready[p]))
+          fail($sformatf("req%0d_ready is unknown", p));
+        if ($isunknown(rsp_valid[p]))
+          fail($sformatf("rsp%0d_valid is unknown", p));
+        else if (rsp_valid[p] === 1'b1 && $isunknown(rsp_flit[p]))
+          fail($sformatf("rsp%0d_flit has unknown bits while valid: %h", p, rsp_flit[p]));
+      end
+      if ($isunknown(binv_valid))
+        fail("binv_valid is unknown");
+      else if (binv_valid === 1'b1 && $isunknown(binv_flit))
+        fail($sformatf("binv_flit has unknown bits while valid: %h", binv_flit));
+    end
+
+    // request ready falls with rst_n
+    if (rst_n !== 1'b1 && any_ready)
+      fail("req_ready high at an edge where rst_n is low");
+
+    // closed from a reset edge to the end of the clear
+    if (ports_closed) begin
+      foreach (rsp_valid[p])
+        if (rsp_valid[p] !== 1'b0)
+          fail($sformatf("response port %0d valid between a reset and the end of the clear", p));
+      if (binv_valid !== 1'b0)
+        fail("back-invalidation valid between a reset and the end of the clear");
+      if (rst_n === 1'b1 && any_ready) begin
+        foreach (req_ready[p])
+          if (req_ready[p] !== 1'b1)
+            fail($sformatf("req%0d_ready did not rise with the others at the end of the clear", p));
+        opening      = 1;
+        ports_closed = 0;
+        clear_cycles = int'(cycle - last_reset_edge - 1);
+        note($sformatf("ports open %0d cycles after the first edge with rst_n high", clear_cycles));
+        if (clear_cycles < 256 || clear_cycles > 300)
+          fail($sformatf("ports opened %0d cycles after the first edge with rst_n high, the specification allows 256 to 300", clear_cycles));
+      end
+    end
+
+    // back-invalidation port
+    if (armed && binv_valid === 1'b1) begin
+      binv_sample = binv_flit;
+      if (last_binv_valid !== 1'b1 || last_binv_ready === 1'b1 || last_rst_n !== 1'b1 || binv_flit !== last_binv_flit) begin
+        binv_offers++;
+        scoreboard.binv_offered(binv_flit_t'(binv_sample));
+      end
+      if (binv_ready === 1'b1) begin
+        binv_accepts_seen++;
+        scoreboard.binv_accepted();
+      end
+    end
+
+    // response ports
+    if (armed)
+      foreach (rsp_valid[p])
+        if (rsp_valid[p] === 1'b1) begin
+          if (last_rsp_valid[p] !== 1'b1 || last_rsp_ready[p] === 1'b1 || last_rst_n !== 1'b1 || rsp_flit[p] !== last_rsp_flit[p])
+            scoreboard.response_presented(p, rsp_flit_t'(rsp_flit[p]));
+          if (rsp_ready[p] === 1'b1) begin
+            responses_accepted++;
+            scoreboard.response_accepted(p);
+          end
+        end
+
+    // request ports
+    if (req_valid[0] === 1'b1 && req_valid[1] === 1'b1 && req_valid[2] === 1'b1 && req_valid[3] === 1'b1)
+      all_ports_valid_cycles++;
+    foreach (req_valid[p]) begin
+      handshake[p] = req_valid[p] === 1'b1 && req_ready[p] === 1'b1;
+      if (handshake[p]) begin
+        if (rst_n !== 1'b1)
+          fail($sformatf("request accepted on port %0d at an edge where rst_n is low", p));
+        if (!presenting[p] || current[p] == null)
+          fail($sformatf("handshake on request port %0d with nothing presented", p));
+        else begin
+          scoreboard.request_accepted(current[p]);
+          requests_accepted++;
+          if (is_write(current[p].flit.op))
+            writes_accepted++;
+          if (current[p].flit.op >= 3'd4)
+            reserved_accepted++;
+          if (current[p].flit.reserved != 2'd0)
+            high_bits_accepted++;
+        end
+        if (opening) begin
+          opening_accepts++;
+          opening_items.push_back(current[p]);
+        end
+      end
+    end
+
+    // core reset
+    if (rst_n !== 1'b1) begin
+      foreach (req_valid[p])
+        if (req_valid[p] === 1'b1) begin
+          reset_edges_with_request++;
+          break;
+        end
+      if (!ports_closed) begin
+        foreach (rsp_valid[p])
+          if (rsp_valid[p] === 1'b1)
+            responses_at_reset++;
+        if (binv_valid === 1'b1)
+          binvs_at_reset++;
+        scoreboard.core_reset();
+        resets_seen++;
+      end
+      ports_closed    = 1;
+      armed           = 1;
+      last_reset_edge       = cycle;
+      last_core_reset_cycle = cycle;
+    end
+
+    // progress watchdog
+    if (cycle > max_cycles) begin
+      fail($sformatf("watchdog: test %s still running after %0d cycles (%s)", test_name, max_cycles, scoreboard.pending_summary()));
+      end_run();
+    end
+    if (scoreboard.outstanding.size() > 0 && cycle - scoreboard.last_progress_cycle > 20000 && !ports_closed) begin
+      fail($sformatf("watchdog: no response or back-invalidation for 20000 cycles (%s)", scoreboard.pending_summary()));
+      end_run();
+    end
+
+    // remember this edge
+    last_rst_n = rst_n;
+    foreach (rsp_valid[p]) begin
+      last_rsp_valid[p] = rsp_valid[p];
+      last_rsp_ready[p] = rsp_ready[p];
+      last_rsp_flit[p]  = rsp_flit[p];
+    end
+    last_binv_valid = binv_valid;
+    last_binv_ready = binv_ready;
+    last_binv_flit  = binv_flit;
+
+    // drive the next cycle
+    if (core_reset_left > 0) begin
+      rst_n <= 1'b0;
+      core_reset_left--;
+    end else begin
+      rst_n <= 1'b1;
+    end
+    foreach (req_valid[p]) begin
+      if (presenting[p] && handshake[p]) begin
+        presenting[p] = 0;
+        current[p]    = null;
+      end
+      if (!presenting[p] && port_queue[p].size() > 0) begin
+        if (port_queue[p][0].gap > 0) begin
+          port_queue[p][0].gap--;
+        end else begin
+          current[p]    = port_queue[p].pop_front();
+          presenting[p] = 1;
+        end
+      end
+      req_valid[p] <= presenting[p];
+      if (presenting[p])
+        req_flit[p] <= current[p].flit;
+    end
+    foreach (rsp_ready[p])
+      rsp_ready[p] <= ready_value(rsp_mode[p], rsp_percent[p]);
+    binv_ready <= ready_value(binv_mode, binv_percent);
+  end
+
+  function automatic logic ready_value(ready_mode_e mode, int percent);
+    case (mode)
+      READY_HIGH: return 1'b1;
+      READY_LOW:  return 1'b0;
+      default:    return ($urandom % 100) < percent;
+    endcase
+  endfunction
+
+  // END OF RUN
+  task automatic end_run();
+    $display("summary: test %s seed %0d, %0d cycles, %0d responses (%0d hits), %0d back-invalidations (%0d way victims, %0d walk messages), %0d walks, %0d core resets",
+             test_name, seed, cycle, scoreboard.responses, scoreboard.hits, binv_accepts_seen,
+             scoreboard.victims_seen, scoreboard.walk_messages_seen, scoreboard.total_walks(), resets_seen);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  endtask
+
+  // A check of a run that saw nothing to check fails
+  function automatic void require(bit condition, string message);
+    if (!condition)
+      fail($sformatf("not observed: %s", message));
+  endfunction
+
+  // SEQUENCE HELPERS
+  function automatic request_item make_request(int port, int bank, int set, prefix_t tag_hi, tag_lo_t tag_lo,
+                                               logic [2:0] op, int src, string label = "");
+    request_item item = new(port, bank, set, tag_hi, tag_lo, op, src[SRC_W-1:0]);
+    item.label = label;
+    return item;
+  endfunction
+
+  function automatic void send(request_item item);
+    item.flit.txn = scoreboard.allocate_txn();
+    scoreboard.item_queued(item);
+    port_queue[item.port].push_back(item);
+  endfunction
+
+  function automatic request_item send_request(int port, int bank, int set, prefix_t tag_hi, tag_lo_t tag_lo,
+                                               logic [2:0] op, int src, string label = "");
+    request_item item = make_request(port, bank, set, tag_hi, tag_lo, op, src, label);
+    send(item);
+    return item;
+  endfunction
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit drivers_empty();
+    foreach (port_queue[p])
+      if (port_queue[p].size() > 0 || presenting[p])
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_idle(string where, int limit = 20000);
+    int waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(drivers_empty() && scoreboard.idle() && binv_valid !== 1'b1 && all_responses_taken()) && waited < limit);
+    if (waited >= limit)
+      fail($sformatf("%s: not idle after %0d cycles (%s)", where, limit, scoreboard.pending_summary()));
+    scoreboard.audit_models();
+  endtask
+
+  function automatic bit all_responses_taken();
+    for (int b = 0; b < NUM_BANKS; b++)
+      if (scoreboard.unaccepted[b].size() > 0)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_answered(request_item item, int limit = 2000);
+    int waited = 0;
+    while (!item.answered && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!item.answered)
+      fail($sformatf("no response within %0d cycles for %s", limit, item.describe()));
+  endtask
+
+  task automatic wait_binv_valid(int limit, output bit seen);
+    int waited = 0;
+    seen = 0;
+    while (waited < limit) begin
+      @(posedge clk);
+      waited++;
+      if (binv_valid === 1'b1) begin
+        seen = 1;
+        return;
+      end
+    end
+  endtask
+
+  task automatic core_reset_pulse(int edges);
+    core_reset_left = edges;
+    do
+      @(posedge clk);
+    while (core_reset_left > 0 || rst_n !== 1'b1);
+  endtask
+
+  task automatic ring_reset_pulse(int edges);
+    ring_reset_left = edges;
+    do
+      @(posedge ring_clk);
+    while (ring_reset_left > 0 || ring_rst_n !== 1'b1);
+  endtask
+
+  task automatic wait_ports_open(int limit = 1000);
+    int waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while ((ports_closed || rst_n !== 1'b1) && waited < limit);
+    if (ports_closed)
+      fail($sformatf("ports still closed %0d cycles after reset", limit));
+  endtask
+
+  function automatic void set_all_ready(ready_mode_e mode, int percent = 50);
+    foreach (rsp_mode[p]) begin
+      rsp_mode[p]    = mode;
+      rsp_percent[p] = percent;
+    end
+    binv_mode    = mode;
+    binv_percent = percent;
+  endfunction
+
+  function automatic prefix_t random_prefix();
+    return prefix_t'($urandom);
+  endfunction
+
+  // RING MASTER AND MONITOR
+  typedef logic [5:0][7:0] ring_frame_t;   // byte k at [k]
+
+  logic [7:0]  ring_bytes [$];
+  ring_frame_t ring_frames [$];
+  bit         ring_expect     = 0;
+  logic [7:0] ring_tx [$];
+  longint     ring_bytes_sent  = 0;
+  longint     ring_cycle       = 0;
+  bit         ring_send_in_reset = 0;
+  longint     ring_frame_start = 0;       // edge of the first byte of the last frame out
+  longint     ring_last_byte   = 0;       // edge at which the last byte sent was sampled
+  int         ring_worst_reply = 0;
+  bit         ring_armed      = 0;
+  logic       last_ring_rst_n = 1'b0;
+  longint     ring_replies    = 0;
+
+  always @(posedge ring_clk) begin : ring_monitor
+    ring_frame_t frame;
+    ring_cycle++;
+    if (ring_armed) begin
+      if ($isunknown(ring_out_valid))
+        fail("ring_out_valid is unknown");
+      else if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
+        fail($sformatf("ring_out_data has unknown bits while valid: %h", ring_out_data));
+      if (last_ring_rst_n !== 1'b1 && ring_out_valid !== 1'b0)
+        fail("ring_out_valid high after an edge at which ring_rst_n was low");
+      if (ring_out_valid === 1'b1) begin
+        if (!ring_expect)
+          fail($sformatf("ring_out_valid with no ring access outstanding (byte %02h)", ring_out_data));
+        if (ring_bytes.size() == 0)
+          ring_frame_start = ring_cycle;
+        ring_bytes.push_back(ring_out_data);
+        if (ring_bytes.size() == 6) begin
+          for (int k = 0; k < 6; k++)
+            frame[k] = ring_bytes[k];
+          ring_frames.push_back(frame);
+          ring_bytes.delete();
+        end
+      end else if (ring_bytes.size() > 0 && last_ring_rst_n === 1'b1 && ring_rst_n === 1'b1) begin
+        fail($sformatf("ring frame cut after %0d bytes", ring_bytes.size()));
+        ring_bytes.delete();
+      end
+    end
+    if (ring_rst_n !== 1'b1) begin
+      ring_armed = 1;
+      ring_bytes.delete();
+    end
+    last_ring_rst_n = ring_rst_n;
+
+    // drive the next cycle: bytes queued during a reset go out in the first cycle after it
+    if (ring_reset_left > 0 && !ring_send_in_reset) begin
+      ring_rst_n    <= 1'b0;
+      ring_in_valid <= 1'b0;
+      ring_reset_left--;
+    end else if (ring_reset_left > 0) begin
+      // bytes sent while the reset is low must be ignored
+      ring_rst_n <= 1'b0;
+      ring_reset_left--;
+      ring_in_valid <= ring_tx.size() > 0;
+      ring_in_data  <= ring_tx.size() > 0 ? ring_tx.pop_front() : 8'd0;
+    end else begin
+      ring_rst_n <= 1'b1;
+      if (ring_tx.size() > 0) begin
+        ring_in_valid <= 1'b1;
+        ring_in_data  <= ring_tx.pop_front();
+        ring_bytes_sent++;
+        ring_last_byte = ring_cycle + 1;     // the edge at which the design samples it
+      end else begin
+        ring_in_valid <= 1'b0;
+        ring_in_data  <= 8'd0;
+      end
+    end
+  end
+
+  // Returns once the last byte has been sampled
+  task automatic ring_send(ring_frame_t frame, int count = 6);
+    longint target = ring_bytes_sent + ring_tx.size() + count;
+    for (int k = 0; k < count; k++)
+      ring_tx.push_back(frame[k]);
+    while (ring_bytes_sent < target)
+      @(posedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  function automatic void ring_command(output ring_frame_t frame, input bit write, input int node,
+                                       input logic [7:0] address, input logic [31:0] data);
+    frame[0] = {write, node[2:0], 4'd0};
+    frame[1] = address;
+    frame[2] = data[7:0];
+    frame[3] = data[15:8];
+    frame[4] = data[23:16];
+    frame[5] = data[31:24];
+  endfunction
+
+  task automatic ring_access(input bit write, input int node, input logic [7:0] address, input logic [31:0] data,
+                             output int status, output logic [31:0] read_data, output bit replied,
+                             input int limit = 400);
+    ring_frame_t frame;
+    ring_frame_t reply;
+    int          waited = 0;
+    longint      sent_edge;
+    ring_command(frame, write, node, address, data);
+    ring_frames.delete();
+    ring_expect = 1;
+    ring_send(frame);
+    sent_edge = ring_last_byte;
+    while (ring_frames.size() == 0 && waited < limit) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    replied   = ring_frames.size() > 0;
+    status    = -1;
+    read_data = '0;
+    if (replied) begin
+      reply = ring_frames.pop_front();
+      ring_replies++;
+      if (rst_n === 1'b1 && core_reset_left == 0 && last_core_reset_cycle + 500 < cycle) begin
+        if (int'(ring_frame_start - sent_edge) > ring_worst_reply)
+          ring_worst_reply = int'(ring_frame_start - sent_edge);
+        if (ring_frame_start - sent_edge > 32)
+          fail($sformatf("reply to node %0d address %02h left ring_out %0d ring_clk cycles after the command's last byte, the specification allows 32",
+                         node, address, ring_frame_start - sent_edge));
+      end
+      if (reply[0][7] !== write || reply[0][6:4] !== node[2:0] || reply[0][3] !== 1'b1)
+        fail($sformatf("ring reply header %02h to a %s of node %0d", reply[0], write ? "write" : "read", node));
+      if (reply[1] !== address)
+        fail($sformatf("ring reply address %02h, command address %02h", reply[1], address));
+      status    = reply[0][2:0];
+      read_data = {reply[5], reply[4], reply[3], reply[2]};
+    end
+    // a trailing byte now shows as unrequested
+    ring_expect = 0;
+  endtask
+
+  task automatic ring_read(int node, logic [7:0] address, output logic [31:0] value, input int want_status = 0);
+    int   status;
+    bit   replied;
+    ring_access(0, node, address, 32'd0, status, value, replied);
+    if (!replied)
+      fail($sformatf("no ring reply to a read of node %0d address %02h", node, address));
+    else if (status != want_status)
+      fail($sformatf("ring read of node %0d address %02h: status %0d, expected %0d", node, address, status, want_status));
+  endtask
+
+  task automatic ring_expect_read(int node, logic [7:0] address, logic [31:0] expected, string what);
+    logic [31:0] value;
+    ring_read(node, address, value);
+    if (value !== expected)
+      fail($sformatf("%s: ring read of node %0d address %02h gave %0h, expected %0h", what, node, address, value, expected));
+  endtask
+
+  task automatic ring_write(int node, logic [7:0] address, logic [31:0] data, input int want_status = 0);
+    int          status;
+    bit          replied;
+    logic [31:0] echo;
+    ring_access(1, node, address, data, status, echo, replied);
+    if (!replied)
+      fail($sformatf("no ring reply to a write of node %0d address %02h", node, address));
+    else begin
+      if (status != want_status)
+        fail($sformatf("ring write of node %0d address %02h: status %0d, expected %0d", node, address, status, want_status));
+      if (status == 0 && echo !== data)
+        fail($sformatf("ring write reply carries %0h, not the data written %0h", echo, data));
+      if (status != 0 && echo !== 32'd0)
+        fail($sformatf("ring write reply with status %0d carries %0h, not zero", status, echo));
+    end
+  endtask
+
+  localparam logic [7:0] REG_ID      = 8'h00;
+  localparam logic [7:0] REG_CONTROL = 8'h04;
+  localparam logic [7:0] REG_SCRATCH = 8'h08;
+  localparam logic [31:0] ID_VALUE   = 32'h5346_0100;
+
+  function automatic logic [7:0] event_address(int bank, int event_index);
+    return 8'((bank % 2) * 32 + 4 * event_index);
+  endfunction
+
+  function automatic int event_node(int bank);
+    return 1 + bank / 2;
+  endfunction
+
+  // The ring counters against the scoreboard's tallies. The traffic must be idle.
+  // Events are masked in the order REQUEST, HIT, WRITE, VICTIM, WALK (bit 0 first).
+  localparam logic [4:0] ALL_EVENTS = 5'b11111;
+
+  function automatic longint tally_value(tally_t tally, int event_index);
+    case (event_index)
+      EV_REQUEST: return tally.requests;
+      EV_HIT:     return tally.hits;
+      EV_WRITE:   return tally.writes;
+      EV_VICTIM:  return tally.victims;
+      default:    return tally.walks;
+    endcase
+  endfunction
+
+  task automatic check_counters(string where, logic [NUM_BANKS-1:0] banks, logic [4:0] events, bit check_foot = 1);
+    string names [5] = '{"requests", "hits", "writes", "way victims", "walks"};
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int e = 0; e < 5; e++)
+        if (banks[b] && events[e])
+          ring_expect_read(event_node(b), event_address(b, e), 32'(tally_value(scoreboard.models[b].tally, e)),
+                           $sformatf("%s: bank %0d %s", where, b, names[e]));
+    if (check_foot) begin
+      for (int p = 0; p < NUM_PORTS; p++)
+        ring_expect_read(0, 8'(8'h30 + 4 * p), 32'(scoreboard.port_accepts[p]), $sformatf("%s: port %0d requests", where, p));
+      ring_expect_read(0, 8'h40, 32'(scoreboard.binv_accepts), $sformatf("%s: back-invalidations", where));
+    end
+    counter_reads++;
+  endtask
+
+  task automatic clear_counters();
+    ring_write(0, REG_CONTROL, 32'h3);
+    scoreboard.clear_counts();
+  endtask
+
+  // RANDOM TRAFFIC
+  // Requests to one line stay on one port while any is outstanding (the home node's rule).
+  bit      traffic_on        = 0;
+  int      traffic_depth     = 3;
+  int      traffic_sets      = 16;
+  int      traffic_lows      = 16;
+  int      traffic_write_pct = 50;
+  int      traffic_reserved_pct = 0;
+  int      traffic_gap_pct   = 0;
+  bit      traffic_high_bits = 0;
+  prefix_t traffic_pool [$];
+  int      traffic_set_base  = 0;
+
+  function automatic request_item random_request();
+    int            bank   = $urandom % NUM_BANKS;
+    int            set    = (traffic_set_base + ($urandom % traffic_sets) * 7) % SETS;
+    tag_lo_t       tag_lo = tag_lo_t'(($urandom % traffic_lows) * 37);
+    prefix_t       tag_hi = traffic_pool[$urandom % traffic_pool.size()];
+    logic [2:0]    op;
+    int            port   = $urandom % NUM_PORTS;
+    request_item   item;
+    line_address_t line;
+
+    if (($urandom % 100) < traffic_write_pct)
+      op = 3'(1 + $urandom % 3);
+    else if (($urandom % 100) < traffic_reserved_pct)
+      op = 3'(4 + $urandom % 4);
+    else
+      op = OP_LOOKUP;
+    item = make_request(port, bank, set, tag_hi, tag_lo, op, $urandom % CLUSTERS, "random");
+    line = item.line();
+    if (scoreboard.line_port.exists(line))
+      item.port = scoreboard.line_port[line];
+    if (traffic_high_bits)
+      item.flit.reserved = 2'($urandom);
+    if (($urandom % 100) < traffic_gap_pct)
+      item.gap = 1 + $urandom % 4;
+    return item;
+  endfunction
+
+  initial begin : traffic_source
+    request_item item;
+    int          source_seed = 1;
+    void'($value$plusargs("seed=%d", source_seed));
+    void'($urandom(source_seed * 7919 + 1));
+    forever begin
+      @(posedge clk);
+      if (traffic_on)
+        for (int attempt = 0; attempt < 2 * NUM_PORTS; attempt++) begin
+          item = random_request();
+          if (port_queue[item.port].size() < traffic_depth)
+            send(item);
+        end
+    end
+  end
+
+  function automatic void new_pool(int size);
+    traffic_pool.delete();
+    while (traffic_pool.size() < size) begin
+      prefix_t candidate = random_prefix();
+      bit      seen      = 0;
+      foreach (traffic_pool[i])
+        if (traffic_pool[i] == candidate)
+          seen = 1;
+      if (!seen)
+        traffic_pool.push_back(candidate);
+    end
+  endfunction
+
+  // TABLE FILLS
+  // Fills one bank's prefix table with 'count' new prefixes, 'lines' lines each, in
+  // consecutive sets from 'first_set' on. One port keeps the allocations in entry order.
+  task automatic fill_table(int bank, int count, int lines, int first_set, output prefix_t prefixes [$],
+                            input prefix_t base = 21'h100000);
+    prefixes.delete();
+    for (int e = 0; e < count; e++) begin
+      prefixes.push_back(prefix_t'(base + bank * 4096 + e * 16 + 1));
+      for (int l = 0; l < lines; l++)
+        void'(send_request(bank % NUM_PORTS, bank, (first_set + e * lines + l) % SETS, prefixes[e],
+                           tag_lo_t'(e + 1), OP_READ_UNIQUE, 1 + (e % 8), "table fill"));
+    end
+    wait_idle("table fill", 4000);
+  endtask
+
+  // WORKLOAD
+  typedef struct {
+    int      bank;
+    int      set;
+    prefix_t tag_hi;
+    tag_lo_t tag_lo;
+    int      src;
+  } held_line_t;
+
+  held_line_t held [$];
+  int         workload_target = 4096;
+  prefix_t    workload_pool [$];
+
+  function automatic int port_of(int bank, int set, prefix_t tag_hi, tag_lo_t tag_lo);
+    logic [40:0] address = {tag_hi, tag_lo, set[7:0], bank[2:0]};
+    return int'((address ^ (address >> 7) ^ (address >> 17) ^ (address >> 29)) % NUM_PORTS);
+  endfunction
+
+  // A request is drawn, and the held list changes only if the port can take it
+  task automatic workload_step();
+    held_line_t  line;
+    logic [2:0]  op;
+    int          pick = -1;
+    int          port;
+    bit          write = ($urandom % 2) == 1;
+    bit          fresh = 0;
+
+    if (write && held.size() >= workload_target) begin
+      pick = $urandom % held.size();
+      line = held[pick];
+      op   = OP_EVICT;
+    end else if (!write && held.size() > 0 && ($urandom % 2)) begin
+      line = held[$urandom % held.size()];
+      op   = OP_LOOKUP;
+    end else begin
+      line.bank   = $urandom % NUM_BANKS;
+      line.set    = $urandom % SETS;
+      line.tag_lo = tag_lo_t'($urandom);
+      line.tag_hi = workload_pool[$urandom % workload_pool.size()];
+      line.src    = $urandom % CLUSTERS;
+      op          = !write ? OP_LOOKUP : ($urandom % 2) ? OP_READ_SHARED : OP_READ_UNIQUE;
+      fresh       = write;
+    end
+    port = port_of(line.bank, line.set, line.tag_hi, line.tag_lo);
+    if (port_queue[port].size() >= 4)
+      return;
+    void'(send_request(port, line.bank, line.set, line.tag_hi, line.tag_lo, op, line.src, "workload"));
+    if (pick >= 0)
+      held.delete(pick);
+    if (fresh)
+      held.push_back(line);
+  endtask
+
+  bit workload_on = 0;
+
+  initial begin : workload_source
+    int source_seed = 1;
+    void'($value$plusargs("seed=%d", source_seed));
+    void'($urandom(source_seed * 104729 + 3));
+    forever begin
+      @(posedge clk);
+      if (workload_on)
+        for (int attempt = 0; attempt < 3 * NUM_PORTS; attempt++)
+          workload_step();
+    end
+  end
+
+  task automatic measure_window(int cycles, output real rate, output longint start_cycle);
+    longint start_count    = responses_accepted;
+    longint start_full     = all_ports_valid_cycles;
+    longint start_requests = requests_accepted;
+    longint start_writes   = writes_accepted;
+    real    write_share;
+    start_cycle = cycle;
+    wait_cycles(cycles);
+    rate        = real'(responses_accepted - start_count) / real'(cycles);
+    write_share = real'(writes_accepted - start_writes) / real'(requests_accepted - start_requests);
+    note($sformatf("window of %0d cycles: %0d requests, %0.1f%% writing", cycles,
+                   requests_accepted - start_requests, 100.0 * write_share));
+    if (write_share < 0.45 || write_share > 0.55)
+      fail($sformatf("%0.1f%% of the requests in the window write, not half", 100.0 * write_share));
+    if (all_ports_valid_cycles - start_full < cycles - cycles / 100)
+      fail($sformatf("every request port had a request valid in only %0d of %0d cycles of the window",
+                     all_ports_valid_cycles - start_full, cycles));
+  endtask
+
+  task automatic test_workload();
+    real    rate;
+    real    wide_rate;
+    longint start_cycle;
+    int     waited = 0;
+
+    max_cycles = 60000;
+    set_all_ready(READY_HIGH);
+    workload_pool.delete();
+    new_pool(PREFIX_ENTRIES - 1);
+    workload_pool = traffic_pool;
+    workload_on   = 1;
+
+    // warm-up to the footprint
+    while (held.size() < workload_target && waited < 20000) begin
+      @(posedge clk);
+      waited++;
+    end
+    wait_cycles(500);
+    note($sformatf("workload warm: %0d lines tracked by the model, %0d held by the generator", scoreboard.tracked_lines(), held.size()));
+
+    measure_window(5000, rate, start_cycle);
+    $display("FIGURE workload_window_start_ns %0.1f", real'(start_cycle) * clk_period_ns);
+    $display("FIGURE workload_window_end_ns %0.1f", real'(cycle) * clk_period_ns);
+    $display("prefix pool size %0d", workload_pool.size());
+    $display("FIGURE lookups_per_cycle %0.3f", rate);
+    note($sformatf("footprint %0d lines of %0d, %0d way victims so far", scoreboard.tracked_lines(),
+                   NUM_BANKS * SETS * WAYS, scoreboard.victims_seen));
+    require(scoreboard.tracked_lines() < NUM_BANKS * SETS * WAYS / 2, "footprint under half the capacity");
+    require(scoreboard.total_walks() == 0, "no prefix walk with a pool below PREFIX_ENTRIES");
+    if (rate < 2.5)
+      fail($sformatf("lookups per cycle %0.3f below the specification's 2.5", rate));
+
+    // a pool above the table size: the cost of walks, recorded only
+    for (int k = 0; k < PREFIX_ENTRIES / 2; k++)
+      workload_pool.push_back(prefix_t'(workload_pool[k] ^ 21'h15_5555));
+    wait_cycles(1500);
+    measure_window(3000, wide_rate, start_cycle);
+    $display("prefix pool size %0d (above PREFIX_ENTRIES = %0d)", workload_pool.size(), PREFIX_ENTRIES);
+    $display("FIGURE lookups_per_cycle_wide_pool %0.3f", wide_rate);
+    note($sformatf("%0d walks so far", scoreboard.total_walks()));
+    require(scoreboard.total_walks() > 0, "prefix walks with a pool above PREFIX_ENTRIES");
+
+    workload_on = 0;
+    wait_idle("workload drain", 40000);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int          worst [NUM_BANKS];
+    int          latency;
+    int          overall = 0;
+    request_item item;
+    prefix_t     prefixes [$];
+
+    max_cycles = 40000;
+    set_all_ready(READY_HIGH);
+    foreach (worst[b])
+      worst[b] = 0;
+
+    // one request at a time, every opcode to every bank, every port
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int op = 0; op < 8; op++) begin
+        item = send_request((b + op) % NUM_PORTS, b, 16 * (op % 4) + b, prefix_t'(21'h0ABCD + b), tag_lo_t'(op % 4),
+                            3'(op), op, "latency");
+        wait_answered(item);
+        wait_idle("latency");
+        latency = int'(item.present_cycle - item.accept_cycle);
+        if (latency > worst[b])
+          worst[b] = latency;
+      end
+
+    // a full table: the allocating request is answered before its walk
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      fill_table(b, PREFIX_ENTRIES - scoreboard.models[b].live_prefixes(), 1, 100, prefixes);
+      item = send_request(b % NUM_PORTS, b, 250, prefix_t'(21'h1F0000 + b), 9'd5, OP_READ_SHARED, 3, "full table");
+      wait_answered(item);
+      latency = int'(item.present_cycle - item.accept_cycle);
+      $display("bank %0d full-table allocation answered after %0d cycles", b, latency);
+      if (latency > 12)
+        fail($sformatf("DR-6: bank %0d full-table allocation answered after %0d cycles", b, latency));
+      if (latency > worst[b])
+        worst[b] = latency;
+      wait_idle("latency walk", 20000);
+      require(scoreboard.models[b].walks_started == 1, $sformatf("a walk in bank %0d", b));
+    end
+
+    foreach (worst[b]) begin
+      $display("bank %0d latency %0d cycles", b, worst[b]);
+      if (worst[b] > overall)
+        overall = worst[b];
+      if (worst[b] > 12)
+        fail($sformatf("bank %0d latency %0d cycles, the specification allows 12", b, worst[b]));
+      require(worst[b] > 0, $sformatf("a response from bank %0d", b));
+    end
+    $display("FIGURE max_bank_latency_cycles %0d", overall);
+  endtask
+
+  // HAZARDS
+  // A write and a following request on one set, back to back, from one port or two.
+  // Every pair is followed by lookups and evictions that expose the rows it left.
+  typedef struct {
+    logic [2:0] write_op;
+    logic [2:0] other_op;
+    bit         same_line;
+    bit         two_ports;
+    int         prefill;      // 0 empty set, 1 both lines held, 2 full set without the first line
+  } hazard_case_t;
+
+  task automatic hazard_prepare(int bank, int set, prefix_t tag_hi, int prefill);
+    if (prefill >= 1) begin
+      void'(send_request(0, bank, set, tag_hi, 9'd2, OP_READ_SHARED, 2, "prefill"));
+      void'(send_request(0, bank, set, tag_hi, 9'd2, OP_READ_SHARED, 6, "prefill"));
+    end
+    if (prefill == 1) begin
+      void'(send_request(1, bank, set, tag_hi, 9'd1, OP_READ_SHARED, 1, "prefill"));
+      void'(send_request(1, bank, set, tag_hi, 9'd1, OP_READ_SHARED, 2, "prefill"));
+    end
+    if (prefill == 2)
+      for (int k = 0; k < WAYS - 1; k++)
+        void'(send_request(2, bank, set, tag_hi, tag_lo_t'(100 + k), OP_READ_SHARED, k, "prefill"));
+  endtask
+
+  function automatic void hazard_pair(hazard_case_t hazard, int bank, int set, prefix_t tag_hi,
+                                      int write_port, int other_port);
+    tag_lo_t     other_lo  = hazard.same_line ? 9'd1 : 9'd2;
+    int          other_src = hazard.other_op == OP_EVICT ? 2 : 5;
+    void'(send_request(write_port, bank, set, tag_hi, 9'd1, hazard.write_op, 1, "hazard write"));
+    void'(send_request(other_port, bank, set, tag_hi, other_lo, hazard.other_op, other_src, "hazard follower"));
+  endfunction
+
+  task automatic hazard_probe(int bank, int set, prefix_t tag_hi);
+    for (int lo = 1; lo <= 2; lo++)
+      void'(send_request(3, bank, set, tag_hi, tag_lo_t'(lo), OP_LOOKUP, 0, "probe"));
+    for (int lo = 1; lo <= 2; lo++)
+      foreach (probe_sources[k])
+        void'(send_request(3, bank, set, tag_hi, tag_lo_t'(lo), OP_EVICT, probe_sources[k], "probe evict"));
+    for (int lo = 1; lo <= 2; lo++)
+      void'(send_request(3, bank, set, tag_hi, tag_lo_t'(lo), OP_LOOKUP, 0, "probe"));
+  endtask
+
+  task automatic test_hazards();
+    hazard_case_t cases [$];
+    hazard_case_t hazard;
+    hazard_case_t wave [$];
+    int           wave_banks [$];
+    int           wave_sets [$];
+    prefix_t      wave_prefixes [$];
+    int           slot;
+    int           bank;
+    logic [2:0]   write_ops [3] = '{OP_READ_SHARED, OP_READ_UNIQUE, OP_EVICT};
+    prefix_t      prefixes [$];
+
+    max_cycles = 80000;
+    set_all_ready(READY_HIGH);
+    for (int two = 0; two < 2; two++)
+      foreach (write_ops[w])
+        for (int other = 0; other < 8; other++)
+          for (int same = 0; same < 2; same++)
+            for (int prefill = 0; prefill < 3; prefill++) begin
+              hazard.write_op  = write_ops[w];
+              hazard.other_op  = 3'(other);
+              hazard.same_line = same;
+              hazard.two_ports = two;
+              hazard.prefill   = prefill;
+              cases.push_back(hazard);
+            end
+
+    // Every pair has a bank of its own. From one port, two pairs share each port
+    // one after the other; from two ports, the two requests of a pair reach the
+    // heads of their ports in the same cycle.
+    slot = 0;
+    while (slot < cases.size()) begin
+      wave.delete();
+      wave_banks.delete();
+      wave_sets.delete();
+      wave_prefixes.delete();
+      while (slot < cases.size() && wave.size() < (cases[slot].two_ports ? 4 : 8) &&
+             (wave.size() == 0 || wave[0].two_ports == cases[slot].two_ports))
+        wave.push_back(cases[slot++]);
+      foreach (wave[k]) begin
+        bank = wave[0].two_ports ? 2 * k + $urandom % 2 : k;
+        wave_banks.push_back(bank);
+        wave_sets.push_back($urandom % SETS);
+        wave_prefixes.push_back(prefix_t'(21'h0D0000 + bank * 16 + $urandom % 4));
+        hazard_prepare(bank, wave_sets[k], wave_prefixes[k], wave[k].prefill);
+      end
+      wait_idle("hazard prepare");
+      foreach (wave[k])
+        if (wave[k].two_ports)
+          hazard_pair(wave[k], wave_banks[k], wave_sets[k], wave_prefixes[k], two_port_write[k], two_port_other[k]);
+        else
+          hazard_pair(wave[k], wave_banks[k], wave_sets[k], wave_prefixes[k], k % NUM_PORTS, k % NUM_PORTS);
+      wait_idle("hazard pair");
+      foreach (wave[k])
+        hazard_probe(wave_banks[k], wave_sets[k], wave_prefixes[k]);
+      wait_idle("hazard probe");
+      hazard_pairs += wave.size();
+    end
+    require(hazard_pairs == cases.size(), "every hazard pair");
+    require(scoreboard.victims_seen > 0, "way victims in the hazard pairs");
+
+    // a drifted reference count would make the table look full too early
+    for (int b = 0; b < NUM_BANKS; b++)
+      fill_table(b, PREFIX_ENTRIES - scoreboard.models[b].live_prefixes(), 1, 0, prefixes, prefix_t'(21'h0C0000));
+    wait_idle("hazard table fill");
+    check_counters("after the hazard pairs", '1, 5'b10000, 0);
+    check_counters("after the hazard pairs", 8'h01 << ($urandom % NUM_BANKS), ALL_EVENTS, 1);
+  endtask
+
+  // BACK-INVALIDATION HOLD
+  task automatic fill_set(int bank, int set, prefix_t tag_hi, int first_lo, int count);
+    for (int k = 0; k < count; k++)
+      void'(send_request(k % NUM_PORTS, bank, set, tag_hi, tag_lo_t'(first_lo + k), OP_READ_UNIQUE, 1 + k % 8, "set fill"));
+  endtask
+
+  task automatic test_binv_hold();
+    bit          seen;
+    binv_flit_t  victim;
+    request_item filler;
+    request_item again;
+    request_item neighbour;
+    request_item stuck;
+    longint      accept_cycle;
+    longint      offers_before;
+    prefix_t     tag_hi;
+
+    max_cycles = 60000;
+    set_all_ready(READY_HIGH);
+
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      tag_hi = prefix_t'(21'h0A0000 + b);
+
+      // DR-2: a victim held at the port, then a request for it on another port
+      fill_set(b, 17, tag_hi, 1, WAYS);
+      wait_idle("binv hold fill");
+      binv_mode = READY_LOW;
+      filler = send_request(0, b, 17, tag_hi, 9'd100, OP_READ_SHARED, 9, "filler");
+      wait_answered(filler);
+      wait_binv_valid(200, seen);
+      if (!seen) begin
+        fail($sformatf("bank %0d: no back-invalidation after a fill of a full set", b));
+        binv_mode = READY_HIGH;
+        wait_idle("binv hold");
+        continue;
+      end
+      victim = binv_flit_t'(binv_flit);
+      if (victim.bank != b || victim.set != 17 || victim.cause != 0)
+        fail($sformatf("bank %0d: victim message names bank %0d set %0d cause %0d", b, victim.bank, victim.set, victim.cause));
+      again     = send_request(1, b, victim.set, victim.tag_hi, victim.tag_lo, OP_READ_UNIQUE, 3, "victim again");
+      neighbour = send_request(2, b, 17, tag_hi, 9'd100, OP_LOOKUP, 0, "same set");
+      wait_cycles(80);
+      if (again.answered || neighbour.answered)
+        fail($sformatf("DR-2: bank %0d answered a request to the victim's set while its back-invalidation was held", b));
+      binv_mode = READY_HIGH;
+      accept_cycle = cycle;
+      wait_answered(again);
+      if (again.answered) begin
+        if (again.response.hit)
+          fail($sformatf("bank %0d: the victim line still hits after its back-invalidation", b));
+        if (again.present_cycle <= accept_cycle)
+          fail("DR-2: response for the victim before its back-invalidation was accepted");
+      end
+      wait_idle("binv hold");
+      held_checks++;
+
+      // a back-invalidation never overtakes an earlier response of its bank
+      fill_set(b, 40, tag_hi, 1, WAYS);
+      fill_set(b, 41, tag_hi, 1, WAYS);
+      wait_idle("binv order fill");
+      rsp_mode[0] = READY_LOW;
+      offers_before = binv_offers;
+      stuck = send_request(0, b, 40, tag_hi, 9'd200, OP_READ_SHARED, 4, "fill, response held");
+      wait_cycles(60);
+      if (!stuck.answered)
+        fail($sformatf("bank %0d: no response presented on port 0", b));
+      if (binv_offers != offers_before)
+        fail($sformatf("bank %0d: back-invalidation offered while the response before it was held on port 0", b));
+      rsp_mode[0] = READY_HIGH;
+      wait_binv_valid(100, seen);
+      require(seen, $sformatf("bank %0d: a victim after the held response", b));
+      wait_idle("binv order");
+
+      rsp_mode[0] = READY_LOW;
+      stuck  = send_request(0, b, 90, tag_hi, 9'd7, OP_LOOKUP, 4, "lookup, response held");
+      wait_cycles(4);
+      offers_before = binv_offers;
+      filler = send_request(1, b, 41, tag_hi, 9'd201, OP_READ_UNIQUE, 5, "fill behind it");
+      wait_answered(filler);
+      wait_cycles(60);
+      if (binv_offers != offers_before)
+        fail($sformatf("bank %0d: back-invalidation offered while an earlier response was held on port 0", b));
+      rsp_mode[0] = READY_HIGH;
+      wait_binv_valid(100, seen);
+      require(seen, $sformatf("bank %0d: a victim after the held lookup", b));
+      wait_idle("binv order");
+      order_checks++;
+    end
+    require(held_checks == NUM_BANKS, "a held victim in every bank");
+    require(order_checks == NUM_BANKS, "a victim behind a held response in every bank");
+    require(scoreboard.held_responses_checked > 0, "responses checked against held back-invalidations");
+  endtask
+
+  // WALK
+  task automatic test_walk();
+    prefix_t     prefixes [$];
+    prefix_t     others [$];
+    request_item item;
+    request_item probe;
+    bit          seen;
+    binv_flit_t  message;
+    int          latency;
+
+    max_cycles = 90000;
+    set_all_ready(READY_HIGH);
+
+    // DR-8: the last line of entry 17 leaves while an allocation finds the table full
+    fill_table(1, PREFIX_ENTRIES, 1, 0, prefixes);
+    void'(send_request(0, 1, 17, prefixes[17], tag_lo_t'(18), OP_EVICT, 1 + 17 % 8, "last line of entry 17"));
+    void'(send_request(0, 1, 150, prefix_t'(21'h1E0001), 9'd3, OP_READ_SHARED, 2, "allocation behind it"));
+    wait_idle("DR-8 first");
+    void'(send_request(0, 1, 30, prefixes[30], tag_lo_t'(31), OP_EVICT, 1 + 30 % 8, "last line of entry 30"));
+    void'(send_request(0, 1, 151, prefix_t'(21'h1E0002), 9'd3, OP_LOOKUP, 2, "lookup between"));
+    void'(send_request(0, 1, 152, prefix_t'(21'h1E0003), 9'd3, OP_READ_UNIQUE, 2, "allocation behind it"));
+    wait_idle("DR-8 second");
+    void'(send_request(1, 1, 40, prefixes[40], tag_lo_t'(41), OP_EVICT, 1 + 40 % 8, "last line of entry 40"));
+    void'(send_request(2, 1, 153, prefix_t'(21'h1E0004), 9'd3, OP_READ_SHARED, 2, "allocation on another port"));
+    wait_idle("DR-8 third");
+    require(scoreboard.models[1].walks_started == 0, "no walk in bank 1");
+
+    // DR-6: bank 2, two lines per entry, so entry 0 loses on the tie
+    fill_table(2, PREFIX_ENTRIES, 2, 0, prefixes);
+    binv_mode = READY_LOW;
+    item = send_request(0, 2, 200, prefix_t'(21'h1D0001), 9'd1, OP_READ_SHARED, 3, "walk trigger");
+    wait_answered(item);
+    latency = int'(item.present_cycle - item.accept_cycle);
+    if (latency > 12)
+      fail($sformatf("DR-6: allocation with a full table answered after %0d cycles", latency));
+    wait_binv_valid(2000, seen);
+    require(seen, "a walk message in bank 2");
+    message = binv_flit_t'(binv_flit);
+    if (message.cause != 1 || message.tag_hi != prefixes[0])
+      fail($sformatf("bank 2 walk message cause %0d prefix %06h, expected the prefix of entry 0 %06h",
+                     message.cause, message.tag_hi, prefixes[0]));
+
+    // DR-2 after a walk: its other line is asked for while the messages are held
+    probe = send_request(2, 2, 1, prefixes[0], tag_lo_t'(1), OP_LOOKUP, 0, "walked line");
+    wait_cycles(150);
+    if (probe.answered)
+      fail("DR-2: a walked line answered while its back-invalidation was held");
+    binv_mode    = READY_RANDOM;
+    binv_percent = 30;
+    wait_answered(probe, 4000);
+    if (probe.answered && probe.response.hit)
+      fail("a walked line still hits");
+    wait_idle("walk one", 20000);
+
+    // the new entry 0 has the only count of one, so it goes next
+    item = send_request(1, 2, 201, prefix_t'(21'h1D0002), 9'd1, OP_READ_UNIQUE, 3, "second walk trigger");
+    wait_idle("walk two", 20000);
+
+    // lowest count at a higher index: entry 40 keeps one line, entry 0 gets a second
+    void'(send_request(1, 2, 202, prefix_t'(21'h1D0002), 9'd2, OP_READ_SHARED, 4, "second line of entry 0"));
+    void'(send_request(1, 2, 80, prefixes[40], tag_lo_t'(41), OP_EVICT, 1 + 40 % 8, "entry 40 down to one"));
+    wait_idle("walk three setup");
+    void'(send_request(3, 2, 203, prefix_t'(21'h1D0003), 9'd1, OP_READ_SHARED, 5, "third walk trigger"));
+    wait_idle("walk three", 20000);
+    require(scoreboard.models[2].walks_started == 3, "three walks in bank 2");
+
+    // bank 0: the waiting request's set is full, so its fill takes a way victim after the walk
+    for (int e = 0; e < PREFIX_ENTRIES; e++) begin
+      prefix_t p = prefix_t'(21'h0E0000 + e * 8);
+      others.push_back(p);
+      if (e < WAYS) begin
+        void'(send_request(0, 0, 7, p, tag_lo_t'(e), OP_READ_UNIQUE, e, "full set"));
+        void'(send_request(0, 0, 20 + e, p, tag_lo_t'(e), OP_READ_UNIQUE, e, "second line"));
+      end else if (e == WAYS) begin
+        void'(send_request(0, 0, 60, p, tag_lo_t'(e), OP_READ_UNIQUE, 1, "single line"));
+      end else begin
+        void'(send_request(0, 0, 64 + e, p, tag_lo_t'(e), OP_READ_UNIQUE, 2, "two lines"));
+        void'(send_request(0, 0, 128 + e, p, tag_lo_t'(e), OP_READ_UNIQUE, 2, "two lines"));
+      end
+    end
+    wait_idle("bank 0 table");
+    void'(send_request(0, 0, 7, prefix_t'(21'h1C0000), 9'd300, OP_READ_SHARED, 9, "walk, then a way victim"));
+    wait_idle("bank 0 walk", 20000);
+
+    // banks 3 to 7 walk at once under back-invalidation backpressure
+    for (int b = 3; b < NUM_BANKS; b++)
+      fill_table(b, PREFIX_ENTRIES, 1, 0, prefixes);
+    binv_mode    = READY_RANDOM;
+    binv_percent = 20;
+    for (int b = 3; b < NUM_BANKS; b++)
+      void'(send_request(b % NUM_PORTS, b, 220, prefix_t'(21'h1B0000 + b), 9'd1, OP_READ_UNIQUE, 3, "parallel walk"));
+    wait_idle("parallel walks", 30000);
+    binv_mode = READY_HIGH;
+
+    for (int b = 3; b < NUM_BANKS; b++)
+      require(scoreboard.models[b].walks_started == 1, $sformatf("a walk in bank %0d", b));
+    require(scoreboard.models[0].walks_started == 1 && scoreboard.models[0].tally.victims == 1,
+            "a walk followed by a way victim in bank 0");
+    check_counters("walk", '1, 5'b10000, 0);
+    check_counters("walk", 8'h05, 5'b01000, 1);
+  endtask
+
+  // CORE RESET IN TRAFFIC
+  task automatic test_reset();
+    int          widths [4] = '{1, 2, 3, 20};
+    longint      accepts_before;
+    prefix_t     prefixes [$];
+
+    max_cycles = 60000;
+    new_pool(24);
+    traffic_sets      = 2;
+    traffic_lows      = 12;
+    traffic_depth     = 2;
+    traffic_on        = 1;
+    set_all_ready(READY_RANDOM, 50);
+    wait_cycles(400);
+
+    foreach (widths[w]) begin
+      // full queues: responses, or back-invalidations, stall for a while before the pulse
+      if (w == 3) begin
+        set_all_ready(READY_HIGH);
+        binv_mode = READY_LOW;
+      end else if (w % 2 == 0) begin
+        set_all_ready(READY_LOW);
+      end
+      wait_cycles(40 + $urandom % 40);
+      accepts_before = opening_accepts;
+      core_reset_pulse(widths[w]);
+      note($sformatf("rst_n pulse of %0d cycles", widths[w]));
+      set_all_ready(READY_RANDOM, 50);
+      if (w == 2) begin
+        // a reset during the clear starts the clear again
+        wait_cycles(100);
+        core_reset_pulse(2);
+        note("rst_n pulse of 2 cycles during the clear");
+      end
+      wait_ports_open();
+      @(posedge clk);
+      if (opening_accepts == accepts_before)
+        fail($sformatf("no request accepted in the first cycle after the %0d-cycle reset", widths[w]));
+      wait_cycles(300);
+    end
+    traffic_on = 0;
+    set_all_ready(READY_HIGH);
+    wait_idle("reset drain", 20000);
+    foreach (opening_items[i])
+      if (!opening_items[i].answered)
+        fail($sformatf("request accepted at the end of the clear not answered: %s", opening_items[i].describe()));
+    require(opening_items.size() >= 4, "requests accepted in the first cycle of every reset");
+    require(reset_edges_with_request >= 28, "requests presented at every edge with rst_n low");
+    require(responses_at_reset > 0, "a response valid at a reset edge");
+    require(binvs_at_reset > 0, "a back-invalidation valid at a reset edge");
+
+    // no prefix entry or counter survives the reset: 64 new prefixes fit in every bank
+    core_reset_pulse(5);
+    wait_ports_open();
+    for (int b = 0; b < NUM_BANKS; b++)
+      fill_table(b, PREFIX_ENTRIES, 1, 3, prefixes, prefix_t'(21'h050000));
+    wait_idle("reset table fill");
+    check_counters("after reset", '1, 5'b10001, 1);
+  endtask
+
+  // RING
+  task automatic ring_traffic(int count, int bank_for_victims);
+    prefix_t tag_hi = prefix_t'(21'h033000 + $urandom % 1024);
+    for (int k = 0; k < count; k++)
+      void'(send_request(k % NUM_PORTS, k % NUM_BANKS, 5 + (k / 8) % 3, tag_hi, tag_lo_t'(k % 5),
+                         3'(k % 4), k % CLUSTERS, "ring traffic"));
+    fill_set(bank_for_victims, 99, tag_hi, 400, WAYS + 2);
+    wait_idle("ring traffic");
+  endtask
+
+  task automatic test_ring();
+    logic [31:0] value;
+    int          status;
+    bit          replied;
+    ring_frame_t frame;
+    ring_frame_t reply;
+    int          waited;
+    bit          seen;
+
+    max_cycles = 80000;
+    set_all_ready(READY_HIGH);
+    @(posedge ring_clk);
+
+    // registers of the foot node
+    ring_expect_read(0, REG_ID, ID_VALUE, "ID");
+    ring_expect_read(0, REG_CONTROL, 32'h1, "CONTROL after reset");
+    ring_expect_read(0, REG_SCRATCH, 32'h0, "SCRATCH after reset");
+    ring_write(0, REG_SCRATCH, 32'hA5C3_1234);
+    ring_expect_read(0, REG_SCRATCH, 32'hA5C3_1234, "SCRATCH");
+    ring_write(0, REG_ID, 32'h0);
+    ring_expect_read(0, REG_ID, ID_VALUE, "ID after a write");
+    ring_access(0, 0, 8'h0C, 32'd0, status, value, replied);
+    if (!replied || status != 2 || value !== 32'd0)
+      fail($sformatf("read of an unknown foot address: status %0d data %0h", status, value));
+    ring_access(1, 0, 8'h7C, 32'h1234, status, value, replied);
+    if (!replied || status != 2)
+      fail($sformatf("write of an unknown foot address: status %0d", status));
+    for (int n = 1; n <= 4; n++) begin
+      ring_access(0, n, 8'h18, 32'd0, status, value, replied);
+      if (!replied || status != 2 || value !== 32'd0)
+        fail($sformatf("read of event 6 at node %0d: status %0d data %0h", n, status, value));
+      ring_access(0, n, 8'h40, 32'd0, status, value, replied);
+      if (!replied || status != 2)
+        fail($sformatf("read of a third bank at node %0d: status %0d", n, status));
+    end
+
+    // a frame for a node that does not exist comes back unchanged
+    @(posedge ring_clk);
+    for (int node = 5; node < 8; node++) begin
+      ring_command(frame, node % 2, node, 8'h04, 32'hCAFE_0001 + node);
+      ring_frames.delete();
+      ring_expect = 1;
+      ring_send(frame);
+      waited = 0;
+      while (ring_frames.size() == 0 && waited < 100) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      if (ring_frames.size() == 0)
+        fail($sformatf("a frame for node %0d did not come back", node));
+      else begin
+        reply = ring_frames.pop_front();
+        if (reply != frame)
+          fail($sformatf("a frame for node %0d came back changed", node));
+        if (ring_frame_start - (ring_last_byte - 5) != 5)
+          fail($sformatf("a frame for node %0d took %0d ring_clk cycles through the ring, the specification says 5",
+                         node, ring_frame_start - (ring_last_byte - 5)));
+      end
+      @(posedge ring_clk);
+      ring_expect = 0;
+    end
+
+    // unaligned and unknown addresses, and the bits of CONTROL that read 0
+    ring_access(0, 0, 8'h05, 32'd0, status, value, replied);
+    if (!replied || status != 2 || value !== 32'd0)
+      fail($sformatf("read of unaligned foot address 05: status %0d data %0h", status, value));
+    ring_access(0, 1, 8'h02, 32'd0, status, value, replied);
+    if (!replied || status != 2 || value !== 32'd0)
+      fail($sformatf("read of unaligned node 1 address 02: status %0d data %0h", status, value));
+    ring_access(1, 0, 8'h44, 32'h5, status, value, replied);
+    if (!replied || status != 2 || value !== 32'd0)
+      fail($sformatf("write of foot address 44: status %0d data %0h", status, value));
+    ring_write(0, REG_CONTROL, 32'hFFFF_FFFD);
+    ring_expect_read(0, REG_CONTROL, 32'h1, "CONTROL after writing ones to bits 31 to 2");
+    ring_write(0, 8'h30, 32'h1234);
+    ring_expect_read(0, 8'h30, 32'd0, "a counter after a write");
+
+    // counters against known traffic
+    ring_traffic(64, 3);
+    check_counters("first traffic", 8'hC3, ALL_EVENTS, 1);
+    ring_write(0, REG_CONTROL, 32'h0);
+    ring_expect_read(0, REG_CONTROL, 32'h0, "CONTROL disabled");
+    foreach (saved_tally[b])
+      saved_tally[b] = scoreboard.models[b].tally;
+    saved_ports = scoreboard.port_accepts;
+    saved_binv  = scoreboard.binv_accepts;
+    ring_traffic(32, 4);
+    foreach (saved_tally[b])
+      scoreboard.models[b].tally = saved_tally[b];
+    scoreboard.port_accepts = saved_ports;
+    scoreboard.binv_accepts = saved_binv;
+    check_counters("traffic while counters are disabled", 8'h81, 5'b00011, 1);
+    ring_write(0, REG_CONTROL, 32'h1);
+    clear_counters();
+    ring_expect_read(0, REG_CONTROL, 32'h1, "CONTROL after a clear");
+    check_counters("after a clear", 8'h18, 5'b00101, 1);
+    ring_traffic(40, 5);
+    ring_reset_pulse(3);
+    check_counters("second traffic, then a ring reset", 8'h20, ALL_EVENTS, 1);
+
+    // a full foot buffer is counted
+    clear_counters();
+    rsp_mode[0] = READY_LOW;
+    for (int k = 0; k < 12; k++)
+      void'(send_request(0, 5, 30 + k, prefix_t'(21'h044000), 9'd3, OP_LOOKUP, 1, "buffer fill"));
+    wait_cycles(200);
+    rsp_mode[0] = READY_HIGH;
+    wait_idle("buffer fill");
+    ring_read(0, 8'h10 + 4 * 5, value);
+    if (value == 0)
+      fail("bank 5 foot buffer full cycles not counted while port 0 was held");
+    ring_expect_read(0, 8'h10 + 4 * 2, 32'd0, "bank 2 foot buffer full cycles");
+
+    // DR-4: ring reset alone after one transfer, after two, and in mid-handshake
+    ring_write(0, REG_SCRATCH, 32'h1111_0001);
+    ring_reset_then_check(32'h1111_0001, "ring reset after one transfer");
+    ring_write(0, REG_SCRATCH, 32'h2222_0002);
+    ring_expect_read(0, REG_SCRATCH, 32'h2222_0002, "SCRATCH");
+    ring_write(0, REG_CONTROL, 32'h0);
+    ring_reset_then_check(32'h2222_0002, "ring reset after two transfers");
+    ring_expect_read(0, REG_CONTROL, 32'h0, "CONTROL after a ring reset");
+    ring_write(0, REG_CONTROL, 32'h1);
+
+    // reset while the crossing runs: the write may or may not land, never with reset data
+    for (int delay = 0; delay < 8; delay += 2) begin
+      ring_command(frame, 1, 0, REG_SCRATCH, 32'h3333_0000 + delay);
+      ring_expect = 1;
+      ring_send(frame);
+      repeat (delay) @(posedge ring_clk);
+      cut_by_ring_reset(3);
+      ring_read(0, REG_SCRATCH, value);
+      if (value !== 32'h3333_0000 + delay && value !== last_scratch)
+        fail($sformatf("SCRATCH %0h after a ring reset in mid-handshake, expected %0h or %0h", value, last_scratch, 32'h3333_0000 + delay));
+      landed_writes += value === 32'h3333_0000 + delay;
+      last_scratch = value;
+    end
+    note($sformatf("%0d of 4 writes cut by a ring reset took effect", landed_writes));
+
+    // a command sent while ring_rst_n is low is ignored
+    ring_command(frame, 1, 0, REG_SCRATCH, 32'h9999_0009);
+    ring_send_in_reset = 1;
+    ring_reset_left    = 10;
+    @(posedge ring_clk);
+    for (int k = 0; k < 6; k++)
+      ring_tx.push_back(frame[k]);
+    while (ring_reset_left > 0)
+      @(posedge ring_clk);
+    ring_send_in_reset = 0;
+    ring_tx.delete();
+    repeat (60) @(posedge ring_clk);
+    ring_expect_read(0, REG_SCRATCH, last_scratch, "SCRATCH after a command sent during a ring reset");
+
+    // reset while a command is being received, and while a reply is being sent
+    ring_command(frame, 1, 0, REG_SCRATCH, 32'h4444_0004);
+    ring_expect = 1;
+    ring_send(frame, 3);
+    cut_by_ring_reset(3);
+    repeat (40) @(posedge ring_clk);
+    ring_expect_read(0, REG_SCRATCH, last_scratch, "SCRATCH after a ring reset in mid-command");
+    ring_command(frame, 0, 0, REG_ID, 32'd0);
+    ring_frames.delete();
+    ring_expect = 1;
+    ring_send(frame);
+    waited = 0;
+    while (ring_out_valid !== 1'b1 && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    require(ring_out_valid === 1'b1, "a reply to cut");
+    @(posedge ring_clk);
+    ring_reset_left = 3;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_expect = 0;
+    ring_frames.delete();
+    // queued during the reset, so its first byte goes in the first cycle after it
+    ring_expect_read(0, REG_ID, ID_VALUE, "ID in the first cycle after a ring reset");
+    repeat (60) @(posedge ring_clk);
+
+    // DR-4: core reset alone after one transfer and after two
+    ring_write(0, REG_SCRATCH, 32'h5555_0005);
+    core_reset_then_check("core reset after one transfer");
+    ring_write(0, REG_SCRATCH, 32'h6666_0006);
+    ring_write(0, REG_CONTROL, 32'h0);
+    core_reset_then_check("core reset after two transfers");
+
+    // core reset in mid-handshake: aborted, no effect, zero data
+    aborted_access(1, 0, REG_SCRATCH, 32'h7777_0007);
+    ring_expect_read(0, REG_SCRATCH, 32'd0, "SCRATCH after an aborted write");
+    aborted_access(0, 1, event_address(0, EV_REQUEST), 32'd0);
+    aborted_access(1, 0, REG_CONTROL, 32'h0);
+    ring_expect_read(0, REG_CONTROL, 32'h1, "CONTROL after an aborted write");
+
+    // a short core reset near the handshake: done or aborted, and consistent
+    for (int delay = 0; delay < 8; delay += 2) begin
+      ring_write(0, REG_SCRATCH, 32'd0);
+      ring_command(frame, 1, 0, REG_SCRATCH, 32'h8888_0000 + delay);
+      ring_frames.delete();
+      ring_expect = 1;
+      ring_send(frame);
+      repeat (delay) @(posedge ring_clk);
+      core_reset_pulse(1 + delay % 3);
+      waited = 0;
+      while (ring_frames.size() == 0 && waited < 400) begin
+        @(posedge ring_clk);
+        waited++;
+      end
+      @(posedge ring_clk);
+      ring_expect = 0;
+      if (ring_frames.size() == 0) begin
+        fail("no reply to a write near a short core reset");
+        continue;
+      end
+      reply = ring_frames.pop_front();
+      ring_read(0, REG_SCRATCH, value);
+      if (reply[0][2:0] == 3'd1 && value !== 32'd0)
+        fail($sformatf("aborted write left SCRATCH %0h", value));
+      if (reply[0][2:0] == 3'd0 && value !== 32'd0 && value !== 32'h8888_0000 + delay)
+        fail($sformatf("SCRATCH %0h after a write near a core reset", value));
+      if (reply[0][2:0] > 3'd1)
+        fail($sformatf("status %0d for a write near a core reset", reply[0][2:0]));
+      aborted_writes += reply[0][2:0] == 3'd1;
+    end
+    note($sformatf("%0d of 4 writes near a short core reset were aborted", aborted_writes));
+
+    // traffic still flows after the ring and core resets
+    wait_ports_open();
+    ring_traffic(24, 6);
+    require(ring_replies > 40, "ring replies");
+    require(aborted_checks == 3, "accesses aborted by a core reset");
+    note($sformatf("slowest reply started %0d ring_clk cycles after the command's last byte", ring_worst_reply));
+  endtask
+
+  // A ring reset that cuts an access: the reply, if it had started, stops
+  task automatic cut_by_ring_reset(int edges);
+    ring_reset_left = edges;
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+    ring_expect = 0;
+    while (ring_reset_left > 0 || ring_rst_n !== 1'b1)
+      @(posedge ring_clk);
+    ring_frames.delete();
+  endtask
+
+  // The request reaches the core side while it is in reset, so the access must be
+  // aborted with zero data. The reset covers the command and the crossing.
+  task automatic aborted_access(bit write, int node, logic [7:0] address, logic [31:0] data);
+    ring_frame_t frame;
+    ring_frame_t reply;
+    int          waited = 0;
+    ring_command(frame, write, node, address, data);
+    ring_frames.delete();
+    ring_expect = 1;
+    core_reset_left = 400;
+    ring_send(frame);
+    while (core_reset_left > 0 || rst_n !== 1'b1)
+      @(posedge clk);
+    while (ring_frames.size() == 0 && waited < 400) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    if (ring_frames.size() == 0)
+      fail($sformatf("no reply to a %s of node %0d that met a core reset", write ? "write" : "read", node));
+    else begin
+      reply = ring_frames.pop_front();
+      if (reply[0] !== {write, node[2:0], 4'b1001} || reply[1] !== address || {reply[5], reply[4], reply[3], reply[2]} !== 32'd0)
+        fail($sformatf("%s of node %0d address %02h that met a core reset: reply %02h %02h data %02h%02h%02h%02h, expected aborted with zero data",
+                       write ? "write" : "read", node, address, reply[0], reply[1], reply[5], reply[4], reply[3], reply[2]));
+    end
+    @(posedge ring_clk);
+    ring_expect = 0;
+    aborted_checks++;
+  endtask
+
+  // The read is queued during the reset, so it starts in the first cycle after it
+  task automatic ring_reset_then_check(logic [31:0] scratch, string where);
+    ring_reset_left = 4;
+    @(posedge ring_clk);
+    ring_expect_read(0, REG_SCRATCH, scratch, where);
+    last_scratch = scratch;
+  endtask
+
+  task automatic core_reset_then_check(string where);
+    core_reset_pulse(4);
+    ring_expect_read(0, REG_SCRATCH, 32'd0, {where, ": SCRATCH"});
+    ring_expect_read(0, REG_CONTROL, 32'h1, {where, ": CONTROL"});
+    ring_expect_read(1, event_address(0, EV_REQUEST), 32'd0, {where, ": bank 0 requests"});
+    wait_ports_open();
+    last_scratch = 32'd0;
+  endtask
+
+  // BACKPRESSURE
+  task automatic test_backpressure();
+    int percents [5] = '{90, 50, 10, 70, 30};
+    max_cycles = 60000;
+    new_pool(40);
+    traffic_sets         = 12;
+    traffic_lows         = 12;
+    traffic_reserved_pct = 40;
+    traffic_high_bits    = 1;
+    traffic_gap_pct      = 10;
+    traffic_on           = 1;
+    foreach (percents[k]) begin
+      set_all_ready(READY_RANDOM, percents[k]);
+      rsp_mode[k % NUM_PORTS] = READY_LOW;
+      wait_cycles(60);
+      rsp_mode[k % NUM_PORTS] = READY_RANDOM;
+      binv_mode = READY_LOW;
+      wait_cycles(60);
+      binv_mode = READY_RANDOM;
+      wait_cycles(900);
+    end
+    traffic_on = 0;
+    set_all_ready(READY_HIGH);
+    wait_idle("backpressure drain", 20000);
+    require(scoreboard.victims_seen > 10, "way victims under backpressure");
+    require(reserved_accepted > 0, "reserved opcodes");
+    require(high_bits_accepted > 0, "requests with flit bits [63:62] set");
+  endtask
+
+  // RANDOM
+  task automatic test_random();
+    int phases;
+    max_cycles = 80000;
+    phases = 3;
+    for (int phase = 0; phase < phases; phase++) begin
+      new_pool(phase == 1 ? 90 : 4 + $urandom % 60);
+      traffic_sets         = 2 + $urandom % 20;
+      traffic_lows         = 2 + $urandom % 24;
+      traffic_write_pct    = 20 + $urandom % 70;
+      traffic_reserved_pct = $urandom % 30;
+      traffic_high_bits    = $urandom % 2;
+      traffic_gap_pct      = $urandom % 40;
+      traffic_depth        = 1 + $urandom % 3;
+      traffic_set_base     = $urandom % SETS;
+      set_all_ready(READY_RANDOM, 20 + $urandom % 80);
+      if ($urandom % 3 == 0)
+        set_all_ready(READY_HIGH);
+      note($sformatf("random phase %0d: pool %0d, %0d sets, %0d low tags, %0d%% writes",
+                     phase, traffic_pool.size(), traffic_sets, traffic_lows, traffic_write_pct));
+      traffic_on = 1;
+      wait_cycles(1200 + $urandom % 800);
+      if (phase == 2 && seed % 2 == 1) begin
+        core_reset_pulse(1 + $urandom % 6);
+        wait_ports_open();
+      end
+      traffic_on = 0;
+      set_all_ready(READY_HIGH);
+      wait_idle("random phase", 30000);
+    end
+    require(scoreboard.responses > 2000, "random responses");
+    require(scoreboard.victims_seen > 0, "way victims");
+  endtask
+
+  // MAIN
+  initial begin : main
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+
+    // power-up: both resets are held by their edge blocks, then the clear
+    wait_ports_open();
+    $display("test %s seed %0d clk %0.3f ns ring_clk %0.3f ns", test_name, seed, clk_period_ns, ring_period_ns);
+    while (ring_rst_n !== 1'b1)
+      @(posedge ring_clk);
+
+    case (test_name)
+      "workload":     test_workload();
+      "latency":      test_latency();
+      "hazards":      test_hazards();
+      "binv_hold":    test_binv_hold();
+      "walk":         test_walk();
+      "reset":        test_reset();
+      "ring":         test_ring();
+      "backpressure": test_backpressure();
+      "random":       test_random();
+      default:        fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    wait_idle("end of test", 40000);
+    scoreboard.audit_models();
+    require(scoreboard.responses > 0, "responses");
+    end_run();
+  end
+
+endmodule
