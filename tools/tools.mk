@@ -29,3 +29,8 @@ equivalence_job = sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst
 # Run in the job's own folder, which must be a real one with the inputs one level below.
 EQUIV_CMD      = eqcheck --config
 EQUIV_JOB_DIR  = tools/eqcheck
+
+# SIMULATION IN THE PROJECT'S OWN CHECKS
+# $(call check_simulation,TOP,FILES,PLUSARGS): two threads at most. Netlists start from X on the kit's cell
+# models, with the cells' timing blocks left out.
+check_simulation = $(SIM_CMD) --threads 2 --build-threads 2 -nospecify --top $(1) $(2) $(3)
