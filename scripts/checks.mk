@@ -1,0 +1,115 @@
+# PROJECT CHECKS
+CHECKS := $(BUILD)/checks
+
+# FLOW RESULTS
+# Each flow writes a stage's DEF and netlist beside its database, and the bank's final netlist beside its GDS.
+CHECKS_BANK_FLOORPLAN ?= $(SF_BANK)/floorplan.odb
+CHECKS_BANK_PLACED    ?= $(SF_BANK)/placed.odb
+CHECKS_BANK_FINAL     ?= $(SF_BANK)/final/sf_bank.gds
+CHECKS_TOP_PLACED     ?= $(SNOOP_FILTER)/placed.odb
+
+CHECKS_RTL    := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+CHECKS_MACROS := tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv
+CHECKS_LEF    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+
+# KIT CELL MODELS
+# The kit models its RVT cells only. LVT and SLVT cells have the same functions, so their models are the RVT
+# ones renamed, without the primitives that the RVT files already define.
+CHECKS_CELL_DIR  := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECKS_CELLS_RVT := $(addprefix $(CHECKS_CELL_DIR)/asap7sc7p5t_,AO_RVT_TT_201020.v INVBUF_RVT_TT_201020.v \
+    OA_RVT_TT_201020.v SEQ_RVT_TT_220101.v SIMPLE_RVT_TT_201020.v) $(CHECKS_CELL_DIR)/empty.v
+CHECKS_CELLS     := $(CHECKS_CELLS_RVT) $(CHECKS)/cells/asap7sc7p5t_L.v $(CHECKS)/cells/asap7sc7p5t_SL.v
+
+$(CHECKS)/cells/asap7sc7p5t_%.v: $(CHECKS_CELLS_RVT)
+	@mkdir -p $(@D)
+	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
+
+# $(call checks_simulate,LOG,TOP,FILES,PLUSARGS,PASS LINE): one simulation, which passes only if it exits 0 and
+# prints the pass line. A failure sets failed=1 and shows the count and the first of the simulator's errors.
+checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&1; status=$$?; \
+    grep -E '^(RESET_X|SCAN) ' $(1); \
+    if [ $$status -eq 0 ] && grep -qx '$(5)' $(1); then echo "pass $(1)"; \
+    else echo "$$(grep -c -i -E 'error|fatal' $(1)) errors, the first:"; grep -i -E -A1 -m 4 'error|fatal' $(1); \
+    echo "FAIL $(1) (exit $$status)"; failed=1; fi
+
+.PHONY: checks check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
+    check-utilization-top check-latency
+
+# FOUR-STATE RESET
+# From X in every register and SRAM, with the specification's shortest resets (one cycle of each clock) and with
+# longer ones, on the RTL and with the bank's synthesized netlist in place of its RTL.
+CHECKS_RESET_RTL   := $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_CELLS_RVT) tests/reset_x/reset_x_tb.sv
+CHECKS_RESET_GATES := $(filter-out rtl/sf_bank.sv,$(CHECKS_RTL)) $(SF_BANK)/synth/sf_bank.v $(CHECKS_MACROS) \
+    $(CHECKS_CELLS) tests/reset_x/reset_x_tb.sv
+
+check-reset-x: $(CHECKS_RESET_RTL) $(CHECKS_RESET_GATES)
+	@mkdir -p $(CHECKS)/reset_x; failed=0; \
+	$(call checks_simulate,$(CHECKS)/reset_x/rtl_short.log,reset_x_tb,$(CHECKS_RESET_RTL), \
+	    +reset_cycles=1 +ring_reset_cycles=1,RESET_X PASS); \
+	$(call checks_simulate,$(CHECKS)/reset_x/rtl_long.log,reset_x_tb,$(CHECKS_RESET_RTL), \
+	    +reset_cycles=16 +ring_reset_cycles=3,RESET_X PASS); \
+	$(call checks_simulate,$(CHECKS)/reset_x/bank_netlist_short.log,reset_x_tb,$(CHECKS_RESET_GATES), \
+	    +reset_cycles=1 +ring_reset_cycles=1,RESET_X PASS); \
+	exit $$failed
+
+# SCAN SHIFT
+# The chains are traced in the stitched netlist first. The simulation then shifts a random pattern through every
+# chain at once, with scan_en high, and expects it at scan_out after exactly each chain's length. The top's bank
+# chains run through the routed bank netlist, the one its abstract was written from.
+CHECKS_SCAN_BANK   := $(CHECKS_BANK_PLACED:.odb=.v)
+CHECKS_SCAN_TOP    := $(CHECKS_TOP_PLACED:.odb=.v) $(CHECKS_BANK_FINAL:.gds=.v)
+CHECKS_SCAN_COMMON := $(CHECKS_MACROS) $(CHECKS_CELLS) tests/scan_shift/scan_flush.sv
+
+$(CHECKS)/scan/sf_bank.chains: $(CHECKS_BANK_PLACED) scripts/scan_chains
+	@mkdir -p $(@D)
+	scripts/scan_chains sf_bank $(CHECKS_SCAN_BANK) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(CHECKS)/scan/snoop_filter.chains: $(CHECKS_TOP_PLACED) $(CHECKS_BANK_FINAL) scripts/scan_chains
+	@mkdir -p $(@D)
+	scripts/scan_chains snoop_filter $(CHECKS_SCAN_TOP) > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+check-scan-bank: $(CHECKS)/scan/sf_bank.chains $(CHECKS_SCAN_COMMON) tests/scan_shift/sf_bank_scan_tb.sv
+	@cat $<; failed=0; \
+	$(call checks_simulate,$(CHECKS)/scan/sf_bank.log,sf_bank_scan_tb, \
+	    $(CHECKS_SCAN_BANK) $(CHECKS_SCAN_COMMON) tests/scan_shift/sf_bank_scan_tb.sv,+chains=$<,SCAN PASS); \
+	exit $$failed
+
+check-scan-top: $(CHECKS)/scan/snoop_filter.chains $(CHECKS_SCAN_COMMON) tests/scan_shift/snoop_filter_scan_tb.sv
+	@cat $<; failed=0; \
+	$(call checks_simulate,$(CHECKS)/scan/snoop_filter.log,snoop_filter_scan_tb, \
+	    $(CHECKS_SCAN_TOP) $(CHECKS_SCAN_COMMON) tests/scan_shift/snoop_filter_scan_tb.sv,+chains=$<,SCAN PASS); \
+	exit $$failed
+
+check-scan: check-scan-bank check-scan-top
+
+# UTILIZATION
+# Cells and macros over the core. The bank starts at the specification's 56% at its floorplan, within the row and
+# site grid. The placed bank and the top have no set figure and are reported.
+check-utilization-bank: $(CHECKS_BANK_FLOORPLAN) $(CHECKS_BANK_PLACED) scripts/utilization
+	scripts/utilization $(CHECKS_BANK_FLOORPLAN:.odb=.def) --lef $(CHECKS_LEF) --target 56 --tolerance 0.5
+	scripts/utilization $(CHECKS_BANK_PLACED:.odb=.def) --lef $(CHECKS_LEF)
+
+check-utilization-top: $(CHECKS_TOP_PLACED) scripts/utilization
+	scripts/utilization $(CHECKS_TOP_PLACED:.odb=.def) --lef $(CHECKS_LEF) $(SNOOP_FILTER_BANK_LEF)
+
+check-utilization: check-utilization-bank check-utilization-top
+
+# LATENCY TO EVERY BANK
+# The bench's latency run, built as the sign-off builds it, held to 12 cycles for each bank.
+$(CHECKS)/latency/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_CELLS)
+	@mkdir -p $(CHECKS)/latency
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
+	    --top-module $(BENCH_TOP) --Mdir $(@D) $(BENCH_PACKAGES) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tb/sf_tb.sv \
+	    > $(CHECKS)/latency/verilator.log 2>&1 || { tail -n 40 $(CHECKS)/latency/verilator.log; exit 1; }
+
+check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
+	timeout 300 $< +test=latency +period_ns=$(BENCH_PERIOD_NS) > $(CHECKS)/latency/test=latency.log 2>&1 || \
+	    { tail -n 20 $(CHECKS)/latency/test=latency.log; exit 1; }
+	scripts/check_latency $(CHECKS)/latency/test=latency.log --limit 12
+
+# ALL CHECKS
+# make -k checks runs every check even when an earlier one fails.
+checks: check-reset-x check-scan check-utilization check-latency
