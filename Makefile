@@ -14,7 +14,7 @@ include tools/tools.mk
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks on both levels, the bank's flow through placement with its equivalence proof,
 # early sign-off and floorplan check, then the top's early sign-off on its synthesized netlist.
-CI_CORES ?= 8
+CI_CORES ?= 14
 
 ci: ci-function ci-flow ci-early
 
@@ -28,3 +28,5 @@ ci-early: sf_bank-views snoop_filter-synth
 
 clean:
 	rm -rf $(BUILD)/*
+
+-include scripts/checks.mk

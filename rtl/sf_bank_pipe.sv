@@ -469,23 +469,24 @@ module sf_bank_pipe
   end
 
   // CHECKS
-  sram_read_or_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  sram_read_or_write: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(issue && (u_writing || walk_sram_enable)));
-  sram_one_writer: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  sram_one_writer: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(u_writing && walk_sram_enable));
-  compare_row_current: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  compare_row_current: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(c_valid && u_writing && c_set == u_set));
-  walker_only_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  walker_only_when_idle: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(walk_busy && (c_valid || u_valid)));
-  walker_busy_when_active: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  walker_busy_when_active: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !((walk_sram_enable || walk_binv_push || walk_decrement) && !walk_busy));
-  replay_takes_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  replay_takes_entry: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(mode == MODE_REPLAY && allocate_fail));
-  replay_only_fills: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  replay_only_fills: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(mode == MODE_REPLAY && issue && !head_fill));
-  unique_single_holder: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  unique_single_holder: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(c_valid && unique_shared(sram_tag_read, sram_presence_read)));
-  binv_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  binv_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(binv_push && binv_count == ($clog2(BINV_QUEUE_DEPTH+1))'(BINV_QUEUE_DEPTH)));
 
 endmodule

@@ -90,9 +90,10 @@ module sf_bank_queue
   assign head       = entry[0];
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(req_valid && !pop && occupied[DEPTH-1]));
-  pop_when_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pop_when_valid: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(pop && !head_valid));
 
 endmodule

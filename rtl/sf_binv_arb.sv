@@ -88,11 +88,12 @@ module sf_binv_arb
     end
 
 `ifndef SYNTHESIS
-    held_within_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The reset is sampled like every other term, since disable iff reads it after the edge
+    held_within_depth: assert property (@(posedge clk) rst_n !== 1'b1 ||
       count_q[b] + COUNT_W'(binv_valid_q & out_bank_q[b]) <= COUNT_W'(FOOT_BINV_DEPTH));
-    entries_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    entries_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
       !(bank_binv_valid[b] && count_q[b] == COUNT_W'(FOOT_BINV_DEPTH)));
-    offered_after_responses: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    offered_after_responses: assert property (@(posedge clk) rst_n !== 1'b1 ||
       !(pop[b] && bank_rsp_pending[b]));
 `endif
   end
@@ -158,8 +159,8 @@ module sf_binv_arb
   assign bank_binv_credit = credit_q;
 
 `ifndef SYNTHESIS
-  accept_only_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(binv_accept && !binv_valid_q));
-  zero_field_clear: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) out_flit_q.zero == '0);
+  accept_only_valid: assert property (@(posedge clk) rst_n !== 1'b1 || !(binv_accept && !binv_valid_q));
+  zero_field_clear: assert property (@(posedge clk) rst_n !== 1'b1 || out_flit_q.zero == '0);
 `endif
 
 endmodule

@@ -140,11 +140,12 @@ module sf_binv_queue
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(push && !credit && full));
-  credit_for_sent: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credit_for_sent: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(credit && in_flight == '0));
-  push_slot_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  push_slot_free: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(push && held[write_pointer] && !(credit && release_pointer == write_pointer)));
 
 endmodule

@@ -133,14 +133,15 @@ module sf_counter_array #(
     assign total[i] = total_q;
 
 `ifndef SYNTHESIS
-    pending_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The reset is sampled like every other term, since disable iff reads it after the edge
+    pending_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
       !(increment[i] && !selected[i] && pending_q[i] == '1));
 `endif
   end
 
 `ifndef SYNTHESIS
-  read_index_in_range: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(read && read_index >= $clog2(COUNT)'(COUNT)));
-  one_visit: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot(visit_q));
+  read_index_in_range: assert property (@(posedge clk) rst_n !== 1'b1 || !(read && read_index >= $clog2(COUNT)'(COUNT)));
+  one_visit: assert property (@(posedge clk) rst_n !== 1'b1 || $onehot(visit_q));
 `endif
 
 endmodule

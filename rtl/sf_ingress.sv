@@ -82,9 +82,10 @@ module sf_ingress
   assign head_flit  = head_q;
 
 `ifndef SYNTHESIS
-  push_has_room: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(push && !skid_ready_q));
-  pop_has_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(head_pop && !head_valid_q));
-  skid_behind_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) skid_ready_q || head_valid_q);
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  push_has_room: assert property (@(posedge clk) rst_n !== 1'b1 || !(push && !skid_ready_q));
+  pop_has_head: assert property (@(posedge clk) rst_n !== 1'b1 || !(head_pop && !head_valid_q));
+  skid_behind_head: assert property (@(posedge clk) rst_n !== 1'b1 || skid_ready_q || head_valid_q);
 `endif
 
 endmodule

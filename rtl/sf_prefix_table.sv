@@ -187,11 +187,12 @@ module sf_prefix_table
     assign entry_prefix[i] = prefix_q;
     assign entry_count[i]  = count_q;
 
-    count_no_wrap: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The reset is sampled like every other term, since disable iff reads it after the edge
+    count_no_wrap: assert property (@(posedge clk) rst_n !== 1'b1 ||
       !(count_up && !count_down && count_q == '1));
-    count_no_underflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    count_no_underflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
       !(count_down && !count_up && count_q == '0));
-    count_on_valid_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    count_on_valid_entry: assert property (@(posedge clk) rst_n !== 1'b1 ||
       !((count_up || count_down) && !valid_q));
   end
 
@@ -260,15 +261,15 @@ module sf_prefix_table
   assign victim_index = lowest_index(INDEX_SPAN'(candidate));
 
   // CHECKS
-  match_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  match_unique: assert property (@(posedge clk) rst_n !== 1'b1 ||
     $countones({entry_match, pending_match}) <= 1);
-  pending_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  pending_held: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(pending_valid && !(compare_hold && compare_index == pending_index)));
-  search_only_when_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  search_only_when_full: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(search_start && entry_free));
-  counts_still_during_search: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  counts_still_during_search: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !((searching || search_start) && (increment || decrement || allocate_enable || pending_valid)));
-  search_finds_entry: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  search_finds_entry: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(search_done && candidate == '0));
 
 endmodule

@@ -124,8 +124,9 @@ module sf_req_xbar
     assign bank_req_data[b] = data_q;
 
 `ifndef SYNTHESIS
-    credit_within_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_q[b] <= CREDIT_W'(BANK_QUEUE_DEPTH));
-    credit_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(credit_return_q[b] && credit_q[b] == CREDIT_W'(BANK_QUEUE_DEPTH)));
+    // The reset is sampled like every other term, since disable iff reads it after the edge
+    credit_within_depth: assert property (@(posedge clk) rst_n !== 1'b1 || credit_q[b] <= CREDIT_W'(BANK_QUEUE_DEPTH));
+    credit_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || !(credit_return_q[b] && credit_q[b] == CREDIT_W'(BANK_QUEUE_DEPTH)));
 `endif
 
   end
@@ -143,7 +144,7 @@ module sf_req_xbar
   assign bank_req_valid = bank_req_valid_q;
 
 `ifndef SYNTHESIS
-  pop_only_heads: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (head_pop & ~head_valid) == '0);
+  pop_only_heads: assert property (@(posedge clk) rst_n !== 1'b1 || (head_pop & ~head_valid) == '0);
 `endif
 
 endmodule

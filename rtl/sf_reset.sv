@@ -62,10 +62,9 @@ module sf_reset
   assign binv_valid = binv_valid_q & ports_open_q;
 
 `ifndef SYNTHESIS
-  closed_in_reset: assert property (@(posedge clk) disable iff ($isunknown({ports_open_q, stage_q}))
-    !(ports_open_q && !(&stage_q)));
-  closed_until_clear: assert property (@(posedge clk) disable iff ($isunknown({ports_open_q, all_clear_q}))
-    !(ports_open_q && !all_clear_q));
+  // Sampled terms only, since disable iff reads its condition after the edge
+  closed_in_reset: assert property (@(posedge clk) ports_open_q !== 1'b1 || &stage_q);
+  closed_until_clear: assert property (@(posedge clk) ports_open_q !== 1'b1 || all_clear_q);
 `endif
 
 endmodule

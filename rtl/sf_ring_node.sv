@@ -290,7 +290,7 @@ module sf_ring_node
   );
 
   assign settled       = &settle_q;
-  assign new_request   = request_sync & ~request_seen_q;
+  assign new_request   = request_sync & ~request_seen_q & settled;
   assign abort_request = request_sync & request_seen_q & ~acknowledge_q & ~access_q & ~collect_q & settled;
   assign complete      = rst_n & (collect_q | abort_request);
 
@@ -299,7 +299,8 @@ module sf_ring_node
   // counters a cycle to add up their snapshot. A request that was already high during the core
   // reset is answered as aborted. That answer waits 64 cycles after the reset, longer than the ring
   // side takes to see an acknowledge that the reset cut short, so the result register never changes
-  // while the ring side may be sampling it.
+  // while the ring side may be sampling it. A new request waits as well, because at power-up the
+  // core can leave reset before the ring reset has reached the request and crossed the synchronizer.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge_q  <= 1'b0;
@@ -362,11 +363,12 @@ module sf_ring_node
   assign access_write_data = command_q[39:8];
 
 `ifndef SYNTHESIS
-  hold_no_overflow: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  hold_no_overflow: assert property (@(posedge ring_clk) ring_rst_n !== 1'b1 ||
     !(hold_push && !hold_pop && hold_count_q == 3'(HOLD_BYTES)));
-  request_only_in_access: assert property (@(posedge ring_clk) disable iff (ring_rst_n !== 1'b1)
+  request_only_in_access: assert property (@(posedge ring_clk) ring_rst_n !== 1'b1 ||
     !(request_q && state_q != RING_ACCESS));
-  one_result_per_request: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  one_result_per_request: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(complete && acknowledge_q));
 `endif
 

@@ -42,9 +42,10 @@ module sf_rr_arbiter #(
   end
 
 `ifndef SYNTHESIS
-  grant_onehot: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(grant));
-  grant_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (grant & ~request) == '0);
-  grant_when_requested: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (|request) == (|grant));
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  grant_onehot: assert property (@(posedge clk) rst_n !== 1'b1 || $onehot0(grant));
+  grant_requested: assert property (@(posedge clk) rst_n !== 1'b1 || (grant & ~request) == '0);
+  grant_when_requested: assert property (@(posedge clk) rst_n !== 1'b1 || (|request) == (|grant));
 `endif
 
 endmodule

@@ -109,9 +109,10 @@ module sf_rsp_queue
   end
 
   // CHECKS
-  no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(store && !take && count == COUNT_W'(DEPTH)));
-  credits_bounded: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  credits_bounded: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(credit && !send && credits == CREDIT_W'(FOOT_RSP_DEPTH)));
 
 endmodule

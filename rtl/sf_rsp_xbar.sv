@@ -123,10 +123,11 @@ module sf_rsp_xbar
     end
 
 `ifndef SYNTHESIS
-    buffer_within_depth: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) count_q[b] <= COUNT_W'(FOOT_RSP_DEPTH));
-    buffer_no_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(bank_rsp_valid[b] && count_q[b] == COUNT_W'(FOOT_RSP_DEPTH)));
-    one_port_per_head: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(taken_by));
-    head_port_matches: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    // The reset is sampled like every other term, since disable iff reads it after the edge
+    buffer_within_depth: assert property (@(posedge clk) rst_n !== 1'b1 || count_q[b] <= COUNT_W'(FOOT_RSP_DEPTH));
+    buffer_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 || !(bank_rsp_valid[b] && count_q[b] == COUNT_W'(FOOT_RSP_DEPTH)));
+    one_port_per_head: assert property (@(posedge clk) rst_n !== 1'b1 || $onehot0(taken_by));
+    head_port_matches: assert property (@(posedge clk) rst_n !== 1'b1 ||
       head_port_q[b] == (head_valid[b] ? NUM_PORTS'(1) << head[b].port : '0));
 `endif
   end
@@ -193,7 +194,7 @@ module sf_rsp_xbar
     assign out_bank[p] = out_bank_q;
 
 `ifndef SYNTHESIS
-    accept_only_valid: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !(rsp_accept[p] && !out_valid_q[p]));
+    accept_only_valid: assert property (@(posedge clk) rst_n !== 1'b1 || !(rsp_accept[p] && !out_valid_q[p]));
 `endif
   end
 

@@ -201,13 +201,14 @@ module sf_walker
   assign binv.set      = set_address;
 
   // CHECKS
-  start_when_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  start_when_idle: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(walk_start && state != WALK_IDLE));
-  push_has_way: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  push_has_way: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(state == WALK_PUSH && push_mask == '0));
-  busy_matches_state: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  busy_matches_state: assert property (@(posedge clk) rst_n !== 1'b1 ||
     busy == (state != WALK_IDLE));
-  clear_writes_zero: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  clear_writes_zero: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(state == WALK_CLEAR && keep_mask != '0));
 
 endmodule

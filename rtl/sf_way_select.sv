@@ -89,9 +89,10 @@ module sf_way_select
   end
 
   // CHECKS
-  hit_way_unique: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // The reset is sampled like every other term, since disable iff reads it after the edge
+  hit_way_unique: assert property (@(posedge clk) rst_n !== 1'b1 ||
     $countones(hit_way) <= 1);
-  fill_only_on_miss: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  fill_only_on_miss: assert property (@(posedge clk) rst_n !== 1'b1 ||
     !(hit && |fill_way));
 
 endmodule

@@ -449,12 +449,13 @@ module snoop_filter
   assign scan_out = {2'b00, bank_scan[NUM_BANKS]};
 
 `ifndef SYNTHESIS
-  no_request_in_reset: assert property (@(posedge clk) disable iff (rst_n !== 1'b0)
+  // Sampled terms only, since disable iff reads its condition after the edge
+  no_request_in_reset: assert property (@(posedge clk) rst_n !== 1'b0 ||
     (req_valid & req_ready) == '0);
-  no_request_while_closed: assert property (@(posedge clk) disable iff (ports_open !== 1'b0)
+  no_request_while_closed: assert property (@(posedge clk) ports_open !== 1'b0 ||
     req_ready == '0);
-  no_response_while_closed: assert property (@(posedge clk) disable iff (ports_open !== 1'b0)
-    rsp_valid == '0 && !binv_valid);
+  no_response_while_closed: assert property (@(posedge clk) ports_open !== 1'b0 ||
+    (rsp_valid == '0 && !binv_valid));
 `endif
 
 endmodule
