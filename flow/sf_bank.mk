@@ -36,7 +36,11 @@ endef
 # $(call sf_bank_run,LOG,COMMAND): the command with its log kept, and the log's end shown on failure
 sf_bank_run = ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
 
-SF_BANK_PNR = FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(SF_BANK) SDC_FUNC=$(SF_BANK_FUNC)
+SF_BANK_PNR = FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(SF_BANK) SDC_FUNC=$(SF_BANK_FUNC) SDC_SHIFT=$(SF_BANK_SHIFT)
+
+# From the clock tree on, both modes are timed at the slow and the fast corner in one session.
+SF_BANK_SCENES = CORNERS="SS FF"
+SF_BANK_LATE   = $(SF_BANK_COMMON) $(SF_BANK_SCRIPTS)/reports.tcl $(SF_BANK_FUNC) $(SF_BANK_SHIFT)
 
 .PHONY: FORCE
 
@@ -86,6 +90,38 @@ $(eval $(call sf_bank_stamp,placed,$(SF_BANK)/stitched.odb $(SF_BANK_FUNC) $(SF_
 $(SF_BANK)/placed.odb: $(SF_BANK)/stamps/placed.sha256
 	$(call sf_bank_run,$(SF_BANK)/placed.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_detail.tcl)
 
+# CLOCK TREE
+$(eval $(call sf_bank_stamp,tree,$(SF_BANK)/placed.odb $(SF_BANK_SCRIPTS)/cts.tcl $(SF_BANK_LATE)))
+$(SF_BANK)/tree.odb: $(SF_BANK)/stamps/tree.sha256
+	$(call sf_bank_run,$(SF_BANK)/tree.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/cts.tcl)
+	grep '^cts:\|CTS-0901' $(SF_BANK)/tree.log
+
+$(eval $(call sf_bank_stamp,cts,$(SF_BANK)/tree.odb $(SF_BANK_SCRIPTS)/post_cts.tcl $(SF_BANK_LATE)))
+$(SF_BANK)/cts.odb: $(SF_BANK)/stamps/cts.sha256
+	$(call sf_bank_run,$(SF_BANK)/cts.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/post_cts.tcl)
+	grep '^func_' $(SF_BANK)/cts.summary
+
+# ROUTING
+$(eval $(call sf_bank_stamp,routed,$(SF_BANK)/cts.odb $(SF_BANK_SCRIPTS)/route.tcl $(SF_BANK_LATE)))
+$(SF_BANK)/routed.odb: $(SF_BANK)/stamps/routed.sha256
+	$(call sf_bank_run,$(SF_BANK)/route.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/route.tcl)
+	grep '^route:' $(SF_BANK)/route.log
+	grep '^func_' $(SF_BANK)/routed.summary
+
+# FINAL LAYOUT
+# The database, DEF, netlist and parasitics, then the GDS streamed from the DEF by KLayout with the kit's
+# cell layouts. The sign-off's feed points on the M5 straps are written too, and copied into signoff/ when
+# the grid has moved, so that runs without a layout can still read the configuration.
+$(eval $(call sf_bank_stamp,final,$(SF_BANK)/routed.odb $(SF_BANK_SCRIPTS)/final.tcl $(SF_BANK_SCRIPTS)/stream.py $(SF_BANK_LATE)))
+$(SF_BANK)/final/sf_bank.gds: $(SF_BANK)/stamps/final.sha256
+	$(call sf_bank_run,$(SF_BANK)/final.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/final.tcl)
+	$(call sf_bank_run,$(SF_BANK)/final/stream.log,klayout -zz -rd platform=$(SF_BANK_PLATFORM) -rd def_file=$(SF_BANK)/final/sf_bank.def \
+	    -rd gds_file=$@ -r $(SF_BANK_SCRIPTS)/stream.py)
+	grep '^stream:' $(SF_BANK)/final/stream.log
+	cmp -s $(SF_BANK)/final/sf_bank.power.toml signoff/sf_bank.power.toml || \
+	    { cp $(SF_BANK)/final/sf_bank.power.toml signoff/sf_bank.power.toml; echo "signoff/sf_bank.power.toml updated"; }
+	cat $(SF_BANK)/final/sf_bank.summary
+
 # PLACED TIMING
 $(SF_BANK)/timing_%.txt: $(SF_BANK)/placed.odb constraints/sf_bank.%.sdc $(SF_BANK_SCRIPTS)/report.tcl $(SF_BANK_COMMON)
 	$(call sf_bank_run,$(SF_BANK)/timing_$*.log,$(SF_BANK_PNR) SDC=constraints/sf_bank.$*.sdc MODE=$* REPORT=$@ \
@@ -98,13 +134,14 @@ $(SF_BANK)/sf_bank.png: $(SF_BANK)/placed.odb $(SF_BANK_SCRIPTS)/picture.tcl
 	    openroad -exit -no_splash $(SF_BANK_SCRIPTS)/picture.tcl)
 
 # VIEWS FOR THE TOP
-# Each corner's timing model comes from a session of its own, with constraints that name no driving cell.
+# From the routed bank. Each corner's timing model comes from a session of its own, with constraints that
+# name no driving cell.
 SF_BANK_CORNERS := SS TT FF
 $(SF_BANK)/views/sf_bank.sdc: $(SF_BANK_FUNC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(SF_BANK)/views/sf_bank_%.lib: $(SF_BANK)/placed.odb $(SF_BANK)/views/sf_bank.sdc $(SF_BANK_SCRIPTS)/views.tcl $(SF_BANK_COMMON)
+$(SF_BANK)/views/sf_bank_%.lib: $(SF_BANK)/final/sf_bank.gds $(SF_BANK)/views/sf_bank.sdc $(SF_BANK_SCRIPTS)/views.tcl $(SF_BANK_COMMON)
 	$(call sf_bank_run,$(SF_BANK)/views/views_$*.log,$(SF_BANK_PNR) CORNER=$* SDC=$(SF_BANK)/views/sf_bank.sdc \
 	    $(PNR_CMD) $(SF_BANK_SCRIPTS)/views.tcl)
 
@@ -139,8 +176,14 @@ sf_bank-check: $(SF_BANK)/placed.odb
 sf_bank-early: $(SF_BANK)/placed.odb
 	signoff run signoff/sf_bank.toml --early $(SF_BANK)/placed.def
 
+# SIGN-OFF
+# A whole run of the bank's configuration on the final layout, in the background of a work session.
+sf_bank-signoff: $(SF_BANK)/final/sf_bank.gds sf_bank-views
+	signoff run signoff/sf_bank.toml --out $(BUILD)/signoff/sf_bank -j 8
+
 # TARGETS
 .PHONY: sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-place sf_bank-timing \
+    sf_bank-cts sf_bank-route sf_bank-final sf_bank-signoff \
     sf_bank-picture sf_bank-views sf_bank-equiv sf_bank-slvt sf_bank-check sf_bank-early ci-flow
 sf_bank-synth: $(SF_BANK)/synth/sf_bank.v
 sf_bank-floorplan: $(SF_BANK)/floorplan.odb
@@ -149,6 +192,9 @@ sf_bank-pdn: $(SF_BANK)/pdn.odb
 sf_bank-global: $(SF_BANK)/stitched.odb
 sf_bank-place: $(SF_BANK)/placed.odb
 sf_bank-timing: $(SF_BANK)/timing_func.txt $(SF_BANK)/timing_shift.txt
+sf_bank-cts: $(SF_BANK)/cts.odb
+sf_bank-route: $(SF_BANK)/routed.odb
+sf_bank-final: $(SF_BANK)/final/sf_bank.gds
 sf_bank-picture: $(SF_BANK)/sf_bank.png
 sf_bank-views: $(foreach corner,$(SF_BANK_CORNERS),$(SF_BANK)/views/sf_bank_$(corner).lib) $(SF_BANK)/views/sf_bank.lef
 sf_bank-equiv: $(SF_BANK)/equiv/passed

@@ -1,4 +1,6 @@
-include = "signoff/sf_bank.limits.toml"
+# The drop analysis is fed where the top's M8 straps cross the bank's M5 straps. The flow writes those
+# points from the routed grid (make sf_bank-final), so they follow the outline.
+include = ["signoff/sf_bank.limits.toml", "signoff/sf_bank.power.toml"]
 design = "designs/sf_bank.json"
 
 [files]

@@ -1,8 +1,12 @@
-# Constraints are read with their messages kept, so that a pattern that matches nothing stops the run.
-proc read_checked_sdc {file} {
-    with_output_to_variable messages { read_sdc $file }
+# Constraints are read with their messages kept, so that a pattern that matches nothing stops the run. Two
+# notes are expected and pass: a mode with several scenes (STA-1556), where modes are timed at several corners,
+# and the fast RVT library's XNOR and XOR arcs that the slow one lacks (STA-1122), met when a timing update
+# inside the constraints links both.
+proc read_checked_sdc {file {mode ""}} {
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
+    with_output_to_variable messages { read_sdc {*}$options $file }
     puts -nonewline $messages
-    if {[regexp -line {^\[WARNING STA-[0-9]+\].*$|^\[ERROR.*$} $messages line]} {
+    if {[regexp -line {^\[WARNING STA-(?!1556\]|1122\])[0-9]+\].*$|^\[ERROR.*$} $messages line]} {
         error "constraints: $file: $line"
     }
 }

@@ -21,7 +21,11 @@ set presence [find_macro u_presence]
 
 set tag_height [expr {[[$tag_hi getMaster] getHeight] / double($dbu)}]
 set tag_width [expr {[[$tag_hi getMaster] getWidth] / double($dbu)}]
-set stack_height [expr {2 * $tag_height}]
+
+# The tag SRAMs stand six M4 tracks apart. Flush, the lowest pin of u_tag_lo (rd_out[0], 0.048 um above its
+# edge) leaves the router no legal way in past the obstruction of u_tag_hi.
+set stack_gap 0.288
+set stack_height [expr {2 * $tag_height + $stack_gap}]
 
 # OUTLINE
 # Near-square, sized from the synthesized cell and macro area at the starting utilization.
@@ -56,7 +60,7 @@ set channel 20.0
 set presence_x [expr {ceil(($tag_width + $channel) / 0.432) * 0.432}]
 
 place_macro -macro_name [$tag_hi getName] -location {0 0} -orientation MY
-place_macro -macro_name [$tag_lo getName] -location [list 0 $tag_height] -orientation MY
+place_macro -macro_name [$tag_lo getName] -location [list 0 [expr {$tag_height + $stack_gap}]] -orientation MY
 place_macro -macro_name [$presence getName] -location [list $presence_x 0] -orientation R0
 foreach macro [list $tag_hi $tag_lo $presence] { $macro setPlacementStatus FIRM }
 

@@ -10,8 +10,10 @@ set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*}
 check_constrained
 
 # PORT BUFFERS
-# Each port gets a buffer of its own, so the top sees one small pin load and one known driver. scan_en
-# is held by case analysis, which buffer_ports passes over, so it gets its buffer by hand.
+# Each port gets a buffer of its own, so the top sees one small pin load and one known driver, and later
+# repairs keep it. scan_en is held by case analysis, which buffer_ports passes over, so it gets its buffer
+# by hand.
+set_opt_config -keep_port_buffers 1
 buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 buffer_ports -outputs -buffer_cell BUFx4_ASAP7_75t_R
 insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net scan_en -buffer_name scan_en_port_buffer -net_name scan_en_buffered
