@@ -1,0 +1,56 @@
+Runs
+====
+
+One row per run that decided something. Slack figures are at the slow corner (SS, 0.63 V, 100 C) with 5% derates and
+40 ps setup uncertainty. Figures before routing use ideal clocks and estimated wires, and every figure rests on the
+typical-only SRAM views, so all are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - bank R3
+     - ``e8d3480``
+     - ``sf_bank``
+     - placed
+     - 0 (worst +115.1)
+     - 0
+     - +19.4
+     - not routed
+     - not routed
+     - 87.912 x 99.090 um, 16,998 cells
+     - Bank placement at the slow corner
+   * - top R3
+     - ``e8d3480``
+     - ``snoop_filter``
+     - placed
+     - 0 (worst +101.3)
+     - 0
+     - +19.6
+     - not routed
+     - not routed
+     - 201.096 x 451.170 um, 27,101 cells
+     - Top placement at the slow corner
+   * - function
+     - ``e8d3480``
+     - both
+     - RTL
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not routed
+     - not placed
+     - First function checks
+
+Synthesis counts are in First synthesis.
