@@ -4,9 +4,9 @@ Mayville-SF design review
 
 Mayville-SF steers requests from four ports to eight banks, each with a three-stage pipeline over single-port SRAMs and a shared prefix table, and reports dropped lines on a back-invalidation port. Its plan was reviewed against the requirements before any design work. Every finding below was shown with a concrete case worked through the plan, and the plan was changed before the RTL was written. No requirement was eased.
 
-After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4.
+After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open.
 
-Test names are runs of the top-level testbench (``+test=NAME``). The message model and the pipeline model are the two Murphi models run by ``make model``.
+Test names are runs of the top-level testbench (``+test=NAME``), and the names in parentheses after ``cases`` are its sequences, one for each counterexample of the models. The message model and the pipeline model are the two Murphi models run by ``make model``, and their runs are named as in Mayville-SF protocol models.
 
 .. list-table::
    :header-rows: 1
@@ -21,12 +21,12 @@ Test names are runs of the top-level testbench (``+test=NAME``). The message mod
      - A write to set s reads in cycle t and writes at t+2. A request to the same set read at t+1 and compared the old row, so a line got a second way or lost a presence bit, and a prefix count drifted.
      - High
      - M is the queue head's own read cycle, entered only when U does not write and C holds no write to the head's set. The request reads after the write.
-     - ``hazards`` (every write opcode followed by every opcode on one set and one line, from one port and from two), an assertion that the SRAMs never read and write in one cycle, the pipeline model
+     - ``hazards`` (every write opcode followed by every opcode on one set and one line, from one port and from two), ``cases`` (``cex_read_after_write_same_set``), an assertion that the SRAMs never read and write in one cycle, the pipeline model (``bank_pipe``, and ``bank_pipe_no_set_wait`` without the fix)
    * - DR-2
      - With ``binv_ready`` low, a fill victimized line V, held unique by cluster 1. A READ_UNIQUE of V from cluster 3 then missed, and the home node granted V without a snoop.
      - High
      - A back-invalidation stays in its bank until the ``binv`` port accepts it, and no request to its set is served meanwhile. After acceptance the snoop generator orders later requests for the line.
-     - ``binv_hold`` (V held with ``binv_ready`` low, then a request for V on another port), ``walk`` (the same after a walk), the message model
+     - ``binv_hold`` (V held with ``binv_ready`` low, then a request for V on another port), ``walk`` (the same after a walk), ``cases`` (``cex_victim_read_before_binv``, ``cex_lookup_of_victim_before_binv``), the message model (``messages_no_set_hold`` without the fix), the pipeline model (``bank_pipe_no_binv_hold`` without the fix)
    * - DR-3
      - ``req<i>_ready`` came from a register, so a flit was accepted at the first reset edge and lost. With the spine reset before the banks, a foot credit count reached 6 against a four-entry queue, the stale clear flag reopened the ports about 256 cycles early, and old responses appeared during the clear.
      - High
@@ -46,7 +46,7 @@ Test names are runs of the top-level testbench (``+test=NAME``). The message mod
      - With every prefix entry in use, an allocation with a new prefix waited for a 512-cycle walk before its response, against 12 cycles.
      - Medium
      - The response (hit 0, unique 0, presence 0) goes out at the normal time. The fill completes after the walk, and the bank issues nothing else until then.
-     - ``latency`` (a full-table allocation in every bank), ``walk``, the pipeline model's comparison with a one-at-a-time reference
+     - ``latency`` (a full-table allocation in every bank), ``walk``, ``cases`` (``cex_walk_early_response``), the pipeline model's comparison with a one-at-a-time reference
    * - DR-7
      - With 21 uniform high-tag bits every fill needs a new prefix, and throughput falls to about 0.06 lookups per cycle.
      - Medium
@@ -56,7 +56,7 @@ Test names are runs of the top-level testbench (``+test=NAME``). The message mod
      - An EVICT of the last line of entry 17 was in C when an allocation found the table full. Entry 17 was free after the drain, but the lowest-count rule walked all 256 sets for nothing.
      - Low
      - An entry freed during the drain is taken without a walk, and a walk victim always has a non-zero count.
-     - ``walk`` (the full-table case with the WALK counter staying at zero), the pipeline model's check that no walk starts on a free entry
+     - ``walk`` (the full-table case with the WALK counter staying at zero), ``cases`` (``cex_walk_on_freed_entry``), the pipeline model's check that no walk starts on a free entry (``bank_pipe_no_recheck`` without the fix)
    * - DR-9
      - The foot response buffers limit throughput too. With one-entry buffers the estimate fell from 3.1 to about 2.1 lookups per cycle.
      - Low
@@ -71,7 +71,7 @@ Test names are runs of the top-level testbench (``+test=NAME``). The message mod
      - Cluster 2 reads line X on port 0 while ``rsp0_ready`` is low, and a later fill in X's set victimizes X. The back-invalidation reached the snoop generator first, cluster 2 was invalidated before it had the line, and the grant that followed left an untracked copy.
      - High
      - A bank sends a back-invalidation only when its response queue and output register are empty, and the foot offers it only when no response of that bank is waiting. It therefore follows every earlier response of its bank.
-     - ``binv_hold`` and ``backpressure`` with the port-order assertion, the message model
+     - ``binv_hold`` and ``backpressure`` with the port-order assertion, ``cases`` (``cex_binv_overtakes_response``), the message model (``messages_binv_overtakes`` without the fix)
    * - R2-2
      - A one-cycle ``rst_n`` pulse. While the pipelined reset still held the core for three edges, the raw ``rst_n`` was high again and the ready and clear flags still showed the state before the reset, so a request was accepted and then lost.
      - High
@@ -81,9 +81,29 @@ Test names are runs of the top-level testbench (``+test=NAME``). The message mod
      - Cluster 1 evicts X on port 0 and then reads X again on port 1. The bank takes the READ first and the EVICT second, so the filter stops tracking a copy that cluster 1 holds.
      - Medium
      - Specified, not changed. Order holds only within a port. The home node keeps the requests for one line on one port, or waits for the earlier response.
-     - The message model with two ports, the testbench's random traffic, which obeys the rule
+     - The message model with two ports (``messages_two_ports`` without the rule), ``cases`` (``cex_read_passes_evict``, both orders at the bank), the testbench's random traffic, which obeys the rule
    * - R2-4
      - A core reset during a ring access. The core side dropped its acknowledge, and after the reset it ignored the request that was already high, so the ring side waited for good.
      - Medium
-     - After a core reset, the core side acknowledges a request that is already high with status 1 (aborted by a core reset) and zero data.
+     - After a core reset, the core side acknowledges a request that is already high with status 1 (aborted by a core reset) and zero data. It does so 64 cycles after the reset, so that the held result cannot change while the ring side may still sample it.
      - ``ring`` (a core reset in mid-handshake, then an access in the first cycle after it)
+   * - M-1
+     - Cluster 1 reads Z unique, and its response is transferred while the home node's grant is still on its way. A fill then victimizes Z, and the back-invalidation follows the response as R2-1 requires. A snoop generator that invalidates as soon as it accepts the back-invalidation reaches cluster 1 before the grant, and cluster 1 then holds Z untracked. The failure of R2-1 returns one step later.
+     - High
+     - The snoop generator orders a back-invalidation against the transactions on its line by transfer order at the ports, in both directions. Transactions answered before it finish their snoops and grant before its invalidations, and transactions answered after it wait for them. It must not wait for transactions not yet answered, which deadlocks. Stated as a neighbour duty in Mayville-SF integration notes.
+     - ``messages_snoop_before_grant`` (fails without the first direction), ``messages_snoop_waits_all`` (deadlock when it also waits for unanswered transactions), ``messages_victim`` and ``messages_walk`` (pass with the rule), ``cases`` (``cex_snoop_before_grant``, ``cex_binv_ready_waits_for_response``), ``binv_hold`` and ``backpressure`` for the filter's part, the port order
+   * - M-2
+     - A back-invalidation waits for every earlier response of its bank, on any port, and a request to its set waits for the back-invalidation. A home node that holds ``rsp<i>_ready`` low until a ``binv`` transfer, or a snoop generator that holds ``binv_ready`` low until a response or request transfer, closes the loop, and the bank stops for good.
+     - Medium
+     - ``rsp<i>_ready`` never waits for a transfer on ``binv``, on another response port or for a snoop that needs a back-invalidation, and ``binv_ready`` never waits for a response or request transfer. Stated as neighbour duties in Mayville-SF integration notes.
+     - ``messages_victim`` and ``messages_walk`` (deadlock check, with both duties assumed), ``messages_snoop_waits_all``, ``cases`` (``cex_binv_ready_waits_for_response``, in which the set is held while ``binv_ready`` is low, another bank is answered, and the hold ends with the transfer), ``backpressure`` and ``random`` with the readies driven independently
+   * - M-3
+     - The plan's property "tracked, or covered by a back-invalidation not yet accepted" fails for a correct design. After acceptance a cluster keeps the line until the invalidation reaches it, after a READ_UNIQUE the other holders are untracked until the home node's snoop reaches them, and a request that starts a walk is answered before its fill.
+     - Low
+     - A copy is covered while the filter tracks it, or while a back-invalidation or home-node snoop that will remove it is still on its way. The fill still owed to a walking request covers the copy granted after its early response. Stated in Mayville-SF interface (Back-invalidations, Full table).
+     - ``messages_victim`` and ``messages_walk`` (the first version of ``messages_walk`` failed on the narrow wording), ``cases`` (``cex_walk_early_response``), ``walk``
+   * - M-4
+     - A walk reaches a set in which all eight ways point to the victim entry. A walker that writes the set back only when the four-entry back-invalidation queue has room for every way it clears never writes it, and the bank stops for good.
+     - Medium
+     - The walker keeps the row in a register, pushes one back-invalidation per cycle while the queue has room, and writes the set back after the last one. The queue empties through the ``binv`` port without the walker.
+     - Not covered yet. The pipeline model keeps the all-room rule with two ways and two queue entries, ``walk`` clears at most one way per set, and ``random`` is not known to clear more than four. A walk over a set with more victim ways than queue entries, under ``binv`` backpressure, is still to be added to ``walk``.

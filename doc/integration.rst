@@ -51,28 +51,33 @@ Clocks and resets
 
 * ``clk`` is 1.25 ns in functional mode and 10 ns in scan shift. ``ring_clk`` is 10 ns in both modes and asynchronous to ``clk``. No clock is divided or generated inside the block.
 * ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release each reset on its own clock.
-* A core reset closes the request ports at once and keeps them closed for about 260 cycles after ``rst_n`` rises, while the banks clear their SRAMs. The home node sees ``req<i>_ready`` low during that time.
-* The two resets are independent. Either may be applied alone.
+* At power-up the chip must assert both resets while both clocks run. How they may then be released is given in Mayville-SF interface (Reset).
+* A core reset closes the request ports at once and keeps them closed for about 262 cycles after ``rst_n`` rises, while the banks clear their SRAMs. The home node sees ``req<i>_ready`` low during that time.
+* After power-up the two resets are independent. Either may be applied alone.
 
 Neighbours
 ==========
 
+The filter's outcomes in Mayville-SF interface hold only when its neighbours meet the duties below. Together with the filter they keep every cached copy covered, in the sense given there under Back-invalidations.
+
 The home node:
 
-* keeps all requests for one line on one port, or waits for the response of one request before it sends the next for that line on another port. Order is kept only within a port.
-* keeps transaction IDs unique among its outstanding requests. The filter copies them and never checks them.
-* must not hold ``rsp<i>_ready`` low while it waits for a ``binv`` transfer.
+* sends all requests for one line on one port, or waits for the response of the earlier request before it sends the next request for that line on another port. Order is kept only within a port.
+* finishes its transactions on one line (snoops and grant) in the order in which their responses were transferred.
+* never makes ``rsp<i>_ready`` wait for a transfer on ``binv`` or on another response port, or for a snoop that waits for a back-invalidation. The responses of one bank share its queues whatever their port, and a back-invalidation waits for every earlier response of its bank, so such a wait can stop the bank for good.
+* keeps transaction IDs unique among its outstanding requests.
 
-The snoop generator:
+The snoop generator orders each back-invalidation against the home node's transactions on the same line by the order of their transfers at the filter's ports:
 
-* lets every home-node transaction on a line whose response came before the line's back-invalidation finish before it invalidates the clusters that the back-invalidation lists.
-* orders every transaction on the line whose response comes after the back-invalidation behind those invalidations.
-* must not hold ``binv_ready`` low while it waits for a response or a request transfer.
+* A transaction on the line whose response was transferred before the back-invalidation must finish its snoops and its grant before the back-invalidation's invalidations are sent. Otherwise an invalidation can reach a cluster before the grant that gives it the line, and the cluster then holds an untracked copy.
+* A transaction on the line whose response is transferred after the back-invalidation must complete only after those invalidations. The filter no longer tracks the listed copies, so its later responses for the line do not list them.
+* The invalidations must not wait for a transaction whose response has not yet been transferred. That transaction waits for the invalidations by the rule above, so the two would deadlock.
+* ``binv_ready`` never waits for a response transfer or a request transfer. Requests to the set of a back-invalidation that has not been transferred wait for it, and so do the requests behind them in the bank.
 
 The ring master:
 
 * sends one command at a time, and the next only after the reply to the previous one has left ``ring_out``.
-* sends a command's six bytes on consecutive ``ring_clk`` cycles.
+* sends a command's six bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid`` high.
 
 Scan
 ====

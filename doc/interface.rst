@@ -4,7 +4,7 @@ Mayville-SF interface
 
 ``snoop_filter`` tracks which of 16 core clusters may hold each line of its home node's address share. The home-node pipeline sends requests on four request ports, and each request is answered on the response port of the same number. Lines that the filter drops while clusters may still hold them leave on the back-invalidation port towards the snoop generator. A byte-wide register ring on its own clock reaches the configuration registers and the event counters.
 
-This document states what is seen at the ports and registers. Every number and rule that verification needs is here, once. The implementation is described in Mayville-SF plan.
+This document states what is seen at the ports and registers. Every number and rule that verification needs is here, once, except the duties of the neighbours, which are listed in Mayville-SF integration notes. The implementation is described in Mayville-SF plan.
 
 Ports
 =====
@@ -237,7 +237,7 @@ The line address is bits [40:0] of the request flit and of the back-invalidation
      - zero
      -
 
-The filter never checks transaction IDs. Keeping them unique among outstanding requests is the home node's concern.
+The filter copies transaction IDs and never checks them.
 
 Line state
 ==========
@@ -246,7 +246,7 @@ Each bank has 256 sets of 8 ways and a prefix table of ``PREFIX_ENTRIES`` entrie
 
 A line is tracked when a valid way of its set points to a valid entry holding its high tag and holds its low tag. Its state is that way's presence and unique bit. An untracked line has presence 0 and unique 0. A line is tracked in at most one way.
 
-After reset every way is invalid, every entry is invalid with count 0, and every bank's LFSR holds 16'h0001.
+After reset every way is invalid, every entry is invalid with count 0, and every bank's LFSR holds its reset value (see Fill).
 
 Operations
 ==========
@@ -310,6 +310,8 @@ When an allocation finds no free entry, the following happens in this order.
 #. The request fills its line as in Fill, in the freed entry. It may victimize a way like any other fill.
 #. The bank issues again, starting with the request behind it.
 
+Between the early response and the fill, the home node may already grant the line to the requesting cluster. That copy is covered (see Back-invalidations) by the fill still to come, because the bank serves no other request before it.
+
 The walked prefix always has the lowest non-zero count of all present prefixes. When two prefixes tie, the one in the lower entry wins, and entry numbers depend on the timing noted under Prefix table, so a checker that does not model the pipeline accepts either. A walk takes about 512 cycles plus any wait for the ``binv`` port.
 
 Back-invalidations
@@ -317,11 +319,15 @@ Back-invalidations
 
 A back-invalidation is sent for a way victim (cause 0) and for each line of a prefix walk (cause 1). Its presence lists the clusters that may still hold the line. A bank keeps each of its back-invalidations until the ``binv`` port has accepted it, and while it keeps one, no request to the same set of that bank is served. Requests behind such a request in the bank wait too.
 
-As a result, these rules hold at the ports.
+The filter and its neighbours keep every cached copy covered. A copy is covered while the filter tracks it, or while a back-invalidation or a home-node snoop that will remove it is still on its way. A back-invalidation that has been transferred at ``binv`` therefore still covers the copies it lists until the snoop generator's invalidations reach the clusters, and after a READ_UNIQUE the other holders are covered by the home node's snoops. The rules below and the neighbours' duties in Mayville-SF integration notes (Neighbours) keep this property.
+
+These rules hold at the ports.
 
 * A back-invalidation is valid at ``binv`` only after the responses of every request that its bank served before it, the request whose fill or walk caused it included, have been transferred at their response ports.
 * Once a line has been dropped by a victim choice or a walk, every later response for that line (in bank order) that reports it not tracked becomes valid only after the line's back-invalidation has been transferred at ``binv``.
 * Back-invalidations of one bank leave in the order in which the bank created them. Between banks the order is free.
+
+A back-invalidation is offered only while no response of its bank is waiting, so it can wait as long as its bank keeps answering requests to other sets. The wait ends at the latest when a request to its set reaches the head of the bank queue. That request stops the bank, the bank's remaining responses are transferred, and the back-invalidation is offered after them.
 
 Ordering
 ========
@@ -337,7 +343,7 @@ Bank order is the order in which requests enter a bank. A bank takes one request
    * - One port
      - Requests enter their banks in port order. Responses from one bank return on the port in request order. Responses from different banks may return in any order.
    * - One line, two ports
-     - Order free. The home node must send all requests for one line on one port, or wait for the response of the earlier request before sending the next one on another port.
+     - Order free (see Neighbours).
    * - One bank, two ports
      - Order free between the ports, kept within each port.
    * - One set
@@ -351,7 +357,9 @@ Bank order is the order in which requests enter a bank. A bank takes one request
    * - A back-invalidation and earlier responses
      - The back-invalidation follows every response of its bank that was produced before it, as under Back-invalidations.
    * - A line after its back-invalidation is accepted
-     - The snoop generator orders later requests for the line (see Requirements on neighbours).
+     - The snoop generator orders the home node's transactions on the line against the back-invalidation (see Neighbours).
+   * - An EVICT and a back-invalidation of one line
+     - Order free. An EVICT from a cluster that the back-invalidation lists may reach the bank after the line was dropped. It finds the line untracked for that cluster and changes nothing.
    * - Responses of several banks on one port
      - Order free.
    * - Back-invalidations of several banks
@@ -359,30 +367,22 @@ Bank order is the order in which requests enter a bank. A bank takes one request
    * - Ring accesses
      - One at a time, in the order the ring master sends them.
 
-Requirements on neighbours
-==========================
+Neighbours
+==========
 
-The home node:
-
-* sends all requests for one line on one port, or waits for the response of one request before it sends the next request for that line on another port.
-* keeps ``rsp<i>_ready`` from waiting for a transfer on ``binv`` or on another response port.
-
-The snoop generator:
-
-* lets every home-node transaction on a line whose response was transferred before the line's back-invalidation finish (its snoops and its grant) before it invalidates the clusters listed in that back-invalidation.
-* orders every transaction on the line whose response is transferred after the back-invalidation was accepted behind those invalidations. The filter no longer tracks those copies, so its later responses for the line do not list them.
-* may see an EVICT from one of those clusters cross the back-invalidation. That is harmless, since an EVICT of an untracked line changes nothing.
-* keeps ``binv_ready`` from waiting for a response transfer or a request transfer.
-
-The ring master:
-
-* sends one command at a time, and the next only after the reply to the previous one has left ``ring_out``.
-* sends the six bytes of a command on consecutive ``ring_clk`` cycles with ``ring_in_valid`` high.
+The outcomes in this document hold when the home node, the snoop generator and the ring master meet their duties in Mayville-SF integration notes (Neighbours), and a testbench's models of these neighbours must meet them too. Where one of two duties is broken, the filter's own behaviour is still defined. Requests for one line on two ports are served in either order (see Ordering), and a command sent before the previous reply has left ``ring_out`` is treated as under Frames.
 
 Reset
 =====
 
 Both resets are synchronous to their own clock and may last any number of cycles, from one. No port accepts a transfer while the logic behind it is in reset. A reset of one domain never changes a register of the other domain.
+
+Power-up
+--------
+
+The chip asserts both resets at power-up while both clocks run (see Mayville-SF integration notes, Clocks and resets). They may then be released in either order. The ports open as after any core reset, and the first ring access is timed as under Ring accesses and resets.
+
+A four-state simulation needs one more condition. The ring reset must take effect, at a ``ring_clk`` edge with ``ring_rst_n`` low, no later than 56 ``clk`` cycles after the first ``clk`` edge at which ``rst_n`` is sampled high. Otherwise the core side's record of the ring request, which only the ring reset defines, is still unknown when the core side's wait after its reset ends. In hardware that record is a constant, so a later ring reset is safe. With ``ring_clk`` running from power-up, the ring reset takes effect within one ``ring_clk`` cycle (8 ``clk`` cycles).
 
 Core reset alone
 ----------------
@@ -391,8 +391,8 @@ The first reset edge is the first ``clk`` edge at which ``rst_n`` is sampled low
 
 * ``req<i>_ready`` is low in every cycle in which ``rst_n`` is low, so no request transfer takes place at an edge at which ``rst_n`` is low.
 * A response or back-invalidation that is valid at the first reset edge is transferred there if its ready is high. From that edge on, ``rsp<i>_valid`` and ``binv_valid`` are low until the ports reopen. Every request accepted before the reset and not yet answered is dropped without a response, and every back-invalidation not yet transferred is dropped.
-* All core state returns to its reset value. Every line becomes untracked, the prefix table empties, the LFSRs return to 16'h0001, and CONTROL, SCRATCH and every counter return to their reset values.
-* After ``rst_n`` rises, every bank clears its 256 sets. The ports reopen, with ``req<i>_ready`` high if the skid buffer has room, no earlier than 256 and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high. A request presented in the first cycle in which ``req<i>_ready`` is high is accepted and answered normally.
+* All core state returns to its reset value. Every line becomes untracked, the prefix table empties, the LFSRs return to their reset value, and CONTROL, SCRATCH and every counter return to their reset values.
+* After ``rst_n`` rises, every bank clears all its sets. The ports reopen, with ``req<i>_ready`` high if the skid buffer has room, no earlier than 256 and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high. A request presented in the first cycle in which ``req<i>_ready`` is high is accepted and answered normally.
 * A core reset during the clear starts the clear again.
 * The ring keeps running. Frames to other nodes pass, and an access that meets the core reset is answered as under Ring accesses and resets.
 
@@ -408,10 +408,11 @@ Ring reset alone
 Ring accesses and resets
 ------------------------
 
-Each command for nodes 0 to 4 is answered by exactly one reply, unless a ring reset drops it.
+Each command for nodes 0 to 4 is answered by exactly one reply, unless a ring reset drops it or it reaches a node that is still busy (see Frames).
 
-* A command whose access reaches the core side while the core is in reset is not performed. After the core reset ends, its reply has status 1 (aborted by a core reset) and zero data.
-* A command whose access reaches the core side within a few ``clk`` cycles of the core reset's end may instead be performed and answered with status 0.
+* A command whose access reaches the core side while the core is in reset is not performed. Its reply has status 1 (aborted by a core reset) and zero data.
+* A command whose access reaches the core side within a few ``clk`` cycles of the end of the core reset may be either aborted or performed.
+* After a core reset, the core side of every node performs no access and answers no aborted command before the 66th ``clk`` edge after the first edge at which ``rst_n`` is sampled high, 64 cycles after the core flops leave reset. A command that reaches the core side later in this wait is performed after it and answered with status 0.
 * A command performed just before a core reset is answered with status 0, or with status 1 if the reset came before the ring side saw its acknowledge. Either way a write is undone by the reset. A read with status 0 returns the value from before the reset.
 * A write that was in progress when ``ring_rst_n`` fell takes effect if the core side had seen its request and not otherwise. It never takes effect with reset data and is never repeated.
 
@@ -492,7 +493,9 @@ A node takes a frame off the ring when its header has bit 3 clear and names that
 
 A node that has taken a command performs it in the ``clk`` domain and then sends a reply frame downstream. Byte 1 of the reply is the command's address. For a read with status 0 the data is the register's value, a counter's value being a snapshot taken in the ``clk`` domain. For a write with status 0 the data is the data written. With status 1 or 2 the data is zero. Writes to read-only registers and counters have no effect and return status 0. An address that is not in the tables below, unaligned ones included, returns status 2.
 
-Without a core reset in progress, the reply leaves ``ring_out`` within 32 ``ring_clk`` cycles of the command's last byte entering ``ring_in``. A node that is sending a reply holds an arriving frame in a six-byte buffer and sends it after the reply, so nothing is lost if the master breaks the one-at-a-time rule.
+The reply leaves ``ring_out`` within 32 ``ring_clk`` cycles of the command's last byte entering ``ring_in``. When a core reset meets the command, the 32 cycles count instead from the first ``clk`` edge at which ``rst_n`` is sampled high, if that is later.
+
+A node performs one command at a time. It is busy from the header of a command until the last byte of that command's reply has left the node. A command for a node that is busy is taken off the ring and dropped without a reply. Any other frame that reaches a node while it sends a reply is held in a six-byte buffer and sent on after the reply. Neither happens while the ring master sends one command at a time.
 
 Registers
 =========
@@ -685,7 +688,7 @@ Bank partition boundary
    * - ``clear_done``
      - out
      - 1
-     - High once the bank has cleared its 256 sets after reset
+     - High once the bank has cleared all its sets after reset
    * - ``events[5:0]``
      - out
      - 6

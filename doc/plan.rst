@@ -62,7 +62,7 @@ The spine logic sits mostly in a foot band at the south edge, next to the ports.
    * - ``sf_bank_queue``
      - Four-entry request queue whose freed entries return credits to the foot.
    * - ``sf_rsp_queue``, ``sf_binv_queue``
-     - Output queues. A back-invalidation stays in ``sf_binv_queue`` until the top's ``binv`` port has accepted it.
+     - Output queues of four entries each. A back-invalidation stays in ``sf_binv_queue`` until the top's ``binv`` port has accepted it.
    * - Wrappers
      - ``sf_sram_256x64``, ``sf_sram_256x128``, ``sf_clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``) and ``sf_sync`` (two flops without reset).
 
@@ -90,7 +90,11 @@ M is the head's own cycle, so there is no register between the queue and the SRA
 
 Since M allocates in the same cycle in which it matches, the next request in M sees the new entry. An entry counts as free when its valid bit is clear, or when its count is zero and no request in C or U carries its index. The second condition keeps a pending fill from losing its entry.
 
-When an allocation finds no free entry, the response goes out at the normal time, since no way can match an absent prefix. The bank then stops issuing and drains C and U. If an entry became free during the drain, the waiting request takes it. Otherwise the walker takes the entry with the lowest non-zero count, reads every set, clears each way that points to it, sends each such line as a back-invalidation and writes the row back. A walk takes 512 SRAM cycles plus any wait for back-invalidation queue room. The waiting request then re-reads its set, takes the freed entry and fills its way, and issue resumes.
+When an allocation finds no free entry, the response goes out at the normal time, since no way can match an absent prefix. On this first pass the request still takes the write slot and writes its row back unchanged. The bank then stops issuing and drains C and U. If an entry became free during the drain, the waiting request takes it. Otherwise the prefix table finds the entry with the lowest non-zero count, one count bit every two cycles, and the walker goes through the 256 sets.
+
+For each set the walker reads the row, keeps it in a register (the macro's read data is defined only in the cycle after the read) and marks every valid way that points to the victim entry. A set without such a way costs two cycles. Otherwise the walker pushes one back-invalidation per cycle while ``sf_binv_queue`` has room, lowering the victim's count with each, and after the last one writes the row back with those ways cleared. A walk therefore takes 512 cycles, plus one cycle for each cleared way and each written set, plus any wait for queue room. The waiting request then re-reads its set through M under the same conditions as any request, the set hold included. It takes the freed entry and fills its way without a second response, and issue resumes.
+
+A set can hold up to eight ways on the victim entry, twice the depth of ``sf_binv_queue``, and the walk still finishes. The queue empties without the walker's help. The bank issues nothing during the walk, so once its earlier responses have been transferred, each held back-invalidation crosses to the foot, is offered at ``binv`` and frees its entry when its credit returns, and the walker pushes the next way in the following cycle. This needs only the ready duties of the home node and the snoop generator (Mayville-SF integration notes, Neighbours). The pipeline model in Mayville-SF protocol models differs here, because its walker writes a set back only when the queue has room for every way it clears, which with its two ways and two queue entries never stalls for good. The one-way-at-a-time walker of the RTL is therefore outside the model.
 
 After reset the walker writes a zero row to each of the 256 sets, one per cycle, and then raises ``clear_done``. The contents of the SRAMs are never assumed at power-up.
 
@@ -142,9 +146,20 @@ Both resets are active low and synchronous to their own clock, because the ASAP7
 
 The request ports close at the first ``clk`` edge at which ``rst_n`` is low, before the pipelined reset has reached any flop. ``req<i>_ready`` is the skid buffer's registered ready ANDed with ``ports_open`` and with the raw ``rst_n``. ``ports_open`` is cleared at every edge at which ``rst_n`` is sampled low and set again only when all three stages are high and every bank has reported its clear done. The path from ``rst_n`` to ``req<i>_ready`` is therefore combinational, 270 ps port to port (see Timing budgets).
 
+Counting the first edge at which ``rst_n`` is sampled high as edge 0, the reset pipeline takes edges 0 to 2 and the clear takes edges 3 to 258, the last of which sets ``clear_done``. The foot's register of the eight flags, the all-clear register and ``ports_open`` take one edge each, so ``req<i>_ready`` rises after edge 261 and the first request can be taken at edge 262. Mayville-SF interface allows 256 to 300.
+
 Clock gates (``sf_clock_gate``) sit on the prefix-table entries, queue storage, wide pipeline registers and counters. A gate's enable is the function's enable ORed with its domain's reset, so that the synchronous reset reaches every gated flop, and its test enable is ``scan_en``.
 
 Each ring node crosses between the clocks with a four-phase request and acknowledge. The ring side holds the address, write flag and write data stable while its request is high. The core side performs the access, holds the read data and status stable while its acknowledge is high, and each level is synchronized by ``sf_sync``. The data and status are sampled only when the synchronized level is seen high, which the crossing check knows as a qualified crossing. Each side resets only its own registers, and ``sf_sync`` has no reset, so a level that is already high is not seen as a new edge when a side leaves reset. The outcome of an access that meets a reset of either side is given in Mayville-SF interface.
+
+The ring side takes a command only when it is idle. A command for the node that arrives while it is still busy with the previous one is taken off the ring all the same and dropped. The command register has no reset. It is loaded only while the request is low, so the core side never sees it change under a request that is still passing the synchronizer after a ring reset. The core side's result register has no reset either, so a result that has been acknowledged stays stable through a core reset.
+
+After a core reset, the core side waits 64 ``clk`` cycles, counted by a 6-bit register, before it performs an access or answers a request that was already high during the reset as aborted. The wait covers two hazards:
+
+* A core reset can cut an acknowledge short while the ring side is still sampling the result through its synchronizer. An aborted answer written within that time would change the result under it. 64 ``clk`` cycles are eight ``ring_clk`` cycles, more than the two or three in which the ring side can still see the acknowledge high.
+* At power-up the core can leave reset before ``ring_rst_n`` has reached the request register and crossed the synchronizer. Without the wait the core side would take the unreset request as an access.
+
+The counters of a node share one adder (``sf_counter_array``). An event first goes into a 4-bit pending count of its counter. In every cycle one counter in turn, or the one being read, moves its pending count into its 32-bit total through a two-stage adder, and a read returns the total with the pending count added. With 12 counters at a bank-pair node and 13 at the foot, a pending count holds at most 14 events as long as reads are more than about 14 ``clk`` cycles apart. A node performs one access at a time and each access takes several ``ring_clk`` cycles, so its reads are always much further apart than that.
 
 Every path between ``clk`` and ``ring_clk`` is bounded by ``set_max_delay -ignore_clock_latency`` to 1.25 ns, with hold cut. Held data then settles before the receiving side can see the synchronized level two of its own edges later, for either direction. There are no divided or generated clocks.
 
@@ -314,6 +329,19 @@ The specification asks for at least 2.5 lookups per cycle under address-uniform 
 The credit loops set how much of this survives. With four credits and a round trip of L cycles a bank can take at most 4/L requests per cycle. The request loop as planned is four cycles (the bank's credit register, the foot's register, arbitration into the crossbar register, the bank's input register), so a bank can take one request per cycle in a burst. A loop of six cycles would still meet the average of 0.67 but would leave no room for bursts.
 
 We read "address-uniform" as uniform over banks, sets and low tags, with the high tags that a prefix-compressed filter is built for, drawn from a pool of at most ``PREFIX_ENTRIES`` - 1 values. With 21 uniform high-tag bits every fill would need a new prefix, the table would be full after 64 fills, and every later allocation would cost a walk of about 512 cycles, about 0.06 lookups per cycle (see Mayville-SF design review, DR-7). The workload that measures throughput draws bank, set and low tag uniformly and the high tag from such a pool, and keeps the tracked lines under half of the 16,384 by evicting lines it holds, so that walks do not occur after warm-up and way victims are rare. The run prints the pool size beside the figure. It then repeats the traffic with a pool larger than the table and prints the cost of walks as a second figure, which stands beside the target and not in its place.
+
+Protocol models
+===============
+
+Tracking cluster presence is the block's main job, so the message protocol and the bank pipeline are checked by two small Murphi models, described with their runs in Mayville-SF protocol models. The message model checks that every cached copy stays covered, as defined in Mayville-SF interface (Back-invalidations), and that everything in flight drains. The pipeline model steps one bank cycle by cycle against a one-at-a-time reference.
+
+Neither model found a fault in the bank's design. Mayville-SF design review lists what they found as M-1 to M-4:
+
+* The filter's ordering rules hold only together with duties of the snoop generator and the home node, stated in Mayville-SF integration notes (Neighbours).
+* The coverage rule of the first plan was too narrow.
+* A walker that waits for queue room for a whole set can stop for good (see Bank pipeline).
+
+Each counterexample is a sequence of the testbench's ``cases`` run.
 
 Estimates and open figures
 ==========================

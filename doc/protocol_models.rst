@@ -194,7 +194,7 @@ With every fix in place neither model found a fault in the design. What they fou
 Decisions for the specification
 ===============================
 
-The models rest on the following rules. The Mayville-SF interface states most of them, and the remaining ones belong there or in the plan.
+The models rest on the following rules. They are stated in Mayville-SF interface, in Mayville-SF plan and, where they are duties of the neighbours, in Mayville-SF integration notes. The RTL's walker takes the other way of item 8 and sends a set's back-invalidations one per cycle (Mayville-SF plan, Bank pipeline).
 
 #. A cached copy is covered, and so safe, while the filter tracks it or while a back-invalidation or home-node snoop that will remove it is on its way. "Not yet accepted" alone is too narrow, because after acceptance the cluster keeps the line until the snoop generator's invalidation reaches it.
 #. The snoop generator orders a back-invalidation against home-node transactions on its line by transfer order at the ports. Transactions answered before it finish (snoops and grant) before its invalidations, and transactions answered after it wait for them. Without the first half the ordering case fails even with the filter's fix (``messages_snoop_before_grant``). Waiting also for transactions not yet answered deadlocks (``messages_snoop_waits_all``).
