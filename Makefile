@@ -10,6 +10,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/sf_bank.mk
 -include flow/snoop_filter.mk
+-include flow/flat.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks on both levels, the bank's flow through placement with its equivalence proof,

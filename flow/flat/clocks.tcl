@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] design.tcl]
+source [file join [file dirname [info script]] .. sf_bank checks.tcl]
+
+# DESIGN
+# The bank alone, the top alone with the bank's timing view, or both flat, each with its functional constraints
+# and its own parasitics. The constraints come first: no port budget is timed here.
+set level $::env(LEVEL)
+switch $level {
+    sf_bank {
+        lassign [level_inputs sf_bank] netlist spef origin
+        set origins [dict create sf_bank $origin]
+        read_verilog $netlist
+        link_design sf_bank
+        set constraints $::env(BANK_SDC)
+    }
+    snoop_filter {
+        read_liberty $::env(BANK_VIEWS)/sf_bank_$corner.lib
+        lassign [level_inputs snoop_filter] netlist spef origin
+        set origins [dict create snoop_filter $origin]
+        read_verilog $netlist
+        link_design snoop_filter
+        set constraints $::env(SDC_FUNC)
+    }
+    flat {
+        load_flat
+        set constraints $::env(SDC_FUNC)
+    }
+    default { error "clocks: no level $level" }
+}
+set ::clock_tree_built 1
+read_checked_sdc $constraints
+set_propagated_clock [all_clocks]
+if {$level eq "flat"} { read_flat_parasitics } else { read_spef $spef }
+
+# LATENCY AND SKEW
+set summary [open $::env(FLAT)/clocks/${level}_$corner.txt w]
+dict for {name origin} $origins { puts $summary "$level $corner source $name $origin" }
+foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
+
+    # A register on the net of the clock's source has no tree above it
+    foreach source [get_property [get_clocks $clock] sources] {
+        foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $source]] {
+            if {[get_property $pin is_register_clock]} {
+                error "clocks: $clock has no tree, [get_full_name $pin] is on its source net"
+            }
+        }
+    }
+
+    set pins [register_clock_pins $clock]
+    set top_pins [lmap pin $pins { if {[string match u_bank* [get_full_name $pin]]} continue; set pin }]
+    set label [expr {$level eq "flat" ? "top_registers" : "registers"}]
+    puts $summary "$level $corner $clock $label [llength $top_pins] [format_figures [latency_figures $top_pins]]"
+
+    # The timer's own skew between registers joined by a path, with uncertainty and CRPR. A bank's view at the
+    # top counts its insertion delay from its clock pin.
+    foreach check {setup hold} {
+        with_output_to_variable report { report_clock_skew -$check -clock $clock -include_internal_latency -digits 1 }
+        if {![regexp "(-?\[0-9.\]+) $check skew" $report -> skew]} {
+            error "clocks: unreadable $check skew report of $clock"
+        }
+        puts $summary "$level $corner $clock ${check}_skew_ps $skew"
+    }
+}
+
+# BANKS
+# At the top, the arrival at each bank's clock pin. Flat, the registers inside each bank.
+foreach bank [lsort [lmap cell [get_cells -filter "ref_name == sf_bank" *] { get_full_name $cell }]] {
+    if {$level eq "snoop_filter"} {
+        puts $summary [format "%s %s clk %s/clk arrival %.1f" $level $corner $bank [latency [get_pins $bank/clk]]]
+    } else {
+        set pins [register_clock_pins clk $bank/]
+        puts $summary "$level $corner clk $bank registers [llength $pins] [format_figures [latency_figures $pins]]"
+    }
+}
+
+# VERDICT
+# Figures from anything but the final layouts are reported, and fail.
+check_inputs_unchanged
+set estimated [dict keys [dict filter $origins script {name origin} { expr {![string match "final layout,*" $origin]} }]]
+puts $summary "verdict [expr {[llength $estimated] ? "fail: not final: $estimated" : "pass"}]"
+close $summary
+puts [exec cat $::env(FLAT)/clocks/${level}_$corner.txt]
