@@ -25,7 +25,7 @@ ci-function:
 	signoff run signoff/sf_bank.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_function
 
 ci-early: sf_bank-views snoop_filter-synth
-	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER)/synth.v --out $(BUILD)/ci/snoop_filter_early
+	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -1,74 +1,148 @@
 # TOP LEVEL
+FLOW_HOME             ?= /opt/orfs/flow
 SNOOP_FILTER          := $(BUILD)/snoop_filter
 SNOOP_FILTER_SCRIPTS  := flow/snoop_filter
 SNOOP_FILTER_FUNC     := constraints/snoop_filter.func.sdc
+SNOOP_FILTER_SHIFT    := constraints/snoop_filter.shift.sdc
+SNOOP_FILTER_PLATFORM := $(FLOW_HOME)/platforms/asap7
 SNOOP_FILTER_COMMON   := $(SNOOP_FILTER_SCRIPTS)/libraries.tcl flow/sf_bank/checks.tcl
-
-# The spine's units, found in rtl/ by file name. The bank is a black box, timed by its slow view.
-SNOOP_FILTER_TOP_FILES := rtl/sf_pkg.sv rtl/snoop_filter.sv
-SNOOP_FILTER_RTL       := $(filter-out rtl/sf_bank.sv rtl/sf_bank_%.sv rtl/sf_prefix_table.sv rtl/sf_way_select.sv \
-                          rtl/sf_walker.sv rtl/sf_binv_queue.sv rtl/sf_rsp_queue.sv rtl/sf_sram_%.sv,$(wildcard rtl/*.sv))
+SNOOP_FILTER_NETLIST  := $(SNOOP_FILTER)/synth/snoop_filter.v
 
 # BANK VIEWS
-SNOOP_FILTER_BANK_LEF ?= $(BUILD)/sf_bank/views/sf_bank.lef
-SNOOP_FILTER_BANK_LIB ?= $(BUILD)/sf_bank/views/sf_bank_SS.lib
+# The routed bank's abstract, its timing view at each corner and its layout. A top run that must not start the
+# bank's own stages passes these to make with -o.
+SNOOP_FILTER_BANK_VIEWS ?= $(BUILD)/sf_bank/views
+SNOOP_FILTER_BANK_LEF   ?= $(SNOOP_FILTER_BANK_VIEWS)/sf_bank.lef
+SNOOP_FILTER_BANK_LIBS  ?= $(foreach corner,SS FF,$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_$(corner).lib)
+SNOOP_FILTER_BANK_GDS   ?= $(BUILD)/sf_bank/final/sf_bank.gds
+
+# The package and the top are named, and synthesis finds the other modules in rtl/ by file name. The files that
+# the last run read are its dependencies, and every spine file before the first run. The bank is a black box,
+# timed by its slow view.
+SNOOP_FILTER_TOP_FILES := rtl/sf_pkg.sv rtl/snoop_filter.sv
+-include $(SNOOP_FILTER)/synth/sources.mk
+SNOOP_FILTER_RTL ?= $(filter-out rtl/sf_bank.sv rtl/sf_bank_%.sv rtl/sf_prefix_table.sv rtl/sf_way_select.sv \
+    rtl/sf_walker.sv rtl/sf_binv_queue.sv rtl/sf_rsp_queue.sv rtl/sf_sram_%.sv,$(wildcard rtl/*.sv))
 
 # Registers of the bank pairs' ring nodes, held in the spine during global placement
 SNOOP_FILTER_SPINE_REGISTERS ?= ^gen_pair\[[1-4]\]\.
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: its stamp holds their hashes and is
+# rewritten only when these differ.
+.PHONY: FORCE
+define snoop_filter_stamp
+$(SNOOP_FILTER)/stamps/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
 
 # $(call snoop_filter_run,LOG,COMMAND): the command with its log kept, and the log's end shown on failure
 snoop_filter_run = ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
 
 SNOOP_FILTER_PNR = FLOW_HOME=$(FLOW_HOME) THREADS=$(PNR_THREADS) RESULTS=$(SNOOP_FILTER) \
-    REPORTS=$(SNOOP_FILTER)/reports NETLIST=$(SNOOP_FILTER)/synth.v SDC_FUNC=$(SNOOP_FILTER_FUNC) \
-    BANK_LEF=$(SNOOP_FILTER_BANK_LEF) BANK_LIB=$(SNOOP_FILTER_BANK_LIB) \
+    REPORTS=$(SNOOP_FILTER)/reports NETLIST=$(SNOOP_FILTER_NETLIST) SDC_FUNC=$(SNOOP_FILTER_FUNC) \
+    SDC_SHIFT=$(SNOOP_FILTER_SHIFT) BANK_LEF=$(SNOOP_FILTER_BANK_LEF) BANK_VIEWS=$(SNOOP_FILTER_BANK_VIEWS) \
     SPINE_REGISTERS='$(SNOOP_FILTER_SPINE_REGISTERS)'
 
+# From the clock tree on, both modes are timed at the slow and the fast corner in one session.
+SNOOP_FILTER_SCENES = CORNERS="SS FF"
+SNOOP_FILTER_LATE   = $(SNOOP_FILTER_COMMON) $(SNOOP_FILTER_SCRIPTS)/reports.tcl $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SHIFT) \
+    $(SNOOP_FILTER_BANK_LIBS)
+
 # SYNTHESIS
-$(SNOOP_FILTER)/synth.v: $(SNOOP_FILTER_RTL) $(SNOOP_FILTER_FUNC) tools/synth.tcl tools/tools.mk $(SNOOP_FILTER_BANK_LIB)
-	@mkdir -p $(SNOOP_FILTER)/logs $(SNOOP_FILTER)/reports
-	rm -rf $(SNOOP_FILTER)/synth_stages
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/synth.log,$(call synthesize,$(SNOOP_FILTER)/synth_run.json, \
+$(eval $(call snoop_filter_stamp,synth,$(wildcard $(SNOOP_FILTER_RTL)) $(SNOOP_FILTER_FUNC) tools/synth.tcl tools/tools.mk \
+    $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib))
+$(SNOOP_FILTER_NETLIST): $(SNOOP_FILTER)/stamps/synth.sha256
+	@mkdir -p $(@D)
+	rm -rf $(SNOOP_FILTER)/synth/stages
+	$(call snoop_filter_run,$(SNOOP_FILTER)/synth/synth.log,$(call synthesize,$(SNOOP_FILTER)/synth/run.json, \
 	    TOP=snoop_filter "RTL_FILES=$(SNOOP_FILTER_TOP_FILES)" RTL_LIBDIRS=rtl SDC=$(SNOOP_FILTER_FUNC) NETLIST=$@ \
-	    STAGES=$(SNOOP_FILTER)/synth_stages REPORTS=$(SNOOP_FILTER)/reports THREADS=$(PNR_THREADS) \
-	    MACRO_LIBS=$(SNOOP_FILTER_BANK_LIB) BLACKBOXES=sf_bank))
-	scripts/slvt_share $@ | tee $(SNOOP_FILTER)/reports/synth_slvt.txt
+	    STAGES=$(SNOOP_FILTER)/synth/stages REPORTS=$(SNOOP_FILTER)/synth THREADS=$(PNR_THREADS) \
+	    MACRO_LIBS=$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib BLACKBOXES=sf_bank))
+	echo "SNOOP_FILTER_RTL := $$($(call synthesis_sources,$(SNOOP_FILTER)/synth/run.json))" > $(SNOOP_FILTER)/synth/sources.mk
+	sha256sum $$($(call synthesis_sources,$(SNOOP_FILTER)/synth/run.json)) $(SNOOP_FILTER_FUNC) tools/synth.tcl \
+	    tools/tools.mk $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib > $(SNOOP_FILTER)/stamps/synth.sha256
+	touch $@
+	scripts/slvt_share $@ | tee $(SNOOP_FILTER)/synth/slvt_share.txt
 
 # FLOORPLAN
-$(SNOOP_FILTER)/1_floorplan.odb: $(SNOOP_FILTER)/synth.v $(SNOOP_FILTER_BANK_LEF) $(SNOOP_FILTER_FUNC) \
-    $(SNOOP_FILTER_SCRIPTS)/floorplan.tcl $(SNOOP_FILTER_COMMON)
+$(eval $(call snoop_filter_stamp,floorplan,$(SNOOP_FILTER_NETLIST) $(SNOOP_FILTER_BANK_LEF) $(SNOOP_FILTER_FUNC) \
+    $(SNOOP_FILTER_SCRIPTS)/floorplan.tcl $(SNOOP_FILTER_COMMON)))
+$(SNOOP_FILTER)/floorplan.odb: $(SNOOP_FILTER)/stamps/floorplan.sha256
 	@mkdir -p $(SNOOP_FILTER)/logs $(SNOOP_FILTER)/reports
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/1_floorplan.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/floorplan.tcl)
-	grep '^floorplan:' $(SNOOP_FILTER)/logs/1_floorplan.log
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/floorplan.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/floorplan.tcl)
+	grep '^floorplan:' $(SNOOP_FILTER)/logs/floorplan.log
 
 # SCAN FLOPS
-$(SNOOP_FILTER)/2_scan.odb: $(SNOOP_FILTER)/1_floorplan.odb $(SNOOP_FILTER_SCRIPTS)/scan.tcl flow/scan.tcl $(SNOOP_FILTER_COMMON)
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/2_scan.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/scan.tcl)
-	grep '^scan:' $(SNOOP_FILTER)/logs/2_scan.log
+$(eval $(call snoop_filter_stamp,scan,$(SNOOP_FILTER)/floorplan.odb $(SNOOP_FILTER_SCRIPTS)/scan.tcl flow/scan.tcl \
+    $(SNOOP_FILTER_COMMON)))
+$(SNOOP_FILTER)/scan.odb: $(SNOOP_FILTER)/stamps/scan.sha256
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/scan.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/scan.tcl)
+	grep '^scan:' $(SNOOP_FILTER)/logs/scan.log
 
 # POWER GRID
-$(SNOOP_FILTER)/3_pdn.odb: $(SNOOP_FILTER)/2_scan.odb $(SNOOP_FILTER_SCRIPTS)/pdn.tcl
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/3_pdn.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/pdn.tcl)
-	grep 'feed points' $(SNOOP_FILTER)/logs/3_pdn.log
+$(eval $(call snoop_filter_stamp,pdn,$(SNOOP_FILTER)/scan.odb $(SNOOP_FILTER_SCRIPTS)/pdn.tcl))
+$(SNOOP_FILTER)/pdn.odb: $(SNOOP_FILTER)/stamps/pdn.sha256
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/pdn.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/pdn.tcl)
+	grep 'feed points' $(SNOOP_FILTER)/logs/pdn.log
 
 # PLACEMENT
-$(SNOOP_FILTER)/4_global.odb: $(SNOOP_FILTER)/3_pdn.odb $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SCRIPTS)/place_global.tcl $(SNOOP_FILTER_COMMON)
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/4_global.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/place_global.tcl)
-	grep '^spine region:' $(SNOOP_FILTER)/logs/4_global.log
+$(eval $(call snoop_filter_stamp,global,$(SNOOP_FILTER)/pdn.odb $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SCRIPTS)/place_global.tcl \
+    $(SNOOP_FILTER_COMMON)))
+$(SNOOP_FILTER)/global.odb: $(SNOOP_FILTER)/stamps/global.sha256
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/global.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/place_global.tcl)
+	grep '^spine region:' $(SNOOP_FILTER)/logs/global.log
 
-$(SNOOP_FILTER)/5_stitched.odb: $(SNOOP_FILTER)/4_global.odb $(SNOOP_FILTER_SCRIPTS)/stitch.tcl flow/scan.tcl $(SNOOP_FILTER_COMMON)
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/5_stitch.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/stitch.tcl)
-	grep '^stitch:' $(SNOOP_FILTER)/logs/5_stitch.log
+$(eval $(call snoop_filter_stamp,stitched,$(SNOOP_FILTER)/global.odb $(SNOOP_FILTER_SCRIPTS)/stitch.tcl flow/scan.tcl \
+    $(SNOOP_FILTER_COMMON)))
+$(SNOOP_FILTER)/stitched.odb: $(SNOOP_FILTER)/stamps/stitched.sha256
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/stitch.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/stitch.tcl)
+	grep '^stitch:' $(SNOOP_FILTER)/logs/stitch.log
 
-$(SNOOP_FILTER)/6_placed.odb: $(SNOOP_FILTER)/5_stitched.odb $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SCRIPTS)/place.tcl $(SNOOP_FILTER_COMMON)
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/6_place.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/place.tcl)
-	scripts/slvt_share $(SNOOP_FILTER)/6_placed.def | tee $(SNOOP_FILTER)/reports/placed_slvt.txt
+$(eval $(call snoop_filter_stamp,placed,$(SNOOP_FILTER)/stitched.odb $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SCRIPTS)/place.tcl \
+    $(SNOOP_FILTER_SCRIPTS)/bus.tcl $(SNOOP_FILTER_COMMON)))
+$(SNOOP_FILTER)/placed.odb: $(SNOOP_FILTER)/stamps/placed.sha256
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/place.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/place.tcl)
+	scripts/slvt_share $(SNOOP_FILTER)/placed.def | tee $(SNOOP_FILTER)/reports/placed_slvt.txt
+
+# CLOCK TREE
+$(eval $(call snoop_filter_stamp,cts,$(SNOOP_FILTER)/placed.odb $(SNOOP_FILTER_SCRIPTS)/cts.tcl $(SNOOP_FILTER_LATE)))
+$(SNOOP_FILTER)/cts.odb: $(SNOOP_FILTER)/stamps/cts.sha256
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/cts.log,$(SNOOP_FILTER_PNR) $(SNOOP_FILTER_SCENES) $(PNR_CMD) \
+	    $(SNOOP_FILTER_SCRIPTS)/cts.tcl)
+	grep '^cts:' $(SNOOP_FILTER)/logs/cts.log
+	grep '^func_' $(SNOOP_FILTER)/reports/cts.summary
+
+# ROUTING
+$(eval $(call snoop_filter_stamp,routed,$(SNOOP_FILTER)/cts.odb $(SNOOP_FILTER_SCRIPTS)/route.tcl $(SNOOP_FILTER_SCRIPTS)/bus.tcl \
+    $(SNOOP_FILTER_LATE)))
+$(SNOOP_FILTER)/routed.odb: $(SNOOP_FILTER)/stamps/routed.sha256
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/route.log,$(SNOOP_FILTER_PNR) $(SNOOP_FILTER_SCENES) $(PNR_CMD) \
+	    $(SNOOP_FILTER_SCRIPTS)/route.tcl)
+	grep '^route:' $(SNOOP_FILTER)/logs/route.log
+	grep '^func_' $(SNOOP_FILTER)/reports/routed.summary
+
+# FINAL LAYOUT
+# The database, DEF and netlist, then the GDS streamed from the DEF by KLayout with the kit's cell layouts and
+# the bank's own GDS.
+$(eval $(call snoop_filter_stamp,final,$(SNOOP_FILTER)/routed.odb $(SNOOP_FILTER_SCRIPTS)/final.tcl \
+    $(SNOOP_FILTER_SCRIPTS)/stream.py $(SNOOP_FILTER_BANK_LEF) $(SNOOP_FILTER_BANK_GDS) $(SNOOP_FILTER_LATE)))
+$(SNOOP_FILTER)/final/snoop_filter.gds: $(SNOOP_FILTER)/stamps/final.sha256
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/final.log,$(SNOOP_FILTER_PNR) $(SNOOP_FILTER_SCENES) $(PNR_CMD) \
+	    $(SNOOP_FILTER_SCRIPTS)/final.tcl)
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/stream.log,klayout -zz -rd platform=$(SNOOP_FILTER_PLATFORM) \
+	    -rd def_file=$(SNOOP_FILTER)/final/snoop_filter.def -rd bank_lef=$(SNOOP_FILTER_BANK_LEF) \
+	    -rd bank_gds=$(SNOOP_FILTER_BANK_GDS) -rd gds_file=$@ -r $(SNOOP_FILTER_SCRIPTS)/stream.py)
+	grep '^stream:' $(SNOOP_FILTER)/logs/stream.log
+	grep '^func_' $(SNOOP_FILTER)/final/snoop_filter.summary
 
 # PLACED TIMING AT THE SLOW CORNER
-$(SNOOP_FILTER)/reports/place_summary_%.rpt: $(SNOOP_FILTER)/6_placed.odb constraints/snoop_filter.%.sdc \
+$(SNOOP_FILTER)/reports/place_summary_%.rpt: $(SNOOP_FILTER)/placed.odb constraints/snoop_filter.%.sdc \
     $(SNOOP_FILTER_SCRIPTS)/timing.tcl $(SNOOP_FILTER_COMMON)
 	@mkdir -p $(SNOOP_FILTER)/reports
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/7_timing_$*.log,$(SNOOP_FILTER_PNR) SDC=constraints/snoop_filter.$*.sdc MODE=$* \
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/timing_$*.log,$(SNOOP_FILTER_PNR) SDC=constraints/snoop_filter.$*.sdc MODE=$* \
 	    $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/timing.tcl)
 	cat $@
 
@@ -76,32 +150,42 @@ $(SNOOP_FILTER)/reports/place_summary_%.rpt: $(SNOOP_FILTER)/6_placed.odb constr
 # Each bank at 18.2 mW: its logic at default activity from its placed design (8.7 mW at SS) and its three SRAMs at
 # full rate from the specification (9.5 mW). The bank's own power run replaces this.
 SNOOP_FILTER_BANK_POWER_MW ?= 18.2
-$(SNOOP_FILTER)/reports/ir.log: $(SNOOP_FILTER)/6_placed.odb $(SNOOP_FILTER_SCRIPTS)/ir.tcl $(SNOOP_FILTER_COMMON)
+$(SNOOP_FILTER)/reports/ir.log: $(SNOOP_FILTER)/placed.odb $(SNOOP_FILTER_SCRIPTS)/ir.tcl $(SNOOP_FILTER_COMMON)
 	@mkdir -p $(SNOOP_FILTER)/reports
 	$(call snoop_filter_run,$@,$(SNOOP_FILTER_PNR) BANK_POWER_MW=$(SNOOP_FILTER_BANK_POWER_MW) \
 	    $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/ir.tcl)
 	grep -E '^(Net|Total power|Supply voltage|Worstcase IR drop|Percentage drop)' $@
 
-# PICTURE
-$(SNOOP_FILTER)/snoop_filter_placed.png: $(SNOOP_FILTER)/6_placed.odb $(SNOOP_FILTER_SCRIPTS)/image.tcl
-	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/image.log,FLOW_HOME=$(FLOW_HOME) DEF=$(SNOOP_FILTER)/6_placed.def \
+# PICTURES
+$(SNOOP_FILTER)/snoop_filter_%.png: $(SNOOP_FILTER)/%.odb $(SNOOP_FILTER_SCRIPTS)/image.tcl
+	$(call snoop_filter_run,$(SNOOP_FILTER)/logs/image_$*.log,FLOW_HOME=$(FLOW_HOME) DEF=$(SNOOP_FILTER)/$*.def \
 	    BANK_LEF=$(SNOOP_FILTER_BANK_LEF) IMAGE=$@ QT_QPA_PLATFORM=offscreen openroad -exit -no_init -no_splash \
 	    $(SNOOP_FILTER_SCRIPTS)/image.tcl)
 
 # EARLY SIGN-OFF ON THE SYNTHESIZED NETLIST
-snoop_filter-early: $(SNOOP_FILTER)/synth.v
-	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER)/synth.v
+snoop_filter-early: $(SNOOP_FILTER_NETLIST)
+	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST)
+
+# TIMING SIGN-OFF OF THE FINAL LAYOUT
+# Slack, limits, the tree, the constraints and their coverage; the whole sign-off of the top is run apart.
+snoop_filter-signoff-timing: $(SNOOP_FILTER)/final/snoop_filter.gds
+	signoff run signoff/snoop_filter.toml --only slack,electrical,clocks,sdc,constrained -j 8 \
+	    --out $(BUILD)/signoff/snoop_filter_timing
 
 # TARGETS
 .PHONY: snoop_filter-synth snoop_filter-floorplan snoop_filter-scan snoop_filter-pdn snoop_filter-global \
-    snoop_filter-place snoop_filter-timing snoop_filter-ir snoop_filter-picture snoop_filter-early
-snoop_filter-synth: $(SNOOP_FILTER)/synth.v
-snoop_filter-floorplan: $(SNOOP_FILTER)/1_floorplan.odb
-snoop_filter-scan: $(SNOOP_FILTER)/2_scan.odb
-snoop_filter-pdn: $(SNOOP_FILTER)/3_pdn.odb
-snoop_filter-global: $(SNOOP_FILTER)/5_stitched.odb
-snoop_filter-place: $(SNOOP_FILTER)/6_placed.odb
+    snoop_filter-place snoop_filter-timing snoop_filter-cts snoop_filter-route snoop_filter-final snoop_filter-ir \
+    snoop_filter-picture snoop_filter-early snoop_filter-signoff-timing
+snoop_filter-synth: $(SNOOP_FILTER_NETLIST)
+snoop_filter-floorplan: $(SNOOP_FILTER)/floorplan.odb
+snoop_filter-scan: $(SNOOP_FILTER)/scan.odb
+snoop_filter-pdn: $(SNOOP_FILTER)/pdn.odb
+snoop_filter-global: $(SNOOP_FILTER)/stitched.odb
+snoop_filter-place: $(SNOOP_FILTER)/placed.odb
 snoop_filter-timing: $(SNOOP_FILTER)/reports/place_summary_func.rpt $(SNOOP_FILTER)/reports/place_summary_shift.rpt
+snoop_filter-cts: $(SNOOP_FILTER)/cts.odb
+snoop_filter-route: $(SNOOP_FILTER)/routed.odb
+snoop_filter-final: $(SNOOP_FILTER)/final/snoop_filter.gds
 snoop_filter-ir: $(SNOOP_FILTER)/reports/ir.log
 snoop_filter-picture: $(SNOOP_FILTER)/snoop_filter_placed.png
 

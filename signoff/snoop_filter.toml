@@ -2,7 +2,7 @@ include = "signoff/snoop_filter.limits.toml"
 design = "designs/snoop_filter.json"
 
 [files]
-synth = "build/snoop_filter/synth.v"
+synth = "build/snoop_filter/synth/snoop_filter.v"
 def = "build/snoop_filter/final/snoop_filter.def"
 gds = "build/snoop_filter/final/snoop_filter.gds"
 

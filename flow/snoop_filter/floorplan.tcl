@@ -25,11 +25,13 @@ set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
 
 # SIZES
-set right_column [snap_up [expr {$bank_width + 25.0}] $x_grid]   ;# west edge of the right bank column
+# The spine is 31 um wide, not 25: at its foot every bus of the upper bank rows and the spine's own nets pass
+# between the two bank columns, and at 25 um global routing overflowed there.
+set right_column [snap_up [expr {$bank_width + 31.0}] $x_grid]   ;# west edge of the right bank column
 set spine_left $bank_width
 set spine_right $right_column
 set row_pitch [snap_up [expr {$bank_height + 4.0}] $y_grid]     ;# bank rows with a 4 um channel or a little more
-set foot_height [snap_up 40.0 $y_grid]                           ;# foot band under the bank rows
+set foot_height [snap_up 44.0 $y_grid]                           ;# foot band under the bank rows
 set die_width [expr {$right_column + $bank_width}]
 set die_height [expr {$foot_height + 3 * $row_pitch + $bank_height}]
 
@@ -72,12 +74,32 @@ foreach port [concat [all_inputs] [all_outputs]] {
     if {$name ni $ring_names} { lappend south_names $name }
 }
 set spine_centre [expr {($spine_left + $spine_right) / 2}]
-set south_length [expr {max($spine_right - $spine_left, 0.1 * [llength $south_names])}]   ;# 0.1 um a port on M3 and M5
+set south_length [expr {max($spine_right - $spine_left, 0.2 * [llength $south_names])}]   ;# 0.2 um a port on M3 and M5
 set south_region [format "bottom:%.3f-%.3f" [expr {$spine_centre - $south_length / 2}] [expr {$spine_centre + $south_length / 2}]]
 set north_region [format "top:%.3f-%.3f" [expr {$spine_left + $halo_x}] [expr {$spine_right - $halo_x}]]
 set_io_pin_constraint -pin_names $south_names -region $south_region
 set_io_pin_constraint -pin_names $ring_names -region $north_region
-place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks
+
+# The M5 straps of the foot and the spine, a VDD and VSS pair every 4.32 um from 1.08 um (pdn.tcl), end on the
+# south and north edges with vias down to the rail there, and the router cannot reach a pin within their
+# end-of-line keep-out. The slots beside each pair are left out.
+set beside_straps {}
+for {set x 1.02} {$x < $die_width} {set x [expr {$x + 4.32}]} {
+    foreach edge {bottom top} {
+        lappend beside_straps -exclude [format "%s:%.3f-%.3f" $edge [expr {max(0.0, $x - 0.3)}] [expr {$x + 0.612}]]
+    }
+}
+
+# Pins stand at least 0.25 um apart, because the pin placer otherwise packs them a track apart beside their
+# logic, and the rows under them overflowed in global routing.
+place_pins -hor_layers M4 -ver_layers {M3 M5} -min_distance 0.25 {*}$beside_straps
+
+# Cells crowd the rows under the south ports, and M2 there overflowed in global routing. The first eight rows
+# under the port span are a soft blockage: global placement keeps out of them, and the port buffers and
+# legalization may still use them.
+set port_strip [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu [expr {$spine_centre - $south_length / 2}]] 0 \
+    [ord::microns_to_dbu [expr {$spine_centre + $south_length / 2}]] [ord::microns_to_dbu 2.16]]
+$port_strip setSoft
 
 # CHECKS
 # Every signal pin of a bank must face the spine.
@@ -98,5 +120,5 @@ puts [format "floorplan: die %.3f x %.3f um, banks %.3f x %.3f um, spine %.3f um
     $die_width $die_height $bank_width $bank_height [expr {$spine_right - $spine_left}] [expr {$row_pitch - $bank_height}] $foot_height]
 
 # CHECKPOINT
-write_db $::env(RESULTS)/1_floorplan.odb
-write_def $::env(RESULTS)/1_floorplan.def
+write_db $::env(RESULTS)/floorplan.odb
+write_def $::env(RESULTS)/floorplan.def

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. sf_bank checks.tcl]
 
-read_db $::env(RESULTS)/6_placed.odb
+read_db $::env(RESULTS)/placed.odb
 read_checked_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 estimate_parasitics -placement

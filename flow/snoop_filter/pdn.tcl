@@ -1,5 +1,5 @@
 set_thread_count $::env(THREADS)
-read_db $::env(RESULTS)/2_scan.odb
+read_db $::env(RESULTS)/scan.odb
 
 # SUPPLIES
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
@@ -75,5 +75,5 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # CHECKPOINT
-write_db $::env(RESULTS)/3_pdn.odb
-write_def $::env(RESULTS)/3_pdn.def
+write_db $::env(RESULTS)/pdn.odb
+write_def $::env(RESULTS)/pdn.def

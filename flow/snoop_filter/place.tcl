@@ -1,7 +1,8 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. sf_bank checks.tcl]
+source [file join [file dirname [info script]] bus.tcl]
 
-read_db $::env(RESULTS)/5_stitched.odb
+read_db $::env(RESULTS)/stitched.odb
 read_checked_sdc $::env(SDC_FUNC)
 
 # WIRES
@@ -17,7 +18,7 @@ check_constrained
 # PLACEMENT AFTER STITCHING
 # The chains add one short net per flop, so placement goes on from where it stood, still with the spine
 # region, and is legalized inside it again. Then the region goes, and repair and legalization place freely.
-global_placement -incremental -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 \
+global_placement -incremental -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1 \
     -keep_resize_below_overflow 0
 detailed_placement
 set block [ord::get_db_block]
@@ -30,6 +31,9 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4_ASAP7_75t_R
 
 # buffer_ports leaves out scan_en, which is held by case analysis in both modes, so it gets its own.
 insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_R -buffer_name scan_en_input -net_name scan_en_input
+
+# BANK BUSES
+plan_bus_repeaters 120 BUFx6f_ASAP7_75t_R
 repair_design
 detailed_placement
 
@@ -42,6 +46,6 @@ optimize_mirroring
 check_placement -verbose
 
 # CHECKPOINT
-write_db $::env(RESULTS)/6_placed.odb
-write_def $::env(RESULTS)/6_placed.def
-write_verilog $::env(RESULTS)/6_placed.v
+write_db $::env(RESULTS)/placed.odb
+write_def $::env(RESULTS)/placed.def
+write_verilog $::env(RESULTS)/placed.v

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. sf_bank checks.tcl]
 
-read_db $::env(RESULTS)/3_pdn.odb
+read_db $::env(RESULTS)/pdn.odb
 read_checked_sdc $::env(SDC_FUNC)
 
 # WIRES
@@ -72,8 +72,9 @@ puts "spine region: $registers registers, [dict size $spine_cells] cells; foot b
 
 # GLOBAL PLACEMENT
 # Sizing and buffering during timing-driven placement are not kept: their buffers belong to no region and would
-# be pushed into the foot band. Repair after placement redoes them.
-global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1 \
+# be pushed into the foot band. Repair after placement redoes them. A density of 0.45 spreads the foot's cells
+# over more of the band, away from the spine's foot where all the buses come down.
+global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1 \
     -keep_resize_below_overflow 0
 
 # Global placement still lets a few per cent of the foot's cells into the spine. Legalization keeps to the
@@ -88,5 +89,5 @@ foreach inst [$block getInsts] {
 if {$foot_cells_in_spine} { error "$foot_cells_in_spine cells of the foot lie in the spine region" }
 
 # CHECKPOINT
-write_db $::env(RESULTS)/4_global.odb
-write_def $::env(RESULTS)/4_global.def
+write_db $::env(RESULTS)/global.odb
+write_def $::env(RESULTS)/global.def

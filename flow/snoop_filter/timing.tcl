@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. sf_bank checks.tcl]
 
-read_db $::env(RESULTS)/6_placed.odb
+read_db $::env(RESULTS)/placed.odb
 read_checked_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -1,0 +1,74 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. sf_bank checks.tcl]
+source [file join [file dirname [info script]] reports.tcl]
+
+read_db $::env(RESULTS)/placed.odb
+set constraints [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+read_scenes $constraints
+source $platform/setRC.tcl
+
+# CELL CHOICE
+# From here on clock gates may be sized and copied, but not into the DC variants, which have no test enable.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*DC*}
+
+# The delay cells are freed for hold repair, which pads about 4,500 scan and port paths by 10 to 20 ps at FF.
+unset_dont_use {HB*xp67_ASAP7*}
+
+# CLOCK WIRES
+# The trunk runs the height of the die on M4 to M7, and the platform's clock estimate (51 ohm/um) is far above
+# these layers' 12 to 20.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+# TREES
+# One tree for clk, whose sinks are the spine's and the foot's registers and clock gates and the eight banks'
+# clock pins. Each bank's view carries its own insertion delay (min and max clock tree path, about 200 to 265 ps
+# at SS), so the builder taps the bank pins that much earlier, and the bank's registers are clocked with the
+# spine's. One tree for ring_clk, which reaches the ring nodes alone. LVT buffers keep the insertion short. Skew
+# is bounded so that the builder does not trade it for slack, since port budgets count from the mean arrival.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -clone_clock_gates -max_skew 30 -max_slew 60 -apply_ndr half
+estimate_parasitics -placement
+repair_clock_tree -max_skew 30 -max_slew 60
+report_cts
+detailed_placement
+check_placement
+
+# BANK CLOCK PINS
+# Arrival at each bank's clock pin at SS, ahead of the bank's own insertion delay
+foreach bank [lsort [lmap cell [get_cells -filter "ref_name == sf_bank" *] { get_full_name $cell }]] {
+    report_arrival -scene func_SS -digits 1 [get_pins $bank/clk]
+}
+
+# PROPAGATED CLOCKS
+# With the trees built, the constraints are read again, so that the port budgets count from the registers'
+# mean clock arrival at each corner.
+set ::clock_tree_built 1
+dict for {mode file} $constraints { read_checked_sdc $file $mode }
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+    check_constrained
+}
+puts [format "cts: clk mean arrival %.1f ps at SS" [mean_clock_arrival clk func_SS]]
+puts [format "cts: ring_clk mean arrival %.1f ps at SS" [mean_clock_arrival ring_clk func_SS]]
+
+# REPAIR
+# Limits first (the scan enable reaches every flop), then setup, which the slow corner sets, and hold, which the
+# fast corner sets, in both modes. Hold keeps 20 ps in hand: with 10, sign-off read a scan path at FF 10 ps
+# worse than the flow did (0.08 ps), and flat timing across the banks is still to come.
+estimate_parasitics -placement
+with_scan_enable_free { repair_design -slew_margin 10 }
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20
+repair_timing -hold -hold_margin 20 -hold_missed_only
+detailed_placement
+check_placement -verbose
+
+# RESULTS
+estimate_parasitics -placement
+stage_reports $::env(REPORTS)/cts
+write_db $::env(RESULTS)/cts.odb
+write_def $::env(RESULTS)/cts.def
