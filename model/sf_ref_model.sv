@@ -71,7 +71,9 @@ package sf_ref_model;
     bit           entry_valid [PREFIX_ENTRIES];
     prefix_t      entry_prefix [PREFIX_ENTRIES];
     bit           index_exact;
-    int           recent_entry [$];                  // entries carried by the last two requests
+    longint       latest_served;
+    longint       touched_index [$];                 // bank order of a recent request
+    int           touched_entry [$];                 // an entry it carries or whose count it lowers
     binv_message  unoffered [$];                     // in the order the bank produces them
     binv_message  holds [$];                         // messages whose set must stay closed
     int unsigned  batch_count;
@@ -99,7 +101,9 @@ package sf_ref_model;
         entry_prefix[e] = '0;
       end
       index_exact  = 1;
-      recent_entry.delete();
+      latest_served = -1;
+      touched_index.delete();
+      touched_entry.delete();
       unoffered.delete();
       holds.delete();
       batch_count  = 0;
@@ -178,10 +182,36 @@ package sf_ref_model;
         prefix_count.delete(prefix);
     endfunction
 
-    // The pipeline may still hold the last two requests when an allocation reads the
-    // table, so an entry they carry can look busy to the design and free to the model.
-    // The design then takes another free entry if there is one, else it drains and
-    // takes this one, so only the first case leaves the model unsure of the index.
+    // The pipeline may still hold the last requests when an allocation reads the
+    // table, so an entry that they carry, or whose count a victim of theirs lowers,
+    // can look busy to the design and free to the model. The design then takes
+    // another free entry if there is one, else it drains and takes this one, so only
+    // the first case leaves the model unsure of the index. The window is taken as
+    // three requests, one more than the stages behind M, to stay on the safe side.
+    localparam int TOUCH_WINDOW = 3;
+
+    function bit touched(int entry);
+      foreach (touched_entry[i])
+        if (touched_entry[i] == entry)
+          return 1;
+      return 0;
+    endfunction
+
+    function void note_entry(longint index, int entry);
+      longint oldest;
+      if (index > latest_served)
+        latest_served = index;
+      oldest = latest_served - TOUCH_WINDOW + 1;
+      if (index < oldest)
+        return;
+      touched_index.push_back(index);
+      touched_entry.push_back(entry);
+      while (touched_index.size() > 0 && touched_index[0] < oldest) begin
+        void'(touched_index.pop_front());
+        void'(touched_entry.pop_front());
+      end
+    endfunction
+
     function int allocate_entry(prefix_t prefix);
       int chosen = -1;
       int free_entries = 0;
@@ -197,18 +227,11 @@ package sf_ref_model;
       end
       if (chosen < 0)
         return -1;
-      foreach (recent_entry[i])
-        if (recent_entry[i] == chosen && free_entries > 1)
-          index_exact = 0;
+      if (touched(chosen) && free_entries > 1)
+        index_exact = 0;
       entry_valid[chosen]  = 1;
       entry_prefix[chosen] = prefix;
       return chosen;
-    endfunction
-
-    function void note_entry(int entry);
-      recent_entry.push_back(entry);
-      while (recent_entry.size() > 2)
-        void'(recent_entry.pop_front());
     endfunction
 
     // FILL A WAY
@@ -300,7 +323,7 @@ package sf_ref_model;
         default: ;
       endcase
 
-      note_entry(entry);
+      note_entry(index, entry);
       return response;
     endfunction
 
@@ -353,6 +376,7 @@ package sf_ref_model;
           reason = $sformatf("way victim presence %04h, tracked %04h", flit.presence, sets[flit.set][way].presence);
           return null;
         end
+        note_entry(head.after_index, resident_entry(flit.tag_hi));
         drop_reference(flit.tag_hi);
         sets[flit.set].delete(way);
         owed[flit.set]--;
@@ -466,8 +490,9 @@ package sf_ref_model;
       end else begin
         victim_entry = allocate_entry(walk_request.tag_hi);
       end
-      recent_entry.delete();
-      note_entry(victim_entry);
+      touched_index.delete();
+      touched_entry.delete();
+      note_entry(walk_index, victim_entry);
       walk_pending   = 0;
       line.tag_hi    = walk_request.tag_hi;
       line.tag_lo    = walk_request.tag_lo;

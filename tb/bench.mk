@@ -16,7 +16,7 @@ BENCH_SOURCES   := $(BENCH_PACKAGES) $(BENCH_RTL) $(BENCH_MACROS) tb/sf_tb.sv
 
 # run names as the sign-off names them: plusargs joined by commas
 BENCH_RUNS := test=workload test=latency test=hazards test=binv_hold test=walk test=reset \
-              test=ring test=backpressure test=random,seed=1 test=random,seed=2 test=random,seed=3
+              test=ring test=backpressure test=random,seed=1 test=random,seed=2 test=random,seed=3 test=cases
 
 # A run passes when its last line of its own is BENCH PASS and nothing failed.
 define bench_verdict

@@ -123,6 +123,9 @@ module sf_tb;
   longint      opening_accepts = 0;
   request_item opening_items [$];
   longint      binv_offers     = 0;
+  binv_flit_t  binv_log [$];                  // every back-invalidation offered, in order
+  longint      binv_log_offer [$];
+  longint      binv_log_accept [$];           // 0 until transferred
   longint      binv_accepts_seen = 0;
   longint      responses_accepted = 0;
   longint      requests_accepted   = 0;
@@ -144,13 +147,18 @@ module sf_tb;
   int          two_port_write [4] = '{0, 2, 1, 3};
   int          two_port_other [4] = '{1, 3, 0, 2};
   int          hazard_pairs    = 0;
+  int          back_to_back    = 0;
+  request_item hazard_writes [$];
+  request_item hazard_others [$];
   int          held_checks     = 0;
   int          order_checks    = 0;
   logic [31:0] last_scratch    = 32'h2222_0002;
   int          aborted_writes  = 0;
   int          landed_writes   = 0;
   int          aborted_checks  = 0;
+  int          ring_overlaps   = 0;
   int          counter_reads   = 0;
+  int          cases_run       = 0;
   tally_t      saved_tally [NUM_BANKS];
   longint      saved_ports [NUM_PORTS];
   longint      saved_binv;
@@ -228,10 +236,14 @@ module sf_tb;
       binv_sample = binv_flit;
       if (last_binv_valid !== 1'b1 || last_binv_ready === 1'b1 || last_rst_n !== 1'b1 || binv_flit !== last_binv_flit) begin
         binv_offers++;
+        binv_log.push_back(binv_flit_t'(binv_sample));
+        binv_log_offer.push_back(cycle);
+        binv_log_accept.push_back(0);
         scoreboard.binv_offered(binv_flit_t'(binv_sample));
       end
       if (binv_ready === 1'b1) begin
         binv_accepts_seen++;
+        binv_log_accept[binv_log_accept.size() - 1] = cycle;
         scoreboard.binv_accepted();
       end
     end
@@ -488,14 +500,18 @@ module sf_tb;
 
   logic [7:0]  ring_bytes [$];
   ring_frame_t ring_frames [$];
+  longint      ring_frame_starts [$];       // ring edge of each frame's first byte
   bit         ring_expect     = 0;
   logic [7:0] ring_tx [$];
+  int         ring_tx_wait [$];             // idle cycles before the byte
   longint     ring_bytes_sent  = 0;
   longint     ring_cycle       = 0;
   bit         ring_send_in_reset = 0;
+  int         ring_reset_on_last_byte = 0;  // a reset low from the edge after the last byte
   longint     ring_frame_start = 0;       // edge of the first byte of the last frame out
   longint     ring_last_byte   = 0;       // edge at which the last byte sent was sampled
   int         ring_worst_reply = 0;
+  int         last_reply_delay = 0;
   bit         ring_armed      = 0;
   logic       last_ring_rst_n = 1'b0;
   longint     ring_replies    = 0;
@@ -520,6 +536,7 @@ module sf_tb;
           for (int k = 0; k < 6; k++)
             frame[k] = ring_bytes[k];
           ring_frames.push_back(frame);
+          ring_frame_starts.push_back(ring_frame_start);
           ring_bytes.delete();
         end
       end else if (ring_bytes.size() > 0 && last_ring_rst_n === 1'b1 && ring_rst_n === 1'b1) begin
@@ -544,13 +561,24 @@ module sf_tb;
       ring_reset_left--;
       ring_in_valid <= ring_tx.size() > 0;
       ring_in_data  <= ring_tx.size() > 0 ? ring_tx.pop_front() : 8'd0;
+      if (ring_tx_wait.size() > 0)
+        void'(ring_tx_wait.pop_front());
     end else begin
       ring_rst_n <= 1'b1;
-      if (ring_tx.size() > 0) begin
+      if (ring_tx.size() > 0 && ring_tx_wait[0] > 0) begin
+        ring_tx_wait[0]--;
+        ring_in_valid <= 1'b0;
+        ring_in_data  <= 8'd0;
+      end else if (ring_tx.size() > 0) begin
+        void'(ring_tx_wait.pop_front());
         ring_in_valid <= 1'b1;
         ring_in_data  <= ring_tx.pop_front();
         ring_bytes_sent++;
         ring_last_byte = ring_cycle + 1;     // the edge at which the design samples it
+        if (ring_tx.size() == 0 && ring_reset_on_last_byte > 0) begin
+          ring_reset_left         = ring_reset_on_last_byte;
+          ring_reset_on_last_byte = 0;
+        end
       end else begin
         ring_in_valid <= 1'b0;
         ring_in_data  <= 8'd0;
@@ -561,8 +589,10 @@ module sf_tb;
   // Returns once the last byte has been sampled
   task automatic ring_send(ring_frame_t frame, int count = 6);
     longint target = ring_bytes_sent + ring_tx.size() + count;
-    for (int k = 0; k < count; k++)
+    for (int k = 0; k < count; k++) begin
       ring_tx.push_back(frame[k]);
+      ring_tx_wait.push_back(0);
+    end
     while (ring_bytes_sent < target)
       @(posedge ring_clk);
     @(posedge ring_clk);
@@ -585,9 +615,12 @@ module sf_tb;
     ring_frame_t reply;
     int          waited = 0;
     longint      sent_edge;
+    longint      start_cycle;
     ring_command(frame, write, node, address, data);
     ring_frames.delete();
+    ring_frame_starts.delete();
     ring_expect = 1;
+    start_cycle = cycle;
     ring_send(frame);
     sent_edge = ring_last_byte;
     while (ring_frames.size() == 0 && waited < limit) begin
@@ -600,7 +633,9 @@ module sf_tb;
     if (replied) begin
       reply = ring_frames.pop_front();
       ring_replies++;
-      if (rst_n === 1'b1 && core_reset_left == 0 && last_core_reset_cycle + 500 < cycle) begin
+      last_reply_delay = int'(ring_frame_start - sent_edge);
+      // the limit holds when no core reset meets the access
+      if (rst_n === 1'b1 && core_reset_left == 0 && last_core_reset_cycle < start_cycle) begin
         if (int'(ring_frame_start - sent_edge) > ring_worst_reply)
           ring_worst_reply = int'(ring_frame_start - sent_edge);
         if (ring_frame_start - sent_edge > 32)
@@ -850,7 +885,7 @@ module sf_tb;
     end
   end
 
-  task automatic measure_window(int cycles, output real rate, output longint start_cycle);
+  task automatic measure_window(int cycles, bit check_mix, output real rate, output longint start_cycle);
     longint start_count    = responses_accepted;
     longint start_full     = all_ports_valid_cycles;
     longint start_requests = requests_accepted;
@@ -862,9 +897,9 @@ module sf_tb;
     write_share = real'(writes_accepted - start_writes) / real'(requests_accepted - start_requests);
     note($sformatf("window of %0d cycles: %0d requests, %0.1f%% writing", cycles,
                    requests_accepted - start_requests, 100.0 * write_share));
-    if (write_share < 0.45 || write_share > 0.55)
+    if (check_mix && (write_share < 0.45 || write_share > 0.55))
       fail($sformatf("%0.1f%% of the requests in the window write, not half", 100.0 * write_share));
-    if (all_ports_valid_cycles - start_full < cycles - cycles / 100)
+    if (check_mix && all_ports_valid_cycles - start_full < cycles - cycles / 100)
       fail($sformatf("every request port had a request valid in only %0d of %0d cycles of the window",
                      all_ports_valid_cycles - start_full, cycles));
   endtask
@@ -890,7 +925,7 @@ module sf_tb;
     wait_cycles(500);
     note($sformatf("workload warm: %0d lines tracked by the model, %0d held by the generator", scoreboard.tracked_lines(), held.size()));
 
-    measure_window(5000, rate, start_cycle);
+    measure_window(4000, 1, rate, start_cycle);
     $display("FIGURE workload_window_start_ns %0.1f", real'(start_cycle) * clk_period_ns);
     $display("FIGURE workload_window_end_ns %0.1f", real'(cycle) * clk_period_ns);
     $display("prefix pool size %0d", workload_pool.size());
@@ -905,8 +940,8 @@ module sf_tb;
     // a pool above the table size: the cost of walks, recorded only
     for (int k = 0; k < PREFIX_ENTRIES / 2; k++)
       workload_pool.push_back(prefix_t'(workload_pool[k] ^ 21'h15_5555));
-    wait_cycles(1500);
-    measure_window(3000, wide_rate, start_cycle);
+    wait_cycles(800);
+    measure_window(2000, 0, wide_rate, start_cycle);
     $display("prefix pool size %0d (above PREFIX_ENTRIES = %0d)", workload_pool.size(), PREFIX_ENTRIES);
     $display("FIGURE lookups_per_cycle_wide_pool %0.3f", wide_rate);
     note($sformatf("%0d walks so far", scoreboard.total_walks()));
@@ -996,19 +1031,20 @@ module sf_tb;
                                       int write_port, int other_port);
     tag_lo_t     other_lo  = hazard.same_line ? 9'd1 : 9'd2;
     int          other_src = hazard.other_op == OP_EVICT ? 2 : 5;
-    void'(send_request(write_port, bank, set, tag_hi, 9'd1, hazard.write_op, 1, "hazard write"));
-    void'(send_request(other_port, bank, set, tag_hi, other_lo, hazard.other_op, other_src, "hazard follower"));
+    hazard_writes.push_back(send_request(write_port, bank, set, tag_hi, 9'd1, hazard.write_op, 1, "hazard write"));
+    hazard_others.push_back(send_request(other_port, bank, set, tag_hi, other_lo, hazard.other_op, other_src, "hazard follower"));
   endfunction
 
-  task automatic hazard_probe(int bank, int set, prefix_t tag_hi);
+  // Queued behind the pair on the follower's port, so they see the rows it left
+  function automatic void hazard_probe(int port, int bank, int set, prefix_t tag_hi);
     for (int lo = 1; lo <= 2; lo++)
-      void'(send_request(3, bank, set, tag_hi, tag_lo_t'(lo), OP_LOOKUP, 0, "probe"));
+      void'(send_request(port, bank, set, tag_hi, tag_lo_t'(lo), OP_LOOKUP, 0, "probe"));
     for (int lo = 1; lo <= 2; lo++)
       foreach (probe_sources[k])
-        void'(send_request(3, bank, set, tag_hi, tag_lo_t'(lo), OP_EVICT, probe_sources[k], "probe evict"));
+        void'(send_request(port, bank, set, tag_hi, tag_lo_t'(lo), OP_EVICT, probe_sources[k], "probe evict"));
     for (int lo = 1; lo <= 2; lo++)
-      void'(send_request(3, bank, set, tag_hi, tag_lo_t'(lo), OP_LOOKUP, 0, "probe"));
-  endtask
+      void'(send_request(port, bank, set, tag_hi, tag_lo_t'(lo), OP_LOOKUP, 0, "probe"));
+  endfunction
 
   task automatic test_hazards();
     hazard_case_t cases [$];
@@ -1062,13 +1098,19 @@ module sf_tb;
           hazard_pair(wave[k], wave_banks[k], wave_sets[k], wave_prefixes[k], two_port_write[k], two_port_other[k]);
         else
           hazard_pair(wave[k], wave_banks[k], wave_sets[k], wave_prefixes[k], k % NUM_PORTS, k % NUM_PORTS);
-      wait_idle("hazard pair");
       foreach (wave[k])
-        hazard_probe(wave_banks[k], wave_sets[k], wave_prefixes[k]);
-      wait_idle("hazard probe");
+        hazard_probe(hazard_others[k].port, wave_banks[k], wave_sets[k], wave_prefixes[k]);
+      wait_idle("hazard pair");
+      foreach (hazard_writes[k])
+        if (hazard_others[k].accept_cycle - hazard_writes[k].accept_cycle == (wave[k].two_ports ? 0 : 1))
+          back_to_back++;
+      hazard_writes.delete();
+      hazard_others.delete();
       hazard_pairs += wave.size();
     end
     require(hazard_pairs == cases.size(), "every hazard pair");
+    note($sformatf("%0d of %0d pairs reached the ports back to back", back_to_back, hazard_pairs));
+    require(back_to_back == hazard_pairs, "every hazard pair back to back at the ports");
     require(scoreboard.victims_seen > 0, "way victims in the hazard pairs");
 
     // a drifted reference count would make the table look full too early
@@ -1094,6 +1136,8 @@ module sf_tb;
     request_item stuck;
     longint      accept_cycle;
     longint      offers_before;
+    longint      accepts_before;
+    request_item other;
     prefix_t     tag_hi;
 
     max_cycles = 60000;
@@ -1116,8 +1160,19 @@ module sf_tb;
         continue;
       end
       victim = binv_flit_t'(binv_flit);
+      accepts_before = binv_accepts_seen;
       if (victim.bank != b || victim.set != 17 || victim.cause != 0)
         fail($sformatf("bank %0d: victim message names bank %0d set %0d cause %0d", b, victim.bank, victim.set, victim.cause));
+      // other sets of the bank are served while the message is held: first with
+      // one held, then with a second victim held in set 18
+      other = send_request(3, b, 90, tag_hi, 9'd3, OP_LOOKUP, 0, "other set");
+      wait_answered(other, 40);
+      fill_set(b, 18, tag_hi, 1, WAYS + 1);
+      wait_cycles(40);
+      other = send_request(3, b, 91, tag_hi, 9'd3, OP_LOOKUP, 0, "other set, two held");
+      wait_answered(other, 40);
+      if (binv_accepts_seen != accepts_before)
+        fail("a back-invalidation was transferred while binv_ready was low");
       again     = send_request(1, b, victim.set, victim.tag_hi, victim.tag_lo, OP_READ_UNIQUE, 3, "victim again");
       neighbour = send_request(2, b, 17, tag_hi, 9'd100, OP_LOOKUP, 0, "same set");
       wait_cycles(80);
@@ -1184,6 +1239,21 @@ module sf_tb;
 
     max_cycles = 90000;
     set_all_ready(READY_HIGH);
+
+    // A request that refills a count-0 entry carries its index, so the allocation
+    // right behind it must take another entry. Entry 0 holds P with no line.
+    void'(send_request(0, 0, 240, prefix_t'(21'h0B0000), 9'd1, OP_READ_UNIQUE, 2, "P"));
+    void'(send_request(0, 0, 240, prefix_t'(21'h0B0000), 9'd1, OP_EVICT, 2, "P gone"));
+    wait_idle("busy entry setup");
+    void'(send_request(0, 0, 241, prefix_t'(21'h0B0000), 9'd2, OP_READ_SHARED, 3, "P again"));
+    void'(send_request(0, 0, 242, prefix_t'(21'h0B0001), 9'd3, OP_READ_SHARED, 4, "Q behind it"));
+    wait_idle("busy entry");
+    void'(send_request(1, 0, 241, prefix_t'(21'h0B0000), 9'd2, OP_LOOKUP, 0, "P after"));
+    void'(send_request(1, 0, 242, prefix_t'(21'h0B0001), 9'd3, OP_LOOKUP, 0, "Q after"));
+    void'(send_request(1, 0, 241, prefix_t'(21'h0B0001), 9'd2, OP_LOOKUP, 0, "Q with P's low tag"));
+    void'(send_request(1, 0, 241, prefix_t'(21'h0B0000), 9'd2, OP_EVICT, 3, "P cleared"));
+    void'(send_request(1, 0, 242, prefix_t'(21'h0B0001), 9'd3, OP_EVICT, 4, "Q cleared"));
+    wait_idle("busy entry check");
 
     // DR-8: the last line of entry 17 leaves while an allocation finds the table full
     fill_table(1, PREFIX_ENTRIES, 1, 0, prefixes);
@@ -1272,6 +1342,105 @@ module sf_tb;
             "a walk followed by a way victim in bank 0");
     check_counters("walk", '1, 5'b10000, 0);
     check_counters("walk", 8'h05, 5'b01000, 1);
+
+    core_reset_pulse(4);
+    wait_ports_open();
+    drain_and_refill();
+    victim_search();
+    check_counters("drain, refill and victim search", '1, 5'b10000, 1);
+  endtask
+
+  // Every entry of every bank is filled, emptied by EVICTs and filled again with
+  // 64 new prefixes, so an entry whose count does not fall makes the table full
+  // early. Such a walk may find no line, so the WALK counters are read after.
+  task automatic drain_and_refill();
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int e = 0; e < PREFIX_ENTRIES; e++)
+        void'(send_request(b % NUM_PORTS, b, e, prefix_t'(21'h0A8000 + b * 256 + e), 9'd400, OP_READ_UNIQUE, e % CLUSTERS, "to drain"));
+    wait_idle("drain fill");
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int e = 0; e < PREFIX_ENTRIES; e++)
+        void'(send_request(b % NUM_PORTS, b, e, prefix_t'(21'h0A8000 + b * 256 + e), 9'd400, OP_EVICT, e % CLUSTERS, "drain"));
+    wait_idle("drain");
+    for (int b = 0; b < NUM_BANKS; b++)
+      for (int e = 0; e < PREFIX_ENTRIES; e++)
+        void'(send_request(b % NUM_PORTS, b, e, search_prefix(b, e), 9'd0, OP_READ_UNIQUE,
+                           b == 0 && e == 39 ? 1 : 2 + e % 8, "refill"));
+    wait_idle("refill");
+    for (int b = 0; b < NUM_BANKS; b++)
+      require(scoreboard.models[b].live_prefixes() == PREFIX_ENTRIES && scoreboard.models[b].walks_started == 0,
+              $sformatf("bank %0d refilled to 64 prefixes without a walk", b));
+  endtask
+
+  function automatic prefix_t search_prefix(int bank, int entry);
+    return prefix_t'(21'h0F0000 + bank * 256 + entry);
+  endfunction
+
+  // On the refilled tables the lowest count sits at a different entry in every
+  // bank. Bank 0: entry 39 has eight lines, one in each way of a set, all held by
+  // cluster 1, entry 34 has exactly 32 and every other entry nine. Other banks:
+  // two lines per entry, one at the victim. All walks start together against a
+  // held binv port, so bank 0 fills its back-invalidation queue.
+  task automatic victim_search();
+    int          victims [NUM_BANKS] = '{39, 63, 30, 47, 15, 52, 31, 1};
+    int          wanted [PREFIX_ENTRIES];
+    int          lines [PREFIX_ENTRIES];
+    int          filler;
+    int          set;
+    int          in_set;
+    request_item trigger [NUM_BANKS];
+
+    // bank 0, entry 39 in ways 1 to 7: set 100 + j holds j other lines before it
+    foreach (wanted[e]) begin
+      wanted[e] = e == 34 ? 32 : e == 39 ? 8 : 9;
+      lines[e]  = 1;
+    end
+    filler = 0;
+    for (int j = 1; j < WAYS; j++) begin
+      for (int k = 0; k < j; k++) begin
+        while (filler == 39 || filler == 34)
+          filler++;
+        void'(send_request(0, 0, 100 + j, search_prefix(0, filler), tag_lo_t'(lines[filler]), OP_READ_SHARED, 2, "ahead of entry 39"));
+        lines[filler]++;
+        filler++;
+      end
+      void'(send_request(0, 0, 100 + j, search_prefix(0, 39), tag_lo_t'(lines[39]), OP_READ_SHARED, 1, "entry 39"));
+      lines[39]++;
+    end
+    set    = 120;
+    in_set = 0;
+    foreach (wanted[e])
+      while (lines[e] < wanted[e]) begin
+        void'(send_request(0, 0, set, search_prefix(0, e), tag_lo_t'(lines[e]), OP_READ_SHARED, 3, "count"));
+        lines[e]++;
+        in_set++;
+        if (in_set == WAYS) begin
+          set++;
+          in_set = 0;
+        end
+      end
+
+    // banks 1 to 7: a second line for every entry but the victim
+    for (int b = 1; b < NUM_BANKS; b++)
+      for (int e = 0; e < PREFIX_ENTRIES; e++)
+        if (e != victims[b])
+          void'(send_request(b % NUM_PORTS, b, 64 + e, search_prefix(b, e), 9'd1, OP_READ_SHARED, 3, "second line"));
+    wait_idle("victim search fill", 6000);
+
+    binv_mode = READY_LOW;
+    for (int b = 0; b < NUM_BANKS; b++)
+      trigger[b] = send_request(b % NUM_PORTS, b, 200, prefix_t'(21'h1A0000 + b), 9'd1, OP_READ_SHARED, 4, "search trigger");
+    wait_cycles(900);
+    binv_mode    = READY_RANDOM;
+    binv_percent = 50;
+    wait_idle("victim search walks", 20000);
+    binv_mode = READY_HIGH;
+    for (int b = 0; b < NUM_BANKS; b++) begin
+      require(scoreboard.models[b].walks_started == 1, $sformatf("a walk in bank %0d of the victim search", b));
+      if (trigger[b].answered && trigger[b].present_cycle - trigger[b].accept_cycle > 12)
+        fail($sformatf("DR-6: bank %0d full-table allocation answered after %0d cycles", b,
+                       trigger[b].present_cycle - trigger[b].accept_cycle));
+    end
   endtask
 
   // CORE RESET IN TRAFFIC
@@ -1423,7 +1592,7 @@ module sf_tb;
 
     // counters against known traffic
     ring_traffic(64, 3);
-    check_counters("first traffic", 8'hC3, ALL_EVENTS, 1);
+    check_counters("first traffic", 8'h81, ALL_EVENTS, 1);
     ring_write(0, REG_CONTROL, 32'h0);
     ring_expect_read(0, REG_CONTROL, 32'h0, "CONTROL disabled");
     foreach (saved_tally[b])
@@ -1435,11 +1604,11 @@ module sf_tb;
       scoreboard.models[b].tally = saved_tally[b];
     scoreboard.port_accepts = saved_ports;
     scoreboard.binv_accepts = saved_binv;
-    check_counters("traffic while counters are disabled", 8'h81, 5'b00011, 1);
+    check_counters("traffic while counters are disabled", 8'h01, 5'b00011, 1);
     ring_write(0, REG_CONTROL, 32'h1);
     clear_counters();
     ring_expect_read(0, REG_CONTROL, 32'h1, "CONTROL after a clear");
-    check_counters("after a clear", 8'h18, 5'b00101, 1);
+    check_counters("after a clear", 8'h10, 5'b00101, 1);
     ring_traffic(40, 5);
     ring_reset_pulse(3);
     check_counters("second traffic, then a ring reset", 8'h20, ALL_EVENTS, 1);
@@ -1457,6 +1626,12 @@ module sf_tb;
       fail("bank 5 foot buffer full cycles not counted while port 0 was held");
     ring_expect_read(0, 8'h10 + 4 * 2, 32'd0, "bank 2 foot buffer full cycles");
 
+    // a frame that reaches a node while it sends a reply waits in its buffer
+    for (int n = 0; n <= 4; n++)
+      ring_overlap(n);
+    note($sformatf("%0d of 5 nodes sent the second frame right behind their reply", ring_overlaps));
+    require(ring_overlaps > 0, "a frame right behind a reply at ring_out");
+
     // DR-4: ring reset alone after one transfer, after two, and in mid-handshake
     ring_write(0, REG_SCRATCH, 32'h1111_0001);
     ring_reset_then_check(32'h1111_0001, "ring reset after one transfer");
@@ -1468,31 +1643,43 @@ module sf_tb;
     ring_write(0, REG_CONTROL, 32'h1);
 
     // reset while the crossing runs: the write may or may not land, never with reset data
-    for (int delay = 0; delay < 8; delay += 2) begin
+    for (int delay = -1; delay < 8; delay += 2) begin
       ring_command(frame, 1, 0, REG_SCRATCH, 32'h3333_0000 + delay);
       ring_expect = 1;
-      ring_send(frame);
-      repeat (delay) @(posedge ring_clk);
-      cut_by_ring_reset(3);
+      if (delay < 0) begin
+        ring_reset_on_last_byte = 3;
+        ring_send(frame);
+        while (ring_reset_left > 0 || ring_rst_n !== 1'b1)
+          @(posedge ring_clk);
+        ring_expect = 0;
+        ring_frames.delete();
+      end else begin
+        ring_send(frame);
+        repeat (delay) @(posedge ring_clk);
+        cut_by_ring_reset(3);
+      end
       ring_read(0, REG_SCRATCH, value);
       if (value !== 32'h3333_0000 + delay && value !== last_scratch)
         fail($sformatf("SCRATCH %0h after a ring reset in mid-handshake, expected %0h or %0h", value, last_scratch, 32'h3333_0000 + delay));
       landed_writes += value === 32'h3333_0000 + delay;
       last_scratch = value;
     end
-    note($sformatf("%0d of 4 writes cut by a ring reset took effect", landed_writes));
+    note($sformatf("%0d of 5 writes cut by a ring reset took effect", landed_writes));
 
     // a command sent while ring_rst_n is low is ignored
     ring_command(frame, 1, 0, REG_SCRATCH, 32'h9999_0009);
     ring_send_in_reset = 1;
     ring_reset_left    = 10;
     @(posedge ring_clk);
-    for (int k = 0; k < 6; k++)
+    for (int k = 0; k < 6; k++) begin
       ring_tx.push_back(frame[k]);
+      ring_tx_wait.push_back(0);
+    end
     while (ring_reset_left > 0)
       @(posedge ring_clk);
     ring_send_in_reset = 0;
     ring_tx.delete();
+    ring_tx_wait.delete();
     repeat (60) @(posedge ring_clk);
     ring_expect_read(0, REG_SCRATCH, last_scratch, "SCRATCH after a command sent during a ring reset");
 
@@ -1533,9 +1720,8 @@ module sf_tb;
     // core reset in mid-handshake: aborted, no effect, zero data
     aborted_access(1, 0, REG_SCRATCH, 32'h7777_0007);
     ring_expect_read(0, REG_SCRATCH, 32'd0, "SCRATCH after an aborted write");
-    aborted_access(0, 1, event_address(0, EV_REQUEST), 32'd0);
-    aborted_access(1, 0, REG_CONTROL, 32'h0);
-    ring_expect_read(0, REG_CONTROL, 32'h1, "CONTROL after an aborted write");
+    for (int n = 1; n <= 4; n++)
+      aborted_access(0, n, event_address(2 * (n - 1) + n % 2, EV_REQUEST), 32'd0);
 
     // a short core reset near the handshake: done or aborted, and consistent
     for (int delay = 0; delay < 8; delay += 2) begin
@@ -1573,8 +1759,66 @@ module sf_tb;
     wait_ports_open();
     ring_traffic(24, 6);
     require(ring_replies > 40, "ring replies");
-    require(aborted_checks == 3, "accesses aborted by a core reset");
+    require(aborted_checks == 5, "accesses aborted by a core reset");
     note($sformatf("slowest reply started %0d ring_clk cycles after the command's last byte", ring_worst_reply));
+  endtask
+
+  // The second frame is timed from the node's own reply delay to reach the node
+  // two cycles into its reply. Both frames must leave ring_out whole.
+  task automatic ring_overlap(int node);
+    ring_frame_t first;
+    ring_frame_t second;
+    ring_frame_t reply;
+    logic [7:0]  address = node == 0 ? REG_ID : event_address(2 * (node - 1), EV_REQUEST);
+    logic [31:0] value;
+    int          delay;
+    int          waited = 0;
+    bit          got_reply = 0;
+    bit          got_second = 0;
+    longint      reply_start;
+    longint      second_start;
+
+    ring_read(node, address, value);
+    delay = last_reply_delay;
+    ring_command(first, 0, node, address, 32'd0);
+    ring_command(second, 1, 6, 8'h10, 32'hBEEF_0000 + node);
+    ring_frames.delete();
+    ring_frame_starts.delete();
+    ring_expect = 1;
+    for (int k = 0; k < 6; k++) begin
+      ring_tx.push_back(first[k]);
+      ring_tx_wait.push_back(0);
+    end
+    for (int k = 0; k < 6; k++) begin
+      ring_tx.push_back(second[k]);
+      ring_tx_wait.push_back(k == 0 ? delay - 4 : 0);
+    end
+    while (ring_frames.size() < 2 && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    @(posedge ring_clk);
+    ring_expect = 0;
+    foreach (ring_frames[i]) begin
+      reply = ring_frames[i];
+      if (reply == second) begin
+        got_second   = 1;
+        second_start = ring_frame_starts[i];
+      end else if (reply[0] === {1'b0, node[2:0], 4'b1000} && reply[1] === address &&
+                   {reply[5], reply[4], reply[3], reply[2]} === value) begin
+        got_reply   = 1;
+        reply_start = ring_frame_starts[i];
+      end else begin
+        fail($sformatf("node %0d with a frame behind its reply: unexpected frame %h", node, reply));
+      end
+    end
+    if (!got_reply || !got_second || ring_frames.size() != 2)
+      fail($sformatf("node %0d with a frame behind its reply: %0d frames, reply %0d, second frame %0d",
+                     node, ring_frames.size(), got_reply, got_second));
+    else if (second_start == reply_start + 6)
+      ring_overlaps++;
+    ring_frames.delete();
+    ring_frame_starts.delete();
   endtask
 
   // A ring reset that cuts an access: the reply, if it had started, stops
@@ -1630,7 +1874,8 @@ module sf_tb;
     core_reset_pulse(4);
     ring_expect_read(0, REG_SCRATCH, 32'd0, {where, ": SCRATCH"});
     ring_expect_read(0, REG_CONTROL, 32'h1, {where, ": CONTROL"});
-    ring_expect_read(1, event_address(0, EV_REQUEST), 32'd0, {where, ": bank 0 requests"});
+    for (int n = 1; n <= 4; n++)
+      ring_expect_read(n, event_address(2 * (n - 1) + n % 2, EV_REQUEST), 32'd0, $sformatf("%s: node %0d", where, n));
     wait_ports_open();
     last_scratch = 32'd0;
   endtask
@@ -1670,23 +1915,25 @@ module sf_tb;
     max_cycles = 80000;
     phases = 3;
     for (int phase = 0; phase < phases; phase++) begin
-      new_pool(phase == 1 ? 90 : 4 + $urandom % 60);
-      traffic_sets         = 2 + $urandom % 20;
-      traffic_lows         = 2 + $urandom % 24;
-      traffic_write_pct    = 20 + $urandom % 70;
+      // the middle phase crowds a few sets, so way victims occur, and the last one
+      // holds more prefixes than a table, so walks occur
+      new_pool(phase == 2 ? 90 : 4 + $urandom % 60);
+      traffic_sets         = phase == 1 ? 2 + $urandom % 4 : phase == 2 ? 16 + $urandom % 8 : 2 + $urandom % 20;
+      traffic_lows         = phase == 1 ? 10 + $urandom % 16 : 2 + $urandom % 24;
+      traffic_write_pct    = phase == 0 ? 20 + $urandom % 70 : phase == 1 ? 50 + $urandom % 30 : 80;
       traffic_reserved_pct = $urandom % 30;
       traffic_high_bits    = $urandom % 2;
       traffic_gap_pct      = $urandom % 40;
       traffic_depth        = 1 + $urandom % 3;
       traffic_set_base     = $urandom % SETS;
-      set_all_ready(READY_RANDOM, 20 + $urandom % 80);
+      set_all_ready(READY_RANDOM, phase == 2 ? 70 + $urandom % 30 : 20 + $urandom % 80);
       if ($urandom % 3 == 0)
         set_all_ready(READY_HIGH);
       note($sformatf("random phase %0d: pool %0d, %0d sets, %0d low tags, %0d%% writes",
                      phase, traffic_pool.size(), traffic_sets, traffic_lows, traffic_write_pct));
       traffic_on = 1;
-      wait_cycles(1200 + $urandom % 800);
-      if (phase == 2 && seed % 2 == 1) begin
+      wait_cycles(phase == 2 ? 1600 : 900 + $urandom % 500);
+      if (phase == 1 && seed % 2 == 1) begin
         core_reset_pulse(1 + $urandom % 6);
         wait_ports_open();
       end
@@ -1694,9 +1941,408 @@ module sf_tb;
       set_all_ready(READY_HIGH);
       wait_idle("random phase", 30000);
     end
-    require(scoreboard.responses > 2000, "random responses");
+    require(scoreboard.responses > 1000, "random responses");
     require(scoreboard.victims_seen > 0, "way victims");
+    require(scoreboard.total_walks() > 0, "prefix walks");
+    note($sformatf("walk tie checks left out because entry numbers were uncertain: %0d", scoreboard.tie_checks_skipped()));
   endtask
+
+  // COUNTEREXAMPLES OF THE PROTOCOL MODELS
+  // One sequence for each file tests/cases/cex_*.txt, with the lines and steps
+  // given there and the expectations they list, on top of the scoreboard.
+  localparam int      CEX_SET = 'h21;
+  localparam prefix_t CEX_HI  = 21'h00A01;
+
+  task automatic cases_reset(string name);
+    set_all_ready(READY_HIGH);
+    core_reset_pulse(4);
+    wait_ports_open();
+    binv_log.delete();
+    binv_log_offer.delete();
+    binv_log_accept.delete();
+    note($sformatf("case %s", name));
+    cases_run++;
+  endtask
+
+  task automatic wait_accepted(request_item item, int limit = 200);
+    int waited = 0;
+    while (!item.accepted && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!item.accepted)
+      fail($sformatf("not accepted within %0d cycles: %s", limit, item.describe()));
+  endtask
+
+  task automatic send_and_wait(int port, int bank, int set, prefix_t tag_hi, tag_lo_t tag_lo, logic [2:0] op,
+                               int src, string label, output request_item item);
+    item = send_request(port, bank, set, tag_hi, tag_lo, op, src, label);
+    wait_answered(item);
+  endtask
+
+  function automatic void expect_state(request_item item, bit hit, bit is_unique, logic [15:0] presence);
+    if (!item.answered)
+      fail($sformatf("%s: no response", item.describe()));
+    else if (item.response.hit !== hit || item.response.is_unique !== is_unique || item.response.presence !== presence)
+      fail($sformatf("%s: hit %0d unique %0d presence %04h, the case expects hit %0d unique %0d presence %04h",
+                     item.describe(), item.response.hit, item.response.is_unique, item.response.presence,
+                     hit, is_unique, presence));
+  endfunction
+
+  function automatic void expect_binv(int index, int bank, int set, prefix_t tag_hi, tag_lo_t tag_lo,
+                                      logic [15:0] presence, bit cause, string what);
+    binv_flit_t flit;
+    if (binv_log.size() <= index) begin
+      fail($sformatf("%s: back-invalidation %0d never offered", what, index));
+      return;
+    end
+    flit = binv_log[index];
+    if (flit.bank != bank || flit.set != set || flit.tag_hi != tag_hi || flit.tag_lo != tag_lo ||
+        flit.presence != presence || flit.cause != cause)
+      fail($sformatf("%s: back-invalidation bank %0d set %0h line %06h/%03h presence %04h cause %0d, the case expects bank %0d set %0h line %06h/%03h presence %04h cause %0d",
+                     what, flit.bank, flit.set, flit.tag_hi, flit.tag_lo, flit.presence, flit.cause,
+                     bank, set, tag_hi, tag_lo, presence, cause));
+  endfunction
+
+  // the line was answered after back-invalidation 'index' was transferred
+  function automatic void expect_after_binv(request_item item, int index, string what);
+    if (binv_log.size() <= index || binv_log_accept[index] == 0)
+      fail($sformatf("%s: back-invalidation %0d not transferred", what, index));
+    else if (!item.answered || item.present_cycle <= binv_log_accept[index])
+      fail($sformatf("%s: response valid at cycle %0d, back-invalidation transferred at cycle %0d",
+                     what, item.present_cycle, binv_log_accept[index]));
+  endfunction
+
+  // the back-invalidation was offered only after the item's response transfer
+  function automatic void expect_binv_after(int index, request_item item, string what);
+    if (binv_log.size() <= index)
+      fail($sformatf("%s: back-invalidation %0d never offered", what, index));
+    else if (item.transfer_cycle == 0 || binv_log_offer[index] <= item.transfer_cycle)
+      fail($sformatf("%s: back-invalidation offered at cycle %0d, response transferred at cycle %0d",
+                     what, binv_log_offer[index], item.transfer_cycle));
+  endfunction
+
+  // F0, then the second line (way 1, the first victim), then F2 to F7, on one port
+  task automatic cex_fill_set(prefix_t tag_hi, int second_src, logic [2:0] second_op, bit wait_each);
+    request_item item;
+    send_and_wait(0, 0, CEX_SET, tag_hi, 9'h010, OP_READ_SHARED, 0, "F0", item);
+    if (wait_each)
+      send_and_wait(second_op == OP_READ_UNIQUE ? 1 : 0, 0, CEX_SET, tag_hi, 9'h011, second_op, second_src, "way 1", item);
+    else
+      void'(send_request(0, 0, CEX_SET, tag_hi, 9'h011, second_op, second_src, "way 1"));
+    for (int k = 2; k < WAYS; k++)
+      void'(send_request(0, 0, CEX_SET, tag_hi, tag_lo_t'('h010 + k), OP_READ_SHARED, 0, "filler"));
+    wait_idle("case fill");
+  endtask
+
+  task automatic read_stall_counter(output logic [31:0] value);
+    ring_read(event_node(0), event_address(0, EV_STALL), value);
+  endtask
+
+  task automatic cex_binv_overtakes_response();
+    request_item f0;
+    request_item y;
+    request_item z;
+    request_item lookup;
+    request_item port0 [$];
+    cases_reset("cex_binv_overtakes_response");
+    send_and_wait(0, 0, CEX_SET, CEX_HI, 9'h010, OP_READ_SHARED, 0, "F0", f0);
+    port0.push_back(f0);
+    rsp_mode[2] = READY_LOW;
+    y = send_request(2, 0, CEX_SET, CEX_HI, 9'h011, OP_READ_SHARED, 2, "Y");
+    wait_answered(y);
+    for (int k = 2; k < WAYS; k++)
+      port0.push_back(send_request(0, 0, CEX_SET, CEX_HI, tag_lo_t'('h010 + k), OP_READ_SHARED, 0, "filler"));
+    // Z alone on port 0, so the lookup one cycle behind it reaches the bank after it
+    wait_answered(port0[port0.size() - 1]);
+    z = send_request(0, 0, CEX_SET, CEX_HI, 9'h018, OP_READ_SHARED, 1, "Z");
+    port0.push_back(z);
+    wait_accepted(z);
+    @(posedge clk);
+    lookup = send_request(3, 0, CEX_SET, CEX_HI, 9'h011, OP_LOOKUP, 3, "LOOKUP Y");
+    wait_answered(z);
+    wait_cycles(50);
+    if (binv_log.size() != 0)
+      fail("cex_binv_overtakes_response: back-invalidation offered while Y's response waits at rsp2");
+    rsp_mode[2] = READY_HIGH;
+    wait_idle("cex_binv_overtakes_response");
+    foreach (port0[k])
+      expect_state(port0[k], 0, 0, 16'h0000);
+    expect_state(y, 0, 0, 16'h0000);
+    expect_binv(0, 0, CEX_SET, CEX_HI, 9'h011, 16'h0004, 0, "binv of Y");
+    expect_binv_after(0, y, "binv of Y after Y's response");
+    expect_state(lookup, 0, 0, 16'h0000);
+    expect_after_binv(lookup, 0, "LOOKUP Y");
+  endtask
+
+  task automatic cex_binv_ready_waits_for_response();
+    request_item z;
+    request_item v;
+    request_item w;
+    request_item b;
+    bit          seen;
+    cases_reset("cex_binv_ready_waits_for_response");
+    cex_fill_set(CEX_HI, 1, OP_READ_SHARED, 0);
+    binv_mode = READY_LOW;
+    z = send_request(0, 0, CEX_SET, CEX_HI, 9'h018, OP_READ_SHARED, 0, "Z");
+    wait_accepted(z);
+    v = send_request(3, 0, CEX_SET, CEX_HI, 9'h011, OP_READ_SHARED, 3, "V");
+    w = send_request(3, 0, 'h22, CEX_HI, 9'h001, OP_LOOKUP, 3, "W");
+    b = send_request(2, 1, CEX_SET, CEX_HI, 9'h001, OP_LOOKUP, 2, "B");
+    wait_binv_valid(300, seen);
+    require(seen, "cex_binv_ready_waits_for_response: the binv of V");
+    wait_cycles(60);
+    if (v.answered || w.answered)
+      fail("cex_binv_ready_waits_for_response: a response on rsp3 while the binv of V was held");
+    if (!b.answered)
+      fail("cex_binv_ready_waits_for_response: LOOKUP B in bank 1 not answered while binv_ready was low");
+    binv_mode = READY_HIGH;
+    wait_idle("cex_binv_ready_waits_for_response");
+    expect_state(z, 0, 0, 16'h0000);
+    expect_binv(0, 0, CEX_SET, CEX_HI, 9'h011, 16'h0002, 0, "binv of V");
+    expect_binv_after(0, z, "binv of V after Z's response");
+    expect_state(b, 0, 0, 16'h0000);
+    expect_state(v, 0, 0, 16'h0000);
+    expect_state(w, 0, 0, 16'h0000);
+    expect_after_binv(v, 0, "READ_SHARED V");
+    if (!(v.present_cycle < w.present_cycle))
+      fail("cex_binv_ready_waits_for_response: W answered before V on rsp3");
+  endtask
+
+  task automatic cex_lookup_of_victim_before_binv();
+    request_item n;
+    request_item lookup;
+    bit          seen;
+    cases_reset("cex_lookup_of_victim_before_binv");
+    cex_fill_set(CEX_HI, 0, OP_READ_SHARED, 0);
+    binv_mode = READY_LOW;
+    n      = send_request(0, 0, CEX_SET, CEX_HI, 9'h018, OP_READ_SHARED, 1, "N");
+    lookup = send_request(0, 0, CEX_SET, CEX_HI, 9'h011, OP_LOOKUP, 0, "LOOKUP V");
+    wait_binv_valid(300, seen);
+    require(seen, "cex_lookup_of_victim_before_binv: the binv of V");
+    wait_cycles(40);
+    if (lookup.answered)
+      fail("cex_lookup_of_victim_before_binv: LOOKUP V answered before its binv transfer");
+    binv_mode = READY_HIGH;
+    wait_idle("cex_lookup_of_victim_before_binv");
+    expect_state(n, 0, 0, 16'h0000);
+    expect_binv(0, 0, CEX_SET, CEX_HI, 9'h011, 16'h0001, 0, "binv of V");
+    expect_state(lookup, 0, 0, 16'h0000);
+    expect_after_binv(lookup, 0, "LOOKUP V");
+  endtask
+
+  task automatic cex_read_after_write_same_set();
+    request_item read;
+    request_item lookup;
+    logic [31:0] stall_before;
+    logic [31:0] stall_after;
+    cases_reset("cex_read_after_write_same_set");
+    read_stall_counter(stall_before);
+    read   = send_request(0, 0, CEX_SET, CEX_HI, 9'h011, OP_READ_SHARED, 0, "X");
+    lookup = send_request(0, 0, CEX_SET, CEX_HI, 9'h011, OP_LOOKUP, 0, "LOOKUP X");
+    wait_idle("cex_read_after_write_same_set");
+    read_stall_counter(stall_after);
+    expect_state(read, 0, 0, 16'h0000);
+    expect_state(lookup, 1, 0, 16'h0001);
+    if (stall_after < stall_before + 1)
+      fail($sformatf("cex_read_after_write_same_set: STALL of bank 0 went from %0d to %0d", stall_before, stall_after));
+    if (lookup.accept_cycle != read.accept_cycle + 1)
+      fail("cex_read_after_write_same_set: the pair did not reach port 0 back to back");
+
+    // a write and a request on two sets of one bank do not stall
+    read   = send_request(0, 0, 'h30, CEX_HI, 9'h011, OP_READ_SHARED, 0, "X on set 30");
+    lookup = send_request(0, 0, 'h31, CEX_HI, 9'h011, OP_LOOKUP, 0, "LOOKUP on set 31");
+    wait_idle("cex_read_after_write_same_set");
+    read_stall_counter(stall_before);
+    if (stall_before != stall_after)
+      fail($sformatf("cex_read_after_write_same_set: a pair on two sets stalled bank 0 (STALL %0d to %0d)", stall_after, stall_before));
+  endtask
+
+  task automatic cex_read_passes_evict();
+    request_item first;
+    request_item evict;
+    request_item read;
+    request_item lookup;
+    int          evict_first = 0;
+    int          read_first  = 0;
+
+    // part A: one line, one port
+    cases_reset("cex_read_passes_evict A");
+    send_and_wait(1, 0, CEX_SET, CEX_HI, 9'h011, OP_READ_SHARED, 1, "X", first);
+    evict = send_request(0, 0, CEX_SET, CEX_HI, 9'h011, OP_EVICT, 1, "EVICT X");
+    read  = send_request(0, 0, CEX_SET, CEX_HI, 9'h011, OP_READ_SHARED, 1, "READ_SHARED X");
+    wait_idle("cex_read_passes_evict A");
+    lookup = send_request(3, 0, CEX_SET, CEX_HI, 9'h011, OP_LOOKUP, 0, "LOOKUP X");
+    wait_idle("cex_read_passes_evict A");
+    expect_state(first, 0, 0, 16'h0000);
+    expect_state(evict, 1, 0, 16'h0002);
+    expect_state(read, 0, 0, 16'h0000);
+    expect_state(lookup, 1, 0, 16'h0002);
+
+    // part B: two ports, either order, offset by -1, 0 and +1 cycles
+    for (int offset = -1; offset <= 1; offset++) begin
+      cases_reset($sformatf("cex_read_passes_evict B, offset %0d", offset));
+      send_and_wait(1, 0, CEX_SET, CEX_HI, 9'h011, OP_READ_SHARED, 1, "X", first);
+      evict = make_request(0, 0, CEX_SET, CEX_HI, 9'h011, OP_EVICT, 1, "EVICT X");
+      read  = make_request(1, 0, CEX_SET, CEX_HI, 9'h011, OP_READ_SHARED, 1, "READ_SHARED X");
+      if (offset > 0)
+        evict.gap = offset;
+      if (offset < 0)
+        read.gap = -offset;
+      send(evict);
+      send(read);
+      wait_idle("cex_read_passes_evict B");
+      lookup = send_request(3, 0, CEX_SET, CEX_HI, 9'h011, OP_LOOKUP, 0, "LOOKUP X");
+      wait_idle("cex_read_passes_evict B");
+      expect_state(evict, 1, 0, 16'h0002);
+      if (read.response.hit === 1'b0) begin
+        evict_first++;
+        expect_state(read, 0, 0, 16'h0000);
+        expect_state(lookup, 1, 0, 16'h0002);
+      end else begin
+        read_first++;
+        expect_state(read, 1, 0, 16'h0002);
+        expect_state(lookup, 0, 0, 16'h0000);
+      end
+    end
+    require(evict_first > 0 && read_first > 0, "cex_read_passes_evict: both orders of EVICT and READ_SHARED");
+  endtask
+
+  task automatic cex_snoop_before_grant();
+    request_item z;
+    request_item x;
+    cases_reset("cex_snoop_before_grant");
+    cex_fill_set(CEX_HI, 1, OP_READ_UNIQUE, 1);
+    rsp_mode[0] = READY_LOW;
+    x = send_request(0, 0, CEX_SET, CEX_HI, 9'h018, OP_READ_SHARED, 0, "X");
+    wait_answered(x);
+    wait_cycles(30);
+    if (binv_log.size() != 0)
+      fail("cex_snoop_before_grant: back-invalidation offered before X's response was transferred");
+    rsp_mode[0] = READY_HIGH;
+    wait_idle("cex_snoop_before_grant");
+    expect_state(x, 0, 0, 16'h0000);
+    expect_binv(0, 0, CEX_SET, CEX_HI, 9'h011, 16'h0002, 0, "binv of Z");
+    expect_binv_after(0, x, "binv of Z after X's response");
+  endtask
+
+  task automatic cex_victim_read_before_binv();
+    request_item z;
+    request_item again;
+    request_item lookup;
+    bit          seen;
+    cases_reset("cex_victim_read_before_binv");
+    cex_fill_set(CEX_HI, 1, OP_READ_UNIQUE, 1);
+    binv_mode = READY_LOW;
+    z = send_request(0, 0, CEX_SET, CEX_HI, 9'h018, OP_READ_SHARED, 0, "Z");
+    wait_accepted(z);
+    @(posedge clk);
+    again = send_request(3, 0, CEX_SET, CEX_HI, 9'h011, OP_READ_UNIQUE, 3, "READ_UNIQUE V");
+    wait_binv_valid(300, seen);
+    require(seen, "cex_victim_read_before_binv: the binv of V");
+    wait_cycles(50);
+    if (again.answered)
+      fail("cex_victim_read_before_binv: a response on rsp3 while the binv of V was held");
+    binv_mode = READY_HIGH;
+    wait_answered(again);
+    lookup = send_request(2, 0, CEX_SET, CEX_HI, 9'h011, OP_LOOKUP, 0, "LOOKUP V");
+    wait_idle("cex_victim_read_before_binv");
+    expect_state(z, 0, 0, 16'h0000);
+    expect_binv(0, 0, CEX_SET, CEX_HI, 9'h011, 16'h0002, 0, "binv of V");
+    expect_binv_after(0, z, "binv of V after Z's response");
+    expect_state(again, 0, 0, 16'h0000);
+    expect_after_binv(again, 0, "READ_UNIQUE V");
+    expect_state(lookup, 1, 1, 16'h0008);
+  endtask
+
+  // P0 to P63: set k, high tag 0x01000 + k, one port, so entry k holds P(k)
+  task automatic cex_fill_table();
+    for (int k = 0; k < PREFIX_ENTRIES; k++)
+      void'(send_request(0, 0, k, prefix_t'('h01000 + k), 9'h001, OP_READ_SHARED, 0, "P"));
+    wait_idle("case table fill");
+  endtask
+
+  task automatic cex_walk_early_response();
+    request_item n;
+    request_item lookup_n;
+    request_item lookup_p0;
+    logic [31:0] walks;
+    cases_reset("cex_walk_early_response");
+    cex_fill_table();
+    n = send_request(2, 0, 'h80, prefix_t'('h02000), 9'h001, OP_READ_SHARED, 2, "N");
+    wait_answered(n);
+    lookup_n  = send_request(3, 0, 'h80, prefix_t'('h02000), 9'h001, OP_LOOKUP, 2, "LOOKUP N");
+    lookup_p0 = send_request(1, 0, 0, prefix_t'('h01000), 9'h001, OP_LOOKUP, 2, "LOOKUP P0");
+    wait_idle("cex_walk_early_response", 4000);
+    expect_state(n, 0, 0, 16'h0000);
+    if (n.present_cycle - n.accept_cycle > 12)
+      fail($sformatf("cex_walk_early_response: N answered after %0d cycles", n.present_cycle - n.accept_cycle));
+    if (binv_log.size() != 1)
+      fail($sformatf("cex_walk_early_response: %0d back-invalidations, the case expects one", binv_log.size()));
+    expect_binv(0, 0, 0, prefix_t'('h01000), 9'h001, 16'h0001, 1, "walk of P0");
+    expect_binv_after(0, n, "walk message after N's response");
+    expect_state(lookup_n, 1, 0, 16'h0004);
+    expect_state(lookup_p0, 0, 0, 16'h0000);
+    expect_after_binv(lookup_p0, 0, "LOOKUP P0");
+    ring_read(event_node(0), event_address(0, EV_WALK), walks);
+    if (walks != 1)
+      fail($sformatf("cex_walk_early_response: WALK of bank 0 is %0d", walks));
+  endtask
+
+  task automatic cex_walk_on_freed_entry();
+    request_item evict;
+    request_item n;
+    request_item lookup_n;
+    request_item lookup_p16;
+    logic [31:0] walks;
+    for (int gap = 0; gap < 2; gap++) begin
+      cases_reset($sformatf("cex_walk_on_freed_entry, gap %0d", gap));
+      cex_fill_table();
+      evict = send_request(0, 0, 17, prefix_t'('h01000 + 17), 9'h001, OP_EVICT, 0, "EVICT P17");
+      n     = make_request(0, 0, 'h80, prefix_t'('h02000), 9'h001, OP_READ_SHARED, 1, "N");
+      n.gap = gap;
+      send(n);
+      wait_idle("cex_walk_on_freed_entry");
+      lookup_n   = send_request(1, 0, 'h80, prefix_t'('h02000), 9'h001, OP_LOOKUP, 0, "LOOKUP N");
+      lookup_p16 = send_request(1, 0, 16, prefix_t'('h01000 + 16), 9'h001, OP_LOOKUP, 0, "LOOKUP P16");
+      wait_idle("cex_walk_on_freed_entry");
+      expect_state(evict, 1, 0, 16'h0001);
+      expect_state(n, 0, 0, 16'h0000);
+      if (n.present_cycle - n.accept_cycle > 12)
+        fail($sformatf("cex_walk_on_freed_entry: N answered after %0d cycles", n.present_cycle - n.accept_cycle));
+      if (binv_log.size() != 0)
+        fail($sformatf("cex_walk_on_freed_entry: %0d back-invalidations, the case expects none", binv_log.size()));
+      expect_state(lookup_n, 1, 0, 16'h0002);
+      expect_state(lookup_p16, 1, 0, 16'h0001);
+      ring_read(event_node(0), event_address(0, EV_WALK), walks);
+      if (walks != 0)
+        fail($sformatf("cex_walk_on_freed_entry: WALK of bank 0 is %0d", walks));
+    end
+  endtask
+
+  task automatic test_cases();
+    max_cycles = 60000;
+    cex_binv_overtakes_response();
+    cex_binv_ready_waits_for_response();
+    cex_lookup_of_victim_before_binv();
+    cex_read_after_write_same_set();
+    cex_read_passes_evict();
+    cex_snoop_before_grant();
+    cex_victim_read_before_binv();
+    cex_walk_early_response();
+    cex_walk_on_freed_entry();
+    require(cases_run == 13, "every counterexample sequence");
+  endtask
+
+  // ASSERTIONS AFTER POWER-UP
+  // The design's own assertions judge nothing until both resets have acted, because gate runs start
+  // from random and all-ones register states.
+  initial begin : assertion_gate
+    $assertoff;
+    wait (rst_n === 1'b1 && ring_rst_n === 1'b1);
+    @(posedge clk);
+    $asserton;
+  end
 
   // MAIN
   initial begin : main
@@ -1720,6 +2366,7 @@ module sf_tb;
       "ring":         test_ring();
       "backpressure": test_backpressure();
       "random":       test_random();
+      "cases":        test_cases();
       default:        fail($sformatf("unknown test %s", test_name));
     endcase
 

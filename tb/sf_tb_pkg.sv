@@ -32,6 +32,7 @@ package sf_tb_pkg;
     bit            answered;
     longint        accept_cycle;
     longint        present_cycle;
+    longint        transfer_cycle;
     rsp_flit_t     response;
 
     function new(int port_number, int bank, int set, prefix_t tag_hi, tag_lo_t tag_lo,
@@ -241,6 +242,7 @@ package sf_tb_pkg;
       end
       event_record.accepted     = 1;
       event_record.accept_cycle = cycle;
+      event_record.item.transfer_cycle = cycle;
       for (int i = 0; i < unaccepted[event_record.bank].size(); i++)
         if (unaccepted[event_record.bank][i] == event_record) begin
           unaccepted[event_record.bank].delete(i);
@@ -391,6 +393,13 @@ package sf_tb_pkg;
       longint total = walks_seen;
       for (int b = 0; b < NUM_BANKS; b++)
         total += models[b].walks_started;
+      return total;
+    endfunction
+
+    function longint tie_checks_skipped();
+      longint total = 0;
+      for (int b = 0; b < NUM_BANKS; b++)
+        total += models[b].tie_checks_skipped;
       return total;
     endfunction
 
