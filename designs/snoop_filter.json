@@ -72,7 +72,8 @@
       "+test=backpressure",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=cases"
     ]
   },
   "spec": "doc/interface.rst",
