@@ -41,6 +41,39 @@ typical-only SRAM views, so all are estimates.
      - not routed
      - 201.096 x 451.170 um, 27,101 cells
      - Top placement at the slow corner
+   * - bank R4d
+     - ``b82c7c7``
+     - ``sf_bank``
+     - GDS, whole sign-off run
+     - 0 (worst +64.2 at SS)
+     - 0
+     - +10.7 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,710 um2, 18,511 cells
+     - Bank clock tree, routing and GDS
+   * - top R11
+     - ``c30513a``
+     - ``snoop_filter``
+     - GDS, whole sign-off run
+     - 0 (worst +98.6 at SS)
+     - 0
+     - +11.0 at FF
+     - 15 over adjusted capacity, none short of tracks
+     - 979 in two rules (M6.W.2, V7.M7.EN.1)
+     - 94,046 um2, 38,290 cells
+     - Top clock tree, routing and GDS
+   * - flat
+     - ``c30513a``
+     - both, flat
+     - routed
+     - 0 (worst +37.0 at SS)
+     - 0
+     - +4.3 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Flat timing across both levels
    * - function
      - ``e8d3480``
      - both
@@ -53,4 +86,4 @@ typical-only SRAM views, so all are estimates.
      - not placed
      - First function checks
 
-Synthesis counts are in First synthesis.
+Synthesis counts are in First synthesis, and the whole sign-off runs in First whole sign-off runs.

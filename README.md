@@ -6,27 +6,30 @@ It is built in ASAP7 for 800 MHz at the slow corner as two levels: the bank part
 
 <img src="runs/snoop_filter_placed.png" alt="Placed top: eight banks around the spine, foot band at the south edge" width="150">
 
-The picture is the placed top of commit `e8d3480` (run top R3).
+The picture is the placed top of commit `e8d3480` (run top R3): eight banks in mirrored pairs, the spine between them and the foot band at the south edge.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size and meet timing with ideal clocks at the slow corner. Clock trees, routing, GDS and a whole sign-off run are not done yet, and the bank's mutant score is below the bar.
+The design is **not signed off**. Both levels are routed to GDS at full size and have been through a whole sign-off run. Every timing check passes at both levels and flat, but the top's supply grid breaks two DRC rules, the bank's mutant score is below the bar, and the top's `levels` check waits on the bank. What is open stands in `signoff/pending`.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | bank placed worst slack +115 ps, top +101 ps, ideal clocks | `e8d3480`, bank R3, top R3 | open: no clock tree or routing yet |
-| Hold at FF | no violation | not measured | | open |
-| Ring and scan-shift clocks | 10 ns | shift mode placed slack +4.7 ns bank, +281 ps top | `e8d3480`, bank R3, top R3 | open: not routed |
-| Port budgets | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring | in the constraints; early sign-off passes `sdc`, `constrained`, `exceptions` on both levels | `e8d3480`, `make ci` | open until routed timing |
-| SLVT share per level | at most 25% | bank 1.5% synthesized, 0.2% placed; top 1.2% and 1.1% | `e8d3480`, bank R3, top R3 | met at placement |
-| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | not measured on the flow's own views | | open |
-| Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | `e8d3480`, bench `test=latency` | met |
-| Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.075 (high-tag pool of 63) | `e8d3480`, bench `test=workload` | met |
-| Cells per bank | about 24,000 | 15,287 synthesized, 16,998 placed | `e8d3480`, bank R3 | recorded |
-| Spine cells | about 15,000 | 19,741 synthesized | `e8d3480`, top R3 | recorded |
-| Bench, coverage, mutants | pass | bench passes at both levels; coverage passes at the top; mutants pass at the top and catch 73% at the bank (bar 85%) | `e8d3480`, `make ci` | open: bank mutants |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | worst setup slack: bank +64.2 ps, top +98.6 ps (sign-off), flat +37.0 ps | bank `b82c7c7` R4d, top `c30513a` R11, flat run | met (estimate) |
+| Hold, also at FF | no violation | worst hold at FF: bank +10.7 ps, top +11.0 ps (sign-off), flat +4.3 ps | same | met (estimate) |
+| Ring and scan-shift clocks | 10 ns | flat shift worst setup +147.3 ps at SS | flat run | met (estimate) |
+| Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | whole runs | met |
+| Port budgets | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring | sign-off's `sdc`, `constrained` and `slack` pass at the top | top `c30513a` R11 | met |
+| Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,289 on `clk`, 785 on `ring_clk`; each flushed in simulation | `make check-scan` | met |
+| SLVT share per level | at most 25% | bank 0.7%, top 6.8% of routed cells | bank R4d, top R11 | met |
+| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.35% VDD, 0.40% VSS; combined 1.475% VDD, 0.80% VSS | bank R4d, flat run | met (estimate) |
+| Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | bench `test=latency`, `1067c5f` | met |
+| Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.079 (high-tag pool of 63) | bench `test=workload`, `1067c5f` | met |
+| DRC and LVS | clean, no class beyond a stock block's | bank clean; top LVS clean, DRC 868 M6.W.2 and 111 V7.M7.EN.1 markers | whole runs | open |
+| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage passes; mutants pass at the top, 80% at the bank (bar 85%) | `1067c5f` | open: bank mutants |
+| Cells per bank | about 24,000 | 15,287 synthesized, 18,511 routed | bank R4d | recorded |
+| Spine cells | about 15,000 | 19,714 synthesized | top R11 | recorded |
 
-The measured figures rest on the typical-only SRAM timing views, so all timing figures are estimates. The runs are listed in `runs/runs.rst`, each with its record. What is still open stands in `signoff/pending` and `tb/pending`.
+All timing and drop figures rest on the typical-only SRAM views and are estimates. The runs are listed in `runs/runs.rst`, each with its record.
 
 ## Layout of the repository
 
