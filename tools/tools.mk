@@ -13,6 +13,10 @@ PNR_CMD     = laypnr -exit -no_splash -no_init -threads $(PNR_THREADS)
 # SIMULATION
 SIM_CMD = poppy sim
 
+# $(call bench_simulation,TOP): the testbench's runs in four states with assertions on, two threads at most.
+# Sources and plusargs follow the call.
+bench_simulation = $(SIM_CMD) --timescale 1ns/1ps --threads 2 --build-threads 2 --top $(1)
+
 # EQUIVALENCE
 comma := ,
 empty :=
