@@ -56,9 +56,7 @@ package sf_ref_model;
     prefix_t     filled_hi;                // victim: the line whose fill took the way
     tag_lo_t     filled_lo;
     longint      after_index;              // bank order of the request that produced it
-    bit          offered;
     bit          accepted;
-    longint      offer_cycle;
     longint      accept_cycle;
   endclass
 
@@ -77,7 +75,7 @@ package sf_ref_model;
     binv_message  unoffered [$];                     // in the order the bank produces them
     binv_message  holds [$];                         // messages whose set must stay closed
     int unsigned  batch_count;
-    int           last_walk_set;                    // walks go through the sets in increasing order
+    int           last_walk_set;                     // walks go through the sets in increasing order
     request_t     walk_request;
     longint       walk_index;
     bit           walk_pending;
@@ -100,16 +98,16 @@ package sf_ref_model;
         entry_valid[e]  = 0;
         entry_prefix[e] = '0;
       end
-      index_exact  = 1;
-      latest_served = -1;
+      index_exact        = 1;
+      latest_served      = -1;
       touched_index.delete();
       touched_entry.delete();
       unoffered.delete();
       holds.delete();
-      batch_count  = 0;
-      last_walk_set = 0;
-      walk_pending = 0;
-      tally        = '{default: 0};
+      batch_count        = 0;
+      last_walk_set      = 0;
+      walk_pending       = 0;
+      tally              = '{default: 0};
       walks_started      = 0;
       tie_checks_skipped = 0;
     endfunction

@@ -1,7 +1,6 @@
 # TESTBENCH
 # bench runs every entry of BENCH_RUNS in Verilator, bench-sim the same runs in the
-# four-state simulator. SIM_CMD comes from tools/tools.mk and ends with the option
-# that names the top module, so the top is the first word after it.
+# four-state simulator, through bench_simulation of tools/tools.mk.
 
 BENCH_DIR       := $(BUILD)/bench
 BENCH_TOP       := sf_tb
@@ -57,7 +56,7 @@ bench-sim:
 	for run in $(BENCH_RUNS); do \
 	  log=$(BENCH_DIR)/sim/$$run.log; \
 	  plusargs="+$$(echo $$run | sed 's/,/ +/g') +period_ns=$(BENCH_PERIOD_NS)"; \
-	  timeout 1800 $(SIM_CMD) $(BENCH_TOP) $(BENCH_PACKAGES) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tb/sf_tb.sv \
+	  timeout 1800 $(call bench_simulation,$(BENCH_TOP)) $(BENCH_PACKAGES) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tb/sf_tb.sv \
 	    $$plusargs > $$log 2>&1; \
 	  $(call bench_verdict,$$log,$$run); \
 	done; \

@@ -157,7 +157,6 @@ module sf_tb;
   int          landed_writes   = 0;
   int          aborted_checks  = 0;
   int          ring_overlaps   = 0;
-  int          counter_reads   = 0;
   int          cases_run       = 0;
   tally_t      saved_tally [NUM_BANKS];
   longint      saved_ports [NUM_PORTS];
@@ -369,9 +368,10 @@ module sf_tb;
 
   // END OF RUN
   task automatic end_run();
-    $display("summary: test %s seed %0d, %0d cycles, %0d responses (%0d hits), %0d back-invalidations (%0d way victims, %0d walk messages), %0d walks, %0d core resets",
+    $display("summary: test %s seed %0d, %0d cycles, %0d responses (%0d hits), %0d back-invalidations (%0d way victims, %0d walk messages), %0d walks, %0d core resets, %0d requests dropped by them",
              test_name, seed, cycle, scoreboard.responses, scoreboard.hits, binv_accepts_seen,
-             scoreboard.victims_seen, scoreboard.walk_messages_seen, scoreboard.total_walks(), resets_seen);
+             scoreboard.victims_seen, scoreboard.walk_messages_seen, scoreboard.total_walks(), resets_seen,
+             scoreboard.dropped_at_reset);
     if (errors == 0)
       $display("BENCH PASS");
     else
@@ -726,7 +726,6 @@ module sf_tb;
         ring_expect_read(0, 8'(8'h30 + 4 * p), 32'(scoreboard.port_accepts[p]), $sformatf("%s: port %0d requests", where, p));
       ring_expect_read(0, 8'h40, 32'(scoreboard.binv_accepts), $sformatf("%s: back-invalidations", where));
     end
-    counter_reads++;
   endtask
 
   task automatic clear_counters();
@@ -776,7 +775,8 @@ module sf_tb;
 
   initial begin : traffic_source
     request_item item;
-    int          source_seed = 1;
+    int          source_seed;
+    source_seed = 1;
     void'($value$plusargs("seed=%d", source_seed));
     void'($urandom(source_seed * 7919 + 1));
     forever begin
@@ -874,7 +874,8 @@ module sf_tb;
   bit workload_on = 0;
 
   initial begin : workload_source
-    int source_seed = 1;
+    int source_seed;
+    source_seed = 1;
     void'($value$plusargs("seed=%d", source_seed));
     void'($urandom(source_seed * 104729 + 3));
     forever begin

@@ -102,7 +102,6 @@ package sf_tb_pkg;
     // tallies since the last clear of the ring counters
     longint        port_accepts [NUM_PORTS];
     longint        binv_accepts;
-    longint        port_accepts_total [NUM_PORTS];
 
     // coverage of the run
     longint        responses;
@@ -112,8 +111,6 @@ package sf_tb_pkg;
     longint        walks_seen;
     longint        dropped_at_reset;
     longint        held_responses_checked;
-    int            max_latency [NUM_BANKS];
-    int            min_latency [NUM_BANKS];
     longint        last_progress_cycle;
 
     function new();
@@ -121,8 +118,6 @@ package sf_tb_pkg;
         models[b]       = new(b);
         next_index[b]   = 0;
         last_present[b] = 0;
-        max_latency[b]  = 0;
-        min_latency[b]  = 1 << 30;
       end
       foreach (txn_busy[t])
         txn_busy[t] = 0;
@@ -136,8 +131,6 @@ package sf_tb_pkg;
       dropped_at_reset       = 0;
       held_responses_checked = 0;
       last_progress_cycle    = 0;
-      foreach (port_accepts_total[p])
-        port_accepts_total[p] = 0;
     endfunction
 
     function void clear_counts();
@@ -191,14 +184,12 @@ package sf_tb_pkg;
       item.accept_cycle = cycle;
       outstanding[txn]  = item;
       port_accepts[item.port]++;
-      port_accepts_total[item.port]++;
     endfunction
 
     // RESPONSE PORTS
     function void response_presented(int port, rsp_flit_t flit);
       response_event event_record;
       request_item   item;
-      int            latency;
 
       if (!outstanding.exists(flit.txn)) begin
         fail($sformatf("response on port %0d for transaction %0d, which is not outstanding", port, flit.txn));
@@ -223,11 +214,6 @@ package sf_tb_pkg;
       waiting[event_record.bank].push_back(event_record);
       unaccepted[event_record.bank].push_back(event_record);
 
-      latency = int'(cycle - item.accept_cycle);
-      if (latency > max_latency[event_record.bank])
-        max_latency[event_record.bank] = latency;
-      if (latency < min_latency[event_record.bank])
-        min_latency[event_record.bank] = latency;
       responses++;
       last_progress_cycle = cycle;
       release_item(item);
@@ -310,8 +296,6 @@ package sf_tb_pkg;
         binv_at_port = null;
         return;
       end
-      message.offered     = 1;
-      message.offer_cycle = cycle;
       binv_at_port        = message;
       last_progress_cycle = cycle;
       if (flit.cause == 0)
