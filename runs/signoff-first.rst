@@ -52,7 +52,11 @@ Failing items and what followed
       fail rule/M6.W.2: 868 of 'Max. vertical width of M6 : 640nm' at (100.44, 12.00) ...
       fail rule/V7.M7.EN.1: 111 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
 
-  Both come from the via stacks of the supply grid between the M5 straps and the M8 mesh. The deck ran on 194 of
-  966 windows.
+  Both came from the via stacks of the supply grid between the M5 straps and the M8 mesh: a stack that filled the
+  1.6 um crossing had a 1.5 um tall M6 pad and one V7 row more than its V6 rows. Stacks now have eight rows and M8
+  carries each rail every 5.2 um. On a rebuilt copy of the top with that grid, the DRC check found no marker of
+  either rule in two window draws (194 of 966 windows each), the flow's final timing stayed at SS setup +35.1 ps
+  and FF hold +20.0 ps, and the drop estimate read 1.10% on VDD and 1.09% on VSS. Sign-off's own timing checks
+  have not been run on that layout yet.
 * levels, top: the bank's run has to pass first.
 * record, both levels: ``runs/signoff.csv`` had no row yet.
