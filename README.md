@@ -10,7 +10,7 @@ The picture is the placed top of commit `e8d3480` (run top R3): eight banks in m
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to GDS at full size and have been through a whole sign-off run. Every timing check passes at both levels and flat, but the top's supply grid breaks two DRC rules, the bank's mutant score is below the bar, and the top's `levels` check waits on the bank. What is open stands in `signoff/pending`.
+The design is **not signed off**. Both levels are routed to GDS at full size and have been through a whole sign-off run. Every timing check passes at both levels and flat. The bank's mutant score is below the bar, and the top's `levels` check waits on the bank. The top's grid was changed after its whole run to clear two DRC rules, and the whole run has not been repeated on it. What is open stands in `signoff/pending`.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
@@ -24,7 +24,7 @@ The design is **not signed off**. Both levels are routed to GDS at full size and
 | Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.35% VDD, 0.40% VSS; combined 1.475% VDD, 0.80% VSS | bank R4d, flat run | met (estimate) |
 | Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | bench `test=latency`, `1067c5f` | met |
 | Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.079 (high-tag pool of 63) | bench `test=workload`, `1067c5f` | met |
-| DRC and LVS | clean, no class beyond a stock block's | bank clean; top LVS clean, DRC 868 M6.W.2 and 111 V7.M7.EN.1 markers | whole runs | open |
+| DRC and LVS | clean, no class beyond a stock block's | bank clean; top LVS clean; top DRC had 868 M6.W.2 and 111 V7.M7.EN.1 markers, none on a rebuilt copy after the grid fix | whole runs, grid fix `34ff7b4` | open until the top's whole run is repeated |
 | Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage passes; mutants pass at the top, 80% at the bank (bar 85%) | `1067c5f` | open: bank mutants |
 | Cells per bank | about 24,000 | 15,287 synthesized, 18,511 routed | bank R4d | recorded |
 | Spine cells | about 15,000 | 19,714 synthesized | top R11 | recorded |
