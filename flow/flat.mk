@@ -7,9 +7,6 @@ FLAT_CORNERS := SS FF
 FLAT_PNR      = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) FLAT=$(FLAT) SDC_FUNC=$(SNOOP_FILTER_FUNC) \
     SDC_SHIFT=$(SNOOP_FILTER_SHIFT) BANK_SDC=$(SF_BANK_FUNC) BANK_VIEWS=$(SNOOP_FILTER_BANK_VIEWS)
 
-# $(call flat_run,LOG,COMMAND): the command with its log kept, and the log's end shown on failure
-flat_run = ( $(2) ) > $(1) 2>&1 || { tail -30 $(1); echo "failed: see $(1)"; exit 1; }
-
 .PHONY: flat-timing clock-skew ir-combined flat-inputs $(addprefix flat-timing-,$(FLAT_CORNERS)) \
     $(addprefix clock-skew-,$(FLAT_CORNERS))
 
@@ -21,7 +18,7 @@ flat-inputs:
 	    test -f $(BUILD)/$$level/final/$$level.spef && continue; \
 	    rm -rf $(FLAT)/$$level; mkdir -p $(FLAT)/$$level; \
 	    echo "$$level has no final parasitics: taking its latest database"; \
-	    $(call flat_run,$(FLAT)/$$level/parasitics.log,LEVEL=$$level CORNER=SS $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/parasitics.tcl); \
+	    $(call flow_run,$(FLAT)/$$level/parasitics.log,LEVEL=$$level CORNER=SS $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/parasitics.tcl); \
 	    cat $(FLAT)/$$level/$$level.origin; \
 	done
 
@@ -31,7 +28,7 @@ flat-inputs:
 $(addprefix flat-timing-,$(FLAT_CORNERS)): flat-timing-%: flat-inputs
 	rm -rf $(FLAT)/$*
 	@mkdir -p $(FLAT)/$*
-	$(call flat_run,$(FLAT)/$*/timing.log,CORNER=$* $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/timing.tcl)
+	$(call flow_run,$(FLAT)/$*/timing.log,CORNER=$* $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/timing.tcl)
 
 flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 	@for corner in $(FLAT_CORNERS); do cat $(FLAT)/$$corner/timing.summary; done
@@ -48,7 +45,7 @@ $(addprefix clock-skew-,$(FLAT_CORNERS)): clock-skew-%: flat-inputs
 	@mkdir -p $(FLAT)/clocks
 	@for level in $(FLAT_CLOCK_LEVELS); do \
 	    rm -f $(FLAT)/clocks/$${level}_$*.txt; \
-	    $(call flat_run,$(FLAT)/clocks/$${level}_$*.log,LEVEL=$$level CORNER=$* $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/clocks.tcl); \
+	    $(call flow_run,$(FLAT)/clocks/$${level}_$*.log,LEVEL=$$level CORNER=$* $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/clocks.tcl); \
 	done
 
 clock-skew: $(addprefix clock-skew-,$(FLAT_CORNERS))
@@ -62,12 +59,12 @@ clock-skew: $(addprefix clock-skew-,$(FLAT_CORNERS))
 # COMBINED STATIC DROP
 # The bank's own drop, from its sign-off run on its current layout, and the top's drop at the banks' supply pins,
 # with each bank drawing the power of that run, against the shares of the 2% per rail.
-FLAT_BANK_SIGNOFF ?= $(BUILD)/signoff/sf_bank_full/report.json
+FLAT_BANK_SIGNOFF ?= $(BUILD)/signoff/sf_bank/report.json
 
 ir-combined:
 	rm -rf $(FLAT)/ir
 	@mkdir -p $(FLAT)/ir
 	scripts/signoff_figures $(FLAT_BANK_SIGNOFF) power_mw ir_drop_pct ir_drop_mv --layout $(SF_BANK)/final/sf_bank.def \
 	    > $(FLAT)/ir/bank.figures
-	$(call flat_run,$(FLAT)/ir/ir.log,CORNER=TT BANK_FIGURES=$(FLAT)/ir/bank.figures $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/ir.tcl)
+	$(call flow_run,$(FLAT)/ir/ir.log,CORNER=TT BANK_FIGURES=$(FLAT)/ir/bank.figures $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/ir.tcl)
 	@cat $(FLAT)/ir/ir.summary

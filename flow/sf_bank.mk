@@ -1,11 +1,10 @@
 # BANK PARTITION
-FLOW_HOME        ?= /opt/orfs/flow
 SF_BANK          := $(BUILD)/sf_bank
 SF_BANK_SCRIPTS  := flow/sf_bank
 SF_BANK_FUNC     := constraints/sf_bank.func.sdc
 SF_BANK_SHIFT    := constraints/sf_bank.shift.sdc
 SF_BANK_PLATFORM := $(FLOW_HOME)/platforms/asap7
-SF_BANK_COMMON   := $(SF_BANK_SCRIPTS)/libraries.tcl $(SF_BANK_SCRIPTS)/checks.tcl
+SF_BANK_COMMON   := $(SF_BANK_SCRIPTS)/libraries.tcl flow/libraries.tcl flow/checks.tcl
 
 # Slow-corner Liberty of the three thresholds, macros last
 SF_BANK_LIB_DIR := $(SF_BANK_PLATFORM)/lib/NLDM
@@ -13,8 +12,9 @@ SF_BANK_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(SF_BANK_LIB_DIR)/asap
     SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
     INVBUF_$(vt)_SS_nldm_220122.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
     $(SF_BANK_LIB_DIR)/fakeram_256x64.lib $(SF_BANK_LIB_DIR)/fakeram_256x128.lib
+SF_BANK_MACRO_LEFS := $(addprefix $(SF_BANK_PLATFORM)/lef/,fakeram_256x64.lef fakeram_256x128.lef)
 SF_BANK_LEF := $(addprefix $(SF_BANK_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-    asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+    asap7sc7p5t_28_SL_1x_220121a.lef) $(SF_BANK_MACRO_LEFS)
 
 # The package and the top are named, and synthesis finds the other modules in rtl/ by file name. The
 # files that the last run read are its dependencies, and every RTL file before the first run. The run
@@ -23,33 +23,18 @@ SF_BANK_TOP_FILES := rtl/sf_pkg.sv rtl/sf_bank.sv
 -include $(SF_BANK)/synth/sources.mk
 SF_BANK_RTL ?= $(wildcard rtl/*.sv)
 
-# CONTENT STAMPS
-# A stage reruns when the content of its inputs changes, not their dates: its stamp holds their hashes
-# and is rewritten only when these differ.
-define sf_bank_stamp
-$(SF_BANK)/stamps/$(1).sha256: $(2) FORCE
-	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
-endef
-
-# $(call sf_bank_run,LOG,COMMAND): the command with its log kept, and the log's end shown on failure
-sf_bank_run = ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
-
 SF_BANK_PNR = FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(SF_BANK) SDC_FUNC=$(SF_BANK_FUNC) SDC_SHIFT=$(SF_BANK_SHIFT)
 
 # From the clock tree on, both modes are timed at the slow and the fast corner in one session.
 SF_BANK_SCENES = CORNERS="SS FF"
-SF_BANK_LATE   = $(SF_BANK_COMMON) $(SF_BANK_SCRIPTS)/reports.tcl $(SF_BANK_FUNC) $(SF_BANK_SHIFT)
-
-.PHONY: FORCE
+SF_BANK_LATE   = $(SF_BANK_COMMON) flow/reports.tcl $(SF_BANK_FUNC) $(SF_BANK_SHIFT)
 
 # SYNTHESIS
-$(eval $(call sf_bank_stamp,synth,$(wildcard $(SF_BANK_RTL)) $(SF_BANK_FUNC) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_stamp,$(SF_BANK),synth,$(wildcard $(SF_BANK_RTL)) $(SF_BANK_FUNC) tools/synth.tcl tools/tools.mk))
 $(SF_BANK)/synth/sf_bank.v: $(SF_BANK)/stamps/synth.sha256
 	@mkdir -p $(@D)
 	rm -rf $(SF_BANK)/synth/stages
-	$(call sf_bank_run,$(SF_BANK)/synth/synth.log,$(call synthesize,$(SF_BANK)/synth/run.json, \
+	$(call flow_run,$(SF_BANK)/synth/synth.log,$(call synthesize,$(SF_BANK)/synth/run.json, \
 	    TOP=sf_bank "RTL_FILES=$(SF_BANK_TOP_FILES)" RTL_LIBDIRS=rtl SDC=$(SF_BANK_FUNC) NETLIST=$@ \
 	    STAGES=$(SF_BANK)/synth/stages REPORTS=$(SF_BANK)/synth THREADS=4))
 	echo "SF_BANK_RTL := $$($(call synthesis_sources,$(SF_BANK)/synth/run.json))" > $(SF_BANK)/synth/sources.mk
@@ -60,63 +45,66 @@ $(SF_BANK)/synth/sf_bank.v: $(SF_BANK)/stamps/synth.sha256
 	cat $(SF_BANK)/synth/slvt_share.txt
 
 # FLOORPLAN
-$(eval $(call sf_bank_stamp,floorplan,$(SF_BANK)/synth/sf_bank.v $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/floorplan.tcl $(SF_BANK_COMMON)))
+$(eval $(call content_stamp,$(SF_BANK),floorplan,$(SF_BANK)/synth/sf_bank.v $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/floorplan.tcl $(SF_BANK_COMMON)))
 $(SF_BANK)/floorplan.odb: $(SF_BANK)/stamps/floorplan.sha256
-	$(call sf_bank_run,$(SF_BANK)/floorplan.log,NETLIST=$(SF_BANK)/synth/sf_bank.v $(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/floorplan.tcl)
+	$(call flow_run,$(SF_BANK)/floorplan.log,NETLIST=$(SF_BANK)/synth/sf_bank.v $(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/floorplan.tcl)
 	grep '^floorplan:' $(SF_BANK)/floorplan.log
 
 # SCAN FLOPS
-$(eval $(call sf_bank_stamp,scan,$(SF_BANK)/floorplan.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/scan.tcl flow/scan.tcl $(SF_BANK_COMMON)))
+$(eval $(call content_stamp,$(SF_BANK),scan,$(SF_BANK)/floorplan.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/scan.tcl flow/scan.tcl $(SF_BANK_COMMON)))
 $(SF_BANK)/scan.odb: $(SF_BANK)/stamps/scan.sha256
-	$(call sf_bank_run,$(SF_BANK)/scan.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/scan.tcl)
+	$(call flow_run,$(SF_BANK)/scan.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/scan.tcl)
 	grep '^scan:' $(SF_BANK)/scan.log
 
 # POWER GRID
-$(eval $(call sf_bank_stamp,pdn,$(SF_BANK)/scan.odb $(SF_BANK_SCRIPTS)/pdn.tcl $(SF_BANK_COMMON)))
+$(eval $(call content_stamp,$(SF_BANK),pdn,$(SF_BANK)/scan.odb $(SF_BANK_SCRIPTS)/pdn.tcl $(SF_BANK_COMMON)))
 $(SF_BANK)/pdn.odb: $(SF_BANK)/stamps/pdn.sha256
-	$(call sf_bank_run,$(SF_BANK)/pdn.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/pdn.tcl)
+	$(call flow_run,$(SF_BANK)/pdn.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/pdn.tcl)
 
 # PLACEMENT
-$(eval $(call sf_bank_stamp,global,$(SF_BANK)/pdn.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/place_global.tcl $(SF_BANK_COMMON)))
+$(eval $(call content_stamp,$(SF_BANK),global,$(SF_BANK)/pdn.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/place_global.tcl $(SF_BANK_COMMON)))
 $(SF_BANK)/global.odb: $(SF_BANK)/stamps/global.sha256
-	$(call sf_bank_run,$(SF_BANK)/global.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_global.tcl)
+	$(call flow_run,$(SF_BANK)/global.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_global.tcl)
 
-$(eval $(call sf_bank_stamp,stitch,$(SF_BANK)/global.odb $(SF_BANK_SCRIPTS)/stitch.tcl flow/scan.tcl $(SF_BANK_COMMON)))
+$(eval $(call content_stamp,$(SF_BANK),stitch,$(SF_BANK)/global.odb $(SF_BANK_SCRIPTS)/stitch.tcl flow/scan.tcl $(SF_BANK_COMMON)))
 $(SF_BANK)/stitched.odb: $(SF_BANK)/stamps/stitch.sha256
-	$(call sf_bank_run,$(SF_BANK)/stitch.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/stitch.tcl)
+	$(call flow_run,$(SF_BANK)/stitch.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/stitch.tcl)
 	grep '^stitch:' $(SF_BANK)/stitch.log
 
-$(eval $(call sf_bank_stamp,placed,$(SF_BANK)/stitched.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/place_detail.tcl $(SF_BANK_COMMON)))
+$(eval $(call content_stamp,$(SF_BANK),placed,$(SF_BANK)/stitched.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/place_detail.tcl $(SF_BANK_COMMON)))
 $(SF_BANK)/placed.odb: $(SF_BANK)/stamps/placed.sha256
-	$(call sf_bank_run,$(SF_BANK)/placed.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_detail.tcl)
+	$(call flow_run,$(SF_BANK)/placed.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_detail.tcl)
 
 # CLOCK TREE
-$(eval $(call sf_bank_stamp,tree,$(SF_BANK)/placed.odb $(SF_BANK_SCRIPTS)/cts.tcl $(SF_BANK_LATE)))
+$(eval $(call content_stamp,$(SF_BANK),tree,$(SF_BANK)/placed.odb $(SF_BANK_SCRIPTS)/cts.tcl $(SF_BANK_LATE)))
 $(SF_BANK)/tree.odb: $(SF_BANK)/stamps/tree.sha256
-	$(call sf_bank_run,$(SF_BANK)/tree.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/cts.tcl)
+	$(call flow_run,$(SF_BANK)/tree.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/cts.tcl)
 	grep '^cts:\|CTS-0901' $(SF_BANK)/tree.log
 
-$(eval $(call sf_bank_stamp,cts,$(SF_BANK)/tree.odb $(SF_BANK_SCRIPTS)/post_cts.tcl $(SF_BANK_LATE)))
+$(eval $(call content_stamp,$(SF_BANK),cts,$(SF_BANK)/tree.odb $(SF_BANK_SCRIPTS)/post_cts.tcl $(SF_BANK_LATE)))
 $(SF_BANK)/cts.odb: $(SF_BANK)/stamps/cts.sha256
-	$(call sf_bank_run,$(SF_BANK)/cts.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/post_cts.tcl)
+	$(call flow_run,$(SF_BANK)/cts.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/post_cts.tcl)
 	grep '^func_' $(SF_BANK)/cts.summary
 
 # ROUTING
-$(eval $(call sf_bank_stamp,routed,$(SF_BANK)/cts.odb $(SF_BANK_SCRIPTS)/route.tcl $(SF_BANK_LATE)))
+$(eval $(call content_stamp,$(SF_BANK),routed,$(SF_BANK)/cts.odb $(SF_BANK_SCRIPTS)/route.tcl flow/layout.tcl $(SF_BANK_LATE)))
 $(SF_BANK)/routed.odb: $(SF_BANK)/stamps/routed.sha256
-	$(call sf_bank_run,$(SF_BANK)/route.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/route.tcl)
+	$(call flow_run,$(SF_BANK)/route.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/route.tcl)
 	grep '^route:' $(SF_BANK)/route.log
 	grep '^func_' $(SF_BANK)/routed.summary
 
 # FINAL LAYOUT
-# The database, DEF, netlist and parasitics, then the GDS streamed from the DEF by KLayout with the kit's
-# cell layouts. The sign-off's feed points on the M5 straps are written too, and copied into signoff/ when
-# the grid has moved, so that runs without a layout can still read the configuration.
-$(eval $(call sf_bank_stamp,final,$(SF_BANK)/routed.odb $(SF_BANK_SCRIPTS)/final.tcl $(SF_BANK_SCRIPTS)/stream.py $(SF_BANK_LATE)))
+# The database, DEF, netlist, each mode's constraints and the parasitics, then the GDS streamed from the DEF by
+# KLayout with the kit's cell layouts and the SRAMs as black boxes. The sign-off's feed points on the M5 straps
+# are written too, and copied into signoff/ when the grid has moved, so that runs without a layout can still
+# read the configuration.
+$(eval $(call content_stamp,$(SF_BANK),final,$(SF_BANK)/routed.odb $(SF_BANK_SCRIPTS)/final.tcl flow/layout.tcl flow/stream.py \
+    $(SF_BANK_LATE)))
 $(SF_BANK)/final/sf_bank.gds: $(SF_BANK)/stamps/final.sha256
-	$(call sf_bank_run,$(SF_BANK)/final.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/final.tcl)
-	$(call sf_bank_run,$(SF_BANK)/final/stream.log,klayout -zz -rd platform=$(SF_BANK_PLATFORM) -rd def_file=$(SF_BANK)/final/sf_bank.def \
-	    -rd gds_file=$@ -r $(SF_BANK_SCRIPTS)/stream.py)
+	$(call flow_run,$(SF_BANK)/final.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/final.tcl)
+	$(call flow_run,$(SF_BANK)/final/stream.log,klayout -zz -rd platform=$(SF_BANK_PLATFORM) -rd def_file=$(SF_BANK)/final/sf_bank.def \
+	    -rd lefs="$(SF_BANK_MACRO_LEFS)" -rd black_boxes="fakeram_*" \
+	    -rd gds_file=$@ -r flow/stream.py)
 	grep '^stream:' $(SF_BANK)/final/stream.log
 	cmp -s $(SF_BANK)/final/sf_bank.power.toml signoff/sf_bank.power.toml || \
 	    { cp $(SF_BANK)/final/sf_bank.power.toml signoff/sf_bank.power.toml; echo "signoff/sf_bank.power.toml updated"; }
@@ -124,28 +112,20 @@ $(SF_BANK)/final/sf_bank.gds: $(SF_BANK)/stamps/final.sha256
 
 # PLACED TIMING
 $(SF_BANK)/timing_%.txt: $(SF_BANK)/placed.odb constraints/sf_bank.%.sdc $(SF_BANK_SCRIPTS)/report.tcl $(SF_BANK_COMMON)
-	$(call sf_bank_run,$(SF_BANK)/timing_$*.log,$(SF_BANK_PNR) SDC=constraints/sf_bank.$*.sdc MODE=$* REPORT=$@ \
+	$(call flow_run,$(SF_BANK)/timing_$*.log,$(SF_BANK_PNR) SDC=constraints/sf_bank.$*.sdc MODE=$* REPORT=$@ \
 	    $(PNR_CMD) $(SF_BANK_SCRIPTS)/report.tcl)
 	cat $@
 
 # PICTURE
-$(SF_BANK)/sf_bank.png: $(SF_BANK)/placed.odb $(SF_BANK_SCRIPTS)/picture.tcl
-	$(call sf_bank_run,$(SF_BANK)/picture.log,QT_QPA_PLATFORM=offscreen DEF=$(SF_BANK)/placed.def IMAGE=$@ \
-	    openroad -exit -no_splash $(SF_BANK_SCRIPTS)/picture.tcl)
+$(SF_BANK)/sf_bank_placed.png: $(SF_BANK)/placed.odb flow/picture.tcl flow/libraries.tcl
+	$(call flow_run,$(SF_BANK)/picture.log,QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) DEF=$(SF_BANK)/placed.def \
+	    MACRO_LEFS="$(SF_BANK_MACRO_LEFS)" WIDTH=$(PICTURE_WIDTH) IMAGE=$@ \
+	    openroad -exit -no_splash -no_init flow/picture.tcl)
 
 # VIEWS FOR THE TOP
-# From the routed bank. Each corner's timing model comes from a session of its own, with constraints that
-# name no driving cell.
-SF_BANK_CORNERS := SS TT FF
-$(SF_BANK)/views/sf_bank.sdc: $(SF_BANK_FUNC)
-	@mkdir -p $(@D)
-	grep -v set_driving_cell $< > $@
-
-$(SF_BANK)/views/sf_bank_%.lib: $(SF_BANK)/final/sf_bank.gds $(SF_BANK)/views/sf_bank.sdc $(SF_BANK_SCRIPTS)/views.tcl $(SF_BANK_COMMON)
-	$(call sf_bank_run,$(SF_BANK)/views/views_$*.log,$(SF_BANK_PNR) CORNER=$* SDC=$(SF_BANK)/views/sf_bank.sdc \
-	    $(PNR_CMD) $(SF_BANK_SCRIPTS)/views.tcl)
-
-$(SF_BANK)/views/sf_bank.lef: $(SF_BANK)/views/sf_bank_SS.lib
+# From the routed bank. The abstract's supply pins are the M5 straps, which the top's M8 straps drop onto.
+SF_BANK_VIEWS := $(SF_BANK)/views
+$(eval $(call layout_views,sf_bank,$(SF_BANK),$(SF_BANK_FUNC),M5,$(SF_BANK_COMMON),$(SF_BANK_PNR)))
 
 # EQUIVALENCE
 # The placed netlist against the RTL, with scan_en held at 0 and the scan outputs left out of both. The
@@ -154,13 +134,13 @@ $(SF_BANK)/equiv/passed: $(SF_BANK)/placed.odb $(SF_BANK)/synth/sf_bank.v $(SF_B
     $(EQUIV_JOB_DIR)/sf_bank.yaml $(wildcard $(SF_BANK_RTL))
 	rm -rf $(SF_BANK)/equiv
 	mkdir -p $(SF_BANK)/equiv/in
-	$(call sf_bank_run,$(SF_BANK)/equiv/netlist.log,$(SF_BANK_PNR) STAGE=placed NETLIST=$(SF_BANK)/equiv/in/netlist.v \
+	$(call flow_run,$(SF_BANK)/equiv/netlist.log,$(SF_BANK_PNR) STAGE=placed NETLIST=$(SF_BANK)/equiv/in/netlist.v \
 	    $(PNR_CMD) $(SF_BANK_SCRIPTS)/equiv_netlist.tcl)
-	$(call sf_bank_run,$(SF_BANK)/equiv/reference.log,$(call equivalence_reference,sf_bank,$(SF_BANK)/equiv/in/reference.v, \
+	$(call flow_run,$(SF_BANK)/equiv/reference.log,$(call equivalence_reference,sf_bank,$(SF_BANK)/equiv/in/reference.v, \
 	    $(SF_BANK_LIBERTY),rtl,$(SF_BANK_TOP_FILES)))
 	cp -r $(SF_BANK)/synth/stages $(SF_BANK)/equiv/in/stages
 	$(call equivalence_job,$(EQUIV_JOB_DIR)/sf_bank.yaml,$(SF_BANK)/equiv/job.yaml,$(SF_BANK_LIBERTY))
-	cd "$$(readlink -f $(SF_BANK)/equiv)" && $(call sf_bank_run,run.log,$(EQUIV_CMD) job.yaml)
+	cd "$$(readlink -f $(SF_BANK)/equiv)" && $(call flow_run,run.log,$(EQUIV_CMD) job.yaml)
 	grep -i 'verdict' $(SF_BANK)/equiv/run.log | tail -1
 	touch $@
 
@@ -177,9 +157,9 @@ sf_bank-early: $(SF_BANK)/placed.odb
 	signoff run signoff/sf_bank.toml --early $(SF_BANK)/placed.def
 
 # SIGN-OFF
-# A whole run of the bank's configuration on the final layout, in the background of a work session.
+# A whole run of the bank's configuration on the final layout
 sf_bank-signoff: $(SF_BANK)/final/sf_bank.gds sf_bank-views
-	signoff run signoff/sf_bank.toml --out $(BUILD)/signoff/sf_bank -j 8
+	signoff run signoff/sf_bank.toml --out $(BUILD)/signoff/sf_bank -j $(SIGNOFF_JOBS)
 
 # TARGETS
 .PHONY: sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-place sf_bank-timing \
@@ -195,8 +175,8 @@ sf_bank-timing: $(SF_BANK)/timing_func.txt $(SF_BANK)/timing_shift.txt
 sf_bank-cts: $(SF_BANK)/cts.odb
 sf_bank-route: $(SF_BANK)/routed.odb
 sf_bank-final: $(SF_BANK)/final/sf_bank.gds
-sf_bank-picture: $(SF_BANK)/sf_bank.png
-sf_bank-views: $(foreach corner,$(SF_BANK_CORNERS),$(SF_BANK)/views/sf_bank_$(corner).lib) $(SF_BANK)/views/sf_bank.lef
+sf_bank-picture: $(SF_BANK)/sf_bank_placed.png
+sf_bank-views: $(foreach corner,$(VIEW_CORNERS),$(SF_BANK_VIEWS)/sf_bank_$(corner).lib) $(SF_BANK_VIEWS)/sf_bank.lef
 sf_bank-equiv: $(SF_BANK)/equiv/passed
 
 synth: sf_bank-synth

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] design.tcl]
-source [file join [file dirname [info script]] .. sf_bank checks.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
 
 # DESIGN
 # The bank alone, the top alone with the bank's timing view, or both flat, each with its functional constraints

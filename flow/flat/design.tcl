@@ -1,16 +1,9 @@
+source [file join [file dirname [info script]] .. libraries.tcl]
+
 # LIBRARIES
 # The corner's cells at all three thresholds, and the SRAMs' one typical view, which stands for every corner.
-set platform $::env(FLOW_HOME)/platforms/asap7
-set lib_dir $platform/lib/NLDM
 set corner $::env(CORNER)
-set liberty {}
-foreach vt {LVT RVT SLVT} {
-    foreach {group date} {SIMPLE 211120 AO 211120 OA 211120 INVBUF 220122} {
-        lappend liberty $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
-    }
-    lappend liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-lappend liberty $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib
+set liberty [concat [cell_liberty $corner] $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
 foreach file $liberty { read_liberty $file }
 
 # LEVEL INPUTS

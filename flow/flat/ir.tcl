@@ -22,30 +22,8 @@ if {abs($bank_supply - $supply) > 0.01 * $supply} {
     error "ir: the bank's drop was judged at [format %.3f $bank_supply] V, not at $supply V"
 }
 
-# BANK ABSTRACT
-# Beside its M5 straps, the abstract's supply pins hold the ends of the bank's M1 and M2 rails at its edges. The
-# top's grid does not join them, and the solver ties them to the straps through a resistive chain of its own,
-# which read 9% of drop at every bank. A copy without them draws each bank's current from its M5 straps alone,
-# where the top's M8 straps feed them, as the bank's own analysis assumes.
-set out $::env(FLAT)/ir
-set input [open $bank_lef]
-set output [open $out/sf_bank.lef w]
-set supply_pin 0
-set keep 1
-while {[gets $input line] >= 0} {
-    if {[regexp {^\s*PIN (VDD|VSS)\s*$} $line]} { set supply_pin 1 }
-    if {$supply_pin && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} { set keep [expr {$layer eq "M5"}] }
-    if {$supply_pin && [regexp {^\s*END\M} $line]} { set keep 1 }
-    if {[regexp {^\s*END (VDD|VSS)\s*$} $line]} { set supply_pin 0 }
-    if {$keep} { puts $output $line }
-}
-close $input
-close $output
-
 # LAYOUT
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $out/sf_bank.lef
+read_physical_views $bank_lef
 read_liberty $::env(BANK_VIEWS)/sf_bank_$corner.lib
 read_def $final.def
 
@@ -65,6 +43,7 @@ foreach name $banks { set_pdnsim_inst_power -inst $name -power [expr {[dict get 
 
 # DROP
 # Each rail is fed at the top's own block pins on M9, which stand for the chip grid above.
+set out $::env(FLAT)/ir
 set summary [open $out/ir.summary w]
 puts $summary [format "bank power_mw %.2f each, own drop %.3f %%" [dict get $bank power_mw] [dict get $bank ir_drop_pct]]
 set block [ord::get_db_block]

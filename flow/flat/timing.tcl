@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] design.tcl]
-source [file join [file dirname [info script]] .. sf_bank checks.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
 
 load_flat
 

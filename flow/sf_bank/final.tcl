@@ -1,33 +1,18 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] checks.tcl]
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
+source [file join [file dirname [info script]] .. layout.tcl]
 
 read_db $::env(OUT_DIR)/routed.odb
-set ::clock_tree_built 1
-read_scenes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
+read_scenes_after_tree [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 
 # SUPPLIES
-# Every cell, fillers and the tree's buffers too, must have its supply pins on the grid's nets.
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach pin {VDD VSS} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getName] ne $pin} { error "final: [$inst getName]/$pin is not on $pin" }
-    }
-}
+check_supply_pins final
 
 # RESULTS
-# The database and DEF are written before extraction, which drops the router's patches.
 set final $::env(OUT_DIR)/final
 file mkdir $final
-write_db $final/sf_bank.odb
-write_def $final/sf_bank.def
-write_verilog $final/sf_bank.v
+write_final $final/sf_bank
 
 # FEED POINTS
 # The top feeds the bank's M5 straps only where its M8 straps cross them: each rail every 10 um, VDD straps
@@ -58,8 +43,4 @@ foreach {net_name phase} {VDD 2.8 VSS 7.8} {
 close $points
 
 # EXTRACTED TIMING
-# The kit has one set of extraction rules, so every scene reads the same parasitics, each by its own name.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/sf_bank.spef
-foreach scene [get_scenes] { read_spef -corner [$scene name] $final/sf_bank.spef }
-stage_reports $final/sf_bank
+extract_final $final/sf_bank

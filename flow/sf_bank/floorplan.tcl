@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
 
 read_verilog $::env(NETLIST)
 link_design sf_bank

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
 
 read_db $::env(OUT_DIR)/scan.odb
 
@@ -29,15 +30,7 @@ add_pdn_connect -grid sram -layers {M4 M5} -cut_pitch {0.096 0.096}
 pdngen
 
 # CHECKS
-# Every cell's supply pins must be on the right net, and each net must hold together.
-foreach inst [[ord::get_db_block] getInsts] {
-    foreach pin {VDD VSS} {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL"} continue
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getName] ne $pin} { error "pdn: [$inst getName]/$pin is not on $pin" }
-    }
-}
+check_supply_pins pdn
 check_power_grid -net VDD
 check_power_grid -net VSS
 

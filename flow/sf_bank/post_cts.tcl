@@ -1,17 +1,13 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] checks.tcl]
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
 
 read_db $::env(OUT_DIR)/tree.odb
 
 # PROPAGATED CLOCKS
-# With the tree built, the constraints are read again, so that the port budgets count from the registers'
-# mean clock arrival at each corner.
-set ::clock_tree_built 1
-read_scenes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+read_scenes_after_tree [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 foreach mode {shift func} {
     set_mode $mode
-    set_propagated_clock [all_clocks]
     check_constrained
 }
 source $platform/setRC.tcl

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
 
 read_db $::env(OUT_DIR)/placed.odb
 read_checked_sdc $::env(SDC)

@@ -1,14 +1,10 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] checks.tcl]
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
+source [file join [file dirname [info script]] .. layout.tcl]
 
 read_db $::env(OUT_DIR)/cts.odb
-set ::clock_tree_built 1
-read_scenes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
-foreach mode {shift func} {
-    set_mode $mode
-    set_propagated_clock [all_clocks]
-}
+read_scenes_after_tree [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_extraction_rules_file $platform/rcx_patterns.rules
@@ -46,23 +42,8 @@ repair_routed_timing -setup_margin 5 -hold_margin 13 -hold_args -hold_missed_onl
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M5]
 
-# ANTENNAS
-# The kit's technology LEF states no antenna rule, so this must find nothing.
-set antennas [check_antennas -report_file $::env(OUT_DIR)/antenna.rpt]
-if {$antennas != 0} { error "route: $antennas antenna violations" }
-
-# FILLERS
-# Every gap in every row is filled, because the kit's DRC deck needs continuous wells and implants. Each
-# threshold has its own fillers, which match the implant beside them. Decap cells are left out, since their
-# metal can break spacing to wires that are already routed.
-filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-global_connect
-check_placement -verbose
-
-# CHECKS
-set wiring [check_wiring]
-set violations [drt::detailed_route_num_drvs]
-puts "route: $violations router violations, $wiring wiring faults"
+# ANTENNAS, FILLERS AND CHECKS
+finish_routing $::env(OUT_DIR)/antenna.rpt
 
 # RESULTS
 # Written before the extraction for the reports, which drops the router's patches.

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] .. sf_bank checks.tcl]
-source [file join [file dirname [info script]] reports.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
 
 read_db $::env(RESULTS)/placed.odb
 set constraints [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
@@ -60,7 +60,7 @@ puts [format "cts: ring_clk mean arrival %.1f ps at SS" [mean_clock_arrival ring
 # fast corner sets, in both modes. Hold keeps 20 ps in hand: with 10, sign-off read a scan path at FF 10 ps
 # worse than the flow did (0.08 ps), and flat timing across the banks is still to come.
 estimate_parasitics -placement
-with_scan_enable_free { repair_design -slew_margin 10 }
+with_port_free scan_en {func 0 shift 1} { repair_design -slew_margin 10 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 20 -hold_missed_only

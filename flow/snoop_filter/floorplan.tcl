@@ -1,10 +1,8 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] .. sf_bank checks.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
 
 # PHYSICAL VIEWS
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
-read_lef $::env(BANK_LEF)
+read_physical_views $::env(BANK_LEF)
 
 # NETLIST
 read_verilog $::env(NETLIST)

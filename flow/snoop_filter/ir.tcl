@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] .. sf_bank checks.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
 
 read_db $::env(RESULTS)/placed.odb
 read_checked_sdc $::env(SDC_FUNC)

@@ -1,5 +1,5 @@
 source [file join [file dirname [info script]] libraries.tcl]
-source [file join [file dirname [info script]] .. sf_bank checks.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] bus.tcl]
 
 read_db $::env(RESULTS)/stitched.odb

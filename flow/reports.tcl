@@ -1,6 +1,7 @@
 # STAGE REPORTS
 # PREFIX.summary holds one line a figure: slack at every scene, cells and area. PREFIX.paths and .hold hold the
-# worst paths of the slow and the fast corner, .electrical the limits, .clock the trees' latency and skew.
+# worst paths of the slow and the fast corner, .electrical the limits, .clock the trees' latency and skew, with
+# the insertion delay inside a hardened block.
 proc stage_reports {prefix} {
     set summary [open $prefix.summary w]
     foreach scene [lmap scene [get_scenes] { $scene name }] {
@@ -33,7 +34,7 @@ proc stage_reports {prefix} {
     report_checks -path_delay max -scenes $slow -group_path_count 200 -format end -digits 1 >> $prefix.paths
     report_checks -path_delay min -scenes $fast -group_path_count 5 -format full_clock_expanded -digits 1 > $prefix.hold
     report_checks -path_delay min -scenes [concat $fast $slow] -group_path_count 100 -format end -digits 1 >> $prefix.hold
-    with_scan_enable_free {
+    with_port_free scan_en {func 0 shift 1} {
         report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1 > $prefix.electrical
     }
     set clock [open $prefix.clock w]

@@ -1,0 +1,48 @@
+# FLOW MACROS SHARED BY BOTH LEVELS
+FLOW_HOME ?= /opt/orfs/flow
+
+.PHONY: FORCE
+
+# CONTENT STAMPS
+# A stage reruns when the content of its inputs changes, not their dates: its stamp holds their hashes and is
+# rewritten only when these differ.
+# $(call content_stamp,FOLDER,NAME,FILES): the rule for FOLDER/stamps/NAME.sha256
+define content_stamp
+$(1)/stamps/$(2).sha256: $(3) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# $(call flow_run,LOG,COMMAND): the command with its log kept, and the log's end shown on failure
+flow_run = ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
+
+# Width in pixels of the layout pictures, and jobs of a sign-off run
+PICTURE_WIDTH ?= 300
+SIGNOFF_JOBS  ?= 4
+
+# LAYOUT VIEWS
+# $(call layout_views,LEVEL,FOLDER,SDC,PIN_LAYER,INPUTS,ENVIRONMENT): the rules for FOLDER/views, written from the
+# final layout in FOLDER/final: LEVEL_CORNER.lib at each of VIEW_CORNERS, and LEVEL.lef. Each corner's timing model
+# comes from a session of its own, with SDC less its driving cells, and the slow session writes the abstract, whose
+# supply pins are the straps on PIN_LAYER. INPUTS are the sessions' further inputs, ENVIRONMENT their variables.
+VIEW_CORNERS := SS TT FF
+
+define layout_views
+$(2)/views/$(1).sdc: $(3)
+	@mkdir -p $$(@D)
+	grep -v set_driving_cell $$< > $$@
+
+$(2)/final/$(1).def $(2)/final/$(1).spef: $(2)/final/$(1).gds
+
+$(call content_stamp,$(2),views,$(2)/final/$(1).def $(2)/final/$(1).spef $(2)/views/$(1).sdc flow/views.tcl $(5))
+
+$(2)/views/$(1).lef: $(2)/stamps/views.sha256
+	for corner in $(VIEW_CORNERS); do \
+	    $(call flow_run,$(2)/views/views_$$$$corner.log,$(6) LEVEL=$(1) FINAL=$(2)/final VIEWS=$(2)/views \
+	        CORNER=$$$$corner SDC=$(2)/views/$(1).sdc SUPPLY_PIN_LAYER=$(4) $(PNR_CMD) flow/views.tcl); \
+	    grep '^views:' $(2)/views/views_$$$$corner.log; \
+	done
+
+$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib): $(2)/views/$(1).lef
+endef
