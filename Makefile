@@ -14,16 +14,17 @@ include flow/common.mk
 -include flow/flat.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks on both levels, the bank's flow through placement with its equivalence proof,
-# early sign-off and floorplan check, then the top's early sign-off on its synthesized netlist.
+# Sign-off's function checks on both levels (coverage since the RTL freeze), the bank's flow through placement
+# with its equivalence proof, early sign-off and floorplan check, then the top's early sign-off on its
+# synthesized netlist.
 CI_CORES ?= 14
 
 ci: ci-function ci-flow ci-early
 
 ci-function:
 	signoff lock
-	signoff run signoff/snoop_filter.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_function
-	signoff run signoff/sf_bank.toml --only lock,design,bench,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_function
+	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_function
+	signoff run signoff/sf_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_function
 
 ci-early: sf_bank-views snoop_filter-synth
 	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_early
