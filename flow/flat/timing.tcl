@@ -125,6 +125,74 @@ if {$::clock_tree_built} {
     }
 }
 
+# BANK PORT DELAYS
+# The delay outside each bank pin, counted as the bank's own constraints count it, from the mean clock arrival
+# at that bank's registers. An input's is the arrival at the first cell pin inside the bank. An output's is the
+# period less the required time at the last cell pin inside the bank and the uncertainty, for setup, and the
+# required time less that mean and the hold uncertainty, negated, for hold. The required time is the path's, its
+# arrival there plus its setup slack or less its hold slack, because a pin's own required time is that of its
+# worst path in any scene. The worst path through each pin
+# gives the figure, and the bank's own wire from its edge to that cell counts outside, which errs on the safe
+# side for setup. One line per mode, pin and instance, in ps. The functional pins are measured in func, and the
+# scan chain pins in shift, since case analysis holds the chains still in func. scan_en is a constant in both.
+proc pin_point {path bank direction} {
+    set inside [lmap point [get_property $path points] {
+        if {![string match $bank/* [get_full_name [get_property $point pin]]]} continue
+        set point
+    }]
+    if {![llength $inside]} { error "flat: a path through the edge of $bank has no pin inside it" }
+    lindex $inside [expr {$direction eq "input" ? 0 : "end"}]
+}
+
+if {$::clock_tree_built} {
+    set uncertainty [dict create max 40.0 min 10.0]
+    set ports [open $out/bank_ports.txt w]
+    puts $ports "# mode bank pin direction setup_delay_ps hold_delay_ps"
+    foreach mode {func shift} pattern {{name != clk && name !~ scan_*} {name =~ scan_in* || name =~ scan_out*}} {
+        set_mode $mode
+        set scene ${mode}_$corner
+        set period [get_property [get_clocks clk] period]
+        set buses {}
+        foreach bank $banks {
+            set reference [lindex [latency_figures [register_clock_pins clk $bank/]] 1]
+            foreach pin [get_pins -filter $pattern $bank/*] {
+                set direction [get_property $pin direction]
+                set delays {}
+                foreach delay {max min} {
+                    set path [lindex [find_timing_paths -through $pin -scenes $scene -path_delay $delay] 0]
+                    if {$path eq ""} { error "flat: no $delay path through [get_full_name $pin] in $mode" }
+                    set point [pin_point $path $bank $direction]
+                    set arrival [get_property $point arrival]
+                    set slack [get_property $path slack]
+                    if {$direction eq "input"} {
+                        lappend delays [expr {$arrival - $reference}]
+                    } elseif {$delay eq "max"} {
+                        lappend delays [expr {$period + $reference - ($arrival + $slack) - [dict get $uncertainty max]}]
+                    } else {
+                        lappend delays [expr {$reference + [dict get $uncertainty min] - ($arrival - $slack)}]
+                    }
+                }
+                puts $ports [format "%s %s %s %s %.1f %.1f" $mode $bank [get_property $pin name] $direction {*}$delays]
+
+                # Largest setup delay and smallest hold delay of each bus over all instances
+                regsub {\[\d+\]$} [get_property $pin name] {} bus
+                lassign $delays setup hold
+                if {[dict exists $buses $bus]} {
+                    lassign [dict get $buses $bus] worst_setup worst_hold
+                    set setup [expr {max($setup, $worst_setup)}]
+                    set hold [expr {min($hold, $worst_hold)}]
+                }
+                dict set buses $bus [list $setup $hold]
+            }
+        }
+        if {![dict size $buses]} { error "flat: no bank pins measured in $mode" }
+        dict for {bus figures} $buses {
+            puts $summary [format "%s bank_port %s setup_delay_ps %.1f hold_delay_ps %.1f" $scene $bus {*}$figures]
+        }
+    }
+    close $ports
+}
+
 # VERDICT
 # Slack is judged on the final layouts of both levels only.
 check_inputs_unchanged
