@@ -154,6 +154,31 @@ SNOOP_FILTER_VIEWS := $(SNOOP_FILTER)/views
 $(eval $(call layout_views,snoop_filter,$(SNOOP_FILTER),$(SNOOP_FILTER_FUNC),M9,$(SNOOP_FILTER_COMMON) \
     $(foreach corner,$(VIEW_CORNERS),$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_$(corner).lib),$(SNOOP_FILTER_PNR)))
 
+# EQUIVALENCE
+# The placed netlist against the RTL, with scan_en held at 0 and the scan outputs left out of both. The banks are
+# boxes compared at their pins, read from their slow view, and the bank's own proof covers their inside. The
+# checker runs in the real build folder, never through the build link, so the job names the bank's view by its
+# full path.
+SNOOP_FILTER_LIB_DIR := $(SNOOP_FILTER_PLATFORM)/lib/NLDM
+SNOOP_FILTER_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(SNOOP_FILTER_LIB_DIR)/asap7sc7p5t_, \
+    SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
+    INVBUF_$(vt)_SS_nldm_220122.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib
+
+$(SNOOP_FILTER)/equiv/passed: $(SNOOP_FILTER)/placed.odb $(SNOOP_FILTER_NETLIST) $(SNOOP_FILTER_SCRIPTS)/equiv_netlist.tcl \
+    $(EQUIV_JOB_DIR)/snoop_filter.yaml $(wildcard $(SNOOP_FILTER_RTL))
+	rm -rf $(SNOOP_FILTER)/equiv
+	mkdir -p $(SNOOP_FILTER)/equiv/in
+	$(call flow_run,$(SNOOP_FILTER)/equiv/netlist.log,$(SNOOP_FILTER_PNR) STAGE=placed \
+	    EQUIV_NETLIST=$(SNOOP_FILTER)/equiv/in/netlist.v $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/equiv_netlist.tcl)
+	$(call flow_run,$(SNOOP_FILTER)/equiv/reference.log,$(call equivalence_reference,snoop_filter, \
+	    $(SNOOP_FILTER)/equiv/in/reference.v,$(SNOOP_FILTER_LIBERTY),rtl,$(SNOOP_FILTER_TOP_FILES)))
+	cp -r $(SNOOP_FILTER)/synth/stages $(SNOOP_FILTER)/equiv/in/stages
+	$(call equivalence_job,$(EQUIV_JOB_DIR)/snoop_filter.yaml,$(SNOOP_FILTER)/equiv/job.yaml, \
+	    $(abspath $(SNOOP_FILTER_LIBERTY)))
+	cd "$$(readlink -f $(SNOOP_FILTER)/equiv)" && $(call flow_run,run.log,$(EQUIV_CMD) job.yaml)
+	grep -i 'verdict' $(SNOOP_FILTER)/equiv/run.log | tail -1
+	touch $@
+
 # EARLY SIGN-OFF ON THE SYNTHESIZED NETLIST
 snoop_filter-early: $(SNOOP_FILTER_NETLIST)
 	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST)
@@ -171,7 +196,7 @@ snoop_filter-signoff: $(SNOOP_FILTER)/final/snoop_filter.gds
 # TARGETS
 .PHONY: snoop_filter-synth snoop_filter-floorplan snoop_filter-scan snoop_filter-pdn snoop_filter-global \
     snoop_filter-place snoop_filter-timing snoop_filter-cts snoop_filter-route snoop_filter-final snoop_filter-ir \
-    snoop_filter-picture snoop_filter-views snoop_filter-early snoop_filter-signoff-timing \
+    snoop_filter-picture snoop_filter-views snoop_filter-equiv snoop_filter-early snoop_filter-signoff-timing \
     snoop_filter-signoff
 snoop_filter-synth: $(SNOOP_FILTER_NETLIST)
 snoop_filter-floorplan: $(SNOOP_FILTER)/floorplan.odb
@@ -187,6 +212,7 @@ snoop_filter-ir: $(SNOOP_FILTER)/reports/ir.log
 snoop_filter-picture: $(SNOOP_FILTER)/snoop_filter_placed.png
 snoop_filter-views: $(foreach corner,$(VIEW_CORNERS),$(SNOOP_FILTER_VIEWS)/snoop_filter_$(corner).lib) \
     $(SNOOP_FILTER_VIEWS)/snoop_filter.lef
+snoop_filter-equiv: $(SNOOP_FILTER)/equiv/passed
 
 synth: snoop_filter-synth
 place: snoop_filter-place
