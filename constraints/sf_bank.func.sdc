@@ -26,41 +26,42 @@ set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # PORT BUDGETS
 # Every bank port is a register at the foot and a register in the bank, so each crossing is one
-# register-to-register wire. The top gets 850 ps of the 1250 ps period on each side because its wire runs
-# up to 470 um along the spine. These are first estimates, to be rebudgeted from flat timing.
-# The minimum delays are 0 so that the bank alone holds its own hold margin at its edge.
+# register-to-register wire. The delays outside come from flat timing of the routed top with all eight banks,
+# the largest at SS plus 100 ps and the smallest at either corner less 25 ps, over both orientations. A
+# negative minimum asks the bank to hold its output after the clock edge, because the top's capturing
+# registers are clocked later than the bank's.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Reset from stage 2 of the foot's reset pipeline, registered once on entry
-set_input_delay {*}$outside -max 850 [get_ports rst_n]
-set_input_delay {*}$outside -min 0 [get_ports rst_n]
+set_input_delay {*}$outside -max 875 [get_ports rst_n]
+set_input_delay {*}$outside -min 50 [get_ports rst_n]
 
 # Requests from the foot's per-bank crossbar register, credits back to its counter
 set request_inputs [get_ports {req_valid req_data*}]
-set_input_delay {*}$outside -max 850 $request_inputs
-set_input_delay {*}$outside -min 0 $request_inputs
-set_output_delay {*}$outside -max 850 [get_ports req_credit]
-set_output_delay {*}$outside -min 0 [get_ports req_credit]
+set_input_delay {*}$outside -max 750 $request_inputs
+set_input_delay {*}$outside -min 50 $request_inputs
+set_output_delay {*}$outside -max 550 [get_ports req_credit]
+set_output_delay {*}$outside -min 10 [get_ports req_credit]
 
 # Responses into the foot's response buffer, credits from it
 set response_outputs [get_ports {rsp_valid rsp_data*}]
-set_output_delay {*}$outside -max 850 $response_outputs
-set_output_delay {*}$outside -min 0 $response_outputs
-set_input_delay {*}$outside -max 850 [get_ports rsp_credit]
-set_input_delay {*}$outside -min 0 [get_ports rsp_credit]
+set_output_delay {*}$outside -max 1000 $response_outputs
+set_output_delay {*}$outside -min -15 $response_outputs
+set_input_delay {*}$outside -max 675 [get_ports rsp_credit]
+set_input_delay {*}$outside -min 45 [get_ports rsp_credit]
 
 # Back-invalidations into the foot's binv registers, credits from the binv port handshake
 set binv_outputs [get_ports {binv_valid binv_data*}]
-set_output_delay {*}$outside -max 850 $binv_outputs
-set_output_delay {*}$outside -min 0 $binv_outputs
-set_input_delay {*}$outside -max 850 [get_ports binv_credit]
-set_input_delay {*}$outside -min 0 [get_ports binv_credit]
+set_output_delay {*}$outside -max 875 $binv_outputs
+set_output_delay {*}$outside -min -30 $binv_outputs
+set_input_delay {*}$outside -max 675 [get_ports binv_credit]
+set_input_delay {*}$outside -min 45 [get_ports binv_credit]
 
 # Status to the foot's all-done flag and event pulses to the ring nodes' counters, all registered there
 set status_outputs [get_ports {clear_done events*}]
-set_output_delay {*}$outside -max 850 $status_outputs
-set_output_delay {*}$outside -min 0 $status_outputs
+set_output_delay {*}$outside -max 500 $status_outputs
+set_output_delay {*}$outside -min -50 $status_outputs
 
 # Scan chains, timed like data so that no chain end is left unconstrained in this mode. The neighbour
 # on a chain is the previous bank's last flop or the top's scan port.

@@ -25,22 +25,29 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # PORT BUDGETS
-# In shift every port has half of the 10 ns period outside the bank.
+# In shift the data ports have half of the 10 ns period outside the bank, with the functional mode's minimum
+# delays, since the clock tree is the same. The scan ports' delays come from flat timing like the functional
+# budgets: bank 0's chains start at the top's scan inputs and bank 7's end at its scan outputs.
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
 # Reset and data inputs from the foot
 set data_inputs [get_ports {rst_n req_valid req_data* rsp_credit binv_credit}]
 set_input_delay {*}$outside -max 5000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
+set_input_delay {*}$outside -min 50 [get_ports {rst_n req_valid req_data*}]
+set_input_delay {*}$outside -min 45 [get_ports {rsp_credit binv_credit}]
 
-# Data outputs to the foot and the ring nodes
-set data_outputs [get_ports {req_credit rsp_valid rsp_data* binv_valid binv_data* clear_done events*}]
-set_output_delay {*}$outside -max 5000 $data_outputs
-set_output_delay {*}$outside -min 0 $data_outputs
+# Data outputs to the foot and the ring nodes, with the minimum delays of the functional mode
+set_output_delay {*}$outside -max 5000 [get_ports {req_credit rsp_valid rsp_data* binv_valid binv_data* clear_done events*}]
+set_output_delay {*}$outside -min 10 [get_ports req_credit]
+set_output_delay {*}$outside -min -15 [get_ports {rsp_valid rsp_data*}]
+set_output_delay {*}$outside -min -30 [get_ports {binv_valid binv_data*}]
+set_output_delay {*}$outside -min -50 [get_ports {clear_done events*}]
 
 # Scan chains
-set_input_delay {*}$outside -max 5000 [get_ports {scan_en scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in*}]
-set_output_delay {*}$outside -max 5000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+set_input_delay {*}$outside -max 5250 [get_ports scan_in*]
+set_input_delay {*}$outside -min -10 [get_ports scan_in*]
+set_output_delay {*}$outside -max 5450 [get_ports scan_out*]
+set_output_delay {*}$outside -min 25 [get_ports scan_out*]

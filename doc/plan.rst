@@ -283,7 +283,73 @@ The inside figure is the 1.25 ns period less the outside delay and the 40 ps set
 Bank boundary
 -------------
 
-Every bank port is registered at both ends, so each crossing is one register-to-register wire. The bank gets 850 ps of outside delay on every port in both directions, and keeps 1250 - 850 - 40 = 360 ps for the route between its pin and its own register, which needs about 100 ps. The top has the 850 ps for the foot register's clock-to-output, about 100 ps at SS, and the wire. The longest wire runs from the foot to the top row, about 420 um on M7. With the kit's 12.5 ohm/um and 0.147 fF/um that is an Elmore delay of about 160 ps unbuffered, and less with two or three repeaters, so the crossing has several hundred picoseconds of margin at SS. The budgets hold in both placements, because MY keeps the order of the pins along the edge and both placements face the spine. They are first estimates, rebudgeted once from flat timing.
+Every bank port is registered at both ends, so each crossing is one register-to-register wire. The first budget gave the top 850 ps of outside delay on every port in both directions, with minimum delays of 0, and left the bank 1250 - 850 - 40 = 360 ps between its pin and its own register. The longest wire runs from the foot to the top row, about 420 um on M7, with an Elmore delay of about 160 ps unbuffered at the kit's 12.5 ohm/um and 0.147 fF/um. The budgets hold in both placements, because MY keeps the order of the pins along the edge and both placements face the spine.
+
+We rebudgeted once from flat timing of the routed top with all eight banks and their extracted parasitics (``make flat-timing``, recorded in the run record Flat timing across both levels). For each bank pin, that run measures the delay outside the bank as the bank's own constraints count it, from the mean clock arrival at that bank's registers. For an input this is the arrival at the first cell inside the bank, and for an output the period less the required time at the last cell inside the bank and the setup uncertainty. The hold figure of an output is the required time less that mean and the hold uncertainty, negated. The worst path through each pin gives the figure, and the largest setup figure and the smallest hold figure are taken over all eight instances, four placed R0 and four MY.
+
+A first rebudget took the largest setup figure of the first top plus 50 ps. The bank and the top were then rebuilt on it, and the second top's own side of the response outputs had grown by 93 ps, to 880 ps against a budget of 850. The top's flow sees only the end-to-end slack through the bank's timing view, so its side of a crossing moves whenever the bank leaves it room. The budgets were therefore set from both builds, with more margin:
+
+* Maximum: the largest setup figure at SS of either top plus 100 ps, rounded up to 25 ps.
+* Minimum: the smallest hold figure at either corner of either top less 25 ps, rounded down to 5 ps. The 25 ps covers the few picoseconds by which hold inside a bank reads worse flat than alone.
+
+.. list-table:: Delays outside the bank and the budgets that follow (ps)
+   :header-rows: 1
+   :widths: 30 17 17 12 24
+
+   * - Ports
+     - Setup at SS, first top, R0 / MY
+     - Setup at SS, second top, R0 / MY
+     - Hold, smallest
+     - Budget, min to max
+   * - ``rst_n`` (in)
+     - 725.1 / 768.3
+     - 704.0 / 748.3
+     - 79.9
+     - 50 to 875
+   * - ``req_valid``, ``req_data`` (in)
+     - 628.4 / 619.7
+     - 637.5 / 617.5
+     - 76.9
+     - 50 to 750
+   * - ``rsp_credit``, ``binv_credit`` (in)
+     - 542.2 / 501.4
+     - 553.2 / 543.1
+     - 71.4
+     - 45 to 675
+   * - ``req_credit`` (out)
+     - 388.0 / 447.8
+     - 403.4 / 378.9
+     - 39.1
+     - 10 to 550
+   * - ``rsp_valid``, ``rsp_data`` (out)
+     - 786.8 / 721.3
+     - 806.1 / 880.0
+     - 13.4
+     - -15 to 1000
+   * - ``binv_valid``, ``binv_data`` (out)
+     - 713.1 / 685.2
+     - 758.5 / 758.3
+     - -0.9
+     - -30 to 875
+   * - ``clear_done``, ``events`` (out)
+     - 384.8 / 353.7
+     - 382.0 / 352.0
+     - -24.4
+     - -50 to 500
+   * - ``scan_in`` (in, shift)
+     - 5128.4 / 238.9
+     - 5121.7 / 247.0
+     - 16.6
+     - -10 to 5250
+   * - ``scan_out`` (out, shift)
+     - 199.6 / 5335.3
+     - 289.5 / 5327.1
+     - 50.6
+     - 25 to 5450
+
+Each interface is budgeted by its worst bus, so, for example, ``req_valid`` shares the budget that ``req_data`` needs. The large scan figures belong to bank 0, whose chains start at the top's scan inputs with their 5 ns input delay, and to bank 7, whose chains end at the top's scan outputs. In ``shift`` the data ports keep 5 ns outside for setup and the minimum delays of ``func``, because the clock tree is the same. ``scripts/check_budgets`` holds every flat figure to these budgets after each build of the top.
+
+Two results of the rebudget matter most. The bank's inputs now have 335 to 535 ps inside instead of 360, and its outputs 210 to 710 ps. The status, response and back-invalidation outputs have negative minimum delays. The wires to the event counters and the foot's registers are short, and those registers are clocked later than the bank's, so the bank must hold those outputs past the edge, which a minimum delay of 0 did not ask of it.
 
 SRAM paths
 ----------
