@@ -7,6 +7,7 @@ CHECKS_BANK_FLOORPLAN ?= $(SF_BANK)/floorplan.odb
 CHECKS_BANK_PLACED    ?= $(SF_BANK)/placed.odb
 CHECKS_BANK_FINAL     ?= $(SF_BANK)/final/sf_bank.gds
 CHECKS_TOP_PLACED     ?= $(SNOOP_FILTER)/placed.odb
+CHECKS_TOP_FINAL      ?= $(SNOOP_FILTER)/final/snoop_filter.gds
 
 CHECKS_RTL    := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 CHECKS_MACROS := tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv
@@ -54,19 +55,20 @@ check-reset-x: $(CHECKS_RESET_RTL) $(CHECKS_RESET_GATES)
 	exit $$failed
 
 # SCAN SHIFT
-# The chains are traced in the stitched netlist first. The simulation then shifts a random pattern through every
-# chain at once, with scan_en high, and expects it at scan_out after exactly each chain's length. The top's bank
-# chains run through the routed bank netlist, the one its abstract was written from.
-CHECKS_SCAN_BANK   := $(CHECKS_BANK_PLACED:.odb=.v)
-CHECKS_SCAN_TOP    := $(CHECKS_TOP_PLACED:.odb=.v) $(CHECKS_BANK_FINAL:.gds=.v)
+# The chains are traced in each level's final netlist first, with its clock tree and repair buffers. The
+# simulation then shifts a random pattern through every chain at once, with scan_en high, and expects it at
+# scan_out after exactly each chain's length. The top's bank chains run through the bank's final netlist, the
+# one its abstract was written from.
+CHECKS_SCAN_BANK   := $(CHECKS_BANK_FINAL:.gds=.v)
+CHECKS_SCAN_TOP    := $(CHECKS_TOP_FINAL:.gds=.v) $(CHECKS_BANK_FINAL:.gds=.v)
 CHECKS_SCAN_COMMON := $(CHECKS_MACROS) $(CHECKS_CELLS) tests/scan_shift/scan_flush.sv
 
-$(CHECKS)/scan/sf_bank.chains: $(CHECKS_BANK_PLACED) scripts/scan_chains
+$(CHECKS)/scan/sf_bank.chains: $(CHECKS_BANK_FINAL) scripts/scan_chains
 	@mkdir -p $(@D)
 	scripts/scan_chains sf_bank $(CHECKS_SCAN_BANK) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
-$(CHECKS)/scan/snoop_filter.chains: $(CHECKS_TOP_PLACED) $(CHECKS_BANK_FINAL) scripts/scan_chains
+$(CHECKS)/scan/snoop_filter.chains: $(CHECKS_TOP_FINAL) $(CHECKS_BANK_FINAL) scripts/scan_chains
 	@mkdir -p $(@D)
 	scripts/scan_chains snoop_filter $(CHECKS_SCAN_TOP) > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
