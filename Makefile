@@ -35,11 +35,12 @@ clean:
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Both levels rebuilt to GDS and their views, a whole sign-off run of the bank and then of the top, then the
-# project's own checks. Every step runs even when one before it has failed, and the target fails at the end,
-# naming the steps that failed. The sign-off configurations read build/, so BUILD must stay build.
-SIGNOFF_STEPS := sf_bank-final sf_bank-views snoop_filter-final sf_bank-signoff snoop_filter-signoff checks flat-timing \
-    clock-skew ir-combined
+# Both levels rebuilt to GDS and their views, the equivalence proofs of both placed netlists, a whole sign-off
+# run of the bank and then of the top, then the project's own checks. Every step runs even when one before it
+# has failed, and the target fails at the end, naming the steps that failed. The sign-off configurations read
+# build/, so BUILD must stay build.
+SIGNOFF_STEPS := sf_bank-final sf_bank-views snoop_filter-final sf_bank-equiv snoop_filter-equiv sf_bank-signoff \
+    snoop_filter-signoff checks flat-timing bank-budgets clock-skew ir-combined
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: the configurations in signoff/ read build/, so BUILD must be build"; exit 1; }

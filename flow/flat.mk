@@ -7,7 +7,7 @@ FLAT_CORNERS := SS FF
 FLAT_PNR      = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) FLAT=$(FLAT) SDC_FUNC=$(SNOOP_FILTER_FUNC) \
     SDC_SHIFT=$(SNOOP_FILTER_SHIFT) BANK_SDC=$(SF_BANK_FUNC) BANK_VIEWS=$(SNOOP_FILTER_BANK_VIEWS)
 
-.PHONY: flat-timing clock-skew ir-combined flat-inputs $(addprefix flat-timing-,$(FLAT_CORNERS)) \
+.PHONY: flat-timing bank-budgets clock-skew ir-combined flat-inputs $(addprefix flat-timing-,$(FLAT_CORNERS)) \
     $(addprefix clock-skew-,$(FLAT_CORNERS))
 
 # LEVEL INPUTS
@@ -35,6 +35,11 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 	@for corner in $(FLAT_CORNERS); do grep -qx 'verdict pass' $(FLAT)/$$corner/timing.summary || \
 	    { echo "flat-timing: FAIL at $$corner"; exit 1; }; done
 	@echo "flat-timing: pass"
+
+# BANK PORT BUDGETS
+# The delays that flat timing measured outside every bank pin, at both corners, against the bank's budgets
+bank-budgets:
+	scripts/check_budgets signoff/sf_bank.toml $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner)/bank_ports.txt)
 
 # CLOCK LATENCY AND SKEW
 # The bank alone, the top alone and both flat, at each corner. A clock without a tree, a skew report that cannot
