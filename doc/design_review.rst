@@ -106,4 +106,4 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
      - A walk reaches a set in which all eight ways point to the victim entry. A walker that writes the set back only when the four-entry back-invalidation queue has room for every way it clears never writes it, and the bank stops for good.
      - Medium
      - The walker keeps the row in a register, pushes one back-invalidation per cycle while the queue has room, and writes the set back after the last one. The queue empties through the ``binv`` port without the walker.
-     - Not covered yet. The pipeline model keeps the all-room rule with two ways and two queue entries, ``walk`` clears at most one way per set, and ``random`` is not known to clear more than four. A walk over a set with more victim ways than queue entries, under ``binv`` backpressure, is still to be added to ``walk``.
+     - ``walk`` (a walk in bank 0 over a set whose eight ways all point to the victim entry, reached while ``binv_ready`` is held low, with each way's back-invalidation checked to leave exactly once with its line and presence, and the waiting fill checked by a lookup). The pipeline model keeps the all-room rule with two ways and two queue entries, so it does not cover this case.

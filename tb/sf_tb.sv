@@ -804,18 +804,31 @@ module sf_tb;
   endfunction
 
   // TABLE FILLS
+  function automatic prefix_t table_prefix(prefix_t base, int bank, int entry);
+    return prefix_t'(base + bank * 4096 + entry * 16 + 1);
+  endfunction
+
   // Fills one bank's prefix table with 'count' new prefixes, 'lines' lines each, in
   // consecutive sets from 'first_set' on. One port keeps the allocations in entry order.
   task automatic fill_table(int bank, int count, int lines, int first_set, output prefix_t prefixes [$],
                             input prefix_t base = 21'h100000);
     prefixes.delete();
     for (int e = 0; e < count; e++) begin
-      prefixes.push_back(prefix_t'(base + bank * 4096 + e * 16 + 1));
+      prefixes.push_back(table_prefix(base, bank, e));
       for (int l = 0; l < lines; l++)
         void'(send_request(bank % NUM_PORTS, bank, (first_set + e * lines + l) % SETS, prefixes[e],
                            tag_lo_t'(e + 1), OP_READ_UNIQUE, 1 + (e % 8), "table fill"));
     end
     wait_idle("table fill", 4000);
+  endtask
+
+  // Every bank at once, one line per entry, so entry e of bank b holds
+  // table_prefix(base, b, e). A bank keeps to one port, so its entries fill in order.
+  task automatic fill_tables(prefix_t base, int first_set);
+    for (int e = 0; e < PREFIX_ENTRIES; e++)
+      for (int b = 0; b < NUM_BANKS; b++)
+        void'(send_request(b % NUM_PORTS, b, (first_set + e) % SETS, table_prefix(base, b, e),
+                           tag_lo_t'(e + 1), OP_READ_UNIQUE, 1 + (e % 8), "table fill"));
   endtask
 
   // WORKLOAD
@@ -1147,8 +1160,10 @@ module sf_tb;
     for (int b = 0; b < NUM_BANKS; b++) begin
       tag_hi = prefix_t'(21'h0A0000 + b);
 
-      // DR-2: a victim held at the port, then a request for it on another port
-      fill_set(b, 17, tag_hi, 1, WAYS);
+      // DR-2: a victim held at the port, then a request for it on another port. The
+      // set fill first sends 1 + b % 4 victims, so in each bank of four the held
+      // messages below sit in other entries of the bank's back-invalidation queue.
+      fill_set(b, 17, tag_hi, 1, WAYS + 1 + b % 4);
       wait_idle("binv hold fill");
       binv_mode = READY_LOW;
       filler = send_request(0, b, 17, tag_hi, 9'd100, OP_READ_SHARED, 9, "filler");
@@ -1165,12 +1180,16 @@ module sf_tb;
       if (victim.bank != b || victim.set != 17 || victim.cause != 0)
         fail($sformatf("bank %0d: victim message names bank %0d set %0d cause %0d", b, victim.bank, victim.set, victim.cause));
       // other sets of the bank are served while the message is held: first with
-      // one held, then with a second victim held in set 18
+      // one held, then with victims of sets 18 and 19 held as well
       other = send_request(3, b, 90, tag_hi, 9'd3, OP_LOOKUP, 0, "other set");
       wait_answered(other, 40);
       fill_set(b, 18, tag_hi, 1, WAYS + 1);
       wait_cycles(40);
       other = send_request(3, b, 91, tag_hi, 9'd3, OP_LOOKUP, 0, "other set, two held");
+      wait_answered(other, 40);
+      fill_set(b, 19, tag_hi, 1, WAYS + 1);
+      wait_cycles(40);
+      other = send_request(3, b, 92, tag_hi, 9'd3, OP_LOOKUP, 0, "other set, three held");
       wait_answered(other, 40);
       if (binv_accepts_seen != accepts_before)
         fail("a back-invalidation was transferred while binv_ready was low");
@@ -1309,14 +1328,15 @@ module sf_tb;
     wait_idle("walk three", 20000);
     require(scoreboard.models[2].walks_started == 3, "three walks in bank 2");
 
-    // bank 0: the waiting request's set is full, so its fill takes a way victim after the walk
+    // bank 0: the waiting request's set is full, so its fill takes a way victim after the walk.
+    // The single line sits in a high entry, so the walk must find it past every other count.
     for (int e = 0; e < PREFIX_ENTRIES; e++) begin
       prefix_t p = prefix_t'(21'h0E0000 + e * 8);
       others.push_back(p);
       if (e < WAYS) begin
         void'(send_request(0, 0, 7, p, tag_lo_t'(e), OP_READ_UNIQUE, e, "full set"));
         void'(send_request(0, 0, 20 + e, p, tag_lo_t'(e), OP_READ_UNIQUE, e, "second line"));
-      end else if (e == WAYS) begin
+      end else if (e == 50) begin
         void'(send_request(0, 0, 60, p, tag_lo_t'(e), OP_READ_UNIQUE, 1, "single line"));
       end else begin
         void'(send_request(0, 0, 64 + e, p, tag_lo_t'(e), OP_READ_UNIQUE, 2, "two lines"));
@@ -1348,8 +1368,25 @@ module sf_tb;
     wait_ports_open();
     drain_and_refill();
     victim_search();
+    held_entry_walk();
     check_counters("drain, refill and victim search", '1, 5'b10000, 1);
   endtask
+
+  // BANK 0 VICTIM SEARCH
+  // Entries 24 and 50 have eight lines, entry 29 exactly 32 and every other entry
+  // nine, so the tie goes to entry 24. Its eight lines fill every way of set 100,
+  // twice the depth of the back-invalidation queue (Mayville-SF design review,
+  // M-4). Entry 50 sits in way j of set 100 + j behind j other lines, j = 1 to 7.
+  localparam int SEARCH_VICTIM  = 24;
+  localparam int SEARCH_PARTNER = 50;
+  localparam int SEARCH_WIDE    = 29;
+  localparam int SEARCH_SET     = 100;
+
+  // Way k of set 100 is held by every cluster but cluster k, way 0 by all sixteen,
+  // so every presence bit of every way goes through the walk.
+  function automatic logic [15:0] search_presence(int way);
+    return way == 0 ? 16'hFFFF : ~(16'(1) << way);
+  endfunction
 
   // Every entry of every bank is filled, emptied by EVICTs and filled again with
   // 64 new prefixes, so an entry whose count does not fall makes the table full
@@ -1365,8 +1402,10 @@ module sf_tb;
     wait_idle("drain");
     for (int b = 0; b < NUM_BANKS; b++)
       for (int e = 0; e < PREFIX_ENTRIES; e++)
-        void'(send_request(b % NUM_PORTS, b, e, search_prefix(b, e), 9'd0, OP_READ_UNIQUE,
-                           b == 0 && e == 39 ? 1 : 2 + e % 8, "refill"));
+        if (b == 0 && e == SEARCH_VICTIM)
+          void'(send_request(0, 0, SEARCH_SET, search_prefix(0, e), 9'd0, OP_READ_UNIQUE, 0, "refill"));
+        else
+          void'(send_request(b % NUM_PORTS, b, e, search_prefix(b, e), 9'd0, OP_READ_UNIQUE, 2 + e % 8, "refill"));
     wait_idle("refill");
     for (int b = 0; b < NUM_BANKS; b++)
       require(scoreboard.models[b].live_prefixes() == PREFIX_ENTRIES && scoreboard.models[b].walks_started == 0,
@@ -1378,35 +1417,45 @@ module sf_tb;
   endfunction
 
   // On the refilled tables the lowest count sits at a different entry in every
-  // bank. Bank 0: entry 39 has eight lines, one in each way of a set, all held by
-  // cluster 1, entry 34 has exactly 32 and every other entry nine. Other banks:
-  // two lines per entry, one at the victim. All walks start together against a
-  // held binv port, so bank 0 fills its back-invalidation queue.
+  // bank, bank 0 as above. Other banks: two lines per entry, one at the victim.
+  // All walks start together against a held binv port, and bank 0's walker
+  // reaches set 100 about 250 cycles later, while the port is still held.
   task automatic victim_search();
-    int          victims [NUM_BANKS] = '{39, 63, 30, 47, 15, 52, 31, 1};
+    int          victims [NUM_BANKS] = '{SEARCH_VICTIM, 63, 30, 47, 15, 52, 31, 1};
     int          wanted [PREFIX_ENTRIES];
     int          lines [PREFIX_ENTRIES];
     int          filler;
     int          set;
     int          in_set;
     request_item trigger [NUM_BANKS];
+    int          log_start;
+    int          sent [WAYS];
+    binv_flit_t  flit;
+    request_item walked [$];
+    request_item filled;
 
-    // bank 0, entry 39 in ways 1 to 7: set 100 + j holds j other lines before it
+    // bank 0: the holders of set 100 (the refill made way 0 for cluster 0), then
+    // entry 50 in ways 1 to 7 of sets 101 to 107
     foreach (wanted[e]) begin
-      wanted[e] = e == 34 ? 32 : e == 39 ? 8 : 9;
+      wanted[e] = e == SEARCH_WIDE ? 32 : e == SEARCH_VICTIM || e == SEARCH_PARTNER ? 8 : 9;
       lines[e]  = 1;
     end
+    for (int k = 0; k < WAYS; k++)
+      for (int c = k == 0 ? 1 : 0; c < CLUSTERS; c++)
+        if (search_presence(k) & (16'(1) << c))
+          void'(send_request(0, 0, SEARCH_SET, search_prefix(0, SEARCH_VICTIM), tag_lo_t'(k), OP_READ_SHARED, c, "entry 24"));
+    lines[SEARCH_VICTIM] = WAYS;
     filler = 0;
     for (int j = 1; j < WAYS; j++) begin
       for (int k = 0; k < j; k++) begin
-        while (filler == 39 || filler == 34)
+        while (filler == SEARCH_VICTIM || filler == SEARCH_PARTNER || filler == SEARCH_WIDE)
           filler++;
-        void'(send_request(0, 0, 100 + j, search_prefix(0, filler), tag_lo_t'(lines[filler]), OP_READ_SHARED, 2, "ahead of entry 39"));
+        void'(send_request(0, 0, SEARCH_SET + j, search_prefix(0, filler), tag_lo_t'(lines[filler]), OP_READ_SHARED, 2, "ahead of entry 50"));
         lines[filler]++;
         filler++;
       end
-      void'(send_request(0, 0, 100 + j, search_prefix(0, 39), tag_lo_t'(lines[39]), OP_READ_SHARED, 1, "entry 39"));
-      lines[39]++;
+      void'(send_request(0, 0, SEARCH_SET + j, search_prefix(0, SEARCH_PARTNER), tag_lo_t'(j), OP_READ_SHARED, 1, "entry 50"));
+      lines[SEARCH_PARTNER]++;
     end
     set    = 120;
     in_set = 0;
@@ -1428,6 +1477,7 @@ module sf_tb;
           void'(send_request(b % NUM_PORTS, b, 64 + e, search_prefix(b, e), 9'd1, OP_READ_SHARED, 3, "second line"));
     wait_idle("victim search fill", 6000);
 
+    log_start = binv_log.size();
     binv_mode = READY_LOW;
     for (int b = 0; b < NUM_BANKS; b++)
       trigger[b] = send_request(b % NUM_PORTS, b, 200, prefix_t'(21'h1A0000 + b), 9'd1, OP_READ_SHARED, 4, "search trigger");
@@ -1442,13 +1492,90 @@ module sf_tb;
         fail($sformatf("DR-6: bank %0d full-table allocation answered after %0d cycles", b,
                        trigger[b].present_cycle - trigger[b].accept_cycle));
     end
+
+    // M-4: every way of set 100 leaves exactly once, with its own line and holders
+    foreach (sent[k])
+      sent[k] = 0;
+    for (int i = log_start; i < binv_log.size(); i++) begin
+      flit = binv_log[i];
+      if (flit.bank != 0 || flit.cause != 1)
+        continue;
+      if (flit.set != SEARCH_SET || flit.tag_hi != search_prefix(0, SEARCH_VICTIM) || flit.tag_lo >= WAYS) begin
+        fail($sformatf("M-4: bank 0 walk message for set %0d line %06h/%03h, expected the lines of entry %0d in set %0d",
+                       flit.set, flit.tag_hi, flit.tag_lo, SEARCH_VICTIM, SEARCH_SET));
+        continue;
+      end
+      sent[flit.tag_lo]++;
+      if (flit.presence != search_presence(flit.tag_lo))
+        fail($sformatf("M-4: walk message for way %0d of set %0d with presence %04h, expected %04h",
+                       flit.tag_lo, SEARCH_SET, flit.presence, search_presence(flit.tag_lo)));
+    end
+    foreach (sent[k])
+      if (sent[k] != 1)
+        fail($sformatf("M-4: the line in way %0d of set %0d was sent %0d times by the walk", k, SEARCH_SET, sent[k]));
+
+    // the waiting fill is done, and the walked set is empty
+    for (int k = 0; k < WAYS; k++)
+      walked.push_back(send_request(1, 0, SEARCH_SET, search_prefix(0, SEARCH_VICTIM), tag_lo_t'(k), OP_LOOKUP, 0, "walked line"));
+    filled = send_request(1, 0, 200, prefix_t'(21'h1A0000), 9'd1, OP_LOOKUP, 0, "filled after the walk");
+    wait_idle("victim search lookups");
+    foreach (walked[k])
+      expect_state(walked[k], 0, 0, 16'h0000);
+    expect_state(filled, 1, 0, 16'h0010);
+  endtask
+
+  // An entry whose count is zero is still held while a request in C or U carries
+  // it. Entry 24 (prefix T) loses its last line, and a LOOKUP of T is in U when Q
+  // allocates, one lookup of another set between them. Q must take entry 50, the
+  // only other free entry, and R then takes entry 24. Q and R have one line each
+  // and tie for the next walk, which must take R, in the lower entry.
+  task automatic held_entry_walk();
+    prefix_t     held_prefix = prefix_t'(21'h1A0000);
+    prefix_t     later_prefix = prefix_t'(21'h190002);
+    int          log_start;
+    int          walked = 0;
+    binv_flit_t  flit;
+
+    void'(send_request(0, 0, SEARCH_PARTNER, search_prefix(0, SEARCH_PARTNER), 9'd0, OP_EVICT, 2 + SEARCH_PARTNER % 8, "entry 50 empties"));
+    for (int j = 1; j < WAYS; j++)
+      void'(send_request(0, 0, SEARCH_SET + j, search_prefix(0, SEARCH_PARTNER), tag_lo_t'(j), OP_EVICT, 1, "entry 50 empties"));
+    wait_idle("held entry setup");
+
+    // The EVICT keeps the next request out of M for two cycles, so the three behind it
+    // wait in the bank queue and issue in consecutive cycles.
+    void'(send_request(0, 0, 200, held_prefix, 9'd1, OP_EVICT, 4, "T empties"));
+    void'(send_request(0, 0, 200, held_prefix, 9'd1, OP_LOOKUP, 0, "T carried to U"));
+    void'(send_request(0, 0, 90, prefix_t'(21'h197777), 9'd1, OP_LOOKUP, 0, "another set"));
+    void'(send_request(0, 0, 210, prefix_t'(21'h190001), 9'd1, OP_READ_SHARED, 5, "Q"));
+    wait_idle("held entry");
+    void'(send_request(0, 0, SEARCH_SET + 3, later_prefix, 9'd48, OP_READ_SHARED, 6, "R"));
+    wait_idle("held entry");
+
+    log_start = binv_log.size();
+    void'(send_request(0, 0, 211, prefix_t'(21'h190003), 9'd1, OP_READ_SHARED, 7, "tie trigger"));
+    wait_idle("held entry walk", 20000);
+    for (int i = log_start; i < binv_log.size(); i++) begin
+      flit = binv_log[i];
+      if (flit.bank != 0 || flit.cause != 1)
+        continue;
+      walked++;
+      if (flit.tag_hi != later_prefix || flit.set != SEARCH_SET + 3 || flit.tag_lo != 9'd48)
+        fail($sformatf("held entry: the walk sent line %06h/%03h of set %0d, expected R (%06h/%03h of set %0d) in entry %0d",
+                       flit.tag_hi, flit.tag_lo, flit.set, later_prefix, 9'd48, SEARCH_SET + 3, SEARCH_VICTIM));
+    end
+    if (walked != 1)
+      fail($sformatf("held entry: %0d walk messages from bank 0, expected one", walked));
+    require(scoreboard.models[0].walks_started == 2, "a second walk in bank 0");
   endtask
 
   // CORE RESET IN TRAFFIC
   task automatic test_reset();
     int          widths [4] = '{1, 2, 3, 20};
+    int          stale [NUM_BANKS] = '{27, 44, 9, 61, 18, 35, 52, 3};
+    int          walked [NUM_BANKS];
+    int          log_start;
+    binv_flit_t  flit;
     longint      accepts_before;
-    prefix_t     prefixes [$];
 
     max_cycles = 60000;
     new_pool(24);
@@ -1498,10 +1625,41 @@ module sf_tb;
     // no prefix entry or counter survives the reset: 64 new prefixes fit in every bank
     core_reset_pulse(5);
     wait_ports_open();
-    for (int b = 0; b < NUM_BANKS; b++)
-      fill_table(b, PREFIX_ENTRIES, 1, 3, prefixes, prefix_t'(21'h050000));
+    fill_tables(prefix_t'(21'h050000), 3);
     wait_idle("reset table fill");
     check_counters("after reset", '1, 5'b10001, 1);
+
+    // DR-5, valid bits: entry stale[b] of bank b held a prefix before one more reset.
+    // Asked for first after it, that prefix is absent and takes entry 0, so with one
+    // line in every entry the next walk takes it.
+    core_reset_pulse(5);
+    wait_ports_open();
+    for (int b = 0; b < NUM_BANKS; b++)
+      void'(send_request(b % NUM_PORTS, b, 2, table_prefix(prefix_t'(21'h050000), b, stale[b]), 9'd1,
+                         OP_READ_SHARED, 2, "prefix from before the reset"));
+    for (int e = 1; e < PREFIX_ENTRIES; e++)
+      for (int b = 0; b < NUM_BANKS; b++)
+        void'(send_request(b % NUM_PORTS, b, 2 + e, table_prefix(prefix_t'(21'h060000), b, e), 9'd1,
+                           OP_READ_SHARED, 3, "new prefix"));
+    log_start = binv_log.size();
+    for (int b = 0; b < NUM_BANKS; b++)
+      void'(send_request(b % NUM_PORTS, b, 200, prefix_t'(21'h1F8000 + b), 9'd1, OP_READ_SHARED, 4, "walk trigger"));
+    wait_idle("walk after reset", 20000);
+    foreach (walked[b])
+      walked[b] = 0;
+    for (int i = log_start; i < binv_log.size(); i++) begin
+      flit = binv_log[i];
+      if (flit.cause != 1)
+        continue;
+      walked[flit.bank]++;
+      if (flit.tag_hi != table_prefix(prefix_t'(21'h050000), flit.bank, stale[flit.bank]) || flit.set != 2)
+        fail($sformatf("DR-5: bank %0d walked line %06h/%03h of set %0d, expected the prefix %06h that entry %0d held before the reset",
+                       flit.bank, flit.tag_hi, flit.tag_lo, flit.set,
+                       table_prefix(prefix_t'(21'h050000), flit.bank, stale[flit.bank]), stale[flit.bank]));
+    end
+    foreach (walked[b])
+      if (walked[b] != 1)
+        fail($sformatf("DR-5: %0d walk messages from bank %0d, expected one", walked[b], b));
   endtask
 
   // RING
