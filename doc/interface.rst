@@ -710,4 +710,53 @@ The bank sends a back-invalidation across the boundary only when its response qu
 
 The bank takes no request before ``clear_done`` is high. The foot ANDs the eight ``clear_done`` flags into the flag that reopens the ports.
 
-Every bank port in ``func`` has a budget of 850 ps of input or output delay, with minimum delays of 0, and 5 ns in ``shift``. Drivers and loads are those of the top's ports. The budgets hold in both placements (R0 and MY) and are rebudgeted once from flat timing.
+The bank's port budgets below were rebudgeted from flat timing of the assembled top and hold in both placements (R0 and MY). They count from the mean clock arrival at the bank's registers, in ps. Drivers and loads are those of the top's ports. Mayville-SF plan (Timing budgets, Bank boundary) derives them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports
+     - Direction
+     - ``func``, min to max
+     - ``shift``, min to max
+   * - ``rst_n``
+     - in
+     - 50 to 875
+     - 50 to 5000
+   * - ``req_valid``, ``req_data``
+     - in
+     - 50 to 750
+     - 50 to 5000
+   * - ``rsp_credit``, ``binv_credit``
+     - in
+     - 45 to 675
+     - 45 to 5000
+   * - ``req_credit``
+     - out
+     - 10 to 550
+     - 10 to 5000
+   * - ``rsp_valid``, ``rsp_data``
+     - out
+     - -15 to 1000
+     - -15 to 5000
+   * - ``binv_valid``, ``binv_data``
+     - out
+     - -30 to 875
+     - -30 to 5000
+   * - ``clear_done``, ``events``
+     - out
+     - -50 to 500
+     - -50 to 5000
+   * - ``scan_en``
+     - in
+     - held at 0
+     - 0 to 5000
+   * - ``scan_in``
+     - in
+     - 0 to 850, chains held
+     - -10 to 5250
+   * - ``scan_out``
+     - out
+     - 0 to 850, chains held
+     - 25 to 5450

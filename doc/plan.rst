@@ -409,6 +409,26 @@ Neither model found a fault in the bank's design. Mayville-SF design review list
 
 Each counterexample is a sequence of the testbench's ``cases`` run.
 
+RTL freeze
+==========
+
+The RTL was frozen after both levels had been taken to GDS and through whole sign-off runs, with the RTL of commit ``97867e5`` and ``PREFIX_ENTRIES`` at 64. From then on an RTL change needs a reason from a run report, a review finding or a failing test, and the run records name it. Coverage runs in CI from the freeze on.
+
+The outlines below follow from the frozen RTL by the rules of the floorplan above. The floorplan scripts compute them from the synthesized netlist, so they move by a few tenths of a micrometre when synthesis sees new constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Frozen value
+   * - Bank outline
+     - 87.534 x 99.630 um, 8,721.0 um², at 56.0% of cells and macros (4,884.5 um² from 15,438 synthesized cells and three SRAMs). Near square, with the height set by the two stacked tag SRAMs and a strip of at least 14 um above them, the narrowest that gets taps.
+   * - Top outline
+     - 206.334 x 456.030 um, 94,094.5 um², with a spine of 31.27 um, channels of 4.05 um between bank rows and a foot of 45.36 um
+   * - ``PREFIX_ENTRIES``
+     - 64
+
 Estimates and open figures
 ==========================
 
