@@ -17,9 +17,11 @@ endef
 # $(call flow_run,LOG,COMMAND): the command with its log kept, and the log's end shown on failure
 flow_run = ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
 
-# Width in pixels of the layout pictures, and jobs of a sign-off run
+# Width in pixels of the layout pictures, jobs of a sign-off run, and its further options (--record writes
+# runs/signoff.csv anew)
 PICTURE_WIDTH ?= 300
 SIGNOFF_JOBS  ?= 4
+SIGNOFF_FLAGS ?=
 
 # LAYOUT VIEWS
 # $(call layout_views,LEVEL,FOLDER,SDC,PIN_LAYER,INPUTS,ENVIRONMENT): the rules for FOLDER/views, written from the

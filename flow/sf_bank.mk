@@ -159,7 +159,7 @@ sf_bank-early: $(SF_BANK)/placed.odb
 # SIGN-OFF
 # A whole run of the bank's configuration on the final layout
 sf_bank-signoff: $(SF_BANK)/final/sf_bank.gds sf_bank-views
-	signoff run signoff/sf_bank.toml --out $(BUILD)/signoff/sf_bank -j $(SIGNOFF_JOBS)
+	signoff run signoff/sf_bank.toml --out $(BUILD)/signoff/sf_bank -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # TARGETS
 .PHONY: sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-place sf_bank-timing \

@@ -191,7 +191,7 @@ snoop_filter-signoff-timing: $(SNOOP_FILTER)/final/snoop_filter.gds
 	    --out $(BUILD)/signoff/snoop_filter_timing
 
 snoop_filter-signoff: $(SNOOP_FILTER)/final/snoop_filter.gds
-	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/snoop_filter
+	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/snoop_filter
 
 # TARGETS
 .PHONY: snoop_filter-synth snoop_filter-floorplan snoop_filter-scan snoop_filter-pdn snoop_filter-global \
