@@ -1,0 +1,18 @@
+name,figure,value
+sf_bank,bench_lookups_per_cycle,3.079
+sf_bank,bench_lookups_per_cycle_wide_pool,0.064
+sf_bank,bench_max_bank_latency_cycles,8
+sf_bank,bench_workload_window_end_ns,9290
+sf_bank,bench_workload_window_start_ns,4290
+sf_bank,cell_area_um2,2664.44
+sf_bank,core_area_um2,8721.01
+sf_bank,die_area_um2,8721.01
+sf_bank,excepted_endpoints,0
+sf_bank,exceptions,2
+sf_bank,hold_slack_ns,0.01215
+sf_bank,period_ns,1.25
+sf_bank,power_mw,18.5768
+sf_bank,setup_slack_ns,0.058431
+sf_bank,synth_cells,15438
+sf_bank,timed_endpoints,16628
+sf_bank,wire_length_um,120951
