@@ -345,7 +345,7 @@ Bank order is the order in which requests enter a bank. A bank takes one request
    * - One line, two ports
      - Order free (see Neighbours).
    * - One bank, two ports
-     - Order free between the ports, kept within each port.
+     - Order free between the ports, kept within each port. The bank's entry is shared round-robin over the four ports, so a port's waiting request enters the bank after at most three requests of other ports.
    * - One set
      - A request reads its set after the earlier request's write, so it sees that write.
    * - One prefix entry

@@ -157,6 +157,7 @@ module sf_tb;
   int          landed_writes   = 0;
   int          aborted_checks  = 0;
   int          ring_overlaps   = 0;
+  int          ring_reply_waits = 0;
   int          cases_run       = 0;
   tally_t      saved_tally [NUM_BANKS];
   longint      saved_ports [NUM_PORTS];
@@ -270,6 +271,9 @@ module sf_tb;
         if (!presenting[p] || current[p] == null)
           fail($sformatf("handshake on request port %0d with nothing presented", p));
         else begin
+          // the watchdog times work that is outstanding, not the idle time before it
+          if (scoreboard.outstanding.size() == 0)
+            scoreboard.last_progress_cycle = cycle;
           scoreboard.request_accepted(current[p]);
           requests_accepted++;
           if (is_write(current[p].flit.op))
@@ -1014,6 +1018,65 @@ module sf_tb;
       require(worst[b] > 0, $sformatf("a response from bank %0d", b));
     end
     $display("FIGURE max_bank_latency_cycles %0d", overall);
+
+    for (int b = 0; b < NUM_BANKS; b++)
+      contended_bank(b);
+  endtask
+
+  // CONTENDED BANK
+  // All four ports queue lookups for one bank at once. The foot's round-robin arbiter
+  // passes over a port whose request waits at most three times in a row, in bank order.
+  task automatic contended_bank(int bank);
+    localparam int PER_PORT = 12;
+    request_item items [$];
+    request_item order [$];
+    request_item item;
+    int          served [NUM_PORTS] = '{default: 0};
+    int          passed [NUM_PORTS] = '{default: 0};
+    int          longest [NUM_PORTS] = '{default: 0};
+    int          worst = 0;
+    int          slot;
+
+    for (int k = 0; k < PER_PORT; k++)
+      for (int p = 0; p < NUM_PORTS; p++)
+        items.push_back(send_request(p, bank, 4 * k + p, prefix_t'(21'h0C0C00 + bank), tag_lo_t'(p), OP_LOOKUP, p, "contended"));
+    wait_idle("contended bank");
+
+    // bank order is the order in which the responses were presented, ports in turn within a cycle
+    foreach (items[i]) begin
+      item = items[i];
+      slot = 0;
+      while (slot < order.size() && (order[slot].present_cycle < item.present_cycle ||
+             (order[slot].present_cycle == item.present_cycle && order[slot].port < item.port)))
+        slot++;
+      order.insert(slot, item);
+    end
+
+    foreach (order[i]) begin
+      item = order[i];
+      if (!item.answered) begin
+        fail($sformatf("contended bank %0d: no response for %s", bank, item.describe()));
+        return;
+      end
+      for (int p = 0; p < NUM_PORTS; p++) begin
+        if (p == item.port || served[p] == PER_PORT)
+          continue;
+        passed[p]++;
+        if (passed[p] > longest[p])
+          longest[p] = passed[p];
+      end
+      served[item.port]++;
+      passed[item.port] = 0;
+    end
+    foreach (longest[p]) begin
+      if (longest[p] > 3)
+        fail($sformatf("contended bank %0d: port %0d passed over %0d times in a row while its request waited, round-robin over four ports allows 3",
+                       bank, p, longest[p]));
+      if (longest[p] > worst)
+        worst = longest[p];
+    end
+    note($sformatf("contended bank %0d: %0d lookups, a waiting port passed over at most %0d times in a row", bank, order.size(), worst));
+    require(worst >= 3, $sformatf("four ports waiting together on bank %0d", bank));
   endtask
 
   // HAZARDS
@@ -1791,6 +1854,17 @@ module sf_tb;
     note($sformatf("%0d of 5 nodes sent the second frame right behind their reply", ring_overlaps));
     require(ring_overlaps > 0, "a frame right behind a reply at ring_out");
 
+    // a reply that becomes ready while another frame passes the node
+    for (int n = 0; n <= 4; n++) begin
+      logic [7:0] address = n == 0 ? REG_ID : event_address(2 * (n - 1) + 1, EV_REQUEST);
+      int         waits_before = ring_reply_waits;
+      ring_read(n, address, value);
+      for (int gap = 0; gap < 3; gap++)
+        ring_train(n, address, value, gap);
+      require(ring_reply_waits > waits_before, $sformatf("a reply of node %0d held back by a passing frame", n));
+    end
+    note($sformatf("%0d of 15 replies left right behind a passing frame", ring_reply_waits));
+
     // DR-4: ring reset alone after one transfer, after two, and in mid-handshake
     ring_write(0, REG_SCRATCH, 32'h1111_0001);
     ring_reset_then_check(32'h1111_0001, "ring reset after one transfer");
@@ -1976,6 +2050,74 @@ module sf_tb;
                      node, ring_frames.size(), got_reply, got_second));
     else if (second_start == reply_start + 6)
       ring_overlaps++;
+    ring_frames.delete();
+    ring_frame_starts.delete();
+  endtask
+
+  function automatic string frame_text(ring_frame_t frame);
+    return $sformatf("%02h %02h %02h %02h %02h %02h", frame[0], frame[1], frame[2], frame[3], frame[4], frame[5]);
+  endfunction
+
+  // Two frames for nodes 6 and 7 follow the command after 'gap' idle cycles, so the
+  // reply becomes ready while one of them passes the node at some byte. The reply must
+  // wait for the end of that frame, and all three frames must leave ring_out whole.
+  task automatic ring_train(int node, logic [7:0] address, logic [31:0] value, int gap);
+    ring_frame_t command;
+    ring_frame_t train [2];
+    ring_frame_t frame;
+    ring_frame_t expected;
+    longint      command_edge;
+    longint      reply_start = -1;
+    longint      train_start [2] = '{-1, -1};
+    int          waited = 0;
+
+    ring_command(command, 0, node, address, 32'd0);
+    ring_command(train[0], 1, 6, 8'h20, {8'h7A, 8'(node), 8'(gap), 8'h01});
+    ring_command(train[1], 0, 7, 8'h24, {8'h7B, 8'(node), 8'(gap), 8'h02});
+    expected = {value, address, {1'b0, node[2:0], 4'b1000}};
+    ring_frames.delete();
+    ring_frame_starts.delete();
+    ring_expect = 1;
+    for (int k = 0; k < 6; k++) begin
+      ring_tx.push_back(command[k]);
+      ring_tx_wait.push_back(0);
+    end
+    for (int f = 0; f < 2; f++)
+      for (int k = 0; k < 6; k++) begin
+        ring_tx.push_back(train[f][k]);
+        ring_tx_wait.push_back(f == 0 && k == 0 ? gap : 0);
+      end
+    while ((ring_tx.size() > 0 || ring_frames.size() < 3) && waited < 200) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    @(posedge ring_clk);
+    ring_expect = 0;
+    command_edge = ring_last_byte - 12 - gap;
+
+    foreach (ring_frames[i]) begin
+      frame = ring_frames[i];
+      if (frame == expected && reply_start < 0)
+        reply_start = ring_frame_starts[i];
+      else if (frame == train[0] && train_start[0] < 0)
+        train_start[0] = ring_frame_starts[i];
+      else if (frame == train[1] && train_start[0] >= 0 && train_start[1] < 0)
+        train_start[1] = ring_frame_starts[i];
+      else
+        fail($sformatf("node %0d reply behind a frame %0d cycles after its command: frame %0d at ring_out is %s, expected the reply %s and the frames %s and %s, each whole and in order",
+                       node, gap, i, frame_text(frame), frame_text(expected), frame_text(train[0]), frame_text(train[1])));
+    end
+    if (ring_frames.size() != 3 || reply_start < 0 || train_start[0] < 0 || train_start[1] < 0)
+      fail($sformatf("node %0d reply behind a frame %0d cycles after its command: %0d frames at ring_out, reply %0s, first passing frame %0s, second %0s",
+                     node, gap, ring_frames.size(), reply_start < 0 ? "missing" : "seen",
+                     train_start[0] < 0 ? "missing" : "seen", train_start[1] < 0 ? "missing" : "seen"));
+    else begin
+      if (reply_start - command_edge > 32)
+        fail($sformatf("node %0d reply behind a frame left ring_out %0d ring_clk cycles after the command's last byte, the specification allows 32",
+                       node, reply_start - command_edge));
+      if (reply_start == train_start[0] + 6 || reply_start == train_start[1] + 6)
+        ring_reply_waits++;
+    end
     ring_frames.delete();
     ring_frame_starts.delete();
   endtask
