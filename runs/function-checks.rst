@@ -49,3 +49,48 @@ Each gets a better test; the design is not changed to remove one.
 The whole ``make ci`` took 17.5 minutes on 8 cores with other work on the machine: 11 minutes for the top's mutants,
 6.5 for the bank's, 1.5 for the bank's flow through placement with its equivalence proof, and 1 for the top's early
 sign-off. CI now gives the sign-off 14 cores.
+
+Mutant survivors after the first full pass
+------------------------------------------
+
+The survivors of both levels got better tests, each written from Mayville-SF interface and each seen to fail on its
+mutant. No RTL was changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Before
+     - After
+     - Tests added
+   * - ``sf_bank``
+     - 24 of 30 (80%)
+     - 29 of 30 (96.7%), control 20 of 20
+     - ``binv_hold`` (three messages held, in every queue entry position), ``walk`` (lowest count in a high entry,
+       a tie against an entry of 32 lines, an entry held by a request in U, eight victim ways in one set against a
+       held ``binv`` port), ``reset`` (a prefix held before a reset is absent after it)
+   * - ``snoop_filter``
+     - 28 of 30 (93.3%)
+     - 29 of 30 (96.7%), control 20 of 20
+     - ``latency`` (four ports on one bank, none passed over more than three times), ``ring`` (a reply held while
+       another frame passes the node)
+
+Messages on the mutants, for example::
+
+    ERROR cycle 4172: contended bank 2: port 3 passed over 36 times in a row while its request waited, round-robin over four ports allows 3
+    M-4: walk message for way 7 of set 100 with presence ff7d, expected ff7f
+
+One survivor stays at each level, and each was shown equivalent in simulation rather than by proof:
+
+* Bank, ``rtl/sf_clock_gate.sv:9``: one count register's gate gets an inverted clock, so that entry's count
+  updates half a cycle early. Counts change only when U writes or during a walk, and everything that samples them
+  is gated by issue or waits for an empty pipeline, so no register loads a different value. All twelve runs give
+  identical logs with and without the mutant.
+* Top, ``rtl/sf_ring_node.sv:321``: a ring node's record of the request is cleared one cycle early. It matters only
+  if the synchronized request is low for a single cycle, and after it falls it stays low for at least a whole
+  command frame. The original and the mutant run side by side on random and cut frames with ring and core resets
+  reached that state up to 3,268 times per seed with no difference at any output. The same comparison finds 6,582
+  differences when another mutant is added.
+
+The bench stays at twelve runs, 25.9 s in Verilator and 36.2 s in the four-state simulator, and the workload figure
+is unchanged at 3.079. The top's function checks in CI, with ``-j 14``, took 7.6 minutes for the mutants.

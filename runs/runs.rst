@@ -74,6 +74,50 @@ typical-only SRAM views, so all are estimates.
      - see the levels' rows
      - see the levels' rows
      - Flat timing across both levels
+   * - bank R5
+     - ``5cf8efc``
+     - ``sf_bank``
+     - GDS, whole sign-off run
+     - 0 (worst +58.4 at SS)
+     - 0
+     - +12.2 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2, 18,625 cells
+     - Rebuild and bank port rebudget
+   * - top R12
+     - ``5cf8efc``
+     - ``snoop_filter``
+     - GDS, whole sign-off run
+     - 0 (worst +84.7 at SS)
+     - 0
+     - +10.9 at FF
+     - 6 over adjusted capacity, none short of tracks
+     - 0 beyond stock classes
+     - 94,094 um2, 37,698 cells
+     - Rebuild and bank port rebudget
+   * - flat 2
+     - ``5cf8efc``
+     - both, flat
+     - routed
+     - 0 (worst +17.1 at SS)
+     - 0
+     - +3.3 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Rebuild and bank port rebudget
+   * - release
+     - ``91238f6``
+     - both
+     - ``make signoff`` from a clean clone
+     - 0 (bank +58.4, top +84.7 at SS)
+     - 0
+     - +12.2 (bank), +10.9 (top) at FF
+     - as R5 and R12
+     - 0 beyond stock classes
+     - as R5 and R12
+     - Rebuild and bank port rebudget (Release run)
    * - function
      - ``e8d3480``
      - both
@@ -86,4 +130,4 @@ typical-only SRAM views, so all are estimates.
      - not placed
      - First function checks
 
-Synthesis counts are in First synthesis, and the whole sign-off runs in First whole sign-off runs.
+Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget.

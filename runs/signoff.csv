@@ -16,3 +16,21 @@ sf_bank,setup_slack_ns,0.058431
 sf_bank,synth_cells,15438
 sf_bank,timed_endpoints,16628
 sf_bank,wire_length_um,120951
+snoop_filter,bench_lookups_per_cycle,3.079
+snoop_filter,bench_lookups_per_cycle_wide_pool,0.064
+snoop_filter,bench_max_bank_latency_cycles,8
+snoop_filter,bench_workload_window_end_ns,9290
+snoop_filter,bench_workload_window_start_ns,4290
+snoop_filter,cell_area_um2,5333.16
+snoop_filter,core_area_um2,94094.5
+snoop_filter,die_area_um2,94094.5
+snoop_filter,excepted_endpoints,3712
+snoop_filter,exceptions,11
+snoop_filter,hold_slack_ns,0.010942
+snoop_filter,max_delays_ns,1.25
+snoop_filter,period_ns,1.25
+snoop_filter,power_mw,154.757
+snoop_filter,setup_slack_ns,0.08472
+snoop_filter,synth_cells,19807
+snoop_filter,timed_endpoints,31045
+snoop_filter,wire_length_um,551349
