@@ -12,6 +12,8 @@ The picture is the placed top of commit `5cf8efc` (third build of the run record
 
 `make signoff` on a clean clone of commit `91238f6` rebuilt both levels to GDS and gave **SIGNOFF PASS** at both levels (`sf_bank` 27 checks passed, `snoop_filter` 29), and the project's own checks passed (both equivalence proofs, four-state reset, scan flush, utilization, latency, flat timing, bank budgets, clock skew and combined drop), in 86 minutes. The layouts it built are identical to those of the third build of `5cf8efc`, from which the figures below come. The commits after `91238f6` add testbench checks and one sentence of the interface only; CI's function checks pass on them. The RTL is frozen (doc/plan.rst, RTL freeze), and `signoff/pending` is empty. Every timing and drop figure rests on the typical-only SRAM views, so the sign-off is an estimate in that respect.
 
+Weak points that stand: flat hold at FF is only +3.3 ps (an input port into an ingress register, read against a port reference that takes in the banks' earlier-clocked registers) and flat setup at SS +17.1 ps (the `rst_n` to `req1_ready` port path, which carries two hold buffers). The top's flow does not hold its side of a bank crossing to the bank's budget, so a later build can move it; `make bank-budgets` checks it after every build (closest: `binv_valid`, 843.3 of 875 ps).
+
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | worst setup slack: bank +58.4 ps, top +84.7 ps (sign-off), flat +17.1 ps | `5cf8efc`, third build; flat by `make flat-timing` | met (estimate) |
@@ -29,7 +31,7 @@ The picture is the placed top of commit `5cf8efc` (third build of the run record
 | Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level, the survivor of each equivalent in simulation (runs/function-checks.rst) | whole runs of `91238f6`, CI of `0220bdf` | met |
 | Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | `make sf_bank-equiv`, `make snoop_filter-equiv` | met |
 | Cells per bank | about 24,000 | 15,438 synthesized, 18,625 routed | third build | recorded |
-| Spine cells | about 15,000 | 19,807 synthesized, 37,692 routed with taps, bus repeaters and hold buffers | third build | recorded |
+| Spine cells | about 15,000 | 19,807 synthesized, 37,698 routed with taps, bus repeaters and hold buffers | third build | recorded |
 | Die area | goals at freeze | bank 87.534 x 99.630 um (8,721.0 um²), top 206.334 x 456.030 um (94,094.5 um²) | third build | recorded |
 
 All timing and drop figures rest on the typical-only SRAM views and are estimates. The runs are listed in `runs/runs.rst`, each with its record.
