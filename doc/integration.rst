@@ -2,7 +2,7 @@
 Mayville-SF integration notes
 ==============================
 
-Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, about 230 x 460 um in ASAP7, which contains eight copies of the hardened bank ``sf_bank`` and 24 SRAM macros. It runs at 800 MHz on ``clk`` and 100 MHz on ``ring_clk``. The ports, formats, ordering and reset rules are specified in Mayville-SF interface, and the floorplan, grids and budgets in Mayville-SF plan. These notes collect what the chip team needs to place and connect the block.
+Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7, which contains eight copies of the hardened bank ``sf_bank`` and 24 SRAM macros. It runs at 800 MHz on ``clk`` and 100 MHz on ``ring_clk``. The ports, formats, ordering and reset rules are specified in Mayville-SF interface, and the floorplan, grids and budgets in Mayville-SF plan. These notes collect what the chip team needs to place and connect the block.
 
 Placement and ports
 ===================
@@ -82,7 +82,7 @@ The ring master:
 Scan
 ====
 
-The block has six scan chains and one ``scan_en``. Chains 0 to 3 run through the eight banks in series, chain 4 holds the spine's ``clk`` flops and chain 5 the ring's ``ring_clk`` flops. The longest chain has about 6,800 flops, about 68 us of shift at 100 MHz. In functional mode ``scan_en`` must be held at 0. In shift mode it is 1 and both clocks run at 10 ns. The clock gates open whenever ``scan_en`` is 1.
+The block has six scan chains and one ``scan_en``. Chains 0 to 3 run through the eight banks in series, chain 4 holds the spine's ``clk`` flops and chain 5 the ring's ``ring_clk`` flops. The longest chains, 0 to 3, have 7,456 flops each, 74.6 us of shift at 100 MHz. Chain 4 has 6,289 flops and chain 5 has 785. In functional mode ``scan_en`` must be held at 0. In shift mode it is 1 and both clocks run at 10 ns. The clock gates open whenever ``scan_en`` is 1.
 
 Power
 =====
@@ -96,7 +96,7 @@ The block uses every layer from M1 to M9 over its whole outline. Chip routing mu
 Hand-off views
 ==============
 
-``make`` rebuilds both levels from a clean checkout and writes these views. The make targets that produce them are listed here once the flow's make files have them.
+``make views`` rebuilds both levels from a clean checkout and copies these views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``. ``make signoff`` rebuilds the same layouts and signs them off.
 
 .. list-table::
    :header-rows: 1
@@ -118,10 +118,10 @@ Hand-off views
      - Final Verilog netlist, scan stitched
      - Final Verilog netlist
    * - SPEF
-     - Extracted parasitics for each corner
-     - Extracted parasitics for each corner
+     - Extracted parasitics. The kit has one set of extraction rules, so one file serves every corner.
+     - Extracted parasitics, likewise
    * - SDC
      - Functional and shift constraints
      - Functional and shift constraints with the bank's port budgets
 
-The SRAM views are the kit's fakeram macros, which exist for the typical corner only, so every figure that rests on them is an estimate. The block is not signed off until one sign-off run passes at both levels. The open items stand in the project's pending lists and in the README.
+The SRAM views are the kit's fakeram macros, which exist for the typical corner only, so every figure that rests on them is an estimate. One sign-off run, from a clean checkout, passed at both levels. Its figures, and the points with little margin, are in the README.
