@@ -285,7 +285,7 @@ Bank boundary
 
 Every bank port is registered at both ends, so each crossing is one register-to-register wire. The first budget gave the top 850 ps of outside delay on every port in both directions, with minimum delays of 0, and left the bank 1250 - 850 - 40 = 360 ps between its pin and its own register. The longest wire runs from the foot to the top row, about 420 um on M7, with an Elmore delay of about 160 ps unbuffered at the kit's 12.5 ohm/um and 0.147 fF/um. The budgets hold in both placements, because MY keeps the order of the pins along the edge and both placements face the spine.
 
-We rebudgeted once from flat timing of the routed top with all eight banks and their extracted parasitics (``make flat-timing``, recorded in the run record Flat timing across both levels). For each bank pin, that run measures the delay outside the bank as the bank's own constraints count it, from the mean clock arrival at that bank's registers. For an input this is the arrival at the first cell inside the bank, and for an output the period less the required time at the last cell inside the bank and the setup uncertainty. The hold figure of an output is the required time less that mean and the hold uncertainty, negated. The worst path through each pin gives the figure, and the largest setup figure and the smallest hold figure are taken over all eight instances, four placed R0 and four MY.
+We rebudgeted once from flat timing of the routed top with all eight banks and their extracted parasitics (``make flat-timing``, recorded in the run record Rebuild and bank port rebudget). For each bank pin, that run measures the delay outside the bank as the bank's own constraints count it, from the mean clock arrival at that bank's registers. For an input this is the arrival at the first cell inside the bank, and for an output the period less the required time at the last cell inside the bank and the setup uncertainty. The hold figure of an output is the required time less that mean and the hold uncertainty, negated. The worst path through each pin gives the figure, and the largest setup figure and the smallest hold figure are taken over all eight instances, four placed R0 and four MY.
 
 A first rebudget took the largest setup figure of the first top plus 50 ps. The bank and the top were then rebuilt on it, and the second top's own side of the response outputs had grown by 93 ps, to 880 ps against a budget of 850. The top's flow sees only the end-to-end slack through the bank's timing view, so its side of a crossing moves whenever the bank leaves it room. The budgets were therefore set from both builds, with more margin:
 
@@ -429,42 +429,39 @@ The outlines below follow from the frozen RTL by the rules of the floorplan abov
    * - ``PREFIX_ENTRIES``
      - 64
 
-Estimates and open figures
-==========================
+Estimates and measured figures
+==============================
 
-These figures are estimates until the runs named beside them replace them.
+The first estimates of this plan and the figures that replaced them, from the third build of both levels after the bank's port rebudget (see the run record Rebuild and bank port rebudget). Every timing, drop and power figure rests on the typical-only SRAM views and stays an estimate.
 
 .. list-table::
    :header-rows: 1
-   :widths: 45 25 30
+   :widths: 28 24 48
 
    * - Figure
      - Estimate
-     - Replaced by
+     - Measured
    * - Cells per bank
      - 24,000
-     - First synthesis
+     - 15,438 synthesized, 18,625 routed
    * - Average cell area
      - 0.125 um²
-     - First synthesis
+     - 0.143 um² routed (2,664.4 um² over 18,625 cells)
    * - Bank outline
      - 101.8 x 101.8 um
-     - Floorplan from the first synthesis
+     - 87.534 x 99.630 um
    * - Top outline
      - 230 x 460 um
-     - Top floorplan
+     - 206.334 x 456.030 um
    * - ``PREFIX_ENTRIES``
      - 64
-     - First synthesis count (40 to 64 allowed)
-   * - SRAM timing margins
-     - See SRAM paths
-     - Placed timing, typical-only view
+     - 64
    * - SRAM power
      - 9.5 mW per bank
-     - The specification's figures, typical-only view
+     - The specification's figures; the bank draws 18.6 mW in its sign-off power run
    * - Throughput
      - 3.1 lookups per cycle
-     - Testbench run ``workload``
+     - 3.079 (testbench run ``workload``)
    * - Latency
      - 8 cycles
-     - Testbench run ``latency``
+     - 8 cycles to every bank (testbench run ``latency``)
