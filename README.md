@@ -10,7 +10,7 @@ The picture is the placed top of commit `5cf8efc` (third build of the run record
 
 ## Status
 
-`make signoff` on a clean clone of commit `91238f6` rebuilt both levels to GDS and gave **SIGNOFF PASS** at both levels (`sf_bank` 27 checks passed, `snoop_filter` 29), and the project's own checks passed (both equivalence proofs, four-state reset, scan flush, utilization, latency, flat timing, bank budgets, clock skew and combined drop), in 86 minutes. The layouts it built are identical to those of the third build of `5cf8efc`, from which the figures below come. The commits after `91238f6` add testbench checks and one sentence of the interface only; CI's function checks pass on them. The RTL is frozen (doc/plan.rst, RTL freeze), and `signoff/pending` is empty. Every timing and drop figure rests on the typical-only SRAM views, so the sign-off is an estimate in that respect.
+`make signoff` on a clean clone of commit `91238f6` rebuilt both levels to GDS and gave **SIGNOFF PASS** at both levels (`sf_bank` 27 checks passed, `snoop_filter` 29), and the project's own checks passed (both equivalence proofs, four-state reset, scan flush, utilization, latency, flat timing, bank budgets, clock skew and combined drop), in 86 minutes. The layouts it built are identical to those of the third build of `5cf8efc`, from which the figures below come. The commits after `91238f6` add testbench checks and one sentence of the interface only; CI's function checks pass on them. The RTL is frozen (Mayville-SF plan, RTL freeze), and `signoff/pending` is empty. Every timing and drop figure rests on the typical-only SRAM views, so the sign-off is an estimate in that respect.
 
 Weak points that stand: flat hold at FF is only +3.3 ps (an input port into an ingress register, read against a port reference that takes in the banks' earlier-clocked registers) and flat setup at SS +17.1 ps (the `rst_n` to `req1_ready` port path, which carries two hold buffers). The top's flow does not hold its side of a bank crossing to the bank's budget, so a later build can move it; `make bank-budgets` checks it after every build (closest: `binv_valid`, 843.3 of 875 ps).
 
@@ -21,14 +21,14 @@ Weak points that stand: flat hold at FF is only +3.3 ps (an input port into an i
 | Ring and scan-shift clocks | 10 ns | flat shift worst setup +184.1 ps at SS | same | met (estimate) |
 | Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | whole runs | met |
 | Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring | sign-off's `sdc`, `constrained` and `slack` pass at the top; worst port path `rst_n` to `req1_ready`, +84.7 ps at SS | top whole run | met |
-| Bank port budgets, both placements | hold in R0 and MY, rebudgeted from flat timing | derived in doc/plan.rst (Timing budgets); every flat figure inside its budget (`make bank-budgets`) | third build | met |
+| Bank port budgets, both placements | hold in R0 and MY, rebudgeted from flat timing | derived in Mayville-SF plan (Timing budgets, Bank boundary); every flat figure inside its budget (`make bank-budgets`) | third build | met |
 | Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,289 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | `make check-scan`, third build | met |
 | SLVT share per level | at most 25% | bank 0.6%, top 5.2% of routed cells | third build | met |
 | Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.403% VSS; combined 1.118% VDD, 0.673% VSS at the worst bank | bank whole run, `make ir-combined` | met (estimate) |
 | Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | bench `test=latency`, `make check-latency` | met |
 | Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.079 (high-tag pool of 63) | bench `test=workload` | met |
 | DRC and LVS | clean, no class beyond a stock block's | bank clean; top clean (DRC on 194 of 966 windows, no marker beyond the stock classes; LVS traced to the bank pins) | whole runs | met |
-| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level, the survivor of each equivalent in simulation (runs/function-checks.rst) | whole runs of `91238f6`, CI of `0220bdf` | met |
+| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level, the survivor of each equivalent in simulation (run record First function checks) | whole runs of `91238f6`, CI of `0220bdf` | met |
 | Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | `make sf_bank-equiv`, `make snoop_filter-equiv` | met |
 | Cells per bank | about 24,000 | 15,438 synthesized, 18,625 routed | third build | recorded |
 | Spine cells | about 15,000 | 19,807 synthesized, 37,698 routed with taps, bus repeaters and hold buffers | third build | recorded |
