@@ -21,6 +21,12 @@ uncertainty_ns = [0.010, 0.040]
 [routing]
 top_layer = "M5"
 
+# GOALS
+
+[[goal]]
+figure = "die_area_um2"
+max = 8722.0                       # outline at RTL freeze: 87.534 x 99.630 um, 56% starting utilization, near square
+
 [power]
 macro_mw.fakeram_256x64 = 2.5      # at full rate
 macro_mw.fakeram_256x128 = 4.5

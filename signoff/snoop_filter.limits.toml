@@ -73,6 +73,10 @@ min = 2.5
 figure = "bench_max_bank_latency_cycles"
 max = 12
 
+[[goal]]
+figure = "die_area_um2"
+max = 94095.0                      # outline at RTL freeze: 206.334 x 456.030 um, eight banks, spine and foot
+
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"
