@@ -217,7 +217,12 @@ The bank's outline is fixed by 56% starting utilization, counted over cells and 
 * Standard cells: about 24,000. About one in seven is a flop (2,176 in the prefix table at 64 entries, about 800 in the queues and boundary registers, about 400 in the pipeline), and a scan flop ``SDFHx1_ASAP7_75t_R`` is 0.365 um². The remaining gates average about 0.085 um² (``NAND2xp5`` 0.058, ``AOI22xp5`` 0.087, ``AO22x1`` 0.131). That gives (3,400 x 0.365 + 20,600 x 0.085) / 24,000 = 0.125 um² per cell and 3,000 um² of cells.
 * Outline: (2,809 + 3,000) / 0.56 = 10,373 um², a square of about 101.8 um.
 
-The floorplan script recomputes the outline from the first synthesis with the same rule, rounded to the row and site grid, and the outline is frozen with the RTL.
+The outline was derived with this rule from the netlist of the RTL freeze, 4,884.5 um² of cells and macros, and rounded to the row and site grid.
+
+* Height: a square at 56% would be 93.4 um high, but the two stacked tag SRAMs (84.288 um with their gap), the 1.08 um keep-out and a 14 um strip of rows above them need 99.368 um. That rounds up to 369 rows, 99.630 um.
+* Width: 4,884.5 / 0.56 / 99.630 = 87.547 um, or 1,621 sites of 0.054 um, 87.534 um.
+
+The outline of 87.534 x 99.630 um (8,721.0 um², 56.0%) has been a fixed value of the floorplan since the freeze, and synthesis no longer moves it. The floorplan stops when a netlist's cells and macros fill more than 56.5% of the core (4,927 um²), half a point over the starting utilization, and a larger netlist needs a new outline.
 
 The macros stand in a column on the west side. ``u_tag_hi`` and ``u_tag_lo`` sit one above the other, flush with the west and south edges, mirrored (MY) so that their pins, which the kit puts on the west long edge on M4, face east. A compare channel 20 um wide east of them holds the C and U logic. ``u_presence`` stands east of the channel unmirrored, so its pins face west into the same channel. The macros reach x = 16.72 + 20 + 16.72 = 53.4 um and y = 84 um.
 
@@ -235,11 +240,18 @@ The top is a tall rectangle. The foot band across the full width at the south ed
 * Width: 2 x 101.8 + 25 = 228.6 um, with the banks flush with the west and east edges.
 * Height: a 40 um foot, four bank rows and three channels of 4 um, 40 + 4 x 101.8 + 3 x 4 = 459 um.
 
-That is about 230 x 460 um, the tall rectangle of about 240 x 470 um in the first estimate, and it moves with the bank outline. The plain channels are those between bank rows. They are 4 um, a little more after the bank corners are snapped to the 2.16 um grid, against at most 10 um. The row halo covers half a channel from each side, so no short row without taps is left in a channel. The foot is 40 x 229 = 9,160 um². The spine logic, about 15,000 cells or 1,900 um² at 0.125 um² per cell, fills about a fifth of it, which leaves room for the bus funnel.
+That is about 230 x 460 um, the tall rectangle of about 240 x 470 um in the first estimate. The plain channels are those between bank rows. They are 4 um, a little more after the bank corners are snapped to the 2.16 um grid, against at most 10 um. The row halo covers half a channel from each side, so no short row without taps is left in a channel. The foot is 40 x 229 = 9,160 um². The spine logic, about 15,000 cells or 1,900 um² at 0.125 um² per cell, fills about a fifth of it, which leaves room for the bus funnel.
 
 The top routes on M1 to M7, and only M6 and M7 are free above the banks. Each bank bus carries about 164 signals (the request bus, the response bus, the back-invalidation bus, ``clear_done``, the events and ``rst_n``). The buses run vertically on M7 over the bank columns next to the spine and enter the spine on M6 at their own row. At the lowest row a column carries four banks' buses, 656 wires. The spine's own M7, 25 um at a 0.064 um pitch, has 390 tracks, about half of them for each column. The other 460 or so wires need 29 um of M7 over the bank at full track use, or about 60 um at half, of the bank's 102 um width.
 
 The 481 south ports take about 48 um of the south edge, centred under the spine, on M3 and M5. The 20 ring ports take a few micrometres of the north edge inside the spine.
+
+The frozen outline is built on the frozen bank outline, with the spine widened to 31 um after global routing overflowed at its foot at 25 um.
+
+* Width: the right bank column starts at 87.534 + 31 = 118.534 um, rounded up to 118.800 um on the 0.432 um grid, and ends at 206.334 um. The spine is 31.266 um.
+* Height: a 44 um foot rounds up to 45.36 um and the bank row pitch of 99.63 + 4 = 103.63 um to 103.68 um on the 2.16 um grid, and 45.36 + 3 x 103.68 + 99.63 = 456.03 um.
+
+The die of 206.334 x 456.030 um (94,094.5 um²) is a fixed value of the floorplan too. The floorplan stops when the bank abstract is not the frozen bank outline or when the banks do not reach the east and north edges. We set no utilization limit for the top, because the eight banks take 74% of the die and the spine's cells have no target.
 
 Timing budgets
 ==============
@@ -414,7 +426,7 @@ RTL freeze
 
 The RTL was frozen after both levels had been taken to GDS and through whole sign-off runs, with the RTL of commit ``97867e5`` and ``PREFIX_ENTRIES`` at 64. From then on an RTL change needs a reason from a run report, a review finding or a failing test, and the run records name it. Coverage runs in CI from the freeze on.
 
-The outlines below follow from the frozen RTL by the rules of the floorplan above. The floorplan scripts compute them from the synthesized netlist, so they move by a few tenths of a micrometre when synthesis sees new constraints.
+The outlines below follow from the frozen RTL by the rules of the floorplan above and are fixed values of the floorplan from then on.
 
 .. list-table::
    :header-rows: 1

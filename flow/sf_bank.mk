@@ -150,7 +150,7 @@ sf_bank-slvt: $(SF_BANK)/synth/sf_bank.v $(SF_BANK)/placed.odb
 	scripts/slvt_share $(SF_BANK)/placed.def
 
 sf_bank-check: $(SF_BANK)/placed.odb
-	scripts/check_floorplan --floorplan $(SF_BANK)/floorplan.def --placed $(SF_BANK)/placed.def \
+	scripts/check_floorplan --level sf_bank --floorplan $(SF_BANK)/floorplan.def --placed $(SF_BANK)/placed.def \
 	    --flow $(SF_BANK_SCRIPTS) --lef $(SF_BANK_LEF)
 
 sf_bank-early: $(SF_BANK)/placed.odb

@@ -28,23 +28,30 @@ set stack_gap 0.288
 set stack_height [expr {2 * $tag_height + $stack_gap}]
 
 # OUTLINE
-# Near-square, sized from the synthesized cell and macro area at the starting utilization.
-set utilization 0.56
+# Frozen with the RTL: 1,621 sites by 369 rows.
+set width 87.534
+set height 99.630
+
+# Cells and macros may fill 56% of the core, and half a point more for growth within the row and site grid. A
+# netlist over that needs a new outline, so the stage stops here.
 set cell_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-set site_width 0.054
-set row_height 0.270
-set side [expr {sqrt($cell_area / $utilization)}]
+set utilization [expr {$cell_area / ($width * $height)}]
+puts "floorplan: cells and macros [format %.1f $cell_area] um2, outline [format %.3f $width] x [format %.3f $height] um,\
+    utilization [format %.2f [expr {100 * $utilization}]]%"
+if {$utilization > 0.565} {
+    error "floorplan: cells and macros of [format %.1f $cell_area] um2 fill [format %.2f [expr {100 * $utilization}]]%\
+        of the [format %.3f $width] x [format %.3f $height] um outline, over 56.5%; the netlist no longer fits"
+}
 
 # The strip above the SRAM stack must hold rows of at least 14 um past the keep-out, or they get no taps.
 set halo 1.08
-set least_height [expr {$stack_height + $halo + 14.0}]
-set height [expr {ceil(max($side, $least_height) / $row_height) * $row_height}]
-set width [expr {round($cell_area / $utilization / $height / $site_width) * $site_width}]
-puts "floorplan: cells and macros [format %.1f $cell_area] um2, outline [format %.3f $width] x [format %.3f $height] um"
+if {$height < $stack_height + $halo + 14.0} {
+    error "floorplan: [format %.3f $height] um leaves less than 14 um of rows above the SRAM stack"
+}
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
 source $platform/openRoad/make_tracks.tcl

@@ -18,9 +18,13 @@ set x_grid 0.432
 proc snap_up {value grid} { expr {ceil($value / $grid - 1e-6) * $grid} }
 
 # BANK OUTLINE
+# The die below is built on the bank's frozen outline, so an abstract of another size stops the stage.
 set bank_master [[ord::get_db] findMaster sf_bank]
 set bank_width [ord::dbu_to_microns [$bank_master getWidth]]
 set bank_height [ord::dbu_to_microns [$bank_master getHeight]]
+if {[$bank_master getWidth] != [ord::microns_to_dbu 87.534] || [$bank_master getHeight] != [ord::microns_to_dbu 99.630]} {
+    error [format "floorplan: the bank abstract is %.3f x %.3f um, not the frozen 87.534 x 99.630 um" $bank_width $bank_height]
+}
 
 # SIZES
 # The spine is 31 um wide, not 25: at its foot every bus of the upper bank rows and the spine's own nets pass
@@ -30,8 +34,12 @@ set spine_left $bank_width
 set spine_right $right_column
 set row_pitch [snap_up [expr {$bank_height + 4.0}] $y_grid]     ;# bank rows with a 4 um channel or a little more
 set foot_height [snap_up 44.0 $y_grid]                           ;# foot band under the bank rows
-set die_width [expr {$right_column + $bank_width}]
-set die_height [expr {$foot_height + 3 * $row_pitch + $bank_height}]
+
+# DIE
+# Frozen with the RTL. The bank columns are flush with the west and east edges and the top bank row with the north
+# edge, and the checks below hold the placement to that.
+set die_width 206.334
+set die_height 456.030
 
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_width $die_height] \
     -core_area [list 0 0 $die_width $die_height]
@@ -100,8 +108,22 @@ set port_strip [odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu 
 $port_strip setSoft
 
 # CHECKS
-# Every signal pin of a bank must face the spine.
+# The banks must fill the die from edge to edge, so that the spine, the channels and the foot keep their widths.
 set block [ord::get_db_block]
+set die [$block getDieArea]
+set east 0
+set north 0
+foreach bank $banks {
+    set box [[$block findInst [get_full_name $bank]] getBBox]
+    set east [expr {max($east, [$box xMax])}]
+    set north [expr {max($north, [$box yMax])}]
+}
+if {$east != [$die xMax] || $north != [$die yMax]} {
+    error [format "floorplan: the banks reach %.3f x %.3f um, not the edges of the %.3f x %.3f um die" \
+        [ord::dbu_to_microns $east] [ord::dbu_to_microns $north] $die_width $die_height]
+}
+
+# Every signal pin of a bank must face the spine.
 foreach bank $banks {
     set inst [$block findInst [get_full_name $bank]]
     set box [$inst getBBox]
