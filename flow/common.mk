@@ -25,7 +25,8 @@ SIGNOFF_FLAGS ?=
 
 # LAYOUT VIEWS
 # $(call layout_views,LEVEL,FOLDER,SDC,PIN_LAYER,INPUTS,ENVIRONMENT): the rules for FOLDER/views, written from the
-# final layout in FOLDER/final: LEVEL_CORNER.lib at each of VIEW_CORNERS, and LEVEL.lef. Each corner's timing model
+# final layout in FOLDER/final: LEVEL_CORNER.lib and the registers' mean clock arrival LEVEL_CORNER.arrival at each of
+# VIEW_CORNERS, and LEVEL.lef. Each corner's timing model
 # comes from a session of its own, with SDC less its driving cells, and the slow session writes the abstract, whose
 # supply pins are the straps on PIN_LAYER. INPUTS are the sessions' further inputs, ENVIRONMENT their variables.
 VIEW_CORNERS := SS TT FF
@@ -46,5 +47,5 @@ $(2)/views/$(1).lef: $(2)/stamps/views.sha256
 	    grep '^views:' $(2)/views/views_$$$$corner.log; \
 	done
 
-$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib): $(2)/views/$(1).lef
+$(foreach corner,$(VIEW_CORNERS),$(2)/views/$(1)_$(corner).lib $(2)/views/$(1)_$(corner).arrival): $(2)/views/$(1).lef
 endef

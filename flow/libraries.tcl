@@ -34,23 +34,34 @@ proc cell_liberty {corner} {
 
 # SCENES
 # Each mode's constraints, a dict of mode and file, are timed at every corner of the dict liberty (corner and
-# files), with the views of typical_liberty, which stand for every corner. The first mode stays the mode of
-# commands.
-proc read_scenes {constraints} {
-    global liberty typical_liberty
+# files), with the views of typical_liberty, which stand for every corner. A scene named in the dict
+# scene_liberty takes its own min and max views on top of the corner's. The script parasitics runs before the
+# constraints are read, and the first mode stays the mode of commands.
+proc read_scenes {constraints {parasitics ""}} {
+    global liberty typical_liberty scene_liberty
     dict for {mode file} $constraints { set_mode $mode }
     dict for {mode file} $constraints {
-        dict for {name files} $liberty { define_scene ${mode}_$name -mode $mode -liberty [concat $files $typical_liberty] }
+        dict for {name files} $liberty {
+            set scene ${mode}_$name
+            if {[info exists scene_liberty] && [dict exists $scene_liberty $scene]} {
+                lassign [dict get $scene_liberty $scene] low high
+                define_scene $scene -mode $mode -liberty_min [concat $files $typical_liberty $low] \
+                    -liberty_max [concat $files $typical_liberty $high]
+            } else {
+                define_scene $scene -mode $mode -liberty [concat $files $typical_liberty]
+            }
+        }
     }
+    uplevel 1 $parasitics
     dict for {mode file} $constraints { read_checked_sdc $file $mode }
     set_mode [lindex [dict keys $constraints] 0]
 }
 
 # With the tree built, the constraints are read so that the port budgets count from the registers' mean clock
 # arrival at each corner, and every clock is propagated.
-proc read_scenes_after_tree {constraints} {
+proc read_scenes_after_tree {constraints {parasitics ""}} {
     set ::clock_tree_built 1
-    read_scenes $constraints
+    uplevel 1 [list read_scenes $constraints $parasitics]
     foreach mode [lreverse [dict keys $constraints]] {
         set_mode $mode
         set_propagated_clock [all_clocks]

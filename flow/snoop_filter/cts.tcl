@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_db $::env(RESULTS)/placed.odb
 set constraints [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
@@ -63,7 +64,7 @@ estimate_parasitics -placement
 with_port_free scan_en {func 0 shift 1} { repair_design -slew_margin 10 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
-repair_timing -hold -hold_margin 20 -hold_missed_only
+repair_hold_off_port_paths 5 -hold_margin 20 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

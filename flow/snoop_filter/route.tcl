@@ -2,11 +2,12 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 source [file join [file dirname [info script]] .. layout.tcl]
+source [file join [file dirname [info script]] repair.tcl]
 
 read_db $::env(RESULTS)/cts.odb
-read_scenes_after_tree [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
+read_scenes_after_tree [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 set_extraction_rules_file $platform/rcx_patterns.rules
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*DC*}
 
@@ -45,7 +46,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 with_port_free scan_en {func 0 shift 1} { repair_design -slew_margin 10 }
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 20 -hold_missed_only
+repair_hold_off_port_paths 5 -hold_margin 20 -hold_missed_only
 detailed_placement
 check_placement
 if {![routed_globally $reports/congestion_repaired.rpt -end_incremental]} {
@@ -60,7 +61,12 @@ write_db $::env(RESULTS)/global_route.odb
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
 
 # REPAIR ON EXTRACTED WIRES
-repair_routed_timing -setup_margin 5 -hold_margin 20 -hold_args -hold_missed_only \
+keep_port_paths {
+    repair_routed_timing -setup_margin 5 -hold_margin 20 -hold_args -hold_missed_only \
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
+        -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
+}
+repair_routed_timing -setup_margin 5 -hold_margin 5 -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
     -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
 
