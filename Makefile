@@ -35,11 +35,11 @@ clean:
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Both levels rebuilt to GDS and their views, the equivalence proofs of both placed netlists, a whole sign-off
+# Both levels rebuilt to GDS and their hand-off views, the equivalence proofs of both placed netlists, a whole sign-off
 # run of the bank and then of the top, then the project's own checks. Every step runs even when one before it
 # has failed, and the target fails at the end, naming the steps that failed. The sign-off configurations read
 # build/, so BUILD must stay build.
-SIGNOFF_STEPS := sf_bank-final sf_bank-views snoop_filter-final sf_bank-equiv snoop_filter-equiv sf_bank-signoff \
+SIGNOFF_STEPS := sf_bank-final sf_bank-views snoop_filter-final views sf_bank-equiv snoop_filter-equiv sf_bank-signoff \
     snoop_filter-signoff checks flat-timing bank-budgets clock-skew ir-combined
 
 signoff:
@@ -57,17 +57,20 @@ signoff:
 	echo "signoff: every step passed" | tee -a $(BUILD)/signoff/steps.txt
 
 # HAND-OFF VIEWS
-# Each level's GDS, abstract, timing model at each corner, netlist, parasitics and the constraints of each mode
-# as the final layout's session wrote them, in build/handoff/LEVEL
+# Each level's GDS, abstract, timing model at each corner, scanned netlist, parasitics at SS and FF and the
+# constraints of each mode as the final layout's session wrote them, in build/handoff/LEVEL. The kit has one set
+# of extraction rules, so both corners' parasitics are the same extraction.
 HANDOFF := $(BUILD)/handoff
+
+handoff_level = cp $(addprefix $(2)/final/$(1),.gds .v .func.sdc .shift.sdc) $(3)/$(1).lef \
+    $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1) && \
+    $(foreach corner,SS FF,cp $(2)/final/$(1).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
 
 views: sf_bank-final sf_bank-views snoop_filter-final snoop_filter-views
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/sf_bank $(HANDOFF)/snoop_filter
-	cp $(addprefix $(SF_BANK)/final/sf_bank,.gds .v .spef .func.sdc .shift.sdc) $(SF_BANK_VIEWS)/sf_bank.lef \
-	    $(foreach corner,$(VIEW_CORNERS),$(SF_BANK_VIEWS)/sf_bank_$(corner).lib) $(HANDOFF)/sf_bank
-	cp $(addprefix $(SNOOP_FILTER)/final/snoop_filter,.gds .v .spef .func.sdc .shift.sdc) $(SNOOP_FILTER_VIEWS)/snoop_filter.lef \
-	    $(foreach corner,$(VIEW_CORNERS),$(SNOOP_FILTER_VIEWS)/snoop_filter_$(corner).lib) $(HANDOFF)/snoop_filter
+	$(call handoff_level,sf_bank,$(SF_BANK),$(SF_BANK_VIEWS))
+	$(call handoff_level,snoop_filter,$(SNOOP_FILTER),$(SNOOP_FILTER_VIEWS))
 	@ls -l $(HANDOFF)/*
 
 # README PICTURES

@@ -35,7 +35,7 @@ checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&
     echo "FAIL $(1) (exit $$status)"; failed=1; fi
 
 .PHONY: checks check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
-    check-utilization-top check-latency
+    check-utilization-top check-floorplan check-latency
 
 # FOUR-STATE RESET
 # From X in every register and SRAM, with the specification's shortest resets (one cycle of each clock) and with
@@ -99,6 +99,11 @@ check-utilization-top: $(CHECKS_TOP_PLACED) scripts/utilization
 
 check-utilization: check-utilization-bank check-utilization-top
 
+# FLOORPLANS
+# Each level's die at its frozen outline, and the bank's rows, macros and pins as its floorplan script states them
+check-floorplan: sf_bank-check
+	scripts/check_floorplan --level snoop_filter --floorplan $(SNOOP_FILTER)/floorplan.def
+
 # LATENCY TO EVERY BANK
 # The bench's latency run, built as the sign-off builds it, held to 12 cycles for each bank.
 $(CHECKS)/latency/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_CELLS)
@@ -114,4 +119,4 @@ check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
 
 # ALL CHECKS
 # make -k checks runs every check even when an earlier one fails.
-checks: check-reset-x check-scan check-utilization check-latency
+checks: check-reset-x check-scan check-utilization check-floorplan check-latency
