@@ -11,6 +11,7 @@ include flow/common.mk
 -include tb/bench.mk
 -include flow/sf_bank.mk
 -include flow/snoop_filter.mk
+-include flow/eco.mk
 -include flow/flat.mk
 
 # CONTINUOUS INTEGRATION

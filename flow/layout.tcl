@@ -1,23 +1,3 @@
-# AFTER DETAILED ROUTING
-# Antennas, fillers, then the router's own checks. The antenna report goes to the file given.
-proc finish_routing {antenna_report} {
-
-    # The kit's technology LEF states no antenna rule, so this must find nothing.
-    set antennas [check_antennas -report_file $antenna_report]
-    if {$antennas != 0} { error "route: $antennas antenna violations" }
-
-    # Every gap in every row is filled, because the kit's DRC deck needs continuous wells and implants. Each
-    # threshold has its own fillers, which match the implant beside them. Decap cells are left out, since their
-    # metal can break spacing to wires that are already routed.
-    filler_placement [concat {*}[lmap vt {R L SL} { list FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt }]]
-    global_connect
-    check_placement -verbose
-
-    set wiring [check_wiring]
-    set violations [drt::detailed_route_num_drvs]
-    puts "route: $violations router violations, $wiring wiring faults"
-}
-
 # FINAL RESULTS
 # The database, DEF, netlist and each mode's constraints as PREFIX.odb, .def, .v and .MODE.sdc, written before
 # extraction, which drops the router's patches
@@ -30,9 +10,60 @@ proc write_final {prefix} {
 
 # The kit has one set of extraction rules, so every scene reads the same parasitics, each by its own name.
 proc extract_final {prefix} {
-    global platform
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $prefix.spef
-    foreach scene [get_scenes] { read_spef -corner [$scene name] $prefix.spef }
+    signoff_parasitics $prefix
     stage_reports $prefix
+}
+
+# SIGN-OFF PARASITICS
+# The router's own extraction finds about 13% more wire capacitance than sign-off's extractor, which left hold at
+# FF up to 9 ps better at the top than sign-off reads it. The layout therefore goes to OpenROAD's extractor as
+# DEF, with this database's via resistances (the kit's), as sign-off does, and every scene reads its SPEF.
+# PREFIX gets the .def, .spef and the extractor's script and log.
+proc signoff_parasitics {prefix} {
+    global platform
+    write_def $prefix.def
+    set script [open $prefix.extract.tcl w]
+    puts $script "read_lef $platform/lef/asap7_tech_1x_201209.lef"
+    foreach vt {R L SL} { puts $script "read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef" }
+    foreach lef [macro_lefs] { puts $script "read_lef $lef" }
+    puts $script "read_def $prefix.def"
+    foreach layer [[ord::get_db_tech] getLayers] {
+        if {[$layer getType] ne "CUT"} continue
+        puts $script "\[\[ord::get_db_tech\] findLayer [$layer getName]\] setResistance [$layer getResistance]"
+    }
+    puts $script "define_process_corner -ext_model_index 0 X"
+    puts $script "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
+    puts $script "write_spef $prefix.spef"
+    close $script
+    file delete $prefix.spef
+    exec openroad -no_splash -no_init -threads 4 -exit $prefix.extract.tcl >& $prefix.extract.log
+    foreach scene [get_scenes] { read_spef -corner [$scene name] $prefix.spef }
+    set ::parasitics_read 1
+
+    # The port budgets count from the registers' mean clock arrival, which sign-off takes on these wires. The
+    # constraints are read again for it, and the parasitics once more for the loads that they set.
+    set constraints [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+    dict for {mode file} $constraints { read_checked_sdc $file $mode }
+    foreach mode [lreverse [dict keys $constraints]] {
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+    foreach scene [get_scenes] { read_spef -corner [$scene name] $prefix.spef }
+}
+
+# The abstracts of the blocks placed in the design: the bank's (BANK_LEF) at the top, the kit's SRAMs in the bank
+proc macro_lefs {} {
+    global platform
+    set used {}
+    set lefs {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock]} { dict set used [$master getName] 1 }
+    }
+    foreach name [dict keys $used] {
+        set lef [expr {$name eq "sf_bank" ? $::env(BANK_LEF) : "$platform/lef/$name.lef"}]
+        if {![file exists $lef]} { error "parasitics: no abstract of $name at $lef" }
+        lappend lefs $lef
+    }
+    return $lefs
 }

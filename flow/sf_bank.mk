@@ -90,7 +90,6 @@ $(SF_BANK)/cts.odb: $(SF_BANK)/stamps/cts.sha256
 $(eval $(call content_stamp,$(SF_BANK),routed,$(SF_BANK)/cts.odb $(SF_BANK_SCRIPTS)/route.tcl flow/layout.tcl $(SF_BANK_LATE)))
 $(SF_BANK)/routed.odb: $(SF_BANK)/stamps/routed.sha256
 	$(call flow_run,$(SF_BANK)/route.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/route.tcl)
-	grep '^route:' $(SF_BANK)/route.log
 	grep '^func_' $(SF_BANK)/routed.summary
 
 # FINAL LAYOUT
@@ -98,7 +97,7 @@ $(SF_BANK)/routed.odb: $(SF_BANK)/stamps/routed.sha256
 # KLayout with the kit's cell layouts and the SRAMs as black boxes. The sign-off's feed points on the M5 straps
 # are written too, and copied into signoff/ when the grid has moved, so that runs without a layout can still
 # read the configuration.
-$(eval $(call content_stamp,$(SF_BANK),final,$(SF_BANK)/routed.odb $(SF_BANK_SCRIPTS)/final.tcl flow/layout.tcl flow/stream.py \
+$(eval $(call content_stamp,$(SF_BANK),final,$(SF_BANK)/eco.odb $(SF_BANK_SCRIPTS)/final.tcl flow/layout.tcl flow/stream.py \
     $(SF_BANK_LATE)))
 $(SF_BANK)/final/sf_bank.gds: $(SF_BANK)/stamps/final.sha256
 	$(call flow_run,$(SF_BANK)/final.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/final.tcl)

@@ -142,7 +142,7 @@ $(SNOOP_FILTER)/routed.odb: $(SNOOP_FILTER)/stamps/routed.sha256
 # FINAL LAYOUT
 # The database, DEF, netlist, each mode's constraints and the parasitics, then the GDS streamed from the DEF by
 # KLayout with the kit's cell layouts and the bank's own GDS.
-$(eval $(call content_stamp,$(SNOOP_FILTER),final,$(SNOOP_FILTER)/routed.odb $(SNOOP_FILTER_SCRIPTS)/final.tcl flow/layout.tcl \
+$(eval $(call content_stamp,$(SNOOP_FILTER),final,$(SNOOP_FILTER)/eco.odb $(SNOOP_FILTER_SCRIPTS)/final.tcl flow/layout.tcl \
     flow/stream.py $(SNOOP_FILTER_BANK_LEF) $(SNOOP_FILTER_BANK_GDS) $(SNOOP_FILTER_LATE)))
 $(SNOOP_FILTER)/final/snoop_filter.gds: $(SNOOP_FILTER)/stamps/final.sha256
 	$(call flow_run,$(SNOOP_FILTER)/logs/final.log,$(SNOOP_FILTER_PNR) $(SNOOP_FILTER_SCENES) $(PNR_CMD) \

@@ -24,7 +24,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 with_port_free scan_en {func 0 shift 1} { repair_design -slew_margin 10 }
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 13 -hold_missed_only
+repair_timing -hold -hold_margin 8 -hold_missed_only
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $::env(OUT_DIR)/congestion_repaired.rpt
@@ -35,15 +35,6 @@ write_db $::env(OUT_DIR)/global_route.odb
 
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -output_drc $::env(OUT_DIR)/route_drc.rpt -verbose 1
-
-# REPAIR ON EXTRACTED WIRES
-# Setup and hold again on the routed wires, with the nets that change routed anew.
-repair_routed_timing -setup_margin 5 -hold_margin 13 -hold_args -hold_missed_only \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M5]
-
-# ANTENNAS, FILLERS AND CHECKS
-finish_routing $::env(OUT_DIR)/antenna.rpt
 
 # RESULTS
 # Written before the extraction for the reports, which drops the router's patches.

@@ -58,13 +58,13 @@ puts [format "cts: ring_clk mean arrival %.1f ps at SS" [mean_clock_arrival ring
 
 # REPAIR
 # Limits first (the scan enable reaches every flop), then setup, which the slow corner sets, and hold, which the
-# fast corner sets, in both modes. Hold keeps 20 ps in hand: with 10, sign-off read a scan path at FF 10 ps
-# worse than the flow did (0.08 ps), and flat timing across the banks is still to come.
+# fast corner sets, in both modes. Hold keeps 12 ps in hand: the ECO stage's few ps, and the 9 ps by which
+# the router's own extraction read hold better than sign-off's parasitics. The ECO stage settles the rest on those.
 estimate_parasitics -placement
 with_port_free scan_en {func 0 shift 1} { repair_design -slew_margin 10 }
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 20
-repair_hold_off_port_paths 5 -hold_margin 20 -hold_missed_only
+repair_hold_off_port_paths 5 -hold_margin 12 -hold_missed_only
 detailed_placement
 check_placement -verbose
 

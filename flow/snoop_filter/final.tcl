@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 source [file join [file dirname [info script]] .. layout.tcl]
 
-read_db $::env(RESULTS)/routed.odb
+read_db $::env(RESULTS)/eco.odb
 read_scenes_after_tree [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 
 # SUPPLIES

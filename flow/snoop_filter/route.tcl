@@ -46,7 +46,7 @@ global_route -start_incremental
 estimate_parasitics -global_routing
 with_port_free scan_en {func 0 shift 1} { repair_design -slew_margin 10 }
 repair_timing -setup -setup_margin 10
-repair_hold_off_port_paths 5 -hold_margin 20 -hold_missed_only
+repair_hold_off_port_paths 5 -hold_margin 12 -hold_missed_only
 detailed_placement
 check_placement
 if {![routed_globally $reports/congestion_repaired.rpt -end_incremental]} {
@@ -60,21 +60,9 @@ write_db $::env(RESULTS)/global_route.odb
 # DETAILED ROUTE
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
 
-# REPAIR ON EXTRACTED WIRES
-keep_port_paths {
-    repair_routed_timing -setup_margin 5 -hold_margin 20 -hold_args -hold_missed_only \
-        -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-        -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-}
-repair_routed_timing -setup_margin 5 -hold_margin 5 -hold_args -hold_missed_only \
-    -extract_args [list -ext_model_file $platform/rcx_patterns.rules] \
-    -route_args [list -bottom_routing_layer M2 -top_routing_layer M7]
-
-# ANTENNAS, FILLERS AND CHECKS
-finish_routing $reports/antenna.rpt
-
 # RESULTS
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
-stage_reports $reports/routed
+# Written before the extraction for the reports, which drops the router's patches.
 write_db $::env(RESULTS)/routed.odb
 write_def $::env(RESULTS)/routed.def
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+stage_reports $reports/routed

@@ -1,0 +1,68 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
+source [file join [file dirname [info script]] .. layout.tcl]
+source [file join [file dirname [info script]] .. eco.tcl]
+source [file join [file dirname [info script]] .. .. tools routed_repair.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+
+# PASSES
+# Two passes on sign-off's parasitics. The first (ECO_PASS budgets) times the banks by their budgets and the
+# ports from the whole block's flops, as the clock tree and routing stages do, and the second (signoff) the
+# constraints and bank views that sign-off reads.
+set pass $::env(ECO_PASS)
+set input [dict get {budgets routed signoff eco_budgets} $pass]
+set output [dict get {budgets eco_budgets signoff eco} $pass]
+
+read_db $::env(RESULTS)/$input.odb
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+read_scenes_after_tree [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+set_extraction_rules_file $platform/rcx_patterns.rules
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*DC*}
+unset_dont_use {HB*xp67_ASAP7*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# TARGETS
+# Slack in ps on sign-off's parasitics. On register paths the reading agrees with sign-off's to within 2 ps,
+# which are kept for that, and the budget pass keeps 2 ps more for flat timing across the banks.
+set setup_target 0
+set hold_target [dict get {budgets 4 signoff 2} $pass]
+if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
+if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
+
+# TIMING OF THE ROUTED TOP
+set eco $::env(REPORTS)/$output
+file mkdir $eco
+signoff_parasitics $eco/routed
+set before [eco_figures before]
+set layout [eco_layout]
+
+# REPAIR
+# Fillers come out for the repair and go back with the router's checks. As in routing, the first round leaves
+# the port-to-port paths alone, and a second round takes what the first left under the targets, those paths
+# included.
+remove_fillers
+set figures $before
+for {set round 1} {$round <= 2 && [eco_repair $figures $setup_target $hold_target M7 \
+        [expr {$round == 1 ? "keep_port_paths" : ""}]]} {incr round} {
+    signoff_parasitics $eco/round$round
+    set figures [eco_figures "round $round"]
+}
+eco_finish $eco/antenna.rpt
+eco_changes $layout [eco_layout] $eco/changes.txt
+
+# TIMING AFTER
+signoff_parasitics $eco/eco
+set after [eco_figures after]
+stage_reports $eco/eco
+set missed [eco_verdict $after $setup_target $hold_target]
+if {[llength $missed]} {
+    write_db $eco/missed.odb
+    error "eco: [join $missed {, }] still miss on sign-off's parasitics, see $eco/eco.paths and .hold"
+}
+
+# RESULTS
+write_db $::env(RESULTS)/$output.odb
+write_def $::env(RESULTS)/$output.def
