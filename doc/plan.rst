@@ -363,6 +363,22 @@ Each interface is budgeted by its worst bus, so, for example, ``req_valid`` shar
 
 Two results of the rebudget matter most. The bank's inputs now have 335 to 535 ps inside instead of 360, and its outputs 210 to 710 ps. The status, response and back-invalidation outputs have negative minimum delays. The wires to the event counters and the foot's registers are short, and those registers are clocked later than the bank's, so the bank must hold those outputs past the edge, which a minimum delay of 0 did not ask of it.
 
+Both sides of a crossing
+------------------------
+
+The budgets bind the top as well as the bank. From the clock tree on, the top's flow times each bank through a budget view instead of the bank's own view. ``flow/budget_view.py`` writes one per corner and mode, with a max and a min side, and keeps every pin, load and clock tree arc of the bank's view. It moves each port arc so that, at 20 ps of slew and the 10 fF load of the bank's own sign-off, the arc takes exactly the bank's share of the window. For an output the late arrival at the pin is the mean register arrival R inside the bank plus 1250 - maximum - 40 ps and the early arrival R + 10 ps - minimum. For an input the setup check sits at 1250 - 40 - R - maximum and the hold check at R + minimum - 10 ps. The top's derates are divided out of the delays. R comes from the bank's own view session at that corner, with 20 ps of slew on the clock, as the top's tree delivers it. The functional mode budgets the data ports and the shift mode the scan ports, as flat timing judges them. A top that closes on these views keeps its share of every crossing in both orientations, whatever room the bank leaves it, and flat timing with ``make bank-budgets`` remains the proof.
+
+The same stages count the top's own port budgets from the mean clock arrival at all 36,113 flops of the block, the 29,824 inside the banks included, as flat timing and the chip do. The banks' flops are clocked 10 to 40 ps before the spine's, so this mean lies before the one that ``at_mean_arrival`` finds among the spine's flops alone, which the committed constraints and sign-off use. The repair stages read a copy of the constraints in which ``whole_block_arrival`` gives the reference: the tree or flop pin nearest that mean at SS for the maximum delays and at FF for the minimum delays, since no single pin is near it at both corners. The final stage and sign-off then check the committed constraints.
+
+Hold targets
+------------
+
+The flow's timing agrees with sign-off's on every register path to about 1 ps once it reads the parasitics the way sign-off extracts them, which the ECO stage and the final reports do (run record Closure under the frozen outline). The router's own extraction read about 13% more wire capacitance and hold up to 9 ps too high. The hold targets are therefore set on sign-off's parasitics, and the earlier stages only come close:
+
+* Bank: 6 ps in the ECO stage, the few picoseconds by which flat timing may read hold inside a bank worse than the bank alone. The clock tree and global route stages keep 8 ps on their estimates.
+* Top: 2 ps against sign-off's constraints, and 7 ps against the whole-block reference, because flat timing, whose reference is a flop inside a bank, read input hold about 3 ps below the flow's nearest pin. The clock tree and global route stages keep 12 ps, the 9 ps of the router's reading and a few more.
+* The port-to-port paths from ``rst_n`` to ``req<i>_ready`` have a hold check of their own, which at FF needs about 40 ps between the early and the late arrival at the reference and the 10 ps of uncertainty. They get that delay and no more, after their register branches have been split off, so that hold repair pads the branches alone.
+
 SRAM paths
 ----------
 

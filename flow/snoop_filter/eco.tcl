@@ -26,9 +26,10 @@ set_global_routing_layer_adjustment M2-M7 0.25
 
 # TARGETS
 # Slack in ps on sign-off's parasitics. On register paths the reading agrees with sign-off's to within 2 ps,
-# which are kept for that, and the budget pass keeps 2 ps more for flat timing across the banks.
+# which are kept for that. The budget pass keeps 7 ps: its reference pin is the one nearest the whole-block mean,
+# and flat timing, whose reference is a flop in a bank, read input hold about 3 ps below it.
 set setup_target 0
-set hold_target [dict get {budgets 4 signoff 2} $pass]
+set hold_target [dict get {budgets 7 signoff 2} $pass]
 if {[info exists ::env(ECO_SETUP_TARGET)]} { set setup_target $::env(ECO_SETUP_TARGET) }
 if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
 

@@ -3,66 +3,75 @@
 # mean clock arrival at all of them. The banks' flops are clocked 10 to 40 ps before the spine's, so that mean lies
 # before the one that at_mean_arrival finds among the spine's flops alone. The repair stages read constraints that
 # call this proc instead: each bank counts with the number of its flops and their mean arrival behind its clock
-# pin (from the bank's view of the corner), and the reference is the tree pin nearest the whole mean at every scene.
+# pin (from the bank's view of the corner), and the reference is the pin of the tree or of a flop nearest the
+# whole mean. No pin is near it at both corners, so the maximum delays (side max) take the pin nearest at the
+# slow corner and the minimum delays (min) the one nearest at the fast corner.
 proc scene_arrival {clock pin scene} {
     with_output_to_variable text { report_arrival -scene $scene -digits 3 $pin }
     if {![regexp "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)" $text -> early late]} { return "" }
     expr {($early + $late) / 2.0}
 }
 
-proc whole_block_arrival {clock} {
+proc whole_block_arrival {clock side} {
     if {![info exists ::clock_tree_built] || !$::clock_tree_built} { return [list -clock $clock] }
 
-    # The constraints are read before the stage's own parasitics, so the choice rests on the placement's.
+    # The clocks are propagated here, ahead of the stage, as at_mean_arrival does. Constraints read before the
+    # stage's own parasitics choose on the placement's.
+    set_propagated_clock [all_clocks]
     if {![info exists ::parasitics_read]} { estimate_parasitics -placement }
-    set scenes [lmap scene [get_scenes -modes [sta::cmd_mode_name]] { $scene name }]
+    set corner [dict get {max SS min FF} $side]
+    set scenes [lsearch -all -inline [lmap scene [get_scenes -modes [sta::cmd_mode_name]] { $scene name }] *_$corner]
+    if {![llength $scenes]} { error "whole_block_arrival: no scene at $corner" }
 
     # The spine's own flops, counted as at_mean_arrival counts them
-    set flops 0
+    set flop_pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_property $pin instance]
         if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
-        incr flops
+        lappend flop_pins $pin
     }
+    set candidates [concat [get_pins -of_objects [get_cells clkbuf_*] -filter "direction == output"] $flop_pins]
 
     # The banks' flops behind their clock pins
+    set file [open $::env(BANK_VIEWS)/sf_bank_$corner.arrival]
+    lassign [lsearch -inline -index 0 [split [read $file] \n] $clock] -> bank_flops bank_mean
+    close $file
     set banks [get_cells -quiet -filter "ref_name == sf_bank" *]
-    set means {}
+    set best ""
+    set worst {}
     foreach scene $scenes {
-        set corner [lindex [split $scene _] end]
-        set file [open $::env(BANK_VIEWS)/sf_bank_$corner.arrival]
-        set line [lsearch -inline -index 0 [split [read $file] \n] $clock]
-        close $file
-        lassign $line -> bank_flops bank_mean
-        set sum [expr {$flops * [mean_clock_arrival $clock $scene]}]
-        set count $flops
+        set arrivals {}
+        foreach pin $candidates { dict set arrivals $pin [scene_arrival $clock $pin $scene] }
+        set sum 0.0
+        foreach pin $flop_pins {
+            set arrival [dict get $arrivals $pin]
+            if {$arrival eq ""} { error "whole_block_arrival: no $clock at [get_full_name $pin] in $scene" }
+            set sum [expr {$sum + $arrival}]
+        }
+        set count [llength $flop_pins]
         foreach bank $banks {
-            set pin_arrival [scene_arrival $clock [get_pins [get_full_name $bank]/clk] $scene]
-            if {$pin_arrival eq ""} { error "whole_block_arrival: no $clock at [get_full_name $bank]/clk in $scene" }
-            set sum [expr {$sum + $bank_flops * ($pin_arrival + $bank_mean)}]
+            set arrival [scene_arrival $clock [get_pins [get_full_name $bank]/clk] $scene]
+            if {$arrival eq ""} { error "whole_block_arrival: no $clock at [get_full_name $bank]/clk in $scene" }
+            set sum [expr {$sum + $bank_flops * ($arrival + $bank_mean)}]
             incr count $bank_flops
         }
-        dict set means $scene [expr {$sum / $count}]
-    }
+        set mean [expr {$sum / $count}]
+        puts [format "repair: %s whole-block mean arrival %.1f ps in %s, %d flops" $clock $mean $scene $count]
 
-    # Nearest tree pin at every scene
-    set best ""
-    foreach cell [get_cells clkbuf_*] {
-        foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
-            set off 0.0
-            foreach scene $scenes {
-                set arrival [scene_arrival $clock $pin $scene]
-                if {$arrival eq ""} { set off Inf; break }
-                set off [expr {max($off, abs($arrival - [dict get $means $scene]))}]
-            }
-            if {$best eq "" || $off < $best_off} { lassign [list $pin $off] best best_off }
+        # Nearest pin of the tree's buffers and the spine's flops
+        dict for {pin arrival} $arrivals {
+            if {$arrival eq ""} continue
+            set off [expr {abs($arrival - $mean)}]
+            if {[dict exists $worst $pin]} { set off [expr {max($off, [dict get $worst $pin])}] }
+            dict set worst $pin $off
         }
     }
-    if {$best eq ""} { error "whole_block_arrival: no tree pin of $clock" }
-    dict for {scene mean} $means {
-        puts [format "repair: %s whole-block mean arrival %.1f ps in %s, %d flops" $clock $mean $scene $count]
+    dict for {pin off} $worst {
+        if {$best eq "" || $off < $best_off} { lassign [list $pin $off] best best_off }
     }
-    puts [format "repair: %s port reference %s, off by %.1f ps at most" $clock [get_full_name $best] $best_off]
+    if {$best eq ""} { error "whole_block_arrival: no pin of $clock near the mean" }
+    puts [format "repair: %s %s port reference %s, off by %.1f ps at %s" $clock $side [get_full_name $best] $best_off \
+        $corner]
     return [list -clock $clock -reference_pin $best]
 }
 
