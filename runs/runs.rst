@@ -118,6 +118,39 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R5 and R12
      - Rebuild and bank port rebudget (Release run)
+   * - bank R6
+     - ``29f5f97``
+     - ``sf_bank``
+     - ECO and GDS, sign-off slack and electrical
+     - 0 (worst +76.9 at SS)
+     - 0
+     - +6.4 at FF
+     - 0
+     - not run here
+     - 8,721 um2, 18,193 cells
+     - Closure under the frozen outline
+   * - top R13
+     - ``29f5f97``
+     - ``snoop_filter``
+     - ECO and GDS, sign-off slack and electrical
+     - 0 (worst +52.0 at SS)
+     - 0
+     - +8.0 at FF
+     - 16 over adjusted capacity, none short of tracks
+     - not run here
+     - 94,094 um2, 35,730 cells
+     - Closure under the frozen outline
+   * - flat 3
+     - ``29f5f97``
+     - both, flat
+     - routed
+     - 0 (worst +27.8 at SS)
+     - 0
+     - +6.3 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Closure under the frozen outline
    * - function
      - ``e8d3480``
      - both
@@ -130,4 +163,5 @@ typical-only SRAM views, so all are estimates.
      - not placed
      - First function checks
 
-Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget.
+Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
+with the ECO stage, the budget views and the lower hold margins.
