@@ -35,7 +35,7 @@ checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&
     echo "FAIL $(1) (exit $$status)"; failed=1; fi
 
 .PHONY: checks check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
-    check-utilization-top check-floorplan check-latency
+    check-utilization-top check-slvt check-floorplan check-latency
 
 # FOUR-STATE RESET
 # From X in every register and SRAM, with the specification's shortest resets (one cycle of each clock) and with
@@ -99,6 +99,12 @@ check-utilization-top: $(CHECKS_TOP_PLACED) scripts/utilization
 
 check-utilization: check-utilization-bank check-utilization-top
 
+# SLVT SHARE
+# The share of SLVT cells in each level's final layout, against the specification's 25%
+check-slvt: $(SF_BANK)/final/sf_bank.gds $(SNOOP_FILTER)/final/snoop_filter.gds scripts/slvt_share
+	scripts/slvt_share $(SF_BANK)/final/sf_bank.def
+	scripts/slvt_share $(SNOOP_FILTER)/final/snoop_filter.def
+
 # FLOORPLANS
 # Each level's die at its frozen outline, and the bank's rows, macros and pins as its floorplan script states them
 check-floorplan: sf_bank-check
@@ -119,4 +125,4 @@ check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
 
 # ALL CHECKS
 # make -k checks runs every check even when an earlier one fails.
-checks: check-reset-x check-scan check-utilization check-floorplan check-latency
+checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-latency
