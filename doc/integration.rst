@@ -2,126 +2,345 @@
 Mayville-SF integration notes
 ==============================
 
-Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7, which contains eight copies of the hardened bank ``sf_bank`` and 24 SRAM macros. It runs at 800 MHz on ``clk`` and 100 MHz on ``ring_clk``. The ports, formats, ordering and reset rules are specified in Mayville-SF interface, and the floorplan, grids and budgets in Mayville-SF plan. These notes collect what the chip team needs to place and connect the block.
+Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs at 800 MHz on ``clk`` and 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
 
-Placement and ports
-===================
+This is release 1.0. Both levels passed sign-off in release mode in the release run, ``make signoff`` on a clean clone of the release commit, whose layouts are identical to those of bank R6, top R13 and flat 3 in the run table. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
 
-The block is a tall rectangle. It is placed so that its south edge faces the home-node pipeline. It may be mirrored about its vertical axis but never rotated, because its SRAMs must not be rotated.
+Placement
+=========
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 12 14 44
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Block outline
+     - 206.334 x 456.030 um, 94,094.5 um²
+   * - Bank outline
+     - 87.534 x 99.630 um, 8,721.0 um², eight instances inside the block
+   * - Foot band
+     - 45.36 um tall across the full width, with the spine logic and every port register
+   * - Spine
+     - 31.27 um wide, between the bank columns from the foot to the north edge
+   * - Bank rows
+     - four, 103.68 um apart, with channels of 4.05 um
+
+The banks stand in two columns, flush with the west and east edges. Bank 2r sits in the west column in R0 and bank 2r+1 in the east column mirrored (MY), in row r counted from the foot, so that every bank faces the spine with its pins.
+
+========  ================  ===========
+Instance  Origin (um)       Orientation
+========  ================  ===========
+u_bank0   (0, 45.36)        R0
+u_bank1   (118.80, 45.36)   MY
+u_bank2   (0, 149.04)       R0
+u_bank3   (118.80, 149.04)  MY
+u_bank4   (0, 252.72)       R0
+u_bank5   (118.80, 252.72)  MY
+u_bank6   (0, 356.40)       R0
+u_bank7   (118.80, 356.40)  MY
+========  ================  ===========
+
+The block is placed in R0 only, with its south edge towards the home-node pipeline. It was built, abstracted and signed off in that orientation, and its abstract declares no symmetry, so any other orientation needs a new abstract and a new sign-off run. The top places its own banks on a grid of 0.432 um in x and 2.16 um in y, which keeps their pins on the M3 and M5 tracks. We expect the block's origin to need the same grid at the chip, but this has not been checked there.
+
+The block has 501 signal pins. The 481 pins of the request, response, back-invalidation, reset, scan and ``clk`` ports sit on the south edge between x = 55.15 and 151.25 um, centred under the spine, 264 on M3 and 217 on M5. The 20 ring pins, ``ring_clk`` among them, sit on the north edge between x = 98.06 and 110.18 um, 13 on M3 and 7 on M5. The order of the pins along each edge is the pin placer's, and the abstract gives every position.
+
+The block routes its signals on M1 to M7 and its supply on M1, M2, M5, M8 and M9. The abstract obstructs M1 to M9 and the threshold-voltage layers over the whole outline, and reaches 0.023 um past the south and north edges. No metal layer is left for chip routing over the block, so chip wires must go around it, and the supply is reached only at the M9 feed points (see Power). The abstract gives no halo.
+
+Ports and budgets
+=================
+
+The budgets are the delays outside the block, counted from the mean arrival of the port's clock at the block's registers. They are timed at SS (0.63 V, 100 C) with 5% derates, 40 ps setup and 10 ps hold uncertainty. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Minimum delays are 0 in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 12 15 15
 
    * - Interface
-     - Edge
+     - Ports
      - Clock
-     - Budget outside the block
-   * - ``clk``, ``rst_n``
-     - south
+     - ``func``, in / out (ns)
+     - ``shift``, in / out (ns)
+   * - Request
+     - ``req<i>_valid``, ``req<i>_flit`` in, ``req<i>_ready`` out
      - ``clk``
-     - ``rst_n`` 440 ps input
-   * - Request ports 0 to 3
-     - south
+     - 0.44 / 0.50
+     - 5.0 / 5.0
+   * - Response
+     - ``rsp<i>_ready`` in, ``rsp<i>_valid``, ``rsp<i>_flit`` out
      - ``clk``
-     - 440 ps input, 500 ps output on ``req<i>_ready``
-   * - Response ports 0 to 3
-     - south
+     - 0.44 / 0.50
+     - 5.0 / 5.0
+   * - Back-invalidation
+     - ``binv_ready`` in, ``binv_valid``, ``binv_flit`` out
      - ``clk``
-     - 500 ps output, 440 ps input on ``rsp<i>_ready``
-   * - Back-invalidation port
-     - south
+     - 0.625 / 0.625
+     - 5.0 / 5.0
+   * - Reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_in[4:0]`` in, ``scan_out[4:0]`` out
      - ``clk``
-     - 625 ps both ways
-   * - Scan
-     - south
-     - ``clk``, chain 5 ``ring_clk``
-     - 440 ps input, 500 ps output in ``func``, 5 ns in ``shift``
-   * - Ring
-     - north
+     - 0.44 / 0.50
+     - 5.0 / 5.0 (``rst_n`` held high)
+   * - Scan chain 5
+     - ``scan_in[5]`` in, ``scan_out[5]`` out
      - ``ring_clk``
-     - 5 ns both ways
+     - 0.44 / 0.50
+     - 5.0 / 5.0
+   * - Ring
+     - ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]`` in, ``ring_out_valid``, ``ring_out_data[7:0]`` out
+     - ``ring_clk``
+     - 5.0 / 5.0
+     - 5.0 / 5.0
 
-The 481 south ports take about 48 um of the south edge, centred under the block's spine. The 20 ring ports sit at the north end of the spine. Budgets count from the mean arrival of the clock at the block's registers, so the chip's clock tree must account for the block's insertion delay as its Liberty view gives it. The block expects ``BUFx4_ASAP7_75t_R`` drivers and 10 fF loads.
+Each figure is the maximum of a window whose minimum is 0, as the top's sign-off configuration holds it. With the 1.25 ns period this leaves 770 ps inside for the inputs on ``clk``, 710 ps for the outputs and 585 ps for the back-invalidation port, whose signals are registered at the pins (Mayville-SF plan, Timing budgets). 
+``req<i>_ready`` is combinational from ``rst_n``, a port-to-port path with 1250 - 440 - 500 - 40 = 270 ps inside. The chip must time this path from its ``rst_n`` driver to the home node's ready inputs. Its worst slack is +27.8 ps at SS flat (flat 3). Because its input and output count from the same reference, its own hold check needs about 40 ps of delay at FF, and the path carries one delay cell for that. Every other port is registered inside the block. In ``shift`` the constraints hold ``rst_n`` high, so the chip must keep it high while the chains shift.
 
-``req<i>_ready`` is combinational from ``rst_n`` inside the block, a port-to-port path of 270 ps. The chip's timing must see that path from its ``rst_n`` driver to the home node's ready input.
+The hand-off constraints express the mean arrival as a reference pin on one register clocked at that mean (``gen_pair[3].u_counters.u_counters.gen_counter[11].total_q[10]`` for ``clk``). That mean is the one of the spine's own 6,289 flops. At the chip the banks' 29,824 flops count too, and their mean arrival lies 10 to 40 ps earlier (``clk`` below). The block's flow repairs against that whole-block mean as well, and flat timing checks it.
+
+Bank partition
+==============
+
+The bank has 174 signal pins on M4 along its east edge, the edge that faces the spine, and its supply pins are its M5 straps. Its abstract obstructs M1 to M5 over the whole outline, so M6 to M9 are free above it, and the top runs bank buses and its M8 and M9 mesh there. Every signal across the boundary is registered at both ends, so each crossing is one register-to-register wire. The budgets below hold in both orientations, because MY keeps the order of the pins along the edge and both orientations face the spine.
+
+The budgets count from the mean clock arrival at the bank's registers, in ps, with the drivers and loads of the top's ports. They come from the bank's sign-off configuration. The last two columns are the delays outside the bank that flat timing measured on the rebuilt layouts (flat 3): the largest setup delay at SS and the smallest hold delay at either corner, over the four R0 and the four MY instances.
+
+===============================  ===  ===========  ===========  ==============  =============
+Ports                            Dir  ``func``     ``shift``    Setup, R0 / MY  Hold, R0 / MY
+===============================  ===  ===========  ===========  ==============  =============
+``rst_n``                        in   50 to 875    50 to 5000   510.6 / 527.4   142.0 / 98.7
+``req_valid``, ``req_data``      in   50 to 750    50 to 5000   565.0 / 559.9   85.4 / 82.4
+``rsp_credit``, ``binv_credit``  in   45 to 675    45 to 5000   460.9 / 478.4   75.5 / 83.6
+``req_credit``                   out  10 to 550    10 to 5000   338.6 / 336.6   78.4 / 95.9
+``rsp_valid``, ``rsp_data``      out  -15 to 1000  -15 to 5000  747.0 / 749.0   12.4 / 12.7
+``binv_valid``, ``binv_data``    out  -30 to 875   -30 to 5000  617.6 / 665.6   10.4 / 8.8
+``clear_done``, ``events``       out  -50 to 500   -50 to 5000  327.0 / 289.9   -4.6 / -5.9
+``scan_en``                      in   held at 0    0 to 5000
+``scan_in``                      in   0 to 850     -10 to 5250  5116.4 / 293.2  12.9 / 64.8
+``scan_out``                     out  0 to 850     25 to 5450   292.8 / 5319.2  79.6 / 96.9
+===============================  ===  ===========  ===========  ==============  =============
+
+The scan figures are those of ``shift``. In ``func`` the chains are held by ``scan_en``. The large scan figures belong to ``u_bank0``, whose chains start at the top's scan inputs, and to ``u_bank7``, whose chains end at the top's scan outputs.
+
+Each maximum is the largest setup delay at SS of two earlier builds of the top plus 100 ps, rounded up to 25 ps, and each minimum the smallest hold delay less 25 ps, rounded down to 5 ps (Mayville-SF plan, Timing budgets, Bank boundary). The status, response and back-invalidation outputs have negative minimum delays. The registers that capture them at the foot and in the ring nodes are clocked later than the bank's own, so the bank must hold these outputs past the clock edge.
+
+The top's flow holds its side of every crossing to these budgets: from the clock tree on it times each bank through budget views, whose port arcs take exactly the bank's share of each window (Mayville-SF plan, Both sides of a crossing). ``make flat-timing`` followed by ``make bank-budgets`` checks every bank pin after each build. A bank placed in another parent, or elsewhere in this one, keeps these budgets only when the same check passes there at SS and FF, in each orientation used.
+
+Alone, the bank's clock reaches its 3,728 registers at 253.2, 260.7 and 269.1 ps (minimum, mean, maximum) with 15.9 ps of skew at SS, and at 154.3, 159.6 and 171.3 ps with 17.0 ps at FF (flat 3). A parent feeds each M5 strap where its own M8 straps cross it. The bank's drop run assumes a crossing every 10 um per rail (VDD at y = 2.8 um plus multiples of 10 um, VSS at 7.8 um), so a parent must cross the straps at least that densely. The top does so every 5.2 um.
 
 Clocks and resets
 =================
 
-* ``clk`` is 1.25 ns in functional mode and 10 ns in scan shift. ``ring_clk`` is 10 ns in both modes and asynchronous to ``clk``. No clock is divided or generated inside the block.
-* ``rst_n`` and ``ring_rst_n`` are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release each reset on its own clock.
-* At power-up the chip must assert both resets while both clocks run. How they may then be released is given in Mayville-SF interface (Reset).
-* A core reset closes the request ports at once and keeps them closed for about 262 cycles after ``rst_n`` rises, while the banks clear their SRAMs. The home node sees ``req<i>_ready`` low during that time.
-* After power-up the two resets are independent. Either may be applied alone.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Clock
+     - ``func``
+     - ``shift``
+     - Reaches
+   * - ``clk``
+     - 1.25 ns
+     - 10 ns
+     - Banks, foot, core side of the five ring nodes, event counters
+   * - ``ring_clk``
+     - 10 ns
+     - 10 ns
+     - Ring side of the five ring nodes, scan chain 5
+
+The two clocks are asynchronous, and the chip needs no phase or frequency relation between them. No clock is divided or generated inside the block. The only crossings are in the five ring nodes. Each carries a four-phase request and acknowledge through two-flop synchronizers, with the command and result held stable while their level is high. Every path between the clocks is bounded to 1.25 ns with clock latency ignored, and hold between them is cut. The block was signed off with 40 ps setup and 10 ps hold uncertainty on both clocks, and the chip's clock jitter must fit inside these.
+
+The Liberty views carry the insertion delay from each clock pin as minimum and maximum clock-tree paths, and the chip's tree balances ``clk`` against them. The figures below are from ``make clock-skew`` and ``make flat-timing`` on the rebuilt layouts (flat 3), in ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Clock and registers
+     - SS min / mean / max, skew
+     - FF min / mean / max, skew
+   * - ``clk``, the top's own 6,289 registers
+     - 574.5 / 589.8 / 607.1, 32.6
+     - 346.0 / 356.9 / 368.3, 22.3
+   * - ``clk``, the 3,728 registers of each bank, flat
+     - mean 520.6 to 528.9, 15.9
+     - mean 320.5 to 325.1, 17.0
+   * - ``clk``, mean over all 36,113 registers, flat
+     - 538.9
+     - 332.7
+   * - ``ring_clk``, 785 registers
+     - 284.4 / 290.8 / 299.5, 15.1
+     - 181.4 / 186.9 / 197.7, 16.3
+
+The banks' registers are clocked 60 to 70 ps before the top's own at SS, so the flat mean, from which the port budgets count in a chip-level run, lies 50.9 ps (SS) and 24.2 ps (FF) before the top's own mean.
+
+Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``ring_rst_n`` on ``ring_clk``, within the port budgets above. A reset may last any number of cycles from one. At power-up the chip asserts both resets while both clocks run, and may then release them in either order. After that each domain may be reset alone, and a reset of one domain never changes a register of the other. A four-state simulation of the chip also needs the ring reset to act no later than 56 ``clk`` cycles after ``rst_n`` is first sampled high (Mayville-SF interface, Power-up).
+
+No port accepts a transfer while the logic behind it is in reset. The first reset edge is the first edge of the port's clock at which its reset is sampled low.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 38 38
+
+   * - Port
+     - During reset
+     - After reset
+   * - ``req<i>_ready``
+     - Low in every cycle in which ``rst_n`` is low, combinationally
+     - Low while the banks clear their SRAMs. It rises, if the skid buffer has room, 256 to 300 cycles after ``rst_n`` is first sampled high. The plan counts the first accepted request at edge 262.
+   * - ``req<i>_valid``
+     - No transfer takes place
+     - A request in the first cycle in which ``req<i>_ready`` is high is accepted and answered normally
+   * - ``rsp<i>_valid``, ``binv_valid``
+     - A message valid at the first reset edge is transferred there if its ready is high. From that edge on both are low.
+     - Low until the request ports reopen. Requests accepted before the reset and not yet answered are dropped without a response, and back-invalidations not yet transferred are dropped.
+   * - ``rsp<i>_ready``, ``binv_ready``
+     - Ignored, as no valid is high
+     - May change at any time
+   * - ``ring_in_valid``
+     - Ignored at every ``ring_clk`` edge at which ``ring_rst_n`` is low
+     - A command that starts in the first cycle after ``ring_rst_n`` rises is performed and answered normally
+   * - ``ring_out_valid``
+     - Low from the first reset edge of ``ring_rst_n``
+     - Low until the ring sends a new frame
+
+The ring keeps running through a core reset. A ring access that meets the core reset is answered with status 1 (aborted by a core reset), and the core side performs no access before the 66th ``clk`` edge after ``rst_n`` is first sampled high. A ring reset alone leaves requests, responses, back-invalidations and the registers untouched (Mayville-SF interface, Reset).
+
+Power
+=====
+
+The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its grid has M1 and M2 rails, M5 straps every 4.32 um in the spine and the foot, and a mesh over the whole die of 1.6 um straps on M8 (horizontal, each rail every 5.2 um) and M9 (vertical, each rail every 10 um). M8 is twice as dense as the plan's 10 um, because a via stack from M5 to M8 may have only eight rows of cuts and the banks need the extra stacks (run record First whole sign-off runs).
+
+The chip feeds the block only at its M9 feed points, the supply pins of the abstract. Each M9 strap is met every 40 um, VDD at y = 20 um plus multiples of 40 um and VSS halfway between, at y = 40 um plus multiples of 40 um. The VDD straps lie at x = 6.2 um plus multiples of 10 um and the VSS straps at x = 1.2 um plus multiples of 10 um. That gives 220 VDD and 231 VSS points, each a 1.6 x 1.6 um square. Both the flow's drop analysis and the sign-off feed the block at exactly these points with an ideal supply. A chip grid that meets the straps less often must be agreed first.
+
+The specification allows 2% static drop per rail. Mayville-SF plan (Power) splits it between the two levels of the block, 0.6% for each bank and 1.4% for the top level, because the drops of the two levels add. Both shares are taken from the M9 feed points down, so the plan leaves no share of the 2% to the chip's grid above M9. The sign-off judges the drop at the typical corner, where the shares are 4.2 mV and 9.8 mV.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 30 24
+
+   * - Drop per rail
+     - VDD / VSS
+     - Run
+   * - Bank alone, against 0.6%
+     - 0.350% / 0.403%
+     - release
+   * - Top alone, against 1.4%
+     - 0.306% / 0.400%
+     - release
+   * - Combined at the worst bank, against 2%
+     - 1.116% (``u_bank7``) / 0.673% (``u_bank1``)
+     - release
+   * - Top's own cells in the combined run, against 1.4%
+     - 0.830% / 1.216%
+     - release
+
+The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128``. A bank's three macros take 9.5 mW and the block's 24 take 76 mW. The sign-off power run adds these figures to what the macros' Liberty gives, and in the bank's run the three SRAMs come to 16.43 mW of the bank's 18.58 mW (release). The block draws 155.0 mW in the top's run (release), with each bank counted at the 18.58 mW of its own run. Both runs use the testbench's ``workload`` run at the typical corner in ``func``, so the figures are averages on that traffic and estimates.
+
+Scan
+====
+
+Every flop is a scan flop, on one of six chains. Chains 0 to 3 run through the four chains of every bank in series, from ``u_bank0`` to ``u_bank7``. A chain never mixes clocks.
+
+======  ===================================  ============  =====  =========  ==============
+Chain   Ports                                Clock         Flops  Inverting  Shift at 10 ns
+======  ===================================  ============  =====  =========  ==============
+0 to 3  ``scan_in[3:0]``, ``scan_out[3:0]``  ``clk``       7,456  no         74.56 us
+4       ``scan_in[4]``, ``scan_out[4]``      ``clk``       6,289  yes        62.89 us
+5       ``scan_in[5]``, ``scan_out[5]``      ``ring_clk``  785    yes        7.85 us
+======  ===================================  ============  =====  =========  ==============
+
+Chains 4 and 5 invert, so the tester must expect the complement of each bit shifted in. ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +249.3 ps at SS (flat 3).
 
 Neighbours
 ==========
 
-The filter's outcomes in Mayville-SF interface hold only when its neighbours meet the duties below. Together with the filter they keep every cached copy covered, in the sense given there under Back-invalidations.
+The outcomes in Mayville-SF interface hold only when the neighbours meet the duties below. Together with the filter they keep every cached copy covered, in the sense given there under Back-invalidations. The design review's findings R2-3, M-1 and M-2 show what fails without them.
 
 The home node:
 
-* sends all requests for one line on one port, or waits for the response of the earlier request before it sends the next request for that line on another port. Order is kept only within a port.
+* sends all requests for one line on one port, or waits for the response of the earlier request before it sends the next request for that line on another port. Order is kept only within a port, so a READ on one port can pass an EVICT of the same line on another (R2-3).
 * finishes its transactions on one line (snoops and grant) in the order in which their responses were transferred.
-* never makes ``rsp<i>_ready`` wait for a transfer on ``binv`` or on another response port, or for a snoop that waits for a back-invalidation. The responses of one bank share its queues whatever their port, and a back-invalidation waits for every earlier response of its bank, so such a wait can stop the bank for good.
+* never makes ``rsp<i>_ready`` wait for a transfer on ``binv`` or on another response port, or for a snoop that waits for a back-invalidation (M-2).
 * keeps transaction IDs unique among its outstanding requests.
 
-The snoop generator orders each back-invalidation against the home node's transactions on the same line by the order of their transfers at the filter's ports:
+The snoop generator orders each back-invalidation against the home node's transactions on the same line by the order of their transfers at the filter's ports (M-1):
 
-* A transaction on the line whose response was transferred before the back-invalidation must finish its snoops and its grant before the back-invalidation's invalidations are sent. Otherwise an invalidation can reach a cluster before the grant that gives it the line, and the cluster then holds an untracked copy.
-* A transaction on the line whose response is transferred after the back-invalidation must complete only after those invalidations. The filter no longer tracks the listed copies, so its later responses for the line do not list them.
-* The invalidations must not wait for a transaction whose response has not yet been transferred. That transaction waits for the invalidations by the rule above, so the two would deadlock.
-* ``binv_ready`` never waits for a response transfer or a request transfer. Requests to the set of a back-invalidation that has not been transferred wait for it, and so do the requests behind them in the bank.
+* A transaction whose response was transferred before the back-invalidation finishes its snoops and grant before the back-invalidation's invalidations are sent. Otherwise an invalidation can reach a cluster before the grant, which then leaves an untracked copy.
+* A transaction whose response is transferred after the back-invalidation completes only after those invalidations.
+* The invalidations never wait for a transaction whose response has not yet been transferred, which would deadlock with the rule above.
+* ``binv_ready`` never waits for a response or request transfer (M-2).
 
 The ring master:
 
 * sends one command at a time, and the next only after the reply to the previous one has left ``ring_out``.
 * sends a command's six bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid`` high.
 
-Scan
-====
-
-The block has six scan chains and one ``scan_en``. Chains 0 to 3 run through the eight banks in series, chain 4 holds the spine's ``clk`` flops and chain 5 the ring's ``ring_clk`` flops. The longest chains, 0 to 3, have 7,456 flops each, 74.6 us of shift at 100 MHz. Chain 4 has 6,289 flops and chain 5 has 785. In functional mode ``scan_en`` must be held at 0. In shift mode it is 1 and both clocks run at 10 ns. The clock gates open whenever ``scan_en`` is 1.
-
-Power
-=====
-
-The block has one supply pair, VDD and VSS, at 0.7 V nominal. Its grid ends in M8 (horizontal) and M9 (vertical) straps, 1.6 um wide, each rail every 10 um. The block's IR analysis assumes that the chip grid meets every M9 strap every 40 um, with the VSS points halfway between the VDD points. A chip grid that is sparser than that must be agreed first.
-
-The block holds 1.4% static IR drop inside its top level and 0.6% inside each bank, together 2% per rail from the M9 feed points down. The chip's own grid above M9 is not included. SRAM power is taken as 9.5 mW per bank at full rate, 76 mW for the block, and the standard-cell power is taken from the workload run.
-
-The block uses every layer from M1 to M9 over its whole outline. Chip routing must not cross it on these layers.
-
 Hand-off views
 ==============
 
-``make views`` rebuilds both levels from a clean checkout and copies these views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``. ``make signoff`` rebuilds the same layouts and signs them off.
+``make views`` builds both levels from a clean checkout and copies their views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``. ``make signoff`` builds them too, as one of its steps. LEVEL below stands for ``snoop_filter`` or ``sf_bank``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 42
+   :widths: 22 26 52
 
    * - View
-     - ``snoop_filter``
-     - ``sf_bank`` (inside the block)
+     - File in ``build/handoff/LEVEL``
+     - Contents
    * - GDS
-     - Merged layout with the banks and SRAMs
-     - Layout of the bank
-   * - LEF
-     - Abstract with pins and obstructions
-     - Abstract used by the top
+     - ``LEVEL.gds``
+     - Layout. The top's holds the banks' layouts. The SRAMs have no layout in the kit and stay as cells with their LEF pins, to be replaced at chip assembly.
+   * - LEF abstract
+     - ``LEVEL.lef``
+     - Outline, signal pins, supply pins (M9 feed points at the top, M5 straps at the bank), obstructions
    * - Liberty
-     - Timing models, slow, typical and fast
-     - Timing models used by the top
+     - ``LEVEL_SS.lib``, ``LEVEL_TT.lib``, ``LEVEL_FF.lib``
+     - The level as one hard block at SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF (0.77 V, 0 C), with port timing and clock insertion delay
    * - Netlist
-     - Final Verilog netlist, scan stitched
-     - Final Verilog netlist
+     - ``LEVEL.v``
+     - Final netlist with the scan chains stitched. The top's instantiates ``sf_bank``, whose netlist is the bank's.
    * - SPEF
-     - Extracted parasitics. The kit has one set of extraction rules, so one file serves every corner.
-     - Extracted parasitics, likewise
+     - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
+     - Extracted parasitics. The kit has one set of extraction rules, so the two files are equal.
    * - SDC
-     - Functional and shift constraints
-     - Functional and shift constraints with the bank's port budgets
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - The constraints of each mode as the final layout's session wrote them
 
-The SRAM views are the kit's fakeram macros, which exist for the typical corner only, so every figure that rests on them is an estimate. One sign-off run, from a clean checkout, passed at both levels. Its figures, and the points with little margin, are in the README.
+Every view that contains the SRAMs rests on their typical-only Liberty, whose arcs carry a 10% derate at every corner in place of the standard cells' 5%. The Liberty views of both levels at SS and FF, the slack and hold figures, the budgets derived from flat timing, the drop and the power are therefore estimates, and a chip run on these views inherits that.
+
+Weak points
+===========
+
+These stand in release 1.0 (the release run, whose layouts are those of bank R6, top R13 and flat 3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 26 18
+
+   * - Weak point
+     - Figure
+     - Run
+   * - Every timing, drop and power figure through an SRAM rests on its typical-only view and is an estimate.
+     - 10% derate on the SRAM arcs
+     - all
+   * - Flat hold at FF on an input port into an ingress register (``req2_flit[34]``), read against the mean arrival at all of the block's flops. The chip's minimum input delay of 0 is binding.
+     - +6.3 ps
+     - flat 3
+   * - Flat setup at SS on the ``rst_n`` to ``req2_ready`` port path, which carries one delay cell for its own hold check
+     - +27.8 ps
+     - flat 3
+   * - Sign-off hold at FF, after the hold targets were lowered to the correlated figures
+     - +6.4 ps (bank), +8.0 ps (top)
+     - release
+   * - The top's clock tree came out one level deeper than in the previous build, with its mean arrival at SS about 100 ps later (577.7 against 477.7 ps at the clock tree stage). It meets every check, but costs clock power and widens the early-to-late spread. Its cause was not investigated.
+     - 589.8 ps mean at SS
+     - flat 3
+   * - Combined drop at the worst bank
+     - 1.116% VDD at ``u_bank7``, 0.673% VSS
+     - release
+   * - The DRC deck of sign-off runs on a draw of windows, so the chip's own DRC must cover the whole block
+     - 194 of 966 windows (top), 36 of 90 (bank)
+     - release
+   * - The kit has no LVS deck. Sign-off traces metal and vias to the cells' pins and extracts no device, and the top is traced to the bank pins only.
+     - none
+     - release

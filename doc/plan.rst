@@ -460,7 +460,7 @@ The outlines below follow from the frozen RTL by the rules of the floorplan abov
 Estimates and measured figures
 ==============================
 
-The first estimates of this plan and the figures that replaced them, from the third build of both levels after the bank's port rebudget (see the run record Rebuild and bank port rebudget). Every timing, drop and power figure rests on the typical-only SRAM views and stays an estimate.
+The first estimates of this plan and the figures that replaced them, from release 1.0 (see the run records Closure under the frozen outline and Release 1.0). Every timing, drop and power figure rests on the typical-only SRAM views and stays an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -471,10 +471,10 @@ The first estimates of this plan and the figures that replaced them, from the th
      - Measured
    * - Cells per bank
      - 24,000
-     - 15,438 synthesized, 18,625 routed
+     - 15,438 synthesized, 18,193 routed
    * - Average cell area
      - 0.125 um²
-     - 0.143 um² routed (2,664.4 um² over 18,625 cells)
+     - 0.145 um² routed (2,638.0 um² over 18,193 cells)
    * - Bank outline
      - 101.8 x 101.8 um
      - 87.534 x 99.630 um

@@ -151,6 +151,17 @@ typical-only SRAM views, so all are estimates.
      - see the levels' rows
      - see the levels' rows
      - Closure under the frozen outline
+   * - release 1.0
+     - ``561f3df``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 0 (bank +76.9, top +52.0 at SS; flat +27.8)
+     - 0
+     - +6.4 (bank), +8.0 (top), +6.3 (flat) at FF
+     - as R6 and R13
+     - 0 beyond stock classes
+     - as R6 and R13
+     - Release 1.0
    * - function
      - ``e8d3480``
      - both

@@ -6,33 +6,41 @@ It is built in ASAP7 for 800 MHz at the slow corner as two levels: the bank part
 
 <img src="runs/snoop_filter_placed.png" alt="Placed top: eight banks around the spine, foot band at the south edge" width="150">
 
-The picture is the placed top of commit `5cf8efc` (third build of the run record Rebuild and bank port rebudget): eight banks in mirrored pairs, the spine between them and the foot band at the south edge. `make pictures` makes it.
+The picture is the placed top of release 1.0: eight banks in mirrored pairs, the spine between them and the foot band at the south edge. `make pictures` makes it.
 
-## Status
+## Status: release 1.0
 
-`make signoff` on a clean clone of commit `91238f6` rebuilt both levels to GDS and gave **SIGNOFF PASS** at both levels (`sf_bank` 27 checks passed, `snoop_filter` 29), and the project's own checks passed (both equivalence proofs, four-state reset, scan flush, utilization, latency, flat timing, bank budgets, clock skew and combined drop), in 86 minutes. The layouts it built are identical to those of the third build of `5cf8efc`, from which the figures below come. The commits after `91238f6` add testbench checks and one sentence of the interface only; CI's function checks pass on them. The RTL is frozen (Mayville-SF plan, RTL freeze), and `signoff/pending` is empty. Every timing and drop figure rests on the typical-only SRAM views, so the sign-off is an estimate in that respect.
+Release 1.0 is commit `561f3df`. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with the build folder empty, rebuilt both levels from the frozen RTL to GDS and their hand-off views and gave **SIGNOFF PASS** at both levels in release mode (`sf_bank` 29 checks passed, `snoop_filter` 30; these two whole runs are the release runs, `signoff run --release`, each with its own `--out`), and every own check passed: both equivalence proofs, four-state reset, scan flush of the final netlists, utilization, floorplan outlines, latency, flat timing at both corners and modes, bank budgets, clock skew and combined drop. The run took 146 minutes and is recorded in the run record Release 1.0. CI passed on the same commit. The figures below come from that run. `signoff/pending` is empty, and the RTL is frozen (Mayville-SF plan, RTL freeze).
 
-Weak points that stand: flat hold at FF is only +3.3 ps (an input port into an ingress register, read against a port reference that takes in the banks' earlier-clocked registers) and flat setup at SS +17.1 ps (the `rst_n` to `req1_ready` port path, which carries two hold buffers). The top's flow does not hold its side of a bank crossing to the bank's budget, so a later build can move it; `make bank-budgets` checks it after every build (closest: `binv_valid`, 843.3 of 875 ps).
+Closed since the first full pass: the outlines are fixed values of the floorplans and goals of the specification's limits; the flow reads parasitics as sign-off does and agrees with its hold to about 1 ps; the last repairs run as an ECO stage on both levels; the hold margins were set from the correlated figures, which halved the hold cells; the `rst_n` to `req<i>_ready` paths carry only the delay that their own hold check needs; the top repairs against the mean arrival at all of the block's flops and holds its side of every bank crossing to the bank's budget (run record Closure under the frozen outline).
+
+Open, and written down in Mayville-SF integration notes (Weak points):
+
+- Every timing, drop and power figure rests on the typical-only SRAM views and is an estimate.
+- The thinnest margins are hold at FF, +6.4 ps (bank) and +8.0 ps (top) in sign-off and +6.3 ps flat, and flat setup at SS, +27.8 ps on the `rst_n` to `req2_ready` port path.
+- The top's clock tree came out one level deeper than in the previous build, with its mean arrival at SS about 100 ps later. It meets every check, and its cause was not investigated.
+- Sign-off's DRC runs on a draw of windows, and the kit has no LVS deck.
+- The flow reads setup on port-referenced paths 8 to 67 ps worse than sign-off, on the safe side, because the sign-off helper picks another reference register under the router.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | worst setup slack: bank +58.4 ps, top +84.7 ps (sign-off), flat +17.1 ps | `5cf8efc`, third build; flat by `make flat-timing` | met (estimate) |
-| Hold, also at FF | no violation | worst hold at FF: bank +12.2 ps, top +10.9 ps (sign-off), flat +3.3 ps | same | met (estimate) |
-| Ring and scan-shift clocks | 10 ns | flat shift worst setup +184.1 ps at SS | same | met (estimate) |
-| Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | whole runs | met |
-| Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring | sign-off's `sdc`, `constrained` and `slack` pass at the top; worst port path `rst_n` to `req1_ready`, +84.7 ps at SS | top whole run | met |
-| Bank port budgets, both placements | hold in R0 and MY, rebudgeted from flat timing | derived in Mayville-SF plan (Timing budgets, Bank boundary); every flat figure inside its budget (`make bank-budgets`) | third build | met |
-| Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,289 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | `make check-scan`, third build | met |
-| SLVT share per level | at most 25% | bank 0.6%, top 5.2% of routed cells | third build | met |
-| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.403% VSS; combined 1.118% VDD, 0.673% VSS at the worst bank | bank whole run, `make ir-combined` | met (estimate) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | worst setup slack: bank +76.9 ps, top +52.0 ps (sign-off), flat +27.8 ps | release run | met (estimate) |
+| Hold, also at FF | no violation | worst hold at FF: bank +6.4 ps, top +8.0 ps (sign-off), flat +6.3 ps | release run | met (estimate) |
+| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +249.3 ps | release run | met (estimate) |
+| Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | release run | met |
+| Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring | sign-off's `sdc`, `constrained` and `slack` pass at the top | release run | met |
+| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside its budget (`make bank-budgets`); closest setup `req_valid`, 565.0 of 750 ps | release run | met |
+| Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,289 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | `make check-scan`, release run | met |
+| SLVT share per level | at most 25% | bank 0.6%, top 6.4% of final cells (`scripts/slvt_share` on the release build) | release run | met |
+| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.403% VSS; top 0.306% VDD, 0.400% VSS; combined 1.116% VDD at `u_bank7`, 0.673% VSS | release run | met (estimate) |
 | Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | bench `test=latency`, `make check-latency` | met |
 | Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.079 (high-tag pool of 63) | bench `test=workload` | met |
-| DRC and LVS | clean, no class beyond a stock block's | bank clean; top clean (DRC on 194 of 966 windows, no marker beyond the stock classes; LVS traced to the bank pins) | whole runs | met |
-| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level, the survivor of each equivalent in simulation (run record First function checks) | whole runs of `91238f6`, CI of `0220bdf` | met |
-| Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | `make sf_bank-equiv`, `make snoop_filter-equiv` | met |
-| Cells per bank | about 24,000 | 15,438 synthesized, 18,625 routed | third build | recorded |
-| Spine cells | about 15,000 | 19,807 synthesized, 37,698 routed with taps, bus repeaters and hold buffers | third build | recorded |
-| Die area | goals at freeze | bank 87.534 x 99.630 um (8,721.0 um²), top 206.334 x 456.030 um (94,094.5 um²) | third build | recorded |
+| DRC and LVS | clean, no class beyond a stock block's | no marker beyond the stock classes at either level (DRC on 36 of 90 windows of the bank and 194 of 966 of the top); LVS traced to the cells' pins, and at the top to the bank pins | release run | met |
+| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level | release run | met |
+| Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | `make sf_bank-equiv`, `make snoop_filter-equiv` in the release run | met |
+| Die area | at most 8,722.0 um² (bank), 94,095.0 um² (top) | 8,721.0 um² (87.534 x 99.630 um), 94,094.5 um² (206.334 x 456.030 um) | release run, `goals` | met |
+| Cells per bank | about 24,000 | 15,438 synthesized, 18,193 routed | release run | recorded |
+| Spine cells | about 15,000 | 19,762 synthesized, 35,736 routed with taps, bus repeaters and 2,319 hold cells | release run | recorded |
 
 All timing and drop figures rest on the typical-only SRAM views and are estimates. The runs are listed in `runs/runs.rst`, each with its record.
 
@@ -65,10 +73,11 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
 | `make sf_bank-place`, `make snoop_filter-place` | each level through placement |
+| `make sf_bank-eco`, `make snoop_filter-eco` | each level's ECO stage after routing, on parasitics extracted as sign-off extracts them |
 | `make sf_bank-final`, `make snoop_filter-final` | each level to GDS, with its database, DEF, netlist, parasitics and constraints |
-| `make signoff` | both levels from a clean checkout to GDS and views, both equivalence proofs, the whole sign-off run of each level, and the own checks below |
-| `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode) in `build/handoff/` |
-| `make checks` | own checks: four-state reset, scan flush of the final netlists, utilization, latency |
+| `make signoff` | both levels from a clean checkout to GDS and hand-off views, both equivalence proofs, the whole sign-off run of each level, and the own checks below; `SIGNOFF_FLAGS=--release` runs sign-off in release mode, `--record` renews `runs/signoff.csv` |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, scanned netlist, SPEF at SS and FF, SDC of each mode) in `build/handoff/` |
+| `make checks` | own checks: four-state reset, scan flush of the final netlists, utilization, floorplan outlines, latency |
 | `make flat-timing`, `make bank-budgets` | flat timing of the top with all eight banks at SS and FF in both modes, and the bank port delays it measures against the bank's budgets |
 | `make clock-skew`, `make ir-combined` | clock latency and skew at both levels and flat, and the combined static drop |
 | `make pictures` | the layout pictures in `runs/` |
