@@ -136,4 +136,5 @@ Not run or not checked
   metal and vias to the cells' pins, and the top to the bank pins only.
 * No release bar of our own is configured: the sign-off configurations list no ``[[fault]]``, no
   ``[[extra_bench]]`` and no ``[[rebuilt]]`` view.
-* CI ran on the same commit in a clean clone of its own (CI_LINE).
+* CI ran on the same commit in a clean clone of its own with an empty home folder (``.ci/run``): it passed in 17
+  minutes 33 seconds alone, and in 23 minutes 54 seconds in an earlier run beside the release run.

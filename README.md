@@ -10,7 +10,7 @@ The picture is the placed top of release 1.0: eight banks in mirrored pairs, the
 
 ## Status: release 1.0
 
-Release 1.0 is commit `561f3df`. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with the build folder empty, rebuilt both levels from the frozen RTL to GDS and their hand-off views and gave **SIGNOFF PASS** at both levels in release mode (`sf_bank` 29 checks passed, `snoop_filter` 30; these two whole runs are the release runs, `signoff run --release`, each with its own `--out`), and every own check passed: both equivalence proofs, four-state reset, scan flush of the final netlists, utilization, floorplan outlines, latency, flat timing at both corners and modes, bank budgets, clock skew and combined drop. The run took 146 minutes and is recorded in the run record Release 1.0. CI passed on the same commit. The figures below come from that run. `signoff/pending` is empty, and the RTL is frozen (Mayville-SF plan, RTL freeze).
+Release 1.0 is commit `561f3df`. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with the build folder empty, rebuilt both levels from the frozen RTL to GDS and their hand-off views and gave **SIGNOFF PASS** at both levels in release mode (`sf_bank` 29 checks passed, `snoop_filter` 30; these two whole runs are the release runs, `signoff run --release`, each with its own `--out`), and every own check passed: both equivalence proofs, four-state reset, scan flush of the final netlists, utilization, floorplan outlines, latency, flat timing at both corners and modes, bank budgets, clock skew and combined drop. The run took 146 minutes and is recorded in the run record Release 1.0. CI passed on the same commit, in 17.6 minutes on a clean clone with an empty home folder. The figures below come from that run. `signoff/pending` is empty, and the RTL is frozen (Mayville-SF plan, RTL freeze).
 
 Closed since the first full pass: the outlines are fixed values of the floorplans and goals of the specification's limits; the flow reads parasitics as sign-off does and agrees with its hold to about 1 ps; the last repairs run as an ECO stage on both levels; the hold margins were set from the correlated figures, which halved the hold cells; the `rst_n` to `req<i>_ready` paths carry only the delay that their own hold check needs; the top repairs against the mean arrival at all of the block's flops and holds its side of every bank crossing to the bank's budget (run record Closure under the frozen outline).
 
@@ -53,7 +53,7 @@ All timing and drop figures rest on the typical-only SRAM views and are estimate
 | `protocol/` | Murphi models of the messages and of the bank pipeline |
 | `tests/` | directed cases and the project's own reset and scan simulations |
 | `constraints/` | SDC by level and mode |
-| `flow/` | the layout scripts of both levels (floorplan, scan, power grid, placement, clock tree, routing, GDS, views) and the flat checks across them, driven by make |
+| `flow/` | the layout scripts of both levels (floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS, views), the bank's budget views and the flat checks across them, driven by make |
 | `tools/` | the tool layer: make variables, synthesis script, equivalence job, versions |
 | `scripts/` | own checks: SLVT share, floorplan targets, scan chains, utilization, latency, bank port budgets |
 | `signoff/`, `designs/` | sign-off configuration of each level |
