@@ -80,7 +80,7 @@ $(SNOOP_FILTER_NETLIST): $(SNOOP_FILTER)/stamps/synth.sha256
 	sha256sum $$($(call synthesis_sources,$(SNOOP_FILTER)/synth/run.json)) $(SNOOP_FILTER_FUNC) tools/synth.tcl \
 	    tools/tools.mk $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib > $(SNOOP_FILTER)/stamps/synth.sha256
 	touch $@
-	scripts/slvt_share $@ | tee $(SNOOP_FILTER)/synth/slvt_share.txt
+	set -o pipefail; scripts/slvt_share $@ | tee $(SNOOP_FILTER)/synth/slvt_share.txt
 
 # FLOORPLAN
 $(eval $(call content_stamp,$(SNOOP_FILTER),floorplan,$(SNOOP_FILTER_NETLIST) $(SNOOP_FILTER_BANK_LEF) $(SNOOP_FILTER_FUNC) \
@@ -120,10 +120,18 @@ $(eval $(call content_stamp,$(SNOOP_FILTER),placed,$(SNOOP_FILTER)/stitched.odb 
     $(SNOOP_FILTER_SCRIPTS)/bus.tcl $(SNOOP_FILTER_COMMON)))
 $(SNOOP_FILTER)/placed.odb: $(SNOOP_FILTER)/stamps/placed.sha256
 	$(call flow_run,$(SNOOP_FILTER)/logs/place.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/place.tcl)
-	scripts/slvt_share $(SNOOP_FILTER)/placed.def | tee $(SNOOP_FILTER)/reports/placed_slvt.txt
+	set -o pipefail; scripts/slvt_share $(SNOOP_FILTER)/placed.def | tee $(SNOOP_FILTER)/reports/placed_slvt.txt
 
-# CLOCK TREE
-$(eval $(call content_stamp,$(SNOOP_FILTER),cts,$(SNOOP_FILTER)/placed.odb $(SNOOP_FILTER_SCRIPTS)/cts.tcl $(SNOOP_FILTER_LATE) \
+# CLOCK DISTRIBUTION
+$(eval $(call content_stamp,$(SNOOP_FILTER),clock,$(SNOOP_FILTER)/placed.odb $(SNOOP_FILTER_SCRIPTS)/clock.tcl \
+    tools/trunk_routing.tcl $(SNOOP_FILTER_LATE) $(SNOOP_FILTER_REPAIR_INPUTS)))
+$(SNOOP_FILTER)/clock.odb: $(SNOOP_FILTER)/stamps/clock.sha256
+	$(call flow_run,$(SNOOP_FILTER)/logs/clock.log,$(SNOOP_FILTER_PNR) $(SNOOP_FILTER_REPAIR) $(PNR_CMD) \
+	    $(SNOOP_FILTER_SCRIPTS)/clock.tcl)
+	grep '^clock:' $(SNOOP_FILTER)/logs/clock.log
+
+# CLOCK TREE REPAIR
+$(eval $(call content_stamp,$(SNOOP_FILTER),cts,$(SNOOP_FILTER)/clock.odb $(SNOOP_FILTER_SCRIPTS)/cts.tcl $(SNOOP_FILTER_LATE) \
     $(SNOOP_FILTER_REPAIR_INPUTS)))
 $(SNOOP_FILTER)/cts.odb: $(SNOOP_FILTER)/stamps/cts.sha256
 	$(call flow_run,$(SNOOP_FILTER)/logs/cts.log,$(SNOOP_FILTER_PNR) $(SNOOP_FILTER_REPAIR) $(PNR_CMD) \
@@ -133,6 +141,7 @@ $(SNOOP_FILTER)/cts.odb: $(SNOOP_FILTER)/stamps/cts.sha256
 
 # ROUTING
 $(eval $(call content_stamp,$(SNOOP_FILTER),routed,$(SNOOP_FILTER)/cts.odb $(SNOOP_FILTER_SCRIPTS)/route.tcl flow/layout.tcl \
+    tools/trunk_routing.tcl \
     $(SNOOP_FILTER_SCRIPTS)/bus.tcl $(SNOOP_FILTER_LATE) $(SNOOP_FILTER_REPAIR_INPUTS)))
 $(SNOOP_FILTER)/routed.odb: $(SNOOP_FILTER)/stamps/routed.sha256
 	$(call flow_run,$(SNOOP_FILTER)/logs/route.log,$(SNOOP_FILTER_PNR) $(SNOOP_FILTER_REPAIR) $(PNR_CMD) \
@@ -226,7 +235,7 @@ snoop_filter-signoff: $(SNOOP_FILTER)/final/snoop_filter.gds
 
 # TARGETS
 .PHONY: snoop_filter-synth snoop_filter-floorplan snoop_filter-scan snoop_filter-pdn snoop_filter-global \
-    snoop_filter-place snoop_filter-timing snoop_filter-cts snoop_filter-route snoop_filter-final snoop_filter-ir \
+    snoop_filter-place snoop_filter-timing snoop_filter-clock snoop_filter-cts snoop_filter-route snoop_filter-final snoop_filter-ir \
     snoop_filter-picture snoop_filter-views snoop_filter-equiv snoop_filter-early snoop_filter-signoff-timing \
     snoop_filter-signoff
 snoop_filter-synth: $(SNOOP_FILTER_NETLIST)
@@ -236,6 +245,7 @@ snoop_filter-pdn: $(SNOOP_FILTER)/pdn.odb
 snoop_filter-global: $(SNOOP_FILTER)/stitched.odb
 snoop_filter-place: $(SNOOP_FILTER)/placed.odb
 snoop_filter-timing: $(SNOOP_FILTER)/reports/place_summary_func.rpt $(SNOOP_FILTER)/reports/place_summary_shift.rpt
+snoop_filter-clock: $(SNOOP_FILTER)/clock.odb
 snoop_filter-cts: $(SNOOP_FILTER)/cts.odb
 snoop_filter-route: $(SNOOP_FILTER)/routed.odb
 snoop_filter-final: $(SNOOP_FILTER)/final/snoop_filter.gds

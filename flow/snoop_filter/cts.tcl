@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 source [file join [file dirname [info script]] repair.tcl]
 
-read_db $::env(RESULTS)/placed.odb
+read_db $::env(RESULTS)/clock.odb
 set constraints [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
 read_scenes $constraints
 source $platform/setRC.tcl
@@ -16,26 +16,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDF
 unset_dont_use {HB*xp67_ASAP7*}
 
 # CLOCK WIRES
-# The trunk runs the height of the die on M4 to M7, and the platform's clock estimate (51 ohm/um) is far above
-# these layers' 12 to 20.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_wire_rc -clock -layer M5
-
-# TREES
-# One tree for clk, whose sinks are the spine's and the foot's registers and clock gates and the eight banks'
-# clock pins. Each bank's view carries its own insertion delay (min and max clock tree path, about 200 to 265 ps
-# at SS), so the builder taps the bank pins that much earlier, and the bank's registers are clocked with the
-# spine's. One tree for ring_clk, which reaches the ring nodes alone. LVT buffers keep the insertion short. Skew
-# is bounded so that the builder does not trade it for slack, since port budgets count from the mean arrival.
-estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-    -clone_clock_gates -max_skew 30 -max_slew 60 -apply_ndr half
-estimate_parasitics -placement
-repair_clock_tree -max_skew 30 -max_slew 60
-report_cts
-detailed_placement
-check_placement
 
 # BANK CLOCK PINS
 # Arrival at each bank's clock pin at SS, ahead of the bank's own insertion delay

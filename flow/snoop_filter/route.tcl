@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] .. reports.tcl]
 source [file join [file dirname [info script]] .. layout.tcl]
 source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] .. .. tools trunk_routing.tcl]
 
 read_db $::env(RESULTS)/cts.odb
 source $platform/setRC.tcl
@@ -19,6 +20,16 @@ unset_dont_use {HB*xp67_ASAP7*}
 # M1 to M5 inside, so over them M6 and M7 are the top's, and M8 and M9 carry the supply mesh.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
+
+# CLOCK TRUNK
+# The clock stage gives the trunk's nets the rule clock_trunk. They keep to M6 and M7 and route first.
+set trunk_nets {}
+foreach net [[ord::get_db_block] getNets] {
+    set rule [$net getNonDefaultRule]
+    if {$rule ne "NULL" && [$rule getName] eq "clock_trunk"} { lappend trunk_nets [$net getName] }
+}
+if {![llength $trunk_nets]} { error "route: no net carries the rule clock_trunk" }
+keep_on_layers $trunk_nets M6-M7
 
 # GLOBAL ROUTE
 # The router stops once every gcell edge is within its physical tracks, and reports the edges that still exceed
@@ -58,7 +69,8 @@ stage_reports $reports/global_route
 write_db $::env(RESULTS)/global_route.odb
 
 # DETAILED ROUTE
-detailed_route -bottom_routing_layer M2 -top_routing_layer M7 -output_drc $reports/route_drc.rpt -verbose 1
+detailed_route {*}[first_nets_options $trunk_nets] -bottom_routing_layer M2 -top_routing_layer M7 \
+    -output_drc $reports/route_drc.rpt -verbose 1
 
 # RESULTS
 # Written before the extraction for the reports, which drops the router's patches.

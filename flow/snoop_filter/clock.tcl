@@ -1,0 +1,324 @@
+source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] .. checks.tcl]
+source [file join [file dirname [info script]] .. reports.tcl]
+source [file join [file dirname [info script]] repair.tcl]
+source [file join [file dirname [info script]] .. .. tools trunk_routing.tcl]
+
+read_db $::env(RESULTS)/placed.odb
+read_scenes [dict create func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]
+source $platform/setRC.tcl
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*DC*}
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_wire_rc -clock -layer M5
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc microns {value} { expr {$value / double($::dbu)} }
+
+# FLOORPLAN
+# The trunk climbs the spine's centre line, midway between the clock pins of the two bank columns, and each
+# row of bank pairs is tapped at the height of its pins.
+set clk_net [$block findNet clk]
+lassign [[$block findBTerm clk] getFirstPinLocation] found port_x port_y
+set bank_pins {}
+set pin_xs {}
+foreach iterm [$clk_net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend bank_pins $y $iterm
+    lappend pin_xs $x
+}
+set rows [lsort -integer [dict keys $bank_pins]]
+if {[llength $rows] != 4 || [llength $pin_xs] != 8} { error "clock: expected four rows of two bank clock pins" }
+dict for {y pins} $bank_pins {
+    if {[llength $pins] != 2} { error "clock: row at [microns $y] um has [llength $pins] bank clock pins" }
+}
+set spine_x [expr {([tcl::mathfunc::min {*}$pin_xs] + [tcl::mathfunc::max {*}$pin_xs]) / 2}]
+set foot_top [tcl::mathfunc::min {*}[lmap iterm [concat {*}[dict values $bank_pins]] {
+    [[$iterm getInst] getBBox] yMin }]]
+lassign $rows row0 row1 row2 row3
+set centre_y [expr {($row1 + $row2) / 2}]
+set lower_y [expr {($row0 + $row1) / 2}]
+set upper_y [expr {($row2 + $row3) / 2}]
+puts [format "clock: port at %.2f um, spine centre %.2f um, rows at %s um, foot below %.2f um" [microns $port_x] \
+    [microns $spine_x] [lmap y $rows { format %.2f [microns $y] }] [microns $foot_top]]
+
+set trunk_cells {}
+proc clock_buffer {name master x y} {
+    lappend ::trunk_cells $name
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc clock_net {name driver} {
+    set net [odb::dbNet_create $::block $name]
+    $net setSigType CLOCK
+    [$driver findITerm Y] connect $net
+    return $net
+}
+
+proc feed {inst net} { [$inst findITerm A] connect $net }
+
+# TRUNK
+# The root sits at the clock port, one repeater halfway along the wire to the centre node between rows 1 and 2,
+# and the centre drives the foot's return and an H whose two halves each serve two rows. Every bank pin lies
+# 405 um of wire from the root. The trunk's few cells are SLVT, because every picosecond of the trunk is insertion
+# of every register.
+set trunk_cell BUFx16f_ASAP7_75t_SL
+set root [clock_buffer clk_root $trunk_cell $port_x [expr {$port_y + 1080}]]
+set root_net [clock_net clk_trunk_root $root]
+set middle [clock_buffer clk_trunk_middle $trunk_cell $spine_x [expr {($centre_y - ($port_x - $spine_x)) / 2}]]
+feed $middle $root_net
+set middle_net [clock_net clk_trunk_middle $middle]
+set centre [clock_buffer clk_trunk_centre $trunk_cell $spine_x $centre_y]
+feed $centre $middle_net
+set centre_net [clock_net clk_trunk_centre $centre]
+set half_nets {}
+foreach {name y} [list lower $lower_y upper $upper_y] {
+    set half [clock_buffer clk_trunk_$name $trunk_cell $spine_x $y]
+    feed $half $centre_net
+    lappend half_nets [clock_net clk_trunk_$name $half]
+}
+
+# BANK TAPS
+# One tap in the spine's centre for each row drives the clock pins of both banks of the pair, each at the end
+# of an equal wire.
+set tap_nets {}
+foreach y $rows {
+    set row [lsearch $rows $y]
+    set tap [clock_buffer clk_tap_row$row BUFx12f_ASAP7_75t_SL $spine_x $y]
+    feed $tap [lindex $half_nets [expr {$row / 2}]]
+    set net [clock_net clk_tap_row$row $tap]
+    lappend tap_nets $net
+    foreach iterm [dict get $bank_pins $y] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# REGISTER GROUPS
+# The foot's registers hang on the centre node through two return repeaters, the first beside the centre so
+# that both halves of the H see the same load, and share the trunk with every bank up to the centre. Its group
+# root stands at the centroid of its registers. The registers in the spine hang on the tap of the nearest row
+# and share its path with the pair. Their group roots, and the delay buffers ahead of them, stand beside the
+# tap, so that every tap drives the same load.
+proc group_of {x y} {
+    global foot_top rows
+    if {$y < $foot_top} { return foot }
+    set nearest 0
+    foreach row {1 2 3} {
+        if {abs($y - [lindex $rows $row]) < abs($y - [lindex $rows $nearest])} { set nearest $row }
+    }
+    return spine$nearest
+}
+
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+    if {[$iterm isOutputSignal] || [[[$iterm getInst] getMaster] isBlock]} continue
+    lassign [$iterm getAvgXY] found x y
+    dict lappend sinks [group_of $x $y] $iterm
+}
+set return [clock_buffer clk_foot_return $trunk_cell $spine_x $centre_y]
+feed $return $centre_net
+set return_net [clock_net clk_foot_return $return]
+set return [clock_buffer clk_foot_return_lower $trunk_cell $spine_x $lower_y]
+feed $return $return_net
+set return_net [clock_net clk_foot_return_lower $return]
+set groups {foot spine0 spine1 spine2 spine3}
+set group_feed [dict create foot $return_net]
+foreach row {0 1 2 3} { dict set group_feed spine$row [lindex $tap_nets $row] }
+foreach group $groups {
+    set points [lmap iterm [dict get $sinks $group] { lrange [$iterm getAvgXY] 1 2 }]
+    set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+    if {$group ne "foot"} { lassign [list $spine_x [lindex $rows [string index $group end]]] x y }
+    set group_root [clock_buffer clk_${group}_root BUFx16f_ASAP7_75t_L [expr {round($x)}] [expr {round($y)}]]
+    feed $group_root [dict get $group_feed $group]
+    set net [clock_net clk_$group $group_root]
+    foreach iterm [dict get $sinks $group] {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    puts [format "clock: group %s holds %d clock pins, root at %.1f %.1f um" $group \
+        [llength [dict get $sinks $group]] [microns $x] [microns $y]]
+}
+[$root findITerm A] connect $clk_net
+set left [lmap iterm [$clk_net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
+if {[llength $left] != 1} { error "clock: sinks left on the port's net: [lrange $left 0 5]" }
+detailed_placement
+
+# UNTOUCHABLE TRUNK
+# Repairs size and remove the cells and wires of a tree made by hand unless they are untouchable.
+set trunk_nets [concat clk [lsearch -all -inline [lmap net [$block getNets] { $net getName }] clk_t*] \
+    clk_foot_return clk_foot_return_lower]
+foreach name $trunk_cells { [$block findInst $name] setDoNotTouch 1 }
+foreach name $trunk_nets { [$block findNet $name] setDoNotTouch 1 }
+
+# TREES BELOW THE TAPS
+# The builder starts from the clock sources and keeps the untouchable trunk, so it builds only below the
+# group roots, and the ring clock's tree, and balances the branches behind the clock gates with the rest.
+estimate_parasitics -placement
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -clone_clock_gates -max_skew 30 -max_slew 60 -apply_ndr half
+set ::clock_tree_built 1
+foreach mode {shift func} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+}
+
+# BALANCE
+# A bank's registers are clocked at its pin's arrival plus the mean arrival behind the pin from the bank's view.
+# Each group gets delay buffers ahead of its root until the sum of its mean offsets from the banks' at SS and FF
+# turns positive.
+proc bank_arrival {corner} {
+    set file [open $::env(BANK_VIEWS)/sf_bank_$corner.arrival]
+    lassign [lsearch -inline -index 0 [split [read $file] \n] clk] clock flops mean
+    close $file
+    set pins [get_pins -of_objects [get_cells -filter "ref_name == sf_bank" *] -filter "name == clk"]
+    set sum 0.0
+    foreach pin $pins { set sum [expr {$sum + [scene_arrival clk $pin func_$corner] + $mean}] }
+    expr {$sum / [llength $pins]}
+}
+
+# A group's registers are those whose clock passes its root, found by walking down the tree.
+proc tree_registers {net} {
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|INV|ICG|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend registers {*}[tree_registers [$output getNet]]
+                }
+            }
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend registers $iterm
+        }
+    }
+    return $registers
+}
+
+proc group_arrivals {group corner} {
+    set root [$::block findInst clk_${group}_root]
+    set arrivals {}
+    foreach iterm [tree_registers [[$root findITerm Y] getNet]] {
+        lappend arrivals [scene_arrival clk [sta::db_to_sta_pin $iterm] func_$corner]
+    }
+    return $arrivals
+}
+
+proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
+
+proc group_offset {group} {
+    set offset 0.0
+    foreach corner {SS FF} {
+        set offset [expr {$offset + [mean [group_arrivals $group $corner]] - [bank_arrival $corner]}]
+    }
+    return $offset
+}
+
+# A BUFx4 moves the offsets at SS and FF together by about 65 ps, and the bank's tree scales from SS to FF a little
+# more slowly than a buffer, so no count of one size meets both corners closely. Once the sum turns positive, the
+# chain's buffers are swapped for BUFx2, from the last on, while the larger of the two corners' offsets falls.
+proc worst_offset {group} {
+    set worst 0.0
+    foreach corner {SS FF} {
+        set offset [expr {[mean [group_arrivals $group $corner]] - [bank_arrival $corner]}]
+        set worst [expr {max($worst, abs($offset))}]
+    }
+    return $worst
+}
+
+proc add_delay {group step cell} {
+    global block
+    set group_root [$block findInst clk_${group}_root]
+    lassign [$group_root getLocation] x y
+    set feed_net [[$group_root findITerm A] getNet]
+    $feed_net setDoNotTouch 0
+    $group_root setDoNotTouch 0
+    insert_buffer -buffer_cell $cell -load_pins [get_pins clk_${group}_root/A] \
+        -location [list [microns $x] [microns $y]] -buffer_name clk_${group}_delay$step \
+        -net_name clk_${group}_delay$step
+    $feed_net setDoNotTouch 1
+    $group_root setDoNotTouch 1
+    set net [[$group_root findITerm A] getNet]
+    $net setDoNotTouch 1
+    foreach iterm [$net getITerms] { [$iterm getInst] setDoNotTouch 1 }
+    estimate_parasitics -placement
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+}
+
+proc swap {inst cell} {
+    $inst setDoNotTouch 0
+    replace_cell [get_cells [$inst getName]] $cell
+    $inst setDoNotTouch 1
+    estimate_parasitics -placement
+}
+
+estimate_parasitics -placement
+foreach group $groups {
+    set chain {}
+    while {[group_offset $group] < 0 && [llength $chain] < 12} {
+        lappend chain [add_delay $group [llength $chain] BUFx4_ASAP7_75t_L]
+    }
+    set worst [worst_offset $group]
+    set swapped 0
+    foreach inst [lreverse $chain] {
+        swap $inst BUFx2_ASAP7_75t_L
+        set trial [worst_offset $group]
+        if {$trial >= $worst} {
+            swap $inst BUFx4_ASAP7_75t_L
+            break
+        }
+        set worst $trial
+        incr swapped
+    }
+    puts [format "clock: %s gets %d delay buffers, %d of them BUFx2, offset at most %.1f ps" $group \
+        [llength $chain] $swapped $worst]
+}
+detailed_placement
+check_placement
+
+# TRUNK ROUTING
+# The trunk and taps route at twice the spacing on M6 and M7, and go first in detailed routing. The kit allows
+# only widths of 32, 160, 288, 416 and 544 nm on these layers, with vias as wide as the wire, so the trunk keeps
+# the 32 nm width.
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach name $trunk_nets {
+    if {$name eq "clk"} continue
+    assign_ndr -ndr clock_trunk -net $name
+    keep_on_layers $name M6-M7
+}
+
+# REPORTS
+estimate_parasitics -placement
+foreach corner {SS FF} {
+    set banks [bank_arrival $corner]
+    puts [format "clock: %s banks' registers mean %.1f ps" $corner $banks]
+    foreach group $groups {
+        set values [group_arrivals $group $corner]
+        puts [format "clock: %s %s %d registers mean %.1f min %.1f max %.1f ps, %+.1f ps from the banks" \
+            $corner $group \
+            [llength $values] [mean $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+            [expr {[mean $values] - $banks}]]
+    }
+    foreach cell $trunk_cells {
+        foreach pin {A Y} {
+            set name $cell/$pin
+            puts [format "clock: %s %s at %.1f ps, slew %.1f ps" $corner $name \
+                [scene_arrival clk [get_pins $name] func_$corner] [get_property [get_pins $name] slew_max]]
+        }
+    }
+    foreach bank [lsort [lmap cell [get_cells -filter "ref_name == sf_bank" *] { get_full_name $cell }]] {
+        puts [format "clock: %s %s/clk at %.1f ps" $corner $bank [scene_arrival clk [get_pins $bank/clk] func_$corner]]
+    }
+}
+report_cts
+write_db $::env(RESULTS)/clock.odb
