@@ -51,6 +51,17 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
     set label [expr {$level eq "flat" ? "top_registers" : "registers"}]
     puts $summary "$level $corner $clock $label [llength $top_pins] [format_figures [latency_figures $top_pins]]"
 
+    # The top's registers by group: the spine's beside the bank pairs, and the foot's
+    if {$level ne "sf_bank" && $clock eq "clk"} {
+        set spine [lmap pin $top_pins { if {![regexp $::env(SPINE_REGISTERS) [get_full_name $pin]]} continue; set pin }]
+        set foot [lmap pin $top_pins { if {[regexp $::env(SPINE_REGISTERS) [get_full_name $pin]]} continue; set pin }]
+        puts $summary "$level $corner $clock spine_registers [llength $spine] [format_figures [latency_figures $spine]]"
+        puts $summary "$level $corner $clock foot_registers [llength $foot] [format_figures [latency_figures $foot]]"
+    }
+    if {$level eq "flat"} {
+        puts $summary "$level $corner $clock all_registers [llength $pins] [format_figures [latency_figures $pins]]"
+    }
+
     # The timer's own skew between registers joined by a path, with uncertainty and CRPR. A bank's view at the
     # top counts its insertion delay from its clock pin.
     foreach check {setup hold} {
