@@ -41,8 +41,7 @@ $(SF_BANK)/synth/sf_bank.v: $(SF_BANK)/stamps/synth.sha256
 	sha256sum $$($(call synthesis_sources,$(SF_BANK)/synth/run.json)) $(SF_BANK_FUNC) tools/synth.tcl tools/tools.mk \
 	    > $(SF_BANK)/stamps/synth.sha256
 	touch $@
-	scripts/slvt_share $@ > $(SF_BANK)/synth/slvt_share.txt || true
-	cat $(SF_BANK)/synth/slvt_share.txt
+	set -o pipefail; scripts/slvt_share $@ | tee $(SF_BANK)/synth/slvt_share.txt
 
 # FLOORPLAN
 $(eval $(call content_stamp,$(SF_BANK),floorplan,$(SF_BANK)/synth/sf_bank.v $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/floorplan.tcl $(SF_BANK_COMMON)))

@@ -7,7 +7,7 @@ variables set:
 
 .. code-block:: text
 
-   git clone /work/main mayville && cd mayville && git checkout 561f3df
+   git clone REPOSITORY mayville && cd mayville && git checkout 561f3df
    env -i PATH=$PATH HOME=/tmp/relhome FLOW_HOME=$FLOW_HOME PDK_ROOT=$PDK_ROOT make signoff SIGNOFF_FLAGS=--release
 
 ``SIGNOFF_FLAGS=--release`` makes the two whole sign-off runs of ``make signoff`` release runs: ``signoff run
