@@ -4,7 +4,7 @@ Mayville-SF design review
 
 Mayville-SF steers requests from four ports to eight banks, each with a three-stage pipeline over single-port SRAMs and a shared prefix table, and reports dropped lines on a back-invalidation port. Its plan was reviewed against the requirements before any design work. Every finding below was shown with a concrete case worked through the plan, and the plan was changed before the RTL was written. No requirement was eased.
 
-After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open.
+After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5.
 
 Test names are runs of the top-level testbench (``+test=NAME``), and the names in parentheses after ``cases`` are its sequences, one for each counterexample of the models. The message model and the pipeline model are the two Murphi models run by ``make model``, and their runs are named as in Mayville-SF protocol models.
 
@@ -107,3 +107,28 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
      - Medium
      - The walker keeps the row in a register, pushes one back-invalidation per cycle while the queue has room, and writes the set back after the last one. The queue empties through the ``binv`` port without the walker.
      - ``walk`` (a walk in bank 0 over a set whose eight ways all point to the victim entry, reached while ``binv_ready`` is held low, with each way's back-invalidation checked to leave exactly once with its line and presence, and the waiting fill checked by a lookup). The pipeline model keeps the all-room rule with two ways and two queue entries, so it does not cover this case.
+   * - CLK-1
+     - The trunk's rule drew 64 nm wires on M6 and M7. The kit allows only 32, 160, 288, 416 and 544 nm there, and its deck wants each via as wide as its wire, so every trunk segment breaks the width rules.
+     - High
+     - The rule keeps the 32 nm width at twice the spacing. The wider wire's gain is recovered in part with SLVT trunk cells.
+     - Run record Clock distribution (rule in the final DEF, sign-off's drc and routing checks of release 1.1)
+   * - CLK-2
+     - The derivation took 30 ps per trunk stage and 10 ps of wire, which the kit's tables and the narrow wire do not give, so the pins come later than 185 ps and the 460 ps target does not follow.
+     - Medium
+     - Derived again from the tables at 32 nm width with the routing allowance of a first build, 462 ps expected and a target of 475 ps.
+     - Run record Clock distribution (flat ``make clock-skew``, mean of all registers at SS)
+   * - CLK-3
+     - Delay buffers scale from SS to FF by about 0.54 and the bank's tree by 0.62, and one BUFx4 moves the summed offset by 65 ps, so a count of one size leaves a group up to 30 ps from the banks at one corner.
+     - Medium
+     - BUFx4 until the summed offset turns positive, then swaps to BUFx2 from the last while the larger corner's offset falls.
+     - Run record Clock distribution (group offsets at both corners, flat)
+   * - CLK-4
+     - The foot's return on the lower half, and spine group roots at different distances from their taps, load the taps unequally, which spreads the bank pins by more than 2 ps.
+     - Low
+     - The first return repeater stands beside the centre, and each spine group's root and delay buffers beside its tap.
+     - Run record Clock distribution (bank pin arrivals, flat)
+   * - CLK-5
+     - Balanced, the foot loses the 38 ps (FF) by which it was clocked after the banks, which the bank inputs' hold figures of the first rebudget contained. Request inputs then fall to about 39 ps against a minimum of 50 ps.
+     - Medium
+     - The top's repair stages time the banks through their min-side budget views and pad the inputs. Stated in the plan.
+     - ``make bank-budgets`` on the flat timing of release 1.1

@@ -253,6 +253,101 @@ The frozen outline is built on the frozen bank outline, with the spine widened t
 
 The die of 206.334 x 456.030 um (94,094.5 um²) is a fixed value of the floorplan too. The floorplan stops when the bank abstract is not the frozen bank outline or when the banks do not reach the east and north edges. We set no utilization limit for the top, because the eight banks take 74% of the die and the spine's cells have no target.
 
+Clock distribution
+==================
+
+The core clock ``clk`` reaches 36,113 registers: 3,728 inside each bank behind its clock pin, 4,081 in the foot and 2,208 in the spine beside the bank pairs. The banks hold 83% of them and bring their own tree, whose mean register arrival behind the pin is 256.9 ps at SS and 159.1 ps at FF in the bank's view. The top's distribution is therefore set by two figures, the wire from the clock port to the farthest bank pin and the bank's own insertion. We drive the banks by a fixed trunk and delay the top's own registers until they land with the banks' registers.
+
+The tree builder alone, as in release 1.0, centred its tree on the middle of the die, clocked the foot from there, and balanced the top's registers against the latest clock-tree path in the bank's view (about 310 ps at SS) instead of the mean. The top's registers then came 60 to 70 ps after the banks' (run record Clock distribution).
+
+Trunk
+-----
+
+``clk`` enters on M3 at x = 118.99 um on the south edge, where the root buffer sits. The trunk climbs the spine's centre line at x = 103.17 um, midway between the clock pins of the left and right banks (87.53 and 118.80 um), and forms an H of two levels over the four rows of pairs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 20 40
+
+   * - Cell
+     - Type
+     - Height (um)
+     - Drives
+   * - ``clk_root``
+     - BUFx16f (SLVT)
+     - 1
+     - 117 um to the middle repeater
+   * - ``clk_trunk_middle``
+     - BUFx16f (SLVT)
+     - 101.7
+     - 117 um to the centre
+   * - ``clk_trunk_centre``
+     - BUFx16f (SLVT)
+     - 219.2, between rows 1 and 2
+     - 104 um to each half, and the foot's return beside it
+   * - ``clk_trunk_lower``, ``clk_trunk_upper``
+     - BUFx16f (SLVT)
+     - 115.5 and 322.9
+     - 52 um to the taps of two rows
+   * - ``clk_tap_row0`` to ``clk_tap_row3``
+     - BUFx12f (SLVT)
+     - 63.66, 167.34, 271.02, 374.70
+     - 15.6 um of M6 to each bank pin of the pair, and the row's spine group beside the tap
+
+Every bank pin therefore lies 405 um of wire and five buffers from the port, and both banks of a mirrored pair see the same wire from the same tap. The trunk and taps route on M6 and M7 at the layers' 32 nm width and twice their spacing (rule ``clock_trunk``), ahead of the signal nets in detailed routing. The kit allows no width between 32 and 160 nm on these layers and wants every via as wide as its wire, so a wider rule is not drawable. The trunk's eleven cells are SLVT, because each picosecond on the trunk is insertion of every register. The clock stage places these cells from the floorplan by query (the port, the bank pins and the foot's edge) and makes them untouchable for the later repairs.
+
+Register groups
+---------------
+
+The top's registers and clock gates form five groups, each with a root buffer (BUFx16f).
+
+* The foot's group hangs on the centre node through two return repeaters, the first beside the centre and the second at y = 115.5 um. Both halves of the H then see the same load, and the foot shares the root, the middle repeater and the centre with every bank, which the timer credits back on every crossing between the foot and a bank. Its root stands at the centroid of the foot's clock pins.
+* Each spine group, the registers nearest one row, hangs on that row's tap, so that a pair's ring node and counters share the whole trunk with the pair. Its root and the delay buffers ahead of it stand beside the tap, so every tap drives the same load.
+
+The builder makes only the levels below the group roots, with the clock gates and their copies, and the ``ring_clk`` tree, under the limits of release 1.0 (30 ps of skew, 60 ps of slew). Delay buffers then go ahead of each group root. BUFx4 buffers are added until the sum of the group's mean offsets from the banks' registers at SS and FF turns positive, and the chain's buffers are then swapped for BUFx2 from the last on while the larger of the two corners' offsets falls. One BUFx4 moves the sum by about 65 ps and a swap by about 14 ps. The banks' registers count at each bank pin's arrival plus the bank view's mean arrival at that corner.
+
+Expected figures
+----------------
+
+At SS, a BUFx16f (SLVT) that drives 104 to 117 um of M7 and the next buffer's input takes about 27 ps, and the wire about 15 ps at 32 nm width. The root adds 26 ps from the port at 20 ps of input slew. The halves are then reached at about 150 ps and the bank pins at about 180 ps on the placement's estimates. Routing added 27 ps to the trunk of a first build, so we expect the pins at about 205 ps at SS and, with cells at about 0.63 of their SS delay, 135 ps at FF. The banks' registers are then clocked at 205 + 257 = 462 ps at SS and 135 + 159 = 294 ps at FF. The slew at the repeater inputs is about 55 ps at SS, set by the wire.
+
+Below a group root the builder's levels take about 130 ps at SS, four to six levels under the gates. The foot's root is reached at about 175 ps and needs about 462 - 175 - 130 = 157 ps of delay buffers, five or six. A spine group's root is reached at about 205 ps and needs about 130 ps. The foot's registers then have about 14 levels from the port, and a bank's registers 5 levels in the top and 8 to 10 in the bank.
+
+The eight bank pins see the same wire, cells and loads, so their arrivals differ only by legalisation and routing. A BUFx4 scales from SS to FF by about 0.54 and the bank's tree by 159/257 = 0.62, so a chain that meets SS exactly leaves the group about 10 ps early at FF. The swaps to BUFx2 split that, and we expect each group within about 12 ps of the banks at both corners. In ``shift`` the same tree runs at 100 MHz, and the scan paths between groups see the same offsets as functional paths, which hold repair pads.
+
+Balanced, the foot's registers no longer come 38 ps (FF) after the banks', which the input hold figures of the first rebudget contained. The top's repair stages time each bank through its min-side budget view, so they pad the bank inputs to the budgets, and ``make bank-budgets`` proves it on flat timing.
+
+We set the targets from this derivation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Figure (flat timing of the final layouts)
+     - Release 1.0
+     - Expected
+     - Target
+   * - Mean insertion of all 36,113 registers at SS
+     - 538.9 ps
+     - 462 ps
+     - 475 ps or less
+   * - Spine's and foot's mean less the banks' mean, at SS and at FF
+     - +63 ps (spine, SS)
+     - within 12 ps
+     - within 15 ps
+   * - Spread of the eight bank pins' arrival at SS
+     - 4.6 ps
+     - under 1 ps
+     - 2 ps or less
+   * - Slew at the trunk's repeater inputs at SS
+     - (no trunk)
+     - 55 ps
+     - 60 ps or less
+
+The clock's power and the hold cells are measured rather than targeted.
+
+``ring_clk`` keeps the builder's tree. Its 785 registers sit in the ring nodes along the spine, its paths have 10 ns, and every crossing to ``clk`` is bounded with ``-ignore_clock_latency``, so its insertion moves no check. At 100 MHz its tree draws an eighth of the power that ``clk`` draws for the same capacitance.
+
 Timing budgets
 ==============
 
