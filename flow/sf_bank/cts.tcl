@@ -33,10 +33,207 @@ foreach inst [$block getInsts] {
 # Gates are copied out to their registers, so that each copy drives its registers without a subtree and the
 # enables, some of which come straight from ports, keep most of the period. Skew is bounded so that the builder
 # does not trade it for slack: the port registers must stay near the mean arrival, which the budgets count from.
+# Leaves take up to 30 sinks within 40 um, and trunk wires run up to 100 um between cells.
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+    -sink_clustering_size 30 -sink_clustering_max_diameter 40 -distance_between_buffers 100 \
     -clone_clock_gates -max_skew 25 -max_slew 60
+
+# TREE TOP
+# The SRAM column closes M2 to M4 from the south edge up to its top, so the channel between the SRAMs is reached
+# only from the north strip, about 125 um of wire from the clock pin. The builder reaches its leaves from there
+# through chains of single buffers. Its levels above the first gate or register are taken out here and built
+# again from the floorplan: a root at the pin, a trunk for the east part, and hubs of at most six leaves, those
+# of the channel at its mouth.
+set dbu [$block getDefUnits]
+set clock_net [$block findNet clk]
+set upper {}
+set branches {}
+set level [list $clock_net]
+while {![llength $branches]} {
+    set loads {}
+    set below {}
+    foreach net $level {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            lappend loads $iterm
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} { lappend below [[$inst findITerm Y] getNet] }
+        }
+    }
+    if {![llength $loads]} { error "cts: the tree of clk reaches no register" }
+    if {[llength $below] < [llength $loads]} {
+        set branches $loads
+    } else {
+        lappend upper {*}[lmap iterm $loads { $iterm getInst }]
+        set level $below
+    }
+}
+foreach iterm $branches { $iterm disconnect }
+foreach inst $upper {
+    set net [[$inst findITerm Y] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+}
+puts "cts: [llength $upper] buffers of the builder taken out above [llength $branches] leaves"
+
+# Regions by the SRAM column
+set column_x 0
+set column_y 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set column_x [expr {max($column_x, [[$inst getBBox] xMax])}]
+    set column_y [expr {max($column_y, [[$inst getBBox] yMax])}]
+}
+set pending {}
+foreach iterm $branches {
+    lassign [$iterm getAvgXY] found x y
+    set region [expr {$y >= $column_y ? "north" : ($x >= $column_x ? "east" : "west")}]
+    dict lappend pending $region [list $iterm $x $y]
+}
+
+# Groups of at most six leaves, halved across their longer side
+set groups {}
+while {[dict size $pending]} {
+    set name [lindex [dict keys $pending] 0]
+    set members [dict get $pending $name]
+    set pending [dict remove $pending $name]
+    if {[llength $members] <= 6} {
+        dict set groups $name $members
+        continue
+    }
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set members [lsort -real -index [expr {$width > $height ? 1 : 2}] $members]
+    set half [expr {[llength $members] / 2}]
+    dict set pending ${name}_a [lrange $members 0 [expr {$half - 1}]]
+    dict set pending ${name}_b [lrange $members $half end]
+}
+
+proc clock_buffer {name input x y} {
+    global block rule
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L] clkbuf_$name]
+    set net [odb::dbNet_create $block clknet_$name]
+    $net setSigType CLOCK
+    if {$rule ne "NULL"} { $net setNonDefaultRule $rule }
+    [$inst findITerm A] connect $input
+    [$inst findITerm Y] connect $net
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [$iterm getNet] }
+    }
+}
+
+# Root, east trunk and hubs
+# Their nets take the wide rule that the builder gave its own upper levels and the port's net. Without it the
+# output ports missed hold on the routed layout, and the ECO stage padded them at the cost of 40 ps of setup.
+set rule [$clock_net getNonDefaultRule]
+set port_box [[lindex [$clock_net getBTerms] 0] getBBox]
+set root [clock_buffer root $clock_net [expr {[$port_box xMin] - 3 * $dbu}] [$port_box yCenter]]
+set places {}
+dict for {name members} $groups {
+    set count [llength $members]
+    set x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 1 }]] / $count}]
+    set y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex $member 2 }]] / $count}]
+    if {[string match west* $name]} { set y [expr {$column_y + $dbu}] }
+    dict set places $name [list $x $y]
+}
+set east [dict filter $places key east*]
+set count [dict size $east]
+set trunk [clock_buffer east_trunk [output_net $root] \
+    [expr {[tcl::mathop::+ {*}[lmap place [dict values $east] { lindex $place 0 }]] / $count}] \
+    [expr {[tcl::mathop::+ {*}[lmap place [dict values $east] { lindex $place 1 }]] / $count}]]
+set hubs {}
+dict for {name members} $groups {
+    lassign [dict get $places $name] x y
+    set feed [expr {[string match east* $name] ? $trunk : $root}]
+    set hub [clock_buffer $name [output_net $feed] $x $y]
+    foreach member $members { [lindex $member 0] connect [output_net $hub] }
+    lappend hubs $hub
+    puts [format "cts: hub %s drives %d leaves at %.1f %.1f" $name [llength $members] \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# Hubs, then the leaves and gates that they drive, take one size step at a time, kept only where it helps, so
+# that the mean arrival of the registers under each comes within 3 ps of that under the latest hub at full
+# strength. The arrival is the slow corner's late one averaged with the fast corner's early one, scaled by the
+# ratio of the two corners' latencies (1.55). The channel's delay is mostly wire and the east part's mostly
+# cells, so a balance at the slow corner alone leaves the east part early at the fast corner, and the port
+# registers there then need hold cells that cost their setup.
+proc clock_pins_below {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match BUF* $cell] || [string match ICG* $cell]} {
+            lappend pins {*}[clock_pins_below [output_net $inst]]
+        } else {
+            lappend pins [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    return $pins
+}
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + ([get_property $pin arrival_max_rise] + 1.55 * [get_property $pin arrival_min_rise]) / 2}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+proc size_family {inst} {
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^BUFx(4|6f|8|12f|16f)_ASAP7_75t_L$} $cell]} {
+        return {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    }
+    if {[regexp {^ICGx[1-5]_ASAP7_75t_(L|SL|R)$} $cell -> vt]} {
+        return [lmap size {1 2 3 4 5} { string cat ICGx${size}_ASAP7_75t_$vt }]
+    }
+    return {}
+}
+set cells {}
+foreach hub $hubs { dict set cells $hub [clock_pins_below [output_net $hub]] }
+foreach hub $hubs {
+    foreach iterm [[output_net $hub] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![llength [size_family $inst]]} continue
+        dict set cells $inst [clock_pins_below [output_net $inst]]
+    }
+}
+set target [tcl::mathfunc::max {*}[lmap hub $hubs { mean_arrival [dict get $cells $hub] }]]
+set moves 0
+for {set round 0} {$round < 4} {incr round} {
+    set changed 0
+    dict for {inst pins} $cells {
+        set arrival [mean_arrival $pins]
+        if {abs($arrival - $target) < 3} continue
+        set family [size_family $inst]
+        set size [lsearch $family [[$inst getMaster] getName]]
+        set step [expr {$arrival < $target ? $size - 1 : $size + 1}]
+        if {$step < 0 || $step >= [llength $family]} continue
+        $inst swapMaster [[ord::get_db] findMaster [lindex $family $step]]
+        estimate_parasitics -placement
+        if {abs([mean_arrival $pins] - $target) < abs($arrival - $target)} {
+            incr changed
+        } else {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $family $size]]
+        }
+    }
+    estimate_parasitics -placement
+    incr moves $changed
+    if {!$changed} break
+}
+puts [format "cts: %d size steps over %d cells, registers aimed at %.1f ps" $moves [dict size $cells] $target]
 
 # SRAM CLOCKS ON THE REGISTER TREE
 # Each SRAM gets a buffer of its own, driven by the net that feeds the leaf buffer of ungated registers
@@ -100,9 +297,9 @@ global_connect
 detailed_placement
 check_placement
 
-# Both skew and latency are judged again with the SRAMs on the tree.
+# The tree is reported with the SRAMs on it. It is not evened out again: their own buffers put the SRAMs about
+# 30 ps after the registers, and rounds that narrow that gap spread the registers by some 10 ps more.
 estimate_parasitics -placement
-repair_clock_tree -max_skew 25 -max_slew 60
 report_cts
 report_clock_skew
 report_clock_latency
