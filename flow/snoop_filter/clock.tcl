@@ -52,10 +52,14 @@ proc clock_buffer {name master x y} {
     return $inst
 }
 
-proc clock_net {name driver} {
-    set net [odb::dbNet_create $::block $name]
+# A net is named after its driver, with clknet_ for clk_, since a netlist cannot give a net and a cell one name.
+# The trunk's nets are collected for the routing rule.
+set trunk_nets {}
+proc clock_net {driver {trunk 1}} {
+    set net [odb::dbNet_create $::block [regsub {^clk_} [$driver getName] clknet_]]
     $net setSigType CLOCK
     [$driver findITerm Y] connect $net
+    if {$trunk} { lappend ::trunk_nets [$net getName] }
     return $net
 }
 
@@ -68,18 +72,18 @@ proc feed {inst net} { [$inst findITerm A] connect $net }
 # of every register.
 set trunk_cell BUFx16f_ASAP7_75t_SL
 set root [clock_buffer clk_root $trunk_cell $port_x [expr {$port_y + 1080}]]
-set root_net [clock_net clk_trunk_root $root]
+set root_net [clock_net $root]
 set middle [clock_buffer clk_trunk_middle $trunk_cell $spine_x [expr {($centre_y - ($port_x - $spine_x)) / 2}]]
 feed $middle $root_net
-set middle_net [clock_net clk_trunk_middle $middle]
+set middle_net [clock_net $middle]
 set centre [clock_buffer clk_trunk_centre $trunk_cell $spine_x $centre_y]
 feed $centre $middle_net
-set centre_net [clock_net clk_trunk_centre $centre]
+set centre_net [clock_net $centre]
 set half_nets {}
 foreach {name y} [list lower $lower_y upper $upper_y] {
     set half [clock_buffer clk_trunk_$name $trunk_cell $spine_x $y]
     feed $half $centre_net
-    lappend half_nets [clock_net clk_trunk_$name $half]
+    lappend half_nets [clock_net $half]
 }
 
 # BANK TAPS
@@ -90,7 +94,7 @@ foreach y $rows {
     set row [lsearch $rows $y]
     set tap [clock_buffer clk_tap_row$row BUFx12f_ASAP7_75t_SL $spine_x $y]
     feed $tap [lindex $half_nets [expr {$row / 2}]]
-    set net [clock_net clk_tap_row$row $tap]
+    set net [clock_net $tap]
     lappend tap_nets $net
     foreach iterm [dict get $bank_pins $y] {
         $iterm disconnect
@@ -122,10 +126,10 @@ foreach iterm [$clk_net getITerms] {
 }
 set return [clock_buffer clk_foot_return $trunk_cell $spine_x $centre_y]
 feed $return $centre_net
-set return_net [clock_net clk_foot_return $return]
+set return_net [clock_net $return]
 set return [clock_buffer clk_foot_return_lower $trunk_cell $spine_x $lower_y]
 feed $return $return_net
-set return_net [clock_net clk_foot_return_lower $return]
+set return_net [clock_net $return]
 set groups {foot spine0 spine1 spine2 spine3}
 set group_feed [dict create foot $return_net]
 foreach row {0 1 2 3} { dict set group_feed spine$row [lindex $tap_nets $row] }
@@ -136,7 +140,7 @@ foreach group $groups {
     if {$group ne "foot"} { lassign [list $spine_x [lindex $rows [string index $group end]]] x y }
     set group_root [clock_buffer clk_${group}_root BUFx16f_ASAP7_75t_L [expr {round($x)}] [expr {round($y)}]]
     feed $group_root [dict get $group_feed $group]
-    set net [clock_net clk_$group $group_root]
+    set net [clock_net $group_root 0]
     foreach iterm [dict get $sinks $group] {
         $iterm disconnect
         $iterm connect $net
@@ -151,10 +155,8 @@ detailed_placement
 
 # UNTOUCHABLE TRUNK
 # Repairs size and remove the cells and wires of a tree made by hand unless they are untouchable.
-set trunk_nets [concat clk [lsearch -all -inline [lmap net [$block getNets] { $net getName }] clk_t*] \
-    clk_foot_return clk_foot_return_lower]
 foreach name $trunk_cells { [$block findInst $name] setDoNotTouch 1 }
-foreach name $trunk_nets { [$block findNet $name] setDoNotTouch 1 }
+foreach name [concat clk $trunk_nets] { [$block findNet $name] setDoNotTouch 1 }
 
 # TREES BELOW THE TAPS
 # The builder starts from the clock sources and keeps the untouchable trunk, so it builds only below the
@@ -171,8 +173,8 @@ foreach mode {shift func} {
 
 # BALANCE
 # A bank's registers are clocked at its pin's arrival plus the mean arrival behind the pin from the bank's view.
-# Each group gets delay buffers ahead of its root until the sum of its mean offsets from the banks' at SS and FF
-# turns positive.
+# Each group gets a chain of delay buffers ahead of its root, so that its registers' mean arrival comes as close
+# to the banks' as it can at both corners.
 proc bank_arrival {corner} {
     set file [open $::env(BANK_VIEWS)/sf_bank_$corner.arrival]
     lassign [lsearch -inline -index 0 [split [read $file] \n] clk] clock flops mean
@@ -214,26 +216,9 @@ proc group_arrivals {group corner} {
 
 proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
 
-proc group_offset {group} {
-    set offset 0.0
-    foreach corner {SS FF} {
-        set offset [expr {$offset + [mean [group_arrivals $group $corner]] - [bank_arrival $corner]}]
-    }
-    return $offset
-}
-
-# A BUFx4 moves the offsets at SS and FF together by about 65 ps, and the bank's tree scales from SS to FF a little
-# more slowly than a buffer, so no count of one size meets both corners closely. Once the sum turns positive, the
-# chain's buffers are swapped for BUFx2, from the last on, while the larger of the two corners' offsets falls.
-proc worst_offset {group} {
-    set worst 0.0
-    foreach corner {SS FF} {
-        set offset [expr {[mean [group_arrivals $group $corner]] - [bank_arrival $corner]}]
-        set worst [expr {max($worst, abs($offset))}]
-    }
-    return $worst
-}
-
+# The group's tree scales from SS to FF differently from the bank's, so no count of one size of buffer meets both
+# corners closely. Each group's offsets are measured without delay and with one buffer of each kind (BUFx4,
+# BUFx2 and BUFx2 in SLVT), and the chain whose predicted larger offset of the two corners is smallest is built.
 proc add_delay {group step cell} {
     global block
     set group_root [$block findInst clk_${group}_root]
@@ -243,7 +228,7 @@ proc add_delay {group step cell} {
     $group_root setDoNotTouch 0
     insert_buffer -buffer_cell $cell -load_pins [get_pins clk_${group}_root/A] \
         -location [list [microns $x] [microns $y]] -buffer_name clk_${group}_delay$step \
-        -net_name clk_${group}_delay$step
+        -net_name clknet_${group}_delay$step
     $feed_net setDoNotTouch 1
     $group_root setDoNotTouch 1
     set net [[$group_root findITerm A] getNet]
@@ -255,33 +240,62 @@ proc add_delay {group step cell} {
     }
 }
 
-proc swap {inst cell} {
-    $inst setDoNotTouch 0
-    replace_cell [get_cells [$inst getName]] $cell
-    $inst setDoNotTouch 1
+proc remove_delay {group inst} {
+    global block
+    set group_root [$block findInst clk_${group}_root]
+    set net [[$inst findITerm Y] getNet]
+    set input [[$inst findITerm A] getNet]
+    foreach object [list $net $input $group_root $inst] { $object setDoNotTouch 0 }
+    [$group_root findITerm A] disconnect
+    [$group_root findITerm A] connect $input
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    foreach object [list $input $group_root] { $object setDoNotTouch 1 }
     estimate_parasitics -placement
 }
 
+proc offsets {group} {
+    lmap corner {SS FF} { expr {[mean [group_arrivals $group $corner]] - [bank_arrival $corner]} }
+}
+
+set kinds {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL}
 estimate_parasitics -placement
 foreach group $groups {
-    set chain {}
-    while {[group_offset $group] < 0 && [llength $chain] < 12} {
-        lappend chain [add_delay $group [llength $chain] BUFx4_ASAP7_75t_L]
+    set base [offsets $group]
+    set delays {}
+    foreach kind $kinds {
+        set inst [add_delay $group 0 $kind]
+        dict set delays $kind [lmap after [offsets $group] before $base { expr {$after - $before} }]
+        remove_delay $group $inst
     }
-    set worst [worst_offset $group]
-    set swapped 0
-    foreach inst [lreverse $chain] {
-        swap $inst BUFx2_ASAP7_75t_L
-        set trial [worst_offset $group]
-        if {$trial >= $worst} {
-            swap $inst BUFx4_ASAP7_75t_L
-            break
+    set best {}
+    for {set large 0} {$large <= 10} {incr large} {
+        for {set small 0} {$small <= 3} {incr small} {
+            for {set fast 0} {$fast <= 3} {incr fast} {
+                set worst 0.0
+                foreach corner {0 1} {
+                    set offset [lindex $base $corner]
+                    foreach kind $kinds count [list $large $small $fast] {
+                        set offset [expr {$offset + $count * [lindex [dict get $delays $kind] $corner]}]
+                    }
+                    set worst [expr {max($worst, abs($offset))}]
+                }
+                set count [expr {$large + $small + $fast}]
+                if {![llength $best] || $worst < [lindex $best 0] - 0.5 ||
+                    (abs($worst - [lindex $best 0]) <= 0.5 && $count < [lindex $best 1])} {
+                    set best [list $worst $count $large $small $fast]
+                }
+            }
         }
-        set worst $trial
-        incr swapped
     }
-    puts [format "clock: %s gets %d delay buffers, %d of them BUFx2, offset at most %.1f ps" $group \
-        [llength $chain] $swapped $worst]
+    lassign $best predicted count large small fast
+    set chain [concat [lrepeat $large [lindex $kinds 0]] [lrepeat $small [lindex $kinds 1]] \
+        [lrepeat $fast [lindex $kinds 2]]]
+    set step 0
+    foreach kind $chain { add_delay $group [incr step] $kind }
+    lassign [offsets $group] offset_ss offset_ff
+    puts [format "clock: %s gets %d delay buffers (%d BUFx4, %d BUFx2, %d BUFx2 SLVT), offsets %+.1f ps at SS and\
+        %+.1f ps at FF (predicted at most %.1f)" $group $count $large $small $fast $offset_ss $offset_ff $predicted]
 }
 detailed_placement
 check_placement
@@ -292,7 +306,6 @@ check_placement
 # the 32 nm width.
 create_ndr -name clock_trunk -spacing {M6:M7 *2}
 foreach name $trunk_nets {
-    if {$name eq "clk"} continue
     assign_ndr -ndr clock_trunk -net $name
     keep_on_layers $name M6-M7
 }
