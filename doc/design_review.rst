@@ -4,7 +4,7 @@ Mayville-SF design review
 
 Mayville-SF steers requests from four ports to eight banks, each with a three-stage pipeline over single-port SRAMs and a shared prefix table, and reports dropped lines on a back-invalidation port. Its plan was reviewed against the requirements before any design work. Every finding below was shown with a concrete case worked through the plan, and the plan was changed before the RTL was written. No requirement was eased.
 
-After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5.
+After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11.
 
 Test names are runs of the top-level testbench (``+test=NAME``), and the names in parentheses after ``cases`` are its sequences, one for each counterexample of the models. The message model and the pipeline model are the two Murphi models run by ``make model``, and their runs are named as in Mayville-SF protocol models.
 
@@ -132,3 +132,33 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
      - Medium
      - The top's repair stages time the banks through their min-side budget views and pad the inputs. Stated in the plan.
      - ``make bank-budgets`` on the flat timing of release 1.1
+   * - CLK-6
+     - Every hub of the bank is balanced to the latest, so the bank's registers come about 195 ps behind the pin at SS, not 180, and the top's expected 385 ps leaves no room under its 400 ps target.
+     - Medium
+     - Derived again from the bank stage's blended aim, 400 ps expected and a target of 410 ps.
+     - Run record Clock distribution (flat ``make clock-skew``)
+   * - CLK-7
+     - The bank's balance on a blend of the SS late and FF early arrival bounds neither corner. If the east part scales by 0.60 and the channel by 0.73, the east lands 20 ps after the channel at SS and 13 ps before it at FF, and the register skew reaches about 33 ps.
+     - Medium
+     - The register skew at both corners judges the blend, against a target of 25 ps, in the plan and in the run record.
+     - Run record Clock distribution (the bank's register skew at SS and FF, flat)
+   * - CLK-8
+     - The blend's scale of 1.55 is not the ratio of the bank's latencies, 1.53 without the derates and 1.69 with them.
+     - Low
+     - The plan states the scale as an approximation within that range and judges the result by the skew at both corners (CLK-7).
+     - As CLK-7
+   * - CLK-9
+     - The plan said the bank keeps the builder's leaves, but the script cuts at the first level that holds a gate or a register, so some branches keep a level of the builder above their leaves.
+     - Medium
+     - The plan now describes the cut as made (15 buffers taken out, 36 branches kept).
+     - The bank's tree stage log in the release build
+   * - CLK-10
+     - The SRAMs' clock comes about 30 ps after the bank's registers, which the C stage's budget of 0.93 ns left out.
+     - Low
+     - The budget is restated as about 0.90 ns. The bank's SS setup is judged by sign-off.
+     - Sign-off of the bank in release 1.1 (setup at SS)
+   * - CLK-11
+     - Registers under different east hubs share only about 45 ps of clock path instead of up to 188 ps, which costs up to 14 ps of SS setup and 9 ps of FF hold on paths between them.
+     - Low
+     - Stated in the plan. The bank's flow and sign-off time the paths with that pessimism.
+     - Sign-off of the bank in release 1.1 (setup at SS, hold at FF)

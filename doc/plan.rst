@@ -256,7 +256,7 @@ The die of 206.334 x 456.030 um (94,094.5 um²) is a fixed value of the floorpla
 Clock distribution
 ==================
 
-The core clock ``clk`` reaches 36,113 registers: 3,728 inside each bank behind its clock pin, 4,081 in the foot and 2,208 in the spine beside the bank pairs. The banks hold 83% of them and bring their own tree, whose mean register arrival behind the pin is 256.9 ps at SS and 159.1 ps at FF in the bank's view. The top's distribution is therefore set by two figures, the wire from the clock port to the farthest bank pin and the bank's own insertion. We drive the banks by a fixed trunk and delay the top's own registers until they land with the banks' registers.
+The core clock ``clk`` reaches 36,113 registers: 3,728 inside each bank behind its clock pin, 4,081 in the foot and 2,208 in the spine beside the bank pairs. The banks hold 83% of them and bring their own tree, whose mean register arrival behind the pin was 256.9 ps at SS and 159.1 ps at FF in the bank's view of release 1.0 (see Bank below for its new tree). The top's distribution is therefore set by two figures, the wire from the clock port to the farthest bank pin and the bank's own insertion. We drive the banks by a fixed trunk and delay the top's own registers until they land with the banks' registers.
 
 The tree builder alone, as in release 1.0, centred its tree on the middle of the die, clocked the foot from there, and balanced the top's registers against the latest clock-tree path in the bank's view (about 310 ps at SS) instead of the mean. The top's registers then came 60 to 70 ps after the banks' (run record Clock distribution).
 
@@ -304,7 +304,7 @@ The top's registers and clock gates form five groups, each with a root buffer (B
 * The foot's group hangs on the centre node through two return repeaters, the first beside the centre and the second at y = 115.5 um. Both halves of the H then see the same load, and the foot shares the root, the middle repeater and the centre with every bank, which the timer credits back on every crossing between the foot and a bank. Its root stands at the centroid of the foot's clock pins.
 * Each spine group, the registers nearest one row, hangs on that row's tap, so that a pair's ring node and counters share the whole trunk with the pair. Its root and the delay buffers ahead of it stand beside the tap, so every tap drives the same load.
 
-The builder makes only the levels below the group roots, with the clock gates and their copies, and the ``ring_clk`` tree, under the limits of release 1.0 (30 ps of skew, 60 ps of slew). Delay buffers then go ahead of each group root. BUFx4 buffers are added until the sum of the group's mean offsets from the banks' registers at SS and FF turns positive, and the chain's buffers are then swapped for BUFx2 from the last on while the larger of the two corners' offsets falls. One BUFx4 moves the sum by about 65 ps and a swap by about 14 ps. The banks' registers count at each bank pin's arrival plus the bank view's mean arrival at that corner.
+The builder makes only the levels below the group roots, with the clock gates and their copies, and the ``ring_clk`` tree, under the limits of release 1.0 (30 ps of skew, 60 ps of slew). A chain of delay buffers then goes ahead of each group root. The group's offsets from the banks' registers at SS and FF are measured without delay and with one buffer of each kind (BUFx4, BUFx2 and BUFx2 in SLVT), and the chain of up to ten BUFx4 and three of each BUFx2 whose predicted larger offset of the two corners is smallest is built. The banks' registers count at each bank pin's arrival plus the bank view's mean arrival at that corner. A group's tree scales from SS to FF differently from the bank's, so the two corners' offsets cannot both reach zero, and the rule splits the difference.
 
 Expected figures
 ----------------
@@ -313,11 +313,13 @@ At SS, a BUFx16f (SLVT) that drives 104 to 117 um of M7 and the next buffer's in
 
 Below a group root the builder's levels take about 130 ps at SS, four to six levels under the gates. The foot's root is reached at about 175 ps and needs about 462 - 175 - 130 = 157 ps of delay buffers, five or six. A spine group's root is reached at about 205 ps and needs about 130 ps. The foot's registers then have about 14 levels from the port, and a bank's registers 5 levels in the top and 8 to 10 in the bank.
 
-The eight bank pins see the same wire, cells and loads, so their arrivals differ only by legalisation and routing. A BUFx4 scales from SS to FF by about 0.54 and the bank's tree by 159/257 = 0.62, so a chain that meets SS exactly leaves the group about 10 ps early at FF. The swaps to BUFx2 split that, and we expect each group within about 12 ps of the banks at both corners. In ``shift`` the same tree runs at 100 MHz, and the scan paths between groups see the same offsets as functional paths, which hold repair pads.
+The eight bank pins see the same wire, cells and loads, so their arrivals differ only by legalisation and routing. A BUFx4 scales from SS to FF by about 0.54 and the bank's tree by 159/257 = 0.62, so a chain that meets SS exactly leaves the group about 10 ps early at FF. The choice of chain splits that, and we expect each group within about 12 ps of the banks at both corners. In ``shift`` the same tree runs at 100 MHz, and the scan paths between groups see the same offsets as functional paths, which hold repair pads.
 
 Balanced, the foot's registers no longer come 38 ps (FF) after the banks', which the input hold figures of the first rebudget contained. The top's repair stages time each bank through its min-side budget view, so they pad the bank inputs to the budgets, and ``make bank-budgets`` proves it on flat timing.
 
-We set the targets from this derivation.
+The bank's own tree, 257 ps of the 462, is the larger share, and it is taken up below. Its new tree balances every hub to the latest, whose blended arrival the bank's clock stage aims at 196 ps, which is 184 to 203 ps at SS for the FF to SS ratios of its parts. With about 195 ps behind the pin at SS and 125 ps at FF, the banks' registers are expected at 205 + 195 = 400 ps at SS and 135 + 125 = 260 ps at FF, and each group needs about 60 ps less delay, one or two buffers.
+
+We set the targets from this derivation, with both trees.
 
 .. list-table::
    :header-rows: 1
@@ -329,8 +331,8 @@ We set the targets from this derivation.
      - Target
    * - Mean insertion of all 36,113 registers at SS
      - 538.9 ps
-     - 462 ps
-     - 475 ps or less
+     - 400 ps
+     - 410 ps or less
    * - Spine's and foot's mean less the banks' mean, at SS and at FF
      - +63 ps (spine, SS)
      - within 12 ps
@@ -343,10 +345,30 @@ We set the targets from this derivation.
      - (no trunk)
      - 55 ps
      - 60 ps or less
+   * - Skew of the registers inside a bank at SS
+     - 15.9 ps
+     - under 25 ps
+     - 25 ps or less
 
 The clock's power and the hold cells are measured rather than targeted.
 
 ``ring_clk`` keeps the builder's tree. Its 785 registers sit in the ring nodes along the spine, its paths have 10 ns, and every crossing to ``clk`` is bounded with ``-ignore_clock_latency``, so its insertion moves no check. At 100 MHz its tree draws an eighth of the power that ``clk`` draws for the same capacitance.
+
+Bank
+----
+
+In release 1.0 the bank's registers came 256.9 ps at SS behind its clock pin, which is on the east edge at y = 18.3 um. The SRAM column closes M1 to M4 from the south edge up to y = 84.3 um, and the bank routes only up to M5, which runs north and south, so no clock wire crosses the column. The 1,056 registers in the compare channel between the SRAMs can be reached only from the strip north of the column, about 125 um of wire from the pin. The builder branched first at the top of the channel, 74 ps after the pin, through two buffers of fanout 1. It then fed the 2,170 registers of the east part, near the pin, back from there through levels of fanout 1.3 to 3.4, and reached 31 cells only at 188 ps. Below that the tree was sound: a leaf buffer drives about 20 copies of the clock gates over 20 to 55 um, and leaf to register takes 75 to 80 ps.
+
+The bank therefore keeps the lower levels of the builder's tree (leaves of up to 30 sinks within 40 um, and the gate copies) and replaces its upper levels from the floorplan. The cut is made at the first level, walking down from the pin, that holds a gate or a register. In the release build that took out 15 of the builder's buffers and left 36 branches, most of them leaf buffers and a few with a level of the builder above their leaves.
+
+* A root (BUFx16f) at the clock pin.
+* An east trunk buffer at the centroid of the east part's hubs, fed by the root.
+* Hubs of at most six leaves, halved across their longer side. The east part's hubs hang on the trunk, and those of the channel stand at its mouth, 1 um above the column, on the root with those of the north strip.
+* The new nets take the builder's rule for its upper levels (double spacing).
+* Hubs, leaves and gates are sized one step at a time, for at most four rounds, kept only where the step helps, aiming the mean arrival under each hub within 3 ps of that under the latest hub. The arrival is the SS late arrival averaged with the FF early one scaled by 1.55, close to the ratio of the two corners' latencies (1.53 to 1.69, with or without the derates), because the channel's delay is mostly wire and the east part's mostly cells. A balance at SS alone left the east part early at FF, and its output ports then needed hold cells that cost 40 ps of setup. The blend bounds neither corner by itself, so the register skew at both corners is what judges it (target 25 ps).
+* The SRAMs hang on the register tree as before. The tree is not evened out again afterwards, since rounds that narrow the SRAMs' 30 ps lag spread the registers by about 10 ps more.
+
+The channel then sets the latency: 125 um of wire to its mouth, up to 85 um down it, and 75 to 80 ps from leaf to register, about 185 to 200 ps at SS once every hub is balanced to the latest. The registers under different east hubs now share only the root and the trunk, about 45 ps, where they shared up to 188 ps before, which costs a path between them up to 14 ps of SS setup and 9 ps of FF hold in clock reconvergence pessimism. The SRAMs' clock comes about 30 ps after the registers', which leaves the C stage about 0.90 ns instead of 0.93 ns (SRAM paths). The pins, the outline and the budgets stay as they are, and flat timing with ``make bank-budgets`` proves the bank against the top.
 
 Timing budgets
 ==============
@@ -477,7 +499,7 @@ The flow's timing agrees with sign-off's on every register path to about 1 ps on
 SRAM paths
 ----------
 
-The C stage starts from the SRAM outputs, 0.240 ns after the clock with the derate, and ends at the C register, which leaves about 0.93 ns for the compare of eight pointers and low tags and the hit and free-way choice. The M stage ends at the SRAM address and at the prefix-table allocation, and its 21-bit match over 64 entries, the lowest-free search and the allocation in one cycle form the bank's hardest path. Both rest on the typical-only SRAM view and are estimates until the first placed timing.
+The C stage starts from the SRAM outputs, 0.240 ns after the clock with the derate, and ends at the C register, which leaves about 0.93 ns for the compare of eight pointers and low tags and the hit and free-way choice. The SRAMs are clocked about 30 ps after the bank's registers (Clock distribution, Bank), which leaves about 0.90 ns. The M stage ends at the SRAM address and at the prefix-table allocation, and its 21-bit match over 64 entries, the lowest-free search and the allocation in one cycle form the bank's hardest path. Both rest on the typical-only SRAM view and are estimates until the first placed timing.
 
 Threshold voltages
 ------------------
