@@ -73,6 +73,15 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
     }
 }
 
+# TRUNK
+# At the top, the largest slew at the inputs of the clock stage's own cells
+if {$level eq "snoop_filter"} {
+    set inputs [get_pins -quiet -of_objects [get_cells -quiet clk_*] -filter "direction == input"]
+    if {![llength $inputs]} { error "clocks: no cell of the clock stage" }
+    set worst [tcl::mathfunc::max {*}[lmap pin $inputs { get_property $pin slew_max }]]
+    puts $summary [format "%s %s clk trunk_cells %d input_slew_max_ps %.1f" $level $corner [llength $inputs] $worst]
+}
+
 # BANKS
 # At the top, the arrival at each bank's clock pin. Flat, the registers inside each bank.
 foreach bank [lsort [lmap cell [get_cells -filter "ref_name == sf_bank" *] { get_full_name $cell }]] {
