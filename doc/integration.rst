@@ -4,7 +4,7 @@ Mayville-SF integration notes
 
 Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs at 800 MHz on ``clk`` and 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
 
-This is release 1.0. Both levels passed sign-off in release mode in the release run, ``make signoff`` on a clean clone of the release commit, whose layouts are identical to those of bank R6, top R13 and flat 3 in the run table. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
+This is release 1.1. Both levels passed sign-off in release mode in the release run, ``make signoff`` on a clean clone of the release commit, whose layouts are identical to those of bank R7, top R14 and flat 4 in the run table. Against release 1.0 only the clock distribution of both levels changed (see Clocks and resets). Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
 
 Placement
 =========
@@ -93,39 +93,39 @@ The budgets are the delays outside the block, counted from the mean arrival of t
      - 5.0 / 5.0
 
 Each figure is the maximum of a window whose minimum is 0, as the top's sign-off configuration holds it. With the 1.25 ns period this leaves 770 ps inside for the inputs on ``clk``, 710 ps for the outputs and 585 ps for the back-invalidation port, whose signals are registered at the pins (Mayville-SF plan, Timing budgets). 
-``req<i>_ready`` is combinational from ``rst_n``, a port-to-port path with 1250 - 440 - 500 - 40 = 270 ps inside. The chip must time this path from its ``rst_n`` driver to the home node's ready inputs. Its worst slack is +27.8 ps at SS flat (flat 3). Because its input and output count from the same reference, its own hold check needs about 40 ps of delay at FF, and the path carries one delay cell for that. Every other port is registered inside the block. In ``shift`` the constraints hold ``rst_n`` high, so the chip must keep it high while the chains shift.
+``req<i>_ready`` is combinational from ``rst_n``, a port-to-port path with 1250 - 440 - 500 - 40 = 270 ps inside. The chip must time this path from its ``rst_n`` driver to the home node's ready inputs. Its worst slack is +67.0 ps at SS flat (release 1.1). Because its input and output count from the same reference, its own hold check needs about 40 ps of delay at FF, and the path carries one delay cell for that. Every other port is registered inside the block. In ``shift`` the constraints hold ``rst_n`` high, so the chip must keep it high while the chains shift.
 
-The hand-off constraints express the mean arrival as a reference pin on one register clocked at that mean (``gen_pair[3].u_counters.u_counters.gen_counter[11].total_q[10]`` for ``clk``). That mean is the one of the spine's own 6,289 flops. At the chip the banks' 29,824 flops count too, and their mean arrival lies 10 to 40 ps earlier (``clk`` below). The block's flow repairs against that whole-block mean as well, and flat timing checks it.
+The hand-off constraints express the mean arrival as a reference pin on one register clocked at that mean (``u_node0.result_data_q[10]`` for ``clk``). That mean is the one of the spine's own 6,289 flops. At the chip the banks' 29,824 flops count too, and their mean arrival lies within 10 ps of it (``clk`` below). The block's flow repairs against that whole-block mean as well, and flat timing checks it.
 
 Bank partition
 ==============
 
 The bank has 174 signal pins on M4 along its east edge, the edge that faces the spine, and its supply pins are its M5 straps. Its abstract obstructs M1 to M5 over the whole outline, so M6 to M9 are free above it, and the top runs bank buses and its M8 and M9 mesh there. Every signal across the boundary is registered at both ends, so each crossing is one register-to-register wire. The budgets below hold in both orientations, because MY keeps the order of the pins along the edge and both orientations face the spine.
 
-The budgets count from the mean clock arrival at the bank's registers, in ps, with the drivers and loads of the top's ports. They come from the bank's sign-off configuration. The last two columns are the delays outside the bank that flat timing measured on the rebuilt layouts (flat 3): the largest setup delay at SS and the smallest hold delay at either corner, over the four R0 and the four MY instances.
+The budgets count from the mean clock arrival at the bank's registers, in ps, with the drivers and loads of the top's ports. They come from the bank's sign-off configuration. The last two columns are the delays outside the bank that flat timing measured on the layouts of release 1.1: the largest setup delay at SS and the smallest hold delay at either corner, over the four R0 and the four MY instances.
 
 ===============================  ===  ===========  ===========  ==============  =============
 Ports                            Dir  ``func``     ``shift``    Setup, R0 / MY  Hold, R0 / MY
 ===============================  ===  ===========  ===========  ==============  =============
-``rst_n``                        in   50 to 875    50 to 5000   510.6 / 527.4   142.0 / 98.7
-``req_valid``, ``req_data``      in   50 to 750    50 to 5000   565.0 / 559.9   85.4 / 82.4
-``rsp_credit``, ``binv_credit``  in   45 to 675    45 to 5000   460.9 / 478.4   75.5 / 83.6
-``req_credit``                   out  10 to 550    10 to 5000   338.6 / 336.6   78.4 / 95.9
-``rsp_valid``, ``rsp_data``      out  -15 to 1000  -15 to 5000  747.0 / 749.0   12.4 / 12.7
-``binv_valid``, ``binv_data``    out  -30 to 875   -30 to 5000  617.6 / 665.6   10.4 / 8.8
-``clear_done``, ``events``       out  -50 to 500   -50 to 5000  327.0 / 289.9   -4.6 / -5.9
+``rst_n``                        in   50 to 875    50 to 5000   668.0 / 714.6   62.6 / 81.6
+``req_valid``, ``req_data``      in   50 to 750    50 to 5000   535.2 / 518.0   53.4 / 52.5
+``rsp_credit``, ``binv_credit``  in   45 to 675    45 to 5000   416.2 / 452.8   65.2 / 65.1
+``req_credit``                   out  10 to 550    10 to 5000   395.6 / 379.3   101.5 / 99.5
+``rsp_valid``, ``rsp_data``      out  -15 to 1000  -15 to 5000  798.5 / 770.5   40.8 / 41.2
+``binv_valid``, ``binv_data``    out  -30 to 875   -30 to 5000  726.6 / 674.6   35.3 / 29.3
+``clear_done``, ``events``       out  -50 to 500   -50 to 5000  303.4 / 323.9   26.0 / 20.8
 ``scan_en``                      in   held at 0    0 to 5000
-``scan_in``                      in   0 to 850     -10 to 5250  5116.4 / 293.2  12.9 / 64.8
-``scan_out``                     out  0 to 850     25 to 5450   292.8 / 5319.2  79.6 / 96.9
+``scan_in``                      in   0 to 850     -10 to 5250  5096.1 / 319.3  8.3 / 62.6
+``scan_out``                     out  0 to 850     25 to 5450   343.5 / 5351.5  88.6 / 112.6
 ===============================  ===  ===========  ===========  ==============  =============
 
 The scan figures are those of ``shift``. In ``func`` the chains are held by ``scan_en``. The large scan figures belong to ``u_bank0``, whose chains start at the top's scan inputs, and to ``u_bank7``, whose chains end at the top's scan outputs.
 
-Each maximum is the largest setup delay at SS of two earlier builds of the top plus 100 ps, rounded up to 25 ps, and each minimum the smallest hold delay less 25 ps, rounded down to 5 ps (Mayville-SF plan, Timing budgets, Bank boundary). The status, response and back-invalidation outputs have negative minimum delays. The registers that capture them at the foot and in the ring nodes are clocked later than the bank's own, so the bank must hold these outputs past the clock edge.
+Each maximum is the largest setup delay at SS of two earlier builds of the top plus 100 ps, rounded up to 25 ps, and each minimum the smallest hold delay less 25 ps, rounded down to 5 ps (Mayville-SF plan, Timing budgets, Bank boundary). The status, response and back-invalidation outputs have negative minimum delays. In the builds that the budgets come from, the registers that capture them at the foot and in the ring nodes were clocked later than the bank's own, so the bank must hold these outputs past the clock edge. Since release 1.1 the two are clocked within 10 ps of each other, and these outputs keep 20 to 40 ps of hold to spare.
 
 The top's flow holds its side of every crossing to these budgets: from the clock tree on it times each bank through budget views, whose port arcs take exactly the bank's share of each window (Mayville-SF plan, Both sides of a crossing). ``make flat-timing`` followed by ``make bank-budgets`` checks every bank pin after each build. A bank placed in another parent, or elsewhere in this one, keeps these budgets only when the same check passes there at SS and FF, in each orientation used.
 
-Alone, the bank's clock reaches its 3,728 registers at 253.2, 260.7 and 269.1 ps (minimum, mean, maximum) with 15.9 ps of skew at SS, and at 154.3, 159.6 and 171.3 ps with 17.0 ps at FF (flat 3). A parent feeds each M5 strap where its own M8 straps cross it. The bank's drop run assumes a crossing every 10 um per rail (VDD at y = 2.8 um plus multiples of 10 um, VSS at 7.8 um), so a parent must cross the straps at least that densely. The top does so every 5.2 um.
+Alone, the bank's clock reaches its 3,728 registers at 171.9, 184.5 and 196.4 ps (minimum, mean, maximum) with 24.5 ps of skew at SS, and at 106.8, 117.9 and 129.1 ps with 22.4 ps at FF (release 1.1). Its tree keeps the builder's leaves under a root at the pin, an east trunk and hubs at the compare channel's mouth (Mayville-SF plan, Clock distribution, Bank). A parent feeds each M5 strap where its own M8 straps cross it. The bank's drop run assumes a crossing every 10 um per rail (VDD at y = 2.8 um plus multiples of 10 um, VSS at 7.8 um), so a parent must cross the straps at least that densely. The top does so every 5.2 um.
 
 Clocks and resets
 =================
@@ -149,7 +149,7 @@ Clocks and resets
 
 The two clocks are asynchronous, and the chip needs no phase or frequency relation between them. No clock is divided or generated inside the block. The only crossings are in the five ring nodes. Each carries a four-phase request and acknowledge through two-flop synchronizers, with the command and result held stable while their level is high. Every path between the clocks is bounded to 1.25 ns with clock latency ignored, and hold between them is cut. The block was signed off with 40 ps setup and 10 ps hold uncertainty on both clocks, and the chip's clock jitter must fit inside these.
 
-The Liberty views carry the insertion delay from each clock pin as minimum and maximum clock-tree paths, and the chip's tree balances ``clk`` against them. The figures below are from ``make clock-skew`` and ``make flat-timing`` on the rebuilt layouts (flat 3), in ps.
+The Liberty views carry the insertion delay from each clock pin as minimum and maximum clock-tree paths, and the chip's tree balances ``clk`` against them. Inside the block ``clk`` drives one buffer at the pin and a trunk up the spine with a tap for each bank pair, and the top's registers are delayed to land with the banks' (Mayville-SF plan, Clock distribution). The figures below are from ``make clock-skew`` and ``make flat-timing`` on the layouts of release 1.1, in ps.
 
 .. list-table::
    :header-rows: 1
@@ -159,19 +159,22 @@ The Liberty views carry the insertion delay from each clock pin as minimum and m
      - SS min / mean / max, skew
      - FF min / mean / max, skew
    * - ``clk``, the top's own 6,289 registers
-     - 574.5 / 589.8 / 607.1, 32.6
-     - 346.0 / 356.9 / 368.3, 22.3
+     - 343.2 / 363.3 / 385.2, 42.0
+     - 221.9 / 236.2 / 250.1, 28.2
    * - ``clk``, the 3,728 registers of each bank, flat
-     - mean 520.6 to 528.9, 15.9
-     - mean 320.5 to 325.1, 17.0
+     - mean 355.8 to 358.5, 24.5
+     - mean 244.3 to 246.2, 22.4
    * - ``clk``, mean over all 36,113 registers, flat
-     - 538.9
-     - 332.7
+     - 358.4
+     - 243.8
+   * - ``clk``, minimum / maximum clock-tree path in the Liberty view
+     - 324.0 / 396.0
+     - 213.2 / 273.5
    * - ``ring_clk``, 785 registers
-     - 284.4 / 290.8 / 299.5, 15.1
-     - 181.4 / 186.9 / 197.7, 16.3
+     - 259.2 / 263.6 / 269.3, 10.2
+     - 166.7 / 172.8 / 178.5, 11.8
 
-The banks' registers are clocked 60 to 70 ps before the top's own at SS, so the flat mean, from which the port budgets count in a chip-level run, lies 50.9 ps (SS) and 24.2 ps (FF) before the top's own mean.
+The banks' registers are clocked within 10 ps of the top's own, so the flat mean, from which the port budgets count in a chip-level run, lies 4.9 ps before the top's own mean at SS and 7.6 ps after it at FF. Against release 1.0 the chip's tree balances against about 180 ps less insertion at SS (Liberty paths 489.6 / 604.2 ps then) and a ``clk`` pin of 2.46 fF instead of 3.19 fF at SS, and needs nothing else done differently.
 
 Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``ring_rst_n`` on ``ring_clk``, within the port budgets above. A reset may last any number of cycles from one. At power-up the chip asserts both resets while both clocks run, and may then release them in either order. After that each domain may be reset alone, and a reset of one domain never changes a register of the other. A four-state simulation of the chip also needs the ring reset to act no later than 56 ``clk`` cycles after ``rst_n`` is first sampled high (Mayville-SF interface, Power-up).
 
@@ -223,18 +226,18 @@ The specification allows 2% static drop per rail. Mayville-SF plan (Power) split
      - Run
    * - Bank alone, against 0.6%
      - 0.350% / 0.403%
-     - release
+     - release 1.1
    * - Top alone, against 1.4%
-     - 0.306% / 0.400%
-     - release
+     - 0.306% / 0.352%
+     - release 1.1
    * - Combined at the worst bank, against 2%
-     - 1.116% (``u_bank7``) / 0.673% (``u_bank1``)
-     - release
+     - 1.102% (``u_bank7``) / 0.673% (``u_bank0``)
+     - release 1.1
    * - Top's own cells in the combined run, against 1.4%
-     - 0.830% / 1.216%
-     - release
+     - 0.939% / 1.175%
+     - release 1.1
 
-The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128``. A bank's three macros take 9.5 mW and the block's 24 take 76 mW. The sign-off power run adds these figures to what the macros' Liberty gives, and in the bank's run the three SRAMs come to 16.43 mW of the bank's 18.58 mW (release). The block draws 155.0 mW in the top's run (release), with each bank counted at the 18.58 mW of its own run. Both runs use the testbench's ``workload`` run at the typical corner in ``func``, so the figures are averages on that traffic and estimates.
+The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128``. A bank's three macros take 9.5 mW and the block's 24 take 76 mW. The sign-off power run adds these figures to what the macros' Liberty gives, and in the bank's run the three SRAMs come to 16.43 mW of the bank's 18.32 mW (release 1.1). The block draws 152.6 mW in the top's run (release 1.1), with each bank counted at the 18.32 mW of its own run. The clock takes 10.4 mW of the standard cells' power, 2.06 mW in the top's own cells and 1.04 mW in each bank. Both runs use the testbench's ``workload`` run at the typical corner in ``func``, so the figures are averages on that traffic and estimates.
 
 Scan
 ====
@@ -249,7 +252,7 @@ Chain   Ports                                Clock         Flops  Inverting  Shi
 5       ``scan_in[5]``, ``scan_out[5]``      ``ring_clk``  785    yes        7.85 us
 ======  ===================================  ============  =====  =========  ==============
 
-Chains 4 and 5 invert, so the tester must expect the complement of each bit shifted in. ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +249.3 ps at SS (flat 3).
+Chains 4 and 5 invert, so the tester must expect the complement of each bit shifted in. ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +247.2 ps at SS (release 1.1).
 
 Neighbours
 ==========
@@ -311,7 +314,7 @@ Every view that contains the SRAMs rests on their typical-only Liberty, whose ar
 Weak points
 ===========
 
-These stand in release 1.0 (the release run, whose layouts are those of bank R6, top R13 and flat 3).
+These stand in release 1.1 (the release run, whose layouts are those of bank R7, top R14 and flat 4).
 
 .. list-table::
    :header-rows: 1
@@ -323,24 +326,24 @@ These stand in release 1.0 (the release run, whose layouts are those of bank R6,
    * - Every timing, drop and power figure through an SRAM rests on its typical-only view and is an estimate.
      - 10% derate on the SRAM arcs
      - all
-   * - Flat hold at FF on an input port into an ingress register (``req2_flit[34]``), read against the mean arrival at all of the block's flops. The chip's minimum input delay of 0 is binding.
-     - +6.3 ps
-     - flat 3
-   * - Flat setup at SS on the ``rst_n`` to ``req2_ready`` port path, which carries one delay cell for its own hold check
-     - +27.8 ps
-     - flat 3
-   * - Sign-off hold at FF, after the hold targets were lowered to the correlated figures
-     - +6.4 ps (bank), +8.0 ps (top)
-     - release
-   * - The top's clock tree came out one level deeper than in the previous build, with its mean arrival at SS about 100 ps later (577.7 against 477.7 ps at the clock tree stage). It meets every check, but costs clock power and widens the early-to-late spread. Its cause was not investigated.
-     - 589.8 ps mean at SS
-     - flat 3
+   * - Sign-off hold at FF at the top on an input port into an ingress register (``req3_flit[36]``), read against the mean arrival at the spine's flops, at the ECO stage's target of 2 ps. The chip's minimum input delay of 0 is binding.
+     - +1.9 ps
+     - release 1.1
+   * - Hold at FF inside a bank (``u_rsp_queue``), alone and flat
+     - +6.1 ps (bank), +6.2 ps (flat)
+     - release 1.1
+   * - Flat hold on the bank's request inputs against their minimum delay of 50 ps, since the foot's registers no longer come after the banks'
+     - ``req_data`` 52.5 ps
+     - release 1.1
+   * - The eight bank clock pins spread by 2.5 ps at SS, against the plan's 2 ps, and the bank's register skew rose to 24.5 ps with 571 hold cells instead of 437
+     - 2.5 ps, 24.5 ps
+     - release 1.1
    * - Combined drop at the worst bank
-     - 1.116% VDD at ``u_bank7``, 0.673% VSS
-     - release
+     - 1.102% VDD at ``u_bank7``, 0.673% VSS
+     - release 1.1
    * - The DRC deck of sign-off runs on a draw of windows, so the chip's own DRC must cover the whole block
      - 194 of 966 windows (top), 36 of 90 (bank)
-     - release
+     - release 1.1
    * - The kit has no LVS deck. Sign-off traces metal and vias to the cells' pins and extracts no device, and the top is traced to the bank pins only.
      - none
-     - release
+     - release 1.1

@@ -234,7 +234,7 @@ instances named ``hold*``).
      - 6.1 and 4.7 mW
    * - Total power, top with banks / bank
      - 154.99 / 18.58 mW
-     - see the release run / 18.32 mW
+     - 152.62 / 18.32 mW
    * - Hold cells, top / bank
      - 2,319 / 437
      - 1,702 / 571

@@ -162,6 +162,50 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R6 and R13
      - Release 1.0
+   * - bank R7
+     - ``ab8c319``
+     - ``sf_bank``
+     - clock tree from the floorplan, ECO and GDS, sign-off slack and electrical
+     - 0 (worst +78.5 at SS)
+     - 0
+     - +6.1 at FF
+     - 0
+     - not run here
+     - 8,721 um2, 18,292 cells
+     - Clock distribution
+   * - top R14
+     - ``ab8c319``
+     - ``snoop_filter``
+     - clock stage, ECO and GDS, sign-off slack and electrical
+     - 0 (worst +100.4 at SS)
+     - 0
+     - +1.9 at FF
+     - 4 over adjusted capacity, none short of tracks
+     - not run here
+     - 94,094 um2, 34,381 cells
+     - Clock distribution
+   * - flat 4
+     - ``ab8c319``
+     - both, flat
+     - routed
+     - 0 (worst +67.0 at SS)
+     - 0
+     - +6.2 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Clock distribution
+   * - release 1.1
+     - ``ab8c319``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 0 (bank +78.5, top +100.4 at SS; flat +67.0)
+     - 0
+     - +6.1 (bank), +1.9 (top), +6.2 (flat) at FF
+     - as R7 and R14
+     - 0 beyond stock classes
+     - as R7 and R14
+     - Release 1.1
    * - function
      - ``e8d3480``
      - both
@@ -175,4 +219,5 @@ typical-only SRAM views, so all are estimates.
      - First function checks
 
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
-with the ECO stage, the budget views and the lower hold margins.
+with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
+with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte.

@@ -6,41 +6,42 @@ It is built in ASAP7 for 800 MHz at the slow corner as two levels: the bank part
 
 <img src="runs/snoop_filter_placed.png" alt="Placed top: eight banks around the spine, foot band at the south edge" width="150">
 
-The picture is the placed top of release 1.0: eight banks in mirrored pairs, the spine between them and the foot band at the south edge. `make pictures` makes it.
+The picture is the placed top of release 1.1: eight banks in mirrored pairs, the spine between them and the foot band at the south edge. `make pictures` makes it.
 
-## Status: release 1.0
+## Status: release 1.1
 
-Release 1.0 is commit `561f3df`. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with the build folder empty, rebuilt both levels from the frozen RTL to GDS and their hand-off views and gave **SIGNOFF PASS** at both levels in release mode (`sf_bank` 29 checks passed, `snoop_filter` 30; these two whole runs are the release runs, `signoff run --release`, each with its own `--out`), and every own check passed: both equivalence proofs, four-state reset, scan flush of the final netlists, utilization, floorplan outlines, latency, flat timing at both corners and modes, bank budgets, clock skew and combined drop. The run took 146 minutes and is recorded in the run record Release 1.0. CI passed on the same commit, in 17.6 minutes on a clean clone with an empty home folder. The figures below come from that run. `signoff/pending` is empty, and the RTL is frozen (Mayville-SF plan, RTL freeze).
+Release 1.1 is commit `c7cef90`, whose flow is that of `ab8c319` with the sign-off figures of its layouts recorded. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with the build folder empty, rebuilt both levels from the frozen RTL to GDS and their hand-off views and gave **SIGNOFF PASS** at both levels in release mode (`sf_bank` 29 checks passed, `snoop_filter` 30; these two whole runs are the release runs, `signoff run --release`, each with its own `--out`), and every own check passed: both equivalence proofs, four-state reset, scan flush of the final netlists, utilization, floorplan outlines, latency, SLVT share, flat timing at both corners and modes, bank budgets, clock skew and combined drop. The run took 123 minutes and is recorded in the run record Release 1.1. CI passed on the same commit, in 19.7 minutes on a clean clone with an empty home folder, beside the release run. The figures below come from that run. `signoff/pending` is empty, and the RTL is frozen (Mayville-SF plan, RTL freeze).
 
-Closed since the first full pass: the outlines are fixed values of the floorplans and goals of the specification's limits; the flow reads parasitics as sign-off does and agrees with its hold to about 1 ps; the last repairs run as an ECO stage on both levels; the hold margins were set from the correlated figures, which halved the hold cells; the `rst_n` to `req<i>_ready` paths carry only the delay that their own hold check needs; the top repairs against the mean arrival at all of the block's flops and holds its side of every bank crossing to the bank's budget (run record Closure under the frozen outline).
+Changed from release 1.0: the clock distribution of both levels is designed from the floorplan (Mayville-SF plan, Clock distribution; run record Clock distribution). The top's clock runs on a trunk placed by its own stage (`make snoop_filter-clock`): an H up the spine with a tap for each bank pair, the spine's and the foot's registers in groups padded to land with the banks' registers. The bank's tree keeps the builder's leaves and gate copies under a root at the pin, an east trunk and hubs at the compare channel's mouth. The mean clock arrival of all 36,113 registers at SS fell from 536.6 to 358.4 ps, the top's registers now land within 10 ps of the banks' instead of 60 to 70 ps after them, and the block's clock power fell from 12.5 to 10.4 mW. The cause of the deeper tree of release 1.0 is in the same run record. Release 1.0 is rebuilt with `git checkout 561f3df` and the same `make signoff` in an empty build folder.
 
 Open, and written down in Mayville-SF integration notes (Weak points):
 
 - Every timing, drop and power figure rests on the typical-only SRAM views and is an estimate.
-- The thinnest margins are hold at FF, +6.4 ps (bank) and +8.0 ps (top) in sign-off and +6.3 ps flat, and flat setup at SS, +27.8 ps on the `rst_n` to `req2_ready` port path.
-- The top's clock tree came out one level deeper than in the previous build, with its mean arrival at SS about 100 ps later. It meets every check, and its cause was not investigated.
+- The thinnest margin is the top's sign-off hold at FF, +1.9 ps on an input port into an ingress register, at the ECO stage's target of 2 ps; the bank's is +6.1 ps and flat +6.2 ps.
+- The eight bank clock pins spread by 2.5 ps at SS against the plan's 2 ps, and the bank's register skew rose to 24.5 ps with 134 more hold cells (run record Clock distribution).
 - Sign-off's DRC runs on a draw of windows, and the kit has no LVS deck.
-- The flow reads setup on port-referenced paths 8 to 67 ps worse than sign-off, on the safe side, because the sign-off helper picks another reference register under the router.
+- The flow reads setup on port-referenced paths worse than sign-off, on the safe side, because the sign-off helper picks another reference register under the router.
 
 | Target | Specification | Measured | Source | State |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | worst setup slack: bank +76.9 ps, top +52.0 ps (sign-off), flat +27.8 ps | release run | met (estimate) |
-| Hold, also at FF | no violation | worst hold at FF: bank +6.4 ps, top +8.0 ps (sign-off), flat +6.3 ps | release run | met (estimate) |
-| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +249.3 ps | release run | met (estimate) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns | worst setup slack: bank +78.5 ps, top +100.4 ps (sign-off), flat +67.0 ps | release run | met (estimate) |
+| Hold, also at FF | no violation | worst hold at FF: bank +6.1 ps, top +1.9 ps (sign-off), flat +6.2 ps | release run | met (estimate) |
+| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +247.2 ps | release run | met (estimate) |
 | Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | release run | met |
 | Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring | sign-off's `sdc`, `constrained` and `slack` pass at the top | release run | met |
-| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside its budget (`make bank-budgets`); closest setup `req_valid`, 565.0 of 750 ps | release run | met |
+| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside its budget (`make bank-budgets`); closest setup `binv_valid`, 726.6 of 875 ps; closest hold `req_data`, 52.5 ps against a minimum of 50 ps | release run | met |
 | Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,289 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | `make check-scan`, release run | met |
-| SLVT share per level | at most 25% | bank 0.6%, top 6.4% of final cells (`scripts/slvt_share` on the release build) | release run | met |
-| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.403% VSS; top 0.306% VDD, 0.400% VSS; combined 1.116% VDD at `u_bank7`, 0.673% VSS | release run | met (estimate) |
+| SLVT share per level | at most 25% | bank 0.8%, top 5.6% of final cells (`make check-slvt`) | release run | met |
+| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.403% VSS; top 0.306% VDD, 0.352% VSS; combined 1.102% VDD at `u_bank7`, 0.673% VSS | release run | met (estimate) |
 | Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | bench `test=latency`, `make check-latency` | met |
 | Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.079 (high-tag pool of 63) | bench `test=workload` | met |
 | DRC and LVS | clean, no class beyond a stock block's | no marker beyond the stock classes at either level (DRC on 36 of 90 windows of the bank and 194 of 966 of the top); LVS traced to the cells' pins, and at the top to the bank pins | release run | met |
 | Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level | release run | met |
 | Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | `make sf_bank-equiv`, `make snoop_filter-equiv` in the release run | met |
 | Die area | at most 8,722.0 um² (bank), 94,095.0 um² (top) | 8,721.0 um² (87.534 x 99.630 um), 94,094.5 um² (206.334 x 456.030 um) | release run, `goals` | met |
-| Cells per bank | about 24,000 | 15,438 synthesized, 18,193 routed | release run | recorded |
-| Spine cells | about 15,000 | 19,762 synthesized, 35,736 routed with taps, bus repeaters and 2,319 hold cells | release run | recorded |
+| Cells per bank | about 24,000 | 15,438 synthesized, 18,292 routed | release run | recorded |
+| Spine cells | about 15,000 | 19,730 synthesized, 34,381 routed with taps, bus repeaters, the clock trunk and 1,702 hold cells | release run | recorded |
+| Clock structure designed from the data flow | readable scripts, not stock settings | mean clock arrival of all 36,113 registers at SS 358.4 ps (release 1.0: 536.6 ps), the top's registers within 10 ps of the banks' at SS and FF, clock power 10.4 mW (12.5 mW) | flat `make clock-skew` of the release run, sign-off power runs | met (estimate) |
 
 All timing and drop figures rest on the typical-only SRAM views and are estimates. The runs are listed in `runs/runs.rst`, each with its record.
 
@@ -73,6 +74,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
 | `make sf_bank-place`, `make snoop_filter-place` | each level through placement |
+| `make snoop_filter-clock` | the top's clock stage: trunk, bank taps, register groups and their delay chains, with the builder's levels below them |
 | `make sf_bank-eco`, `make snoop_filter-eco` | each level's ECO stage after routing, on parasitics extracted as sign-off extracts them |
 | `make sf_bank-final`, `make snoop_filter-final` | each level to GDS, with its database, DEF, netlist, parasitics and constraints |
 | `make signoff` | both levels from a clean checkout to GDS and hand-off views, both equivalence proofs, the whole sign-off run of each level, and the own checks below; `SIGNOFF_FLAGS=--release` runs sign-off in release mode, `--record` renews `runs/signoff.csv` |
