@@ -515,7 +515,7 @@ All registers are 32 bits. Every register behind a node is in the ``clk`` domain
      - ID
      - read
      - 0x5346_0100
-     - Constant
+     - Bits 31 to 8 are the constant 0x53_4601. Bits 7 to 0 are the revision, 0x00 in release 1.2, which a metal-only change of the block sets.
    * - 0x04
      - CONTROL
      - read/write

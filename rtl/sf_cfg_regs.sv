@@ -24,7 +24,7 @@ module sf_cfg_regs
   output logic                 counters_clear
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5346_0100;
+  localparam logic [31:0] ID_VALUE = 32'h5346_0100;     // revision in [7:0]
 
   localparam logic [7:0] ADDR_ID      = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h04;
@@ -45,6 +45,7 @@ module sf_cfg_regs
   logic [7:0]               counter_offset;
   logic [FOOT_COUNTERS-1:0] event_q;
   logic [31:0]              count;
+  logic [7:0]               revision;
 
   assign write_control = access & access_write & (access_address == ADDR_CONTROL);
   assign write_scratch = access & access_write & (access_address == ADDR_SCRATCH);
@@ -107,12 +108,19 @@ module sf_cfg_regs
     .read_count (count)
   );
 
+  // REVISION
+  sf_revision #(
+    .VALUE (ID_VALUE[7:0])
+  ) u_revision (
+    .revision (revision)
+  );
+
   // READ DATA
   always_comb begin
     read_data     = '0;
     address_valid = 1'b0;
     if (access_address == ADDR_ID) begin
-      read_data     = ID_VALUE;
+      read_data     = {ID_VALUE[31:8], revision};
       address_valid = 1'b1;
     end else if (access_address == ADDR_CONTROL) begin
       read_data     = {31'd0, enabled_q};
