@@ -71,7 +71,9 @@ proc feed {inst net} { [$inst findITerm A] connect $net }
 # 405 um of wire from the root. The trunk's few cells are SLVT, because every picosecond of the trunk is insertion
 # of every register.
 set trunk_cell BUFx16f_ASAP7_75t_SL
-set root [clock_buffer clk_root $trunk_cell $port_x [expr {$port_y + 1080}]]
+# The root stands four rows above the port, clear of the port buffers that fill the lowest three rows there.
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set root [clock_buffer clk_root $trunk_cell $port_x [expr {$port_y + 4 * $row_height}]]
 set root_net [clock_net $root]
 set middle [clock_buffer clk_trunk_middle $trunk_cell $spine_x [expr {($centre_y - ($port_x - $spine_x)) / 2}]]
 feed $middle $root_net
