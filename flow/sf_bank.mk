@@ -70,7 +70,14 @@ $(SF_BANK)/stitched.odb: $(SF_BANK)/stamps/stitch.sha256
 	$(call flow_run,$(SF_BANK)/stitch.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/stitch.tcl)
 	grep '^stitch:' $(SF_BANK)/stitch.log
 
-$(eval $(call content_stamp,$(SF_BANK),placed,$(SF_BANK)/stitched.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/place_detail.tcl $(SF_BANK_COMMON)))
+# SPARE CELLS
+# Clusters placed from the served logic, fixed from here on; spares.txt lists them for the spare check.
+$(eval $(call content_stamp,$(SF_BANK),spares,$(SF_BANK)/stitched.odb $(SF_BANK_SCRIPTS)/spares.tcl flow/spares.tcl $(SF_BANK_COMMON)))
+$(SF_BANK)/spares.odb: $(SF_BANK)/stamps/spares.sha256
+	$(call flow_run,$(SF_BANK)/spares.log,$(SF_BANK_PNR) SPARE_LIST=$(SF_BANK)/spares.txt $(PNR_CMD) $(SF_BANK_SCRIPTS)/spares.tcl)
+	grep '^spares:' $(SF_BANK)/spares.log
+
+$(eval $(call content_stamp,$(SF_BANK),placed,$(SF_BANK)/spares.odb $(SF_BANK_FUNC) $(SF_BANK_SCRIPTS)/place_detail.tcl $(SF_BANK_COMMON)))
 $(SF_BANK)/placed.odb: $(SF_BANK)/stamps/placed.sha256
 	$(call flow_run,$(SF_BANK)/placed.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_detail.tcl)
 
@@ -160,7 +167,7 @@ sf_bank-signoff: $(SF_BANK)/final/sf_bank.gds sf_bank-views
 	signoff run signoff/sf_bank.toml --out $(BUILD)/signoff/sf_bank -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 # TARGETS
-.PHONY: sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-place sf_bank-timing \
+.PHONY: sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-spares sf_bank-place sf_bank-timing \
     sf_bank-cts sf_bank-route sf_bank-final sf_bank-signoff \
     sf_bank-picture sf_bank-views sf_bank-equiv sf_bank-slvt sf_bank-check sf_bank-early ci-flow
 sf_bank-synth: $(SF_BANK)/synth/sf_bank.v
@@ -168,6 +175,7 @@ sf_bank-floorplan: $(SF_BANK)/floorplan.odb
 sf_bank-scan: $(SF_BANK)/scan.odb
 sf_bank-pdn: $(SF_BANK)/pdn.odb
 sf_bank-global: $(SF_BANK)/stitched.odb
+sf_bank-spares: $(SF_BANK)/spares.odb
 sf_bank-place: $(SF_BANK)/placed.odb
 sf_bank-timing: $(SF_BANK)/timing_func.txt $(SF_BANK)/timing_shift.txt
 sf_bank-cts: $(SF_BANK)/cts.odb

@@ -116,7 +116,17 @@ $(SNOOP_FILTER)/stitched.odb: $(SNOOP_FILTER)/stamps/stitched.sha256
 	$(call flow_run,$(SNOOP_FILTER)/logs/stitch.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/stitch.tcl)
 	grep '^stitch:' $(SNOOP_FILTER)/logs/stitch.log
 
-$(eval $(call content_stamp,$(SNOOP_FILTER),placed,$(SNOOP_FILTER)/stitched.odb $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SCRIPTS)/place.tcl \
+# SPARE CELLS
+# Clusters placed from the served logic and the revision's tie cells, fixed from here on; spares.txt lists them
+# for the spare check.
+$(eval $(call content_stamp,$(SNOOP_FILTER),spares,$(SNOOP_FILTER)/stitched.odb $(SNOOP_FILTER_SCRIPTS)/spares.tcl flow/spares.tcl \
+    $(SNOOP_FILTER_COMMON)))
+$(SNOOP_FILTER)/spares.odb: $(SNOOP_FILTER)/stamps/spares.sha256
+	$(call flow_run,$(SNOOP_FILTER)/logs/spares.log,$(SNOOP_FILTER_PNR) SPARE_LIST=$(SNOOP_FILTER)/spares.txt $(PNR_CMD) \
+	    $(SNOOP_FILTER_SCRIPTS)/spares.tcl)
+	grep '^spares:' $(SNOOP_FILTER)/logs/spares.log
+
+$(eval $(call content_stamp,$(SNOOP_FILTER),placed,$(SNOOP_FILTER)/spares.odb $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SCRIPTS)/place.tcl \
     $(SNOOP_FILTER_SCRIPTS)/bus.tcl $(SNOOP_FILTER_COMMON)))
 $(SNOOP_FILTER)/placed.odb: $(SNOOP_FILTER)/stamps/placed.sha256
 	$(call flow_run,$(SNOOP_FILTER)/logs/place.log,$(SNOOP_FILTER_PNR) $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/place.tcl)
@@ -234,7 +244,7 @@ snoop_filter-signoff: $(SNOOP_FILTER)/final/snoop_filter.gds
 	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/snoop_filter
 
 # TARGETS
-.PHONY: snoop_filter-synth snoop_filter-floorplan snoop_filter-scan snoop_filter-pdn snoop_filter-global \
+.PHONY: snoop_filter-synth snoop_filter-floorplan snoop_filter-scan snoop_filter-pdn snoop_filter-global snoop_filter-spares \
     snoop_filter-place snoop_filter-timing snoop_filter-clock snoop_filter-cts snoop_filter-route snoop_filter-final snoop_filter-ir \
     snoop_filter-picture snoop_filter-views snoop_filter-equiv snoop_filter-early snoop_filter-signoff-timing \
     snoop_filter-signoff
@@ -243,6 +253,7 @@ snoop_filter-floorplan: $(SNOOP_FILTER)/floorplan.odb
 snoop_filter-scan: $(SNOOP_FILTER)/scan.odb
 snoop_filter-pdn: $(SNOOP_FILTER)/pdn.odb
 snoop_filter-global: $(SNOOP_FILTER)/stitched.odb
+snoop_filter-spares: $(SNOOP_FILTER)/spares.odb
 snoop_filter-place: $(SNOOP_FILTER)/placed.odb
 snoop_filter-timing: $(SNOOP_FILTER)/reports/place_summary_func.rpt $(SNOOP_FILTER)/reports/place_summary_shift.rpt
 snoop_filter-clock: $(SNOOP_FILTER)/clock.odb

@@ -28,6 +28,12 @@ foreach inst [$block getInsts] {
     lappend macro_clocks $pin
 }
 
+# SPARE FLOPS
+# The tree builder stops on an untouchable register, so the spare flops are freed until their clock net is
+# built. They stay fixed in place.
+set spare_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare*_flop*]
+foreach name $spare_flops { [$block findInst $name] setDoNotTouch 0 }
+
 # TREE
 # LVT buffers, which cut the insertion delay by about a third against RVT, so the top has less to balance.
 # Gates are copied out to their registers, so that each copy drives its registers without a subtree and the
@@ -303,6 +309,9 @@ estimate_parasitics -placement
 report_cts
 report_clock_skew
 report_clock_latency
+
+# The spare flops are untouchable again, now on their leaves.
+foreach name $spare_flops { [$block findInst $name] setDoNotTouch 1 }
 
 write_db $::env(OUT_DIR)/tree.odb
 write_def $::env(OUT_DIR)/tree.def

@@ -1,7 +1,7 @@
 source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. checks.tcl]
 
-read_db $::env(OUT_DIR)/stitched.odb
+read_db $::env(OUT_DIR)/spares.odb
 read_checked_sdc $::env(SDC_FUNC)
 source $platform/setRC.tcl
 set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* SDFL* ICG*}

@@ -15,6 +15,13 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {$value / double($::dbu)} }
 
+# SPARE FLOPS
+# The tree builder stops on an untouchable register, so the spare flops are freed until the clock tree stage
+# has built their clock nets. They stay fixed in place.
+foreach inst [$block getInsts] {
+    if {[string match spare*_flop* [$inst getName]]} { $inst setDoNotTouch 0 }
+}
+
 # FLOORPLAN
 # The trunk climbs the spine's centre line, midway between the clock pins of the two bank columns, and each
 # row of bank pairs is tapped at the height of its pins.
@@ -336,4 +343,9 @@ foreach corner {SS FF} {
     }
 }
 report_cts
+# The spare flops are untouchable again, now on their leaves.
+foreach inst [$block getInsts] {
+    if {[string match spare*_flop* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
+
 write_db $::env(RESULTS)/clock.odb

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] libraries.tcl]
 source [file join [file dirname [info script]] .. checks.tcl]
 source [file join [file dirname [info script]] bus.tcl]
 
-read_db $::env(RESULTS)/stitched.odb
+read_db $::env(RESULTS)/spares.odb
 read_checked_sdc $::env(SDC_FUNC)
 
 # WIRES
