@@ -35,7 +35,7 @@ checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&
     echo "FAIL $(1) (exit $$status)"; failed=1; fi
 
 .PHONY: checks check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
-    check-utilization-top check-slvt check-floorplan check-latency
+    check-utilization-top check-slvt check-floorplan check-spares check-latency
 
 # FOUR-STATE RESET
 # From X in every register and SRAM, with the specification's shortest resets (one cycle of each clock) and with
@@ -110,6 +110,16 @@ check-slvt: $(SF_BANK)/final/sf_bank.gds $(SNOOP_FILTER)/final/snoop_filter.gds 
 check-floorplan: sf_bank-check
 	scripts/check_floorplan --level snoop_filter --floorplan $(SNOOP_FILTER)/floorplan.def
 
+# SPARE CELLS
+# Each level's final layout and netlist against the spare stage's list: every spare present, in place, at its
+# size and fixed, its inputs on its cluster's tie cell, its outputs open and its flops clocked, and at the top
+# the revision's tie cells.
+check-spares: $(SF_BANK)/final/sf_bank.gds $(SNOOP_FILTER)/final/snoop_filter.gds scripts/check_spares
+	scripts/check_spares --planned $(SF_BANK)/spares.txt --def $(SF_BANK)/final/sf_bank.def \
+	    --netlist $(SF_BANK)/final/sf_bank.v
+	scripts/check_spares --planned $(SNOOP_FILTER)/spares.txt --def $(SNOOP_FILTER)/final/snoop_filter.def \
+	    --netlist $(SNOOP_FILTER)/final/snoop_filter.v
+
 # LATENCY TO EVERY BANK
 # The bench's latency run, built as the sign-off builds it, held to 12 cycles for each bank.
 $(CHECKS)/latency/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_CELLS)
@@ -125,4 +135,4 @@ check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
 
 # ALL CHECKS
 # make -k checks runs every check even when an earlier one fails.
-checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-latency
+checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-spares check-latency
