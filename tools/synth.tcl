@@ -43,6 +43,13 @@ foreach folder [setting RTL_LIBDIRS] { lappend read_options -library_dir $folder
 foreach module [setting BLACKBOXES {}] { lappend read_options -blackbox $module }
 read_rtl {*}$read_options {*}[setting RTL_FILES]
 
+# KEPT MODULES
+# Modules named in KEEP_MODULES keep the ports of their text, so no constant or logic passes their borders, and
+# each constant output gets a tie cell of its own. The netlist is still written as one module.
+set kept_modules [setting KEEP_MODULES {}]
+foreach module $kept_modules { set_keep_hierarchy -ports $module }
+if {[llength $kept_modules]} { set_tie_cells -per_port }
+
 # REGISTERS
 # Registers keep their names and polarity so that the sign-off's RTL check can pair them.
 set_register_policy keep
@@ -58,7 +65,7 @@ synthesize -effort high -stages $stages
 write_hints $stages
 
 # RESULTS
-write_netlist $netlist
+write_netlist -flat -paths $netlist
 report_results > $reports/synth_results.txt
 report_cell_usage > $reports/synth_cells.txt
 report_estimate -path_count 4 > $reports/synth_estimate.txt
