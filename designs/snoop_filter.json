@@ -22,6 +22,7 @@
     "rtl/sf_binv_arb.sv",
     "rtl/sf_reset.sv",
     "rtl/sf_ring_node.sv",
+    "rtl/sf_revision_bit.sv",
     "rtl/sf_revision.sv",
     "rtl/sf_cfg_regs.sv",
     "rtl/sf_event_counters.sv",

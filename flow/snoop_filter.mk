@@ -75,7 +75,7 @@ $(SNOOP_FILTER_NETLIST): $(SNOOP_FILTER)/stamps/synth.sha256
 	$(call flow_run,$(SNOOP_FILTER)/synth/synth.log,$(call synthesize,$(SNOOP_FILTER)/synth/run.json, \
 	    TOP=snoop_filter "RTL_FILES=$(SNOOP_FILTER_TOP_FILES)" RTL_LIBDIRS=rtl SDC=$(SNOOP_FILTER_FUNC) NETLIST=$@ \
 	    STAGES=$(SNOOP_FILTER)/synth/stages REPORTS=$(SNOOP_FILTER)/synth THREADS=$(PNR_THREADS) \
-	    MACRO_LIBS=$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib BLACKBOXES=sf_bank))
+	    MACRO_LIBS=$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib BLACKBOXES=sf_bank KEEP_MODULES=sf_revision_bit))
 	echo "SNOOP_FILTER_RTL := $$($(call synthesis_sources,$(SNOOP_FILTER)/synth/run.json))" > $(SNOOP_FILTER)/synth/sources.mk
 	sha256sum $$($(call synthesis_sources,$(SNOOP_FILTER)/synth/run.json)) $(SNOOP_FILTER_FUNC) tools/synth.tcl \
 	    tools/tools.mk $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib > $(SNOOP_FILTER)/stamps/synth.sha256

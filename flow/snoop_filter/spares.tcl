@@ -32,18 +32,29 @@ set reach_limit 40.0
 source [file join [file dirname [info script]] .. spares.tcl]
 
 # REVISION
-# Each bit's tie-high and tie-low cells stand side by side where placement put the tie-low cell, fixed and
-# untouchable, so that a later revision moves the bit's net from one to the other in metal.
+# Synthesis leaves one tie cell for each bit of the revision field. A tie cell of the other value goes beside
+# it, with its output open, and both are fixed and untouchable, so that a later revision moves the bit's net
+# from one to the other in metal.
 set db [ord::get_db]
 set revision_insts {}
 for {set index 0} {$index < 8} {incr index} {
-    set low [$block findInst "u_cfg_regs.u_revision.gen_bit\\\[$index\\\].u_low"]
-    set high [$block findInst "u_cfg_regs.u_revision.gen_bit\\\[$index\\\].u_high"]
-    if {$low eq "NULL" || $high eq "NULL"} { error "spares: the tie cells of revision bit $index are missing" }
-    lassign [$low getLocation] x y
-    set width [expr {[[$low getMaster] getWidth] + [[$high getMaster] getWidth]}]
+    set prefix "u_cfg_regs.u_revision.gen_bit\[$index\].u_bit."
+    set tied {}
+    foreach inst [$block getInsts] {
+        if {[string first $prefix [string map {\\ {}} [$inst getName]]] == 0} { lappend tied $inst }
+    }
+    if {[llength $tied] != 1 || ![string match TIE* [[[lindex $tied 0] getMaster] getName]]} {
+        error "spares: revision bit $index has [llength $tied] cells, not one tie cell"
+    }
+    set tied [lindex $tied 0]
+    set master [[$tied getMaster] getName]
+    set other_master [string map {TIELO TIEHI TIEHI TIELO} $master]
+    set other_name revision${index}_[expr {[string match TIELO* $master] ? "high" : "low"}]
+    set other [odb::dbInst_create $block [$db findMaster $other_master] $other_name]
+    lassign [$tied getLocation] x y
+    set width [expr {[[$tied getMaster] getWidth] + [[$other getMaster] getWidth]}]
     lassign [free_slot $x $y $width] row left
-    foreach inst [list $low $high] {
+    foreach inst [list $tied $other] {
         $inst setOrient [$row getOrient]
         $inst setLocation $left [[$row getBBox] yMin]
         $inst setPlacementStatus FIRM
@@ -52,6 +63,7 @@ for {set index 0} {$index < 8} {incr index} {
         lappend revision_insts $inst
     }
 }
+global_connect
 puts "spares: revision bits in [llength $revision_insts] tie cells"
 write_planned [concat $spare_insts $revision_insts]
 
