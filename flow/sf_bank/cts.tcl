@@ -28,11 +28,18 @@ foreach inst [$block getInsts] {
     lappend macro_clocks $pin
 }
 
-# SPARE FLOPS
-# The tree builder stops on an untouchable register, so the spare flops are freed until their clock net is
-# built. They stay fixed in place.
-set spare_flops [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] spare*_flop*]
-foreach name $spare_flops { [$block findInst $name] setDoNotTouch 0 }
+# SPARE FLOPS OFF THE TREE
+# The spare flops stay untouchable, which the tree builder does not allow on its sinks, and a few of them in
+# corners of few registers would pull its levels out of shape. Their clock pins are taken off the clock net here
+# and joined to the nearest leaf once the tree stands.
+set spare_clocks {}
+foreach inst [$block getInsts] {
+    if {![string match spare*_flop* [$inst getName]]} continue
+    $inst setDoNotTouch 0
+    [$inst findITerm CLK] disconnect
+    $inst setDoNotTouch 1
+    lappend spare_clocks [$inst findITerm CLK]
+}
 
 # TREE
 # LVT buffers, which cut the insertion delay by about a third against RVT, so the top has less to balance.
@@ -299,6 +306,24 @@ foreach pin $macro_clocks {
     puts [format "cts: %s/clk on its own buffer, fed beside %s (%.1f um)" [[$pin getInst] getName] [$leaf getName] \
         [expr {$distance / double([$block getDefUnits])}]]
 }
+
+# SPARE FLOPS ON THE REGISTER TREE
+# Each on the leaf net nearest its clock pin, as one more sink of about 0.5 fF
+foreach pin $spare_clocks {
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach driver $leaves {
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $driver] }
+    }
+    set inst [$pin getInst]
+    $inst setDoNotTouch 0
+    $pin connect [[[lindex $best 1] findITerm Y] getNet]
+    $inst setDoNotTouch 1
+}
+puts "cts: [llength $spare_clocks] spare flops on their nearest leaves"
+
 global_connect
 detailed_placement
 check_placement
@@ -309,9 +334,6 @@ estimate_parasitics -placement
 report_cts
 report_clock_skew
 report_clock_latency
-
-# The spare flops are untouchable again, now on their leaves.
-foreach name $spare_flops { [$block findInst $name] setDoNotTouch 1 }
 
 write_db $::env(OUT_DIR)/tree.odb
 write_def $::env(OUT_DIR)/tree.def

@@ -15,11 +15,18 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc microns {value} { expr {$value / double($::dbu)} }
 
-# SPARE FLOPS
-# The tree builder stops on an untouchable register, so the spare flops are freed until the clock tree stage
-# has built their clock nets. They stay fixed in place.
+# SPARE FLOPS OFF THE TREE
+# The spare flops stay untouchable, which the tree builder does not allow on its sinks, and their clock pins
+# would join the register groups below. They are taken off their clock nets here and joined to the nearest leaf
+# of their clock once the trees stand.
+set spare_clocks {}
 foreach inst [$block getInsts] {
-    if {[string match spare*_flop* [$inst getName]]} { $inst setDoNotTouch 0 }
+    if {![string match spare*_flop* [$inst getName]]} continue
+    set pin [$inst findITerm CLK]
+    lappend spare_clocks [list $pin [[$pin getNet] getName]]
+    $inst setDoNotTouch 0
+    $pin disconnect
+    $inst setDoNotTouch 1
 }
 
 # FLOORPLAN
@@ -306,6 +313,49 @@ foreach group $groups {
     puts [format "clock: %s gets %d delay buffers (%d BUFx4, %d BUFx2, %d BUFx2 SLVT), offsets %+.1f ps at SS and\
         %+.1f ps at FF (predicted at most %.1f)" $group $count $large $small $fast $offset_ss $offset_ff $predicted]
 }
+
+# SPARE FLOPS ON THE TREES
+# Each on the nearest leaf net of its clock whose path from the port holds buffers alone, as one more sink of
+# about 0.5 fF
+set leaves {}
+foreach net [$block getNets] {
+    set driver ""
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        } elseif {[string match SDFH* [[[$iterm getInst] getMaster] getName]] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr registers
+        }
+    }
+    if {!$registers || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+    set source $net
+    while {![llength [$source getBTerms]]} {
+        set upstream ""
+        foreach iterm [$source getITerms] {
+            if {[$iterm isOutputSignal]} { set upstream [$iterm getInst] }
+        }
+        if {$upstream eq "" || ![string match BUF* [[$upstream getMaster] getName]]} break
+        set source [[$upstream findITerm A] getNet]
+    }
+    if {[llength [$source getBTerms]]} { dict lappend leaves [[lindex [$source getBTerms] 0] getName] $driver }
+}
+foreach spare $spare_clocks {
+    lassign $spare pin clock
+    lassign [$pin getAvgXY] found x y
+    set best ""
+    foreach driver [dict get $leaves $clock] {
+        set box [$driver getBBox]
+        set distance [expr {abs([$box xCenter] - $x) + abs([$box yCenter] - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $driver] }
+    }
+    set inst [$pin getInst]
+    $inst setDoNotTouch 0
+    $pin connect [[[lindex $best 1] findITerm Y] getNet]
+    $inst setDoNotTouch 1
+}
+puts "clock: [llength $spare_clocks] spare flops on their nearest leaves"
+
 detailed_placement
 check_placement
 
@@ -343,9 +393,4 @@ foreach corner {SS FF} {
     }
 }
 report_cts
-# The spare flops are untouchable again, now on their leaves.
-foreach inst [$block getInsts] {
-    if {[string match spare*_flop* [$inst getName]]} { $inst setDoNotTouch 1 }
-}
-
 write_db $::env(RESULTS)/clock.odb
