@@ -58,13 +58,15 @@ signoff:
 	echo "signoff: every step passed" | tee -a $(BUILD)/signoff/steps.txt
 
 # HAND-OFF VIEWS
-# Each level's GDS, abstract, timing model at each corner, scanned netlist, parasitics at SS and FF and the
-# constraints of each mode as the final layout's session wrote them, in build/handoff/LEVEL. The kit has one set
-# of extraction rules, so both corners' parasitics are the same extraction.
+# Each level's GDS, abstract, timing model at each corner, scanned netlist, parasitics at SS and FF, the
+# constraints of each mode as the final layout's session wrote them and the list of spare cells, in
+# build/handoff/LEVEL. The kit has one set of extraction rules, so both corners' parasitics are the same
+# extraction.
 HANDOFF := $(BUILD)/handoff
 
 handoff_level = cp $(addprefix $(2)/final/$(1),.gds .v .func.sdc .shift.sdc) $(3)/$(1).lef \
     $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1) && \
+    cp $(2)/spares.txt $(HANDOFF)/$(1)/$(1).spares && \
     $(foreach corner,SS FF,cp $(2)/final/$(1).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
 
 views: sf_bank-final sf_bank-views snoop_filter-final snoop_filter-views
