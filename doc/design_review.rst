@@ -4,7 +4,7 @@ Mayville-SF design review
 
 Mayville-SF steers requests from four ports to eight banks, each with a three-stage pipeline over single-port SRAMs and a shared prefix table, and reports dropped lines on a back-invalidation port. Its plan was reviewed against the requirements before any design work. Every finding below was shown with a concrete case worked through the plan, and the plan was changed before the RTL was written. No requirement was eased.
 
-After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11.
+After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11. The spare cells and revision of release 1.2 (Mayville-SF plan, Spare cells and revision) were reviewed on the plan and the first trial build of the spare stage, before the release build, for changes that the mix cannot make, spares that the flow removes, resizes or moves, and spare flops in ``shift``. That review found SP-1 to SP-6, and it found no step of the flow that moves, resizes or removes a spare.
 
 Test names are runs of the top-level testbench (``+test=NAME``), and the names in parentheses after ``cases`` are its sequences, one for each counterexample of the models. The message model and the pipeline model are the two Murphi models run by ``make model``, and their runs are named as in Mayville-SF protocol models.
 
@@ -162,3 +162,33 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
      - Low
      - Stated in the plan. The bank's flow and sign-off time the paths with that pessimism.
      - Sign-off of the bank in release 1.1 (setup at SS, hold at FF)
+   * - SP-1
+     - A change at a ring node that adds a synchronizer needs two ``ring_clk`` or two ``clk`` flops beside the node. The first placement gave the top six ``ring_clk`` spare flops in all, and node 0's second one stood 142 um away, so five nodes could not each get one.
+     - High
+     - Each ring node has a cluster of its own with two flops on each clock.
+     - Spare stage of the top in release 1.2 (five node clusters and three reach clusters with both clocks), ``make check-spares``
+   * - SP-2
+     - Lowering the request crossbar's credit limit from 4 to 3 takes about 25 gates over the eight banks' counters, which stand in one column of the foot. One cluster of 17 gates with one ``clk`` flop was within reach, while the farthest-point placement spent whole clusters on single registers at the foot's ends.
+     - High
+     - Clusters go by demand: each unit's group gets its count (two for the request crossbar) at the mean of its registers, and only the registers still out of reach get further clusters.
+     - Spare stage of the top in release 1.2 (two clusters beside the credit column), run record Spare cells and revision
+   * - SP-3
+     - A reference count that saturates must be built in each of the 64 prefix entries, about 450 gates against 136 spare gates in the bank.
+     - Medium
+     - Stated in the plan as out of reach of metal, with other changes repeated over the 64 entries.
+     - Mayville-SF plan, Spare cells and revision
+   * - SP-4
+     - An interlock that compares the head's set with the U stage's needs eight XOR or XNOR gates near the C and U registers in the compare channel. One cluster there held two.
+     - Medium
+     - Every cluster holds two XOR2 and two XNOR2, and the pipeline's group has a cluster by the C and U registers; five clusters stand in the channel.
+     - Spare stage of the bank in release 1.2, ``make check-spares``
+   * - SP-5
+     - A used spare flop left off the chains loads functional data in ``shift`` and is unknown at capture, so the plan's claim that it costs only its own faults was wrong. A spare put on a chain also failed the scan check, which counted chain places against the flops without spares.
+     - Medium
+     - The plan requires a used flop to join a chain. The scan check counts a spare flop that it finds on a chain as a place of that chain.
+     - ``make check-scan`` of release 1.2, Mayville-SF plan, Spare cells and revision
+   * - SP-6
+     - The reach was measured to the centre of each cluster's row, while its flops stand at the row's ends up to 4.7 um away, so a register could lie 27.6 um from a spare flop against the 25 um limit. The plan's top figures were not those of the build.
+     - Low
+     - The stage measures the reach to the nearest spare gate and to the nearest spare flop and stops beyond the limit. The plan's figures come from the stage's log.
+     - Spare stage of both levels in release 1.2

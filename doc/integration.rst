@@ -254,6 +254,145 @@ Chain   Ports                                Clock         Flops  Inverting  Shi
 
 Chains 4 and 5 invert, so the tester must expect the complement of each bit shifted in. ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +247.2 ps at SS (release 1.1).
 
+Spare cells and revision
+========================
+
+Both levels carry spare cells for metal-only changes, placed by the spare stage from the control logic that they serve (Mayville-SF plan, Spare cells and revision). Each cluster stands in one row: flops at both ends, 19 gates (``INVx1`` 2, ``INVx2``, ``BUFx2``, ``NAND2x1`` 2, ``NOR2x1`` 2, ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``, ``XOR2x1`` 2, ``XNOR2x1`` 2) and its own ``TIELOx1`` in the middle, all RVT. Every input, and each flop's D, SI and SE, is on the cluster's tie net ``spareN_low``. Outputs are open. Each spare flop is clocked from the nearest ungated leaf of its clock. Cells are named ``spareN_KIND_M`` and ``spareN_flopM``, are FIXED and carry no function. The list of each level's spares, with cell, place and orientation, is ``LEVEL.spares`` among the hand-off views, and ``make check-spares`` holds the final layouts to it.
+
+The bank's clusters, at the same place in all eight banks (bank coordinates, before the instance's orientation):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Cluster
+     - Serves
+     - Row start (um)
+     - Flops
+   * - ``spare0``
+     - pipeline
+     - 21.98, 45.09
+     - 2 on ``clk``
+   * - ``spare1``
+     - pipeline
+     - 71.98, 66.69
+     - 2 on ``clk``
+   * - ``spare2``
+     - pipeline
+     - 21.98, 66.69
+     - 2 on ``clk``
+   * - ``spare3``
+     - prefix
+     - 63.45, 73.71
+     - 2 on ``clk``
+   * - ``spare4``
+     - prefix
+     - 34.07, 91.53
+     - 2 on ``clk``
+   * - ``spare5``
+     - walker
+     - 21.55, 52.11
+     - 2 on ``clk``
+   * - ``spare6``
+     - queues
+     - 21.98, 65.88
+     - 2 on ``clk``
+   * - ``spare7``
+     - queues
+     - 76.73, 76.95
+     - 2 on ``clk``
+   * - ``spare8``
+     - reach, prefix
+     - 74.03, 21.33
+     - 2 on ``clk``
+   * - ``spare9``
+     - reach, pipeline
+     - 21.98, 8.91
+     - 2 on ``clk``
+   * - ``spare10``
+     - reach, prefix
+     - 57.46, 48.60
+     - 2 on ``clk``
+   * - ``spare11``
+     - reach, prefix
+     - 63.23, 99.09
+     - 2 on ``clk``
+
+The top's clusters (top coordinates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 30 30
+
+   * - Cluster
+     - Serves
+     - Row start (um)
+     - Flops
+   * - ``spare0``
+     - node0
+     - 50.00, 31.05
+     - 2 on ``clk``, 2 on ``ring_clk``
+   * - ``spare1``
+     - node1
+     - 93.53, 121.23
+     - 2 on ``clk``, 2 on ``ring_clk``
+   * - ``spare2``
+     - node2
+     - 89.80, 218.16
+     - 2 on ``clk``, 2 on ``ring_clk``
+   * - ``spare3``
+     - node3
+     - 90.67, 265.95
+     - 2 on ``clk``, 2 on ``ring_clk``
+   * - ``spare4``
+     - node4
+     - 89.80, 370.44
+     - 2 on ``clk``, 2 on ``ring_clk``
+   * - ``spare5``
+     - requests
+     - 54.54, 24.30
+     - 2 on ``clk``
+   * - ``spare6``
+     - requests
+     - 59.83, 39.42
+     - 2 on ``clk``
+   * - ``spare7``
+     - responses
+     - 131.92, 23.76
+     - 2 on ``clk``
+   * - ``spare8``
+     - responses
+     - 164.81, 25.65
+     - 2 on ``clk``
+   * - ``spare9``
+     - binv
+     - 116.80, 25.11
+     - 2 on ``clk``
+   * - ``spare10``
+     - ingress
+     - 57.94, 21.60
+     - 2 on ``clk``
+   * - ``spare11``
+     - control
+     - 90.72, 25.92
+     - 2 on ``clk``
+   * - ``spare12``
+     - reach, node4
+     - 89.80, 439.29
+     - 2 on ``clk``, 2 on ``ring_clk``
+   * - ``spare13``
+     - reach, node1
+     - 97.69, 68.85
+     - 2 on ``clk``, 2 on ``ring_clk``
+   * - ``spare14``
+     - reach, node2
+     - 89.80, 160.65
+     - 2 on ``clk``, 2 on ``ring_clk``
+
+A metal-only change cuts the inputs it needs off the tie net, joins them and the output to the function's nets, and reroutes only those nets. A spare flop that is used must also join a scan chain: its SE goes to the nearest ``scan_en`` branch, and it is put between two neighbouring flops of one chain, which then grows by one and inverts once more. The test program must be given the new length and inversion. Spare flops off the chains capture 0 in both modes and are ignored by test.
+
+The revision field is bits 7 to 0 of the ID register (Mayville-SF interface, Registers), 0x00 in release 1.2. Each bit is driven by its own tie cell, such as ``u_cfg_regs.u_revision.gen_bit[3].u_bit._1_`` for bit 3, and a tie cell of the other value stands beside it (``revision3_high``). A revision moves the bit's net from one to the other. A metal-only change of the bank is a change of the top's GDS too, so the top's revision counts both levels.
+
 Neighbours
 ==========
 

@@ -554,10 +554,191 @@ Neither model found a fault in the bank's design. Mayville-SF design review list
 
 Each counterexample is a sequence of the testbench's ``cases`` run.
 
+Spare cells and revision
+========================
+
+Release 1.2 adds spare cells to both levels and a revision field that a metal-only change can set, so that a change found after the base layers are fixed costs only metal masks. The function is unchanged. This section was reviewed for changes that the mix cannot make, spares that the flow disturbs and spare flops in ``shift`` (Mayville-SF design review, SP-1 to SP-6).
+
+Changes we expect
+-----------------
+
+The changes that such a block needs after tape-out are in its control, rarely in its data paths. We looked for the places where a wrong decision costs a few gates or one state bit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Level and logic
+     - Likely change
+     - Where it sits
+   * - Foot handshakes and credits (``sf_ingress``, ``sf_req_xbar``, ``sf_rsp_xbar``, ``sf_binv_arb``)
+     - A credit limit one lower, a ready term, an arbiter that skips a bank
+     - Across the foot, one slice per bank, 206 um wide and 45 um high
+   * - Reset pipeline and configuration registers (``sf_reset``, ``sf_cfg_regs``)
+     - A control bit with a new reset value, a gate on the all-done flag
+     - Foot, under the spine
+   * - Ring nodes (``sf_ring_node``)
+     - A handshake term at a node, a command that a node drops
+     - Spine, one node beside each bank pair
+   * - Bank pipeline control (``sf_bank_pipe``, ``sf_way_select``)
+     - An extra interlock term between M and U, another victim choice
+     - Compare channel and east part
+   * - Prefix-table control (``sf_prefix_table`` valid bits, counts, allocation)
+     - A free-entry rule, the victim choice
+     - East part, north of the presence SRAM
+   * - Walker and queues (``sf_walker``, the three queues' pointers and counts)
+     - A walk step, a queue's full level
+     - East part and the north strip
+
+The served logic of each level is named by register patterns in its spare stage (``flow/sf_bank/spares.tcl``, ``flow/snoop_filter/spares.tcl``), in groups by unit. Stored rows, prefixes, queue entries, flits in buffers, counter bits and the ring's byte registers are data and are left out. The bank has 1,146 served registers, the top 496.
+
+A change that must be repeated in each of the prefix table's 64 entries, such as a reference count that saturates, needs some 450 gates and is out of reach of metal. So is any change of the data paths' width. Such changes need new base layers.
+
+Mix
+---
+
+A change of this kind needs an inversion, a term added to an AND or OR (NAND, NOR, AOI, OAI), a choice between two signals (AO22 with a decoded select), an increment or compare bit (XOR, XNOR), a three-input decode and sometimes a new state bit. Each cluster therefore holds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 12 48
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx1``, ``INVx2``
+     - 2, 1
+     - Inversions, a stronger output for a longer metal route
+   * - ``BUFx2``
+     - 1
+     - Repeater on a long change net
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - Terms of a condition
+   * - ``AND2x2``, ``OR2x2``, ``NAND3x1``
+     - 1, 1, 1
+     - Terms without an inversion, a three-input decode
+   * - ``AOI21x1``, ``OAI21x1``, ``AOI22x1``
+     - 1, 1, 1
+     - A term added to an existing condition
+   * - ``AO22x1``
+     - 1
+     - Two-way choice
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 2, 2
+     - Count and compare bits
+   * - ``SDFHx1`` (scan flop)
+     - 2, or 4 beside a ring node
+     - New state bits, a new synchronizer at a ring node
+   * - ``TIELOx1``
+     - 1
+     - The cluster's own tie cell
+
+That is 19 gates and 2 flops behind one tie cell, 22 cells and 2.89 um². A ring node's cluster has two flops on ``clk`` and two on ``ring_clk``, 24 cells and 3.62 um², so that a synchronizer can be added in either direction. All are RVT, the bulk threshold of both levels, and none is of the ``xp`` or ``x1p`` strengths, which the top's flow bars, so one mix serves both levels. One cluster covers a change of the size in the table above, for example a credit limit of one bank with its compare or two interlock terms. Two clusters together hold the eight XOR and XNOR gates of an 8-bit set compare.
+
+Count and placement
+-------------------
+
+The count follows from the demand of each unit and from the distance that a change's wires may run. Each group of served logic gets clusters by the changes it is likely to need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - Level
+     - Group and clusters
+     - Reason
+   * - ``sf_bank``
+     - Pipeline 3, prefix-table control 2, walker 1, queues 2
+     - Interlock and victim changes sit in the pipeline, and one pipeline cluster serves the C and U registers in the compare channel
+   * - ``snoop_filter``
+     - One for each of the five ring nodes, request crossbar 2, response crossbar 2, back-invalidation arbiter 1, ingress 1, reset and configuration 1
+     - The request crossbar's credit counters, one for each bank, stand in one column, and a change of the credit limit takes about 25 gates over the eight banks
+
+A metal-only change routes around fixed cells on the free tracks, and we allow it 25 um in the bank (about 5 fF and a few picoseconds at SS on M2 to M4, well inside the slack of the control paths) and 40 um at the top, whose served logic spans the foot's full width. The spare stage places the clusters after the first global placement, where the served registers stand:
+
+#. In each group the clusters start at even steps through its registers along their longer spread and take ten rounds of moving to the mean of the registers nearest them, so they stand where the logic is densest.
+#. Each cluster's cells stand in one row on the free slot nearest its centre, flops at both ends and the tie cell in the middle. Taps, macros, hard blockages and clusters placed before are avoided, and a cluster keeps 4 um from the bank's SRAMs and 2 um from the top's banks.
+#. The reach of a served register is its distance, along x and y, to the nearest spare gate and to the nearest spare flop. While the farthest register is beyond the limit, a further cluster goes beside it with its group's clocks, up to eight.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 30 20
+
+   * - Level
+     - Clusters and cells
+     - Largest reach, gate and flop (limit)
+     - Served registers
+   * - ``sf_bank``
+     - 12 (8 for the groups, 4 for reach), 264 cells (2,112 in the eight banks)
+     - 22.0 and 21.2 um (25 um)
+     - 1,146, mean reach 7.9 and 8.4 um
+   * - ``snoop_filter``
+     - 15 (12 for the groups, 3 for reach), 346 cells
+     - 35.5 and 35.3 um (40 um)
+     - 496, mean reach 10.3 and 10.9 um
+
+The reach clusters of the bank serve the prefix table's far entries and the bottom of the compare channel. At the top they serve the ring nodes' event counters, which spread along the spine beside their bank pairs.
+
+Ties, outputs and the flow
+--------------------------
+
+Every input of a spare gate, and the D, SI and SE pins of a spare flop, is on its cluster's tie-low net. Outputs stay open, so no spare loads a net of the function. Every spare cell and tie net is untouchable from the spare stage on, and every spare cell is fixed in place (FIXED in the DEF), so that placement, legalization, repair, the tree builder, the ECO stage and filler insertion neither move, resize nor remove them. Repair and the ECO stage pass untouchable cells over, and fill takes only empty sites.
+
+An untouchable flop stops the tree builder, so the spare flops never meet it. The clock tree stage (the bank's ``cts.tcl``, the top's ``clock.tcl``) takes their clock pins off the clock nets, as the bank does with its SRAMs, builds the trees, and then joins each spare flop to the nearest leaf net of its clock whose path from the port holds buffers alone. The flops stay untouchable and fixed throughout, and the stage lifts the flag only for the moment of each join. A first build that left the flops on the clock net for the builder gave the bank's tree 294 leaves under its hubs instead of about 30, because a few flops in corners of few registers hung on its upper levels, and the tree's root net then broke the slew limit by 177 ps.
+
+The spare flops are clocked, each as an ordinary sink on a leaf, so a change that uses one needs no new clock wiring. A cluster's flops take its group's clock, and a ring node's cluster has two on each clock. The bank's 24 spare flops and the top's 46 (30 on ``clk``, 16 on ``ring_clk``) add about 0.5 fF each to their leaves.
+
+Before they are used, spare flops capture their tied-low D at every edge in both modes. Their SE is tied low, so in ``shift`` they take D, not SI, and hold 0. They are on no chain, drive nothing and are not observed, so scan shift and capture ignore them. The project's scan checks count them apart.
+
+Using a spare
+-------------
+
+A metal-only change cuts a spare's inputs off its tie net and joins them to the function's nets, and joins its output to the loads. A flop used as a new state bit is already on a leaf of its clock. It must also join a chain, because a used flop off the chains loads functional data in ``shift`` and holds an unknown value at capture, which makes every fault seen only through its output untestable. Its SE is joined to the nearest ``scan_en`` branch and it is put between two neighbouring flops of one chain: their SI link is cut, the earlier flop's QN goes to the spare's SI and the spare's QN to the later flop's SI. That chain then grows by one and inverts once more, which the test program must be told. The project's scan check counts a spare flop that it finds on a chain as a place of that chain.
+
+Revision
+--------
+
+The low byte of the identification register at address 0x00 is the revision field (Mayville-SF interface, Registers). It reads 0x00 in release 1.2, so the register still reads 0x5346_0100. The RTL drives the field through ``sf_revision``, which holds one ``sf_revision_bit`` for each bit, each module in its own file. Synthesis keeps ``sf_revision_bit`` with its port, so the constant does not pass into the read logic and each bit leaves through a tie cell of its own, named after the bit (``u_cfg_regs.u_revision.gen_bit[3].u_bit._1_``). The top's spare stage puts a tie cell of the other value beside each one (``revision3_high``), with its output open, and fixes both. A metal-only change sets a bit by moving its net from one tie cell to the other.
+
+Both equivalence proofs and the testbench cover the wrapper, and the spare check reads the value from the final netlist.
+
+The bank has no revision of its own. No bank register is reachable from the ring and the bank's pins are frozen. A metal-only change of the bank is a change of the top's masks too, because the top's GDS contains the banks, so the top's revision counts changes of both levels.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Figure
+     - ``sf_bank``
+     - ``snoop_filter``
+   * - Spare cell area
+     - 34.6 um², 0.40% of the die
+     - 49.1 um² and 0.35 um² of added revision cells, 0.05% of the die
+   * - Utilization
+     - About 0.4 points on the frozen outline
+     - Under 0.1 point
+   * - Clock pins
+     - 24 more on ``clk``
+     - 30 more on ``clk``, 16 on ``ring_clk``
+   * - Leakage at SS, from the Liberty views
+     - 21 nW a cluster, 0.26 uW a bank
+     - 0.35 uW
+   * - Leakage and total power in the sign-off power runs
+     - Run record Spare cells and revision
+     - Run record Spare cells and revision
+
+No cluster stands within 4 um of an SRAM, so the rows at the macro pins, where the SRAM-to-compare paths and the prefix table compete for room, lose nothing. Five bank clusters stand in the compare channel, because the C and U registers, the walker and the input queue's control sit there, and take 14.4 um² of its cell area. In the spine, which is 31.27 um wide between the bank columns, the five node clusters and three reach clusters take 3.6 um² each.
+
 RTL freeze
 ==========
 
 The RTL was frozen after both levels had been taken to GDS and through whole sign-off runs, with the RTL of commit ``97867e5`` and ``PREFIX_ENTRIES`` at 64. From then on an RTL change needs a reason from a run report, a review finding or a failing test, and the run records name it. Coverage runs in CI from the freeze on.
+
+Release 1.2 changed the frozen RTL once, with two new modules. ``sf_revision`` and ``sf_revision_bit`` now drive bits 7 to 0 of the identification register through one tie cell a bit, so that a metal-only change can set the revision (see Spare cells and revision). The register's value and every other function are unchanged, and both equivalence proofs and the testbench cover the change.
 
 The outlines below follow from the frozen RTL by the rules of the floorplan above and are fixed values of the floorplan from then on.
 
