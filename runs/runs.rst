@@ -206,6 +206,61 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R7 and R14
      - Release 1.1
+   * - spares trial
+     - ``3f4da07``
+     - ``sf_bank``
+     - spare stage, clock tree with the spare flops on the clock net, ECO stopped
+     - 0 (worst +25.7 at SS after the ECO stage)
+     - 0
+     - -6.9 at FF before the ECO stage, +6.1 after, with 24 clock pins over the slew limit
+     - not read
+     - not run
+     - 8,721 um2
+     - Spare cells and revision
+   * - bank R8
+     - ``a0db4ce``
+     - ``sf_bank``
+     - spare stage, ECO and GDS, whole sign-off run
+     - 0 (worst +90.1 at SS)
+     - 0
+     - +6.4 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2, 18,317 cells
+     - Spare cells and revision
+   * - top R15
+     - ``a0db4ce``
+     - ``snoop_filter``
+     - spare stage, clock stage, ECO and GDS, sign-off slack and electrical
+     - 0 (worst +116.1 at SS)
+     - 0
+     - +4.0 at FF
+     - 5 over adjusted capacity, none short of tracks
+     - not run here
+     - 94,094 um2, 34,978 cells
+     - Spare cells and revision
+   * - flat 5
+     - ``a0db4ce``
+     - both, flat
+     - routed
+     - 0 (worst +56.5 at SS)
+     - 0
+     - +6.5 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Spare cells and revision
+   * - release 1.2
+     - ``a0db4ce``
+     - both
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 0 (bank +90.1, top +116.1 at SS; flat +56.5)
+     - 0
+     - +6.4 (bank), +4.0 (top), +6.5 (flat) at FF
+     - as R8 and R15
+     - 0 beyond stock classes
+     - as R8 and R15
+     - Release 1.2
    * - function
      - ``e8d3480``
      - both
@@ -220,4 +275,5 @@ typical-only SRAM views, so all are estimates.
 
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
 with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
-with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte.
+with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte. R8, R15 and
+flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte.
