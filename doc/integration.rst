@@ -453,7 +453,7 @@ Every view that contains the SRAMs rests on their typical-only Liberty, whose ar
 Weak points
 ===========
 
-These stand in release 1.1 (the release run, whose layouts are those of bank R7, top R14 and flat 4).
+These stand in release 1.2 (the release run, whose layouts are those of bank R8, top R15 and flat 5).
 
 .. list-table::
    :header-rows: 1
@@ -465,21 +465,24 @@ These stand in release 1.1 (the release run, whose layouts are those of bank R7,
    * - Every timing, drop and power figure through an SRAM rests on its typical-only view and is an estimate.
      - 10% derate on the SRAM arcs
      - all
-   * - Sign-off hold at FF at the top on an input port into an ingress register (``req3_flit[36]``), read against the mean arrival at the spine's flops, at the ECO stage's target of 2 ps. The chip's minimum input delay of 0 is binding.
-     - +1.9 ps
-     - release 1.1
-   * - Hold at FF inside a bank (``u_rsp_queue``), alone and flat
-     - +6.1 ps (bank), +6.2 ps (flat)
-     - release 1.1
+   * - Sign-off hold at FF at the top on an input port into an ingress register (``req2_flit[30]``), read against the mean arrival at the spine's flops, above the ECO stage's aim of 2 ps. The chip's minimum input delay of 0 is binding.
+     - +4.0 ps
+     - release 1.2
+   * - Hold at FF inside a bank (``u_pipe.u_tag_row`` into the tag SRAM), alone and flat
+     - +6.4 ps (bank), +6.5 ps (flat)
+     - release 1.2
    * - Flat hold on the bank's request inputs against their minimum delay of 50 ps, since the foot's registers no longer come after the banks'
      - ``req_data`` 52.5 ps
-     - release 1.1
-   * - The eight bank clock pins spread by 2.5 ps at SS, against the plan's 2 ps, and the bank's register skew rose to 24.5 ps with 571 hold cells instead of 437
-     - 2.5 ps, 24.5 ps
-     - release 1.1
+     - release 1.2
+   * - The bank's register skew is 31.9 ps at SS, because a second leaf buffer under one hub clocks some port registers 18 ps after the mean
+     - 31.9 ps
+     - release 1.2
+   * - No metal-only change has been made with the spare cells yet, and a change repeated in each of the prefix table's 64 entries is beyond them
+     - 264 spare cells a bank, 346 at the top
+     - release 1.2
    * - Combined drop at the worst bank
-     - 1.102% VDD at ``u_bank7``, 0.673% VSS
-     - release 1.1
+     - 1.110% VDD at ``u_bank7``, 0.671% VSS
+     - release 1.2
    * - The DRC deck of sign-off runs on a draw of windows, so the chip's own DRC must cover the whole block
      - 194 of 966 windows (top), 36 of 90 (bank)
      - release 1.1

@@ -758,7 +758,7 @@ The outlines below follow from the frozen RTL by the rules of the floorplan abov
 Estimates and measured figures
 ==============================
 
-The first estimates of this plan and the figures that replaced them, from release 1.1 (see the run records Closure under the frozen outline, Clock distribution and Release 1.1). Every timing, drop and power figure rests on the typical-only SRAM views and stays an estimate.
+The first estimates of this plan and the figures that replaced them, from release 1.2 (see the run records Closure under the frozen outline, Clock distribution, Spare cells and revision and Release 1.2). Every timing, drop and power figure rests on the typical-only SRAM views and stays an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -769,10 +769,10 @@ The first estimates of this plan and the figures that replaced them, from releas
      - Measured
    * - Cells per bank
      - 24,000
-     - 15,438 synthesized, 18,292 routed
+     - 15,438 synthesized, 18,317 routed, 264 of them spare cells
    * - Average cell area
      - 0.125 um²
-     - 0.143 um² routed (2,624.1 um² over 18,292 cells)
+     - 0.145 um² routed (2,649.3 um² over 18,317 cells)
    * - Bank outline
      - 101.8 x 101.8 um
      - 87.534 x 99.630 um
@@ -784,7 +784,7 @@ The first estimates of this plan and the figures that replaced them, from releas
      - 64
    * - SRAM power
      - 9.5 mW per bank
-     - The specification's figures; the bank draws 18.3 mW in its sign-off power run
+     - The specification's figures; the bank draws 18.4 mW in its sign-off power run
    * - Throughput
      - 3.1 lookups per cycle
      - 3.079 (testbench run ``workload``)
@@ -793,7 +793,7 @@ The first estimates of this plan and the figures that replaced them, from releas
      - 8 cycles to every bank (testbench run ``latency``)
    * - Mean clock arrival of all registers at SS (Clock distribution)
      - 400 ps
-     - 358.4 ps (flat, ``make clock-skew``)
+     - 357.7 ps (flat, ``make clock-skew``)
    * - Bank registers behind the clock pin at SS (Clock distribution, Bank)
      - 180 to 190 ps
-     - 180.1 ps (bank's view)
+     - 179.0 ps (bank's view, with the 24 spare flops)
