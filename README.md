@@ -10,7 +10,7 @@ The picture is the placed top of release 1.2: eight banks in mirrored pairs, the
 
 ## Status: release 1.2
 
-Release 1.2 is commit `a0db4ce`, whose flow is that of `61ba5a1` with the sign-off figures of its layouts recorded. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with the build folder empty, rebuilt both levels from the RTL to GDS and their hand-off views and gave **SIGNOFF PASS** at both levels in release mode (`sf_bank` 29 checks passed, `snoop_filter` 30; these two whole runs are the release runs, `signoff run --release`, each with its own `--out`), and every own check passed: both equivalence proofs, four-state reset, scan flush of the final netlists, utilization, floorplan outlines, spare cells, latency, SLVT share, flat timing at both corners and modes, bank budgets, clock skew and combined drop. The run took 157 minutes; it was made again on the same commit after the machine was replaced (114 minutes), with the same verdicts and figures, and is recorded in the run record Release 1.2. In both, the netlists and final DEFs are byte-identical to those of the working build, so a metal-only change can start from them. CI passed on the same commit on a clean clone with an empty home folder, in 18.6 minutes alone (and in 21.8 minutes beside the release run and other jobs). The figures below come from that run. `signoff/pending` is empty.
+Release 1.2 is commit `a0db4ce`, whose flow is that of `61ba5a1` with the sign-off figures of its layouts recorded. `make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with the build folder empty, rebuilt both levels from the RTL to GDS and their hand-off views and gave **SIGNOFF PASS** at both levels in release mode (`sf_bank` 29 checks passed, `snoop_filter` 30; these two whole runs are the release runs, `signoff run --release`, each with its own `--out`), and every own check passed: both equivalence proofs, four-state reset, scan flush of the final netlists, utilization, floorplan outlines, spare cells, latency, SLVT share, flat timing at both corners and modes, bank budgets, clock skew and combined drop. The run took 157 minutes; it was made again on the same commit after the machine was replaced (114 minutes), with the same verdicts and figures, and is recorded in the run record Release 1.2. In both, the netlists and final DEFs are byte-identical to those of the working build, so a metal-only change can start from them. CI passed on the same commit on a clean clone with an empty home folder, in 18.6 minutes alone (and in 21.8 minutes beside the release run and other jobs), and again on `b30d660`, whose files differ from it only in documents, in 18.3 minutes alone on the replacement machine. The figures below come from that run. `signoff/pending` is empty.
 
 Changed from release 1.1: both levels carry spare cells for metal-only changes, and the identification register has a revision field that a metal-only change sets (Mayville-SF plan, Spare cells and revision; run record Spare cells and revision). A spare stage after stitching places clusters of 19 gates, 2 scan flops (4 beside a ring node, two on each clock) and their own tie cell where the control logic they serve stands: 12 clusters (264 cells) in the bank, every served register within 22.0 um of a spare gate and 21.2 um of a spare flop, and 15 (346 cells) at the top, within 35.5 and 35.3 um. Spare inputs are tied, outputs open, every spare cell is fixed and untouchable, and the spare flops join the nearest clock leaf once the trees stand. `make check-spares` holds both final layouts to the stage's lists. The revision field is bits 7 to 0 of the ID register, 0x00, so the register still reads 0x5346_0100. This was the only RTL change since the freeze (Mayville-SF plan, RTL freeze). The top's sign-off hold at FF is now +4.0 ps, above the ECO stage's aim of 2 ps, and the run record says why release 1.1 stopped at +1.9 ps. Release 1.1 is rebuilt with `git checkout c7cef90` and the same `make signoff` in an empty build folder.
 
