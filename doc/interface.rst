@@ -392,7 +392,7 @@ The first reset edge is the first ``clk`` edge at which ``rst_n`` is sampled low
 * ``req<i>_ready`` is low in every cycle in which ``rst_n`` is low, so no request transfer takes place at an edge at which ``rst_n`` is low.
 * A response or back-invalidation that is valid at the first reset edge is transferred there if its ready is high. From that edge on, ``rsp<i>_valid`` and ``binv_valid`` are low until the ports reopen. Every request accepted before the reset and not yet answered is dropped without a response, and every back-invalidation not yet transferred is dropped.
 * All core state returns to its reset value. Every line becomes untracked, the prefix table empties, the LFSRs return to their reset value, and CONTROL, SCRATCH and every counter return to their reset values.
-* After ``rst_n`` rises, every bank clears all its sets. The ports reopen, with ``req<i>_ready`` high if the skid buffer has room, no earlier than 256 and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high. A request presented in the first cycle in which ``req<i>_ready`` is high is accepted and answered normally.
+* After ``rst_n`` rises, every bank clears all its sets. The ports reopen, with ``req<i>_ready`` high if the skid buffer has room, no earlier than 256 and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high, unless INGRESS_HOLD has been set again since the reset (see Ingress hold). A request presented in the first cycle in which ``req<i>_ready`` is high is accepted and answered normally.
 * A core reset during the clear starts the clear again.
 * The ring keeps running. Frames to other nodes pass, and an access that meets the core reset is answered as under Ring accesses and resets.
 
@@ -514,13 +514,13 @@ All registers are 32 bits. Every register behind a node is in the ``clk`` domain
    * - 0x00
      - ID
      - read
-     - 0x5346_0100
-     - Bits 31 to 8 are the constant 0x53_4601. Bits 7 to 0 are the revision, 0x00 in release 1.2, which a metal-only change of the block sets.
+     - 0x5346_01\ *rr*
+     - Bits 31 to 8 are the constant 0x53_4601. Bits 7 to 0 are the revision *rr*, which a metal-only change of the block sets: 0x00 in release 1.2, 0x01 in release 1.3.
    * - 0x04
      - CONTROL
      - read/write
      - 0x0000_0001
-     - Bit 0: counters enabled. Bit 1: writing 1 clears every counter of the block, reads 0. Bits 31 to 2 read 0 and ignore writes.
+     - Bit 0: counters enabled. Bit 1: writing 1 clears every counter of the block, reads 0. Bit 2: INGRESS_HOLD, from revision 0x01 (see Ingress hold), and in revision 0x00 it reads 0 and ignores writes. Bits 31 to 3 read 0 and ignore writes.
    * - 0x08
      - SCRATCH
      - read/write
@@ -590,6 +590,20 @@ Counter rules:
 * A counter shows an event within 16 ``clk`` cycles. An event within 16 cycles of a CONTROL write may or may not be counted under the old value.
 * A CONTROL write takes effect at every counter of the block before its reply frame starts.
 * A clear and an event in the same cycle leave the counter at 0.
+
+Ingress hold
+------------
+
+From revision 0x01, CONTROL bit 2 (INGRESS_HOLD) stops new requests without a reset, so that the home node can drain the block before its clock is gated or its configuration is changed. We call the ``clk`` edge at which node 0 performs a CONTROL write the write edge. The bit takes the written value at that edge.
+
+* While the bit is set, ``req<i>_ready`` is low at all four request ports. It is low from the cycle after the write edge that sets the bit up to and including the write edge that clears it, so no request transfer takes place at any edge after the first write edge and up to the second.
+* A request transfer at the write edge that sets the bit itself takes place if ``req<i>_ready`` was high in the cycle before it. That request is accepted and answered normally.
+* A request that the home node keeps valid while the bit is set is taken at the first edge after the clearing write edge at which ``req<i>_ready`` is high, which is the edge after the write edge at the earliest. As at any request port, the home node may also lower ``req<i>_valid`` before the transfer.
+* Every request accepted before the hold is answered normally. Responses, back-invalidations, the walker, the ring and every counter go on while the bit is set.
+* A write of CONTROL takes effect before its reply frame starts. When the reply of a write that sets the bit leaves ``ring_out``, every request port is closed, and when the reply of a write that clears it leaves, the ports are open again, with ``req<i>_ready`` high if the port's skid buffer has room and no reset holds them closed.
+* A core reset clears the bit, and a write that meets it is undone as under Ring accesses and resets. The ports then reopen as under Core reset alone. A CONTROL write that node 0 performs after the reset's wait sets or clears the bit as at any other time, so a hold written before the ports reopen keeps them closed past that window, until a write clears it.
+* A ring reset alone leaves the bit unchanged, and a write that it meets takes effect or not as under Ring accesses and resets.
+* Setting the bit while it is set, or clearing it while it is clear, changes nothing at the ports. The other bits of CONTROL keep their meaning, so a write that sets the hold also writes bit 0 and may clear the counters.
 
 Measured figures
 ================
