@@ -4,7 +4,7 @@ Mayville-SF design review
 
 Mayville-SF steers requests from four ports to eight banks, each with a three-stage pipeline over single-port SRAMs and a shared prefix table, and reports dropped lines on a back-invalidation port. Its plan was reviewed against the requirements before any design work. Every finding below was shown with a concrete case worked through the plan, and the plan was changed before the RTL was written. No requirement was eased.
 
-After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11. The spare cells and revision of release 1.2 (Mayville-SF plan, Spare cells and revision) were reviewed on the plan and the first trial build of the spare stage, before the release build, for changes that the mix cannot make, spares that the flow removes, resizes or moves, and spare flops in ``shift``. That review found SP-1 to SP-6, and it found no step of the flow that moves, resizes or removes a spare.
+After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11. The spare cells and revision of release 1.2 (Mayville-SF plan, Spare cells and revision) were reviewed on the plan and the first trial build of the spare stage, before the release build, for changes that the mix cannot make, spares that the flow removes, resizes or moves, and spare flops in ``shift``. That review found SP-1 to SP-6, and it found no step of the flow that moves, resizes or removes a spare. The metal-only change of release 1.3 (Mayville-SF plan, Ingress hold) was reviewed on its plan, its RTL patch, the ECO stage and a first working build, before the release run, for a port that takes a flit while it shows ready low, a write that meets a request, the bit across each reset, the scan chain, reach and timing, and the equivalence and frozen set-ups. That review found IH-1 to IH-7, and the testbench's author found IH-8 to IH-10 while writing the tests from the specification.
 
 Test names are runs of the top-level testbench (``+test=NAME``), and the names in parentheses after ``cases`` are its sequences, one for each counterexample of the models. The message model and the pipeline model are the two Murphi models run by ``make model``, and their runs are named as in Mayville-SF protocol models.
 
@@ -192,3 +192,53 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
      - Low
      - The stage measures the reach to the nearest spare gate and to the nearest spare flop and stops beyond the limit. The plan's figures come from the stage's log.
      - Spare stage of both levels in release 1.2
+   * - IH-1
+     - The hand-off still gave chain 4 as 6,289 flops and inverting, and said that spares carry no function. A tester program built from it fails every pattern on chain 4 of release 1.3, which has 6,290 flops and does not invert.
+     - Medium
+     - The integration notes and README give both releases' chains, and the hand-off of release 1.3 carries the chain list that the scan check traced from its final netlist, with the used spares' list.
+     - ``make hold-scan`` (chain 4: 6,290 flops, not inverting, flushed), ``make hold-views`` (``snoop_filter.chains``)
+   * - IH-2
+     - The specification said a request stays valid through the hold "as the handshake requires", but no rule keeps ``req<i>_valid`` high before its transfer. A home node that lowers it makes the sentence false.
+     - Low
+     - The specification says what a request kept valid sees, and that the home node may lower valid before the transfer.
+     - Mayville-SF interface, Ingress hold
+   * - IH-3
+     - A hold written after a core reset, before the ports reopen, keeps them closed past the 300 cycles that Core reset alone promised.
+     - Low
+     - The specification says such a write takes effect as at any time and keeps the ports closed until it is cleared, and Core reset alone names the exception.
+     - ``reset`` (hold written before the ports reopen, ports closed past 300 cycles, reopened by the clearing write)
+   * - IH-4
+     - Port 3's ready gate took a NOR2 in cluster 6, 39.8 um from its AND gate, and its route was 41.1 um against the plan's 40 um, while an AND2 of skid ready and not hold was free in cluster 10, 23 um away.
+     - Low
+     - The stage takes a NOR2 or an AND2 for each port, whichever is nearer. The longest gate route is now 29.6 um.
+     - ECO stage of the working build (``wiring.txt``), ``make hold-paths``
+   * - IH-5
+     - The plan's section had facts wrong: the bit was said to be loaded from CONTROL bit 0, the removed M5 branches were put on ports 1 and 3 instead of 0 and 1, two slacks were rounded differently from the report, and the Clocks section defined ``req<i>_ready`` without the hold.
+     - Low
+     - Corrected from the RTL, the stage's ``wiring.txt`` and ``paths.txt``.
+     - Mayville-SF plan, Ingress hold and Clocks, resets and crossings
+   * - IH-6
+     - The ``[frozen]`` start is the working build's DEF of release 1.2. A rebuild that differed from the taped-out layout would become the base without notice.
+     - Low
+     - The ECO stage first holds the release 1.2 layouts, netlist and spare list to the hashes of the release 1.2 run (``eco/release-1.2.sha256``) and stops on any difference.
+     - ``make hold-eco``
+   * - IH-7
+     - Neither fault of the change's sign-off had been seen to fail, gate simulation had not run on the changed netlist, and no fault covered the hold flop's scan hookup, which equivalence does not see with ``scan_en`` at 0. The testbench took the bit across a 3-cycle reset only.
+     - Medium
+     - A third fault leaves the hold flop's SE on its tie cell and must fail the project's scan flush. The release run's whole sign-off of the change runs the three faults and gate simulation. The testbench adds a one-cycle reset during the hold and writes that meet a reset at several offsets.
+     - Faults ``port_3_ungated``, ``revision_on_old_tie`` and ``hold_flop_scan_enable_tied`` in the change's sign-off, gate simulation in it, ``reset`` (one-cycle reset during the hold, hold writes meeting a reset)
+   * - IH-8
+     - The write edge lies inside the block, so the ports can only bound it between the command entering ``ring_in`` and the reply leaving ``ring_out``. A gate one cycle late passes the testbench.
+     - Low
+     - The design's assertion ``no_request_while_held`` catches it in every run, and the equivalence of the final netlist with the changed RTL's synthesis fixes the cycle in the layout.
+     - Assertion ``no_request_while_held`` (seen firing on a late gate), sign-off's ``equiv`` and ``rtl`` of the change
+   * - IH-9
+     - The testbench's check that all four ports reopen together assumes that one port's lookups to two banks never fill a skid buffer, which the specification does not state.
+     - Low
+     - None in the design. The check is the testbench's, and its traffic meets the assumption.
+     - ``ring`` (``hold_meets_requests``)
+   * - IH-10
+     - Sign-off's draw of mutants put none in the changed logic.
+     - Low
+     - Hand-made faults of the changed RTL instead: the release 1.2 RTL, port 3 ungated, the bit not reset by the core reset. Each fails the testbench.
+     - ``ring`` and ``reset`` on those three designs (run record Ingress hold)

@@ -144,7 +144,7 @@ Clocks, resets and crossings
 
 Both resets are active low and synchronous to their own clock, because the ASAP7 scan flops have no asynchronous reset. The core reset goes through a pipeline of three register stages in ``sf_reset``. Spine flops are reset from stage 3. Each bank's ``rst_n`` port is driven from stage 2 and registered once inside the bank, so every core flop, in the spine or in a bank, enters and leaves reset on the same edge, three edges behind the port. The ring flops use ``ring_rst_n`` directly, since the ring holds no state that has to agree with the core.
 
-The request ports close at the first ``clk`` edge at which ``rst_n`` is low, before the pipelined reset has reached any flop. ``req<i>_ready`` is the skid buffer's registered ready ANDed with ``ports_open`` and with the raw ``rst_n``. ``ports_open`` is cleared at every edge at which ``rst_n`` is sampled low and set again only when all three stages are high and every bank has reported its clear done. The path from ``rst_n`` to ``req<i>_ready`` is therefore combinational, 270 ps port to port (see Timing budgets).
+The request ports close at the first ``clk`` edge at which ``rst_n`` is low, before the pipelined reset has reached any flop. ``req<i>_ready`` is the skid buffer's registered ready ANDed with ``ports_open`` and with the raw ``rst_n``, and from release 1.3 also with ``~ingress_hold`` (see Ingress hold). ``ports_open`` is cleared at every edge at which ``rst_n`` is sampled low and set again only when all three stages are high and every bank has reported its clear done. The path from ``rst_n`` to ``req<i>_ready`` is therefore combinational, 270 ps port to port (see Timing budgets).
 
 Counting the first edge at which ``rst_n`` is sampled high as edge 0, the reset pipeline takes edges 0 to 2 and the clear takes edges 3 to 258, the last of which sets ``clear_done``. The foot's register of the eight flags, the all-clear register and ``ports_open`` take one edge each, so ``req<i>_ready`` rises after edge 261 and the first request can be taken at edge 262. Mayville-SF interface allows 256 to 300.
 
@@ -732,6 +732,172 @@ Cost
      - Run record Spare cells and revision
 
 No cluster stands within 4 um of an SRAM, so the rows at the macro pins, where the SRAM-to-compare paths and the prefix table compete for room, lose nothing. Five bank clusters stand in the compare channel, because the C and U registers, the walker and the input queue's control sit there, and take 14.4 um² of its cell area. In the spine, which is 31.27 um wide between the bank columns, the five node clusters and three reach clusters take 3.6 um² each.
+
+Ingress hold (release 1.3)
+==========================
+
+Chip integration asked for a way to stop new lookups at the four request ports without a reset, so that the home node can drain the block before its clock is gated or its configuration changes. The base layers of release 1.2 (``a0db4ce``) are fixed, so we make the change in metal only, with the spares, and release it as 1.3 with revision 0x01. The function is CONTROL bit 2, INGRESS_HOLD (Mayville-SF interface, Ingress hold). The plan was reviewed before the release run, with findings IH-1 to IH-10 in Mayville-SF design review, and the ECO stage was changed for one of them (IH-4).
+
+RTL change
+----------
+
+The change is a patch of three files, applied by make to a copy of release 1.2's sources. ``sf_cfg_regs`` gains ``hold_q``, reset by the core reset like the rest of CONTROL and loaded from bit 2 of a CONTROL write, and returns it as read data bit 2. ``sf_reset`` takes ``ingress_hold`` into the ready term, so each ``req<i>_ready`` is ``skid_ready_q & ports_open_q & ~ingress_hold & rst_n``. The ingress logic takes its push from the port's own ready, so the port and the skid buffer behind it see the same signal. The revision's value becomes 0x01. Release 1.2's RTL, testbench and scripts are unchanged, so ``make`` still rebuilds and signs off release 1.2 first.
+
+No tool computes a functional patch, so we synthesized the changed RTL with the project's own script and compared the two netlists cone by cone (``scripts/changed_cones``: each register input, clock-gate enable and output port, with the registers and ports behind it). Of 8,005 ends, 35 differ:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 12 38
+
+   * - Ends
+     - Count
+     - Change
+   * - ``u_cfg_regs.hold_q``
+     - 1
+     - New register, fed by the CONTROL write decode, write data bit 2 and the core reset
+   * - ``req<i>_ready``
+     - 4
+     - Gain ``hold_q``
+   * - Each port's ``head_valid_q``, ``skid_ready_q`` and both clock-gate enables
+     - 16
+     - Gain ``hold_q``, through the port's ready
+   * - ``u_cfg_regs.event_q[11:8]`` (requests accepted)
+     - 4
+     - Gain ``hold_q``, through the port's ready
+   * - ``u_node0.result_data_q[2]``
+     - 1
+     - Gains ``hold_q`` for a read of CONTROL
+   * - ``u_node0.result_data_q[0]``
+     - 1
+     - Revision bit 0 from the tie-high cell
+   * - Ring-node state and request-crossbar credits
+     - 8
+     - Restructured by synthesis with the same function, which the equivalence check of the final netlist against the changed synthesis confirms
+
+Everything that gains ``hold_q`` other than the read data does so through the four ready terms. The change therefore needs one new state bit, its next-state logic, one gate in each ready term and a term in one read-data bit: eleven spare cells and the revision's tie cell.
+
+Spares
+------
+
+The ECO stage (``flow/hold/change.tcl``) finds the release 1.2 nets by query from the registers around them. The counter-enable and clear registers of CONTROL hold the write decode, its inverse, the core reset and the CONTROL address match, and node 0's registers give write data bit 2, collect and the read flag. It takes cells from the cluster nearest each group's nets in the spare list and names no synthesis net. The ready gates go on each port's skid input of the existing three-input AND. Its ports-open input runs on M6 and M7 from the reset logic to the four gates, and its raw-reset input is the port-to-port path ``rst_n`` to ``req<i>_ready``, so both stay as they are. A port's gate is a NOR2 of skid not ready and hold, or an AND2 of skid ready and not hold, whichever spare is nearer its AND gate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 24 52
+
+   * - Cluster
+     - Spare
+     - Function
+   * - 5 (request crossbar group, foot, beside CONTROL's registers)
+     - ``flop1``
+     - ``hold_q``, stored true with QN ``~hold``, on the free-running leaf ``clknet_leaf_31_clknet_foot_root``, which also clocks CONTROL
+   * -
+     - ``ao22_1``, ``nor2_1``
+     - Next state ``~reset & (write ? data : hold)``
+   * -
+     - ``inv_1``
+     - ``hold`` for the NOR2 gates
+   * -
+     - ``nand3_1``, ``inv_2``, ``oai21_1``
+     - Read data bit 2: the old next value, or a read of CONTROL at collect with the bit set
+   * -
+     - ``nor2_2``
+     - Port 3's ready gate
+   * - 10 (ingress group, foot)
+     - ``nor2_1``, ``nor2_2``, ``and2_1``
+     - Ready gates of ports 0, 1 and 2 (the AND2 takes skid ready and ``~hold``)
+   * - Revision cells
+     - ``revision0_high``
+     - Takes bit 0's net from ``u_cfg_regs.u_revision.gen_bit[0].u_bit._1_``, whose output is left open
+
+The new wires, from the ECO stage of the working build:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Net
+     - Wire added
+     - Note
+   * - Ready gates of ports 0 to 3 to their AND gates
+     - 21.1, 22.8, 22.4, 29.6 um
+     - Within the plan's 40 um at the top
+   * - ``hold`` and ``~hold``
+     - 8.0 and 10.4 um
+     -
+   * - Hold flop's next state and choice
+     - 2.8 and 3.4 um
+     - Inside cluster 5
+   * - Read data bit 2 (new D net, merge, select)
+     - 15.4, 3.8, 0.6 um
+     - To the result register of ring node 0 in the foot
+   * - Existing nets that gain a pin
+     - 0.3 to 19.3 um each
+     - Write decode, data, reset, collect, read flag, address match, the skid outputs, scan enable, the chain link
+   * - Existing nets that lose a pin
+     - 5.7 to 16.5 um removed each
+     - The skid inverters' old branches to the AND gates, and the cluster tie nets
+
+The whole change adds about 255 um of wire and removes about 81 um, on 31 nets.
+
+Scan
+----
+
+The hold flop must join a chain, since a used flop off the chains loads functional data in ``shift`` and hides the faults behind it. The stage puts it between the nearest pair of neighbouring ``clk`` flops of one chain: ``u_node0.settle_q[4]`` drives its SI and its QN drives ``u_node0.settle_q[5]``'s SI, and its SE joins ``settle_q[5]``'s scan enable. All three stand on the same leaf. That is chain 4, the spine's ``clk`` chain, which grows from 6,289 to 6,290 flops and, since every scan flop's QN inverts, changes from inverting to not inverting. The test program must be told both, so the hand-off of release 1.3 carries the chain list that the scan check traced.
+
+Layers
+------
+
+Each changed layer is a mask. The router adds wire on M2 to M4 only (``ECO_LAYERS``), and a net that keeps pins keeps its wires. The stage removes the branches that served only a lost pin and lets the router add only the wires to new pins, with every other net held as fixed metal in its session. The masks that change are M1 to M4 and V1 to V3, where pins are joined and wires added, and M5 and V4, where four removed branches ran: the skid inverters' old branches to the AND gates of ports 0 and 1, the read-data net into ``result_data_q[2]`` and the CONTROL address match, which the router routes anew because it ran above M4. M6 to M9 and their vias, with the spine's bus, the clock trunk and the grid, do not change, and the change's sign-off configuration holds those layers frozen.
+
+Timing of the new paths
+-----------------------
+
+From the ECO stage's final reports of the working build (``make hold-paths``), with the sign-off's parasitics and constraints. These are estimates, as is every figure that rests on the typical-only SRAM views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Path
+     - Setup at SS, ps
+     - Hold at FF, ps
+     - Release 1.2
+   * - Hold flop to ``req0_ready`` .. ``req3_ready``
+     - 384.7, 396.1, 444.0, 373.5
+     - 92.4, 90.1, 74.9, 95.7
+     -
+   * - Hold flop to the ingress and event registers
+     - 647.8
+     - 33.6
+     -
+   * - Hold flop to read data bit 2
+     - 989.0
+     - 36.4
+     -
+   * - Ring write (CONTROL decode and data) to the hold flop
+     - 658.9
+     - 64.8
+     -
+   * - Chain into and out of the hold flop (``shift``)
+     - 9,820.3 and 9,798.5
+     - 25.8 and 33.6
+     -
+   * - ``rst_n`` to ``req3_ready`` (the new term is not on it)
+     - 58.2
+     - 22.8
+     - 59.9 and 23.5
+   * - ``req2_flit[30]`` to port 2's ``skid_q[30]``
+     - 557.8
+     - 3.7
+     - 558.2 and 4.0
+
+The two existing paths lose a little although none of their wires changed. Their input and output budgets count from the register nearest the mean clock arrival, and with the hold flop clocked and loaded that register is another one, 0.4 ps later at FF and 0.8 ps earlier in the capture edge at SS. Port 3's AND gate also sees a slower slew on its new skid input, which slows its output edge by a few tenths of a picosecond. The sign-off's figures are in the run record Ingress hold.
+
+Cost
+----
+
+Eleven spare cells of 346 and one revision cell are used. No cell is added, moved, resized or removed, and 31 nets are rerouted. The other 335 spares stay tied, 33 of them in clusters 5 and 10. Cluster 5 keeps 12 gates, its second flop and its tie cell, but no NOR2, NAND3, OAI21 or AO22. The masks that change are M1 to M5 and V1 to V4.
 
 RTL freeze
 ==========
