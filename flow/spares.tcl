@@ -1,7 +1,3 @@
-# Spare clusters placed from the served logic, for metal-only changes. The level's script sets served_groups
-# (name, register patterns, clusters, flop clocks), excluded_patterns, macro_keepout and reach_limit (microns),
-# then sources this file on a globally placed database.
-
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
@@ -20,7 +16,7 @@ set spare_tie  TIELOx1_ASAP7_75t_R
 proc microns {value} { expr {$value / double($::dbu)} }
 
 # SERVED REGISTERS
-# Registers whose names match one of the patterns and no excluded one
+# Registers whose names match one of the patterns and none of the level's excluded_patterns
 proc matches_any {patterns name} {
     foreach pattern $patterns {
         if {[regexp $pattern $name]} { return 1 }
@@ -88,7 +84,7 @@ proc cluster_centres {registers count} {
 
 # FREE ROW SPACE
 # A row's space is taken by every fixed cell (taps, macros and spares placed so far), macros also for the
-# keep-out around them, and hard placement blockages.
+# level's macro_keepout around them (microns), and hard placement blockages.
 proc taken_boxes {} {
     global block macro_keepout dbu
     set boxes {}
@@ -238,6 +234,7 @@ proc add_cluster {centre clocks label} {
     incr index
 }
 
+# The level's served_groups give each group's name, register patterns, cluster count and flop clocks
 foreach {group patterns count clocks} $served_groups {
     set registers [served_registers $patterns]
     if {[llength $registers] < $count} { error "spares: group $group has [llength $registers] registers for $count clusters" }
@@ -255,6 +252,7 @@ proc reach {register} {
     list [lindex [nearest $x $y $gate_points] 1] [lindex [nearest $x $y $flop_points] 1]
 }
 
+# Further clusters while a served register is farther than the level's reach_limit (microns) from a spare
 set group_clusters $index
 while 1 {
     set farthest ""
