@@ -1,6 +1,15 @@
 --- a/tb/sf_tb.sv
 +++ b/tb/sf_tb.sv
-@@ -289,6 +289,7 @@
+@@ -228,6 +228,8 @@
+         note($sformatf("ports open %0d cycles after the first edge with rst_n high", clear_cycles));
+         if (clear_cycles < 256 || clear_cycles > 300)
+           fail($sformatf("ports opened %0d cycles after the first edge with rst_n high, the specification allows 256 to 300", clear_cycles));
++      end else if (rst_n === 1'b1 && cycle - last_reset_edge - 1 > 300 && hold_keeps_closed()) begin
++        ports_closed = 0;
+       end
+     end
+ 
+@@ -289,6 +291,7 @@
          end
        end
      end
@@ -8,7 +17,7 @@
  
      // core reset
      if (rst_n !== 1'b1) begin
-@@ -694,7 +695,7 @@
+@@ -694,7 +697,7 @@
    localparam logic [7:0] REG_ID      = 8'h00;
    localparam logic [7:0] REG_CONTROL = 8'h04;
    localparam logic [7:0] REG_SCRATCH = 8'h08;
@@ -17,7 +26,7 @@
  
    function automatic logic [7:0] event_address(int bank, int event_index);
      return 8'((bank % 2) * 32 + 4 * event_index);
-@@ -747,6 +748,7 @@
+@@ -747,6 +750,7 @@
    int      traffic_reserved_pct = 0;
    int      traffic_gap_pct   = 0;
    bit      traffic_high_bits = 0;
@@ -25,7 +34,7 @@
    prefix_t traffic_pool [$];
    int      traffic_set_base  = 0;
  
-@@ -770,6 +772,8 @@
+@@ -770,6 +774,8 @@
      line = item.line();
      if (scoreboard.line_port.exists(line))
        item.port = scoreboard.line_port[line];
@@ -34,30 +43,56 @@
      if (traffic_high_bits)
        item.flit.reserved = 2'($urandom);
      if (($urandom % 100) < traffic_gap_pct)
-@@ -1674,6 +1678,22 @@
+@@ -1634,6 +1640,8 @@
+   // CORE RESET IN TRAFFIC
+   task automatic test_reset();
+     int          widths [4] = '{1, 2, 3, 20};
++    int          hold_widths [2] = '{3, 1};
++    int          sweep_offsets [12] = '{0, 30, 46, 50, 52, 54, 56, 58, 60, 62, 70, 118};
+     int          stale [NUM_BANKS] = '{27, 44, 9, 61, 18, 35, 52, 3};
+     int          walked [NUM_BANKS];
+     int          log_start;
+@@ -1674,9 +1682,39 @@
          fail($sformatf("no request accepted in the first cycle after the %0d-cycle reset", widths[w]));
        wait_cycles(300);
      end
 +
-+    // A core reset clears INGRESS_HOLD. The read is queued at once, so it starts in
-+    // the first ring cycle after the reset.
-+    set_all_ready(READY_RANDOM, 50);
-+    hold_write(32'h1 | CONTROL_HOLD);
-+    wait_cycles(20 + $urandom % 20);
-+    accepts_before = opening_accepts;
-+    core_reset_pulse(3);
-+    note("rst_n pulse of 3 cycles during INGRESS_HOLD");
-+    ring_expect_read(0, REG_CONTROL, 32'h1, "CONTROL after a core reset during the hold");
-+    wait_ports_open();
-+    @(posedge clk);
-+    if (opening_accepts == accepts_before)
-+      fail("no request accepted in the first cycle after the reset that cleared INGRESS_HOLD");
-+    require(hold_closings == 1, "INGRESS_HOLD set before a core reset");
++    // A core reset clears INGRESS_HOLD, down to the one-cycle pulse. The read is queued
++    // at once, so it starts in the first ring cycle after the reset.
++    foreach (hold_widths[w]) begin
++      set_all_ready(READY_RANDOM, 50);
++      hold_write(32'h1 | CONTROL_HOLD);
++      wait_cycles(20 + $urandom % 20);
++      accepts_before = opening_accepts;
++      core_reset_pulse(hold_widths[w]);
++      note($sformatf("rst_n pulse of %0d cycles during INGRESS_HOLD", hold_widths[w]));
++      ring_expect_read(0, REG_CONTROL, 32'h1, $sformatf("CONTROL after a %0d-cycle core reset during the hold", hold_widths[w]));
++      wait_ports_open();
++      @(posedge clk);
++      if (opening_accepts == accepts_before)
++        fail($sformatf("no request accepted in the first cycle after the %0d-cycle reset that cleared INGRESS_HOLD", hold_widths[w]));
++      wait_cycles(100);
++    end
++    require(hold_closings == 2, "INGRESS_HOLD set before a core reset");
++
++    // a write of INGRESS_HOLD against a core reset, and one after the reset's wait
++    foreach (sweep_offsets[i])
++      hold_write_meets_reset(sweep_offsets[i], 1 + i % 3);
++    note($sformatf("writes of INGRESS_HOLD that met a core reset: %0d aborted, %0d undone, %0d performed after the wait",
++                   sweep_outcomes[0], sweep_outcomes[1], sweep_outcomes[2]));
++    require(sweep_outcomes[0] > 0, "a write of INGRESS_HOLD aborted by a core reset");
++    require(sweep_outcomes[1] > 0, "a write of INGRESS_HOLD answered with status 0 and undone by a core reset");
++    require(sweep_outcomes[2] > 0, "a write of INGRESS_HOLD performed after the wait of a core reset");
++    hold_after_reset_wait();
 +    wait_cycles(100);
      traffic_on = 0;
      set_all_ready(READY_HIGH);
      wait_idle("reset drain", 20000);
-@@ -1807,8 +1827,9 @@
++    expect_all_answered(hold_reopen_items, "request taken when INGRESS_HOLD was cleared after a core reset");
+     foreach (opening_items[i])
+       if (!opening_items[i].answered)
+         fail($sformatf("request accepted at the end of the clear not answered: %s", opening_items[i].describe()));
+@@ -1807,8 +1845,9 @@
      ring_access(1, 0, 8'h44, 32'h5, status, value, replied);
      if (!replied || status != 2 || value !== 32'd0)
        fail($sformatf("write of foot address 44: status %0d data %0h", status, value));
@@ -69,7 +104,7 @@
      ring_write(0, 8'h30, 32'h1234);
      ring_expect_read(0, 8'h30, 32'd0, "a counter after a write");
  
-@@ -1991,6 +2012,13 @@
+@@ -1991,6 +2030,13 @@
      // traffic still flows after the ring and core resets
      wait_ports_open();
      ring_traffic(24, 6);
@@ -83,7 +118,7 @@
      require(ring_replies > 40, "ring replies");
      require(aborted_checks == 5, "accesses aborted by a core reset");
      note($sformatf("slowest reply started %0d ring_clk cycles after the command's last byte", ring_worst_reply));
-@@ -2181,6 +2209,338 @@
+@@ -2181,6 +2227,483 @@
      last_scratch = 32'd0;
    endtask
  
@@ -118,6 +153,21 @@
 +  longint      hold_ready_faults  = 0;       // port edges with ready high in the current hold
 +  longint      hold_taken_faults  = 0;
 +  longint      hold_open_faults   = 0;       // edges with every port closed under strict traffic
++  bit          reset_hold_possible = 0;      // a write that met a core reset may have set the bit
++  longint      reset_holds        = 0;       // resets whose ports stayed closed past 300 cycles
++  int          sweep_outcomes [3] = '{0, 0, 0};   // aborted, undone, taken effect after the wait
++
++  // Past the 300th cycle after a core reset with every port still closed. Only a hold written
++  // after the reset's wait may keep them closed, and the hold monitor then follows them.
++  function automatic bit hold_keeps_closed();
++    if (hold_state == HOLD_OPEN && !reset_hold_possible)
++      return 0;
++    hold_state = HOLD_CLOSED;
++    hold_bit   = 1;
++    reset_holds++;
++    note($sformatf("ports still closed %0d cycles after the first edge with rst_n high, under INGRESS_HOLD", cycle - last_reset_edge - 1));
++    return 1;
++  endfunction
 +
 +  // The first fault of a hold is shown, the rest are counted when the hold ends
 +  function automatic void hold_end();
@@ -417,6 +467,136 @@
 +    end else begin
 +      fail($sformatf("CONTROL %0h after a ring reset met a write of %0h", value, 32'h1 | CONTROL_HOLD));
 +    end
++  endtask
++
++  // A core reset that meets a write setting INGRESS_HOLD. The reset is asked for 'offset'
++  // cycles after the command is queued, and the command's last byte is sampled about 56
++  // cycles after that. The reply may have status 0 or 1. A write performed before or
++  // during the reset is undone, and one that reaches the core side after the reset is
++  // performed after the wait and holds the ports closed until a clearing write.
++  task automatic hold_write_meets_reset(int offset, int width);
++    ring_frame_t frame;
++    ring_frame_t reply;
++    logic [31:0] written = 32'h1 | CONTROL_HOLD;
++    logic [31:0] data;
++    logic [31:0] value;
++    longint      target;
++    longint      queued;
++    longint      last_byte   = 0;
++    longint      reply_cycle = 0;
++    longint      first_reset;
++    longint      released;
++    longint      released_ring = 0;
++    longint      holds_before = reset_holds;
++    int          status;
++    bit          landed;
++    bit          held;
++    string       trial;
++
++    ring_command(frame, 1, 0, REG_CONTROL, written);
++    @(posedge ring_clk);
++    ring_frames.delete();
++    ring_frame_starts.delete();
++    ring_expect         = 1;
++    reset_hold_possible = 1;
++    target = ring_bytes_sent + ring_tx.size() + 6;
++    for (int k = 0; k < 6; k++) begin
++      ring_tx.push_back(frame[k]);
++      ring_tx_wait.push_back(0);
++    end
++    queued = cycle;
++
++    // the reset and the reply, timed in clk cycles
++    while ((ring_frames.size() == 0 || cycle - queued <= offset + width + 2) && cycle - queued < 4000) begin
++      @(posedge clk);
++      if (cycle - queued == offset)
++        core_reset_left = width;
++      if (last_byte == 0 && ring_bytes_sent >= target)
++        last_byte = cycle + 8;
++      if (reply_cycle == 0 && ring_out_valid === 1'b1)
++        reply_cycle = cycle;
++      if (released_ring == 0 && cycle - queued > offset + width && rst_n === 1'b1)
++        released_ring = ring_cycle;
++    end
++    released    = last_reset_edge + 1;
++    first_reset = released - width;
++    trial = $sformatf("write of INGRESS_HOLD with a %0d-cycle core reset asked %0d cycles after the command", width, offset);
++    if (ring_frames.size() == 0) begin
++      fail($sformatf("%s: no reply", trial));
++      ring_expect = 0;
++      reset_hold_possible = 0;
++      return;
++    end
++    reply = ring_frames.pop_front();
++    @(posedge ring_clk);
++    ring_expect = 0;
++    status = reply[0][2:0];
++    data   = {reply[5], reply[4], reply[3], reply[2]};
++    if (reply[0][7:3] !== 5'b1_000_1 || reply[1] !== REG_CONTROL)
++      fail($sformatf("%s: reply header %02h address %02h", trial, reply[0], reply[1]));
++    if (status == 0 && data !== written || status == 1 && data !== 32'd0 || status > 1)
++      fail($sformatf("%s: reply status %0d data %0h", trial, status, data));
++    if (ring_frame_starts[0] - (ring_last_byte > released_ring ? ring_last_byte : released_ring) > 33)
++      fail($sformatf("%s: reply started %0d ring_clk cycles after the command or the reset, the specification allows 32",
++                     trial, ring_frame_starts[0] - (ring_last_byte > released_ring ? ring_last_byte : released_ring)));
++
++    // the ports reopen in the window or stay closed under the hold, then CONTROL
++    wait_ports_open();
++    reset_hold_possible = 0;
++    held = reset_holds > holds_before;
++    ring_read(0, REG_CONTROL, value);
++    landed = value === written;
++    note($sformatf("%s: last byte %0d, reset %0d to %0d, reply %0d cycles after the command, status %0d, CONTROL %0h",
++                   trial, last_byte - queued, first_reset - queued, released - queued, reply_cycle - queued, status, value));
++    if (!landed && value !== 32'h1)
++      fail($sformatf("%s: CONTROL %0h afterwards", trial, value));
++    else if (landed != held)
++      fail($sformatf("%s: CONTROL %0h afterwards, but the ports %s", trial, value,
++                     held ? "stayed closed past 300 cycles" : "reopened within 256 to 300 cycles"));
++    if (landed && status != 0)
++      fail($sformatf("%s: the write took effect with reply status %0d", trial, status));
++    if (landed && reply_cycle < released + 64)
++      fail($sformatf("%s: the write took effect, but its reply started %0d cycles after rst_n rose, before the wait ended",
++                     trial, reply_cycle - released));
++    if (!landed && last_byte > released + 16)
++      fail($sformatf("%s: the command arrived %0d cycles after the reset, but the write was undone", trial, last_byte - released));
++
++    if (landed) begin
++      foreach (req_ready[p])
++        if (req_ready[p] !== 1'b0)
++          fail($sformatf("%s: req%0d_ready high with INGRESS_HOLD read back set", trial, p));
++      hold_write(32'h1);
++      sweep_outcomes[2]++;
++    end else begin
++      sweep_outcomes[status == 1 ? 0 : 1]++;
++    end
++  endtask
++
++  // A write performed after the reset's wait and before the ports reopen keeps them closed
++  task automatic hold_after_reset_wait();
++    longint holds_before    = reset_holds;
++    longint released;
++    longint released_ring;
++    int     reopened_before = hold_reopen_items.size();
++    core_reset_pulse(2);
++    released      = cycle;
++    released_ring = ring_cycle;
++    wait_cycles(40 + $urandom % 20);
++    hold_write(32'h1 | CONTROL_HOLD);
++
++    // The write takes effect before its reply starts, which must be before cycle 256
++    note($sformatf("reply of the write setting INGRESS_HOLD started %0d ring_clk cycles after a core reset",
++                   ring_frame_starts[0] - released_ring));
++    if (ring_frame_starts[0] - released_ring > 30)
++      fail($sformatf("the write setting INGRESS_HOLD after a core reset was answered %0d ring_clk cycles after it, too late for the test",
++                     ring_frame_starts[0] - released_ring));
++    wait_ports_open();
++    if (reset_holds == holds_before)
++      fail("request ports reopened in the window with INGRESS_HOLD written after the reset's wait");
++    wait_cycles(40 + $urandom % 40);
++    ring_expect_read(0, REG_CONTROL, 32'h1 | CONTROL_HOLD, "CONTROL with INGRESS_HOLD written after a core reset");
++    hold_write(32'h1);
++    require(hold_reopen_items.size() > reopened_before, "requests taken when a hold written after a core reset was cleared");
 +  endtask
 +
    // BACKPRESSURE
