@@ -131,7 +131,7 @@ hold-rebuild:
 # PROJECT CHECKS OF THE CHANGE
 # The checks of release 1.2, run on the changed top. The checks across both levels read their levels from one
 # folder, so the changed top gets a folder of its own in which sf_bank and the sign-off runs are links to the
-# build's and snoop_filter/final is the change's.
+# build's and snoop_filter/final is the change's. The bank's sign-off run is named by the path it read.
 HOLD_LEVELS := $(HOLD)/levels
 HOLD_CHECKS := $(HOLD)/checks
 HOLD_RTL    := $(HOLD_SRC)/rtl/sf_pkg.sv $(filter-out $(HOLD_SRC)/rtl/sf_pkg.sv,$(sort $(wildcard $(HOLD_SRC)/rtl/*.sv)))
@@ -144,10 +144,13 @@ hold-levels: $(HOLD)/final/snoop_filter.gds
 	test -f $(HOLD_LEVELS)/snoop_filter/final/snoop_filter.spef && test -f $(HOLD_LEVELS)/sf_bank/final/sf_bank.spef
 
 hold-flat: hold-levels
-	$(MAKE) --no-print-directory -k flat-timing bank-budgets clock-skew ir-combined BUILD=$(HOLD_LEVELS)
+	$(MAKE) --no-print-directory -k flat-timing bank-budgets clock-skew ir-combined BUILD=$(HOLD_LEVELS) \
+	    SF_BANK=$(SF_BANK) FLAT_BANK_SIGNOFF=$(BUILD)/signoff/sf_bank/report.json
 
+# The layouts are made before this, and -o keeps the inner make from looking behind them
 hold-scan: $(HOLD)/final/snoop_filter.gds
-	$(MAKE) --no-print-directory check-scan-top CHECKS=$(HOLD_CHECKS) CHECKS_TOP_FINAL=$(HOLD)/final/snoop_filter.gds
+	$(MAKE) --no-print-directory check-scan-top CHECKS=$(HOLD_CHECKS) CHECKS_TOP_FINAL=$(HOLD)/final/snoop_filter.gds \
+	    $(addprefix -o ,$(HOLD)/final/snoop_filter.gds $(HOLD_FROZEN))
 
 hold-spares: $(HOLD)/final/snoop_filter.gds
 	scripts/check_spares --planned $(SNOOP_FILTER)/spares.txt --def $(HOLD)/final/snoop_filter.def \

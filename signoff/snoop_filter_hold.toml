@@ -46,14 +46,14 @@ name = "port_3_ungated"
 patch = "tests/cases/fault_hold_port3_ungated.patch"
 build = "make hold-rebuild"
 fails = "equiv"
-needs = ["build/snoop_filter/final/snoop_filter.odb", "build/snoop_filter/final/snoop_filter.def", "build/sf_bank/final/sf_bank.gds"]
+needs = ["build/snoop_filter/final/snoop_filter.odb", "build/snoop_filter/final/snoop_filter.def", "build/snoop_filter/final/snoop_filter.gds", "build/snoop_filter/final/snoop_filter.v", "build/sf_bank/final/sf_bank.def", "build/sf_bank/final/sf_bank.gds"]
 
 [[fault]]
 name = "revision_on_old_tie"
 patch = "tests/cases/fault_hold_revision_low.patch"
 build = "make hold-rebuild"
 fails = "equiv"
-needs = ["build/snoop_filter/final/snoop_filter.odb", "build/snoop_filter/final/snoop_filter.def", "build/sf_bank/final/sf_bank.gds"]
+needs = ["build/snoop_filter/final/snoop_filter.odb", "build/snoop_filter/final/snoop_filter.def", "build/snoop_filter/final/snoop_filter.gds", "build/snoop_filter/final/snoop_filter.v", "build/sf_bank/final/sf_bank.def", "build/sf_bank/final/sf_bank.gds"]
 
 # Equivalence holds scan_en at 0, so a hold flop left off the scan enable is for the project's scan flush to find.
 [[fault]]
@@ -62,7 +62,7 @@ patch = "tests/cases/fault_hold_scan_enable_tied.patch"
 build = "make hold-rebuild"
 command = "make hold-rebuild HOLD_GOALS=hold-scan"
 says = "FAIL build/hold/checks/scan/snoop_filter.log"
-needs = ["build/snoop_filter/final/snoop_filter.odb", "build/snoop_filter/final/snoop_filter.def", "build/sf_bank/final/sf_bank.gds", "build/sf_bank/final/sf_bank.v"]
+needs = ["build/snoop_filter/final/snoop_filter.odb", "build/snoop_filter/final/snoop_filter.def", "build/snoop_filter/final/snoop_filter.gds", "build/snoop_filter/final/snoop_filter.v", "build/sf_bank/final/sf_bank.def", "build/sf_bank/final/sf_bank.gds", "build/sf_bank/final/sf_bank.v", "build/hold/final/snoop_filter.v"]
 
 # MODES
 
