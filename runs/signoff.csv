@@ -34,3 +34,21 @@ snoop_filter,setup_slack_ns,0.116143
 snoop_filter,synth_cells,19961
 snoop_filter,timed_endpoints,31015
 snoop_filter,wire_length_um,548186
+snoop_filter-hold,bench_lookups_per_cycle,3.079
+snoop_filter-hold,bench_lookups_per_cycle_wide_pool,0.064
+snoop_filter-hold,bench_max_bank_latency_cycles,8
+snoop_filter-hold,bench_workload_window_end_ns,9290
+snoop_filter-hold,bench_workload_window_start_ns,4290
+snoop_filter-hold,cell_area_um2,5202.71
+snoop_filter-hold,core_area_um2,94094.5
+snoop_filter-hold,die_area_um2,94094.5
+snoop_filter-hold,excepted_endpoints,3712
+snoop_filter-hold,exceptions,11
+snoop_filter-hold,hold_slack_ns,0.003785
+snoop_filter-hold,max_delays_ns,1.25
+snoop_filter-hold,period_ns,1.25
+snoop_filter-hold,power_mw,153.269
+snoop_filter-hold,setup_slack_ns,0.115673
+snoop_filter-hold,synth_cells,19970
+snoop_filter-hold,timed_endpoints,30955
+snoop_filter-hold,wire_length_um,548361
