@@ -4,7 +4,7 @@ Mayville-SF integration notes
 
 Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs at 800 MHz on ``clk`` and 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
 
-This is release 1.1. Both levels passed sign-off in release mode in the release run, ``make signoff`` on a clean clone of the release commit, whose layouts are identical to those of bank R7, top R14 and flat 4 in the run table. Against release 1.0 only the clock distribution of both levels changed (see Clocks and resets). Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
+This is release 1.3: the base layers of release 1.2 with a metal-only change on M1 to M5 and the vias V1 to V4, which adds CONTROL bit 2, INGRESS_HOLD, and sets the revision to 0x01 (see Ingress hold). Release 1.2's layouts are those of bank R8, top R15 and flat 5 in the run table, and release 1.3's top is top R16 and flat 6. Both levels and the changed top passed sign-off in release mode in the release run, ``make signoff`` on a clean clone of the release commit. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
 
 Placement
 =========
@@ -248,16 +248,16 @@ Every flop is a scan flop, on one of six chains. Chains 0 to 3 run through the f
 Chain   Ports                                Clock         Flops  Inverting  Shift at 10 ns
 ======  ===================================  ============  =====  =========  ==============
 0 to 3  ``scan_in[3:0]``, ``scan_out[3:0]``  ``clk``       7,456  no         74.56 us
-4       ``scan_in[4]``, ``scan_out[4]``      ``clk``       6,289  yes        62.89 us
+4       ``scan_in[4]``, ``scan_out[4]``      ``clk``       6,290  no         62.90 us
 5       ``scan_in[5]``, ``scan_out[5]``      ``ring_clk``  785    yes        7.85 us
 ======  ===================================  ============  =====  =========  ==============
 
-Chains 4 and 5 invert, so the tester must expect the complement of each bit shifted in. ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +247.2 ps at SS (release 1.1).
+Chain 5 inverts, so the tester must expect the complement of each bit shifted in. In release 1.2 chain 4 had 6,289 flops and inverted too. Release 1.3 put the new hold flop on it between ``u_node0.settle_q[4]`` and ``u_node0.settle_q[5]``, and its hand-off carries the chains as the scan check traced them from the final netlist (``snoop_filter.chains``). ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +247.2 ps at SS (release 1.1).
 
 Spare cells and revision
 ========================
 
-Both levels carry spare cells for metal-only changes, placed by the spare stage from the control logic that they serve (Mayville-SF plan, Spare cells and revision). Each cluster stands in one row: flops at both ends, 19 gates (``INVx1`` 2, ``INVx2``, ``BUFx2``, ``NAND2x1`` 2, ``NOR2x1`` 2, ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``, ``XOR2x1`` 2, ``XNOR2x1`` 2) and its own ``TIELOx1`` in the middle, all RVT. Every input, and each flop's D, SI and SE, is on the cluster's tie net ``spareN_low``. Outputs are open. Each spare flop is clocked from the nearest ungated leaf of its clock. Cells are named ``spareN_KIND_M`` and ``spareN_flopM``, are FIXED and carry no function. The list of each level's spares, with cell, place and orientation, is ``LEVEL.spares`` among the hand-off views, and ``make check-spares`` holds the final layouts to it.
+Both levels carry spare cells for metal-only changes, placed by the spare stage from the control logic that they serve (Mayville-SF plan, Spare cells and revision). Each cluster stands in one row: flops at both ends, 19 gates (``INVx1`` 2, ``INVx2``, ``BUFx2``, ``NAND2x1`` 2, ``NOR2x1`` 2, ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``, ``XOR2x1`` 2, ``XNOR2x1`` 2) and its own ``TIELOx1`` in the middle, all RVT. Every input, and each flop's D, SI and SE, is on the cluster's tie net ``spareN_low``. Outputs are open. Each spare flop is clocked from the nearest ungated leaf of its clock. Cells are named ``spareN_KIND_M`` and ``spareN_flopM`` and are FIXED. In release 1.2 none carried a function. Release 1.3 uses eleven (see Ingress hold), and its hand-off lists them with their roles (``snoop_filter.used_spares``). The list of each level's spares, with cell, place and orientation, is ``LEVEL.spares`` among the hand-off views, and ``make check-spares`` holds the final layouts to it.
 
 The bank's clusters, at the same place in all eight banks (bank coordinates, before the instance's orientation):
 
@@ -391,7 +391,36 @@ The top's clusters (top coordinates):
 
 A metal-only change cuts the inputs it needs off the tie net, joins them and the output to the function's nets, and reroutes only those nets. A spare flop that is used must also join a scan chain: its SE goes to the nearest ``scan_en`` branch, and it is put between two neighbouring flops of one chain, which then grows by one and inverts once more. The test program must be given the new length and inversion. Spare flops off the chains capture 0 in both modes and are ignored by test.
 
-The revision field is bits 7 to 0 of the ID register (Mayville-SF interface, Registers), 0x00 in release 1.2. Each bit is driven by its own tie cell, such as ``u_cfg_regs.u_revision.gen_bit[3].u_bit._1_`` for bit 3, and a tie cell of the other value stands beside it (``revision3_high``). A revision moves the bit's net from one to the other. A metal-only change of the bank is a change of the top's GDS too, so the top's revision counts both levels.
+The revision field is bits 7 to 0 of the ID register (Mayville-SF interface, Registers), 0x00 in release 1.2 and 0x01 in release 1.3. Each bit is driven by its own tie cell, such as ``u_cfg_regs.u_revision.gen_bit[3].u_bit._1_`` for bit 3, and a tie cell of the other value stands beside it (``revision3_high``). A revision moves the bit's net from one to the other. A metal-only change of the bank is a change of the top's GDS too, so the top's revision counts both levels.
+
+Ingress hold
+============
+
+Release 1.3 adds CONTROL bit 2, INGRESS_HOLD, with which the ring master can close the four request ports without a reset so that the home node can drain the block before its clock is gated or its configuration changes (Mayville-SF interface, Ingress hold). While it is set every ``req<i>_ready`` is low, accepted requests are answered and the rest of the block runs on. The ports are closed before the reply of the setting write leaves ``ring_out``. A core reset clears the bit, and a ring reset leaves it. The ID register reads 0x5346_0101.
+
+The change was made in metal only, on release 1.2's top (Mayville-SF plan, Ingress hold). The changed masks are M1, V1, M2, V2, M3, V3, M4, V4 and M5, where M5 and V4 only lose four old branches. M6 to M9, their vias and every base layer are release 1.2's, which the change's sign-off holds frozen. The banks do not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Cluster
+     - Used in release 1.3
+     - Left
+   * - ``spare5``
+     - ``flop1``, ``ao22_1``, ``nor2_1``, ``nor2_2``, ``inv_1``, ``inv_2``, ``nand3_1``, ``oai21_1``
+     - 12 gates, ``flop2``, the tie cell
+   * - ``spare10``
+     - ``nor2_1``, ``nor2_2``, ``and2_1``
+     - 16 gates, both flops, the tie cell
+   * - Revision cells
+     - ``revision0_high`` drives bit 0
+     - the other 15
+   * - Every other cluster
+     - none
+     - all
+
+335 of the top's 346 spare cells are left, and all 264 of each bank's.
 
 Neighbours
 ==========
@@ -420,7 +449,7 @@ The ring master:
 Hand-off views
 ==============
 
-``make views`` builds both levels from a clean checkout and copies their views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``. ``make signoff`` builds them too, as one of its steps. LEVEL below stands for ``snoop_filter`` or ``sf_bank``.
+``make views`` builds both levels from a clean checkout and copies their views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``. ``make hold-views`` builds release 1.3's top on them and copies its views into ``build/handoff/snoop_filter_1.3``, with the used spares and the traced chains beside them. ``make signoff`` builds them too, as one of its steps. LEVEL below stands for ``snoop_filter`` or ``sf_bank``.
 
 .. list-table::
    :header-rows: 1
