@@ -95,9 +95,10 @@ $(HOLD)/final/snoop_filter.gds: $(HOLD)/stamps/final.sha256
 $(eval $(call layout_views,snoop_filter,$(HOLD),$(SNOOP_FILTER_FUNC),M9,$(SNOOP_FILTER_COMMON) \
     $(foreach corner,$(VIEW_CORNERS),$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_$(corner).lib),$(SNOOP_FILTER_PNR)))
 
-HOLD_HANDOFF := $(HANDOFF)/snoop_filter_1.3
+HOLD_HANDOFF := $(BUILD)/handoff/snoop_filter_1.3
 
 hold-views: $(HOLD)/final/snoop_filter.gds $(HOLD)/views/snoop_filter.lef
+	test -n "$(BUILD)"
 	rm -rf $(HOLD_HANDOFF)
 	@mkdir -p $(HOLD_HANDOFF)
 	cp $(addprefix $(HOLD)/final/snoop_filter,.gds .v .func.sdc .shift.sdc) $(HOLD)/views/snoop_filter.lef \
