@@ -482,7 +482,7 @@ Every view that contains the SRAMs rests on their typical-only Liberty, whose ar
 Weak points
 ===========
 
-These stand in release 1.2 (the release run, whose layouts are those of bank R8, top R15 and flat 5).
+These stand in release 1.3 (the release run, whose layouts are those of bank R8, top R16 and flat 6). A figure from release 1.2 is one that the change did not touch.
 
 .. list-table::
    :header-rows: 1
@@ -494,9 +494,9 @@ These stand in release 1.2 (the release run, whose layouts are those of bank R8,
    * - Every timing, drop and power figure through an SRAM rests on its typical-only view and is an estimate.
      - 10% derate on the SRAM arcs
      - all
-   * - Sign-off hold at FF at the top on an input port into an ingress register (``req2_flit[30]``), read against the mean arrival at the spine's flops, above the ECO stage's aim of 2 ps. The chip's minimum input delay of 0 is binding.
-     - +4.0 ps
-     - release 1.2
+   * - Sign-off hold at FF at the top on an input port into an ingress register (``req2_flit[30]``), read against the mean arrival at the spine's flops, above the ECO stage's aim of 2 ps. The chip's minimum input delay of 0 is binding. Release 1.3 took 0.2 ps of it, because with the hold flop in use another register is nearest the mean arrival.
+     - +3.8 ps (+4.0 ps in release 1.2)
+     - release 1.3
    * - Hold at FF inside a bank (``u_pipe.u_tag_row`` into the tag SRAM), alone and flat
      - +6.4 ps (bank), +6.5 ps (flat)
      - release 1.2
@@ -506,9 +506,12 @@ These stand in release 1.2 (the release run, whose layouts are those of bank R8,
    * - The bank's register skew is 31.9 ps at SS, because a second leaf buffer under one hub clocks some port registers 18 ps after the mean
      - 31.9 ps
      - release 1.2
-   * - No metal-only change has been made with the spare cells yet, and a change repeated in each of the prefix table's 64 entries is beyond them
-     - 264 spare cells a bank, 346 at the top
-     - release 1.2
+   * - Release 1.3 used 11 of the top's spare cells, and cluster 5 by CONTROL's registers has no NOR2, NAND3, OAI21 or AO22 left. A change repeated in each of the prefix table's 64 entries is beyond the spares.
+     - 264 spare cells a bank, 335 left at the top
+     - release 1.3
+   * - Chain 4 changed in release 1.3, so a test program must take its length and inversion from release 1.3's hand-off
+     - 6,290 flops, not inverting
+     - release 1.3
    * - Combined drop at the worst bank
      - 1.110% VDD at ``u_bank7``, 0.671% VSS
      - release 1.2

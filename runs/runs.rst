@@ -261,6 +261,39 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R8 and R15
      - Release 1.2
+   * - top R16
+     - ``6a3a036``
+     - ``snoop_filter`` (release 1.3)
+     - metal-only change on R15, final layout, whole sign-off
+     - 0 (worst +115.7 at SS)
+     - 0
+     - +3.8 at FF
+     - 31 nets rerouted on M2 to M4, none left open
+     - 0 (router's check of the whole layout), 0 beyond stock classes (sign-off)
+     - 94,094 um2, 34,978 cells
+     - Ingress hold
+   * - flat 6
+     - ``6a3a036``
+     - both, flat (release 1.3)
+     - routed
+     - 0 (worst +57.0 at SS)
+     - 0
+     - +6.5 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Ingress hold
+   * - release 1.3
+     - ``a080003``
+     - both and the changed top
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 0 (bank +90.1, top +116.1, changed top +115.7 at SS; flat +57.0)
+     - 0
+     - +6.4 (bank), +4.0 (top), +3.8 (changed top), +6.5 (flat) at FF
+     - as R8, R15 and R16
+     - 0 beyond stock classes
+     - as R8, R15 and R16
+     - Release 1.3
    * - function
      - ``e8d3480``
      - both
@@ -276,4 +309,4 @@ typical-only SRAM views, so all are estimates.
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
 with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
 with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte. R8, R15 and
-flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte.
+flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build.
