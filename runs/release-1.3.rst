@@ -46,7 +46,7 @@ fixes that alone, and the release run was made again on it. Its steps and their 
    signoff: hold-flat exit 0, 99 s
    signoff: every step passed
 
-The whole command took 73 minutes, and CI ran beside it.
+The steps took 72 minutes in all, and CI ran beside them.
 
 Verdicts
 --------
