@@ -13,11 +13,9 @@ include flow/common.mk
 -include flow/snoop_filter.mk
 -include flow/eco.mk
 -include flow/flat.mk
--include flow/hold.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks on both levels (coverage since the RTL freeze) and on release 1.3's patched copy, the
-# bank's flow through placement with its equivalence proof, early sign-off and floorplan check, then the top's
+# Sign-off's function checks on both levels (coverage since the RTL freeze), the bank's flow through placement with its equivalence proof, early sign-off and floorplan check, then the top's
 # early sign-off on its synthesized netlist.
 CI_CORES ?= 14
 
@@ -27,8 +25,6 @@ ci-function:
 	signoff lock
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_function
 	signoff run signoff/sf_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_function
-	$(MAKE) --no-print-directory hold-src
-	signoff run signoff/snoop_filter_hold.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_hold_function
 
 ci-early: sf_bank-views snoop_filter-synth
 	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_early
@@ -39,14 +35,12 @@ clean:
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Both levels of release 1.2 rebuilt to GDS and their hand-off views, the equivalence proofs of both placed
-# netlists, a whole sign-off run of the bank and then of the top, then the project's own checks. Release 1.3 follows:
-# the metal-only change on the top's final database, its views, its whole sign-off run and the same checks on the
-# changed top. Every step runs even when one before it has failed, and the target fails at the end, naming the
-# steps that failed. The sign-off configurations read build/, so BUILD must stay build.
+# Both levels rebuilt to GDS and their hand-off views, the equivalence proofs of both placed netlists, a whole
+# sign-off run of the bank and then of the top, then the project's own checks. Every step runs even when one before
+# it has failed, and the target fails at the end, naming the steps that failed. The sign-off configurations read
+# build/, so BUILD must stay build.
 SIGNOFF_STEPS := sf_bank-final sf_bank-views snoop_filter-final views sf_bank-equiv snoop_filter-equiv sf_bank-signoff \
-    snoop_filter-signoff checks flat-timing bank-budgets clock-skew ir-combined hold-final hold-views hold-signoff \
-    hold-checks hold-flat
+    snoop_filter-signoff checks flat-timing bank-budgets clock-skew ir-combined
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: the configurations in signoff/ read build/, so BUILD must be build"; exit 1; }

@@ -24,7 +24,7 @@ All request, response, back-invalidation and scan ports are on the south edge, a
      - in
      - 1
      -
-     - Core clock, 1.25 ns in ``func``, 10 ns in ``shift``
+     - Core clock, 1.25 ns in ``func`` (800 MHz) or 1.111 ns in the 900 MHz grade, 10 ns in ``shift``
    * - ``rst_n``
      - in
      - 1
@@ -124,32 +124,49 @@ All request, response, back-invalidation and scan ports are on the south edge, a
 Timing budgets
 --------------
 
-The budget is the delay outside the block, counted from the mean clock arrival at the block's registers. Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. Setup uncertainty is 40 ps and hold uncertainty 10 ps.
+The block comes in two speed grades of one layout, the 800 MHz part and the 900 MHz grade, which differ only in the ``clk`` period. The budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The core ports' budgets are fixed shares of the ``clk`` period (35.2% in, 40% out, 50% on the back-invalidation port). Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. Setup uncertainty is 40 ps and hold uncertainty 10 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 15 15 15 15
 
    * - Ports
-     - Input delay
-     - Output delay
-   * - ``req<i>_valid``, ``req<i>_flit``, ``rsp<i>_ready``, ``rst_n``, ``scan_en``, ``scan_in``
+     - Input, 800 MHz
+     - Output, 800 MHz
+     - Input, 900 MHz
+     - Output, 900 MHz
+   * - ``req<i>_valid``, ``req<i>_flit``, ``rsp<i>_ready``, ``rst_n``, ``scan_en``, ``scan_in[4:0]``
      - 440 ps
      -
-   * - ``req<i>_ready``, ``rsp<i>_valid``, ``rsp<i>_flit``, ``scan_out``
+     - 391 ps
+     -
+   * - ``req<i>_ready``, ``rsp<i>_valid``, ``rsp<i>_flit``, ``scan_out[4:0]``
      -
      - 500 ps
+     -
+     - 444 ps
    * - ``binv_ready``, ``binv_valid``, ``binv_flit``
      - 625 ps
      - 625 ps
+     - 556 ps
+     - 556 ps
+   * - ``scan_in[5]``, ``scan_out[5]`` (``ring_clk``)
+     - 3.52 ns
+     - 4 ns
+     - 3.52 ns
+     - 4 ns
    * - Ring ports
+     - 5 ns
+     - 5 ns
      - 5 ns
      - 5 ns
    * - Every port in ``shift``
      - 5 ns
      - 5 ns
+     - 5 ns
+     - 5 ns
 
-``req<i>_ready`` depends combinationally on ``rst_n``. This port-to-port path has 1250 - 440 - 500 - 40 = 270 ps inside the block. Every other port is registered inside the block.
+``req<i>_ready`` depends combinationally on ``rst_n``. This port-to-port path has 1250 - 440 - 500 - 40 = 270 ps inside the block at 800 MHz and 1111 - 391 - 444 - 40 = 236 ps in the 900 MHz grade. Every other port is registered inside the block.
 
 Handshakes
 ==========
@@ -411,7 +428,7 @@ Ring accesses and resets
 Each command for nodes 0 to 4 is answered by exactly one reply, unless a ring reset drops it or it reaches a node that is still busy (see Frames).
 
 * A command whose access reaches the core side while the core is in reset is not performed. Its reply has status 1 (aborted by a core reset) and zero data.
-* A command whose access reaches the core side within a few ``clk`` cycles of the end of the core reset may be either aborted or performed.
+* A command whose last byte is taken from ``ring_in`` at most 8 ``clk`` cycles after the first edge at which ``rst_n`` is sampled high may be either aborted or performed. A command whose last byte is taken later is performed after the wait, and a write of it takes effect.
 * After a core reset, the core side of every node performs no access and answers no aborted command before the 66th ``clk`` edge after the first edge at which ``rst_n`` is sampled high, 64 cycles after the core flops leave reset. A command that reaches the core side later in this wait is performed after it and answered with status 0.
 * A command performed just before a core reset is answered with status 0, or with status 1 if the reset came before the ring side saw its acknowledge. Either way a write is undone by the reset. A read with status 0 returns the value from before the reset.
 * A write that was in progress when ``ring_rst_n`` fell takes effect if the core side had seen its request and not otherwise. It never takes effect with reset data and is never repeated.
@@ -515,7 +532,7 @@ All registers are 32 bits. Every register behind a node is in the ``clk`` domain
      - ID
      - read
      - 0x5346_01\ *rr*
-     - Bits 31 to 8 are the constant 0x53_4601. Bits 7 to 0 are the revision *rr*, which a metal-only change of the block sets: 0x00 in release 1.2, 0x01 in release 1.3.
+     - Bits 31 to 8 are the constant 0x53_4601. Bits 7 to 0 are the revision *rr*, which a metal-only change of the block sets: 0x00 in release 1.2, 0x01 in release 1.3 and in release 2.0 at both speed grades, which carry 1.3's function in their base layers.
    * - 0x04
      - CONTROL
      - read/write

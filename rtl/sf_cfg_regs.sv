@@ -21,10 +21,11 @@ module sf_cfg_regs
 
   // COUNTER CONTROL TO THE SPINE
   output logic                 counters_enabled,
-  output logic                 counters_clear
+  output logic                 counters_clear,
+  output logic                 ingress_hold
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h5346_0100;     // revision in [7:0]
+  localparam logic [31:0] ID_VALUE = 32'h5346_0101;     // revision in [7:0]
 
   localparam logic [7:0] ADDR_ID      = 8'h00;
   localparam logic [7:0] ADDR_CONTROL = 8'h04;
@@ -37,6 +38,7 @@ module sf_cfg_regs
 
   logic                     enabled_q;
   logic                     clear_q;
+  logic                     hold_q;
   logic [31:0]              scratch_q;
   logic                     scratch_clk;
   logic                     write_control;
@@ -55,9 +57,11 @@ module sf_cfg_regs
     if (!rst_n) begin
       enabled_q <= 1'b1;
       clear_q   <= 1'b0;
+      hold_q    <= 1'b0;
     end else begin
       if (write_control) begin
         enabled_q <= access_write_data[0];
+        hold_q    <= access_write_data[2];
       end
       clear_q <= write_control & access_write_data[1];
     end
@@ -65,6 +69,7 @@ module sf_cfg_regs
 
   assign counters_enabled = enabled_q;
   assign counters_clear   = clear_q;
+  assign ingress_hold     = hold_q;
 
   // SCRATCH
   sf_clock_gate u_scratch_gate (
@@ -123,7 +128,7 @@ module sf_cfg_regs
       read_data     = {ID_VALUE[31:8], revision};
       address_valid = 1'b1;
     end else if (access_address == ADDR_CONTROL) begin
-      read_data     = {31'd0, enabled_q};
+      read_data     = {29'd0, hold_q, 1'b0, enabled_q};
       address_valid = 1'b1;
     end else if (access_address == ADDR_SCRATCH) begin
       read_data     = scratch_q;

@@ -12,6 +12,9 @@ module sf_reset
   // BANK STATUS
   input  logic [NUM_BANKS-1:0] bank_clear_done,
 
+  // INGRESS HOLD FROM CONTROL
+  input  logic                 ingress_hold,
+
   // PORT GATING
   input  logic [NUM_PORTS-1:0] skid_ready_q,
   input  logic [NUM_PORTS-1:0] rsp_valid_q,
@@ -57,7 +60,7 @@ module sf_reset
 
   // PORT GATING
   // The raw reset enters req_ready directly, a 270 ps port-to-port path, so that no request is taken at a reset edge.
-  assign req_ready  = skid_ready_q & {NUM_PORTS{ports_open_q & rst_n}};
+  assign req_ready  = skid_ready_q & {NUM_PORTS{ports_open_q & ~ingress_hold & rst_n}};
   assign rsp_valid  = rsp_valid_q & {NUM_PORTS{ports_open_q}};
   assign binv_valid = binv_valid_q & ports_open_q;
 

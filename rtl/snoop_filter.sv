@@ -96,6 +96,7 @@ module snoop_filter
   logic       [NUM_BANKS-1:0]                bank_rsp_pending;
   logic       [NUM_BANKS-1:0]                buffer_full;
   logic                                      counters_enabled;
+  logic                                      ingress_hold;
   logic                                      counters_clear;
 
   // BANK BOUNDARY
@@ -119,6 +120,7 @@ module snoop_filter
     .core_rst_n      (core_rst_n),
     .bank_rst_n      (bank_rst_n),
     .bank_clear_done (bank_clear_done),
+    .ingress_hold    (ingress_hold),
     .skid_ready_q    (skid_ready_q),
     .rsp_valid_q     (rsp_valid_q),
     .binv_valid_q    (binv_valid_q),
@@ -397,7 +399,8 @@ module snoop_filter
     .request_accepted  (req_valid & req_ready),
     .binv_sent         (binv_accept),
     .counters_enabled  (counters_enabled),
-    .counters_clear    (counters_clear)
+    .counters_clear    (counters_clear),
+    .ingress_hold      (ingress_hold)
   );
 
   // Node n serves banks 2n-2 and 2n-1
@@ -456,6 +459,8 @@ module snoop_filter
     req_ready == '0);
   no_response_while_closed: assert property (@(posedge clk) ports_open !== 1'b0 ||
     (rsp_valid == '0 && !binv_valid));
+  no_request_while_held: assert property (@(posedge clk) ingress_hold !== 1'b1 ||
+    req_ready == '0);
 `endif
 
 endmodule

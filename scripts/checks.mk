@@ -113,12 +113,14 @@ check-floorplan: sf_bank-check
 # SPARE CELLS
 # Each level's final layout and netlist against the spare stage's list: every spare present, in place, at its
 # size and fixed, its inputs on its cluster's tie cell, its outputs open and its flops clocked, and at the top
-# the revision's tie cells.
+# the revision's tie cells, which must give the revision of the ID register's RTL value.
+REVISION := 0x$(shell sed -n "s/.*ID_VALUE = 32'h[0-9a-fA-F_]*\([0-9a-fA-F][0-9a-fA-F]\);.*/\1/p" rtl/sf_cfg_regs.sv)
+
 check-spares: $(SF_BANK)/final/sf_bank.gds $(SNOOP_FILTER)/final/snoop_filter.gds scripts/check_spares
 	scripts/check_spares --planned $(SF_BANK)/spares.txt --def $(SF_BANK)/final/sf_bank.def \
 	    --netlist $(SF_BANK)/final/sf_bank.v
 	scripts/check_spares --planned $(SNOOP_FILTER)/spares.txt --def $(SNOOP_FILTER)/final/snoop_filter.def \
-	    --netlist $(SNOOP_FILTER)/final/snoop_filter.v
+	    --netlist $(SNOOP_FILTER)/final/snoop_filter.v --revision $(REVISION)
 
 # LATENCY TO EVERY BANK
 # The bench's latency run, built as the sign-off builds it, held to 12 cycles for each bank.
