@@ -13,10 +13,12 @@ include flow/common.mk
 -include flow/snoop_filter.mk
 -include flow/eco.mk
 -include flow/flat.mk
+-include flow/histogram.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks on both levels (coverage since the RTL freeze), the bank's flow through placement with its equivalence proof, early sign-off and floorplan check, then the top's
-# early sign-off on its synthesized netlist.
+# Sign-off's function checks on both levels (coverage since the RTL freeze), the bank's flow through placement with
+# its equivalence proof, early sign-off and floorplan check, then the top's early sign-off on its synthesized
+# netlist. The early sign-off runs at 800 MHz and at the 900 MHz grade.
 CI_CORES ?= 14
 
 ci: ci-function ci-flow ci-early
@@ -28,6 +30,7 @@ ci-function:
 
 ci-early: sf_bank-views snoop_filter-synth
 	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_early
+	signoff run signoff/snoop_filter_900.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_900_early
 
 clean:
 	rm -rf $(BUILD)/*
@@ -35,12 +38,13 @@ clean:
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Both levels rebuilt to GDS and their hand-off views, the equivalence proofs of both placed netlists, a whole
-# sign-off run of the bank and then of the top, then the project's own checks. Every step runs even when one before
-# it has failed, and the target fails at the end, naming the steps that failed. The sign-off configurations read
-# build/, so BUILD must stay build.
+# Both levels rebuilt to GDS at the 900 MHz grade with their hand-off views, the equivalence proofs of both placed
+# netlists, whole sign-off runs of the bank and then of the top, each at 800 MHz (the specification's targets) and
+# at the 900 MHz grade, the project's own checks, and the checks across both levels at each of the two
+# frequencies. Every step runs even when one before it has failed, and the target fails at the end, naming the
+# steps that failed. The sign-off configurations read build/, so BUILD must stay build.
 SIGNOFF_STEPS := sf_bank-final sf_bank-views snoop_filter-final views sf_bank-equiv snoop_filter-equiv sf_bank-signoff \
-    snoop_filter-signoff checks flat-timing bank-budgets clock-skew ir-combined
+    sf_bank_900-signoff snoop_filter-signoff snoop_filter_900-signoff checks flat-800 flat-900
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: the configurations in signoff/ read build/, so BUILD must be build"; exit 1; }
@@ -58,21 +62,23 @@ signoff:
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing model at each corner, scanned netlist, parasitics at SS and FF, the
-# constraints of each mode as the final layout's session wrote them and the list of spare cells, in
-# build/handoff/LEVEL. The kit has one set of extraction rules, so both corners' parasitics are the same
+# constraints of each mode at each grade (LEVEL_800 and LEVEL_900) as a session on the final layout writes them,
+# and the list of spare cells, in build/handoff/LEVEL. The kit has one set of extraction rules, so both corners' parasitics are the same
 # extraction.
 HANDOFF := $(BUILD)/handoff
 
-handoff_level = cp $(addprefix $(2)/final/$(1),.gds .v .func.sdc .shift.sdc) $(3)/$(1).lef \
+handoff_level = cp $(addprefix $(2)/final/$(1),.gds .v) $(3)/$(1).lef \
     $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1) && \
     cp $(2)/spares.txt $(HANDOFF)/$(1)/$(1).spares && \
-    $(foreach corner,SS FF,cp $(2)/final/$(1).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) true
+    $(foreach corner,SS FF,cp $(2)/final/$(1).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
+    $(foreach grade,800 900,$(call flow_run,$(HANDOFF)/$(1)/sdc_$(grade).log,$(4) SF_GRADE=$(grade) CORNERS=SS LEVEL=$(1) \
+        FINAL=$(2)/final OUTPUT=$(HANDOFF)/$(1)/$(1)_$(grade) $(PNR_CMD) flow/grade_sdc.tcl) && rm $(HANDOFF)/$(1)/sdc_$(grade).log &&) true
 
 views: sf_bank-final sf_bank-views snoop_filter-final snoop_filter-views
 	rm -rf $(HANDOFF)
 	@mkdir -p $(HANDOFF)/sf_bank $(HANDOFF)/snoop_filter
-	$(call handoff_level,sf_bank,$(SF_BANK),$(SF_BANK_VIEWS))
-	$(call handoff_level,snoop_filter,$(SNOOP_FILTER),$(SNOOP_FILTER_VIEWS))
+	$(call handoff_level,sf_bank,$(SF_BANK),$(SF_BANK_VIEWS),$(SF_BANK_PNR))
+	$(call handoff_level,snoop_filter,$(SNOOP_FILTER),$(SNOOP_FILTER_VIEWS),$(SNOOP_FILTER_PNR))
 	@ls -l $(HANDOFF)/*
 
 # README PICTURES

@@ -34,20 +34,21 @@ set outside [at_mean_arrival clk]
 # Reset and data inputs from the foot
 set data_inputs [get_ports {rst_n req_valid req_data* rsp_credit binv_credit}]
 set_input_delay {*}$outside -max 5000 $data_inputs
-set_input_delay {*}$outside -min 50 [get_ports {rst_n req_valid req_data*}]
-set_input_delay {*}$outside -min 45 [get_ports {rsp_credit binv_credit}]
+set_input_delay {*}$outside -min 30 [get_ports rst_n]
+set_input_delay {*}$outside -min 25 [get_ports {req_valid req_data*}]
+set_input_delay {*}$outside -min 30 [get_ports {rsp_credit binv_credit}]
 
 # Data outputs to the foot and the ring nodes, with the minimum delays of the functional mode
 set_output_delay {*}$outside -max 5000 [get_ports {req_credit rsp_valid rsp_data* binv_valid binv_data* clear_done events*}]
-set_output_delay {*}$outside -min 10 [get_ports req_credit]
-set_output_delay {*}$outside -min -15 [get_ports {rsp_valid rsp_data*}]
-set_output_delay {*}$outside -min -30 [get_ports {binv_valid binv_data*}]
-set_output_delay {*}$outside -min -50 [get_ports {clear_done events*}]
+set_output_delay {*}$outside -min 70 [get_ports req_credit]
+set_output_delay {*}$outside -min 15 [get_ports {rsp_valid rsp_data*}]
+set_output_delay {*}$outside -min 5 [get_ports {binv_valid binv_data*}]
+set_output_delay {*}$outside -min 0 [get_ports {clear_done events*}]
 
 # Scan chains
 set_input_delay {*}$outside -max 5000 [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 set_input_delay {*}$outside -max 5250 [get_ports scan_in*]
-set_input_delay {*}$outside -min -10 [get_ports scan_in*]
+set_input_delay {*}$outside -min -15 [get_ports scan_in*]
 set_output_delay {*}$outside -max 5450 [get_ports scan_out*]
-set_output_delay {*}$outside -min 25 [get_ports scan_out*]
+set_output_delay {*}$outside -min 55 [get_ports scan_out*]

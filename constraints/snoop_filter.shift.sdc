@@ -1,3 +1,17 @@
+# GRADE
+# One text serves the 800 MHz part and its 900 MHz speed grade. SF_GRADE, 800 or 900, comes from the flow's
+# environment or from a sign-off configuration's vars and sets the core period, which bounds the crossings between the clocks; the text stops without it.
+if {[info exists SF_GRADE]} {
+  set grade $SF_GRADE
+} elseif {[info exists ::env(SF_GRADE)]} {
+  set grade $::env(SF_GRADE)
+} else {
+  error "SF_GRADE is not set: 800 or 900"
+}
+set periods {800 1250 900 1111}
+if {![dict exists $periods $grade]} { error "SF_GRADE $grade: 800 or 900" }
+set period [dict get $periods $grade]
+
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]
@@ -52,7 +66,7 @@ set_output_delay {*}$ring -min 0 $ring_outputs
 # clk and ring_clk stay asynchronous in shift. A functional path between them is a level into a two-flop synchronizer
 # or data held stable behind one, so it keeps the bound of the functional mode, one core period. Hold has no meaning
 # between the two clocks.
-set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] 1250
-set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] 1250
+set_max_delay -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk] $period
+set_max_delay -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk] $period
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]

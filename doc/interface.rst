@@ -124,7 +124,7 @@ All request, response, back-invalidation and scan ports are on the south edge, a
 Timing budgets
 --------------
 
-The block comes in two speed grades of one layout, the 800 MHz part and the 900 MHz grade, which differ only in the ``clk`` period. The budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The core ports' budgets are fixed shares of the ``clk`` period (35.2% in, 40% out, 50% on the back-invalidation port). Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. Setup uncertainty is 40 ps and hold uncertainty 10 ps.
+The block comes in two speed grades of one layout, the 800 MHz part and the 900 MHz grade, which differ only in the ``clk`` period. The budget is the delay outside the block, counted from the mean clock arrival at the block's registers. The core ports' budgets are fixed shares of the ``clk`` period (35.2% in, 40% out, 50% on the back-invalidation port), rounded up to 0.1 ps. Minimum delays are 0. Inputs are driven by ``BUFx4_ASAP7_75t_R`` and outputs drive 10 fF. Setup uncertainty is 40 ps and hold uncertainty 10 ps.
 
 .. list-table::
    :header-rows: 1
@@ -138,18 +138,18 @@ The block comes in two speed grades of one layout, the 800 MHz part and the 900 
    * - ``req<i>_valid``, ``req<i>_flit``, ``rsp<i>_ready``, ``rst_n``, ``scan_en``, ``scan_in[4:0]``
      - 440 ps
      -
-     - 391 ps
+     - 391.1 ps
      -
    * - ``req<i>_ready``, ``rsp<i>_valid``, ``rsp<i>_flit``, ``scan_out[4:0]``
      -
      - 500 ps
      -
-     - 444 ps
+     - 444.4 ps
    * - ``binv_ready``, ``binv_valid``, ``binv_flit``
      - 625 ps
      - 625 ps
-     - 556 ps
-     - 556 ps
+     - 555.5 ps
+     - 555.5 ps
    * - ``scan_in[5]``, ``scan_out[5]`` (``ring_clk``)
      - 3.52 ns
      - 4 ns
@@ -166,7 +166,7 @@ The block comes in two speed grades of one layout, the 800 MHz part and the 900 
      - 5 ns
      - 5 ns
 
-``req<i>_ready`` depends combinationally on ``rst_n``. This port-to-port path has 1250 - 440 - 500 - 40 = 270 ps inside the block at 800 MHz and 1111 - 391 - 444 - 40 = 236 ps in the 900 MHz grade. Every other port is registered inside the block.
+``req<i>_ready`` depends combinationally on ``rst_n``. This port-to-port path has 1250 - 440 - 500 - 40 = 270 ps inside the block at 800 MHz and 1111 - 391.1 - 444.4 - 40 = 235.5 ps in the 900 MHz grade. Every other port is registered inside the block.
 
 Handshakes
 ==========

@@ -42,19 +42,22 @@ def window(budgets, bus, direction):
 
 
 # TOP CONSTRAINTS
-def read_constraints(path):
+# Where the text creates clk from the grade's $period (functional mode), the period is --period, the grade's.
+def read_constraints(path, period_ps):
     with open(path) as handle:
         text = handle.read()
-    period = re.search(r"^create_clock -name clk -period ([\d.]+)", text, re.M)
+    period = re.search(r"^create_clock -name clk -period (\$period|[\d.]+) ", text, re.M)
     setup = re.search(r"^set_clock_uncertainty -setup ([\d.]+) \[get_clocks \{?[^\]]*\bclk\b", text, re.M)
     hold = re.search(r"^set_clock_uncertainty -hold ([\d.]+) \[get_clocks \{?[^\]]*\bclk\b", text, re.M)
     early = re.search(r"^set_timing_derate -early ([\d.]+)\s*$", text, re.M)
     late = re.search(r"^set_timing_derate -late ([\d.]+)\s*$", text, re.M)
-    for name, match in (("clk period", period), ("setup uncertainty", setup), ("hold uncertainty", hold),
+    for name, match in (("clk period from the grade", period), ("setup uncertainty", setup), ("hold uncertainty", hold),
                         ("early derate", early), ("late derate", late)):
         if match is None:
             fail(f"no {name} in {path}")
-    return {"period": float(period.group(1)), "setup": float(setup.group(1)), "hold": float(hold.group(1)),
+    if period is not None and period.group(1) == "$period" and period_ps is None:
+        fail(f"{path} takes the period from the grade: give --period")
+    return {"period": period_ps if period.group(1) == "$period" else float(period.group(1)), "setup": float(setup.group(1)), "hold": float(hold.group(1)),
             "early": float(early.group(1)), "late": float(late.group(1))}
 
 
@@ -189,6 +192,7 @@ def main():
     parser.add_argument("--arrival", required=True, help="the bank's mean register clock arrival at the corner")
     parser.add_argument("--budgets", required=True, help="the bank's sign-off configuration with its port budgets")
     parser.add_argument("--constraints", required=True, help="the top's constraints of the mode")
+    parser.add_argument("--period", type=float, help="the grade's clk period in ps")
     parser.add_argument("--mode", required=True)
     parser.add_argument("--side", required=True, choices=("min", "max"))
     parser.add_argument("--output", required=True)
@@ -199,7 +203,7 @@ def main():
     library = re.search(r"^library \((\w+)\)", text, re.M)
     if library is None:
         fail(f"no library group in {args.view}")
-    constraints = read_constraints(args.constraints)
+    constraints = read_constraints(args.constraints, args.period)
     arrival = read_arrival(args.arrival)
     budgets = read_budgets(args.budgets, args.mode)
     text, moved = budget_view(text, read_templates(text), budgets, constraints, arrival, args.mode, args.side)

@@ -14,6 +14,25 @@ $(1)/stamps/$(2).sha256: $(3) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
+# SPEED GRADE
+# The flow closes both levels at the 900 MHz grade, and the one layout of each level is signed off at 800 and at
+# 900 MHz. The constraints take the period and the bank's port budgets from SF_GRADE (800 or 900); the file
+# $(BUILD)/grade holds it, so that the stages redo when it changes. GRADE_BANK_CONFIG is the bank's sign-off
+# configuration of the grade, whose port budgets the top's repair views take.
+SF_GRADE ?= 900
+export SF_GRADE
+GRADE_PERIOD_800 := 1250
+GRADE_PERIOD_900 := 1111
+GRADE_PERIOD := $(GRADE_PERIOD_$(SF_GRADE))
+ifeq ($(GRADE_PERIOD),)
+$(error SF_GRADE is $(SF_GRADE): 800 or 900)
+endif
+GRADE_BANK_CONFIG := signoff/sf_bank$(if $(filter 900,$(SF_GRADE)),_900).toml
+
+$(BUILD)/grade: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SF_GRADE)" > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
 # $(call flow_run,LOG,COMMAND): the command with its log kept, and the log's end shown on failure
 flow_run = ( $(2) ) > $(1) 2>&1 || { tail -40 $(1); echo "failed: see $(1)"; exit 1; }
 

@@ -1,15 +1,23 @@
 # CHECKS ACROSS BOTH LEVELS
 # Flat timing, clock latency and skew, and the combined static drop, each on what the two flows have built so far.
-# Every check runs on its own and never starts a flow.
-FLAT         := $(BUILD)/flat
+# Every check runs on its own and never starts a flow. Each runs at the grade FLAT_GRADE (800 or 900, the flow's by
+# default) in a folder of its own; `make flat-800` and `make flat-900` run all four at one grade.
+FLAT_GRADE   ?= $(SF_GRADE)
+FLAT_SUFFIX  := $(if $(filter 900,$(FLAT_GRADE)),_900,$(if $(filter 800,$(FLAT_GRADE)),,$(error FLAT_GRADE is $(FLAT_GRADE): 800 or 900)))
+FLAT         := $(BUILD)/flat/$(FLAT_GRADE)
 FLAT_SCRIPTS := flow/flat
 FLAT_CORNERS := SS FF
-FLAT_PNR      = FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) FLAT=$(FLAT) SDC_FUNC=$(SNOOP_FILTER_FUNC) \
+FLAT_PNR      = SF_GRADE=$(FLAT_GRADE) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) FLAT=$(FLAT) SDC_FUNC=$(SNOOP_FILTER_FUNC) \
     SDC_SHIFT=$(SNOOP_FILTER_SHIFT) BANK_SDC=$(SF_BANK_FUNC) BANK_VIEWS=$(SNOOP_FILTER_BANK_VIEWS) \
     SPINE_REGISTERS='$(SNOOP_FILTER_SPINE_REGISTERS)'
 
-.PHONY: flat-timing bank-budgets clock-skew ir-combined flat-inputs $(addprefix flat-timing-,$(FLAT_CORNERS)) \
+.PHONY: flat-800 flat-900 flat-timing bank-budgets clock-skew ir-combined flat-inputs $(addprefix flat-timing-,$(FLAT_CORNERS)) \
     $(addprefix clock-skew-,$(FLAT_CORNERS))
+
+flat-800 flat-900: flat-%:
+	@failed=""; for check in flat-timing bank-budgets clock-skew ir-combined; do \
+	    $(MAKE) --no-print-directory FLAT_GRADE=$* $$check || failed="$$failed $$check"; done; \
+	if [ -n "$$failed" ]; then echo "flat-$*: FAIL at$$failed"; exit 1; fi; echo "flat-$*: pass"
 
 # LEVEL INPUTS
 # A level with no final parasitics yet is timed from its latest database: extracted if routed, else estimated
@@ -38,9 +46,10 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 	@echo "flat-timing: pass"
 
 # BANK PORT BUDGETS
-# The delays that flat timing measured outside every bank pin, at both corners, against the bank's budgets
+# The delays that flat timing measured outside every bank pin, at both corners, against the bank's budgets at the
+# grade
 bank-budgets:
-	scripts/check_budgets signoff/sf_bank.toml $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner)/bank_ports.txt)
+	scripts/check_budgets signoff/sf_bank$(FLAT_SUFFIX).toml $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner)/bank_ports.txt)
 
 # CLOCK LATENCY AND SKEW
 # The bank alone, the top alone and both flat, at each corner. A clock without a tree, a skew report that cannot
@@ -64,8 +73,9 @@ clock-skew: $(addprefix clock-skew-,$(FLAT_CORNERS))
 
 # COMBINED STATIC DROP
 # The bank's own drop, from its sign-off run on its current layout, and the top's drop at the banks' supply pins,
-# with each bank drawing the power of that run, against the shares of the 2% per rail.
-FLAT_BANK_SIGNOFF ?= $(BUILD)/signoff/sf_bank/report.json
+# with each bank drawing the power of that run, against the shares of the 2% per rail. The bank's run is the
+# grade's, whose power counts the grade's clock.
+FLAT_BANK_SIGNOFF ?= $(BUILD)/signoff/sf_bank$(FLAT_SUFFIX)/report.json
 
 ir-combined:
 	rm -rf $(FLAT)/ir

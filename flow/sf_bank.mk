@@ -30,7 +30,7 @@ SF_BANK_SCENES = CORNERS="SS FF"
 SF_BANK_LATE   = $(SF_BANK_COMMON) flow/reports.tcl $(SF_BANK_FUNC) $(SF_BANK_SHIFT)
 
 # SYNTHESIS
-$(eval $(call content_stamp,$(SF_BANK),synth,$(wildcard $(SF_BANK_RTL)) $(SF_BANK_FUNC) tools/synth.tcl tools/tools.mk))
+$(eval $(call content_stamp,$(SF_BANK),synth,$(wildcard $(SF_BANK_RTL)) $(SF_BANK_FUNC) $(BUILD)/grade tools/synth.tcl tools/tools.mk))
 $(SF_BANK)/synth/sf_bank.v: $(SF_BANK)/stamps/synth.sha256
 	@mkdir -p $(@D)
 	rm -rf $(SF_BANK)/synth/stages
@@ -38,7 +38,7 @@ $(SF_BANK)/synth/sf_bank.v: $(SF_BANK)/stamps/synth.sha256
 	    TOP=sf_bank "RTL_FILES=$(SF_BANK_TOP_FILES)" RTL_LIBDIRS=rtl SDC=$(SF_BANK_FUNC) NETLIST=$@ \
 	    STAGES=$(SF_BANK)/synth/stages REPORTS=$(SF_BANK)/synth THREADS=4))
 	echo "SF_BANK_RTL := $$($(call synthesis_sources,$(SF_BANK)/synth/run.json))" > $(SF_BANK)/synth/sources.mk
-	sha256sum $$($(call synthesis_sources,$(SF_BANK)/synth/run.json)) $(SF_BANK_FUNC) tools/synth.tcl tools/tools.mk \
+	sha256sum $$($(call synthesis_sources,$(SF_BANK)/synth/run.json)) $(SF_BANK_FUNC) $(BUILD)/grade tools/synth.tcl tools/tools.mk \
 	    > $(SF_BANK)/stamps/synth.sha256
 	touch $@
 	set -o pipefail; scripts/slvt_share $@ | tee $(SF_BANK)/synth/slvt_share.txt
@@ -160,14 +160,23 @@ sf_bank-check: $(SF_BANK)/placed.odb
 
 sf_bank-early: $(SF_BANK)/placed.odb
 	signoff run signoff/sf_bank.toml --early $(SF_BANK)/placed.def
+	signoff run signoff/sf_bank_900.toml --early $(SF_BANK)/placed.def
 
 # SIGN-OFF
-# A whole run of the bank's configuration on the final layout
+# A whole run of the bank's configuration on the final layout, at 800 MHz (sf_bank) and at the 900 MHz grade
+# (sf_bank_900); the timing groups alone at the grade while closing.
 sf_bank-signoff: $(SF_BANK)/final/sf_bank.gds sf_bank-views
 	signoff run signoff/sf_bank.toml --out $(BUILD)/signoff/sf_bank -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
+sf_bank_900-signoff: $(SF_BANK)/final/sf_bank.gds sf_bank-views
+	signoff run signoff/sf_bank_900.toml --out $(BUILD)/signoff/sf_bank_900 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+
+sf_bank_900-signoff-timing: $(SF_BANK)/final/sf_bank.gds
+	signoff run signoff/sf_bank_900.toml --only slack,electrical,clocks,sdc,constrained -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/sf_bank_900_timing
+
 # TARGETS
-.PHONY: sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-spares sf_bank-place sf_bank-timing \
+.PHONY: sf_bank_900-signoff sf_bank_900-signoff-timing sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-spares sf_bank-place sf_bank-timing \
     sf_bank-cts sf_bank-route sf_bank-final sf_bank-signoff \
     sf_bank-picture sf_bank-views sf_bank-equiv sf_bank-slvt sf_bank-check sf_bank-early ci-flow
 sf_bank-synth: $(SF_BANK)/synth/sf_bank.v
@@ -190,7 +199,7 @@ place: sf_bank-place
 
 # CONTINUOUS INTEGRATION
 # The bank through placement, the equivalence proof of its placed netlist, the early sign-off of its placed
-# DEF and the floorplan check, each timed. The whole must stay within 20 minutes.
+# DEF at both frequencies and the floorplan check, each timed. The whole must stay within 20 minutes.
 SF_BANK_CI_STEPS := synth floorplan scan pdn global place timing slvt equiv early check
 sf_bank_timed = ( start=$$(date +%s); $(MAKE) --no-print-directory sf_bank-$(1); status=$$?; \
     echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(SF_BANK)/ci_times.txt; exit $$status )

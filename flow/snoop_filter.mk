@@ -51,10 +51,10 @@ SNOOP_FILTER_REPAIR_INPUTS = $(SNOOP_FILTER_BUDGET_VIEWS) $(SNOOP_FILTER_REPAIR_
     $(foreach corner,SS FF,$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_$(corner).arrival)
 
 budget_view = python3 flow/budget_view.py --view $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_$(1).lib \
-    --arrival $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_$(1).arrival --budgets signoff/sf_bank.toml \
+    --arrival $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_$(1).arrival --budgets $(GRADE_BANK_CONFIG) --period $(GRADE_PERIOD) \
     --constraints constraints/snoop_filter.$(2).sdc --mode $(2) --side $(3) --output $(4)
 
-$(SNOOP_FILTER_BUDGETS)/sf_bank_%.lib: flow/budget_view.py signoff/sf_bank.toml $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SHIFT) \
+$(SNOOP_FILTER_BUDGETS)/sf_bank_%.lib: flow/budget_view.py $(GRADE_BANK_CONFIG) $(BUILD)/grade $(SNOOP_FILTER_FUNC) $(SNOOP_FILTER_SHIFT) \
     $(SNOOP_FILTER_BANK_LIBS)
 	@mkdir -p $(@D)
 	$(call budget_view,$(word 1,$(subst _, ,$*)),$(word 2,$(subst _, ,$*)),$(word 3,$(subst _, ,$*)),$@)
@@ -67,7 +67,7 @@ $(SNOOP_FILTER_BUDGETS)/snoop_filter.%.sdc: constraints/snoop_filter.%.sdc
 	grep -q 'whole_block_arrival clk min' $@ && grep -q 'core_early -min' $@
 
 # SYNTHESIS
-$(eval $(call content_stamp,$(SNOOP_FILTER),synth,$(wildcard $(SNOOP_FILTER_RTL)) $(SNOOP_FILTER_FUNC) tools/synth.tcl tools/tools.mk \
+$(eval $(call content_stamp,$(SNOOP_FILTER),synth,$(wildcard $(SNOOP_FILTER_RTL)) $(SNOOP_FILTER_FUNC) $(BUILD)/grade tools/synth.tcl tools/tools.mk \
     $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib))
 $(SNOOP_FILTER_NETLIST): $(SNOOP_FILTER)/stamps/synth.sha256
 	@mkdir -p $(@D)
@@ -77,7 +77,7 @@ $(SNOOP_FILTER_NETLIST): $(SNOOP_FILTER)/stamps/synth.sha256
 	    STAGES=$(SNOOP_FILTER)/synth/stages REPORTS=$(SNOOP_FILTER)/synth THREADS=$(PNR_THREADS) \
 	    MACRO_LIBS=$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib BLACKBOXES=sf_bank KEEP_MODULES=sf_revision_bit))
 	echo "SNOOP_FILTER_RTL := $$($(call synthesis_sources,$(SNOOP_FILTER)/synth/run.json))" > $(SNOOP_FILTER)/synth/sources.mk
-	sha256sum $$($(call synthesis_sources,$(SNOOP_FILTER)/synth/run.json)) $(SNOOP_FILTER_FUNC) tools/synth.tcl \
+	sha256sum $$($(call synthesis_sources,$(SNOOP_FILTER)/synth/run.json)) $(SNOOP_FILTER_FUNC) $(BUILD)/grade tools/synth.tcl \
 	    tools/tools.mk $(SNOOP_FILTER_BANK_VIEWS)/sf_bank_SS.lib > $(SNOOP_FILTER)/stamps/synth.sha256
 	touch $@
 	set -o pipefail; scripts/slvt_share $@ | tee $(SNOOP_FILTER)/synth/slvt_share.txt
@@ -232,6 +232,7 @@ $(SNOOP_FILTER)/equiv/passed: $(SNOOP_FILTER)/placed.odb $(SNOOP_FILTER_NETLIST)
 # EARLY SIGN-OFF ON THE SYNTHESIZED NETLIST
 snoop_filter-early: $(SNOOP_FILTER_NETLIST)
 	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST)
+	signoff run signoff/snoop_filter_900.toml --early $(SNOOP_FILTER_NETLIST)
 
 # SIGN-OFF OF THE FINAL LAYOUT
 # Slack, limits, the tree, the constraints and their coverage alone, or a whole run, which needs a passing whole
@@ -243,11 +244,19 @@ snoop_filter-signoff-timing: $(SNOOP_FILTER)/final/snoop_filter.gds
 snoop_filter-signoff: $(SNOOP_FILTER)/final/snoop_filter.gds
 	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/snoop_filter
 
+# The same at the 900 MHz grade
+snoop_filter_900-signoff-timing: $(SNOOP_FILTER)/final/snoop_filter.gds
+	signoff run signoff/snoop_filter_900.toml --only slack,electrical,clocks,sdc,constrained -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/snoop_filter_900_timing
+
+snoop_filter_900-signoff: $(SNOOP_FILTER)/final/snoop_filter.gds
+	signoff run signoff/snoop_filter_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/snoop_filter_900
+
 # TARGETS
 .PHONY: snoop_filter-synth snoop_filter-floorplan snoop_filter-scan snoop_filter-pdn snoop_filter-global snoop_filter-spares \
     snoop_filter-place snoop_filter-timing snoop_filter-clock snoop_filter-cts snoop_filter-route snoop_filter-final snoop_filter-ir \
     snoop_filter-picture snoop_filter-views snoop_filter-equiv snoop_filter-early snoop_filter-signoff-timing \
-    snoop_filter-signoff
+    snoop_filter-signoff snoop_filter_900-signoff-timing snoop_filter_900-signoff
 snoop_filter-synth: $(SNOOP_FILTER_NETLIST)
 snoop_filter-floorplan: $(SNOOP_FILTER)/floorplan.odb
 snoop_filter-scan: $(SNOOP_FILTER)/scan.odb

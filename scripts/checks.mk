@@ -34,7 +34,7 @@ checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&
     else echo "$$(grep -c -i -E 'error|fatal' $(1)) errors, the first:"; grep -i -E -A1 -m 4 'error|fatal' $(1); \
     echo "FAIL $(1) (exit $$status)"; failed=1; fi
 
-.PHONY: checks check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
+.PHONY: checks check-grades check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
     check-utilization-top check-slvt check-floorplan check-spares check-latency
 
 # FOUR-STATE RESET
@@ -122,6 +122,11 @@ check-spares: $(SF_BANK)/final/sf_bank.gds $(SNOOP_FILTER)/final/snoop_filter.gd
 	scripts/check_spares --planned $(SNOOP_FILTER)/spares.txt --def $(SNOOP_FILTER)/final/snoop_filter.def \
 	    --netlist $(SNOOP_FILTER)/final/snoop_filter.v --revision $(REVISION)
 
+# BANK BUDGETS OF THE TWO GRADES
+# The same minimum delays, and no more time inside the bank at 900 MHz than at 800 MHz, for every port
+check-grades: scripts/check_grades signoff/sf_bank.toml signoff/sf_bank_900.toml
+	scripts/check_grades signoff/sf_bank.toml signoff/sf_bank_900.toml
+
 # LATENCY TO EVERY BANK
 # The bench's latency run, built as the sign-off builds it, held to 12 cycles for each bank.
 $(CHECKS)/latency/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_CELLS)
@@ -137,4 +142,4 @@ check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
 
 # ALL CHECKS
 # make -k checks runs every check even when an earlier one fails.
-checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-spares check-latency
+checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-spares check-latency check-grades

@@ -13,102 +13,105 @@ gds = "build/sf_bank/final/sf_bank.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/sf_bank.func.sdc"]
+vars = { SF_GRADE = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/sf_bank.shift.sdc"]
+vars = { SF_GRADE = "800" }
 
 # PORT BUDGETS
-# From flat timing of the routed top with all eight banks, over both orientations and two builds of the top:
-# the largest delay outside at SS plus 100 ps, and the smallest at either corner less 25 ps. The first entry
-# of each mode holds every port, and the entries after it tighten it for each interface.
+# From flat timing of the routed top with all eight banks, over both orientations: the largest delay outside at
+# SS plus 100 ps (two builds of the top at 800 MHz), and the smallest at either corner less 25 ps (the top at
+# 900 MHz, the same for both grades, since hold does not depend on the period). The first entry of each mode
+# holds every port, and the entries after it tighten it for each interface.
 
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.050, 0.675]
-output_ns = [0.010, 0.500]
+input_ns = [0.030, 0.675]
+output_ns = [0.070, 0.500]
 
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.050, 0.875]
+input_ns = [0.030, 0.875]
 
 [[timing.port]]
 name = ["req_valid", "req_data*"]
 modes = ["func"]
-input_ns = [0.050, 0.750]
+input_ns = [0.025, 0.750]
 
 [[timing.port]]
 name = ["rsp_credit", "binv_credit"]
 modes = ["func"]
-input_ns = [0.045, 0.675]
+input_ns = [0.030, 0.675]
 
 [[timing.port]]
 name = "req_credit"
 modes = ["func"]
-output_ns = [0.010, 0.550]
+output_ns = [0.070, 0.550]
 
 [[timing.port]]
 name = ["rsp_valid", "rsp_data*"]
 modes = ["func"]
-output_ns = [-0.015, 1.000]
+output_ns = [0.015, 1.000]
 
 [[timing.port]]
 name = ["binv_valid", "binv_data*"]
 modes = ["func"]
-output_ns = [-0.030, 0.875]
+output_ns = [0.005, 0.875]
 
 [[timing.port]]
 name = ["clear_done", "events*"]
 modes = ["func"]
-output_ns = [-0.050, 0.500]
+output_ns = [0.000, 0.500]
 
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.050, 5.0]
-output_ns = [0.025, 5.0]
+input_ns = [0.030, 5.0]
+output_ns = [0.070, 5.0]
 
 [[timing.port]]
 name = ["rsp_credit", "binv_credit"]
 modes = ["shift"]
-input_ns = [0.045, 5.0]
+input_ns = [0.030, 5.0]
 
 [[timing.port]]
 name = "scan_en"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.000, 5.0]
 
 [[timing.port]]
 name = "scan_in*"
 modes = ["shift"]
-input_ns = [-0.010, 5.25]
+input_ns = [-0.015, 5.25]
 
 [[timing.port]]
 name = "req_credit"
 modes = ["shift"]
-output_ns = [0.010, 5.0]
+output_ns = [0.070, 5.0]
 
 [[timing.port]]
 name = ["rsp_valid", "rsp_data*"]
 modes = ["shift"]
-output_ns = [-0.015, 5.0]
+output_ns = [0.015, 5.0]
 
 [[timing.port]]
 name = ["binv_valid", "binv_data*"]
 modes = ["shift"]
-output_ns = [-0.030, 5.0]
+output_ns = [0.005, 5.0]
 
 [[timing.port]]
 name = ["clear_done", "events*"]
 modes = ["shift"]
-output_ns = [-0.050, 5.0]
+output_ns = [0.000, 5.0]
 
 [[timing.port]]
 name = "scan_out*"
 modes = ["shift"]
-output_ns = [0.025, 5.45]
+output_ns = [0.055, 5.45]
 
 [[timing.port]]
 name = "*"

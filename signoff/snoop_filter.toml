@@ -11,10 +11,12 @@ gds = "build/snoop_filter/final/snoop_filter.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/snoop_filter.func.sdc"]
+vars = { SF_GRADE = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/snoop_filter.shift.sdc"]
+vars = { SF_GRADE = "800" }
 
 # MACROS
 
