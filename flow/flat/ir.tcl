@@ -79,6 +79,9 @@ foreach net {VDD VSS} volts [list $supply 0.0] {
     }
     close $file
     puts $summary [format "%s top_worst_pct %.3f at %s (the top's own cells)" $net {*}$top_worst]
+    if {[lindex $top_worst 0] > 1.4} {
+        lappend misses [format "%s top's own cells %.3f %% over 1.4 at %s" $net {*}$top_worst]
+    }
 
     foreach name $banks {
         if {![dict exists $drops $name]} { error "ir: no voltage on the $net pins of $name" }
