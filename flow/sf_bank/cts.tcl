@@ -324,6 +324,88 @@ foreach pin $spare_clocks {
 }
 puts "cts: [llength $spare_clocks] spare flops on their nearest leaves"
 
+# SPREAD
+# With the SRAMs and spare flops on the tree, every cell from the hubs down takes the size that brings the
+# registers under it nearest to the registers' mean, in up to three passes from the top. Left below the hubs
+# alone, it spread the registers further (37.2 ps at SS), so the hubs are sized again too. The hub means alone
+# leave the builder's leaves and gate copies up to 30 ps apart under one hub. Neither size order is monotonic
+# in delay (BUFx6f is faster than BUFx8, and an ICG above x3 mostly slows its registers), so every size is
+# timed. The miss is the larger of the two corners' misses, the fast one scaled to the slow one by the ratio
+# of the means, since a size moves both. A cell whose output slews over 60 ps pays for each ps over.
+proc mean_arrivals {pins} {
+    set late 0.0
+    set early 0.0
+    foreach pin $pins {
+        set late [expr {$late + [get_property $pin arrival_max_rise]}]
+        set early [expr {$early + [get_property $pin arrival_min_rise]}]
+    }
+    list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]
+}
+proc size_choices {inst} {
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^BUFx(2|3|4|6f|8|12f|16f)_ASAP7_75t_(L|SL)$} $cell]} {
+        return [concat [lmap size {2 3 4 6f 8 12f 16f} { string cat BUFx${size}_ASAP7_75t_L }] \
+            BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+    }
+    if {[regexp {^ICGx[1-5]_ASAP7_75t_(L|SL|R)$} $cell -> vt]} {
+        return [lmap size {1 2 3 4 5} { string cat ICGx${size}_ASAP7_75t_$vt }]
+    }
+    return {}
+}
+proc cost {inst pins} {
+    global target_late target_early
+    lassign [mean_arrivals $pins] late early
+    set miss [expr {max(abs($late - $target_late), abs($early - $target_early) * $target_late / $target_early)}]
+    set slew [get_property [get_pins [$inst getName]/[output_pin $inst]] slew_max]
+    expr {$miss + max(0.0, $slew - 60.0)}
+}
+proc output_pin {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { return [[$iterm getMTerm] getName] }
+    }
+}
+set sram_pins [lmap pin $macro_clocks { string cat [[$pin getInst] getName]/clk }]
+proc register_pins_below {net} {
+    global sram_pins
+    lmap pin [clock_pins_below $net] { if {[get_full_name $pin] in $sram_pins} continue; set pin }
+}
+set registers [register_pins_below [output_net $root]]
+lassign [mean_arrivals $registers] target_late target_early
+for {set pass 0} {$pass < 3} {incr pass} {
+    set moves 0
+    set level $hubs
+    set count 0
+    while {[llength $level]} {
+        set below {}
+        foreach inst $level {
+            set pins [register_pins_below [output_net $inst]]
+            if {[llength $pins] && [llength [size_choices $inst]]} {
+                incr count
+                set master [[$inst getMaster] getName]
+                set best [list [cost $inst $pins] $master]
+                foreach cell [size_choices $inst] {
+                    if {$cell eq $master || [lindex $best 0] < 3} continue
+                    $inst swapMaster [[ord::get_db] findMaster $cell]
+                    estimate_parasitics -placement
+                    set value [cost $inst $pins]
+                    if {$value < [lindex $best 0] - 0.5} { set best [list $value $cell] }
+                }
+                $inst swapMaster [[ord::get_db] findMaster [lindex $best 1]]
+                estimate_parasitics -placement
+                if {[lindex $best 1] ne $master} { incr moves }
+            }
+            foreach iterm [[output_net $inst] getITerms] {
+                if {![$iterm isOutputSignal] && [llength [size_choices [$iterm getInst]]]} { lappend below [$iterm getInst] }
+            }
+        }
+        set level $below
+    }
+    lassign [mean_arrivals $registers] late early
+    puts [format "cts: pass %d changes %d of %d cells, registers at %.1f and %.1f ps against %.1f and %.1f ps" \
+        $pass $moves $count $late $early $target_late $target_early]
+    if {!$moves} break
+}
+
 global_connect
 detailed_placement
 check_placement
