@@ -118,6 +118,11 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 
+# POWER
+# The testbench's clock follows +period_ns, so the workload runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=1.111"
+
 # MACROS
 
 [[macro]]

@@ -18,6 +18,11 @@ name = "shift"
 sdc = ["constraints/snoop_filter.shift.sdc"]
 vars = { SF_GRADE = "900" }
 
+# POWER
+# The testbench's clock follows +period_ns, so the workload runs at the grade's period.
+[power]
+workload = "test=workload +period_ns=1.111"
+
 # MACROS
 
 [[macro]]
@@ -33,6 +38,7 @@ name = "sf_bank"
 lef = "build/sf_bank/views/sf_bank.lef"
 gds = "build/sf_bank/final/sf_bank.gds"
 lib = { slow = "build/sf_bank/views/sf_bank_SS.lib", fast = "build/sf_bank/views/sf_bank_FF.lib", typical = "build/sf_bank/views/sf_bank_TT.lib" }
+report = "build/signoff/sf_bank_900/report.json"
 
 # SCAN
 
