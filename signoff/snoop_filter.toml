@@ -33,6 +33,7 @@ name = "sf_bank"
 lef = "build/sf_bank/views/sf_bank.lef"
 gds = "build/sf_bank/final/sf_bank.gds"
 lib = { slow = "build/sf_bank/views/sf_bank_SS.lib", fast = "build/sf_bank/views/sf_bank_FF.lib", typical = "build/sf_bank/views/sf_bank_TT.lib" }
+report = "build/signoff/sf_bank/report.json"
 
 # SCAN
 
