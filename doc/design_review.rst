@@ -4,7 +4,7 @@ Mayville-SF design review
 
 Mayville-SF steers requests from four ports to eight banks, each with a three-stage pipeline over single-port SRAMs and a shared prefix table, and reports dropped lines on a back-invalidation port. Its plan was reviewed against the requirements before any design work. Every finding below was shown with a concrete case worked through the plan, and the plan was changed before the RTL was written. No requirement was eased.
 
-After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11. The spare cells and revision of release 1.2 (Mayville-SF plan, Spare cells and revision) were reviewed on the plan and the first trial build of the spare stage, before the release build, for changes that the mix cannot make, spares that the flow removes, resizes or moves, and spare flops in ``shift``. That review found SP-1 to SP-6, and it found no step of the flow that moves, resizes or removes a spare. The metal-only change of release 1.3 (Mayville-SF plan, Ingress hold) was reviewed on its plan, its RTL patch, the ECO stage and a first working build, before the release run, for a port that takes a flit while it shows ready low, a write that meets a request, the bit across each reset, the scan chain, reach and timing, and the equivalence and frozen set-ups. That review found IH-1 to IH-7, and the testbench's author found IH-8 to IH-10 while writing the tests from the specification.
+After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11. The spare cells and revision of release 1.2 (Mayville-SF plan, Spare cells and revision) were reviewed on the plan and the first trial build of the spare stage, before the release build, for changes that the mix cannot make, spares that the flow removes, resizes or moves, and spare flops in ``shift``. That review found SP-1 to SP-6, and it found no step of the flow that moves, resizes or removes a spare. The metal-only change of release 1.3 (Mayville-SF plan, Ingress hold) was reviewed on its plan, its RTL patch, the ECO stage and a first working build, before the release run, for a port that takes a flit while it shows ready low, a write that meets a request, the bit across each reset, the scan chain, reach and timing, and the equivalence and frozen set-ups. That review found IH-1 to IH-7, and the testbench's author found IH-8 to IH-10 while writing the tests from the specification. The 900 MHz speed grade of release 2.0 (Mayville-SF plan, Speed grade (release 2.0)) was reviewed on its plan, the trial at 1.111 ns, the constraints of both grades and the first 900 MHz build, before the release build, for a fix that changes a port's cycle behaviour, a skew or exception that borrows time the next stage lacks, a budget that holds in one placement only, a drop or hold figure that the faster clock breaks, and a cell count or SLVT share read at one level and claimed for both. That review found SG-1 to SG-6, and it found no budget that holds in one placement only.
 
 Test names are runs of the top-level testbench (``+test=NAME``), and the names in parentheses after ``cases`` are its sequences, one for each counterexample of the models. The message model and the pipeline model are the two Murphi models run by ``make model``, and their runs are named as in Mayville-SF protocol models.
 
@@ -242,3 +242,33 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
      - Low
      - Hand-made faults of the changed RTL instead: the release 1.2 RTL, port 3 ungated, the bit not reset by the core reset. Each fails the testbench.
      - ``ring`` and ``reset`` on those three designs (run record Ingress hold)
+   * - SG-1
+     - The plan traced the failing paths of release 1.3's layout at 1.111 ns to the victim search and offered retiming it as a fallback. The failing bank-internal ends are fed by the one-cycle allocation (``entry_free`` into ``allocate_fail`` and ``mode``, the lowest free entry into ``match_index`` and ``c_index``), where a register would delay ``req_credit``, the response and the latency. The plan also quoted the bank's +2.8 ps alone as the same path, which it is not.
+     - Medium
+     - The plan names the allocation and the victim search apart, keeps the allocation in one cycle and offers no retiming of it, and quotes the prefix-table ends alone (+37.8 ps).
+     - Release 1.3's failing paths read from the flat histogram and the path report (run record Speed grade), the testbench's ``latency`` run (8 cycles)
+   * - SG-2
+     - The cell and SLVT figures mixed synthesized and routed counts, quoted the bank only, and kept the plan's old statement that synthesis maps to RVT, which is no longer true at 1.111 ns.
+     - Low
+     - Each level's cells, LVT and SLVT are quoted on its final cells from ``scripts/slvt_share``, at both levels.
+     - ``make check-slvt`` on the release build
+   * - SG-3
+     - The top's drop was estimated from its own sign-off figure, while flat timing of release 1.2 read the top's own cells at 1.081% VDD and 1.108% VSS, about 1.25% at 900 MHz against the 1.4% share, and ``make ir-combined`` printed that figure without judging it.
+     - Medium
+     - ``make ir-combined`` fails when the top's own cells drop more than 1.4%, at each grade with that grade's bank power.
+     - ``make flat-800``, ``make flat-900`` (``top_worst_pct``)
+   * - SG-4
+     - The hold estimate assumed release 1.2's hold cells, but the faster netlist and its sizing shorten the minimum paths, and the kept minimum delays left 3.7 to 14.5 ps of the trial's flat hold figures on the inputs, under the 25 ps that the budget rule keeps.
+     - Medium
+     - The minimum delays are rebudgeted by the rule for both grades, since hold does not depend on the period (inputs 15 to 25 ps lower, outputs 30 to 60 ps higher). Hold cells are counted on the final layouts.
+     - ``make bank-budgets`` at both grades, hold cells in run record Speed grade
+   * - SG-5
+     - Nothing checked that the 900 MHz bank budgets stay inside the 800 MHz ones, which is what lets one layout closed at 900 MHz pass at 800 MHz. The interface also gave 556 ps for a back-invalidation budget that the constraints set at 555.5 ps.
+     - Low
+     - ``scripts/check_grades`` holds the two bank configurations to equal minimum delays and to no more time inside at 900 MHz than at 800 MHz on any port, and fails otherwise. The interface gives the rounded shares.
+     - ``make check-grades`` (seen failing on a response budget 1 ps short and on an unequal minimum)
+   * - SG-6
+     - The bank's register skew (about 30 ps) and the bank pins' spread (2.8 ps) were above the plan's targets of 25 ps and 2 ps, and ``make clock-skew`` passed at any figure.
+     - Medium
+     - ``make clock-skew`` judges every target of the plan's clock distribution and fails on a miss. The bank's clock stage sizes every cell from the hubs down for its registers to land near the bank's mean (register skew 23.4 ps at SS, 19.8 ps at FF), and the bank pins then spread 0.9 ps. The trunk's input slew, 61.7 ps against 60 ps, stands in the list of open items.
+     - ``make clock-skew`` at both grades (run record Speed grade, Clock targets)

@@ -2,9 +2,9 @@
 Mayville-SF integration notes
 ==============================
 
-Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs at 800 MHz on ``clk`` and 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
+Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs on ``clk`` at 800 MHz, or at 900 MHz in its speed grade, and at 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
 
-This is release 1.3: the base layers of release 1.2 with a metal-only change on M1 to M5 and the vias V1 to V4, which adds CONTROL bit 2, INGRESS_HOLD, and sets the revision to 0x01 (see Ingress hold). Release 1.2's layouts are those of bank R8, top R15 and flat 5 in the run table, and release 1.3's top is top R16 and flat 6. Both levels and the changed top passed sign-off in release mode in the release run, ``make signoff`` on a clean clone of the release commit. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
+This is release 2.0: new base layers of both levels, built once and closed at 900 MHz, with release 1.3's function (CONTROL bit 2, INGRESS_HOLD, and revision 0x01) in the RTL. The one layout of each level is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. Its layouts are those of bank R11, top R19 and flat 9 in the run table, and the release run, ``make signoff`` on a clean clone of the release commit, rebuilt them and signed them off in release mode. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
 
 Placement
 =========
@@ -50,82 +50,89 @@ The block routes its signals on M1 to M7 and its supply on M1, M2, M5, M8 and M9
 Ports and budgets
 =================
 
-The budgets are the delays outside the block, counted from the mean arrival of the port's clock at the block's registers. They are timed at SS (0.63 V, 100 C) with 5% derates, 40 ps setup and 10 ps hold uncertainty. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Minimum delays are 0 in both modes.
+The budgets are the delays outside the block, counted from the mean arrival of the port's clock at the block's registers. They are timed at SS (0.63 V, 100 C) with 5% derates, 40 ps setup and 10 ps hold uncertainty. Every input is driven by a ``BUFx4_ASAP7_75t_R`` and every output drives 10 fF. Minimum delays are 0 in both modes. At 900 MHz the ports on ``clk`` keep their shares of the period, 35.2% in, 40% out and 50% on the back-invalidation port, rounded up to 0.1 ps.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 40 12 15 15
+   :widths: 16 34 10 14 14 12
 
    * - Interface
      - Ports
      - Clock
-     - ``func``, in / out (ns)
+     - ``func`` at 800 MHz, in / out (ns)
+     - ``func`` at 900 MHz, in / out (ns)
      - ``shift``, in / out (ns)
    * - Request
      - ``req<i>_valid``, ``req<i>_flit`` in, ``req<i>_ready`` out
      - ``clk``
      - 0.44 / 0.50
+     - 0.3911 / 0.4444
      - 5.0 / 5.0
    * - Response
      - ``rsp<i>_ready`` in, ``rsp<i>_valid``, ``rsp<i>_flit`` out
      - ``clk``
      - 0.44 / 0.50
+     - 0.3911 / 0.4444
      - 5.0 / 5.0
    * - Back-invalidation
      - ``binv_ready`` in, ``binv_valid``, ``binv_flit`` out
      - ``clk``
      - 0.625 / 0.625
+     - 0.5555 / 0.5555
      - 5.0 / 5.0
    * - Reset and scan
      - ``rst_n``, ``scan_en``, ``scan_in[4:0]`` in, ``scan_out[4:0]`` out
      - ``clk``
      - 0.44 / 0.50
+     - 0.3911 / 0.4444
      - 5.0 / 5.0 (``rst_n`` held high)
    * - Scan chain 5
      - ``scan_in[5]`` in, ``scan_out[5]`` out
      - ``ring_clk``
-     - 0.44 / 0.50
+     - 3.52 / 4.0
+     - 3.52 / 4.0
      - 5.0 / 5.0
    * - Ring
      - ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data[7:0]`` in, ``ring_out_valid``, ``ring_out_data[7:0]`` out
      - ``ring_clk``
      - 5.0 / 5.0
      - 5.0 / 5.0
+     - 5.0 / 5.0
 
-Each figure is the maximum of a window whose minimum is 0, as the top's sign-off configuration holds it. With the 1.25 ns period this leaves 770 ps inside for the inputs on ``clk``, 710 ps for the outputs and 585 ps for the back-invalidation port, whose signals are registered at the pins (Mayville-SF plan, Timing budgets). 
-``req<i>_ready`` is combinational from ``rst_n``, a port-to-port path with 1250 - 440 - 500 - 40 = 270 ps inside. The chip must time this path from its ``rst_n`` driver to the home node's ready inputs. Its worst slack is +67.0 ps at SS flat (release 1.1). Because its input and output count from the same reference, its own hold check needs about 40 ps of delay at FF, and the path carries one delay cell for that. Every other port is registered inside the block. In ``shift`` the constraints hold ``rst_n`` high, so the chip must keep it high while the chains shift.
+Each figure is the maximum of a window whose minimum is 0, as the top's sign-off configurations hold it. Scan chain 5 shifts on ``ring_clk``, so its two ports take the core ports' shares of that clock's 10 ns. With the 1.25 ns period the budgets leave 770 ps inside for the inputs on ``clk``, 710 ps for the outputs and 585 ps for the back-invalidation port, whose signals are registered at the pins (Mayville-SF plan, Timing budgets). At 900 MHz they leave 679.9, 626.6 and 515.5 ps.
+``req<i>_ready`` is combinational from ``rst_n``, a port-to-port path with 1250 - 440 - 500 - 40 = 270 ps inside at 800 MHz and 1111 - 391.1 - 444.4 - 40 = 235.5 ps at 900 MHz. The chip must time this path from its ``rst_n`` driver to the home node's ready inputs. Its worst slack flat at SS is +35.1 ps at 900 MHz and +69.6 ps at 800 MHz (release 2.0). Because its input and output count from the same reference, its own hold check needs about 40 ps of delay at FF, and the path carries delay cells for that. Every other port is registered inside the block. In ``shift`` the constraints hold ``rst_n`` high, so the chip must keep it high while the chains shift.
 
-The hand-off constraints express the mean arrival as a reference pin on one register clocked at that mean (``u_node0.result_data_q[10]`` for ``clk``). That mean is the one of the spine's own 6,289 flops. At the chip the banks' 29,824 flops count too, and their mean arrival lies within 10 ps of it (``clk`` below). The block's flow repairs against that whole-block mean as well, and flat timing checks it.
+The hand-off constraints express the mean arrival as a reference pin on one register clocked at that mean (``u_req_xbar.gen_bank[1].data_q[1]`` for ``clk`` in release 2.0). That mean is the one of the spine's own 6,318 flops. At the chip the banks' 30,016 flops count too, and their mean arrival lies within 5 ps of it (``clk`` below). The block's flow repairs against that whole-block mean as well, and flat timing checks it.
 
 Bank partition
 ==============
 
 The bank has 174 signal pins on M4 along its east edge, the edge that faces the spine, and its supply pins are its M5 straps. Its abstract obstructs M1 to M5 over the whole outline, so M6 to M9 are free above it, and the top runs bank buses and its M8 and M9 mesh there. Every signal across the boundary is registered at both ends, so each crossing is one register-to-register wire. The budgets below hold in both orientations, because MY keeps the order of the pins along the edge and both orientations face the spine.
 
-The budgets count from the mean clock arrival at the bank's registers, in ps, with the drivers and loads of the top's ports. They come from the bank's sign-off configuration. The last two columns are the delays outside the bank that flat timing measured on the layouts of release 1.1: the largest setup delay at SS and the smallest hold delay at either corner, over the four R0 and the four MY instances.
+The budgets count from the mean clock arrival at the bank's registers, in ps, with the drivers and loads of the top's ports. They come from the bank's two sign-off configurations, ``sf_bank`` at 800 MHz and ``sf_bank_900``. The minimum delays are the same at both grades. The last two columns are the delays outside the bank that flat timing measured on the layouts of release 2.0: the largest setup delay at SS and the smallest hold delay at either corner, over the four R0 and the four MY instances.
 
-===============================  ===  ===========  ===========  ==============  =============
-Ports                            Dir  ``func``     ``shift``    Setup, R0 / MY  Hold, R0 / MY
-===============================  ===  ===========  ===========  ==============  =============
-``rst_n``                        in   50 to 875    50 to 5000   668.0 / 714.6   62.6 / 81.6
-``req_valid``, ``req_data``      in   50 to 750    50 to 5000   535.2 / 518.0   53.4 / 52.5
-``rsp_credit``, ``binv_credit``  in   45 to 675    45 to 5000   416.2 / 452.8   65.2 / 65.1
-``req_credit``                   out  10 to 550    10 to 5000   395.6 / 379.3   101.5 / 99.5
-``rsp_valid``, ``rsp_data``      out  -15 to 1000  -15 to 5000  798.5 / 770.5   40.8 / 41.2
-``binv_valid``, ``binv_data``    out  -30 to 875   -30 to 5000  726.6 / 674.6   35.3 / 29.3
-``clear_done``, ``events``       out  -50 to 500   -50 to 5000  303.4 / 323.9   26.0 / 20.8
-``scan_en``                      in   held at 0    0 to 5000
-``scan_in``                      in   0 to 850     -10 to 5250  5096.1 / 319.3  8.3 / 62.6
-``scan_out``                     out  0 to 850     25 to 5450   343.5 / 5351.5  88.6 / 112.6
-===============================  ===  ===========  ===========  ==============  =============
+===============================  ===  ============  ===========  ===========  ==============  ============
+Ports                            Dir  800 MHz       900 MHz      ``shift``    Setup, R0 / MY  Hold, R0 / MY
+===============================  ===  ============  ===========  ===========  ==============  ============
+``rst_n``                        in   30 to 875     30 to 750    30 to 5000   589.1 / 627.2   61.2 / 41.5
+``req_valid``, ``req_data``      in   25 to 750     25 to 650    25 to 5000   498.3 / 512.6   57.8 / 53.4
+``rsp_credit``, ``binv_credit``  in   30 to 675     30 to 575    30 to 5000   381.6 / 422.2   64.8 / 59.0
+``req_credit``                   out  70 to 550     70 to 475    70 to 5000   361.4 / 352.8   108.6 / 107.9
+``rsp_valid``, ``rsp_data``      out  15 to 1000    15 to 875    15 to 5000   711.6 / 708.1   38.6 / 50.6
+``binv_valid``, ``binv_data``    out  5 to 875      5 to 775     5 to 5000    636.6 / 654.0   32.4 / 29.0
+``clear_done``, ``events``       out  0 to 500      0 to 450     0 to 5000    349.6 / 322.6   34.3 / 32.8
+``scan_en``                      in   held at 0     held at 0    0 to 5000
+``scan_in``                      in   0 to 850      0 to 750     -15 to 5250  5093.0 / 340.0  9.3 / 91.7
+``scan_out``                     out  0 to 850      0 to 750     55 to 5450   375.9 / 5355.6  115.0 / 115.4
+===============================  ===  ============  ===========  ===========  ==============  ============
 
 The scan figures are those of ``shift``. In ``func`` the chains are held by ``scan_en``. The large scan figures belong to ``u_bank0``, whose chains start at the top's scan inputs, and to ``u_bank7``, whose chains end at the top's scan outputs.
 
-Each maximum is the largest setup delay at SS of two earlier builds of the top plus 100 ps, rounded up to 25 ps, and each minimum the smallest hold delay less 25 ps, rounded down to 5 ps (Mayville-SF plan, Timing budgets, Bank boundary). The status, response and back-invalidation outputs have negative minimum delays. In the builds that the budgets come from, the registers that capture them at the foot and in the ring nodes were clocked later than the bank's own, so the bank must hold these outputs past the clock edge. Since release 1.1 the two are clocked within 10 ps of each other, and these outputs keep 20 to 40 ps of hold to spare.
+Each maximum at 800 MHz is the largest setup delay at SS of two earlier builds of the top plus 100 ps, rounded up to 25 ps, and each maximum at 900 MHz the same from the first build at 900 MHz, raised where needed so that no port has more time inside the bank than at 800 MHz (the responses). Each minimum is the smallest hold delay of the first build at 900 MHz less 25 ps, rounded down to 5 ps, and serves both grades, since hold does not depend on the period (Mayville-SF plan, Speed grade (release 2.0)). ``make check-grades`` holds the two configurations to these relations, which let one layout closed at 900 MHz pass at 800 MHz.
 
 The top's flow holds its side of every crossing to these budgets: from the clock tree on it times each bank through budget views, whose port arcs take exactly the bank's share of each window (Mayville-SF plan, Both sides of a crossing). ``make flat-timing`` followed by ``make bank-budgets`` checks every bank pin after each build. A bank placed in another parent, or elsewhere in this one, keeps these budgets only when the same check passes there at SS and FF, in each orientation used.
 
-Alone, the bank's clock reaches its 3,728 registers at 171.9, 184.5 and 196.4 ps (minimum, mean, maximum) with 24.5 ps of skew at SS, and at 106.8, 117.9 and 129.1 ps with 22.4 ps at FF (release 1.1). Its tree keeps the builder's leaves under a root at the pin, an east trunk and hubs at the compare channel's mouth (Mayville-SF plan, Clock distribution, Bank). A parent feeds each M5 strap where its own M8 straps cross it. The bank's drop run assumes a crossing every 10 um per rail (VDD at y = 2.8 um plus multiples of 10 um, VSS at 7.8 um), so a parent must cross the straps at least that densely. The top does so every 5.2 um.
+Alone, the bank's clock reaches its 3,752 registers, its 24 spare flops among them, at 176.4, 189.3 and 199.8 ps (minimum, mean, maximum) with 23.4 ps of skew at SS, and at 106.5, 117.7 and 126.4 ps with 19.8 ps at FF (release 2.0). Its tree keeps the builder's leaves under a root at the pin, an east trunk and hubs at the compare channel's mouth, and every cell from the hubs down is sized for the registers under it to land near the bank's mean (Mayville-SF plan, Clock distribution, Bank). A parent feeds each M5 strap where its own M8 straps cross it. The bank's drop run assumes a crossing every 10 um per rail (VDD at y = 2.8 um plus multiples of 10 um, VSS at 7.8 um), so a parent must cross the straps at least that densely. The top does so every 5.2 um.
 
 Clocks and resets
 =================
@@ -139,7 +146,7 @@ Clocks and resets
      - ``shift``
      - Reaches
    * - ``clk``
-     - 1.25 ns
+     - 1.25 ns (800 MHz) or 1.111 ns (900 MHz grade)
      - 10 ns
      - Banks, foot, core side of the five ring nodes, event counters
    * - ``ring_clk``
@@ -147,9 +154,9 @@ Clocks and resets
      - 10 ns
      - Ring side of the five ring nodes, scan chain 5
 
-The two clocks are asynchronous, and the chip needs no phase or frequency relation between them. No clock is divided or generated inside the block. The only crossings are in the five ring nodes. Each carries a four-phase request and acknowledge through two-flop synchronizers, with the command and result held stable while their level is high. Every path between the clocks is bounded to 1.25 ns with clock latency ignored, and hold between them is cut. The block was signed off with 40 ps setup and 10 ps hold uncertainty on both clocks, and the chip's clock jitter must fit inside these.
+The two clocks are asynchronous, and the chip needs no phase or frequency relation between them. No clock is divided or generated inside the block. The only crossings are in the five ring nodes. Each carries a four-phase request and acknowledge through two-flop synchronizers, with the command and result held stable while their level is high. Every path between the clocks is bounded to one ``clk`` period (1.25 or 1.111 ns) with clock latency ignored, and hold between them is cut. The block was signed off with 40 ps setup and 10 ps hold uncertainty on both clocks, and the chip's clock jitter must fit inside these.
 
-The Liberty views carry the insertion delay from each clock pin as minimum and maximum clock-tree paths, and the chip's tree balances ``clk`` against them. Inside the block ``clk`` drives one buffer at the pin and a trunk up the spine with a tap for each bank pair, and the top's registers are delayed to land with the banks' (Mayville-SF plan, Clock distribution). The figures below are from ``make clock-skew`` and ``make flat-timing`` on the layouts of release 1.1, in ps.
+The Liberty views carry the insertion delay from each clock pin as minimum and maximum clock-tree paths, and the chip's tree balances ``clk`` against them. Inside the block ``clk`` drives one buffer at the pin and a trunk up the spine with a tap for each bank pair, and the top's registers are delayed to land with the banks' (Mayville-SF plan, Clock distribution). The figures below are from ``make clock-skew`` on the layouts of release 2.0, in ps. The clock tree does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -158,23 +165,23 @@ The Liberty views carry the insertion delay from each clock pin as minimum and m
    * - Clock and registers
      - SS min / mean / max, skew
      - FF min / mean / max, skew
-   * - ``clk``, the top's own 6,289 registers
-     - 343.2 / 363.3 / 385.2, 42.0
-     - 221.9 / 236.2 / 250.1, 28.2
-   * - ``clk``, the 3,728 registers of each bank, flat
-     - mean 355.8 to 358.5, 24.5
-     - mean 244.3 to 246.2, 22.4
-   * - ``clk``, mean over all 36,113 registers, flat
-     - 358.4
-     - 243.8
+   * - ``clk``, the top's own 6,318 registers
+     - 355.6 / 371.3 / 395.1, 39.5
+     - 229.9 / 243.9 / 256.0, 26.1
+   * - ``clk``, the 3,752 registers of each bank, flat
+     - mean 366.8 to 368.0, 23.4
+     - mean 249.4 to 250.0, 19.8
+   * - ``clk``, mean over all 36,334 registers, flat
+     - 368.0
+     - 248.7
    * - ``clk``, minimum / maximum clock-tree path in the Liberty view
-     - 324.0 / 396.0
-     - 213.2 / 273.5
-   * - ``ring_clk``, 785 registers
-     - 259.2 / 263.6 / 269.3, 10.2
-     - 166.7 / 172.8 / 178.5, 11.8
+     - 335.4 / 410.2
+     - 239.2 / 276.0
+   * - ``ring_clk``, 799 registers
+     - 253.1 / 265.7 / 280.3, 27.2
+     - 156.3 / 169.8 / 189.0, 32.6
 
-The banks' registers are clocked within 10 ps of the top's own, so the flat mean, from which the port budgets count in a chip-level run, lies 4.9 ps before the top's own mean at SS and 7.6 ps after it at FF. Against release 1.0 the chip's tree balances against about 180 ps less insertion at SS (Liberty paths 489.6 / 604.2 ps then) and a ``clk`` pin of 2.46 fF instead of 3.19 fF at SS, and needs nothing else done differently.
+The banks' registers are clocked within 5 ps of the top's own, so the flat mean, from which the port budgets count in a chip-level run, lies 3.3 ps before the top's own mean at SS and 4.8 ps after it at FF.
 
 Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``ring_rst_n`` on ``ring_clk``, within the port budgets above. A reset may last any number of cycles from one. At power-up the chip asserts both resets while both clocks run, and may then release them in either order. After that each domain may be reset alone, and a reset of one domain never changes a register of the other. A four-state simulation of the chip also needs the ring reset to act no later than 56 ``clk`` cycles after ``rst_n`` is first sampled high (Mayville-SF interface, Power-up).
 
@@ -219,25 +226,30 @@ The specification allows 2% static drop per rail. Mayville-SF plan (Power) split
 
 .. list-table::
    :header-rows: 1
-   :widths: 46 30 24
+   :widths: 40 22 22 16
 
-   * - Drop per rail
-     - VDD / VSS
+   * - Drop per rail, VDD / VSS
+     - 800 MHz
+     - 900 MHz
      - Run
    * - Bank alone, against 0.6%
      - 0.350% / 0.403%
-     - release 1.1
+     - 0.393% / 0.452%
+     - release 2.0
    * - Top alone, against 1.4%
-     - 0.306% / 0.352%
-     - release 1.1
+     - 0.300% / 0.348%
+     - 0.337% / 0.391%
+     - release 2.0
    * - Combined at the worst bank, against 2%
-     - 1.102% (``u_bank7``) / 0.673% (``u_bank0``)
-     - release 1.1
+     - 1.107% (``u_bank7``) / 0.669% (``u_bank1``)
+     - 1.242% (``u_bank7``) / 0.750% (``u_bank1``)
+     - release 2.0
    * - Top's own cells in the combined run, against 1.4%
-     - 0.939% / 1.175%
-     - release 1.1
+     - 0.783% / 1.005%
+     - 0.880% / 1.131%
+     - release 2.0
 
-The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128``. A bank's three macros take 9.5 mW and the block's 24 take 76 mW. The sign-off power run adds these figures to what the macros' Liberty gives, and in the bank's run the three SRAMs come to 16.43 mW of the bank's 18.32 mW (release 1.1). The block draws 152.6 mW in the top's run (release 1.1), with each bank counted at the 18.32 mW of its own run. The clock takes 10.4 mW of the standard cells' power, 2.06 mW in the top's own cells and 1.04 mW in each bank. Both runs use the testbench's ``workload`` run at the typical corner in ``func``, so the figures are averages on that traffic and estimates.
+The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128`` at 800 MHz, and the grade's limits scale them with the clock to 2.8125 and 5.0625 mW. The sign-off power run adds these figures to what the macros' Liberty gives. In the bank's run the three SRAMs come to 16.43 mW of the bank's 18.33 mW at 800 MHz and to 18.43 mW of 20.56 mW at 900 MHz (release 2.0). The block draws 152.96 mW at 800 MHz and 171.60 mW at 900 MHz in the top's runs, with each bank counted at its own run's power. Both runs use the testbench's ``workload`` run at the typical corner in ``func``, at the grade's period, so the figures are averages on that traffic and estimates.
 
 Scan
 ====
@@ -252,12 +264,12 @@ Chain   Ports                                Clock         Flops  Inverting  Shi
 5       ``scan_in[5]``, ``scan_out[5]``      ``ring_clk``  785    yes        7.85 us
 ======  ===================================  ============  =====  =========  ==============
 
-Chain 5 inverts, so the tester must expect the complement of each bit shifted in. In release 1.2 chain 4 had 6,289 flops and inverted too. Release 1.3 put the new hold flop on it between ``u_node0.settle_q[4]`` and ``u_node0.settle_q[5]``, and its hand-off carries the chains as the scan check traced them from the final netlist (``snoop_filter.chains``). ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +247.2 ps at SS (release 1.1).
+Chain 5 inverts, so the tester must expect the complement of each bit shifted in. Release 2.0's chains were stitched afresh, and chain 4 holds the ingress hold flop among its 6,290 flops. A test program of release 1.2 or 1.3 does not fit them. ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +171.0 ps at SS with ``clk`` crossings bounded at 1.111 ns, and +310.0 ps with them at 1.25 ns (release 2.0).
 
 Spare cells and revision
 ========================
 
-Both levels carry spare cells for metal-only changes, placed by the spare stage from the control logic that they serve (Mayville-SF plan, Spare cells and revision). Each cluster stands in one row: flops at both ends, 19 gates (``INVx1`` 2, ``INVx2``, ``BUFx2``, ``NAND2x1`` 2, ``NOR2x1`` 2, ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``, ``XOR2x1`` 2, ``XNOR2x1`` 2) and its own ``TIELOx1`` in the middle, all RVT. Every input, and each flop's D, SI and SE, is on the cluster's tie net ``spareN_low``. Outputs are open. Each spare flop is clocked from the nearest ungated leaf of its clock. Cells are named ``spareN_KIND_M`` and ``spareN_flopM`` and are FIXED. In release 1.2 none carried a function. Release 1.3 uses eleven (see Ingress hold), and its hand-off lists them with their roles (``snoop_filter.used_spares``). The list of each level's spares, with cell, place and orientation, is ``LEVEL.spares`` among the hand-off views, and ``make check-spares`` holds the final layouts to it.
+Both levels carry spare cells for metal-only changes, placed by the spare stage from the control logic that they serve (Mayville-SF plan, Spare cells and revision). Each cluster stands in one row: flops at both ends, 19 gates (``INVx1`` 2, ``INVx2``, ``BUFx2``, ``NAND2x1`` 2, ``NOR2x1`` 2, ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``, ``XOR2x1`` 2, ``XNOR2x1`` 2) and its own ``TIELOx1`` in the middle, all RVT. Every input, and each flop's D, SI and SE, is on the cluster's tie net ``spareN_low``. Outputs are open. Each spare flop is clocked from the nearest ungated leaf of its clock. Cells are named ``spareN_KIND_M`` and ``spareN_flopM`` and are FIXED. In release 2.0 none carries a function. The bank has 12 clusters of 264 cells, and the top 14 clusters of 322 cells and the 16 tie cells of the revision field, every served register within 22.2 um (bank) and 37.1 um (top) of a spare gate. Release 1.3's change took eleven spares from its own base layers, and release 2.0's new base restores a full set in every cluster. The list of each level's spares, with cell, place and orientation, is ``LEVEL.spares`` among the hand-off views, and ``make check-spares`` holds the final layouts to it.
 
 The bank's clusters, at the same place in all eight banks (bank coordinates, before the instance's orientation):
 
@@ -271,51 +283,51 @@ The bank's clusters, at the same place in all eight banks (bank coordinates, bef
      - Flops
    * - ``spare0``
      - pipeline
-     - 21.98, 45.09
+     - 21.17, 48.60
      - 2 on ``clk``
    * - ``spare1``
      - pipeline
-     - 71.98, 66.69
+     - 21.98, 72.36
      - 2 on ``clk``
    * - ``spare2``
      - pipeline
-     - 21.98, 66.69
+     - 67.66, 68.04
      - 2 on ``clk``
    * - ``spare3``
      - prefix
-     - 63.45, 73.71
+     - 27.43, 88.56
      - 2 on ``clk``
    * - ``spare4``
      - prefix
-     - 34.07, 91.53
+     - 61.78, 75.33
      - 2 on ``clk``
    * - ``spare5``
      - walker
-     - 21.55, 52.11
+     - 21.98, 56.70
      - 2 on ``clk``
    * - ``spare6``
      - queues
-     - 21.98, 65.88
+     - 21.98, 62.37
      - 2 on ``clk``
    * - ``spare7``
      - queues
-     - 76.73, 76.95
+     - 67.07, 75.06
      - 2 on ``clk``
    * - ``spare8``
      - reach, prefix
-     - 74.03, 21.33
+     - 74.30, 14.31
      - 2 on ``clk``
    * - ``spare9``
      - reach, pipeline
-     - 21.98, 8.91
+     - 21.98, 12.69
      - 2 on ``clk``
    * - ``spare10``
      - reach, prefix
-     - 57.46, 48.60
+     - 57.73, 42.66
      - 2 on ``clk``
    * - ``spare11``
      - reach, prefix
-     - 63.23, 99.09
+     - 51.08, 99.09
      - 2 on ``clk``
 
 The top's clusters (top coordinates):
@@ -330,97 +342,71 @@ The top's clusters (top coordinates):
      - Flops
    * - ``spare0``
      - node0
-     - 50.00, 31.05
+     - 145.42, 36.18
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare1``
      - node1
-     - 93.53, 121.23
+     - 100.71, 128.79
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare2``
      - node2
-     - 89.80, 218.16
+     - 103.09, 195.75
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare3``
      - node3
-     - 90.67, 265.95
+     - 103.14, 278.37
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare4``
      - node4
-     - 89.80, 370.44
+     - 102.92, 325.35
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare5``
      - requests
-     - 54.54, 24.30
+     - 125.60, 40.23
      - 2 on ``clk``
    * - ``spare6``
      - requests
-     - 59.83, 39.42
+     - 138.62, 28.62
      - 2 on ``clk``
    * - ``spare7``
      - responses
-     - 131.92, 23.76
+     - 40.61, 34.02
      - 2 on ``clk``
    * - ``spare8``
      - responses
-     - 164.81, 25.65
+     - 63.56, 32.40
      - 2 on ``clk``
    * - ``spare9``
      - binv
-     - 116.80, 25.11
+     - 82.73, 30.78
      - 2 on ``clk``
    * - ``spare10``
      - ingress
-     - 57.94, 21.60
+     - 134.03, 15.12
      - 2 on ``clk``
    * - ``spare11``
      - control
-     - 90.72, 25.92
+     - 99.31, 26.46
      - 2 on ``clk``
    * - ``spare12``
      - reach, node4
-     - 89.80, 439.29
+     - 91.91, 370.98
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare13``
      - reach, node1
-     - 97.69, 68.85
-     - 2 on ``clk``, 2 on ``ring_clk``
-   * - ``spare14``
-     - reach, node2
-     - 89.80, 160.65
+     - 101.20, 83.97
      - 2 on ``clk``, 2 on ``ring_clk``
 
 A metal-only change cuts the inputs it needs off the tie net, joins them and the output to the function's nets, and reroutes only those nets. A spare flop that is used must also join a scan chain: its SE goes to the nearest ``scan_en`` branch, and it is put between two neighbouring flops of one chain, which then grows by one and inverts once more. The test program must be given the new length and inversion. Spare flops off the chains capture 0 in both modes and are ignored by test.
 
-The revision field is bits 7 to 0 of the ID register (Mayville-SF interface, Registers), 0x00 in release 1.2 and 0x01 in release 1.3. Each bit is driven by its own tie cell, such as ``u_cfg_regs.u_revision.gen_bit[3].u_bit._1_`` for bit 3, and a tie cell of the other value stands beside it (``revision3_high``). A revision moves the bit's net from one to the other. A metal-only change of the bank is a change of the top's GDS too, so the top's revision counts both levels.
+The revision field is bits 7 to 0 of the ID register (Mayville-SF interface, Registers), 0x00 in release 1.2 and 0x01 in releases 1.3 and 2.0, where the RTL sets it. Each bit is driven by its own tie cell, such as ``u_cfg_regs.u_revision.gen_bit[3].u_bit._1_`` for bit 3, and a tie cell of the other value stands beside it (``revision3_high``). A revision moves the bit's net from one to the other. A metal-only change of the bank is a change of the top's GDS too, so the top's revision counts both levels.
 
 Ingress hold
 ============
 
-Release 1.3 adds CONTROL bit 2, INGRESS_HOLD, with which the ring master can close the four request ports without a reset so that the home node can drain the block before its clock is gated or its configuration changes (Mayville-SF interface, Ingress hold). While it is set every ``req<i>_ready`` is low, accepted requests are answered and the rest of the block runs on. The ports are closed before the reply of the setting write leaves ``ring_out``. A core reset clears the bit, and a ring reset leaves it. The ID register reads 0x5346_0101.
+CONTROL bit 2, INGRESS_HOLD, lets the ring master close the four request ports without a reset so that the home node can drain the block before its clock is gated or its configuration changes (Mayville-SF interface, Ingress hold). While it is set every ``req<i>_ready`` is low, accepted requests are answered and the rest of the block runs on. The ports are closed before the reply of the setting write leaves ``ring_out``. A core reset clears the bit, and a ring reset leaves it. The ID register reads 0x5346_0101.
 
-The change was made in metal only, on release 1.2's top (Mayville-SF plan, Ingress hold). The changed masks are M1, V1, M2, V2, M3, V3, M4, V4 and M5, where M5 and V4 only lose four old branches. M6 to M9, their vias and every base layer are release 1.2's, which the change's sign-off holds frozen. The banks do not change.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 40 36
-
-   * - Cluster
-     - Used in release 1.3
-     - Left
-   * - ``spare5``
-     - ``flop1``, ``ao22_1``, ``nor2_1``, ``nor2_2``, ``inv_1``, ``inv_2``, ``nand3_1``, ``oai21_1``
-     - 12 gates, ``flop2``, the tie cell
-   * - ``spare10``
-     - ``nor2_1``, ``nor2_2``, ``and2_1``
-     - 16 gates, both flops, the tie cell
-   * - Revision cells
-     - ``revision0_high`` drives bit 0
-     - the other 15
-   * - Every other cluster
-     - none
-     - all
-
-335 of the top's 346 spare cells are left, and all 264 of each bank's.
+Release 1.3 made the change in metal only, with spare cells on release 1.2's base layers. Release 2.0 carries it in the RTL and in its new base layers at both grades, with the same function and ID, so software that knows release 1.3 needs no change.
 
 Neighbours
 ==========
@@ -449,7 +435,7 @@ The ring master:
 Hand-off views
 ==============
 
-``make views`` builds both levels from a clean checkout and copies their views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``. ``make hold-views`` builds release 1.3's top on them and copies its views into ``build/handoff/snoop_filter_1.3``, with the used spares and the traced chains beside them. ``make signoff`` builds them too, as one of its steps. LEVEL below stands for ``snoop_filter`` or ``sf_bank``.
+``make views`` builds both levels from a clean checkout and copies their views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``. ``make signoff`` builds them too, as one of its steps. The one layout of each level serves both grades, so every view but the constraints is the same for 800 and 900 MHz, and the constraints come once for each grade. LEVEL below stands for ``snoop_filter`` or ``sf_bank``.
 
 .. list-table::
    :header-rows: 1
@@ -474,15 +460,18 @@ Hand-off views
      - ``LEVEL_SS.spef``, ``LEVEL_FF.spef``
      - Extracted parasitics. The kit has one set of extraction rules, so the two files are equal.
    * - SDC
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - The constraints of each mode as the final layout's session wrote them
+     - ``LEVEL_800.func.sdc``, ``LEVEL_800.shift.sdc``, ``LEVEL_900.func.sdc``, ``LEVEL_900.shift.sdc``
+     - The constraints of each mode at each grade, as a session on the final layout reads and writes them, with the port budgets' reference pins resolved
+   * - Spare cells
+     - ``LEVEL.spares``
+     - Every spare cell with its cell, place and orientation
 
 Every view that contains the SRAMs rests on their typical-only Liberty, whose arcs carry a 10% derate at every corner in place of the standard cells' 5%. The Liberty views of both levels at SS and FF, the slack and hold figures, the budgets derived from flat timing, the drop and the power are therefore estimates, and a chip run on these views inherits that.
 
 Weak points
 ===========
 
-These stand in release 1.3 (the release run, whose layouts are those of bank R8, top R16 and flat 6). A figure from release 1.2 is one that the change did not touch.
+These stand in release 2.0 (the release run, whose layouts are those of bank R11, top R19 and flat 9).
 
 .. list-table::
    :header-rows: 1
@@ -494,30 +483,30 @@ These stand in release 1.3 (the release run, whose layouts are those of bank R8,
    * - Every timing, drop and power figure through an SRAM rests on its typical-only view and is an estimate.
      - 10% derate on the SRAM arcs
      - all
-   * - Sign-off hold at FF at the top on an input port into an ingress register (``req2_flit[30]``), read against the mean arrival at the spine's flops, above the ECO stage's aim of 2 ps. The chip's minimum input delay of 0 is binding. Release 1.3 took 0.2 ps of it, because with the hold flop in use another register is nearest the mean arrival.
-     - +3.8 ps (+4.0 ps in release 1.2)
-     - release 1.3
-   * - Hold at FF inside a bank (``u_pipe.u_tag_row`` into the tag SRAM), alone and flat
-     - +6.4 ps (bank), +6.5 ps (flat)
-     - release 1.2
-   * - Flat hold on the bank's request inputs against their minimum delay of 50 ps, since the foot's registers no longer come after the banks'
-     - ``req_data`` 52.5 ps
-     - release 1.2
-   * - The bank's register skew is 31.9 ps at SS, because a second leaf buffer under one hub clocks some port registers 18 ps after the mean
-     - 31.9 ps
-     - release 1.2
-   * - Release 1.3 used 11 of the top's spare cells, and cluster 5 by CONTROL's registers has no NOR2, NAND3, OAI21 or AO22 left. A change repeated in each of the prefix table's 64 entries is beyond the spares.
-     - 264 spare cells a bank, 335 left at the top
-     - release 1.3
-   * - Chain 4 changed in release 1.3, so a test program must take its length and inversion from release 1.3's hand-off
-     - 6,290 flops, not inverting
-     - release 1.3
-   * - Combined drop at the worst bank
-     - 1.110% VDD at ``u_bank7``, 0.671% VSS
-     - release 1.2
+   * - The top's clock trunk input slew is above the plan's own target, with the same route as at 55.9 ps in an earlier build. ``make clock-skew`` fails on it.
+     - 61.7 ps at SS against 60 ps
+     - release 2.0
+   * - Sign-off hold at FF at the top on an input port into an ingress register (``req1_flit[16]``), read against the mean arrival at the spine's flops. The chip's minimum input delay of 0 is binding.
+     - +5.2 ps
+     - release 2.0
+   * - Flat hold at FF on the port-to-port path ``rst_n`` to ``req3_ready``, whose own hold check counts both ends from one reference
+     - +5.9 ps
+     - release 2.0
+   * - Flat setup at 900 MHz on the port-to-port path ``rst_n`` to ``req1_ready``, with 235.5 ps inside the block
+     - +35.1 ps (+69.6 ps at 800 MHz)
+     - release 2.0
+   * - Combined drop at the worst bank at 900 MHz, and the top's own cells against their 1.4% share
+     - 1.242% VDD at ``u_bank7``, 1.131% VSS
+     - release 2.0
+   * - The bank's clock stage made some hubs weaker to even its registers (``clkbuf_north`` a BUFx4), so those wires vary more with their driver.
+     - register skew 23.4 ps at SS
+     - release 2.0
+   * - A change repeated in each of the prefix table's 64 entries is beyond the spares.
+     - 264 spare cells a bank, 322 at the top
+     - release 2.0
+   * - Chains were stitched afresh, so a test program of release 1.2 or 1.3 does not fit release 2.0
+     - chain 4: 6,290 flops, not inverting
+     - release 2.0
    * - The DRC deck of sign-off runs on a draw of windows, so the chip's own DRC must cover the whole block
      - 194 of 966 windows (top), 36 of 90 (bank)
-     - release 1.1
-   * - The kit has no LVS deck. Sign-off traces metal and vias to the cells' pins and extracts no device, and the top is traced to the bank pins only.
-     - none
-     - release 1.1
+     - release 2.0

@@ -367,6 +367,7 @@ The bank therefore keeps the lower levels of the builder's tree (leaves of up to
 * The new nets take the builder's rule for its upper levels (double spacing).
 * Hubs, leaves and gates are sized one step at a time, for at most four rounds, kept only where the step helps, aiming the mean arrival under each hub within 3 ps of that under the latest hub. The arrival is the SS late arrival averaged with the FF early one scaled by 1.55, close to the ratio of the two corners' latencies (1.53 to 1.69, with or without the derates), because the channel's delay is mostly wire and the east part's mostly cells. A balance at SS alone left the east part early at FF, and its output ports then needed hold cells that cost 40 ps of setup. The blend bounds neither corner by itself, so the register skew at both corners is what judges it (target 25 ps).
 * The SRAMs hang on the register tree as before. The tree is not evened out again afterwards, since rounds that narrow the SRAMs' 30 ps lag spread the registers by about 10 ps more.
+* Since release 2.0, once the SRAMs and spare flops hang on the tree, every cell from the hubs down to the gate copies tries each of its sizes and keeps the one that brings its registers nearest the bank's mean, taking the larger of the two corners' misses, for up to three passes. The hub balance alone left the builder's leaves and gate copies up to 30 ps apart under one hub, and the sizes are not ordered by delay, so every size is timed.
 
 The channel then sets the latency: 125 um of wire to its mouth, up to 85 um down it, and 75 to 80 ps from leaf to register, about 185 to 200 ps at SS once every hub is balanced to the latest. The registers under different east hubs now share only the root and the trunk, about 45 ps, where they shared up to 188 ps before, which costs a path between them up to 14 ps of SS setup and 9 ps of FF hold in clock reconvergence pessimism. The SRAMs' clock comes about 30 ps after the registers', which leaves the C stage about 0.90 ns instead of 0.93 ns (SRAM paths). The pins, the outline and the budgets stay as they are, and flat timing with ``make bank-budgets`` proves the bank against the top.
 
@@ -504,7 +505,7 @@ The C stage starts from the SRAM outputs, 0.240 ns after the clock with the dera
 Threshold voltages
 ------------------
 
-Synthesis maps to RVT cells. Timing repair may use LVT cells freely and SLVT cells up to the specification's limit of 25% of the cells at each level, about 6,000 in a bank and 3,750 in the top's own logic. The share is checked by a script of our own at each level.
+At 800 MHz synthesis mapped to RVT cells, and at 1.111 ns it takes LVT and SLVT cells where its estimate needs them (Speed grade (release 2.0)). Timing repair may use LVT cells freely and SLVT cells up to the specification's limit of 25% of the cells at each level, about 6,000 in a bank and 3,750 in the top's own logic. The share is checked by a script of our own at each level.
 
 Latency
 =======
@@ -899,12 +900,193 @@ Cost
 
 Eleven spare cells of 346 and one revision cell are used. No cell is added, moved, resized or removed, and 31 nets are rerouted. The other 335 spares stay tied, 33 of them in clusters 5 and 10. Cluster 5 keeps 12 gates, its second flop and its tie cell, but no NOR2, NAND3, OAI21 or AO22. The masks that change are M1 to M5 and V1 to V4.
 
+Speed grade (release 2.0)
+=========================
+
+Chip integration asks for a faster bin of the home node: the same block closed at 900 MHz at SS, 0.63 V and 100 C, with every other target of the 800 MHz part, on the same outlines. We build one layout of each level at the 900 MHz grade and sign it off twice, against the 800 MHz limits (the specification's targets) and against the grade's. The layout is new base layers, so release 1.3's function goes into the RTL (CONTROL bit 2 INGRESS_HOLD, revision 0x01, ID 0x5346_0101) and the spare stage and revision field are rebuilt on it. The plan was reviewed before the build, with findings SG-1 to SG-6 in Mayville-SF design review.
+
+Grades in the constraints
+-------------------------
+
+Each level keeps one constraint text per mode. ``SF_GRADE`` (800 or 900) sets the ``clk`` period, 1250 or 1111 ps, and the text stops without it. The flow exports 900, and each sign-off configuration passes its grade in the mode's variables (``sf_bank`` and ``snoop_filter`` at 800, ``sf_bank_900`` and ``snoop_filter_900`` at 900). Budgets follow from the grade and are never edited apart:
+
+* Top: the core ports' budgets are shares of the period, 35.2% in, 40% out and 50% on the back-invalidation port, rounded up to 0.1 ps (391.1, 444.4 and 555.5 ps at 900 MHz). Scan chain 5 shifts on ``ring_clk``, so its two ports take the same shares of that clock's 10 ns (3.52 and 4 ns), which both grades' limits accept. The clock crossings stay bounded to one core period.
+* Bank: a table of maximum delays outside the bank for each grade, in the bank's constraints and in its two sign-off configurations (see Bank budgets at 900 MHz). The minimum delays do not depend on the period and are the same at both grades.
+* The top's budget views of the bank (Both sides of a crossing) read the grade's bank configuration and period.
+
+The flow closes at 1.111 ns only. The 800 MHz sign-off of the same layout then has 139 ps more on every register-to-register path. On the bank's port paths it has 14 to 89 ps more, because the 900 MHz budgets also cut the top's share, and no bank budget at 900 MHz leaves the bank more time inside than at 800 MHz, so the bank's 900 MHz closure covers both. ``scripts/check_grades`` (``make check-grades``) holds the two bank configurations to this rule and to equal minimum delays. Hold and the minimum delays are the same at both grades.
+
+Trial at 1.111 ns
+-----------------
+
+We timed two trials at SS in ``func`` with scan flops, clock gates, 5% OCV (10% on the SRAMs) and 40 ps of setup uncertainty, grouped by path (``make sf_bank-histogram``, ``snoop_filter-histogram`` and ``flat-histogram``, which classify the worst path to each endpoint by its start and end).
+
+* Release 1.3's own layouts, built for 800 MHz, timed at 1.111 ns: flat with propagated clocks on both final layouts, and each level alone on its placed database with ideal clocks.
+* Release 1.3's RTL through the same flow with the period set to 1.111 ns, placed (each level alone) and routed (flat).
+
+.. list-table:: Worst setup slack at SS by path group (ps), failing endpoints in brackets
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Group
+     - 1.3 placed, bank
+     - 1.3 placed, top
+     - 1.3 routed, flat
+     - Trial placed, bank
+     - Trial placed, top
+     - Trial routed, flat
+   * - SRAM to compare
+     - +85.8
+     -
+     - +23.3
+     - +83.0
+     -
+     - +99.7
+   * - Prefix loop
+     - +37.8
+     -
+     - -8.9 (64)
+     - +53.4
+     -
+     - +90.1
+   * - Bank internal
+     - +2.8
+     -
+     - -41.8 (280)
+     - +59.0
+     -
+     - +70.4
+   * - Bank ports
+     - +70.2
+     - +234.3
+     - +147.4
+     - +58.0
+     - +264.9
+     - +181.2
+   * - Spine
+     -
+     - +56.2
+     - +59.0
+     -
+     - +133.3
+     - +129.3
+   * - Port to port (``rst_n`` to ``req<i>_ready``)
+     -
+     - +46.6
+     - +22.0
+     -
+     - +82.8
+     - +46.5
+   * - Other top ports
+     -
+     - +62.3
+     - +78.7
+     -
+     - +76.0
+     - +47.7
+
+Release 1.3's layout misses 900 MHz by 41.8 ps on 344 endpoints, all inside the banks, and every failing path starts at a prefix-table count register. The 280 failing bank-internal ends are the fan-out of the one-cycle allocation. A zero count marks an entry open, the OR of the open entries (``entry_free``) decides ``allocate_fail`` and with it the pipeline's ``mode`` and queue pop, and the lowest open entry becomes ``match_index`` and the C stage's index. The 64 failing ends in the prefix table are the victim search's candidate registers, which take the count bits over two cycles by design. In bank 0 the worst path, from ``g_entry[8].count_q[0]`` to ``u_pipe.mode[1]``, has 1,036 ps of logic in 25 cells, most of them RVT ``xp33`` and ``xp5`` gates, and its launching register is clocked 60.6 ps after the capturing one, 33 ps after the common part of the tree is credited back. The 800 MHz flow had no reason to repair these paths beyond its 1.25 ns target. The bank placed alone, with ideal clocks and estimated wires, reads +37.8 ps on the prefix-table ends, so the tree and the routed wires cost about 47 ps there. Every other group has room at 1.111 ns.
+
+Fixes
+-----
+
+We took the fixes in the order of their cost and stopped when every group had margin.
+
+* Repair at the grade's period. Synthesis, placement, the clock tree, global route and the ECO stage all target 1.111 ns, so sizing and threshold voltage reach the allocation and search cones. That alone gives +53.4 ps (prefix table) and +59.0 ps (bank internal) at placement and +90.1 and +70.4 ps routed and flat. LVT is used freely and SLVT stays far under the 25% bar at each level (see Cost).
+* Not needed: placement near the macro pins (SRAM to compare has +99.7 ps), and useful skew, which would need a proof of the next stage's slack.
+* No RTL retiming. The allocation is the one-cycle match and allocation that the specification keeps, and a register in it would delay ``req_credit``, the response and the latency. The victim search could take a third cycle without a change at any port, at the cost of a longer walk, but the repair closes it.
+* The failing paths close without a change of the bank's tree. Its register skew missed the plan's own target of 25 ps (34.7 ps at SS in the second build), so the bank's clock stage gained a sizing step for the cells below its hubs (Clock distribution, Bank), which brought it to 23.4 ps without borrowing from any path.
+
+Bank budgets at 900 MHz
+-----------------------
+
+We rebudgeted once from flat timing of the trial's routed top at 900 MHz, by the rules of Bank boundary: the largest setup figure at SS in either placement plus 100 ps, rounded up to 25 ps, and the smallest hold figure at either corner less 25 ps, rounded down to 5 ps. The responses' maximum was then raised to 875 ps, so that no port has more time inside the bank at 900 MHz than at 800 MHz. Hold does not depend on the period, so the new minimum delays serve both grades. Against the old ones the inputs' minimums fall by 15 to 25 ps and the outputs' rise by 30 to 60 ps, which moves hold margin from the top to the bank's inputs. With the old minimums the trial's flat hold figures had only 3.7 to 14.5 ps to spare on the inputs, against the rule's 25 ps.
+
+.. list-table:: Bank budgets at 900 MHz (ps)
+   :header-rows: 1
+   :widths: 30 14 14 10 12 10 10
+
+   * - Ports
+     - Setup at SS, R0
+     - Setup at SS, MY
+     - Hold, smallest
+     - Budget, min to max
+     - Inside, 900
+     - Inside, 800
+   * - ``rst_n`` (in)
+     - 647.0
+     - 646.2
+     - 58.5
+     - 30 to 750
+     - 321
+     - 335
+   * - ``req_valid``, ``req_data`` (in)
+     - 519.7
+     - 531.5
+     - 53.7
+     - 25 to 650
+     - 421
+     - 460
+   * - ``rsp_credit``, ``binv_credit`` (in)
+     - 450.7
+     - 417.0
+     - 59.5
+     - 30 to 575
+     - 496
+     - 535
+   * - ``req_credit`` (out)
+     - 361.5
+     - 353.7
+     - 98.9
+     - 70 to 475
+     - 596
+     - 660
+   * - ``rsp_valid``, ``rsp_data`` (out)
+     - 744.9
+     - 728.2
+     - 42.8
+     - 15 to 875
+     - 196
+     - 210
+   * - ``binv_valid``, ``binv_data`` (out)
+     - 659.5
+     - 606.7
+     - 32.1
+     - 5 to 775
+     - 296
+     - 335
+   * - ``clear_done``, ``events`` (out)
+     - 345.4
+     - 345.9
+     - 26.9
+     - 0 to 450
+     - 621
+     - 710
+
+Inside is the period less the budget and the 40 ps of uncertainty. In ``shift`` the maximums stay those of 800 MHz, since scan shift stays at 10 ns, and the scan ports' minimums follow the same rule (``scan_in`` -15 ps from a smallest hold figure of 13.3 ps, ``scan_out`` 55 ps from 81.8 ps). ``make flat-900`` holds every flat figure to these budgets and ``make flat-800`` to those of 800 MHz, in both placements.
+
+The one port-to-port path, ``rst_n`` to ``req<i>_ready``, has 1111 - 391.1 - 444.4 - 40 = 235.5 ps inside the block at 900 MHz, against 270 ps at 800 MHz. The path is one AND gate between two buffers beside the pins and read +46.5 ps flat in the trial, so it keeps its placement.
+
+Cost
+----
+
+The estimates below were set against the trial's layouts before the build, and the figures in brackets are those of the build that was released (run record Speed grade).
+
+* Cells and thresholds: sizing at 1.111 ns adds a few hundred cells at each level and the repair takes LVT and some SLVT cells on the critical cones (bank 18,512 routed cells with 495 LVT and 191 SLVT, 1.0%; top 35,275 with 2,680 LVT and 2,439 SLVT, 6.9%; release 1.3 had 0.9% and 5.2%). Both levels stay far under the 25% bar, which each level's own check holds.
+* Power: dynamic power scales with the clock, so the block's 153 mW at 800 MHz becomes about 170 mW at 900 MHz (171.6 mW). The added LVT and SLVT cells leak more, but leakage is 0.4 mW in a bank and 0.04 mW in the top's own cells, so they change the total by well under 1%.
+* Drop: each level's drop grows with its power, about 12%. The bank's share is 0.6% (0.452% at 900 MHz) and the top's 1.4%, which holds both the top alone (0.391%) and the top's own cells in the combined run, the larger figure (1.131%). The combined drop rises from 1.11% to about 1.25% of VDD (1.242%), against 2%.
+* Hold: the minimum delays change with the rebudget and the faster netlist shortens some minimum paths, so hold cells rise a little (bank 416 to 530, top 1,906 to 1,923).
+* Area: both outlines are unchanged, and utilization after placement stays within 0.1% (bank 61.19%, top 78.80%).
+* Clock: the tree does not depend on the grade. The bank's new sizing step evens its registers (register skew 23.4 ps at SS) and moves their mean by -1.9 ps.
+
 RTL freeze
 ==========
 
 The RTL was frozen after both levels had been taken to GDS and through whole sign-off runs, with the RTL of commit ``97867e5`` and ``PREFIX_ENTRIES`` at 64. From then on an RTL change needs a reason from a run report, a review finding or a failing test, and the run records name it. Coverage runs in CI from the freeze on.
 
 Release 1.2 changed the frozen RTL once, with two new modules. ``sf_revision`` and ``sf_revision_bit`` now drive bits 7 to 0 of the identification register through one tie cell a bit, so that a metal-only change can set the revision (see Spare cells and revision). The register's value and every other function are unchanged, and both equivalence proofs and the testbench cover the change.
+
+Release 2.0 changed it again, with release 1.3's patch written into ``sf_cfg_regs``, ``sf_reset`` and ``snoop_filter`` (CONTROL bit 2, the ready term and ID 0x5346_0101), so that the new base layers carry the ingress hold. The testbench of release 1.3 passes on it unchanged, and no RTL change was made for timing.
 
 The outlines below follow from the frozen RTL by the rules of the floorplan above and are fixed values of the floorplan from then on.
 

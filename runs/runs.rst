@@ -294,6 +294,127 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R8, R15 and R16
      - Release 1.3
+   * - 1.3 at 1.111 ns
+     - ``c57e349``
+     - both, flat (release 1.3's layouts)
+     - routed, timed at 900 MHz
+     - -41.8 (344 ends)
+     - -5,637.3
+     - not judged
+     - as R8 and R15
+     - as R8 and R15
+     - as R8 and R15
+     - Speed grade
+   * - bank R9
+     - before ``41940d1`` (budgets scaled to 900 MHz)
+     - ``sf_bank``
+     - final layout at 900 MHz, flow's report
+     - 0 (worst +26.8 at SS)
+     - 0
+     - +6.6 at FF
+     - 0
+     - not run
+     - 8,721 um2, 18,745 cells
+     - Speed grade
+   * - top R17
+     - before ``41940d1`` (budgets scaled to 900 MHz)
+     - ``snoop_filter``
+     - final layout at 900 MHz, flow's report
+     - 0 (worst +45.0 at SS)
+     - 0
+     - +3.7 at FF
+     - 3 gcell edges over the adjusted capacity, none short
+     - not run
+     - 94,094 um2
+     - Speed grade
+   * - flat 7
+     - before ``41940d1``
+     - both, flat at 900 MHz
+     - routed
+     - 0 (worst +46.5 at SS)
+     - 0
+     - +6.6 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Speed grade
+   * - bank R10
+     - ``41940d1``
+     - ``sf_bank``
+     - final layout, whole sign-off at 800 and 900 MHz
+     - 0 (worst +73.5 at 800, +59.5 at 900 MHz, SS)
+     - 0
+     - +6.3 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2, 18,637 cells
+     - Speed grade
+   * - top R18
+     - ``41940d1``
+     - ``snoop_filter``
+     - final layout, whole sign-off at 800 and 900 MHz
+     - 0 (worst +119.5 at 800 MHz, SS)
+     - 0
+     - +4.6 at FF
+     - 3 gcell edges over the adjusted capacity, none short
+     - 0 beyond stock classes
+     - 94,094 um2, 35,935 cells
+     - Speed grade
+   * - flat 8
+     - ``41940d1``
+     - both, flat
+     - routed
+     - 0 (worst +27.5 at 900, +62.0 at 800 MHz, SS)
+     - 0
+     - +6.3 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Speed grade
+   * - bank R11
+     - ``f5906c4``
+     - ``sf_bank``
+     - final layout, whole sign-off at 800 and 900 MHz
+     - 0 (worst +80.5 at 800, +66.5 at 900 MHz, SS)
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2, 18,512 cells
+     - Speed grade
+   * - top R19
+     - ``f5906c4``
+     - ``snoop_filter``
+     - final layout, whole sign-off at 800 and 900 MHz
+     - 0 (worst +127.8 at 800, +93.3 at 900 MHz, SS)
+     - 0
+     - +5.2 at FF
+     - 3 gcell edges over the adjusted capacity, none short
+     - 0 beyond stock classes
+     - 94,094 um2, 35,275 cells
+     - Speed grade
+   * - flat 9
+     - ``f5906c4``
+     - both, flat
+     - routed
+     - 0 (worst +35.1 at 900, +69.6 at 800 MHz, SS)
+     - 0
+     - +5.9 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Speed grade
+   * - release 2.0
+     - ``69a63ce``
+     - both, at 800 and 900 MHz
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 0 (bank +80.5 / +66.5, top +127.8 / +93.3 at 800 / 900 MHz, SS; flat +69.6 / +35.1)
+     - 0
+     - +6.2 (bank), +5.2 (top), +5.9 (flat) at FF
+     - as R11 and R19
+     - 0 beyond stock classes
+     - as R11 and R19
+     - Release 2.0
    * - function
      - ``e8d3480``
      - both
@@ -309,4 +430,4 @@ typical-only SRAM views, so all are estimates.
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
 with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
 with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte. R8, R15 and
-flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build.
+flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt.
