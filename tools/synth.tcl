@@ -41,6 +41,7 @@ set_dont_use {DFFHQx4_* DFFLQ* DFFASRHQN* SDF* DHL* DLL*}
 set read_options [list -top $top]
 foreach folder [setting RTL_LIBDIRS] { lappend read_options -library_dir $folder }
 foreach module [setting BLACKBOXES {}] { lappend read_options -blackbox $module }
+foreach name [setting DEFINES {}] { lappend read_options -define $name }
 read_rtl {*}$read_options {*}[setting RTL_FILES]
 
 # KEPT MODULES

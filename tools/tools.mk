@@ -22,10 +22,10 @@ comma := ,
 empty :=
 space := $(empty) $(empty)
 
-# $(call equivalence_reference,TOP,OUTPUT,LIBERTY,LIBRARY_FOLDERS,SOURCES): the RTL as the checker's
+# $(call equivalence_reference,TOP,OUTPUT,LIBERTY,LIBRARY_FOLDERS,SOURCES,DEFINES): the RTL as the checker's
 # reference, without the scan outputs that only the layout drives.
 equivalence_reference = gatesyn ref --top $(1) --remove-port scan_out $(addprefix --lib ,$(3)) \
-    $(addprefix -y ,$(4)) +libext+.sv --findings $(2).findings -o $(2) $(5)
+    $(addprefix -y ,$(4)) $(addprefix -D ,$(6)) +libext+.sv --findings $(2).findings -o $(2) $(5)
 
 # $(call equivalence_job,TEMPLATE,JOB,LIBERTY): a job file from its template
 equivalence_job = sed "s|@LIBERTY@|$(subst $(space),$(comma) ,$(strip $(patsubst %,'%',$(3))))|" $(1) > $(2)
