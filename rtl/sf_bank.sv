@@ -130,6 +130,18 @@ module sf_bank
   logic [WAYS*16-1:0]       sram_tag_read;
   logic [WAYS*CLUSTERS-1:0] sram_presence_read;
 
+`ifdef SF_BANK_W256
+  // Derivative W256: the whole row in one 256x256 macro, the tag halves of ways 0-3 (bits 63:0) and 4-7
+  // (bits 127:64), then the eight presence vectors (bits 255:128)
+  sf_sram_256x256 u_row (
+    .clk        (clk),
+    .enable     (sram_enable),
+    .write      (sram_write),
+    .address    (sram_address),
+    .write_data ({sram_presence_write, sram_tag_write}),
+    .read_data  ({sram_presence_read, sram_tag_read})
+  );
+`else
   sf_sram_256x64 u_tag_lo (
     .clk        (clk),
     .enable     (sram_enable),
@@ -156,6 +168,7 @@ module sf_bank
     .write_data (sram_presence_write),
     .read_data  (sram_presence_read)
   );
+`endif
 
   // WAY SELECT
   logic [TAG_LO_W-1:0] compare_tag_lo;
