@@ -3,7 +3,10 @@ BUILD := build
 
 .PHONY: all model bench synth place ci ci-function ci-early clean signoff views pictures
 
-all: place
+# Both products to their final layouts: the base one first, since the derivative's top is its layout
+all:
+	$(MAKE) --no-print-directory snoop_filter-final
+	$(MAKE) --no-print-directory snoop_filter_w256-final
 
 include tools/tools.mk
 include flow/common.mk
@@ -16,9 +19,10 @@ include flow/common.mk
 -include flow/histogram.mk
 
 # CONTINUOUS INTEGRATION
-# Sign-off's function checks on both levels (coverage since the RTL freeze), the bank's flow through placement with
-# its equivalence proof, early sign-off and floorplan check, then the top's early sign-off on its synthesized
-# netlist. The early sign-off runs at 800 MHz and at the 900 MHz grade.
+# Sign-off's function checks on both levels (coverage since the RTL freeze), and on the derivative W256's bank and
+# its design and bench at the top, the bank's flow through placement with its equivalence proof, early sign-off
+# and floorplan check, then the top's early sign-off on its synthesized netlist. The early sign-off runs at 800 MHz
+# and at the 900 MHz grade.
 CI_CORES ?= 14
 
 ci: ci-function ci-flow ci-early
@@ -27,6 +31,8 @@ ci-function:
 	signoff lock
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_function
 	signoff run signoff/sf_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_function
+	signoff run signoff/sf_bank_w256.toml --only design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_w256_function
+	signoff run signoff/snoop_filter_w256.toml --only design,bench -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_w256_function
 
 ci-early: sf_bank-views snoop_filter-synth
 	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_early
@@ -35,51 +41,105 @@ ci-early: sf_bank-views snoop_filter-synth
 clean:
 	rm -rf $(BUILD)/*
 
+# DERIVATIVE W256
+# The derivative's targets are the base ones with the product named: make sf_bank_w256-final runs sf_bank-final,
+# make snoop_filter_w256_900-signoff runs snoop_filter_900-signoff, and make w256-checks runs checks, each with
+# SF_PRODUCT=w256.
+ifeq ($(SF_PRODUCT),base)
+sf_bank_w256_900-%:
+	$(MAKE) --no-print-directory SF_PRODUCT=w256 sf_bank_900-$*
+sf_bank_w256-%:
+	$(MAKE) --no-print-directory SF_PRODUCT=w256 sf_bank-$*
+snoop_filter_w256_900-%:
+	$(MAKE) --no-print-directory SF_PRODUCT=w256 snoop_filter_900-$*
+snoop_filter_w256-%:
+	$(MAKE) --no-print-directory SF_PRODUCT=w256 snoop_filter-$*
+w256-%:
+	$(MAKE) --no-print-directory SF_PRODUCT=w256 $*
+endif
+
 -include scripts/checks.mk
 
 # SIGN-OFF
-# Both levels rebuilt to GDS at the 900 MHz grade with their hand-off views, the equivalence proofs of both placed
-# netlists, whole sign-off runs of the bank and then of the top, each at 800 MHz (the specification's targets) and
-# at the 900 MHz grade, the project's own checks, and the checks across both levels at each of the two
-# frequencies. Every step runs even when one before it has failed, and the target fails at the end, naming the
-# steps that failed. The sign-off configurations read build/, so BUILD must stay build.
-SIGNOFF_STEPS := sf_bank-final sf_bank-views snoop_filter-final views sf_bank-equiv snoop_filter-equiv sf_bank-signoff \
-    sf_bank_900-signoff snoop_filter-signoff snoop_filter_900-signoff checks flat-800 flat-900
+# Both products rebuilt to GDS at the 900 MHz grade with their hand-off views, the equivalence proofs of the placed
+# netlists, whole sign-off runs of each bank and then of its top, each at 800 MHz (the specification's targets)
+# and at the 900 MHz grade, the project's own checks, and the checks across both levels at each frequency. The
+# steps run SIGNOFF_PARALLEL at a time, each after the steps whose results it reads, and every step runs even when
+# one before it has failed. The top's four whole runs take their turns, one at a time, since one of them takes a
+# large share of the machine's memory. Each step's output goes to its log in $(BUILD)/signoff/steps, and the target fails at
+# the end, naming the steps that failed. The sign-off configurations read build/, so BUILD must stay build.
+SIGNOFF_PARALLEL ?= 3
+SIGNOFF_STEP_LOGS := $(BUILD)/signoff/steps
+
+# $(call signoff_step,NAME,STEPS BEFORE): the step that runs make NAME
+define signoff_step
+signoff-step-$(1): $(addprefix signoff-step-,$(2))
+	@start=$$$$(date +%s); $$(MAKE) --no-print-directory -j1 -k $(1) > $(SIGNOFF_STEP_LOGS)/$(1).log 2>&1; status=$$$$?; \
+	    echo "signoff: $(1) exit $$$$status, $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD)/signoff/steps.txt; \
+	    [ $$$$status -eq 0 ] || { tail -n 30 $(SIGNOFF_STEP_LOGS)/$(1).log; echo $(1) >> $(BUILD)/signoff/failed.txt; }
+endef
+
+SIGNOFF_STEPS := \
+    sf_bank-final: \
+    sf_bank-views:sf_bank-final \
+    snoop_filter-final:sf_bank-views \
+    views:snoop_filter-final \
+    sf_bank-equiv:sf_bank-final \
+    snoop_filter-equiv:snoop_filter-final \
+    sf_bank-signoff:sf_bank-views \
+    sf_bank_900-signoff:sf_bank-views \
+    snoop_filter-signoff:sf_bank-signoff,snoop_filter-final,snoop_filter_w256_900-signoff \
+    snoop_filter_900-signoff:sf_bank_900-signoff,snoop_filter-final,snoop_filter-signoff \
+    checks:snoop_filter-final \
+    flat-800:sf_bank-signoff,snoop_filter-final \
+    flat-900:sf_bank_900-signoff,snoop_filter-final \
+    sf_bank_w256-final: \
+    sf_bank_w256-views:sf_bank_w256-final \
+    snoop_filter_w256-final:sf_bank_w256-views,snoop_filter-final \
+    w256-views:snoop_filter_w256-final,views \
+    sf_bank_w256-equiv:sf_bank_w256-final \
+    sf_bank_w256-signoff:sf_bank_w256-views \
+    sf_bank_w256_900-signoff:sf_bank_w256-views \
+    snoop_filter_w256-signoff:sf_bank_w256-signoff,snoop_filter_w256-final \
+    snoop_filter_w256_900-signoff:sf_bank_w256_900-signoff,snoop_filter_w256-final,snoop_filter_w256-signoff \
+    w256-checks:snoop_filter_w256-final,sf_bank-views \
+    w256-flat-800:sf_bank_w256-signoff,snoop_filter_w256-final \
+    w256-flat-900:sf_bank_w256_900-signoff,snoop_filter_w256-final
+
+$(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step,$(word 1,$(subst :, ,$(step))),$(subst $(comma), ,$(word 2,$(subst :, ,$(step)))))))
+
+.PHONY: $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(word 1,$(subst :, ,$(step))))
 
 signoff:
 	@test "$(BUILD)" = build || { echo "signoff: the configurations in signoff/ read build/, so BUILD must be build"; exit 1; }
-	@mkdir -p $(BUILD)/signoff
-	@: > $(BUILD)/signoff/steps.txt
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	    start=$$(date +%s); \
-	    $(MAKE) --no-print-directory -k $$step; status=$$?; \
-	    echo "signoff: $$step exit $$status, $$(( $$(date +%s) - start )) s" | tee -a $(BUILD)/signoff/steps.txt; \
-	    [ $$status -eq 0 ] || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL at$$failed" | tee -a $(BUILD)/signoff/steps.txt; exit 1; fi; \
+	@mkdir -p $(SIGNOFF_STEP_LOGS)
+	@: > $(BUILD)/signoff/steps.txt; : > $(BUILD)/signoff/failed.txt
+	@$(MAKE) --no-print-directory -j $(SIGNOFF_PARALLEL) $(foreach step,$(SIGNOFF_STEPS),signoff-step-$(word 1,$(subst :, ,$(step))))
+	@if [ -s $(BUILD)/signoff/failed.txt ]; then echo "signoff: FAIL at $$(sort $(BUILD)/signoff/failed.txt | tr '\n' ' ')" | \
+	    tee -a $(BUILD)/signoff/steps.txt; exit 1; fi; \
 	echo "signoff: every step passed" | tee -a $(BUILD)/signoff/steps.txt
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing model at each corner, scanned netlist, parasitics at SS and FF, the
 # constraints of each mode at each grade (LEVEL_800 and LEVEL_900) as a session on the final layout writes them,
-# and the list of spare cells, in build/handoff/LEVEL. The kit has one set of extraction rules, so both corners' parasitics are the same
-# extraction.
+# and the list of spare cells, in build/handoff/LEVEL for the product's levels (sf_bank and snoop_filter, or
+# sf_bank_w256 and snoop_filter_w256), named by module. The kit has one set of extraction rules, so both corners'
+# parasitics are the same extraction.
 HANDOFF := $(BUILD)/handoff
 
 handoff_level = cp $(addprefix $(2)/final/$(1),.gds .v) $(3)/$(1).lef \
-    $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(1) && \
-    cp $(2)/spares.txt $(HANDOFF)/$(1)/$(1).spares && \
-    $(foreach corner,SS FF,cp $(2)/final/$(1).spef $(HANDOFF)/$(1)/$(1)_$(corner).spef &&) \
-    $(foreach grade,800 900,$(call flow_run,$(HANDOFF)/$(1)/sdc_$(grade).log,$(4) SF_GRADE=$(grade) CORNERS=SS LEVEL=$(1) \
-        FINAL=$(2)/final OUTPUT=$(HANDOFF)/$(1)/$(1)_$(grade) $(PNR_CMD) flow/grade_sdc.tcl) && rm $(HANDOFF)/$(1)/sdc_$(grade).log &&) true
+    $(foreach corner,$(VIEW_CORNERS),$(3)/$(1)_$(corner).lib) $(HANDOFF)/$(5) && \
+    cp $(2)/spares.txt $(HANDOFF)/$(5)/$(1).spares && \
+    $(foreach corner,SS FF,cp $(2)/final/$(1).spef $(HANDOFF)/$(5)/$(1)_$(corner).spef &&) \
+    $(foreach grade,800 900,$(call flow_run,$(HANDOFF)/$(5)/sdc_$(grade).log,$(4) SF_GRADE=$(grade) CORNERS=SS LEVEL=$(1) \
+        FINAL=$(2)/final OUTPUT=$(HANDOFF)/$(5)/$(1)_$(grade) $(PNR_CMD) flow/grade_sdc.tcl) && rm $(HANDOFF)/$(5)/sdc_$(grade).log &&) true
 
 views: sf_bank-final sf_bank-views snoop_filter-final snoop_filter-views
-	rm -rf $(HANDOFF)
-	@mkdir -p $(HANDOFF)/sf_bank $(HANDOFF)/snoop_filter
-	$(call handoff_level,sf_bank,$(SF_BANK),$(SF_BANK_VIEWS),$(SF_BANK_PNR))
-	$(call handoff_level,snoop_filter,$(SNOOP_FILTER),$(SNOOP_FILTER_VIEWS),$(SNOOP_FILTER_PNR))
-	@ls -l $(HANDOFF)/*
+	rm -rf $(HANDOFF)/$(SF_BANK_LEVEL) $(HANDOFF)/$(SNOOP_FILTER_LEVEL)
+	@mkdir -p $(HANDOFF)/$(SF_BANK_LEVEL) $(HANDOFF)/$(SNOOP_FILTER_LEVEL)
+	$(call handoff_level,sf_bank,$(SF_BANK),$(SF_BANK_VIEWS),$(SF_BANK_PNR),$(SF_BANK_LEVEL))
+	$(call handoff_level,snoop_filter,$(SNOOP_FILTER),$(SNOOP_FILTER_VIEWS),$(SNOOP_FILTER_PNR),$(SNOOP_FILTER_LEVEL))
+	@ls -l $(HANDOFF)/$(SF_BANK_LEVEL) $(HANDOFF)/$(SNOOP_FILTER_LEVEL)
 
 # README PICTURES
 # The placed layouts, committed in runs/, each noted as generated
@@ -91,4 +151,7 @@ runs/sf_bank_placed.png: $(SF_BANK)/sf_bank_placed.png flow/note_png.py
 runs/snoop_filter_placed.png: $(SNOOP_FILTER)/snoop_filter_placed.png flow/note_png.py
 	$(call note_picture,snoop_filter)
 
-pictures: runs/sf_bank_placed.png runs/snoop_filter_placed.png
+runs/sf_bank_w256_placed.png: $(BUILD)/sf_bank_w256/sf_bank_placed.png flow/note_png.py
+	$(call note_picture,sf_bank_w256)
+
+pictures: runs/sf_bank_placed.png runs/snoop_filter_placed.png runs/sf_bank_w256_placed.png

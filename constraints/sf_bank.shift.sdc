@@ -19,7 +19,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # The SRAM views are typical only, so their arcs carry 10% instead of 5%, and so does their setup check.
 # An early derate on the hold check would shrink it, so that check keeps its library value.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set sram_cells [get_lib_cells */fakeram*]
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells

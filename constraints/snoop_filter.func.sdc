@@ -31,7 +31,7 @@ set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
 # The SRAM macros have a typical view only, so they carry 10% wherever their views are loaded (flat timing).
-set sram_cells [get_lib_cells -quiet {*/fakeram_256x64 */fakeram_256x128}]
+set sram_cells [get_lib_cells -quiet */fakeram*]
 if {[llength $sram_cells]} {
   set_timing_derate -cell_delay -early 0.90 $sram_cells
   set_timing_derate -cell_delay -late 1.10 $sram_cells

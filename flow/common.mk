@@ -5,14 +5,34 @@ FLOW_HOME ?= /opt/orfs/flow
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates: its stamp holds their hashes and is
-# rewritten only when these differ.
+# rewritten only when these differ. The new hashes go to a file of the shell's own, since makes of both products
+# may check one stamp at once.
 # $(call content_stamp,FOLDER,NAME,FILES): the rule for FOLDER/stamps/NAME.sha256
 define content_stamp
 $(1)/stamps/$(2).sha256: $(3) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(3) > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; sha256sum $(3) > $$$$new && if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
+
+# PRODUCTS
+# Release 2.0's block (SF_PRODUCT=base) and the derivative W256 (SF_PRODUCT=w256), whose banks hold their row in
+# one 256x256 SRAM. One flow serves both: the product names the levels' folders, the bank's SRAMs and the RTL
+# defines. The derivative's top is the base top's layout with the derivative banks in place.
+SF_PRODUCT ?= base
+ifeq ($(SF_PRODUCT),base)
+SF_BANK_LEVEL      := sf_bank
+SNOOP_FILTER_LEVEL := snoop_filter
+SF_BANK_SRAMS      := fakeram_256x64 fakeram_256x128
+SF_BANK_DEFINES    :=
+else ifeq ($(SF_PRODUCT),w256)
+SF_BANK_LEVEL      := sf_bank_w256
+SNOOP_FILTER_LEVEL := snoop_filter_w256
+SF_BANK_SRAMS      := fakeram7_256x256
+SF_BANK_DEFINES    := SF_BANK_W256
+else
+$(error SF_PRODUCT is $(SF_PRODUCT): base or w256)
+endif
+PRODUCT_SUFFIX := $(if $(filter w256,$(SF_PRODUCT)),_w256)
 
 # SPEED GRADE
 # The flow closes both levels at the 900 MHz grade, and the one layout of each level is signed off at 800 and at
@@ -27,7 +47,7 @@ GRADE_PERIOD := $(GRADE_PERIOD_$(SF_GRADE))
 ifeq ($(GRADE_PERIOD),)
 $(error SF_GRADE is $(SF_GRADE): 800 or 900)
 endif
-GRADE_BANK_CONFIG := signoff/sf_bank$(if $(filter 900,$(SF_GRADE)),_900).toml
+GRADE_BANK_CONFIG := signoff/$(SF_BANK_LEVEL)$(if $(filter 900,$(SF_GRADE)),_900).toml
 
 $(BUILD)/grade: FORCE
 	@mkdir -p $(@D)

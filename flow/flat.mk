@@ -1,13 +1,15 @@
 # CHECKS ACROSS BOTH LEVELS
-# Flat timing, clock latency and skew, and the combined static drop, each on what the two flows have built so far.
+# Flat timing, clock latency and skew, and the combined static drop, each on what the two flows have built so far,
+# for the product's levels (flow/common.mk).
 # Every check runs on its own and never starts a flow. Each runs at the grade FLAT_GRADE (800 or 900, the flow's by
 # default) in a folder of its own; `make flat-800` and `make flat-900` run all four at one grade.
 FLAT_GRADE   ?= $(SF_GRADE)
 FLAT_SUFFIX  := $(if $(filter 900,$(FLAT_GRADE)),_900,$(if $(filter 800,$(FLAT_GRADE)),,$(error FLAT_GRADE is $(FLAT_GRADE): 800 or 900)))
-FLAT         := $(BUILD)/flat/$(FLAT_GRADE)
+FLAT         := $(BUILD)/flat$(PRODUCT_SUFFIX)/$(FLAT_GRADE)
 FLAT_SCRIPTS := flow/flat
 FLAT_CORNERS := SS FF
 FLAT_PNR      = SF_GRADE=$(FLAT_GRADE) FLOW_HOME=$(FLOW_HOME) BUILD=$(BUILD) FLAT=$(FLAT) SDC_FUNC=$(SNOOP_FILTER_FUNC) \
+    BANK_DIR=$(SF_BANK) TOP_DIR=$(SNOOP_FILTER) SRAM_MACROS="$(SF_BANK_SRAMS)" \
     SDC_SHIFT=$(SNOOP_FILTER_SHIFT) BANK_SDC=$(SF_BANK_FUNC) BANK_VIEWS=$(SNOOP_FILTER_BANK_VIEWS) \
     SPINE_REGISTERS='$(SNOOP_FILTER_SPINE_REGISTERS)'
 
@@ -24,7 +26,7 @@ flat-800 flat-900: flat-%:
 # from placement. The checks say so, and fail.
 flat-inputs:
 	@for level in sf_bank snoop_filter; do \
-	    test -f $(BUILD)/$$level/final/$$level.spef && continue; \
+	    test -f $$(case $$level in sf_bank) echo $(SF_BANK);; *) echo $(SNOOP_FILTER);; esac)/final/$$level.spef && continue; \
 	    rm -rf $(FLAT)/$$level; mkdir -p $(FLAT)/$$level; \
 	    echo "$$level has no final parasitics: taking its latest database"; \
 	    $(call flow_run,$(FLAT)/$$level/parasitics.log,LEVEL=$$level CORNER=SS $(FLAT_PNR) $(PNR_CMD) $(FLAT_SCRIPTS)/parasitics.tcl); \
@@ -49,7 +51,7 @@ flat-timing: $(addprefix flat-timing-,$(FLAT_CORNERS))
 # The delays that flat timing measured outside every bank pin, at both corners, against the bank's budgets at the
 # grade
 bank-budgets:
-	scripts/check_budgets signoff/sf_bank$(FLAT_SUFFIX).toml $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner)/bank_ports.txt)
+	scripts/check_budgets signoff/$(SF_BANK_LEVEL)$(FLAT_SUFFIX).toml $(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(corner)/bank_ports.txt)
 
 # CLOCK LATENCY AND SKEW
 # The bank alone, the top alone and both flat, at each corner. A clock without a tree, a skew report that cannot
@@ -75,7 +77,7 @@ clock-skew: $(addprefix clock-skew-,$(FLAT_CORNERS))
 # The bank's own drop, from its sign-off run on its current layout, and the top's drop at the banks' supply pins,
 # with each bank drawing the power of that run, against the shares of the 2% per rail. The bank's run is the
 # grade's, whose power counts the grade's clock.
-FLAT_BANK_SIGNOFF ?= $(BUILD)/signoff/sf_bank$(FLAT_SUFFIX)/report.json
+FLAT_BANK_SIGNOFF ?= $(BUILD)/signoff/$(SF_BANK_LEVEL)$(FLAT_SUFFIX)/report.json
 
 ir-combined:
 	rm -rf $(FLAT)/ir

@@ -4,7 +4,7 @@
 # Each reads what the flows have built and never starts a flow stage, so a missing database stops it. The level
 # targets read the placed database unless HISTOGRAM_DB names another. Flat timing takes the final layouts, or
 # the latest databases as flat-inputs gives them.
-HISTOGRAM := $(BUILD)/histogram
+HISTOGRAM := $(BUILD)/histogram$(PRODUCT_SUFFIX)
 
 .PHONY: sf_bank-histogram snoop_filter-histogram flat-histogram
 

@@ -37,7 +37,12 @@ proc signoff_parasitics {prefix} {
     close $script
     file delete $prefix.spef
     exec openroad -no_splash -no_init -threads 4 -exit $prefix.extract.tcl >& $prefix.extract.log
-    foreach scene [get_scenes] { read_spef -corner [$scene name] $prefix.spef }
+    read_final_parasitics $prefix.spef
+}
+
+# Every scene reads the parasitics, and the constraints are read again with them
+proc read_final_parasitics {spef} {
+    foreach scene [get_scenes] { read_spef -corner [$scene name] $spef }
     set ::parasitics_read 1
 
     # The port budgets count from the registers' mean clock arrival, which sign-off takes on these wires. The
@@ -48,7 +53,7 @@ proc signoff_parasitics {prefix} {
         set_mode $mode
         set_propagated_clock [all_clocks]
     }
-    foreach scene [get_scenes] { read_spef -corner [$scene name] $prefix.spef }
+    foreach scene [get_scenes] { read_spef -corner [$scene name] $spef }
 }
 
 # The abstracts of the blocks placed in the design: the bank's (BANK_LEF) at the top, the kit's SRAMs in the bank

@@ -1,5 +1,6 @@
 # BANK PARTITION
-SF_BANK          := $(BUILD)/sf_bank
+# The product's bank level (flow/common.mk): its folder, SRAMs and defines. The module is sf_bank in both.
+SF_BANK          := $(BUILD)/$(SF_BANK_LEVEL)
 SF_BANK_SCRIPTS  := flow/sf_bank
 SF_BANK_FUNC     := constraints/sf_bank.func.sdc
 SF_BANK_SHIFT    := constraints/sf_bank.shift.sdc
@@ -11,8 +12,8 @@ SF_BANK_LIB_DIR := $(SF_BANK_PLATFORM)/lib/NLDM
 SF_BANK_LIBERTY := $(foreach vt,LVT RVT SLVT,$(addprefix $(SF_BANK_LIB_DIR)/asap7sc7p5t_, \
     SIMPLE_$(vt)_SS_nldm_211120.lib.gz AO_$(vt)_SS_nldm_211120.lib.gz OA_$(vt)_SS_nldm_211120.lib.gz \
     INVBUF_$(vt)_SS_nldm_220122.lib.gz SEQ_$(vt)_SS_nldm_220123.lib)) \
-    $(SF_BANK_LIB_DIR)/fakeram_256x64.lib $(SF_BANK_LIB_DIR)/fakeram_256x128.lib
-SF_BANK_MACRO_LEFS := $(addprefix $(SF_BANK_PLATFORM)/lef/,fakeram_256x64.lef fakeram_256x128.lef)
+    $(foreach sram,$(SF_BANK_SRAMS),$(SF_BANK_LIB_DIR)/$(sram).lib)
+SF_BANK_MACRO_LEFS := $(foreach sram,$(SF_BANK_SRAMS),$(SF_BANK_PLATFORM)/lef/$(sram).lef)
 SF_BANK_LEF := $(addprefix $(SF_BANK_PLATFORM)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
     asap7sc7p5t_28_SL_1x_220121a.lef) $(SF_BANK_MACRO_LEFS)
 
@@ -23,7 +24,8 @@ SF_BANK_TOP_FILES := rtl/sf_pkg.sv rtl/sf_bank.sv
 -include $(SF_BANK)/synth/sources.mk
 SF_BANK_RTL ?= $(wildcard rtl/*.sv)
 
-SF_BANK_PNR = FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(SF_BANK) SDC_FUNC=$(SF_BANK_FUNC) SDC_SHIFT=$(SF_BANK_SHIFT)
+SF_BANK_PNR = FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(SF_BANK) SDC_FUNC=$(SF_BANK_FUNC) SDC_SHIFT=$(SF_BANK_SHIFT) \
+    LEVEL_NAME=$(SF_BANK_LEVEL) SRAM_MACROS="$(SF_BANK_SRAMS)"
 
 # From the clock tree on, both modes are timed at the slow and the fast corner in one session.
 SF_BANK_SCENES = CORNERS="SS FF"
@@ -36,6 +38,8 @@ $(SF_BANK)/synth/sf_bank.v: $(SF_BANK)/stamps/synth.sha256
 	rm -rf $(SF_BANK)/synth/stages
 	$(call flow_run,$(SF_BANK)/synth/synth.log,$(call synthesize,$(SF_BANK)/synth/run.json, \
 	    TOP=sf_bank "RTL_FILES=$(SF_BANK_TOP_FILES)" RTL_LIBDIRS=rtl SDC=$(SF_BANK_FUNC) NETLIST=$@ \
+	    "MACRO_LIBS=$(foreach sram,$(SF_BANK_SRAMS),$(SF_BANK_LIB_DIR)/$(sram).lib)" \
+	    $(if $(SF_BANK_DEFINES),"DEFINES=$(SF_BANK_DEFINES)") \
 	    STAGES=$(SF_BANK)/synth/stages REPORTS=$(SF_BANK)/synth THREADS=4))
 	echo "SF_BANK_RTL := $$($(call synthesis_sources,$(SF_BANK)/synth/run.json))" > $(SF_BANK)/synth/sources.mk
 	sha256sum $$($(call synthesis_sources,$(SF_BANK)/synth/run.json)) $(SF_BANK_FUNC) $(BUILD)/grade tools/synth.tcl tools/tools.mk \
@@ -108,11 +112,12 @@ $(eval $(call content_stamp,$(SF_BANK),final,$(SF_BANK)/eco.odb $(SF_BANK_SCRIPT
 $(SF_BANK)/final/sf_bank.gds: $(SF_BANK)/stamps/final.sha256
 	$(call flow_run,$(SF_BANK)/final.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/final.tcl)
 	$(call flow_run,$(SF_BANK)/final/stream.log,klayout -zz -rd platform=$(SF_BANK_PLATFORM) -rd def_file=$(SF_BANK)/final/sf_bank.def \
-	    -rd lefs="$(SF_BANK_MACRO_LEFS)" -rd black_boxes="fakeram_*" \
+	    -rd lefs="$(SF_BANK_MACRO_LEFS)" -rd black_boxes="$(SF_BANK_SRAMS)" \
 	    -rd gds_file=$@ -r flow/stream.py)
 	grep '^stream:' $(SF_BANK)/final/stream.log
-	cmp -s $(SF_BANK)/final/sf_bank.power.toml signoff/sf_bank.power.toml || \
-	    { cp $(SF_BANK)/final/sf_bank.power.toml signoff/sf_bank.power.toml; echo "signoff/sf_bank.power.toml updated"; }
+	cmp -s $(SF_BANK)/final/sf_bank.power.toml signoff/$(SF_BANK_LEVEL).power.toml || \
+	    { cp $(SF_BANK)/final/sf_bank.power.toml signoff/$(SF_BANK_LEVEL).power.toml; \
+	      echo "signoff/$(SF_BANK_LEVEL).power.toml updated"; }
 	cat $(SF_BANK)/final/sf_bank.summary
 
 # PLACED TIMING
@@ -142,7 +147,7 @@ $(SF_BANK)/equiv/passed: $(SF_BANK)/placed.odb $(SF_BANK)/synth/sf_bank.v $(SF_B
 	$(call flow_run,$(SF_BANK)/equiv/netlist.log,$(SF_BANK_PNR) STAGE=placed NETLIST=$(SF_BANK)/equiv/in/netlist.v \
 	    $(PNR_CMD) $(SF_BANK_SCRIPTS)/equiv_netlist.tcl)
 	$(call flow_run,$(SF_BANK)/equiv/reference.log,$(call equivalence_reference,sf_bank,$(SF_BANK)/equiv/in/reference.v, \
-	    $(SF_BANK_LIBERTY),rtl,$(SF_BANK_TOP_FILES)))
+	    $(SF_BANK_LIBERTY),rtl,$(SF_BANK_TOP_FILES),$(SF_BANK_DEFINES)))
 	cp -r $(SF_BANK)/synth/stages $(SF_BANK)/equiv/in/stages
 	$(call equivalence_job,$(EQUIV_JOB_DIR)/sf_bank.yaml,$(SF_BANK)/equiv/job.yaml,$(SF_BANK_LIBERTY))
 	cd "$$(readlink -f $(SF_BANK)/equiv)" && $(call flow_run,run.log,$(EQUIV_CMD) job.yaml)
@@ -159,21 +164,21 @@ sf_bank-check: $(SF_BANK)/placed.odb
 	    --flow $(SF_BANK_SCRIPTS) --lef $(SF_BANK_LEF)
 
 sf_bank-early: $(SF_BANK)/placed.odb
-	signoff run signoff/sf_bank.toml --early $(SF_BANK)/placed.def
-	signoff run signoff/sf_bank_900.toml --early $(SF_BANK)/placed.def
+	signoff run signoff/$(SF_BANK_LEVEL).toml --early $(SF_BANK)/placed.def
+	signoff run signoff/$(SF_BANK_LEVEL)_900.toml --early $(SF_BANK)/placed.def
 
 # SIGN-OFF
-# A whole run of the bank's configuration on the final layout, at 800 MHz (sf_bank) and at the 900 MHz grade
-# (sf_bank_900); the timing groups alone at the grade while closing.
+# A whole run of the level's configuration on the final layout, at 800 MHz (sf_bank, sf_bank_w256) and at the
+# 900 MHz grade (sf_bank_900, sf_bank_w256_900); the timing groups alone at the grade while closing.
 sf_bank-signoff: $(SF_BANK)/final/sf_bank.gds sf_bank-views
-	signoff run signoff/sf_bank.toml --out $(BUILD)/signoff/sf_bank -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SF_BANK_LEVEL).toml --out $(BUILD)/signoff/$(SF_BANK_LEVEL) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 sf_bank_900-signoff: $(SF_BANK)/final/sf_bank.gds sf_bank-views
-	signoff run signoff/sf_bank_900.toml --out $(BUILD)/signoff/sf_bank_900 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
+	signoff run signoff/$(SF_BANK_LEVEL)_900.toml --out $(BUILD)/signoff/$(SF_BANK_LEVEL)_900 -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS)
 
 sf_bank_900-signoff-timing: $(SF_BANK)/final/sf_bank.gds
-	signoff run signoff/sf_bank_900.toml --only slack,electrical,clocks,sdc,constrained -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff/sf_bank_900_timing
+	signoff run signoff/$(SF_BANK_LEVEL)_900.toml --only slack,electrical,clocks,sdc,constrained -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/$(SF_BANK_LEVEL)_900_timing
 
 # TARGETS
 .PHONY: sf_bank_900-signoff sf_bank_900-signoff-timing sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-spares sf_bank-place sf_bank-timing \

@@ -140,7 +140,7 @@ proc path_side {object banks} {
 proc path_group {context banks start end} {
     set from [path_side $start $banks]
     set to [path_side $end $banks]
-    if {$from ne "port" && [string match fakeram_256x* [get_property [get_property $start instance] ref_name]]} {
+    if {$from ne "port" && [string match fakeram* [get_property [get_property $start instance] ref_name]]} {
         return sram_to_compare
     }
     if {$to ne "port"} {

@@ -1,5 +1,7 @@
 # TOP LEVEL
-SNOOP_FILTER          := $(BUILD)/snoop_filter
+# The product's top level (flow/common.mk). The derivative's is the base top's layout with its own banks, built
+# by the stage DERIVATIVE TOP below; the stages before it serve the base product alone.
+SNOOP_FILTER          := $(BUILD)/$(SNOOP_FILTER_LEVEL)
 SNOOP_FILTER_SCRIPTS  := flow/snoop_filter
 SNOOP_FILTER_FUNC     := constraints/snoop_filter.func.sdc
 SNOOP_FILTER_SHIFT    := constraints/snoop_filter.shift.sdc
@@ -10,10 +12,10 @@ SNOOP_FILTER_NETLIST  := $(SNOOP_FILTER)/synth/snoop_filter.v
 # BANK VIEWS
 # The routed bank's abstract, its timing view at each corner and its layout. A top run that must not start the
 # bank's own stages passes these to make with -o.
-SNOOP_FILTER_BANK_VIEWS ?= $(BUILD)/sf_bank/views
+SNOOP_FILTER_BANK_VIEWS ?= $(BUILD)/$(SF_BANK_LEVEL)/views
 SNOOP_FILTER_BANK_LEF   ?= $(SNOOP_FILTER_BANK_VIEWS)/sf_bank.lef
 SNOOP_FILTER_BANK_LIBS  ?= $(foreach corner,SS FF,$(SNOOP_FILTER_BANK_VIEWS)/sf_bank_$(corner).lib)
-SNOOP_FILTER_BANK_GDS   ?= $(BUILD)/sf_bank/final/sf_bank.gds
+SNOOP_FILTER_BANK_GDS   ?= $(BUILD)/$(SF_BANK_LEVEL)/final/sf_bank.gds
 
 # The package and the top are named, and synthesis finds the other modules in rtl/ by file name. The files that
 # the last run read are its dependencies, and every spine file before the first run. The bank is a black box,
@@ -159,6 +161,7 @@ $(SNOOP_FILTER)/routed.odb: $(SNOOP_FILTER)/stamps/routed.sha256
 	grep '^route:' $(SNOOP_FILTER)/logs/route.log
 	grep '^func_' $(SNOOP_FILTER)/reports/routed.summary
 
+ifeq ($(SF_PRODUCT),base)
 # FINAL LAYOUT
 # The database, DEF, netlist, each mode's constraints and the parasitics, then the GDS streamed from the DEF by
 # KLayout with the kit's cell layouts and the bank's own GDS.
@@ -172,6 +175,29 @@ $(SNOOP_FILTER)/final/snoop_filter.gds: $(SNOOP_FILTER)/stamps/final.sha256
 	    -rd macro_gds=sf_bank=$(SNOOP_FILTER_BANK_GDS) -rd gds_file=$@ -r flow/stream.py)
 	grep '^stream:' $(SNOOP_FILTER)/logs/stream.log
 	grep '^func_' $(SNOOP_FILTER)/final/snoop_filter.summary
+else
+# DERIVATIVE TOP
+# The base top's final DEF read against the derivative bank's abstract and written back unchanged, with the base
+# top's netlist, parasitics, constraints and spare list, timed with the derivative bank's views, and its GDS
+# streamed with the derivative bank's GDS. The base top must have been built first.
+SNOOP_FILTER_BASE := $(BUILD)/snoop_filter
+$(eval $(call content_stamp,$(SNOOP_FILTER),final,$(addprefix $(SNOOP_FILTER_BASE)/final/snoop_filter,.def .spef .v .func.sdc .shift.sdc) \
+    $(SNOOP_FILTER_BASE)/spares.txt \
+    $(SNOOP_FILTER_SCRIPTS)/assemble.tcl flow/layout.tcl flow/stream.py $(SNOOP_FILTER_BANK_LEF) $(SNOOP_FILTER_BANK_GDS) \
+    $(SNOOP_FILTER_LATE)))
+$(SNOOP_FILTER)/final/snoop_filter.gds: $(SNOOP_FILTER)/stamps/final.sha256
+	@mkdir -p $(SNOOP_FILTER)/logs
+	$(call flow_run,$(SNOOP_FILTER)/logs/final.log,$(SNOOP_FILTER_PNR) $(SNOOP_FILTER_SCENES) \
+	    BASE_FINAL=$(SNOOP_FILTER_BASE)/final $(PNR_CMD) $(SNOOP_FILTER_SCRIPTS)/assemble.tcl)
+	grep '^assemble:' $(SNOOP_FILTER)/logs/final.log
+	cp $(addprefix $(SNOOP_FILTER_BASE)/final/snoop_filter,.v .spef .func.sdc .shift.sdc) $(SNOOP_FILTER)/final/
+	cp $(SNOOP_FILTER_BASE)/spares.txt $(SNOOP_FILTER)/spares.txt
+	$(call flow_run,$(SNOOP_FILTER)/logs/stream.log,klayout -zz -rd platform=$(SNOOP_FILTER_PLATFORM) \
+	    -rd def_file=$(SNOOP_FILTER)/final/snoop_filter.def -rd lefs=$(SNOOP_FILTER_BANK_LEF) \
+	    -rd macro_gds=sf_bank=$(SNOOP_FILTER_BANK_GDS) -rd gds_file=$@ -r flow/stream.py)
+	grep '^stream:' $(SNOOP_FILTER)/logs/stream.log
+	grep '^func_' $(SNOOP_FILTER)/final/snoop_filter.summary
+endif
 
 # PLACED TIMING AT THE SLOW CORNER
 $(SNOOP_FILTER)/reports/place_summary_%.rpt: $(SNOOP_FILTER)/placed.odb constraints/snoop_filter.%.sdc \
@@ -236,21 +262,22 @@ snoop_filter-early: $(SNOOP_FILTER_NETLIST)
 
 # SIGN-OFF OF THE FINAL LAYOUT
 # Slack, limits, the tree, the constraints and their coverage alone, or a whole run, which needs a passing whole
-# run of the bank's on the same layout.
+# run of the bank's on the same layout. The configurations are the product's (snoop_filter,
+# snoop_filter_w256).
 snoop_filter-signoff-timing: $(SNOOP_FILTER)/final/snoop_filter.gds
-	signoff run signoff/snoop_filter.toml --only slack,electrical,clocks,sdc,constrained -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff/snoop_filter_timing
+	signoff run signoff/$(SNOOP_FILTER_LEVEL).toml --only slack,electrical,clocks,sdc,constrained -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/$(SNOOP_FILTER_LEVEL)_timing
 
 snoop_filter-signoff: $(SNOOP_FILTER)/final/snoop_filter.gds
-	signoff run signoff/snoop_filter.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/snoop_filter
+	signoff run signoff/$(SNOOP_FILTER_LEVEL).toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SNOOP_FILTER_LEVEL)
 
 # The same at the 900 MHz grade
 snoop_filter_900-signoff-timing: $(SNOOP_FILTER)/final/snoop_filter.gds
-	signoff run signoff/snoop_filter_900.toml --only slack,electrical,clocks,sdc,constrained -j $(SIGNOFF_JOBS) \
-	    --out $(BUILD)/signoff/snoop_filter_900_timing
+	signoff run signoff/$(SNOOP_FILTER_LEVEL)_900.toml --only slack,electrical,clocks,sdc,constrained -j $(SIGNOFF_JOBS) \
+	    --out $(BUILD)/signoff/$(SNOOP_FILTER_LEVEL)_900_timing
 
 snoop_filter_900-signoff: $(SNOOP_FILTER)/final/snoop_filter.gds
-	signoff run signoff/snoop_filter_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/snoop_filter_900
+	signoff run signoff/$(SNOOP_FILTER_LEVEL)_900.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/$(SNOOP_FILTER_LEVEL)_900
 
 # TARGETS
 .PHONY: snoop_filter-synth snoop_filter-floorplan snoop_filter-scan snoop_filter-pdn snoop_filter-global snoop_filter-spares \

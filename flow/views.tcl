@@ -27,7 +27,7 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_property $pin instance]
         if {[get_property $cell is_clock_gate] || [get_property $cell is_macro] ||
-            [string match fakeram_* [get_property $cell ref_name]]} continue
+            [string match fakeram* [get_property $cell ref_name]]} continue
         lappend times [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]
     }
     if {![llength $times]} continue

@@ -3,14 +3,18 @@ source [file join [file dirname [info script]] .. libraries.tcl]
 # LIBRARIES
 # The corner's cells at all three thresholds, and the SRAMs' one typical view, which stands for every corner.
 set corner $::env(CORNER)
-set liberty [concat [cell_liberty $corner] $lib_dir/fakeram_256x64.lib $lib_dir/fakeram_256x128.lib]
+set liberty [concat [cell_liberty $corner] [lmap sram $::env(SRAM_MACROS) { string cat $lib_dir/$sram.lib }]]
 foreach file $liberty { read_liberty $file }
 
 # LEVEL INPUTS
 # A level's final netlist and parasitics, else those that parasitics.tcl wrote from its latest database. The
 # third item says which, with the time the parasitics were written.
+proc level_folder {level} {
+    return [dict get [dict create sf_bank $::env(BANK_DIR) snoop_filter $::env(TOP_DIR)] $level]
+}
+
 proc level_inputs {level} {
-    set final $::env(BUILD)/$level/final/$level
+    set final [level_folder $level]/final/$level
     set own $::env(FLAT)/$level/$level
     if {[file exists $final.v] && [file exists $final.spef]} {
         set files [list $final.v $final.spef]
@@ -90,7 +94,7 @@ proc register_clock_pins {clock {prefix ""}} {
     set pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_property $pin instance]
-        if {[get_property $cell is_clock_gate] || [string match fakeram_* [get_property $cell ref_name]]} continue
+        if {[get_property $cell is_clock_gate] || [string match fakeram* [get_property $cell ref_name]]} continue
         if {![string match $prefix* [get_full_name $pin]]} continue
         lappend pins $pin
     }

@@ -14,7 +14,7 @@ set final [expr {[dict size [dict filter $origins value "final layout,*"]] == 2}
 set ::clock_tree_built [expr {![string match "placed *" [dict get $origins snoop_filter]]}]
 if {$final} { read_checked_sdc $::env(SDC_FUNC) } else { read_sdc $::env(SDC_FUNC) }
 if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
-set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram*]
 read_flat_parasitics
 set unannotated [unannotated_drivers]
 if {$final} {

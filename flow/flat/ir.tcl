@@ -3,7 +3,7 @@ source [file join [file dirname [info script]] design.tcl]
 # INPUTS
 # The top's final layout and parasitics, the bank's abstract and timing view, and the figures of the bank's own
 # sign-off run on its current layout. A missing one stops the check and is named.
-set final $::env(BUILD)/snoop_filter/final/snoop_filter
+set final $::env(TOP_DIR)/final/snoop_filter
 set bank_lef $::env(BANK_VIEWS)/sf_bank.lef
 foreach file [list $final.def $final.spef $bank_lef $::env(BANK_VIEWS)/sf_bank_$corner.lib $::env(BANK_FIGURES)] {
     if {![file exists $file]} { error "ir: no $file" }

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] design.tcl]
 
 # LATEST DATABASE
 set level $::env(LEVEL)
-set results $::env(BUILD)/$level
+set results [level_folder $level]
 set stage [lsearch -inline -glob [lmap name {routed cts placed} { expr {[file exists $results/$name.odb] ? $name : ""} }] ?*]
 if {$stage eq ""} { error "parasitics: $level has no routed, cts or placed database in $results" }
 if {$level eq "snoop_filter"} { read_liberty $::env(BANK_VIEWS)/sf_bank_$corner.lib }

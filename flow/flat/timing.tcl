@@ -20,7 +20,7 @@ dict for {mode file} $modes { define_scene ${mode}_$corner -mode $mode -liberty 
 read_flat_parasitics
 set final [expr {[dict size [dict filter $origins value "final layout,*"]] == 2}]
 set ::clock_tree_built [expr {![string match "placed *" [dict get $origins snoop_filter]]}]
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram_256x128}]
+set sram_cells [get_lib_cells */fakeram*]
 dict for {mode file} $modes {
     if {$final} { read_checked_sdc $file $mode } else { read_sdc -mode $mode $file }
     set_mode $mode

@@ -9,23 +9,37 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 # MACROS BY NAME
+# The base bank holds its row in two 256x64 tag SRAMs and a 256x128 presence SRAM, the derivative W256 in one
+# 256x256 SRAM. The level's SRAM_MACROS says which, and the instances are found in the netlist.
 proc find_macro {name} {
     foreach inst [[ord::get_db_block] getInsts] {
         if {[[$inst getMaster] isBlock] && [string match "${name}.*" [$inst getName]]} { return $inst }
     }
     error "floorplan: no macro under $name"
 }
-set tag_hi [find_macro u_tag_hi]
-set tag_lo [find_macro u_tag_lo]
-set presence [find_macro u_presence]
+set single_row [expr {[info exists ::env(SRAM_MACROS)] && $::env(SRAM_MACROS) eq "fakeram7_256x256"}]
+if {$single_row} {
+    set row [find_macro u_row]
+    set macros [list $row]
+    set stack_gap 0.0
+    set stack_height [expr {[[$row getMaster] getHeight] / double($dbu)}]
+} else {
+    set tag_hi [find_macro u_tag_hi]
+    set tag_lo [find_macro u_tag_lo]
+    set presence [find_macro u_presence]
+    set macros [list $tag_hi $tag_lo $presence]
 
-set tag_height [expr {[[$tag_hi getMaster] getHeight] / double($dbu)}]
-set tag_width [expr {[[$tag_hi getMaster] getWidth] / double($dbu)}]
+    set tag_height [expr {[[$tag_hi getMaster] getHeight] / double($dbu)}]
+    set tag_width [expr {[[$tag_hi getMaster] getWidth] / double($dbu)}]
 
-# The tag SRAMs stand six M4 tracks apart. Flush, the lowest pin of u_tag_lo (rd_out[0], 0.048 um above its
-# edge) leaves the router no legal way in past the obstruction of u_tag_hi.
-set stack_gap 0.288
-set stack_height [expr {2 * $tag_height + $stack_gap}]
+    # The tag SRAMs stand six M4 tracks apart. Flush, the lowest pin of u_tag_lo (rd_out[0], 0.048 um above its
+    # edge) leaves the router no legal way in past the obstruction of u_tag_hi.
+    set stack_gap 0.288
+    set stack_height [expr {2 * $tag_height + $stack_gap}]
+}
+set macro_count 0
+foreach inst [$block getInsts] { if {[[$inst getMaster] isBlock]} { incr macro_count } }
+if {$macro_count != [llength $macros]} { error "floorplan: $macro_count macros in the netlist, [llength $macros] planned" }
 
 # OUTLINE
 # Frozen with the RTL: 1,621 sites by 369 rows.
@@ -47,10 +61,10 @@ if {$utilization > 0.565} {
         of the [format %.3f $width] x [format %.3f $height] um outline, over 56.5%; the netlist no longer fits"
 }
 
-# The strip above the SRAM stack must hold rows of at least 14 um past the keep-out, or they get no taps.
+# The strip above the SRAMs must hold rows of at least 14 um past the keep-out, or they get no taps.
 set halo 1.08
 if {$height < $stack_height + $halo + 14.0} {
-    error "floorplan: [format %.3f $height] um leaves less than 14 um of rows above the SRAM stack"
+    error "floorplan: [format %.3f $height] um leaves less than 14 um of rows above the SRAMs"
 }
 
 initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] -site asap7sc7p5t
@@ -61,20 +75,26 @@ source $platform/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M5 -clock M4-M5
 
 # MACRO PLACEMENT
-# The tag SRAMs are mirrored so that their pins, which the kit puts on the west edge, face the compare
-# channel. Macros stand on multiples of 0.048 um so that their M4 pins fall on the M4 tracks.
-set channel 20.0
-set presence_x [expr {ceil(($tag_width + $channel) / 0.432) * 0.432}]
+# The SRAMs are mirrored where needed so that their pins, which the kit puts on the west edge, face the compare
+# logic and the port edge. Macros stand on multiples of 0.048 um so that their M4 pins fall on the M4 tracks.
+# The derivative's one SRAM stands flush in the south-west corner with its pin edge east, where the base bank
+# has its tag stack, and the logic fills the 53 um east of it.
+if {$single_row} {
+    place_macro -macro_name [$row getName] -location {0 0} -orientation MY
+} else {
+    set channel 20.0
+    set presence_x [expr {ceil(($tag_width + $channel) / 0.432) * 0.432}]
 
-place_macro -macro_name [$tag_hi getName] -location {0 0} -orientation MY
-place_macro -macro_name [$tag_lo getName] -location [list 0 [expr {$tag_height + $stack_gap}]] -orientation MY
-place_macro -macro_name [$presence getName] -location [list $presence_x 0] -orientation R0
-foreach macro [list $tag_hi $tag_lo $presence] { $macro setPlacementStatus FIRM }
+    place_macro -macro_name [$tag_hi getName] -location {0 0} -orientation MY
+    place_macro -macro_name [$tag_lo getName] -location [list 0 [expr {$tag_height + $stack_gap}]] -orientation MY
+    place_macro -macro_name [$presence getName] -location [list $presence_x 0] -orientation R0
+}
+foreach macro $macros { $macro setPlacementStatus FIRM }
 
 # KEEP-OUTS
 # A 1.08 um ring around each macro holds no cells, so its pins keep room for vias and hold buffers stay clear
 # of the macro edge. The same ring cuts the rows.
-foreach macro [list $tag_hi $tag_lo $presence] {
+foreach macro $macros {
     set box [$macro getBBox]
     set x0 [expr {max(0, [$box xMin] - round($halo * $dbu))}]
     set y0 [expr {max(0, [$box yMin] - round($halo * $dbu))}]
@@ -127,7 +147,7 @@ foreach group $ordered {
 # CHECKS
 # Each macro must lie inside the die and clear of the others.
 set boxes {}
-foreach macro [list $tag_hi $tag_lo $presence] {
+foreach macro $macros {
     set box [$macro getBBox]
     if {[$box xMin] < 0 || [$box yMin] < 0 || [$box xMax] > round($width * $dbu) || [$box yMax] > round($height * $dbu)} {
         error "floorplan: [$macro getName] lies outside the die"

@@ -24,7 +24,7 @@ add_pdn_connect -grid core -layers {M2 M5} -cut_pitch {0.096 0.096}
 
 # MACRO GRID
 # The SRAMs' supply pins are horizontal M4 bars, reached from the M5 straps that pass over them.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells {fakeram_256x64 fakeram_256x128} -halo {1.08 1.08 1.08 1.08}
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells $srams -halo {1.08 1.08 1.08 1.08}
 add_pdn_connect -grid sram -layers {M4 M5} -cut_pitch {0.096 0.096}
 
 pdngen
