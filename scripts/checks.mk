@@ -1,18 +1,22 @@
 # PROJECT CHECKS
-CHECKS := $(BUILD)/checks
+# On the product's levels (flow/common.mk), each product in a folder of its own. The derivative's top is the base
+# top's layout, so its floorplan, placement and spare list are the base top's.
+CHECKS := $(BUILD)/checks$(PRODUCT_SUFFIX)
+CHECKS_TOP_BASE := $(BUILD)/snoop_filter
 
 # FLOW RESULTS
 # Each flow writes a stage's DEF and netlist beside its database, and the bank's final netlist beside its GDS.
 CHECKS_BANK_FLOORPLAN ?= $(SF_BANK)/floorplan.odb
 CHECKS_BANK_PLACED    ?= $(SF_BANK)/placed.odb
 CHECKS_BANK_FINAL     ?= $(SF_BANK)/final/sf_bank.gds
-CHECKS_TOP_PLACED     ?= $(SNOOP_FILTER)/placed.odb
+CHECKS_TOP_PLACED     ?= $(CHECKS_TOP_BASE)/placed.odb
 CHECKS_TOP_FINAL      ?= $(SNOOP_FILTER)/final/snoop_filter.gds
 
 CHECKS_RTL    := rtl/sf_pkg.sv $(filter-out rtl/sf_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-CHECKS_MACROS := tb/macros/fakeram_256x64.sv tb/macros/fakeram_256x128.sv
+CHECKS_MACROS := $(foreach sram,$(SF_BANK_SRAMS),tb/macros/$(sram).sv)
 CHECKS_LEF    := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7sc7p5t_28_R_1x_220121a.lef \
-    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
+    asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef $(addsuffix .lef,$(SF_BANK_SRAMS)))
+CHECKS_DEFINES := $(addprefix +define+,$(SF_BANK_DEFINES))
 
 # KIT CELL MODELS
 # The kit models its RVT cells only. LVT and SLVT cells have the same functions, so their models are the RVT
@@ -34,17 +38,17 @@ checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&
     else echo "$$(grep -c -i -E 'error|fatal' $(1)) errors, the first:"; grep -i -E -A1 -m 4 'error|fatal' $(1); \
     echo "FAIL $(1) (exit $$status)"; failed=1; fi
 
-.PHONY: checks check-grades check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
+.PHONY: checks check-abstract check-grades check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
     check-utilization-top check-slvt check-floorplan check-spares check-latency
 
 # FOUR-STATE RESET
 # From X in every register and SRAM, with the specification's shortest resets (one cycle of each clock) and with
 # longer ones, on the RTL and with the bank's synthesized netlist in place of its RTL.
-CHECKS_RESET_RTL   := $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_CELLS_RVT) tests/reset_x/reset_x_tb.sv
+CHECKS_RESET_RTL   := $(CHECKS_DEFINES) $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_CELLS_RVT) tests/reset_x/reset_x_tb.sv
 CHECKS_RESET_GATES := $(filter-out rtl/sf_bank.sv,$(CHECKS_RTL)) $(SF_BANK)/synth/sf_bank.v $(CHECKS_MACROS) \
     $(CHECKS_CELLS) tests/reset_x/reset_x_tb.sv
 
-check-reset-x: $(CHECKS_RESET_RTL) $(CHECKS_RESET_GATES)
+check-reset-x: $(filter-out +define+%,$(CHECKS_RESET_RTL)) $(CHECKS_RESET_GATES)
 	@mkdir -p $(CHECKS)/reset_x; failed=0; \
 	$(call checks_simulate,$(CHECKS)/reset_x/rtl_short.log,reset_x_tb,$(CHECKS_RESET_RTL), \
 	    +reset_cycles=1 +ring_reset_cycles=1,RESET_X PASS); \
@@ -108,7 +112,7 @@ check-slvt: $(SF_BANK)/final/sf_bank.gds $(SNOOP_FILTER)/final/snoop_filter.gds 
 # FLOORPLANS
 # Each level's die at its frozen outline, and the bank's rows, macros and pins as its floorplan script states them
 check-floorplan: sf_bank-check
-	scripts/check_floorplan --level snoop_filter --floorplan $(SNOOP_FILTER)/floorplan.def
+	scripts/check_floorplan --level snoop_filter --floorplan $(CHECKS_TOP_BASE)/floorplan.def
 
 # SPARE CELLS
 # Each level's final layout and netlist against the spare stage's list: every spare present, in place, at its
@@ -119,20 +123,20 @@ REVISION := 0x$(shell sed -n "s/.*ID_VALUE = 32'h[0-9a-fA-F_]*\([0-9a-fA-F][0-9a
 check-spares: $(SF_BANK)/final/sf_bank.gds $(SNOOP_FILTER)/final/snoop_filter.gds scripts/check_spares
 	scripts/check_spares --planned $(SF_BANK)/spares.txt --def $(SF_BANK)/final/sf_bank.def \
 	    --netlist $(SF_BANK)/final/sf_bank.v
-	scripts/check_spares --planned $(SNOOP_FILTER)/spares.txt --def $(SNOOP_FILTER)/final/snoop_filter.def \
+	scripts/check_spares --planned $(CHECKS_TOP_BASE)/spares.txt --def $(SNOOP_FILTER)/final/snoop_filter.def \
 	    --netlist $(SNOOP_FILTER)/final/snoop_filter.v --revision $(REVISION)
 
 # BANK BUDGETS OF THE TWO GRADES
 # The same minimum delays, and no more time inside the bank at 900 MHz than at 800 MHz, for every port
-check-grades: scripts/check_grades signoff/sf_bank.toml signoff/sf_bank_900.toml
-	scripts/check_grades signoff/sf_bank.toml signoff/sf_bank_900.toml
+check-grades: scripts/check_grades signoff/$(SF_BANK_LEVEL).toml signoff/$(SF_BANK_LEVEL)_900.toml
+	scripts/check_grades signoff/$(SF_BANK_LEVEL).toml signoff/$(SF_BANK_LEVEL)_900.toml
 
 # LATENCY TO EVERY BANK
-# The bench's latency run, built as the sign-off builds it, held to 12 cycles for each bank.
-$(CHECKS)/latency/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) $(BENCH_CELLS)
+# The bench's latency run, built as the sign-off builds it for the product, held to 12 cycles for each bank.
+$(CHECKS)/latency/verilator/V$(BENCH_TOP): $(BENCH_SOURCES) $(CHECKS_MACROS) $(BENCH_CELLS)
 	@mkdir -p $(CHECKS)/latency
-	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style \
-	    --top-module $(BENCH_TOP) --Mdir $(@D) $(BENCH_PACKAGES) $(BENCH_RTL) $(BENCH_MACROS) $(BENCH_CELLS) tb/sf_tb.sv \
+	verilator --binary --timing --timescale 1ns/1ps -j 2 -Wno-fatal -Wno-lint -Wno-style $(addprefix -D,$(SF_BANK_DEFINES)) \
+	    --top-module $(BENCH_TOP) --Mdir $(@D) $(BENCH_PACKAGES) $(BENCH_RTL) $(CHECKS_MACROS) $(BENCH_CELLS) tb/sf_tb.sv \
 	    > $(CHECKS)/latency/verilator.log 2>&1 || { tail -n 40 $(CHECKS)/latency/verilator.log; exit 1; }
 
 check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
@@ -140,6 +144,23 @@ check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
 	    { tail -n 20 $(CHECKS)/latency/test=latency.log; exit 1; }
 	scripts/check_latency $(CHECKS)/latency/test=latency.log --limit 12
 
+# DERIVATIVE ABSTRACT
+# The derivative bank against the base bank as the top sees them: outline, pins, supply straps, chains, port
+# budgets of both grades, and the clock pin's load and mean register arrival. The plan (Derivative W256) sets
+# the tolerances from the top's clock targets. The compare is first seen to fail on a copy with one pin moved.
+ABSTRACT_BASE := $(BUILD)/sf_bank
+ABSTRACT_ARRIVAL_TOLERANCE_PS ?= 5
+ABSTRACT_CLOCK_LOAD_TOLERANCE_FF ?= 0.3
+
+check-abstract: $(ABSTRACT_BASE)/views/sf_bank.lef $(SF_BANK_VIEWS)/sf_bank.lef scripts/compare_abstracts
+	tests/cases/abstract/run_moved_pin --views $(SF_BANK_VIEWS) --chains $(SF_BANK)/final/sf_bank.v
+	scripts/compare_abstracts --reference-views $(ABSTRACT_BASE)/views --views $(SF_BANK_VIEWS) \
+	    --reference-chains $(ABSTRACT_BASE)/final/sf_bank.v --chains $(SF_BANK)/final/sf_bank.v \
+	    --budgets signoff/sf_bank.toml signoff/$(SF_BANK_LEVEL).toml \
+	    --budgets signoff/sf_bank_900.toml signoff/$(SF_BANK_LEVEL)_900.toml \
+	    --arrival-tolerance-ps $(ABSTRACT_ARRIVAL_TOLERANCE_PS) --clock-load-tolerance-ff $(ABSTRACT_CLOCK_LOAD_TOLERANCE_FF)
+
 # ALL CHECKS
-# make -k checks runs every check even when an earlier one fails.
-checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-spares check-latency check-grades
+# make -k checks runs every check even when an earlier one fails; the derivative adds its abstract's.
+checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-spares check-latency check-grades \
+    $(if $(filter w256,$(SF_PRODUCT)),check-abstract)
