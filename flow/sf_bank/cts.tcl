@@ -341,14 +341,31 @@ proc mean_arrivals {pins} {
     }
     list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]
 }
+# A level with CLOCK_SLOW_CELLS may also take RVT buffers, hold buffers and RVT gates, for registers that sit
+# so near their hub that the slowest LVT size still clocks them early (the derivative's request queue under the
+# north hubs, 21 ps before the mean at SS). The base bank keeps its released choices.
+set slow_cells [expr {[info exists ::env(CLOCK_SLOW_CELLS)] && $::env(CLOCK_SLOW_CELLS) ne ""}]
 proc size_choices {inst} {
+    global slow_cells
     set cell [[$inst getMaster] getName]
-    if {[regexp {^BUFx(2|3|4|6f|8|12f|16f)_ASAP7_75t_(L|SL)$} $cell]} {
-        return [concat [lmap size {2 3 4 6f 8 12f 16f} { string cat BUFx${size}_ASAP7_75t_L }] \
+    set buffers {^BUFx(2|3|4|6f|8|12f|16f)_ASAP7_75t_(L|SL)$}
+    if {$slow_cells} { set buffers {^(BUFx(2|3|4|6f|8|12f|16f)_ASAP7_75t_(L|SL|R)|HB[1-4]xp67_ASAP7_75t_R)$} }
+    if {[regexp $buffers $cell]} {
+        set choices [concat [lmap size {2 3 4 6f 8 12f 16f} { string cat BUFx${size}_ASAP7_75t_L }] \
             BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL]
+        if {$slow_cells} {
+            lappend choices {*}[lmap size {2 3 4 6f 8} { string cat BUFx${size}_ASAP7_75t_R }] \
+                {*}[lmap size {1 2 3 4} { string cat HB${size}xp67_ASAP7_75t_R }]
+        }
+        return $choices
     }
     if {[regexp {^ICGx[1-5]_ASAP7_75t_(L|SL|R)$} $cell -> vt]} {
-        return [lmap size {1 2 3 4 5} { string cat ICGx${size}_ASAP7_75t_$vt }]
+        set choices [lmap size {1 2 3 4 5} { string cat ICGx${size}_ASAP7_75t_$vt }]
+        if {$slow_cells} {
+            set choices [lsort -unique [concat $choices [lmap size {1 2 3 4 5} { string cat ICGx${size}_ASAP7_75t_R }] \
+                [lmap size {1 2 3 4 5} { string cat ICGx${size}_ASAP7_75t_L }]]]
+        }
+        return $choices
     }
     return {}
 }
