@@ -269,6 +269,17 @@ proc write_slack_groups {file context header paths} {
         puts $out "failing [failing_count $slacks]"
         puts $out "worst_startpoint $start"
         puts $out "worst_endpoint $end"
+
+        # The worst path that ends at no scan input, which the functional figure is
+        set functional [lsearch -inline -index 4 $group_paths 0]
+        if {[llength $functional]} {
+            lassign $functional name slack start end
+            puts $out [format "functional_worst_slack_ps %.1f" $slack]
+            puts $out "functional_worst_startpoint $start"
+            puts $out "functional_worst_endpoint $end"
+        } else {
+            puts $out "functional_worst_slack_ps none"
+        }
         puts $out [format "%-20s %9s" slack_ps endpoints]
         foreach bin [slack_bins $slacks] {
             lassign $bin from to count
