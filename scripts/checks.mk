@@ -146,19 +146,22 @@ check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
 
 # DERIVATIVE ABSTRACT
 # The derivative bank against the base bank as the top sees them: outline, pins, supply straps, chains, port
-# budgets of both grades, and the clock pin's load and mean register arrival. The plan (Derivative W256) sets
-# the tolerances from the top's clock targets. The compare is first seen to fail on a copy with one pin moved.
+# budgets of both grades, the clock pin's load and mean register arrival, and obstructions no larger than the
+# base bank's. The plan (Derivative W256) sets the tolerances from the top's clock targets. The compare is first
+# seen to fail on copies of the derivative's inputs with one change each, and to pass on an unchanged copy.
 ABSTRACT_BASE := $(BUILD)/sf_bank
 ABSTRACT_ARRIVAL_TOLERANCE_PS ?= 5
 ABSTRACT_CLOCK_LOAD_TOLERANCE_FF ?= 0.3
+ABSTRACT_INPUTS = --reference-views $(ABSTRACT_BASE)/views --views $(SF_BANK_VIEWS) \
+    --reference-chains $(ABSTRACT_BASE)/final/sf_bank.v --chains $(SF_BANK)/final/sf_bank.v \
+    --budgets signoff/sf_bank.toml signoff/$(SF_BANK_LEVEL).toml \
+    --budgets signoff/sf_bank_900.toml signoff/$(SF_BANK_LEVEL)_900.toml \
+    --arrival-tolerance-ps $(ABSTRACT_ARRIVAL_TOLERANCE_PS) --clock-load-tolerance-ff $(ABSTRACT_CLOCK_LOAD_TOLERANCE_FF)
 
-check-abstract: $(ABSTRACT_BASE)/views/sf_bank.lef $(SF_BANK_VIEWS)/sf_bank.lef scripts/compare_abstracts
-	tests/cases/abstract/run_moved_pin --views $(SF_BANK_VIEWS) --chains $(SF_BANK)/final/sf_bank.v
-	scripts/compare_abstracts --reference-views $(ABSTRACT_BASE)/views --views $(SF_BANK_VIEWS) \
-	    --reference-chains $(ABSTRACT_BASE)/final/sf_bank.v --chains $(SF_BANK)/final/sf_bank.v \
-	    --budgets signoff/sf_bank.toml signoff/$(SF_BANK_LEVEL).toml \
-	    --budgets signoff/sf_bank_900.toml signoff/$(SF_BANK_LEVEL)_900.toml \
-	    --arrival-tolerance-ps $(ABSTRACT_ARRIVAL_TOLERANCE_PS) --clock-load-tolerance-ff $(ABSTRACT_CLOCK_LOAD_TOLERANCE_FF)
+check-abstract: $(ABSTRACT_BASE)/views/sf_bank.lef $(SF_BANK_VIEWS)/sf_bank.lef scripts/compare_abstracts \
+    tests/cases/abstract/run_cases
+	tests/cases/abstract/run_cases $(ABSTRACT_INPUTS)
+	scripts/compare_abstracts $(ABSTRACT_INPUTS)
 
 # ALL CHECKS
 # make -k checks runs every check even when an earlier one fails; the derivative adds its abstract's.
