@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all model bench synth place ci ci-function ci-early clean signoff views pictures
+.PHONY: all model bench synth place ci ci-function ci-flows ci-early clean signoff views pictures release-2.0-identity
 
 # Both products to their final layouts: the base one first, since the derivative's top is its layout
 all:
@@ -20,19 +20,23 @@ include flow/common.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks on both levels (coverage since the RTL freeze), and on the derivative W256's bank and
-# its design and bench at the top, the bank's flow through placement with its equivalence proof, early sign-off
-# and floorplan check, then the top's early sign-off on its synthesized netlist. The early sign-off runs at 800 MHz
+# its design and bench at the top, both products' banks through placement with the equivalence proof, early
+# sign-off and floorplan check, then the top's early sign-off on its synthesized netlist. The early sign-off runs at 800 MHz
 # and at the 900 MHz grade.
 CI_CORES ?= 14
 
-ci: ci-function ci-flow ci-early
+ci: ci-function ci-flows ci-early
+
+# Both products' banks through placement side by side, four threads each
+ci-flows:
+	$(MAKE) --no-print-directory -j 2 ci-flow w256-ci-flow
 
 ci-function:
 	signoff lock
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_function
 	signoff run signoff/sf_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_function
-	signoff run signoff/sf_bank_w256.toml --only design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_w256_function
-	signoff run signoff/snoop_filter_w256.toml --only design,bench -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_w256_function
+	signoff run signoff/sf_bank_w256.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_w256_function
+	signoff run signoff/snoop_filter_w256.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_w256_function
 
 ci-early: sf_bank-views snoop_filter-synth
 	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_early
@@ -56,6 +60,11 @@ snoop_filter_w256-%:
 	$(MAKE) --no-print-directory SF_PRODUCT=w256 snoop_filter-$*
 w256-%:
 	$(MAKE) --no-print-directory SF_PRODUCT=w256 $*
+
+# The locked testbench's targets build the base design only. The derivative's bench is sign-off's bench check
+# (make ci-function) and the latency check of make w256-checks.
+w256-bench%:
+	@echo "w256-bench$*: the testbench's make targets run the base design; use signoff run signoff/sf_bank_w256.toml --only design,bench"; exit 1
 endif
 
 -include scripts/checks.mk
@@ -66,7 +75,8 @@ endif
 # and at the 900 MHz grade, the project's own checks, and the checks across both levels at each frequency. The
 # steps run SIGNOFF_PARALLEL at a time, each after the steps whose results it reads, and every step runs even when
 # one before it has failed. The top's four whole runs take their turns, one at a time, since one of them takes a
-# large share of the machine's memory. Each step's output goes to its log in $(BUILD)/signoff/steps, and the target fails at
+# large share of the machine's memory, and the base bank's runs wait for the top's final layout, which those four
+# need first. Each step's output goes to its log in $(BUILD)/signoff/steps, and the target fails at
 # the end, naming the steps that failed. The sign-off configurations read build/, so BUILD must stay build.
 SIGNOFF_PARALLEL ?= 3
 SIGNOFF_STEP_LOGS := $(BUILD)/signoff/steps
@@ -86,8 +96,8 @@ SIGNOFF_STEPS := \
     views:snoop_filter-final \
     sf_bank-equiv:sf_bank-final \
     snoop_filter-equiv:snoop_filter-final \
-    sf_bank-signoff:sf_bank-views \
-    sf_bank_900-signoff:sf_bank-views \
+    sf_bank-signoff:sf_bank-views,snoop_filter-final \
+    sf_bank_900-signoff:sf_bank-views,snoop_filter-final \
     snoop_filter-signoff:sf_bank-signoff,snoop_filter-final,snoop_filter_w256_900-signoff \
     snoop_filter_900-signoff:sf_bank_900-signoff,snoop_filter-final,snoop_filter-signoff \
     checks:snoop_filter-final \
@@ -104,7 +114,8 @@ SIGNOFF_STEPS := \
     snoop_filter_w256_900-signoff:sf_bank_w256_900-signoff,snoop_filter_w256-final,snoop_filter_w256-signoff \
     w256-checks:snoop_filter_w256-final,sf_bank-views \
     w256-flat-800:sf_bank_w256-signoff,snoop_filter_w256-final \
-    w256-flat-900:sf_bank_w256_900-signoff,snoop_filter_w256-final
+    w256-flat-900:sf_bank_w256_900-signoff,snoop_filter_w256-final \
+    release-2.0-identity:sf_bank-final,snoop_filter-final
 
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step,$(word 1,$(subst :, ,$(step))),$(subst $(comma), ,$(word 2,$(subst :, ,$(step)))))))
 
@@ -118,6 +129,12 @@ signoff:
 	@if [ -s $(BUILD)/signoff/failed.txt ]; then echo "signoff: FAIL at $$(sort $(BUILD)/signoff/failed.txt | tr '\n' ' ')" | \
 	    tee -a $(BUILD)/signoff/steps.txt; exit 1; fi; \
 	echo "signoff: every step passed" | tee -a $(BUILD)/signoff/steps.txt
+
+# RELEASE 2.0 REBUILT
+# The base product's synthesized and final netlists, DEFs, GDS and spare lists against release 2.0's, whose full
+# hashes runs/release-2.0.sha256 holds (sha256sum of a rebuild whose hashes equal the release record's).
+release-2.0-identity:
+	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release-2.0.sha256
 
 # HAND-OFF VIEWS
 # Each level's GDS, abstract, timing model at each corner, scanned netlist, parasitics at SS and FF, the
