@@ -4,7 +4,7 @@ Mayville-SF design review
 
 Mayville-SF steers requests from four ports to eight banks, each with a three-stage pipeline over single-port SRAMs and a shared prefix table, and reports dropped lines on a back-invalidation port. Its plan was reviewed against the requirements before any design work. Every finding below was shown with a concrete case worked through the plan, and the plan was changed before the RTL was written. No requirement was eased.
 
-After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11. The spare cells and revision of release 1.2 (Mayville-SF plan, Spare cells and revision) were reviewed on the plan and the first trial build of the spare stage, before the release build, for changes that the mix cannot make, spares that the flow removes, resizes or moves, and spare flops in ``shift``. That review found SP-1 to SP-6, and it found no step of the flow that moves, resizes or removes a spare. The metal-only change of release 1.3 (Mayville-SF plan, Ingress hold) was reviewed on its plan, its RTL patch, the ECO stage and a first working build, before the release run, for a port that takes a flit while it shows ready low, a write that meets a request, the bit across each reset, the scan chain, reach and timing, and the equivalence and frozen set-ups. That review found IH-1 to IH-7, and the testbench's author found IH-8 to IH-10 while writing the tests from the specification. The 900 MHz speed grade of release 2.0 (Mayville-SF plan, Speed grade (release 2.0)) was reviewed on its plan, the trial at 1.111 ns, the constraints of both grades and the first 900 MHz build, before the release build, for a fix that changes a port's cycle behaviour, a skew or exception that borrows time the next stage lacks, a budget that holds in one placement only, a drop or hold figure that the faster clock breaks, and a cell count or SLVT share read at one level and claimed for both. That review found SG-1 to SG-6, and it found no budget that holds in one placement only.
+After those changes and the interface decisions, the plan was reviewed a second time. That review found the four cases R2-1 to R2-4. The two protocol models then found the cases M-1 to M-4, which the plan had left open. The clock distribution of release 1.1 (Mayville-SF plan, Clock distribution) was reviewed before it was built, for failures at the corners and in ``shift``, and that review found CLK-1 to CLK-5. The bank's new clock tree was reviewed the same way and found CLK-6 to CLK-11. The spare cells and revision of release 1.2 (Mayville-SF plan, Spare cells and revision) were reviewed on the plan and the first trial build of the spare stage, before the release build, for changes that the mix cannot make, spares that the flow removes, resizes or moves, and spare flops in ``shift``. That review found SP-1 to SP-6, and it found no step of the flow that moves, resizes or removes a spare. The metal-only change of release 1.3 (Mayville-SF plan, Ingress hold) was reviewed on its plan, its RTL patch, the ECO stage and a first working build, before the release run, for a port that takes a flit while it shows ready low, a write that meets a request, the bit across each reset, the scan chain, reach and timing, and the equivalence and frozen set-ups. That review found IH-1 to IH-7, and the testbench's author found IH-8 to IH-10 while writing the tests from the specification. The 900 MHz speed grade of release 2.0 (Mayville-SF plan, Speed grade (release 2.0)) was reviewed on its plan, the trial at 1.111 ns, the constraints of both grades and the first 900 MHz build, before the release build, for a fix that changes a port's cycle behaviour, a skew or exception that borrows time the next stage lacks, a budget that holds in one placement only, a drop or hold figure that the faster clock breaks, and a cell count or SLVT share read at one level and claimed for both. That review found SG-1 to SG-6, and it found no budget that holds in one placement only. The derivative W256 of release 2.1 (Mayville-SF plan, Derivative W256) was reviewed on its plan, the placed trial and the first working build, before the release build, for an abstract that differs from the base bank's so that the top breaks, a pin edge that the M5 ceiling cannot escape, a drop that the one macro breaks, a bench, coverage or mutant set-up that runs the default design while it claims the derivative, and a define that changes the default design. That review found DW-1 to DW-11. It found the pins, chains, budgets, clock load and arrival within the abstract, the escape routed with no overflow, the define reaching synthesis, equivalence and every sign-off check of the derivative, and the base bank and top rebuilt byte for byte.
 
 Test names are runs of the top-level testbench (``+test=NAME``), and the names in parentheses after ``cases`` are its sequences, one for each counterexample of the models. The message model and the pipeline model are the two Murphi models run by ``make model``, and their runs are named as in Mayville-SF protocol models.
 
@@ -272,3 +272,58 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
      - Medium
      - ``make clock-skew`` judges every target of the plan's clock distribution and fails on a miss. The bank's clock stage sizes every cell from the hubs down for its registers to land near the bank's mean (register skew 23.4 ps at SS, 19.8 ps at FF), and the bank pins then spread 0.9 ps. The trunk's input slew, 61.7 ps against 60 ps, stands in the list of open items.
      - ``make clock-skew`` at both grades (run record Speed grade, Clock targets)
+   * - DW-1
+     - The abstract compare left out the bank's port arcs, which changed a lot: at FF some derivative outputs came much earlier (``events[4]`` 131 ps, ``clear_done`` 63 ps, ``binv_data`` 52 ps), and eight ``binv`` outputs allowed 92 fF instead of 184 or 368 fF. The plan called the abstract the base bank's without saying so.
+     - Medium
+     - The plan says that the derivative keeps the LEF, chains, budgets, clock load and mean arrival but not the port arcs, which the port budgets bound as for any bank, against at most 1.7 fF of the top's wire on the ``binv`` pins. Flat timing at both corners with the budgets in both placements at both grades, and the derivative top's whole sign-off runs, are the gate.
+     - ``make w256-flat-800`` and ``w256-flat-900`` (``flat-timing``, ``bank-budgets``), sign-off ``snoop_filter_w256`` and ``snoop_filter_w256_900`` (run record Derivative W256)
+   * - DW-2
+     - Nothing checked that the base product rebuilt at release 2.1 equals release 2.0. The derivative top's ``[frozen]`` section and its byte compare both start from the base top of the same build, so they pass whatever that build gives.
+     - Medium
+     - ``make signoff`` compares the ten layout files of release 2.0 (synthesized and final netlists, DEFs, GDS and spare lists of both levels) with their full hashes and fails on any difference. The plan says that ``[frozen]`` is against the rebuilt base, which that check ties to release 2.0.
+     - ``make release-2.0-identity`` (seen failing on a changed spare list), release run
+   * - DW-3
+     - ``make w256-bench`` and ``w256-bench-sim`` ran the base design under the derivative's name, because the locked testbench's targets take neither the define nor the new model.
+     - Medium
+     - ``make w256-bench`` and its siblings stop with a message. The derivative's bench evidence is sign-off's ``bench``, ``gatesim``, ``coverage`` and ``mutants`` in its configurations and the own latency check, which builds with the define and the model.
+     - Sign-off ``sf_bank_w256`` (build log with ``-DSF_BANK_W256`` and ``fakeram7_256x256.sv``), ``make w256-check-latency``
+   * - DW-4
+     - CI did not run the derivative's flow (the single-row floorplan, the macro grid by query, the floorplan check, synthesis and equivalence with the define), and the derivative's function checks in CI left out ``lock``.
+     - Medium
+     - CI takes both products' banks through placement side by side, with the equivalence proof, early sign-off at both grades and the floorplan check, and the derivative's lines keep ``lock``.
+     - CI on the release commit (run record Release 2.1)
+   * - DW-5
+     - The abstract compare was seen failing on a moved signal pin only. The strap merge, chains, budgets, clock load and arrival never failed in a test.
+     - Low
+     - ``tests/cases/abstract/run_cases`` runs the compare on ten changed copies of the derivative's inputs, one per item, each of which must fail on its own item, on one with a view missing (exit 2) and on an unchanged copy, which must pass.
+     - ``make w256-check-abstract``
+   * - DW-6
+     - Obstructions were counted, not compared, and supply metal outside the outline was dropped, so a derivative that obstructed M6 would have passed.
+     - Low
+     - Each obstruction must lie within the base bank's on its layer, and supply metal outside the outline within the base's obstruction.
+     - ``make w256-check-abstract`` (cases grown obstruction, added obstruction, supply metal outside)
+   * - DW-7
+     - The derivative bank has 10 spare clusters of 220 cells against the base bank's 12 of 264, and 20 spare flops against 24, which the plan did not say.
+     - Low
+     - The plan gives the derivative's spares, their reach (22.1 um against 25 um) and what they can serve.
+     - ``make w256-check-spares``
+   * - DW-8
+     - Several figures of the draft were wrong: the logic region (53.2 um, not 52.2), the base bank's utilization at the floorplan (56.21%), the base drop quoted across VDD and VSS, the macro's supply bars (109 of VDD), its clock pin (y = 83.71 um), and a corner added to a figure of the release record.
+     - Low
+     - Corrected in the plan.
+     - The macro's LEF, the floorplan logs and the run record Release 2.0
+   * - DW-9
+     - The trial's figure for the derivative's prefix-table group was a scan input into a prefix register, not a functional path.
+     - Low
+     - Slack by path group also names each group's worst functional path, and the plan quotes it (+173.1 ps, ``count_q`` to ``candidate``, against the base's +72.3 ps).
+     - ``make sf_bank_w256-histogram``, ``make sf_bank-histogram``
+   * - DW-10
+     - The derivative top's byte compare of its DEF sees only that each pin name resolves, not the pins' shapes.
+     - Low
+     - The plan says so, and names the abstract compare and the derivative top's sign-off as the guards of the pins' geometry.
+     - ``make w256-check-abstract``, sign-off ``snoop_filter_w256`` (routing, LVS)
+   * - DW-11
+     - The plan shared the macro's current evenly over six straps and expected the base bank's drop. Sign-off's analysis puts most of it on the two straps nearest the macro's centre, and the first build read 0.421% / 0.434% at 800 MHz and 0.473% / 0.487% at 900 MHz against release 2.0's 0.350% / 0.403% and 0.393% / 0.452%.
+     - Low
+     - The plan gives sign-off's figures and their margin to the bank's 0.6% share at both grades, and the combined drop is taken from flat runs at both grades.
+     - Sign-off ``sf_bank_w256`` and ``sf_bank_w256_900`` (``ir``), ``make w256-flat-800`` and ``w256-flat-900`` (``ir-combined``)

@@ -1079,6 +1079,188 @@ The estimates below were set against the trial's layouts before the build, and t
 * Area: both outlines are unchanged, and utilization after placement stays within 0.1% (bank 61.19%, top 78.80%).
 * Clock: the tree does not depend on the grade. The bank's new sizing step evens its registers (register skew 23.4 ps at SS) and moves their mean by -1.9 ps.
 
+Derivative W256 (release 2.1)
+=============================
+
+The derivative holds each bank's row of 256 bits in one ``fakeram7_256x256`` of the kit instead of two ``fakeram_256x64`` and one ``fakeram_256x128``, so the block has 8 SRAMs to test and repair instead of 24. The three macros already share enable, write and address and are written as whole rows, so the pipeline, the function, the ID (0x5346_0101) and every port's cycle behaviour stay as they are. The derivative bank takes the base bank's place under release 2.0's top without a change of the top: its abstract must be the base bank's. Release 2.0's product stays in the tree, keeps building and stays signed off. The plan was reviewed on its draft and the first working build, before the release build, with findings DW-1 to DW-11 in Mayville-SF design review.
+
+Products
+--------
+
+One flow builds two products. ``SF_PRODUCT`` (``base`` or ``w256``) names the levels, the bank's SRAMs and its define, and every stage script of the bank serves both levels and finds its macros by query.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Product
+     - Level
+     - Sign-off at 800 / 900 MHz
+     - Built by
+   * - base
+     - ``sf_bank``
+     - ``sf_bank``, ``sf_bank_900``
+     - ``make sf_bank-final``
+   * - base
+     - ``snoop_filter``
+     - ``snoop_filter``, ``snoop_filter_900``
+     - ``make snoop_filter-final``
+   * - w256
+     - ``sf_bank_w256``
+     - ``sf_bank_w256``, ``sf_bank_w256_900``
+     - ``make sf_bank_w256-final``
+   * - w256
+     - ``snoop_filter_w256``
+     - ``snoop_filter_w256``, ``snoop_filter_w256_900``
+     - ``make snoop_filter_w256-final``
+
+The module names stay ``sf_bank`` and ``snoop_filter``, so the derivative's views carry the base names, and the levels differ only in their build folders and hand-off folders (``build/handoff/sf_bank_w256`` and ``build/handoff/snoop_filter_w256``).
+
+RTL and testbench
+-----------------
+
+``sf_sram_256x256`` wraps the macro. With ``SF_BANK_W256`` defined, ``sf_bank`` instantiates it as ``u_row`` in place of ``u_tag_lo``, ``u_tag_hi`` and ``u_presence``, with write and read data ``{presence, tag}``: bits 63 to 0 hold the tag halves of ways 0 to 3, bits 127 to 64 those of ways 4 to 7, and bits 255 to 128 the eight presence vectors. Without the define the preprocessor gives release 2.0's text, and synthesis of the base bank reads the wrapper file only when the module is instantiated, so the base netlists do not change.
+
+The testbench is release 1.3's, unchanged. The derivative runs it with the define and with ``tb/macros/fakeram7_256x256.sv``, a behavioural model written from the macro's pins and the other two models' behaviour. The locked bench compiles every ``tb/macros/fakeram_*.sv``, which does not match the new model's name, and every file in ``rtl/``, where the new wrapper is never instantiated without the define. The derivative's design descriptions set the define at the design and at the bench, and sign-off's build logs show ``-DSF_BANK_W256`` and the new model in the derivative's runs and neither in the base runs. The testbench's own make targets build the base design only, so ``make w256-bench`` stops with a message. The derivative's bench evidence is sign-off's ``bench``, ``gatesim``, ``coverage`` and ``mutants`` checks in its configurations (and in CI) and the own latency check of ``make w256-checks``, which builds its bench with the define and the new model.
+
+Bank floorplan
+--------------
+
+The macro is 33.25 x 84.0 um (2,793 um² against 2,809 um² for the three), with all 523 signal pins on its west long edge on M4. From the south end of that edge, ``rd_out`` takes 0.05 to 36.77 um (the tag bits up to 18.34 um), ``wd_in`` 39.74 to 76.46 um, the address 79.44 to 80.45 um, and ``we_in``, ``ce_in`` and ``clk`` 83.42 to 83.71 um. The data pins stand 0.144 um apart, one pin on every third M4 track.
+
+* The macro stands flush in the south-west corner, where the base bank has its tag stack, mirrored (MY) so that its pin edge faces east at x = 33.25 um, toward the logic and the port edge. It is never rotated, since its pins are on M4 and must stay on the horizontal M4 tracks.
+* The same 1.08 um keep-out surrounds it, and the strip of rows above it is 99.630 - 84.0 - 1.08 = 14.55 um, over the 14 um that gets taps.
+* East of the keep-out a region 53.2 um wide and the full height of the bank holds all of the logic. It takes the role of the base bank's compare channel and east region together. The ports stay on the east edge in their order.
+* The outline stays 87.534 x 99.630 um. The derivative's synthesized cells and macro fill 55.86% of it at the floorplan (56.21% in the base bank), under the floorplan's stop at 56.5%.
+
+Escape under the M5 ceiling
+---------------------------
+
+The bank routes on M2 to M5, and the macro blocks M1 to M4 under it, so every pin escapes east on its own M4 track and turns onto M5, which runs north and south. At 0.144 um a pin takes one M4 track in three, and the two free tracks between pins carry the escapes of the nearer cells. The 512 data pins span 76 um of edge, so each pin has 0.149 um of edge on average, against about 0.33 um at the base bank's presence SRAM, whose 256 data pins face the 20 um channel from the other side. The vertical demand lands on M5 within about 10 um of the edge, where the way compare and the row merge gather 256 bits each.
+
+* M5 beside the edge carries the M5 supply straps at 5.4 um pitch, which take 8% of its tracks.
+* The trial below measures the escape: global-route overflow at the first pass and the use of M4 and M5 in gcell columns east of the edge.
+
+Logic against the pin edge
+--------------------------
+
+Placement is left to the placer, with the macro fixed, and the trial's centroids show where the units land.
+
+.. list-table:: Centroids of the units at placement (um)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Unit
+     - Derivative (x, y)
+     - Base (x, y)
+   * - Way select (way compare)
+     - 37.9, 23.6
+     - 26.4, 56.0
+   * - Walker
+     - 40.6, 52.9
+     -
+   * - Pipeline (row merge, stage control)
+     - 45.3, 55.2
+     -
+   * - Prefix table
+     - 59.8, 60.3
+     - 61.3, 50.3
+
+The way compare sits at the lower part of the edge, beside the read data (y up to 36.8 um), and the row merge of the U stage beside the write data above it. The walker and the pipeline lie between them and the prefix table, which keeps its place in the east half beside the ports. The prefix table's allocation cone (count registers to ``mode`` and the queue pop) stays inside that half, which is why its paths gain against the base bank, whose compare channel and presence SRAM lie between the pipeline and part of its cone.
+
+Power grid and drop
+-------------------
+
+The grid is the base bank's: M1 and M2 rails, M5 straps of 0.12 um at 5.4 um pitch across the whole block, macro included, and M4 to M5 vias onto the macro's horizontal M4 supply bars (109 of VDD, 110 of VSS). Over 33.25 um the macro is crossed by six straps of each net, where each base SRAM had three. The macro draws 9.5 mW at 800 MHz (10.69 mW at 900 MHz), about 1.6 mW a strap on an even share, against 1.67 mW over the base bank's tag column (two macros of 2.5 mW under three straps) and 1.5 mW over the presence SRAM.
+
+The share is not even. In sign-off's drop analysis the worst node of both banks is the macro's own terminal at its centre, and the two straps nearest the derivative macro's centre carry most of its current (peak 307 and 365 uA at x = 13.3 and 18.7 um, against 88 to 167 uA on the other four, at 900 MHz). The derivative's drop is therefore higher than the base bank's although its power is lower, and stays inside the bank's share of 0.6%:
+
+.. list-table:: Bank drop in sign-off, VDD / VSS
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Bank
+     - 800 MHz
+     - 900 MHz
+   * - Release 2.0
+     - 0.350% / 0.403%
+     - 0.393% / 0.452%
+   * - Derivative, first build
+     - 0.421% / 0.434%
+     - 0.473% / 0.487%
+
+The combined drop with the top's grid comes from ``make w256-flat-800`` and ``w256-flat-900``, and we expect it about 0.07 points over release 2.0's 1.107% and 1.242%, against 2%. The run record Derivative W256 gives the released figures.
+
+Clock
+-----
+
+The bank's clock stage runs on the derivative with one difference. Its root stays at the clock pin, the east trunk and the hubs are placed from the registers' positions, and two hubs of the north strip and eight east of the edge replace the base bank's channel-mouth hubs. The macro's clock pin lies at the top of its edge at y = 83.71 um, close to the north strip, and hangs on the register tree as the three did.
+
+In the first build the derivative's register skew was 30.4 ps at SS against the plan's 25 ps (23.0 ps at FF). Its 21 earliest registers, an entry of the request queue behind its own gate, sit beside the north hubs and came at 165.2 ps against a mean of 186.8 ps, with their gate and the builder's two buffers below it already at their slowest LVT sizes. The derivative's sizing step may therefore also take RVT buffers, hold buffers and RVT gates (``CLOCK_SLOW_CELLS``), which brought the skew to 14.9 ps at SS and 15.9 ps at FF with the mean at 187.3 ps (bank alone, ``clocks.tcl``). The base bank keeps its released cell choices, so its tree does not change.
+
+Abstract
+--------
+
+The top takes the derivative bank unchanged only if the abstract is the same. ``make w256-checks`` compares the two banks' views in the build folders (``build/sf_bank/views`` and ``build/sf_bank_w256/views``) with ``scripts/compare_abstracts``. Its test first runs it on ten changed copies of the derivative's inputs, one for each item below, each of which must fail on its own item, and on an unchanged copy, which must pass.
+
+* LEF: the header, outline and every pin's direction, use, layers, shapes and order along its edge, and the supply straps, merged and clipped to the outline (the straps over the macro are drawn by the macro grid in the derivative and by the core grid over the base bank's channel, so their pieces differ, not their union). Supply metal outside the outline and every obstruction must lie within the base bank's obstruction on the same layer.
+* Scan: four chains of 932 flops, each with the same length and inversion from ``scan_in[i]`` to ``scan_out[i]``.
+* Budgets: the ``[[timing.port]]`` tables of ``sf_bank`` and ``sf_bank_w256`` and of the two 900 MHz configurations are equal.
+* Clock: at SS and FF the clock pin's load in the timing view within 0.3 fF and the registers' mean clock arrival within 5 ps.
+
+The tolerances come from the top's clock targets. The top's groups were balanced against the banks' mean, and release 2.0's flat figures leave the spine and foot within 7.9 ps of the banks at FF against the target of 15 ps, and the mean insertion at 368.0 ps against 410 ps. A shift of the banks' mean by 5 ps keeps the worst group within 13 ps and moves the mean insertion by at most 5 ps. The clock pin's load of 2.71 fF at SS is one of two loads on each tap's 15.6 um wire, and we expect 0.3 fF, about a tenth of it, to move the tap's delay by well under a picosecond, under the 2 ps spread target of the bank pins. Flat timing of the derivative (``make w256-flat-800`` and ``w256-flat-900``, which run ``make clock-skew``) measures both at the top and is the proof.
+
+The abstract does not hold the bank's port arcs. The derivative's outputs change with their new drivers and wires, and at FF some come much earlier than the base bank's (``events[4]`` 131 ps, ``clear_done`` 63 ps, ``binv_data`` up to 52 ps, in the first build's timing views at a few fF), and eight ``binv`` outputs allow 92 fF instead of 184 or 368 fF, against at most 1.7 fF of the top's wire. Only the bank's port budgets bound these arcs, as they bound any bank, so the gate for them is flat timing at both corners with ``make bank-budgets`` in both placements at both grades, and the derivative top's whole sign-off runs.
+
+Top
+---
+
+``snoop_filter_w256`` is release 2.0's top layout itself. Its final stage reads release 2.0's final DEF against the derivative bank's LEF, writes it back and stops unless the DEF is equal byte for byte, then times it with the derivative bank's views. The byte compare sees only that every pin name resolves, since a DEF names pins and holds no shapes of the bank. The pins' geometry is held by the abstract compare and by the derivative top's sign-off (routing, opens and shorts, LVS). The netlist, the top's parasitics, the constraints and the spare list are the base top's files, copied, and the GDS is streamed from the DEF with the derivative bank's GDS. The sign-off configurations ``snoop_filter_w256`` and ``snoop_filter_w256_900`` read the derivative bank's views and each bank's own sign-off report, and their ``[frozen]`` section against the base top's DEF of the same build keeps every item. ``make signoff`` ties that DEF to release 2.0 by hash (``release-2.0-identity``), with the other nine layout files of release 2.0. If the top failed with the derivative banks, the bank would change first, and a top change would be an ECO on the routed top with its reason here.
+
+Trial at 1.111 ns
+-----------------
+
+We placed the derivative bank at the grade's period with the release flow and grouped the worst path to each endpoint by class (``make sf_bank_w256-histogram``, SS, ``func``, ideal clocks), beside release 2.0's bank placed by the same flow. The run record Derivative W256 gives the runs.
+
+.. list-table:: Worst setup slack at SS after placement (ps), endpoints in brackets
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Release 2.0 bank
+     - Derivative bank
+   * - SRAM to compare
+     - +244.7 (526)
+     - +165.9 (550)
+   * - Prefix loop (functional ends)
+     - +72.3 (4,697)
+     - +173.1 (4,697)
+   * - Bank internal
+     - +68.1 (2,415)
+     - +116.2 (2,363)
+   * - Bank ports
+     - +65.6 (353)
+     - +81.8 (361)
+
+No endpoint fails. The SRAM-to-compare group loses 79 ps. Its worst path now runs from a presence bit at the edge's lower part (``rd_out[235]``) up to the walker's ``set_address`` register, about 30 um north, where the base bank's presence SRAM faced the pipeline across the channel, but the group keeps a large margin. The bank's internal paths gain 48 ps (worst ``pending_index`` to ``u_pipe.mode``), for the reason given under Logic against the pin edge. In the prefix-table group the derivative's worst end is a scan input (+171.3 ps), and its worst functional path, ``count_q`` to the victim search's ``candidate`` registers, has +173.1 ps, where the base bank's worst is the victim search's ``search_bit`` to ``any_survivor`` (+72.3 ps).
+
+* Global route: the first pass overflows 61 tracks on 49 gcell edges (the base bank 3,420 on 2,378), and both end with none.
+* Congestion beside the edge (gcells of 0.57 um, columns of 2.28 um, up to 20 um east of the edge): M4 25 to 36% and M5 24 to 53% of capacity by column, the worst gcell at 83% (M4) and 92% (M5), no gcell at 100%. The base bank's tag edge reads M4 15 to 32% and M5 30 to 59%, and its presence edge has five gcells of M4 at 100% in the channel's north-west corner.
+* Routed wire within 10 um of the edge: M4 5,234 um and M5 7,405 um, against 2,626 and 4,817 um at the base bank's tag edge and 3,526 and 7,120 um at its presence edge. Over the whole bank M4 rises from 26,119 to 27,564 um and M5 falls from 31,045 to 22,606 um.
+* The routed derivative bank of the first build read +59.4 ps of setup at SS and +6.0 ps of hold at FF at 1.111 ns in the flow's own report, with no router violations. With the slower clock cells the final layout reads +45.5 and +6.6 ps.
+
+So the escape fits under the M5 ceiling, and the derivative needs no change of the floorplan or the macro's keep-out. The drop at both grades is sign-off's figure on the final layout (see Power grid and drop).
+
+Spare cells
+-----------
+
+The spare stage runs on the derivative unchanged. It places 10 clusters of 220 cells (8 for the register groups and 2 for reach) where the base bank has 12 of 264, because the compare channel and its pipeline cluster are gone, so the eight banks carry 1,760 spare cells instead of 2,112, with 20 spare flops a bank instead of 24. Every served register is within 22.1 um of a spare gate, against the 25 um rule. A change of a few gates in one bank's control logic fits as in the base bank, and a change repeated over the prefix table's 64 entries is beyond the spares in both.
+
+Checks
+------
+
+Every own check of release 2.0 runs on the derivative at both grades (``make w256-checks``, ``make w256-flat-800`` and ``w256-flat-900``): flat timing of the top with eight derivative banks at SS and FF in both modes, the bank budgets in both placements, the clock targets, the combined drop with the derivative bank's power, scan flush of every chain, the four-state reset, latency to every bank, the SLVT share, the spares, the equivalence of the derivative bank's scanned netlist and the abstract comparison. ``make signoff`` runs them beside the eight sign-off configurations, and release 2.0's layouts rebuilt at release 2.1 must be identical to release 2.0's.
+
 RTL freeze
 ==========
 
