@@ -183,7 +183,7 @@ sf_bank_900-signoff-timing: $(SF_BANK)/final/sf_bank.gds
 # TARGETS
 .PHONY: sf_bank_900-signoff sf_bank_900-signoff-timing sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-spares sf_bank-place sf_bank-timing \
     sf_bank-cts sf_bank-route sf_bank-final sf_bank-signoff \
-    sf_bank-picture sf_bank-views sf_bank-equiv sf_bank-slvt sf_bank-check sf_bank-early ci-flow
+    sf_bank-picture sf_bank-views sf_bank-equiv sf_bank-slvt sf_bank-check sf_bank-early ci-flow sf_bank-hub-slews
 sf_bank-synth: $(SF_BANK)/synth/sf_bank.v
 sf_bank-floorplan: $(SF_BANK)/floorplan.odb
 sf_bank-scan: $(SF_BANK)/scan.odb
@@ -201,6 +201,15 @@ sf_bank-equiv: $(SF_BANK)/equiv/passed
 
 synth: sf_bank-synth
 place: sf_bank-place
+
+# HUB SLEWS
+# Each clock hub's cell, load and slews on the final layout at SS and FF, in the final folder. It never starts a
+# flow stage, and a missing final layout stops it.
+sf_bank-hub-slews:
+	$(foreach corner,SS FF,$(call flow_run,$(SF_BANK)/final/hub_slews_$(corner).log,FINAL=$(SF_BANK)/final CORNER=$(corner) \
+	    FLOW_HOME=$(FLOW_HOME) $(PNR_CMD) $(SF_BANK_SCRIPTS)/hub_slews.tcl) && \
+	    sed -n '/^hub /,/^hub_slews:/p' $(SF_BANK)/final/hub_slews_$(corner).log > $(SF_BANK)/final/hub_slews_$(corner).txt &&) true
+	@cat $(foreach corner,SS FF,$(SF_BANK)/final/hub_slews_$(corner).txt)
 
 # CONTINUOUS INTEGRATION
 # The bank through placement, the equivalence proof of its placed netlist, the early sign-off of its placed
