@@ -33,13 +33,13 @@ $(CHECKS)/cells/asap7sc7p5t_%.v: $(CHECKS_CELLS_RVT)
 # $(call checks_simulate,LOG,TOP,FILES,PLUSARGS,PASS LINE): one simulation, which passes only if it exits 0 and
 # prints the pass line. A failure sets failed=1 and shows the count and the first of the simulator's errors.
 checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&1; status=$$?; \
-    grep -E '^(RESET_X|SCAN) ' $(1); \
+    grep -E '^(RESET_X|SCAN|VICTIM) ' $(1); \
     if [ $$status -eq 0 ] && grep -qx '$(5)' $(1); then echo "pass $(1)"; \
     else echo "$$(grep -c -i -E 'error|fatal' $(1)) errors, the first:"; grep -i -E -A1 -m 4 'error|fatal' $(1); \
     echo "FAIL $(1) (exit $$status)"; failed=1; fi
 
 .PHONY: checks check-abstract check-grades check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
-    check-utilization-top check-slvt check-floorplan check-spares check-latency
+    check-utilization-top check-slvt check-floorplan check-spares check-latency check-victim
 
 # FOUR-STATE RESET
 # From X in every register and SRAM, with the specification's shortest resets (one cycle of each clock) and with
@@ -144,6 +144,30 @@ check-latency: $(CHECKS)/latency/verilator/V$(BENCH_TOP) scripts/check_latency
 	    { tail -n 20 $(CHECKS)/latency/test=latency.log; exit 1; }
 	scripts/check_latency $(CHECKS)/latency/test=latency.log --limit 12
 
+# VICTIM ENTRY OF A WALK
+# One bank whose table is full with entry 7 alone at the lowest count, so that a new prefix walks entry 7's
+# lines and no other. The test is first seen to fail on two copies of the prefix table with bit 6 of the victim
+# search's candidates stuck at 1, in the first level of the victim index tree and at the tree's input.
+CHECKS_VICTIM_TB     := tests/cases/victim/victim_walk_tb.sv
+CHECKS_VICTIM_MUTANT := tests/cases/victim/make_mutant
+checks_victim_files   = $(CHECKS_DEFINES) $(patsubst rtl/sf_prefix_table.sv,$(1),$(CHECKS_RTL)) $(CHECKS_MACROS) \
+    $(CHECKS_CELLS_RVT) $(CHECKS_VICTIM_TB)
+
+check-victim: $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_CELLS_RVT) $(CHECKS_VICTIM_TB) $(CHECKS_VICTIM_MUTANT)
+	@mkdir -p $(CHECKS)/victim; failed=0; \
+	for variant in select input; do \
+	  mutant=$(CHECKS)/victim/mutant_$$variant; mkdir -p $$mutant; \
+	  $(CHECKS_VICTIM_MUTANT) rtl/sf_prefix_table.sv $$mutant/sf_prefix_table.sv $$variant || { failed=1; continue; }; \
+	  timeout 300 $(call check_simulation,victim_walk_tb,$(call checks_victim_files,$$mutant/sf_prefix_table.sv),) \
+	      > $$mutant.log 2>&1; status=$$?; \
+	  grep -E '^VICTIM ' $$mutant.log; \
+	  if [ $$status -ne 0 ] && grep -qx 'VICTIM FAIL' $$mutant.log; then echo "mutant $$variant fails $$mutant.log"; \
+	  else echo "FAIL mutant $$variant not caught $$mutant.log (exit $$status)"; failed=1; fi; \
+	done; \
+	$(call checks_simulate,$(CHECKS)/victim/rtl.log,victim_walk_tb,$(call checks_victim_files,rtl/sf_prefix_table.sv), \
+	    ,VICTIM PASS); \
+	exit $$failed
+
 # DERIVATIVE ABSTRACT
 # The derivative bank against the base bank as the top sees them: outline, pins, supply straps, chains, port
 # budgets of both grades, the clock pin's load and mean register arrival, and obstructions no larger than the
@@ -166,4 +190,4 @@ check-abstract: $(ABSTRACT_BASE)/views/sf_bank.lef $(SF_BANK_VIEWS)/sf_bank.lef 
 # ALL CHECKS
 # make -k checks runs every check even when an earlier one fails; the derivative adds its abstract's.
 checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-spares check-latency check-grades \
-    $(if $(filter w256,$(SF_PRODUCT)),check-abstract)
+    check-victim $(if $(filter w256,$(SF_PRODUCT)),check-abstract)
