@@ -33,6 +33,40 @@ sf_bank_900,setup_slack_ns,0.066453
 sf_bank_900,synth_cells,15656
 sf_bank_900,timed_endpoints,16478
 sf_bank_900,wire_length_um,121325
+sf_bank_w256,bench_lookups_per_cycle,3.079
+sf_bank_w256,bench_lookups_per_cycle_wide_pool,0.064
+sf_bank_w256,bench_max_bank_latency_cycles,8
+sf_bank_w256,bench_workload_window_end_ns,9290
+sf_bank_w256,bench_workload_window_start_ns,4290
+sf_bank_w256,cell_area_um2,2626.94
+sf_bank_w256,core_area_um2,8721.01
+sf_bank_w256,die_area_um2,8721.01
+sf_bank_w256,excepted_endpoints,0
+sf_bank_w256,exceptions,2
+sf_bank_w256,hold_slack_ns,0.006679
+sf_bank_w256,period_ns,1.25
+sf_bank_w256,power_mw,13.6572
+sf_bank_w256,setup_slack_ns,0.079909
+sf_bank_w256,synth_cells,15493
+sf_bank_w256,timed_endpoints,16286
+sf_bank_w256,wire_length_um,105456
+sf_bank_w256_900,bench_lookups_per_cycle,3.079
+sf_bank_w256_900,bench_lookups_per_cycle_wide_pool,0.064
+sf_bank_w256_900,bench_max_bank_latency_cycles,8
+sf_bank_w256_900,bench_workload_window_end_ns,9290
+sf_bank_w256_900,bench_workload_window_start_ns,4290
+sf_bank_w256_900,cell_area_um2,2626.94
+sf_bank_w256_900,core_area_um2,8721.01
+sf_bank_w256_900,die_area_um2,8721.01
+sf_bank_w256_900,excepted_endpoints,0
+sf_bank_w256_900,exceptions,2
+sf_bank_w256_900,hold_slack_ns,0.006679
+sf_bank_w256_900,period_ns,1.111
+sf_bank_w256_900,power_mw,15.3437
+sf_bank_w256_900,setup_slack_ns,0.065909
+sf_bank_w256_900,synth_cells,15493
+sf_bank_w256_900,timed_endpoints,16286
+sf_bank_w256_900,wire_length_um,105456
 snoop_filter,bench_lookups_per_cycle,3.079
 snoop_filter,bench_lookups_per_cycle_wide_pool,0.064
 snoop_filter,bench_max_bank_latency_cycles,8
@@ -69,3 +103,39 @@ snoop_filter_900,setup_slack_ns,0.093288
 snoop_filter_900,synth_cells,19756
 snoop_filter_900,timed_endpoints,31127
 snoop_filter_900,wire_length_um,541134
+snoop_filter_w256,bench_lookups_per_cycle,3.079
+snoop_filter_w256,bench_lookups_per_cycle_wide_pool,0.064
+snoop_filter_w256,bench_max_bank_latency_cycles,8
+snoop_filter_w256,bench_workload_window_end_ns,9290
+snoop_filter_w256,bench_workload_window_start_ns,4290
+snoop_filter_w256,cell_area_um2,5206.78
+snoop_filter_w256,core_area_um2,94094.5
+snoop_filter_w256,die_area_um2,94094.5
+snoop_filter_w256,excepted_endpoints,3712
+snoop_filter_w256,exceptions,11
+snoop_filter_w256,hold_slack_ns,0.006272
+snoop_filter_w256,max_delays_ns,1.25
+snoop_filter_w256,period_ns,1.25
+snoop_filter_w256,power_mw,115.605
+snoop_filter_w256,setup_slack_ns,0.127788
+snoop_filter_w256,synth_cells,19756
+snoop_filter_w256,timed_endpoints,31127
+snoop_filter_w256,wire_length_um,541134
+snoop_filter_w256_900,bench_lookups_per_cycle,3.079
+snoop_filter_w256_900,bench_lookups_per_cycle_wide_pool,0.064
+snoop_filter_w256_900,bench_max_bank_latency_cycles,8
+snoop_filter_w256_900,bench_workload_window_end_ns,9290
+snoop_filter_w256_900,bench_workload_window_start_ns,4290
+snoop_filter_w256_900,cell_area_um2,5206.78
+snoop_filter_w256_900,core_area_um2,94094.5
+snoop_filter_w256_900,die_area_um2,94094.5
+snoop_filter_w256_900,excepted_endpoints,3712
+snoop_filter_w256_900,exceptions,11
+snoop_filter_w256_900,hold_slack_ns,0.006272
+snoop_filter_w256_900,max_delays_ns,1.111
+snoop_filter_w256_900,period_ns,1.111
+snoop_filter_w256_900,power_mw,129.866
+snoop_filter_w256_900,setup_slack_ns,0.093288
+snoop_filter_w256_900,synth_cells,19756
+snoop_filter_w256_900,timed_endpoints,31127
+snoop_filter_w256_900,wire_length_um,541134
