@@ -4,7 +4,7 @@ Mayville-SF integration notes
 
 Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs on ``clk`` at 800 MHz, or at 900 MHz in its speed grade, and at 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
 
-This is release 2.0: new base layers of both levels, built once and closed at 900 MHz, with release 1.3's function (CONTROL bit 2, INGRESS_HOLD, and revision 0x01) in the RTL. The one layout of each level is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. Its layouts are those of bank R11, top R19 and flat 9 in the run table, and the release run, ``make signoff`` on a clean clone of the release commit, rebuilt them and signed them off in release mode. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
+This is release 2.1. It holds release 2.0's product, rebuilt byte for byte, and a derivative with one SRAM per bank under the same top (see Derivative W256). Release 2.0 brought new base layers of both levels, built once and closed at 900 MHz, with release 1.3's function (CONTROL bit 2, INGRESS_HOLD, and revision 0x01) in the RTL. The one layout of each level is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. Its layouts are those of bank R11, top R19 and flat 9 in the run table, and the release run, ``make signoff`` on a clean clone of the release commit, rebuilt them and signed them off in release mode. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
 
 Placement
 =========
@@ -432,10 +432,59 @@ The ring master:
 * sends one command at a time, and the next only after the reply to the previous one has left ``ring_out``.
 * sends a command's six bytes on consecutive ``ring_clk`` cycles with ``ring_in_valid`` high.
 
+Derivative W256
+===============
+
+Release 2.1 adds a second product of the same block, the derivative W256, in which each bank holds its row in one ``fakeram7_256x256`` instead of two ``fakeram_256x64`` and one ``fakeram_256x128``. The block then has 8 SRAMs to test and repair instead of 24. Function, ports, ID (0x5346_0101), pipeline, latency and throughput are release 2.0's, and software cannot tell the two apart. The chip takes one product or the other. A mix of the two banks under one top is not built or signed off.
+
+The derivative top is release 2.0's top layout itself: the same netlist, DEF, routes, parasitics, constraints and spare cells, with the derivative bank in the eight places. Its abstract, outline, pins, supply feed points, port budgets of both grades, clocks and constraints are release 2.0's, so a chip floorplan, grid and timing set-up made for release 2.0 serve the derivative unchanged. The derivative bank keeps the base bank's abstract (outline, pins with their layers and order, supply straps, obstruction, four chains of 932 flops, port budgets of both grades), and its clock pin's load and mean register arrival lie within 0.2 fF and 1.5 ps of the base bank's. ``make w256-checks`` compares the two.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 2.0 (``snoop_filter``)
+     - Derivative (``snoop_filter_w256``)
+   * - Hand-off folder
+     - ``build/handoff/snoop_filter``, ``build/handoff/sf_bank``
+     - ``build/handoff/snoop_filter_w256``, ``build/handoff/sf_bank_w256``
+   * - Built by
+     - ``make views``
+     - ``make w256-views``
+   * - Sign-off configurations
+     - ``snoop_filter``, ``snoop_filter_900``
+     - ``snoop_filter_w256``, ``snoop_filter_w256_900``
+   * - SRAMs
+     - 24: 16 ``fakeram_256x64``, 8 ``fakeram_256x128``
+     - 8 ``fakeram7_256x256``
+   * - Block power at 800 / 900 MHz
+     - 152.96 / 171.60 mW
+     - 115.60 / 129.87 mW
+   * - Bank power at 800 / 900 MHz
+     - 18.33 / 20.56 mW
+     - 13.66 / 15.34 mW
+   * - Bank drop, VDD / VSS, at 800 / 900 MHz
+     - 0.350% / 0.403%, 0.393% / 0.452%
+     - 0.421% / 0.434%, 0.473% / 0.487%
+   * - Combined drop at the worst bank, VDD, at 800 / 900 MHz
+     - 1.107%, 1.242%
+     - 0.960%, 1.079%
+   * - Clock pin load at SS, bank's mean register arrival at SS / FF
+     - 2.714 fF, 184.7 / 117.2 ps
+     - 2.540 fF, 183.2 / 116.6 ps
+   * - Spare cells per bank
+     - 264 in 12 clusters
+     - 220 in 10 clusters
+
+The views keep the module names ``snoop_filter`` and ``sf_bank``, so the files in the two folders have the same names. Of the top's files, the netlist, SPEF, SDC and spare list are release 2.0's byte for byte. The GDS differs in the banks' layouts and the Liberty views in their timing through the banks. Of the bank's files all differ but the LEF's pins and straps. The bank's port arcs are not part of the abstract: some derivative outputs come earlier at FF than release 2.0's (``events[4]`` by up to 131 ps at a few fF), within the bank's minimum output budgets, and flat timing of the derivative passes every budget in both placements at both grades. A chip run that times the block through its Liberty view must take the derivative's own view.
+
+The sign-off power of a bank adds the specification's 9.5 mW for its SRAM row to the Liberty power of each macro, which the kit states alike for every macro, so the derivative's bank counts one macro's share where release 2.0 counts three, and draws 4.7 mW less at 800 MHz. The bank's own drop is higher, because one macro draws its current through the two M5 straps nearest its centre, and it stays inside the bank's 0.6% share. The combined drop is lower, since the top's grid carries less current.
+
 Hand-off views
 ==============
 
-``make views`` builds both levels from a clean checkout and copies their views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``. ``make signoff`` builds them too, as one of its steps. The one layout of each level serves both grades, so every view but the constraints is the same for 800 and 900 MHz, and the constraints come once for each grade. LEVEL below stands for ``snoop_filter`` or ``sf_bank``.
+``make views`` builds both levels from a clean checkout and copies their views into ``build/handoff/snoop_filter`` and ``build/handoff/sf_bank``, and ``make w256-views`` those of the derivative into ``build/handoff/snoop_filter_w256`` and ``build/handoff/sf_bank_w256``, with the same file names. ``make signoff`` builds both, as steps of its own. The one layout of each level serves both grades, so every view but the constraints is the same for 800 and 900 MHz, and the constraints come once for each grade. LEVEL below stands for ``snoop_filter`` or ``sf_bank``.
 
 .. list-table::
    :header-rows: 1
@@ -471,7 +520,7 @@ Every view that contains the SRAMs rests on their typical-only Liberty, whose ar
 Weak points
 ===========
 
-These stand in release 2.0 (the release run, whose layouts are those of bank R11, top R19 and flat 9).
+These stand in release 2.1 (its release run; the base layouts are those of bank R11, top R19 and flat 9, the derivative those of bank W3, top W1 and flat W1).
 
 .. list-table::
    :header-rows: 1
@@ -483,7 +532,7 @@ These stand in release 2.0 (the release run, whose layouts are those of bank R11
    * - Every timing, drop and power figure through an SRAM rests on its typical-only view and is an estimate.
      - 10% derate on the SRAM arcs
      - all
-   * - The top's clock trunk input slew is above the plan's own target, with the same route as at 55.9 ps in an earlier build. ``make clock-skew`` fails on it.
+   * - The top's clock trunk input slew is above the plan's own target. Its three trunk nets run on M7 beside each other for about 104 um and beside signal nets on the tracks 0.128 um away, the closest the trunk's rule allows, which adds 1.4 to 1.9 fF to each. An earlier build with other tracks read 55.9 ps. ``make clock-skew`` fails on it for both products.
      - 61.7 ps at SS against 60 ps
      - release 2.0
    * - Sign-off hold at FF at the top on an input port into an ingress register (``req1_flit[16]``), read against the mean arrival at the spine's flops. The chip's minimum input delay of 0 is binding.
@@ -498,9 +547,15 @@ These stand in release 2.0 (the release run, whose layouts are those of bank R11
    * - Combined drop at the worst bank at 900 MHz, and the top's own cells against their 1.4% share
      - 1.242% VDD at ``u_bank7``, 1.131% VSS
      - release 2.0
-   * - The bank's clock stage made some hubs weaker to even its registers (``clkbuf_north`` a BUFx4), so those wires vary more with their driver.
-     - register skew 23.4 ps at SS
-     - release 2.0
+   * - The bank's clock stage made some hubs weaker to even its registers (``clkbuf_east_a_b`` a BUFx4), so those wires vary more with their driver. Every hub output stays under 60 ps, but the root's net brings the hubs' inputs 79 to 87 ps at SS (66 to 70 ps in the derivative), and the base bank's ``clkbuf_west_a`` net 67 ps to its loads, set by the wire.
+     - hub outputs up to 58.1 ps at SS
+     - release 2.0, ``make sf_bank-hub-slews``
+   * - The derivative bank's drop is higher than the base bank's, under one macro whose current takes the two straps nearest its centre.
+     - 0.487% VSS at 900 MHz against 0.6%
+     - release 2.1
+   * - The derivative bank has fewer spare cells.
+     - 220 a bank against 264
+     - release 2.1
    * - A change repeated in each of the prefix table's 64 entries is beyond the spares.
      - 264 spare cells a bank, 322 at the top
      - release 2.0

@@ -415,6 +415,61 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R11 and R19
      - Release 2.0
+   * - bank W1
+     - ``bb70368``
+     - ``sf_bank_w256``
+     - placed at 1.111 ns, trial of the derivative
+     - 0 (worst +81.8, SS)
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,721 um2, 55.86% at the floorplan
+     - Derivative W256
+   * - bank W2
+     - ``bb70368``
+     - ``sf_bank_w256``
+     - final layout, whole sign-off at 800 and 900 MHz
+     - 0 (worst +95.3 at 800, +81.3 at 900 MHz, SS)
+     - 0
+     - +6.2 at FF
+     - 61 tracks on 49 edges at the first pass, 0 at the end
+     - 0 beyond stock classes
+     - 8,721 um2, 18,210 cells; register skew 30.4 ps at SS, over the plan's 25
+     - Derivative W256
+   * - bank W3
+     - ``4b82642``
+     - ``sf_bank_w256``
+     - final layout with slower clock cells, whole sign-off at 800 and 900 MHz
+     - 0 (worst +79.9 at 800, +65.9 at 900 MHz, SS)
+     - 0
+     - +6.7 at FF
+     - 57 tracks on 42 edges at the first pass, 0 at the end
+     - 0 beyond stock classes
+     - 8,721 um2, 18,199 cells; register skew 14.9 ps at SS
+     - Derivative W256
+   * - top W1
+     - ``4b82642``
+     - ``snoop_filter_w256``
+     - release 2.0's top (R19) with eight W3 banks, whole sign-off at 800 and 900 MHz
+     - 0 (worst +127.8 at 800, +93.3 at 900 MHz, SS)
+     - 0
+     - +6.3 at FF
+     - as R19
+     - 0 beyond stock classes
+     - 94,094 um2, 35,275 cells
+     - Derivative W256
+   * - flat W1
+     - ``4b82642``
+     - both, flat, derivative
+     - routed
+     - 0 (worst +38.5 at 900, +73.0 at 800 MHz, SS)
+     - 0
+     - +6.6 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Derivative W256
    * - function
      - ``e8d3480``
      - both
@@ -430,4 +485,4 @@ typical-only SRAM views, so all are estimates.
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
 with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
 with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte. R8, R15 and
-flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt.
+flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt.
