@@ -1185,7 +1185,7 @@ The share is not even. In sign-off's drop analysis the worst node of both banks 
    * - Release 2.0
      - 0.350% / 0.403%
      - 0.393% / 0.452%
-   * - Derivative, first build
+   * - Derivative (first and final build alike)
      - 0.421% / 0.434%
      - 0.473% / 0.487%
 

@@ -470,6 +470,17 @@ typical-only SRAM views, so all are estimates.
      - see the levels' rows
      - see the levels' rows
      - Derivative W256
+   * - release 2.1
+     - ``71b2970``
+     - both products, at 800 and 900 MHz
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 0 (base as release 2.0; derivative bank +79.9 / +65.9, top +127.8 / +93.3, flat +73.0 / +38.5 at 800 / 900 MHz, SS)
+     - 0
+     - base as release 2.0; derivative +6.7 (bank), +6.3 (top), +6.6 (flat) at FF
+     - as R11, R19 and W3
+     - 0 beyond stock classes
+     - as R11, R19 and W3
+     - Release 2.1
    * - function
      - ``e8d3480``
      - both

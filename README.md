@@ -2,51 +2,55 @@
 
 Mayville-SF is the snoop filter of one home node in a 64-core server processor. It takes lookups and updates from the home-node pipeline on four request ports, steers each by address to one of eight banks, and answers on four response ports with the line's hit, unique bit, 16-cluster presence vector and transaction ID. Each bank tracks 256 sets of 8 ways and keeps the 21 high tag bits in a shared 64-entry prefix table, so a way stores only a 6-bit pointer. When the filter drops a line that clusters may hold, it sends a back-invalidation to the snoop generator. A register ring on its own 100 MHz clock reaches the configuration registers and event counters.
 
-It is built in ASAP7 at the slow corner as two levels: the bank partition `sf_bank` (three SRAMs), hardened once and placed eight times as four mirrored pairs, and the top `snoop_filter` with the spine. One layout of each level serves the 800 MHz part of the specification and a 900 MHz speed grade.
+It is built in ASAP7 at the slow corner as two levels: the bank partition `sf_bank` (three SRAMs), hardened once and placed eight times as four mirrored pairs, and the top `snoop_filter` with the spine. One layout of each level serves the 800 MHz part of the specification and a 900 MHz speed grade. A derivative, W256, holds each bank's row in one `fakeram7_256x256` (8 SRAMs in the block instead of 24) and drops into the same top layout, since its bank keeps the base bank's abstract.
 
 <img src="runs/snoop_filter_placed.png" alt="Placed top: eight banks around the spine, foot band at the south edge" width="150">
 
-The picture is the placed top of release 2.0: eight banks in mirrored pairs, the spine between them and the foot band at the south edge. `make pictures` makes it.
+<img src="runs/sf_bank_w256_placed.png" alt="Placed derivative bank: one SRAM in the south-west corner, pins facing the logic" width="150">
 
-## Status: release 2.0
+The pictures are the placed top of release 2.0, with eight banks in mirrored pairs, the spine between them and the foot band at the south edge, and the placed derivative bank, with its one SRAM in the south-west corner and its pin edge facing the logic. `make pictures` makes them.
 
-Release 2.0 is commit `69a63ce`. It is new base layers of both levels, closed at 900 MHz at SS, 0.63 V and 100 C, with release 1.3's function in the RTL (CONTROL bit 2, INGRESS_HOLD, and the identification register at 0x5346_0101). The one layout of each level is signed off twice: at 800 MHz against `signoff/sf_bank.limits.toml` and `signoff/snoop_filter.limits.toml`, the specification's targets, and at 900 MHz against the speed grade's `signoff/sf_bank_900.limits.toml` and `signoff/snoop_filter_900.limits.toml`, which keep every other target. The constraints are one text by level and mode, and `SF_GRADE` (800 or 900) sets the period and the port budgets (Mayville-SF plan, Speed grade (release 2.0)).
+## Status: release 2.1
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `69a63ce`, with the build folder empty and an empty home folder, rebuilt both levels byte for byte as the working build and gave **SIGNOFF PASS** for `sf_bank`, `sf_bank_900`, `snoop_filter` and `snoop_filter_900` in release mode (run record Release 2.0). Every own check passed at both frequencies but one clock target of our own plan, the top's trunk input slew (below), so `make signoff` ends with FAIL at its steps `flat-800` and `flat-900`. CI passed on `69a63ce` on a clean clone with an empty home folder in 860 s beside the release run; it now runs the early sign-off at both frequencies. `tb/pending` holds the locked row `*` and the one open row `clock-skew`.
+Release 2.1 is commit `71b2970`. It holds two products built by one flow. Release 2.0's product (`sf_bank`, `snoop_filter`) is rebuilt byte for byte (`make release-2.0-identity` checks its ten layout files against release 2.0's hashes), and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`) puts one `fakeram7_256x256` in each bank and release 2.0's top layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256; design review DW-1 to DW-11). Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
 
-How the grade was planned, tried, rebudgeted and closed is in the run record Speed grade, and the plan's section was reviewed before the build (SG-1 to SG-6 in Mayville-SF design review). Release 1.3 (`a080003`) and release 1.2 (`a0db4ce`) are rebuilt from their own commits: `git checkout a080003`, then `make signoff SIGNOFF_FLAGS=--release` in an empty build folder, which rebuilds release 1.2's layouts and makes 1.3's metal-only change on them; `git checkout a0db4ce` and the same command give release 1.2 alone. Release 1.1 is `c7cef90`.
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `71b2970`, with the build folder empty and an empty home folder, rebuilt release 2.0's ten layout files identical to release 2.0's and the derivative's identical to the working build, and gave **SIGNOFF PASS** in release mode for `sf_bank`, `sf_bank_900`, `snoop_filter`, `snoop_filter_900`, `sf_bank_w256` and `sf_bank_w256_900` (run record Release 2.1). `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks each and failed one, `frozen`, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is release 2.0's DEF byte for byte by design. That check stays open in `tb/pending` as a fault of the command (row `snoop_filter_w256*:frozen`), and the assembly's byte compare of the two DEFs and `make release-2.0-identity` stand in, so **the derivative's top is not signed off**. Every own check passed at both grades for both products but the trunk slew of our own plan (below), so `make signoff` ends with FAIL at its steps `flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900`. CI passed on `71b2970` on clean clones with an empty home folder, in 1530 s beside the last two top sign-off runs and in 1981 s beside the whole release run; it was not timed alone, and with the derivative's checks it runs over the 20 minutes it aims at whenever a sign-off shares the machine. `tb/pending` holds the locked row `*`, the open row `clock-skew` and the tool row of the derivative top's `frozen`.
+
+How the derivative was planned, tried and closed, the table of release 2.0 against the derivative at both grades, and the traces of three clock figures of release 2.0 are in the run record Derivative W256. Release 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). Release 1.1 is `c7cef90`.
 
 Open, and written down in Mayville-SF integration notes (Weak points):
 
-- The top's clock trunk input slew is 61.7 ps at SS against the plan's own target of 60 ps, so `make clock-skew`, `make flat-800` and `make flat-900` fail on it and `make signoff` ends in FAIL at those two steps. It stands in `tb/pending` (row `clock-skew`). Every sign-off run passes.
+- The top's clock trunk input slew is 61.7 ps at SS against the plan's own target of 60 ps, in both products, so `make clock-skew` fails, and with it `make flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900` and the four matching steps of `make signoff`. The cause lies in the top's layout (the trunk's M7 runs beside each other and beside signal nets on the nearest allowed track, 1.4 to 1.9 fF more than in an earlier build that read 55.9 ps), so it stays in `tb/pending` (row `clock-skew`) until the top is rebuilt.
+- The derivative top's sign-off `frozen` check cannot run on a layout equal to its start, a fault of sign-off 1.6d, so `snoop_filter_w256` and `snoop_filter_w256_900` end FAIL in release mode with every other check passed (row `snoop_filter_w256*:frozen` in `tb/pending`, whose reason starts 'tool:'). The assembly stage's byte compare of the derivative top's DEF with the base top's, and `make release-2.0-identity`, stand in.
 - Every timing, drop and power figure rests on the typical-only SRAM views and is an estimate.
-- The thinnest margins are the top's sign-off hold at FF, +5.2 ps on `req1_flit[16]`, the bank's +6.2 ps and flat +5.9 ps on the port-to-port path `rst_n` to `req3_ready`. At 900 MHz flat setup is +35.1 ps on `rst_n` to `req1_ready`, and the combined drop is 1.242% of the 2% per rail.
-- The bank's clock stage made some hubs weaker (a BUFx4 where a BUFx16f stood) to even its registers; the corners' timing covers it, but the wire varies more with a weak driver.
+- The thinnest margins are the top's sign-off hold at FF, +5.2 ps on `req1_flit[16]`, and flat hold at FF, +5.9 ps (base) and +6.6 ps (derivative). At 900 MHz flat setup is +35.1 ps (base) and +38.5 ps (derivative) on `rst_n` to `req1_ready`, and the combined drop is 1.242% (base) and 1.079% (derivative) of the 2% per rail.
+- The derivative bank's own drop is higher than the base bank's (0.487% VSS at 900 MHz against its 0.6% share), and it has 220 spare cells against 264.
+- The bank's clock stage made some hubs weaker (a BUFx4 where a BUFx16f stood). Every hub output stays under 60 ps at both corners in both banks (worst 58.1 ps at SS), but the root's net brings the hubs' inputs 79 to 87 ps at SS in the base bank and 66 to 70 ps in the derivative, set by the wire (`make sf_bank-hub-slews`).
 - Sign-off's DRC runs on a draw of windows, and the kit has no LVS deck.
 - The flow reads setup on port-referenced paths worse than sign-off, on the safe side, because the two take the mean clock arrival over different registers.
 
-| Target | Specification | Measured at 800 MHz | Measured at 900 MHz (grade) | Source | State |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns (grade: 1.111 ns) | worst setup slack: bank +80.5 ps, top +127.8 ps (sign-off), flat +69.6 ps | bank +66.5 ps, top +93.3 ps (sign-off), flat +35.1 ps | release run | met (estimate) |
-| Hold, also at FF | no violation | worst hold at FF: bank +6.2 ps, top +5.2 ps (sign-off), flat +5.9 ps | the same | release run | met (estimate) |
-| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +310.0 ps | flat +171.0 ps (crossings bounded at 1.111 ns) | release run | met (estimate) |
-| Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | the same | release run | met |
-| Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring (grade: 35.2%, 40%, 50% of the period) | sign-off's `sdc`, `constrained` and `slack` pass at the top | the same at 391.1, 444.4 and 555.5 ps | release run | met |
-| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside the 800 MHz budgets (`make flat-800`) | every flat figure inside the 900 MHz budgets (`make flat-900`); closest setup `rst_n` 627.2 of 750 ps, closest hold `rst_n` 41.5 ps against 30 ps | release run | met |
-| Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,290 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | the same layout | `make check-scan`, release run | met |
-| SLVT share per level | at most 25% | bank 1.0%, top 6.9% of final cells (`make check-slvt`) | the same layout | release run | met |
-| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.403% VSS; top 0.300% VDD, 0.348% VSS; combined 1.107% VDD at `u_bank7`, 0.669% VSS; top's own cells 1.005% | bank 0.393%, 0.452%; top 0.337%, 0.391%; combined 1.242% VDD, 0.750% VSS; top's own cells 1.131% | release run | met (estimate) |
-| Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | 8 cycles | bench `test=latency`, `make check-latency` | met |
-| Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.079 (high-tag pool of 63) | 3.079 per cycle | bench `test=workload` | met |
-| DRC and LVS | clean, no class beyond a stock block's | no marker beyond the stock classes at either level (DRC on a draw of windows); LVS traced to the cells' pins, and at the top to the bank pins | the same layout | release run | met |
-| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level | the same runs in the 900 MHz configurations | release run | met |
-| Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | the same layout | `make sf_bank-equiv`, `make snoop_filter-equiv` in the release run | met |
-| Die area | at most 8,722.0 um² (bank), 94,095.0 um² (top) | 8,721.0 um² (87.534 x 99.630 um), 94,094.5 um² (206.334 x 456.030 um) | the same outlines | release run, `goals` | met |
-| Cells per bank | about 24,000 | 15,656 synthesized, 18,512 routed with 264 spare cells | the same layout | release run | recorded |
-| Spine cells | about 15,000 | 19,756 synthesized, 35,275 routed with taps, bus repeaters, the clock trunk, 1,923 hold cells and 338 spare and revision cells | the same layout | release run | recorded |
-| Power (own figure) | | block 152.96 mW, bank 18.33 mW | block 171.60 mW, bank 20.56 mW | release run | recorded (estimate) |
-| Clock structure designed from the data flow | readable scripts, not stock settings | mean clock arrival of all 36,334 registers at SS 368.0 ps, bank register skew 23.4 ps (target 25), bank clock pins within 0.9 ps (target 2); trunk input slew 61.7 ps against the target of 60 ps | the same tree | flat `make clock-skew` of the release run | missed (trunk slew), listed |
-| Spare cells and a metal-programmable revision (own target) | ready for metal-only changes | bank 12 clusters, 264 cells, every served register within 22.2 um of a spare gate; top 14 clusters, 322 cells, within 37.1 um; revision field on 8 tie-cell pairs, reading 0x01; `make check-spares` passes | the same layout | release run | met |
+| Target | Specification | Measured at 800 MHz | Measured at 900 MHz (grade) | Derivative W256, 800 / 900 MHz | Source | State |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns (grade: 1.111 ns) | worst setup slack: bank +80.5 ps, top +127.8 ps (sign-off), flat +69.6 ps | bank +66.5 ps, top +93.3 ps (sign-off), flat +35.1 ps | bank +79.9 / +65.9 ps, top +127.8 / +93.3 ps (sign-off), flat +73.0 / +38.5 ps | release run | met (estimate) |
+| Hold, also at FF | no violation | worst hold at FF: bank +6.2 ps, top +5.2 ps (sign-off), flat +5.9 ps | the same | bank +6.7 ps, top +6.3 ps (sign-off), flat +6.6 ps | release run | met (estimate) |
+| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +310.0 ps | flat +171.0 ps (crossings bounded at 1.111 ns) | flat shift worst setup +310.0 / +171.0 ps | release run | met (estimate) |
+| Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | the same | the same constraints; `sdc` passes | release run | met |
+| Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring (grade: 35.2%, 40%, 50% of the period) | sign-off's `sdc`, `constrained` and `slack` pass at the top | the same at 391.1, 444.4 and 555.5 ps | the same top; `sdc`, `constrained` and `slack` pass | release run | met |
+| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside the 800 MHz budgets (`make flat-800`) | every flat figure inside the 900 MHz budgets (`make flat-900`); closest setup `rst_n` 627.2 of 750 ps, closest hold `rst_n` 41.5 ps against 30 ps | every flat figure inside both grades' budgets (`make w256-flat-800`, `w256-flat-900`) | release run | met |
+| Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,290 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | the same layout | the same chains (four of 932 flops per bank), flushed in simulation | `make check-scan`, release run | met |
+| SLVT share per level | at most 25% | bank 1.0%, top 6.9% of final cells (`make check-slvt`) | the same layout | bank 0.7%, top 6.9% | release run | met |
+| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.403% VSS; top 0.300% VDD, 0.348% VSS; combined 1.107% VDD at `u_bank7`, 0.669% VSS; top's own cells 1.005% | bank 0.393%, 0.452%; top 0.337%, 0.391%; combined 1.242% VDD, 0.750% VSS; top's own cells 1.131% | bank 0.421% / 0.434% and 0.473% / 0.487% (VDD / VSS); combined 0.960% and 1.079% VDD at `u_bank7`; top's own cells 1.005% and 1.131% | release run | met (estimate) |
+| Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | 8 cycles | 8 cycles | bench `test=latency`, `make check-latency` | met |
+| Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.079 (high-tag pool of 63) | 3.079 per cycle | 3.079 per cycle | bench `test=workload` | met |
+| DRC and LVS | clean, no class beyond a stock block's | no marker beyond the stock classes at either level (DRC on a draw of windows); LVS traced to the cells' pins, and at the top to the bank pins | the same layout | no marker beyond the stock classes at either level | release run | met |
+| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level | the same runs in the 900 MHz configurations | bench and gate simulation pass; coverage 98.2% / 96.9% (bank); mutants 28 of 30 (bank); the survivor in the victim search that the locked bench misses is killed by `make check-victim` | release run | met |
+| Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | the same layout | bank placed netlist EQUIVALENT (`make sf_bank_w256-equiv`); the top is release 2.0's netlist | `make sf_bank-equiv`, `make snoop_filter-equiv` in the release run | met |
+| Die area | at most 8,722.0 um² (bank), 94,095.0 um² (top) | 8,721.0 um² (87.534 x 99.630 um), 94,094.5 um² (206.334 x 456.030 um) | the same outlines | the same outlines | release run, `goals` | met |
+| Cells per bank | about 24,000 | 15,656 synthesized, 18,512 routed with 264 spare cells | the same layout | 15,493 synthesized, 18,199 routed with 220 spare cells | release run | recorded |
+| Spine cells | about 15,000 | 19,756 synthesized, 35,275 routed with taps, bus repeaters, the clock trunk, 1,923 hold cells and 338 spare and revision cells | the same layout | the same top | release run | recorded |
+| Power (own figure) | | block 152.96 mW, bank 18.33 mW | block 171.60 mW, bank 20.56 mW | block 115.60 / 129.87 mW, bank 13.66 / 15.34 mW | release run | recorded (estimate) |
+| Clock structure designed from the data flow | readable scripts, not stock settings | mean clock arrival of all 36,334 registers at SS 368.0 ps, bank register skew 23.4 ps (target 25), bank clock pins within 0.9 ps (target 2); trunk input slew 61.7 ps against the target of 60 ps | the same tree | bank register skew 14.9 ps, mean of all 36,302 registers 366.5 ps at SS, bank pins within 0.9 ps; trunk slew 61.7 ps | flat `make clock-skew` of the release run | missed (trunk slew), listed |
+| Spare cells and a metal-programmable revision (own target) | ready for metal-only changes | bank 12 clusters, 264 cells, every served register within 22.2 um of a spare gate; top 14 clusters, 322 cells, within 37.1 um; revision field on 8 tie-cell pairs, reading 0x01; `make check-spares` passes | the same layout | bank 10 clusters, 220 cells; top as release 2.0 | release run | met |
 
 All timing and drop figures rest on the typical-only SRAM views and are estimates. The runs are listed in `runs/runs.rst`, each with its record.
 
@@ -61,8 +65,8 @@ All timing and drop figures rest on the typical-only SRAM views and are estimate
 | `constraints/` | SDC by level and mode, one text for both speed grades (`SF_GRADE`) |
 | `flow/` | the layout scripts of both levels (floorplan, scan, power grid, placement, clock tree, routing, ECO, GDS, views), the bank's budget views and the flat checks across them, driven by make |
 | `tools/` | the tool layer: make variables, synthesis script, equivalence job, versions |
-| `scripts/` | own checks: SLVT share, floorplan targets, scan chains, utilization, latency, bank port budgets and the two grades' bank budgets |
-| `signoff/`, `designs/` | sign-off configuration of each level at 800 MHz and at the 900 MHz grade |
+| `scripts/` | own checks: SLVT share, floorplan targets, scan chains, utilization, latency, bank port budgets, the two grades' bank budgets, the derivative's abstract against the base bank's, wire by window |
+| `signoff/`, `designs/` | sign-off configuration of each level of both products at 800 MHz and at the 900 MHz grade |
 | `doc/` | specification, interface, design review, integration notes, protocol models |
 | `runs/` | run table and records |
 
@@ -74,7 +78,8 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels, the bank through placement with its equivalence proof, early sign-off at both frequencies and floorplan check, and the top's early sign-off at both frequencies |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels and on the derivative's bank (design and bench at its top), both products' banks through placement with the equivalence proof, early sign-off at both frequencies and floorplan check, and the top's early sign-off at both frequencies |
+| `make` | both products to their final layouts: release 2.0's levels, then the derivative's bank and its top |
 | `make bench` | the testbench's runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
@@ -83,7 +88,10 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make snoop_filter-clock` | the top's clock stage: trunk, bank taps, register groups and their delay chains, with the builder's levels below them |
 | `make sf_bank-eco`, `make snoop_filter-eco` | each level's ECO stage after routing, on parasitics extracted as sign-off extracts them |
 | `make sf_bank-final`, `make snoop_filter-final` | each level to GDS at the 900 MHz grade, with its database, DEF, netlist, parasitics and constraints |
-| `make signoff` | both levels from a clean checkout to GDS and hand-off views, both equivalence proofs, the whole sign-off run of each level at 800 MHz (`sf_bank`, `snoop_filter`) and at 900 MHz (`sf_bank_900`, `snoop_filter_900`), the own checks and the checks across both levels at each frequency; `SIGNOFF_FLAGS=--release` runs sign-off in release mode |
+| `make signoff` | both products from a clean checkout to GDS and hand-off views, the equivalence proofs, the whole sign-off runs of all eight configurations (`sf_bank`, `snoop_filter`, their `_900` forms and the four `_w256` ones), the own checks of each product, the checks across both levels at each frequency, and release 2.0's layouts against their hashes, three steps at a time with a log each in `build/signoff/steps/`; `SIGNOFF_FLAGS=--release` runs sign-off in release mode |
+| `make sf_bank_w256-TARGET`, `make snoop_filter_w256-TARGET`, `make w256-TARGET` | any level or product target for the derivative, such as `sf_bank_w256-final`, `snoop_filter_w256_900-signoff`, `w256-views`, `w256-checks` (with the abstract compare), `w256-flat-900` |
+| `make release-2.0-identity` | release 2.0's synthesized and final netlists, DEFs, GDS and spare lists against `runs/release-2.0.sha256` |
+| `make sf_bank-hub-slews` | each bank clock hub's cell, load and slews at SS and FF on the final layout |
 | `make sf_bank_900-signoff`, `make snoop_filter_900-signoff` | the whole sign-off run of a level at the 900 MHz grade (`make sf_bank-signoff`, `make snoop_filter-signoff` at 800 MHz) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, scanned netlist, SPEF at SS and FF, SDC of each mode at each grade) in `build/handoff/` |
 | `make checks` | own checks: four-state reset, scan flush of the final netlists, utilization, floorplan outlines, SLVT share, spare cells, latency, the two grades' bank budgets |
