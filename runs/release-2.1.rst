@@ -170,8 +170,8 @@ Not run
 * The kit has no LVS deck: sign-off traced metal and vias to the cells' pins.
 * The .odb databases were not compared byte for byte. Their DEFs, netlists and GDS were.
 * The derivative top's frozen check cannot run on a layout equal to its start (see Verdicts).
-* CI on ``71b2970`` passed on clean clones with an empty home folder, twice: in 1981 s beside the release run
-  and in 1530 s beside the last two top sign-off runs. An earlier commit with the same CI, less the victim check,
-  passed in 1174 s beside one top sign-off run. CI was not timed alone.
+* CI on ``71b2970`` passed on clean clones with an empty home folder, three times: in 1981 s beside the release
+  run, in 1530 s beside the last two top sign-off runs, and in 1355 s alone, which is 2.6 minutes over the 20 it
+  aims at. The derivative's function checks add about 5 minutes to ``ci-function``.
 * The hand-off views were built (``views`` and ``w256-views``) but not compared with release 2.0's beyond the ten
   files above.

@@ -14,7 +14,7 @@ The pictures are the placed top of release 2.0, with eight banks in mirrored pai
 
 Release 2.1 is commit `71b2970`. It holds two products built by one flow. Release 2.0's product (`sf_bank`, `snoop_filter`) is rebuilt byte for byte (`make release-2.0-identity` checks its ten layout files against release 2.0's hashes), and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`) puts one `fakeram7_256x256` in each bank and release 2.0's top layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256; design review DW-1 to DW-11). Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `71b2970`, with the build folder empty and an empty home folder, rebuilt release 2.0's ten layout files identical to release 2.0's and the derivative's identical to the working build, and gave **SIGNOFF PASS** in release mode for `sf_bank`, `sf_bank_900`, `snoop_filter`, `snoop_filter_900`, `sf_bank_w256` and `sf_bank_w256_900` (run record Release 2.1). `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks each and failed one, `frozen`, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is release 2.0's DEF byte for byte by design. That check stays open in `tb/pending` as a fault of the command (row `snoop_filter_w256*:frozen`), and the assembly's byte compare of the two DEFs and `make release-2.0-identity` stand in, so **the derivative's top is not signed off**. Every own check passed at both grades for both products but the trunk slew of our own plan (below), so `make signoff` ends with FAIL at its steps `flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900`. CI passed on `71b2970` on clean clones with an empty home folder, in 1530 s beside the last two top sign-off runs and in 1981 s beside the whole release run; it was not timed alone, and with the derivative's checks it runs over the 20 minutes it aims at whenever a sign-off shares the machine. `tb/pending` holds the locked row `*`, the open row `clock-skew` and the tool row of the derivative top's `frozen`.
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `71b2970`, with the build folder empty and an empty home folder, rebuilt release 2.0's ten layout files identical to release 2.0's and the derivative's identical to the working build, and gave **SIGNOFF PASS** in release mode for `sf_bank`, `sf_bank_900`, `snoop_filter`, `snoop_filter_900`, `sf_bank_w256` and `sf_bank_w256_900` (run record Release 2.1). `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks each and failed one, `frozen`, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is release 2.0's DEF byte for byte by design. That check stays open in `tb/pending` as a fault of the command (row `snoop_filter_w256*:frozen`), and the assembly's byte compare of the two DEFs and `make release-2.0-identity` stand in, so **the derivative's top is not signed off**. Every own check passed at both grades for both products but the trunk slew of our own plan (below), so `make signoff` ends with FAIL at its steps `flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900`. CI passed on `71b2970` on clean clones with an empty home folder, in 1355 s alone (22.6 minutes, against the 20 it aims at, with the derivative's function checks and flow added), 1530 s beside the last two top sign-off runs and 1981 s beside the whole release run. `tb/pending` holds the locked row `*`, the open row `clock-skew` and the tool row of the derivative top's `frozen`.
 
 How the derivative was planned, tried and closed, the table of release 2.0 against the derivative at both grades, and the traces of three clock figures of release 2.0 are in the run record Derivative W256. Release 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). Release 1.1 is `c7cef90`.
 
