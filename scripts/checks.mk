@@ -33,13 +33,13 @@ $(CHECKS)/cells/asap7sc7p5t_%.v: $(CHECKS_CELLS_RVT)
 # $(call checks_simulate,LOG,TOP,FILES,PLUSARGS,PASS LINE): one simulation, which passes only if it exits 0 and
 # prints the pass line. A failure sets failed=1 and shows the count and the first of the simulator's errors.
 checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&1; status=$$?; \
-    grep -E '^(RESET_X|SCAN|VICTIM) ' $(1); \
+    grep -E '^(RESET_X|SCAN|VICTIM|RATE) ' $(1); \
     if [ $$status -eq 0 ] && grep -qx '$(5)' $(1); then echo "pass $(1)"; \
     else echo "$$(grep -c -i -E 'error|fatal' $(1)) errors, the first:"; grep -i -E -A1 -m 4 'error|fatal' $(1); \
     echo "FAIL $(1) (exit $$status)"; failed=1; fi
 
 .PHONY: checks check-abstract check-grades check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
-    check-utilization-top check-slvt check-floorplan check-spares check-latency check-victim
+    check-utilization-top check-slvt check-floorplan check-spares check-latency check-victim check-rate
 
 # FOUR-STATE RESET
 # From X in every register and SRAM, with the specification's shortest resets (one cycle of each clock) and with
@@ -168,6 +168,32 @@ check-victim: $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_CELLS_RVT) $(CHECKS_VICTIM
 	    ,VICTIM PASS); \
 	exit $$failed
 
+# BANK RATE
+# Each bank fed lookups, then writes, from one port and from four, with every ready high: one lookup per cycle
+# and one write every two cycles. The test is first seen to fail on two copies of the response queue, one that
+# spends a returned credit only after counting it and one that starts with a single credit.
+CHECKS_RATE_TB := tests/cases/throughput/bank_rate_tb.sv
+checks_rate_files = $(CHECKS_DEFINES) $(patsubst rtl/sf_rsp_queue.sv,$(1),$(CHECKS_RTL)) $(CHECKS_MACROS) \
+    $(CHECKS_CELLS_RVT) $(CHECKS_RATE_TB)
+CHECKS_RATE_MUTANT_late := s/assign has_credit = (credits != '0) || credit;/assign has_credit = credits != '0;/
+CHECKS_RATE_MUTANT_single := s/credits       <= CREDIT_W'(FOOT_RSP_DEPTH);/credits       <= CREDIT_W'(1);/
+
+check-rate: $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_CELLS_RVT) $(CHECKS_RATE_TB)
+	@mkdir -p $(CHECKS)/rate; failed=0; \
+	for variant in late single; do \
+	  mutant=$(CHECKS)/rate/mutant_$$variant; mkdir -p $$mutant; \
+	  case $$variant in late) edit="$(CHECKS_RATE_MUTANT_late)";; single) edit="$(CHECKS_RATE_MUTANT_single)";; esac; \
+	  sed -e "$$edit" rtl/sf_rsp_queue.sv > $$mutant/sf_rsp_queue.sv; \
+	  if cmp -s rtl/sf_rsp_queue.sv $$mutant/sf_rsp_queue.sv; then echo "FAIL mutant $$variant: no line changed"; failed=1; continue; fi; \
+	  timeout 600 $(call check_simulation,bank_rate_tb,$(call checks_rate_files,$$mutant/sf_rsp_queue.sv),) \
+	      > $$mutant.log 2>&1; status=$$?; \
+	  grep -E '^RATE ' $$mutant.log; \
+	  if [ $$status -ne 0 ] && grep -qx 'RATE FAIL' $$mutant.log; then echo "mutant $$variant fails $$mutant.log"; \
+	  else echo "FAIL mutant $$variant not caught $$mutant.log (exit $$status)"; failed=1; fi; \
+	done; \
+	$(call checks_simulate,$(CHECKS)/rate/rtl.log,bank_rate_tb,$(call checks_rate_files,rtl/sf_rsp_queue.sv),,RATE PASS); \
+	exit $$failed
+
 # DERIVATIVE ABSTRACT
 # The derivative bank against the base bank as the top sees them: outline, pins, supply straps, chains, port
 # budgets of both grades, the clock pin's load and mean register arrival, and obstructions no larger than the
@@ -190,4 +216,4 @@ check-abstract: $(ABSTRACT_BASE)/views/sf_bank.lef $(SF_BANK_VIEWS)/sf_bank.lef 
 # ALL CHECKS
 # make -k checks runs every check even when an earlier one fails; the derivative adds its abstract's.
 checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-spares check-latency check-grades \
-    check-victim $(if $(filter w256,$(SF_PRODUCT)),check-abstract)
+    check-victim check-rate $(if $(filter w256,$(SF_PRODUCT)),check-abstract)
