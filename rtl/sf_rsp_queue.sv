@@ -36,7 +36,8 @@ module sf_rsp_queue
   logic                  store;
 
   assign held       = count != '0;
-  assign has_credit = credits != '0;
+  // A credit returned in this cycle can be spent at once, which keeps the loop at four cycles
+  assign has_credit = (credits != '0) || credit;
   assign send       = has_credit && (held || push);
   assign take       = send && held;
   assign store      = push && (held || !has_credit);
