@@ -154,7 +154,7 @@ Clocks and resets
      - 10 ns
      - Ring side of the five ring nodes, scan chain 5
 
-The two clocks are asynchronous, and the chip needs no phase or frequency relation between them. No clock is divided or generated inside the block. The only crossings are in the five ring nodes. Each carries a four-phase request and acknowledge through two-flop synchronizers, with the command and result held stable while their level is high. Every path between the clocks is bounded to one ``clk`` period (1.25 or 1.111 ns) with clock latency ignored, and hold between them is cut. The block was signed off with 40 ps setup and 10 ps hold uncertainty on both clocks, and the chip's clock jitter must fit inside these.
+The two clocks are asynchronous. ``ring_clk`` runs at 10 ns and must never be slower than 32 ``clk`` periods, because the core side's wait after a core reset must outlast the ring side's sampling of a result. No clock is divided or generated inside the block. The only crossings are in the five ring nodes. Each carries a four-phase request and acknowledge through two-flop synchronizers, with the command and result held stable while their level is high. Every path between the clocks is bounded to one ``clk`` period (1.25 or 1.111 ns) with clock latency ignored, and hold between them is cut. The block was signed off with 40 ps setup and 10 ps hold uncertainty on both clocks, and the chip's clock jitter must fit inside these.
 
 The Liberty views carry the insertion delay from each clock pin as minimum and maximum clock-tree paths, and the chip's tree balances ``clk`` against them. Inside the block ``clk`` drives one buffer at the pin and a trunk up the spine with a tap for each bank pair, and the top's registers are delayed to land with the banks' (Mayville-SF plan, Clock distribution). The figures below are from ``make clock-skew`` on the layouts of release 2.0, in ps. The clock tree does not depend on the grade.
 
@@ -196,7 +196,7 @@ No port accepts a transfer while the logic behind it is in reset. The first rese
      - After reset
    * - ``req<i>_ready``
      - Low in every cycle in which ``rst_n`` is low, combinationally
-     - Low while the banks clear their SRAMs. It rises, if the skid buffer has room, 256 to 300 cycles after ``rst_n`` is first sampled high. The plan counts the first accepted request at edge 262.
+     - Low while the banks clear their SRAMs, then high if the skid buffer has room, from the edge given in Mayville-SF interface (Core reset alone)
    * - ``req<i>_valid``
      - No transfer takes place
      - A request in the first cycle in which ``req<i>_ready`` is high is accepted and answered normally
@@ -404,7 +404,7 @@ The revision field is bits 7 to 0 of the ID register (Mayville-SF interface, Reg
 Ingress hold
 ============
 
-CONTROL bit 2, INGRESS_HOLD, lets the ring master close the four request ports without a reset so that the home node can drain the block before its clock is gated or its configuration changes (Mayville-SF interface, Ingress hold). While it is set every ``req<i>_ready`` is low, accepted requests are answered and the rest of the block runs on. The ports are closed before the reply of the setting write leaves ``ring_out``. A core reset clears the bit, and a ring reset leaves it. The ID register reads 0x5346_0101.
+CONTROL bit 2, INGRESS_HOLD, lets the ring master close the four request ports without a reset so that the home node can drain the block before its clock is gated or its configuration changes. Mayville-SF interface (Ingress hold) says when the block is drained and how a walk behaves while ``clk`` is stopped. While it is set every ``req<i>_ready`` is low, accepted requests are answered and the rest of the block runs on. The ports are closed before the reply of the setting write leaves ``ring_out``. A core reset clears the bit, and a ring reset leaves it. The ID register reads 0x5346_0101.
 
 Release 1.3 made the change in metal only, with spare cells on release 1.2's base layers. Release 2.0 carries it in the RTL and in its new base layers at both grades, with the same function and ID, so software that knows release 1.3 needs no change.
 

@@ -174,6 +174,7 @@ Handshakes
 A transfer on a valid/ready port takes place at a rising ``clk`` edge at which valid and ready are both high.
 
 * ``req<i>_ready`` never depends on ``req<i>_valid``.
+* ``req<i>_flit`` is read only at the transfer, so the home node may change it, or lower ``req<i>_valid``, while its request waits.
 * Once ``rsp<i>_valid`` or ``binv_valid`` is high, it stays high with its flit unchanged until the transfer. The only exception is a core reset (see Reset).
 * ``rsp<i>_ready`` and ``binv_ready`` may change at any time.
 
@@ -313,7 +314,7 @@ Prefix table
 
 A request's prefix is present when a valid entry holds it, whatever that entry's count. A READ_SHARED or READ_UNIQUE that misses and whose prefix is absent allocates an entry. It takes the lowest-numbered free entry, and the next request in the bank already sees the new entry, so two requests with the same new prefix never take two entries.
 
-An entry is free when its valid bit is clear, or when its count is 0 and no request that the bank has issued but not finished carries its index. Because of the second condition, an entry whose last line an EVICT has just dropped may not yet be free for the request right behind it. That changes which entry is taken but never a response.
+An entry is free when its valid bit is clear, or when its count is 0 and no request that the bank has issued but not finished carries its index. A request carries the index of the entry that its prefix matched or allocated, and a count falls only when the request that lowers it finishes, so an entry whose last line an EVICT or a way victim has just dropped may not yet be free for the requests right behind it. That changes which entry is taken but never a response.
 
 Full table
 ----------
@@ -323,7 +324,7 @@ When an allocation finds no free entry, the following happens in this order.
 #. The request's response is sent at the normal time with hit 0, unique 0 and presence 0, which is its state before the request since an absent prefix matches no way. No second response is ever sent for it.
 #. The bank issues nothing more and lets its earlier requests finish.
 #. If an entry has become free meanwhile, the request takes it, and no walk takes place.
-#. Otherwise the victim entry is the valid entry with the lowest non-zero count, the lowest index winning a tie. Every tracked line of the bank whose high tag is the victim prefix is dropped and sent as a back-invalidation with cause 1 and its presence. The bank goes through the sets in increasing order, and the order of these messages at the port is otherwise free. The victim's count reaches 0.
+#. Otherwise the victim entry is the valid entry with the lowest non-zero count, the lowest index winning a tie. Every tracked line of the bank whose high tag is the victim prefix is dropped and sent as a back-invalidation with cause 1 and its presence. The bank goes through the sets in increasing order, so their sets never decrease at the port, and the order of the messages of one set is free. The victim's count reaches 0.
 #. The request fills its line as in Fill, in the freed entry. It may victimize a way like any other fill.
 #. The bank issues again, starting with the request behind it.
 
@@ -409,7 +410,7 @@ The first reset edge is the first ``clk`` edge at which ``rst_n`` is sampled low
 * ``req<i>_ready`` is low in every cycle in which ``rst_n`` is low, so no request transfer takes place at an edge at which ``rst_n`` is low.
 * A response or back-invalidation that is valid at the first reset edge is transferred there if its ready is high. From that edge on, ``rsp<i>_valid`` and ``binv_valid`` are low until the ports reopen. Every request accepted before the reset and not yet answered is dropped without a response, and every back-invalidation not yet transferred is dropped.
 * All core state returns to its reset value. Every line becomes untracked, the prefix table empties, the LFSRs return to their reset value, and CONTROL, SCRATCH and every counter return to their reset values.
-* After ``rst_n`` rises, every bank clears all its sets. The ports reopen, with ``req<i>_ready`` high if the skid buffer has room, no earlier than 256 and no later than 300 cycles after the first edge at which ``rst_n`` is sampled high, unless INGRESS_HOLD has been set again since the reset (see Ingress hold). A request presented in the first cycle in which ``req<i>_ready`` is high is accepted and answered normally.
+* After ``rst_n`` rises, every bank clears all its sets. The ports then reopen, with ``req<i>_ready`` high if the skid buffer has room. The first edge at which ``req<i>_ready`` is sampled high is the 256th to 300th edge after the first edge at which ``rst_n`` is sampled high, unless INGRESS_HOLD has been set again since the reset (see Ingress hold). A request presented in the first cycle in which ``req<i>_ready`` is high is accepted and answered normally.
 * A core reset during the clear starts the clear again.
 * The ring keeps running. Frames to other nodes pass, and an access that meets the core reset is answered as under Ring accesses and resets.
 
@@ -427,9 +428,10 @@ Ring accesses and resets
 
 Each command for nodes 0 to 4 is answered by exactly one reply, unless a ring reset drops it or it reaches a node that is still busy (see Frames).
 
-* A command whose access reaches the core side while the core is in reset is not performed. Its reply has status 1 (aborted by a core reset) and zero data.
-* A command whose last byte is taken from ``ring_in`` at most 8 ``clk`` cycles after the first edge at which ``rst_n`` is sampled high may be either aborted or performed. A command whose last byte is taken later is performed after the wait, and a write of it takes effect.
+* A command for node n whose last byte is taken from ``ring_in`` at or after the first reset edge and at least n + 2 ``ring_clk`` cycles before the first edge at which ``rst_n`` is sampled high is aborted. Its reply has status 1 (aborted by a core reset) and zero data.
+* One taken later, up to 8 ``clk`` cycles after that edge, may be either aborted or performed. A command whose last byte is taken later still is performed after the wait, and a write of it takes effect.
 * After a core reset, the core side of every node performs no access and answers no aborted command before the 66th ``clk`` edge after the first edge at which ``rst_n`` is sampled high, 64 cycles after the core flops leave reset. A command that reaches the core side later in this wait is performed after it and answered with status 0.
+* ``ring_clk`` must never be slower than 32 ``clk`` periods, because the core side's wait after a core reset must outlast the ring side's sampling of a result.
 * A command performed just before a core reset is answered with status 0, or with status 1 if the reset came before the ring side saw its acknowledge. Either way a write is undone by the reset. A read with status 0 returns the value from before the reset.
 * A write that was in progress when ``ring_rst_n`` fell takes effect if the core side had seen its request and not otherwise. It never takes effect with reset data and is never repeated.
 
@@ -510,7 +512,7 @@ A node takes a frame off the ring when its header has bit 3 clear and names that
 
 A node that has taken a command performs it in the ``clk`` domain and then sends a reply frame downstream. Byte 1 of the reply is the command's address. For a read with status 0 the data is the register's value, a counter's value being a snapshot taken in the ``clk`` domain. For a write with status 0 the data is the data written. With status 1 or 2 the data is zero. Writes to read-only registers and counters have no effect and return status 0. An address that is not in the tables below, unaligned ones included, returns status 2.
 
-The reply leaves ``ring_out`` within 32 ``ring_clk`` cycles of the command's last byte entering ``ring_in``. When a core reset meets the command, the 32 cycles count instead from the first ``clk`` edge at which ``rst_n`` is sampled high, if that is later.
+The reply leaves ``ring_out`` within 32 ``ring_clk`` cycles of the command's last byte entering ``ring_in``. When a core reset meets the command, the 32 cycles count instead from the first ``clk`` edge at which ``rst_n`` is sampled high, if that is later. While ``clk`` is stopped, an access to nodes 0 to 4 waits, and the 32 cycles count from the first ``clk`` edge after it runs again. Frames for other nodes pass.
 
 A node performs one command at a time. It is busy from the header of a command until the last byte of that command's reply has left the node. A command for a node that is busy is taken off the ring and dropped without a reply. Any other frame that reaches a node while it sends a reply is held in a six-byte buffer and sent on after the reply. Neither happens while the ring master sends one command at a time.
 
@@ -598,7 +600,7 @@ All registers are 32 bits. Every register behind a node is in the ``clk`` domain
      - Prefix walk started. A full table that finds a free entry after the drain does not count.
    * - 5
      - STALL
-     - ``clk`` cycle in which the bank queue holds a request whose head does not enter the pipeline
+     - ``clk`` cycle in which the bank queue holds a request whose head does not enter the pipeline. The request that starts a drain and a walk stays at the head of the queue until its fill, so those cycles count.
 
 Counter rules:
 
@@ -611,7 +613,7 @@ Counter rules:
 Ingress hold
 ------------
 
-From revision 0x01, CONTROL bit 2 (INGRESS_HOLD) stops new requests without a reset, so that the home node can drain the block before its clock is gated or its configuration is changed. We call the ``clk`` edge at which node 0 performs a CONTROL write the write edge. The bit takes the written value at that edge.
+From revision 0x01, CONTROL bit 2 (INGRESS_HOLD) stops new requests without a reset, so that the home node can drain the block before its clock is gated or its configuration is changed. The block is drained when every accepted request has been answered. A prefix walk may still be sending back-invalidations then. Stopping ``clk`` freezes it, and it goes on when ``clk`` runs again. We call the ``clk`` edge at which node 0 performs a CONTROL write the write edge. The bit takes the written value at that edge.
 
 * While the bit is set, ``req<i>_ready`` is low at all four request ports. It is low from the cycle after the write edge that sets the bit up to and including the write edge that clears it, so no request transfer takes place at any edge after the first write edge and up to the second.
 * A request transfer at the write edge that sets the bit itself takes place if ``req<i>_ready`` was high in the cycle before it. That request is accepted and answered normally.
@@ -741,53 +743,4 @@ The bank sends a back-invalidation across the boundary only when its response qu
 
 The bank takes no request before ``clear_done`` is high. The foot ANDs the eight ``clear_done`` flags into the flag that reopens the ports.
 
-The bank's port budgets below were rebudgeted from flat timing of the assembled top and hold in both placements (R0 and MY). They count from the mean clock arrival at the bank's registers, in ps. Drivers and loads are those of the top's ports. Mayville-SF plan (Timing budgets, Bank boundary) derives them.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Ports
-     - Direction
-     - ``func``, min to max
-     - ``shift``, min to max
-   * - ``rst_n``
-     - in
-     - 50 to 875
-     - 50 to 5000
-   * - ``req_valid``, ``req_data``
-     - in
-     - 50 to 750
-     - 50 to 5000
-   * - ``rsp_credit``, ``binv_credit``
-     - in
-     - 45 to 675
-     - 45 to 5000
-   * - ``req_credit``
-     - out
-     - 10 to 550
-     - 10 to 5000
-   * - ``rsp_valid``, ``rsp_data``
-     - out
-     - -15 to 1000
-     - -15 to 5000
-   * - ``binv_valid``, ``binv_data``
-     - out
-     - -30 to 875
-     - -30 to 5000
-   * - ``clear_done``, ``events``
-     - out
-     - -50 to 500
-     - -50 to 5000
-   * - ``scan_en``
-     - in
-     - held at 0
-     - 0 to 5000
-   * - ``scan_in``
-     - in
-     - 0 to 850, chains held
-     - -10 to 5250
-   * - ``scan_out``
-     - out
-     - 0 to 850, chains held
-     - 25 to 5450
+The bank's port budgets at both grades, as its constraints hold them, are given in Mayville-SF integration notes (Bank partition).
