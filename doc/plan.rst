@@ -538,7 +538,26 @@ Throughput
 
 The specification asks for at least 2.5 lookups per cycle under address-uniform traffic with half the requests writing. A bank serves a lookup in one SRAM cycle and a write in two, so with half writing it averages 1.5 cycles per request, 0.67 requests per cycle, and eight banks could take 5.3. The four ports limit the block to 4. Head-of-line blocking at the four ingress buffers, the bank queues and the foot response buffers takes it lower. A cycle model of four two-entry ingress buffers, eight four-entry bank queues, foot response buffers, a four-cycle credit loop and half the requests writing gives about 3.1 lookups per cycle. With one-entry foot response buffers it falls to about 2.1, so the foot has four entries per bank.
 
-The credit loops set how much of this survives. With four credits and a round trip of L cycles a bank can take at most 4/L requests per cycle. The request loop as planned is four cycles (the bank's credit register, the foot's register, arbitration into the crossbar register, the bank's input register), so a bank can take one request per cycle in a burst. A loop of six cycles would still meet the average of 0.67 but would leave no room for bursts.
+The credit loops set how much of this survives. With four credits and a round trip of L cycles a bank can take at most 4/L requests per cycle. The request crossbar and the bank's response queue spend a returned credit in the cycle it arrives, so that their counters add no cycle to the loop. The two loops of four credits are four cycles each, so a bank can take and answer one request per cycle in a burst. A loop of five cycles would hold a bank to 0.8 lookups per cycle, below the specification's one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Loop
+     - Credits
+     - Registers from a send to the next send on the returned credit
+   * - Request
+     - 4
+     - the foot's crossbar output register, the bank's input register, the bank's credit register, the foot's credit register
+   * - Response
+     - 4
+     - the bank's output register, the foot buffer, a port's output register with the foot's credit register, the bank's credit input register
+   * - Back-invalidation
+     - 2
+     - the bank's output register, the foot buffer, the ``binv`` output register, the foot's credit register at the transfer, the bank's credit input register, the bank's count of messages in flight
+
+The back-invalidation queue counts a returned credit before it spends it, so its loop is six cycles for two credits and a bank sends at most one back-invalidation every three cycles. No document gives a rate for these messages, and a walk's time already allows for the wait for queue room.
 
 We read "address-uniform" as uniform over banks, sets and low tags, with the high tags that a prefix-compressed filter is built for, drawn from a pool of at most ``PREFIX_ENTRIES`` - 1 values. With 21 uniform high-tag bits every fill would need a new prefix, the table would be full after 64 fills, and every later allocation would cost a walk of about 512 cycles, about 0.06 lookups per cycle (see Mayville-SF design review, DR-7). The workload that measures throughput draws bank, set and low tag uniformly and the high tag from such a pool, and keeps the tracked lines under half of the 16,384 by evicting lines it holds, so that walks do not occur after warm-up and way victims are rare. The run prints the pool size beside the figure. It then repeats the traffic with a pool larger than the table and prints the cost of walks as a second figure, which stands beside the target and not in its place.
 
