@@ -114,8 +114,7 @@ SIGNOFF_STEPS := \
     snoop_filter_w256_900-signoff:sf_bank_w256_900-signoff,snoop_filter_w256-final,snoop_filter_w256-signoff \
     w256-checks:snoop_filter_w256-final,sf_bank-views \
     w256-flat-800:sf_bank_w256-signoff,snoop_filter_w256-final \
-    w256-flat-900:sf_bank_w256_900-signoff,snoop_filter_w256-final \
-    release-2.0-identity:sf_bank-final,snoop_filter-final
+    w256-flat-900:sf_bank_w256_900-signoff,snoop_filter_w256-final
 
 $(foreach step,$(SIGNOFF_STEPS),$(eval $(call signoff_step,$(word 1,$(subst :, ,$(step))),$(subst $(comma), ,$(word 2,$(subst :, ,$(step)))))))
 
@@ -132,7 +131,8 @@ signoff:
 
 # RELEASE 2.0 REBUILT
 # The base product's synthesized and final netlists, DEFs, GDS and spare lists against release 2.0's, whose full
-# hashes runs/release-2.0.sha256 holds (sha256sum of a rebuild whose hashes equal the release record's).
+# hashes runs/release-2.0.sha256 holds. It passes at release 2.1 (71b2970) and is outside make signoff, since
+# later RTL changes the banks and therefore both levels.
 release-2.0-identity:
 	cd $(BUILD) && sha256sum --strict -c $(CURDIR)/runs/release-2.0.sha256
 
