@@ -24,13 +24,15 @@ SF_BANK_LEVEL      := sf_bank
 SNOOP_FILTER_LEVEL := snoop_filter
 SF_BANK_SRAMS      := fakeram_256x64 fakeram_256x128
 SF_BANK_DEFINES    :=
-SF_BANK_CLOCK_SLOW :=
+SF_BANK_CLOCK_SLOW := 1
+SF_BANK_CLOCK_SHIFT :=
 else ifeq ($(SF_PRODUCT),w256)
 SF_BANK_LEVEL      := sf_bank_w256
 SNOOP_FILTER_LEVEL := snoop_filter_w256
 SF_BANK_SRAMS      := fakeram7_256x256
 SF_BANK_DEFINES    := SF_BANK_W256
 SF_BANK_CLOCK_SLOW := 1
+SF_BANK_CLOCK_SHIFT := 13
 else
 $(error SF_PRODUCT is $(SF_PRODUCT): base or w256)
 endif

@@ -25,7 +25,8 @@ SF_BANK_TOP_FILES := rtl/sf_pkg.sv rtl/sf_bank.sv
 SF_BANK_RTL ?= $(wildcard rtl/*.sv)
 
 SF_BANK_PNR = FLOW_HOME=$(FLOW_HOME) OUT_DIR=$(SF_BANK) SDC_FUNC=$(SF_BANK_FUNC) SDC_SHIFT=$(SF_BANK_SHIFT) \
-    LEVEL_NAME=$(SF_BANK_LEVEL) SRAM_MACROS="$(SF_BANK_SRAMS)" CLOCK_SLOW_CELLS=$(SF_BANK_CLOCK_SLOW)
+    LEVEL_NAME=$(SF_BANK_LEVEL) SRAM_MACROS="$(SF_BANK_SRAMS)" CLOCK_SLOW_CELLS=$(SF_BANK_CLOCK_SLOW) \
+    CLOCK_ARRIVAL_SHIFT=$(SF_BANK_CLOCK_SHIFT)
 
 # From the clock tree on, both modes are timed at the slow and the fast corner in one session.
 SF_BANK_SCENES = CORNERS="SS FF"

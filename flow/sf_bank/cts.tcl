@@ -342,8 +342,8 @@ proc mean_arrivals {pins} {
     list [expr {$late / [llength $pins]}] [expr {$early / [llength $pins]}]
 }
 # A level with CLOCK_SLOW_CELLS may also take RVT buffers, hold buffers and RVT gates, for registers that sit
-# so near their hub that the slowest LVT size still clocks them early (the derivative's request queue under the
-# north hubs, 21 ps before the mean at SS). The base bank keeps its released choices.
+# so near their hub that the slowest LVT size still clocks them early (the request queue under the north hubs,
+# 21 ps before the mean at SS).
 set slow_cells [expr {[info exists ::env(CLOCK_SLOW_CELLS)] && $::env(CLOCK_SLOW_CELLS) ne ""}]
 proc size_choices {inst} {
     global slow_cells
@@ -388,6 +388,14 @@ proc register_pins_below {net} {
 }
 set registers [register_pins_below [output_net $root]]
 lassign [mean_arrivals $registers] target_late target_early
+
+# A level with CLOCK_ARRIVAL_SHIFT aims its registers that many ps later at SS than its own mean, and the fast
+# corner by the same share, so that a bank built to drop into another bank's place lands on the mean arrival
+# that the top's tree was balanced to.
+if {[info exists ::env(CLOCK_ARRIVAL_SHIFT)] && $::env(CLOCK_ARRIVAL_SHIFT) ne ""} {
+    set target_early [expr {$target_early * (1.0 + $::env(CLOCK_ARRIVAL_SHIFT) / $target_late)}]
+    set target_late [expr {$target_late + $::env(CLOCK_ARRIVAL_SHIFT)}]
+}
 for {set pass 0} {$pass < 3} {incr pass} {
     set moves 0
     set level $hubs
