@@ -1,4 +1,4 @@
-# The derivative W256: release 2.0's top layout with the derivative bank in its eight places (make
+# The derivative W256: the base top's layout with the derivative bank in its eight places (make
 # snoop_filter_w256-final). The netlist is the base top's, and [frozen] holds the layout to the base top's.
 include = "signoff/snoop_filter_w256_900.limits.toml"
 design = "designs/snoop_filter_w256.json"
@@ -39,12 +39,12 @@ lib = { slow = "build/sf_bank_w256/views/sf_bank_SS.lib", fast = "build/sf_bank_
 report = "build/signoff/sf_bank_w256_900/report.json"
 
 # FROZEN LAYOUT
-# Every cell, net, wire and via of release 2.0's top, built in the same run; only the banks' views differ.
+# Every cell, net, wire and via of the base top, built in the same run; only the banks' views differ.
 [frozen]
 start = "build/snoop_filter/final/snoop_filter.def"
 keep = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "the derivative's top is release 2.0's layout itself, with the derivative bank as a drop-in partition"
+reason = "the derivative's top is the base top's layout itself, with the derivative bank as a drop-in partition"
 
 # SCAN
 
