@@ -532,6 +532,9 @@ These stand in release 2.1 (its release run; the base layouts are those of bank 
    * - Every timing, drop and power figure through an SRAM rests on its typical-only view and is an estimate.
      - 10% derate on the SRAM arcs
      - all
+   * - Throughput meets the specification's 2.5 lookups per cycle only under our reading of address-uniform traffic: bank, set and low tag uniform, the high tag from a pool of 63 values, one fewer than the prefix table, and no walk after warm-up. With more high tags than the table, allocations walk and the target is missed.
+     - 3.107 lookups per cycle with 63 high tags, 0.055 with 95
+     - bench ``test=workload``
    * - The top's clock trunk input slew is above the plan's own target. Its three trunk nets run on M7 beside each other for about 104 um and beside signal nets on the tracks 0.128 um away, the closest the trunk's rule allows, which adds 1.4 to 1.9 fF to each. An earlier build with other tracks read 55.9 ps. ``make clock-skew`` fails on it for both products.
      - 61.7 ps at SS against 60 ps
      - release 2.0

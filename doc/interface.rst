@@ -631,7 +631,7 @@ The testbench prints two figures, which are compared with the specification's ta
 
 ``FIGURE max_bank_latency_cycles`` comes from the run ``test=latency``. The latency of a request is the number of ``clk`` edges from the edge at which its request transfer completes to the first edge at which its response is valid, with ``rsp<i>_ready`` high and no other traffic in the block. The run measures every bank, every opcode, and a READ_SHARED with a new prefix while the bank's prefix table is full. The figure is the largest latency seen, and must be at most 12. The plan budgets 8.
 
-``FIGURE lookups_per_cycle`` comes from the run ``test=workload``. It is the number of response transfers on the four response ports divided by the number of ``clk`` cycles of the measuring window, which starts after warm-up. During the run every request port has a request valid in every cycle, ``rsp<i>_ready`` and ``binv_ready`` are high, and half the requests write. Bank, set and low tag are uniform. The high tag is drawn from a pool of at most ``PREFIX_ENTRIES`` - 1 values, and the run prints the pool size on the line before the figure. EVICTs keep the tracked lines under 8,192, half of the capacity, so that walks do not occur after warm-up. This is the reading of address-uniform traffic for a prefix-compressed filter. The figure must be at least 2.5. The same run then repeats the traffic with a pool larger than the table and prints ``FIGURE lookups_per_cycle_wide_pool``, which records the cost of walks and has no target.
+``FIGURE lookups_per_cycle`` comes from the run ``test=workload``. It is the number of response transfers on the four response ports divided by the number of ``clk`` cycles of the measuring window, which starts after warm-up. During the run every request port has a request valid in every cycle, ``rsp<i>_ready`` and ``binv_ready`` are high, and half the requests write. Bank, set and low tag are uniform. The high tag is drawn from a pool of at most ``PREFIX_ENTRIES`` - 1 values, and the run prints the pool size on the line before the figure. EVICTs keep the tracked lines under 8,192, half of the capacity, so that walks do not occur after warm-up. This is our reading of address-uniform traffic for a prefix-compressed filter, and the figure must be at least 2.5 under it. The same run then repeats the traffic with a pool larger than the table and prints ``FIGURE lookups_per_cycle_wide_pool``, which records the cost of walks and has no target.
 
 Scan
 ====
