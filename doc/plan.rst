@@ -1215,7 +1215,9 @@ Clock
 
 The bank's clock stage runs on the derivative with one difference. Its root stays at the clock pin, the east trunk and the hubs are placed from the registers' positions, and two hubs of the north strip and eight east of the edge replace the base bank's channel-mouth hubs. The macro's clock pin lies at the top of its edge at y = 83.71 um, close to the north strip, and hangs on the register tree as the three did.
 
-In the first build the derivative's register skew was 30.4 ps at SS against the plan's 25 ps (23.0 ps at FF). Its 21 earliest registers, an entry of the request queue behind its own gate, sit beside the north hubs and came at 165.2 ps against a mean of 186.8 ps, with their gate and the builder's two buffers below it already at their slowest LVT sizes. The derivative's sizing step may therefore also take RVT buffers, hold buffers and RVT gates (``CLOCK_SLOW_CELLS``), which brought the skew to 14.9 ps at SS and 15.9 ps at FF with the mean at 187.3 ps (bank alone, ``clocks.tcl``). The base bank keeps its released cell choices, so its tree does not change.
+In the first build the derivative's register skew was 30.4 ps at SS against the plan's 25 ps (23.0 ps at FF). Its 21 earliest registers, an entry of the request queue behind its own gate, sit beside the north hubs and came at 165.2 ps against a mean of 186.8 ps, with their gate and the builder's two buffers below it already at their slowest LVT sizes. The derivative's sizing step may therefore also take RVT buffers, hold buffers and RVT gates (``CLOCK_SLOW_CELLS``), which brought the skew to 14.9 ps at SS and 15.9 ps at FF with the mean at 187.3 ps (bank alone, ``clocks.tcl``). The base bank's placement after the response queue's change gave it the same fault (29.2 ps at SS, 26.3 ps at FF), so both banks now take those cells, and the base bank's skew is 15.1 and 20.0 ps.
+
+Its mean arrival then moved 12.9 ps later than the derivative's in the timing views (196.8 against 183.9 ps at SS), beyond the abstract's 5 ps. The derivative's sizing step therefore aims its registers 13 ps later at SS than their own mean, and the fast corner by the same share (``CLOCK_ARRIVAL_SHIFT``), which lands them at 197.4 and 121.7 ps against the base bank's 196.8 and 123.2 ps with 15.0 and 9.0 ps of skew. The shift is a property of the two layouts, so it is checked by the abstract compare on every build.
 
 Abstract
 --------
@@ -1234,7 +1236,7 @@ The abstract does not hold the bank's port arcs. The derivative's outputs change
 Top
 ---
 
-``snoop_filter_w256`` is release 2.0's top layout itself. Its final stage reads release 2.0's final DEF against the derivative bank's LEF, writes it back and stops unless the DEF is equal byte for byte, then times it with the derivative bank's views. The byte compare sees only that every pin name resolves, since a DEF names pins and holds no shapes of the bank. The pins' geometry is held by the abstract compare and by the derivative top's sign-off (routing, opens and shorts, LVS). The netlist, the top's parasitics, the constraints and the spare list are the base top's files, copied, and the GDS is streamed from the DEF with the derivative bank's GDS. The sign-off configurations ``snoop_filter_w256`` and ``snoop_filter_w256_900`` read the derivative bank's views and each bank's own sign-off report, and their ``[frozen]`` section against the base top's DEF of the same build keeps every item. ``make signoff`` ties that DEF to release 2.0 by hash (``release-2.0-identity``), with the other nine layout files of release 2.0. If the top failed with the derivative banks, the bank would change first, and a top change would be an ECO on the routed top with its reason here.
+``snoop_filter_w256`` is the base top's layout itself. Its final stage reads the base top's final DEF against the derivative bank's LEF, writes it back and stops unless the DEF is equal byte for byte, then times it with the derivative bank's views. The byte compare sees only that every pin name resolves, since a DEF names pins and holds no shapes of the bank. The pins' geometry is held by the abstract compare and by the derivative top's sign-off (routing, opens and shorts, LVS). The netlist, the top's parasitics, the constraints and the spare list are the base top's files, copied, and the GDS is streamed from the DEF with the derivative bank's GDS. The sign-off configurations ``snoop_filter_w256`` and ``snoop_filter_w256_900`` read the derivative bank's views and each bank's own sign-off report, and their ``[frozen]`` section against the base top's DEF of the same build keeps every item. If the top failed with the derivative banks, the bank would change first, and a top change would be an ECO on the routed top with its reason here.
 
 Trial at 1.111 ns
 -----------------
