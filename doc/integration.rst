@@ -4,7 +4,7 @@ Mayville-SF integration notes
 
 Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs on ``clk`` at 800 MHz, or at 900 MHz in its speed grade, and at 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
 
-This is release 2.1. It holds release 2.0's product, rebuilt byte for byte, and a derivative with one SRAM per bank under the same top (see Derivative W256). Release 2.0 brought new base layers of both levels, built once and closed at 900 MHz, with release 1.3's function (CONTROL bit 2, INGRESS_HOLD, and revision 0x01) in the RTL. The one layout of each level is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. Its layouts are those of bank R11, top R19 and flat 9 in the run table, and the release run, ``make signoff`` on a clean clone of the release commit, rebuilt them and signed them off in release mode. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
+This is release 2.2. It holds the base product and a derivative with one SRAM per bank under the same top (see Derivative W256). Release 2.2 changes the banks' response queue so that a bank answers one lookup per cycle, and both levels of both products were laid out again on that change. Everything else of the function is release 1.3's, with CONTROL bit 2 (INGRESS_HOLD) and revision 0x01. The layouts are closed at 900 MHz and each is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. The base product's layouts are those of bank R13, top R21 and flat 10 in the run table, the derivative's those of bank W5, top W3 and flat W2, and the release run, ``make signoff`` on a clean clone of the release commit, rebuilt them and signed them off in release mode. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
 
 Placement
 =========
@@ -100,30 +100,30 @@ The budgets are the delays outside the block, counted from the mean arrival of t
      - 5.0 / 5.0
 
 Each figure is the maximum of a window whose minimum is 0, as the top's sign-off configurations hold it. Scan chain 5 shifts on ``ring_clk``, so its two ports take the core ports' shares of that clock's 10 ns. With the 1.25 ns period the budgets leave 770 ps inside for the inputs on ``clk``, 710 ps for the outputs and 585 ps for the back-invalidation port, whose signals are registered at the pins (Mayville-SF plan, Timing budgets). At 900 MHz they leave 679.9, 626.6 and 515.5 ps.
-``req<i>_ready`` is combinational from ``rst_n``, a port-to-port path with 1250 - 440 - 500 - 40 = 270 ps inside at 800 MHz and 1111 - 391.1 - 444.4 - 40 = 235.5 ps at 900 MHz. The chip must time this path from its ``rst_n`` driver to the home node's ready inputs. Its worst slack flat at SS is +35.1 ps at 900 MHz and +69.6 ps at 800 MHz (release 2.0). Because its input and output count from the same reference, its own hold check needs about 40 ps of delay at FF, and the path carries delay cells for that. Every other port is registered inside the block. In ``shift`` the constraints hold ``rst_n`` high, so the chip must keep it high while the chains shift.
+``req<i>_ready`` is combinational from ``rst_n``, a port-to-port path with 1250 - 440 - 500 - 40 = 270 ps inside at 800 MHz and 1111 - 391.1 - 444.4 - 40 = 235.5 ps at 900 MHz. The chip must time this path from its ``rst_n`` driver to the home node's ready inputs. Its worst slack flat at SS is +26.9 ps at 900 MHz and +61.4 ps at 800 MHz (release 2.2). Because its input and output count from the same reference, its own hold check needs about 40 ps of delay at FF, and the path carries delay cells for that. Every other port is registered inside the block. In ``shift`` the constraints hold ``rst_n`` high, so the chip must keep it high while the chains shift.
 
-The hand-off constraints express the mean arrival as a reference pin on one register clocked at that mean (``u_req_xbar.gen_bank[1].data_q[1]`` for ``clk`` in release 2.0). That mean is the one of the spine's own 6,318 flops. At the chip the banks' 30,016 flops count too, and their mean arrival lies within 5 ps of it (``clk`` below). The block's flow repairs against that whole-block mean as well, and flat timing checks it.
+The hand-off constraints express the mean arrival as a reference pin on one register clocked at that mean (``u_cfg_regs.scratch_q[8]`` for ``clk`` in release 2.2). That mean is the one of the spine's own 6,320 registers. At the chip the banks' 30,000 registers count too, and their mean arrival lies within 8 ps of it (``clk`` below). The block's flow repairs against that whole-block mean as well, and flat timing checks it.
 
 Bank partition
 ==============
 
 The bank has 174 signal pins on M4 along its east edge, the edge that faces the spine, and its supply pins are its M5 straps. Its abstract obstructs M1 to M5 over the whole outline, so M6 to M9 are free above it, and the top runs bank buses and its M8 and M9 mesh there. Every signal across the boundary is registered at both ends, so each crossing is one register-to-register wire. The budgets below hold in both orientations, because MY keeps the order of the pins along the edge and both orientations face the spine.
 
-The budgets count from the mean clock arrival at the bank's registers, in ps, with the drivers and loads of the top's ports. They come from the bank's two sign-off configurations, ``sf_bank`` at 800 MHz and ``sf_bank_900``. The minimum delays are the same at both grades. The last two columns are the delays outside the bank that flat timing measured on the layouts of release 2.0: the largest setup delay at SS and the smallest hold delay at either corner, over the four R0 and the four MY instances.
+The budgets count from the mean clock arrival at the bank's registers, in ps, with the drivers and loads of the top's ports. They come from the bank's two sign-off configurations, ``sf_bank`` at 800 MHz and ``sf_bank_900``. The minimum delays are the same at both grades. The last two columns are the delays outside the bank that flat timing measured on the base product's layouts of release 2.2: the largest setup delay at SS and the smallest hold delay at either corner, over the four R0 and the four MY instances.
 
 ===============================  ===  ============  ===========  ===========  ==============  ============
 Ports                            Dir  800 MHz       900 MHz      ``shift``    Setup, R0 / MY  Hold, R0 / MY
 ===============================  ===  ============  ===========  ===========  ==============  ============
-``rst_n``                        in   30 to 875     30 to 750    30 to 5000   589.1 / 627.2   61.2 / 41.5
-``req_valid``, ``req_data``      in   25 to 750     25 to 650    25 to 5000   498.3 / 512.6   57.8 / 53.4
-``rsp_credit``, ``binv_credit``  in   30 to 675     30 to 575    30 to 5000   381.6 / 422.2   64.8 / 59.0
-``req_credit``                   out  70 to 550     70 to 475    70 to 5000   361.4 / 352.8   108.6 / 107.9
-``rsp_valid``, ``rsp_data``      out  15 to 1000    15 to 875    15 to 5000   711.6 / 708.1   38.6 / 50.6
-``binv_valid``, ``binv_data``    out  5 to 875      5 to 775     5 to 5000    636.6 / 654.0   32.4 / 29.0
-``clear_done``, ``events``       out  0 to 500      0 to 450     0 to 5000    349.6 / 322.6   34.3 / 32.8
+``rst_n``                        in   30 to 875     30 to 750    30 to 5000   580.9 / 581.8   63.5 / 48.6
+``req_valid``, ``req_data``      in   25 to 750     25 to 650    25 to 5000   491.3 / 489.9   66.9 / 57.5
+``rsp_credit``, ``binv_credit``  in   30 to 675     30 to 575    30 to 5000   427.9 / 404.0   60.8 / 52.2
+``req_credit``                   out  70 to 550     70 to 475    70 to 5000   347.5 / 335.9   112.6 / 97.8
+``rsp_valid``, ``rsp_data``      out  15 to 1000    15 to 875    15 to 5000   729.4 / 719.4   36.4 / 49.1
+``binv_valid``, ``binv_data``    out  5 to 875      5 to 775     5 to 5000    605.2 / 615.9   28.7 / 29.6
+``clear_done``, ``events``       out  0 to 500      0 to 450     0 to 5000    332.1 / 303.7   33.9 / 31.2
 ``scan_en``                      in   held at 0     held at 0    0 to 5000
-``scan_in``                      in   0 to 850      0 to 750     -15 to 5250  5093.0 / 340.0  9.3 / 91.7
-``scan_out``                     out  0 to 850      0 to 750     55 to 5450   375.9 / 5355.6  115.0 / 115.4
+``scan_in``                      in   0 to 850      0 to 750     -15 to 5250  5097.9 / 401.1  10.7 / 89.3
+``scan_out``                     out  0 to 850      0 to 750     55 to 5450   370.2 / 5346.2  119.9 / 122.2
 ===============================  ===  ============  ===========  ===========  ==============  ============
 
 The scan figures are those of ``shift``. In ``func`` the chains are held by ``scan_en``. The large scan figures belong to ``u_bank0``, whose chains start at the top's scan inputs, and to ``u_bank7``, whose chains end at the top's scan outputs.
@@ -132,7 +132,7 @@ Each maximum at 800 MHz is the largest setup delay at SS of two earlier builds o
 
 The top's flow holds its side of every crossing to these budgets: from the clock tree on it times each bank through budget views, whose port arcs take exactly the bank's share of each window (Mayville-SF plan, Both sides of a crossing). ``make flat-timing`` followed by ``make bank-budgets`` checks every bank pin after each build. A bank placed in another parent, or elsewhere in this one, keeps these budgets only when the same check passes there at SS and FF, in each orientation used.
 
-Alone, the bank's clock reaches its 3,752 registers, its 24 spare flops among them, at 176.4, 189.3 and 199.8 ps (minimum, mean, maximum) with 23.4 ps of skew at SS, and at 106.5, 117.7 and 126.4 ps with 19.8 ps at FF (release 2.0). Its tree keeps the builder's leaves under a root at the pin, an east trunk and hubs at the compare channel's mouth, and every cell from the hubs down is sized for the registers under it to land near the bank's mean (Mayville-SF plan, Clock distribution, Bank). A parent feeds each M5 strap where its own M8 straps cross it. The bank's drop run assumes a crossing every 10 um per rail (VDD at y = 2.8 um plus multiples of 10 um, VSS at 7.8 um), so a parent must cross the straps at least that densely. The top does so every 5.2 um.
+Alone, the bank's clock reaches its 3,750 registers, its 22 spare flops among them, at 193.7, 201.2 and 208.8 ps (minimum, mean, maximum) with 15.1 ps of skew at SS, and at 115.3, 123.6 and 135.2 ps with 20.0 ps at FF (release 2.2). Its tree keeps the builder's leaves under a root at the pin, an east trunk and hubs at the compare channel's mouth, and every cell from the hubs down is sized for the registers under it to land near the bank's mean (Mayville-SF plan, Clock distribution, Bank). A parent feeds each M5 strap where its own M8 straps cross it. The bank's drop run assumes a crossing every 10 um per rail (VDD at y = 2.8 um plus multiples of 10 um, VSS at 7.8 um), so a parent must cross the straps at least that densely. The top does so every 5.2 um.
 
 Clocks and resets
 =================
@@ -156,7 +156,7 @@ Clocks and resets
 
 The two clocks are asynchronous. ``ring_clk`` runs at 10 ns and must never be slower than 32 ``clk`` periods, because the core side's wait after a core reset must outlast the ring side's sampling of a result. No clock is divided or generated inside the block. The only crossings are in the five ring nodes. Each carries a four-phase request and acknowledge through two-flop synchronizers, with the command and result held stable while their level is high. Every path between the clocks is bounded to one ``clk`` period (1.25 or 1.111 ns) with clock latency ignored, and hold between them is cut. The block was signed off with 40 ps setup and 10 ps hold uncertainty on both clocks, and the chip's clock jitter must fit inside these.
 
-The Liberty views carry the insertion delay from each clock pin as minimum and maximum clock-tree paths, and the chip's tree balances ``clk`` against them. Inside the block ``clk`` drives one buffer at the pin and a trunk up the spine with a tap for each bank pair, and the top's registers are delayed to land with the banks' (Mayville-SF plan, Clock distribution). The figures below are from ``make clock-skew`` on the layouts of release 2.0, in ps. The clock tree does not depend on the grade.
+The Liberty views carry the insertion delay from each clock pin as minimum and maximum clock-tree paths, and the chip's tree balances ``clk`` against them. Inside the block ``clk`` drives one buffer at the pin and a trunk up the spine with a tap for each bank pair, and the top's registers are delayed to land with the banks' (Mayville-SF plan, Clock distribution). The figures below are from ``make clock-skew`` on the base product's layouts of release 2.2, in ps. The clock tree does not depend on the grade.
 
 .. list-table::
    :header-rows: 1
@@ -165,23 +165,23 @@ The Liberty views carry the insertion delay from each clock pin as minimum and m
    * - Clock and registers
      - SS min / mean / max, skew
      - FF min / mean / max, skew
-   * - ``clk``, the top's own 6,318 registers
-     - 355.6 / 371.3 / 395.1, 39.5
-     - 229.9 / 243.9 / 256.0, 26.1
-   * - ``clk``, the 3,752 registers of each bank, flat
-     - mean 366.8 to 368.0, 23.4
-     - mean 249.4 to 250.0, 19.8
-   * - ``clk``, mean over all 36,334 registers, flat
-     - 368.0
-     - 248.7
-   * - ``clk``, minimum / maximum clock-tree path in the Liberty view
-     - 335.4 / 410.2
-     - 239.2 / 276.0
-   * - ``ring_clk``, 799 registers
-     - 253.1 / 265.7 / 280.3, 27.2
-     - 156.3 / 169.8 / 189.0, 32.6
+   * - ``clk``, the top's own 6,320 registers
+     - 349.1 / 375.6 / 388.9, 39.8
+     - 228.5 / 245.7 / 257.0, 28.5
+   * - ``clk``, the 3,750 registers of each bank, flat
+     - mean 374.0 to 377.3, 15.1
+     - mean 250.9 to 253.6, 20.0
+   * - ``clk``, mean over all 36,320 registers, flat
+     - 375.6
+     - 251.1
+   * - ``clk``, minimum / maximum clock-tree path in the Liberty view, at 10 ps input slew
+     - 335.5 / 425.2
+     - 222.2 / 279.3
+   * - ``ring_clk``, 801 registers
+     - 258.5 / 266.1 / 280.6, 22.1
+     - 166.1 / 173.9 / 184.3, 18.3
 
-The banks' registers are clocked within 5 ps of the top's own, so the flat mean, from which the port budgets count in a chip-level run, lies 3.3 ps before the top's own mean at SS and 4.8 ps after it at FF.
+The banks' registers are clocked within 1.7 ps of the top's own at SS and 5.2 to 7.9 ps after them at FF, so the flat mean, from which the port budgets count in a chip-level run, equals the top's own mean at SS and lies 5.4 ps after it at FF.
 
 Both resets are active low and synchronous to their own clock. The block has no reset synchronizer, so the chip must assert and release ``rst_n`` on ``clk`` and ``ring_rst_n`` on ``ring_clk``, within the port budgets above. A reset may last any number of cycles from one. At power-up the chip asserts both resets while both clocks run, and may then release them in either order. After that each domain may be reset alone, and a reset of one domain never changes a register of the other. A four-state simulation of the chip also needs the ring reset to act no later than 56 ``clk`` cycles after ``rst_n`` is first sampled high (Mayville-SF interface, Power-up).
 
@@ -233,23 +233,23 @@ The specification allows 2% static drop per rail. Mayville-SF plan (Power) split
      - 900 MHz
      - Run
    * - Bank alone, against 0.6%
-     - 0.350% / 0.403%
-     - 0.393% / 0.452%
-     - release 2.0
+     - 0.350% / 0.402%
+     - 0.392% / 0.451%
+     - release 2.2
    * - Top alone, against 1.4%
-     - 0.300% / 0.348%
-     - 0.337% / 0.391%
-     - release 2.0
+     - 0.318% / 0.395%
+     - 0.358% / 0.444%
+     - release 2.2
    * - Combined at the worst bank, against 2%
-     - 1.107% (``u_bank7``) / 0.669% (``u_bank1``)
-     - 1.242% (``u_bank7``) / 0.750% (``u_bank1``)
-     - release 2.0
+     - 1.100% (``u_bank7``) / 0.668% (``u_bank1``)
+     - 1.234% (``u_bank7``) / 0.749% (``u_bank1``)
+     - release 2.2
    * - Top's own cells in the combined run, against 1.4%
-     - 0.783% / 1.005%
-     - 0.880% / 1.131%
-     - release 2.0
+     - 1.104% / 1.195%
+     - 1.242% / 1.345%
+     - release 2.2
 
-The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128`` at 800 MHz, and the grade's limits scale them with the clock to 2.8125 and 5.0625 mW. The sign-off power run adds these figures to what the macros' Liberty gives. In the bank's run the three SRAMs come to 16.43 mW of the bank's 18.33 mW at 800 MHz and to 18.43 mW of 20.56 mW at 900 MHz (release 2.0). The block draws 152.96 mW at 800 MHz and 171.60 mW at 900 MHz in the top's runs, with each bank counted at its own run's power. Both runs use the testbench's ``workload`` run at the typical corner in ``func``, at the grade's period, so the figures are averages on that traffic and estimates.
+The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128`` at 800 MHz, and the grade's limits scale them with the clock to 2.8125 and 5.0625 mW. The sign-off power run adds these figures to what the macros' Liberty gives. In the bank's run the three SRAMs come to 16.41 mW of the bank's 18.28 mW at 800 MHz and to 18.41 mW of 20.51 mW at 900 MHz (release 2.2). The block draws 152.13 mW at 800 MHz and 170.68 mW at 900 MHz in the top's runs, with each bank counted at its own run's power. Both runs use the testbench's ``workload`` run at the typical corner in ``func``, at the grade's period, so the figures are averages on that traffic and estimates.
 
 Scan
 ====
@@ -264,12 +264,12 @@ Chain   Ports                                Clock         Flops  Inverting  Shi
 5       ``scan_in[5]``, ``scan_out[5]``      ``ring_clk``  785    yes        7.85 us
 ======  ===================================  ============  =====  =========  ==============
 
-Chain 5 inverts, so the tester must expect the complement of each bit shifted in. Release 2.0's chains were stitched afresh, and chain 4 holds the ingress hold flop among its 6,290 flops. A test program of release 1.2 or 1.3 does not fit them. ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +171.0 ps at SS with ``clk`` crossings bounded at 1.111 ns, and +310.0 ps with them at 1.25 ns (release 2.0).
+Chain 5 inverts, so the tester must expect the complement of each bit shifted in. Release 2.2's chains were stitched afresh on its new layouts, and chain 4 holds the ingress hold flop among its 6,290 flops. A test program of an earlier release does not fit them. ``scan_en`` selects shift in every flop and opens every clock gate. In ``shift`` it is 1, both clocks run at 10 ns, every port has 5 ns outside, and ``rst_n`` is held high. In ``func`` it must be held at 0, and there is no capture mode apart from ``func``. Loading one pattern takes 7,456 shift cycles, 74.56 us. The chain lengths and inversions are those of ``make check-scan``, which flushed every chain of the final netlists after exactly its length (release run). Flat setup in ``shift`` is +199.3 ps at SS with ``clk`` crossings bounded at 1.111 ns, and +338.3 ps with them at 1.25 ns (release 2.2).
 
 Spare cells and revision
 ========================
 
-Both levels carry spare cells for metal-only changes, placed by the spare stage from the control logic that they serve (Mayville-SF plan, Spare cells and revision). Each cluster stands in one row: flops at both ends, 19 gates (``INVx1`` 2, ``INVx2``, ``BUFx2``, ``NAND2x1`` 2, ``NOR2x1`` 2, ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``, ``XOR2x1`` 2, ``XNOR2x1`` 2) and its own ``TIELOx1`` in the middle, all RVT. Every input, and each flop's D, SI and SE, is on the cluster's tie net ``spareN_low``. Outputs are open. Each spare flop is clocked from the nearest ungated leaf of its clock. Cells are named ``spareN_KIND_M`` and ``spareN_flopM`` and are FIXED. In release 2.0 none carries a function. The bank has 12 clusters of 264 cells, and the top 14 clusters of 322 cells and the 16 tie cells of the revision field, every served register within 22.2 um (bank) and 37.1 um (top) of a spare gate. Release 1.3's change took eleven spares from its own base layers, and release 2.0's new base restores a full set in every cluster. The list of each level's spares, with cell, place and orientation, is ``LEVEL.spares`` among the hand-off views, and ``make check-spares`` holds the final layouts to it.
+Both levels carry spare cells for metal-only changes, placed by the spare stage from the control logic that they serve (Mayville-SF plan, Spare cells and revision). Each cluster stands in one row: flops at both ends, 19 gates (``INVx1`` 2, ``INVx2``, ``BUFx2``, ``NAND2x1`` 2, ``NOR2x1`` 2, ``AND2x2``, ``OR2x2``, ``NAND3x1``, ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``AOI22x1``, ``XOR2x1`` 2, ``XNOR2x1`` 2) and its own ``TIELOx1`` in the middle, all RVT. Every input, and each flop's D, SI and SE, is on the cluster's tie net ``spareN_low``. Outputs are open. Each spare flop is clocked from the nearest ungated leaf of its clock. Cells are named ``spareN_KIND_M`` and ``spareN_flopM`` and are FIXED. None carries a function. The bank has 11 clusters of 242 cells, and the top 15 clusters of 346 cells and the 16 tie cells of the revision field, every served register within 22.4 um (bank) and 39.4 um (top) of a spare gate (release 2.2). The list of each level's spares, with cell, place and orientation, is ``LEVEL.spares`` among the hand-off views, and ``make check-spares`` holds the final layouts to it.
 
 The bank's clusters, at the same place in all eight banks (bank coordinates, before the instance's orientation):
 
@@ -283,51 +283,47 @@ The bank's clusters, at the same place in all eight banks (bank coordinates, bef
      - Flops
    * - ``spare0``
      - pipeline
-     - 21.17, 48.60
+     - 21.44, 48.33
      - 2 on ``clk``
    * - ``spare1``
      - pipeline
-     - 21.98, 72.36
+     - 71.50, 68.85
      - 2 on ``clk``
    * - ``spare2``
      - pipeline
-     - 67.66, 68.04
+     - 21.98, 71.28
      - 2 on ``clk``
    * - ``spare3``
      - prefix
-     - 27.43, 88.56
+     - 62.53, 72.36
      - 2 on ``clk``
    * - ``spare4``
      - prefix
-     - 61.78, 75.33
+     - 32.51, 90.99
      - 2 on ``clk``
    * - ``spare5``
      - walker
-     - 21.98, 56.70
+     - 20.74, 57.51
      - 2 on ``clk``
    * - ``spare6``
      - queues
-     - 21.98, 62.37
+     - 21.98, 65.07
      - 2 on ``clk``
    * - ``spare7``
      - queues
-     - 67.07, 75.06
+     - 63.99, 83.70
      - 2 on ``clk``
    * - ``spare8``
      - reach, prefix
-     - 74.30, 14.31
+     - 58.10, 16.20
      - 2 on ``clk``
    * - ``spare9``
-     - reach, pipeline
-     - 21.98, 12.69
+     - reach, prefix
+     - 59.72, 42.66
      - 2 on ``clk``
    * - ``spare10``
-     - reach, prefix
-     - 57.73, 42.66
-     - 2 on ``clk``
-   * - ``spare11``
-     - reach, prefix
-     - 51.08, 99.09
+     - reach, pipeline
+     - 21.98, 17.82
      - 2 on ``clk``
 
 The top's clusters (top coordinates):
@@ -342,59 +338,63 @@ The top's clusters (top coordinates):
      - Flops
    * - ``spare0``
      - node0
-     - 145.42, 36.18
+     - 148.01, 32.94
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare1``
      - node1
-     - 100.71, 128.79
+     - 101.52, 122.31
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare2``
      - node2
-     - 103.09, 195.75
+     - 103.14, 178.47
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare3``
      - node3
-     - 103.14, 278.37
+     - 102.55, 264.87
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare4``
      - node4
-     - 102.92, 325.35
+     - 103.14, 356.13
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare5``
      - requests
-     - 125.60, 40.23
+     - 136.35, 39.42
      - 2 on ``clk``
    * - ``spare6``
      - requests
-     - 138.62, 28.62
+     - 142.51, 26.46
      - 2 on ``clk``
    * - ``spare7``
      - responses
-     - 40.61, 34.02
+     - 44.87, 29.70
      - 2 on ``clk``
    * - ``spare8``
      - responses
-     - 63.56, 32.40
+     - 59.99, 27.00
      - 2 on ``clk``
    * - ``spare9``
      - binv
-     - 82.73, 30.78
+     - 76.46, 31.86
      - 2 on ``clk``
    * - ``spare10``
      - ingress
-     - 134.03, 15.12
+     - 136.73, 16.47
      - 2 on ``clk``
    * - ``spare11``
      - control
-     - 99.31, 26.46
+     - 95.04, 27.54
      - 2 on ``clk``
    * - ``spare12``
      - reach, node4
-     - 91.91, 370.98
+     - 103.14, 448.47
      - 2 on ``clk``, 2 on ``ring_clk``
    * - ``spare13``
      - reach, node1
-     - 101.20, 83.97
+     - 103.14, 69.93
+     - 2 on ``clk``, 2 on ``ring_clk``
+   * - ``spare14``
+     - reach, node3
+     - 103.14, 311.31
      - 2 on ``clk``, 2 on ``ring_clk``
 
 A metal-only change cuts the inputs it needs off the tie net, joins them and the output to the function's nets, and reroutes only those nets. A spare flop that is used must also join a scan chain: its SE goes to the nearest ``scan_en`` branch, and it is put between two neighbouring flops of one chain, which then grows by one and inverts once more. The test program must be given the new length and inversion. Spare flops off the chains capture 0 in both modes and are ignored by test.
@@ -435,16 +435,16 @@ The ring master:
 Derivative W256
 ===============
 
-Release 2.1 adds a second product of the same block, the derivative W256, in which each bank holds its row in one ``fakeram7_256x256`` instead of two ``fakeram_256x64`` and one ``fakeram_256x128``. The block then has 8 SRAMs to test and repair instead of 24. Function, ports, ID (0x5346_0101), pipeline, latency and throughput are release 2.0's, and software cannot tell the two apart. The chip takes one product or the other. A mix of the two banks under one top is not built or signed off.
+Release 2.1 added a second product of the same block, the derivative W256, in which each bank holds its row in one ``fakeram7_256x256`` instead of two ``fakeram_256x64`` and one ``fakeram_256x128``. The block then has 8 SRAMs to test and repair instead of 24. Function, ports, ID (0x5346_0101), pipeline, latency and throughput are the base product's, and software cannot tell the two apart. The chip takes one product or the other. A mix of the two banks under one top is not built or signed off.
 
-The derivative top is release 2.0's top layout itself: the same netlist, DEF, routes, parasitics, constraints and spare cells, with the derivative bank in the eight places. Its abstract, outline, pins, supply feed points, port budgets of both grades, clocks and constraints are release 2.0's, so a chip floorplan, grid and timing set-up made for release 2.0 serve the derivative unchanged. The derivative bank keeps the base bank's abstract (outline, pins with their layers and order, supply straps, obstruction, four chains of 932 flops, port budgets of both grades), and its clock pin's load and mean register arrival lie within 0.2 fF and 1.5 ps of the base bank's. ``make w256-checks`` compares the two.
+The derivative top is the base top's layout itself: the same netlist, DEF, routes, parasitics, constraints and spare cells, with the derivative bank in the eight places. Its abstract, outline, pins, supply feed points, port budgets of both grades, clocks and constraints are the base product's, so a chip floorplan, grid and timing set-up made for the base product serve the derivative unchanged. The derivative bank keeps the base bank's abstract (outline, pins with their layers and order, supply straps, obstruction, four chains of 932 flops, port budgets of both grades), and its clock pin's load and mean register arrival lie within 0.13 fF and 1.5 ps of the base bank's (release 2.2). ``make w256-checks`` compares the two.
 
 .. list-table::
    :header-rows: 1
    :widths: 34 33 33
 
    * - Item
-     - Release 2.0 (``snoop_filter``)
+     - Base (``snoop_filter``)
      - Derivative (``snoop_filter_w256``)
    * - Hand-off folder
      - ``build/handoff/snoop_filter``, ``build/handoff/sf_bank``
@@ -459,27 +459,27 @@ The derivative top is release 2.0's top layout itself: the same netlist, DEF, ro
      - 24: 16 ``fakeram_256x64``, 8 ``fakeram_256x128``
      - 8 ``fakeram7_256x256``
    * - Block power at 800 / 900 MHz
-     - 152.96 / 171.60 mW
-     - 115.60 / 129.87 mW
+     - 152.13 / 170.68 mW
+     - 113.02 / 126.96 mW
    * - Bank power at 800 / 900 MHz
-     - 18.33 / 20.56 mW
-     - 13.66 / 15.34 mW
+     - 18.28 / 20.51 mW
+     - 13.39 / 15.04 mW
    * - Bank drop, VDD / VSS, at 800 / 900 MHz
-     - 0.350% / 0.403%, 0.393% / 0.452%
-     - 0.421% / 0.434%, 0.473% / 0.487%
+     - 0.350% / 0.402%, 0.392% / 0.451%
+     - 0.420% / 0.433%, 0.472% / 0.486%
    * - Combined drop at the worst bank, VDD, at 800 / 900 MHz
-     - 1.107%, 1.242%
-     - 0.960%, 1.079%
+     - 1.100%, 1.234%
+     - 0.944%, 1.061%
    * - Clock pin load at SS, bank's mean register arrival at SS / FF
-     - 2.714 fF, 184.7 / 117.2 ps
-     - 2.540 fF, 183.2 / 116.6 ps
+     - 2.649 fF, 196.8 / 123.2 ps
+     - 2.522 fF, 197.4 / 121.7 ps
    * - Spare cells per bank
-     - 264 in 12 clusters
-     - 220 in 10 clusters
+     - 242 in 11 clusters
+     - 242 in 11 clusters
 
-The views keep the module names ``snoop_filter`` and ``sf_bank``, so the files in the two folders have the same names. Of the top's files, the netlist, SPEF, SDC and spare list are release 2.0's byte for byte. The GDS differs in the banks' layouts and the Liberty views in their timing through the banks. Of the bank's files all differ but the LEF's pins and straps. The bank's port arcs are not part of the abstract: some derivative outputs come earlier at FF than release 2.0's (``events[4]`` by up to 131 ps at a few fF), within the bank's minimum output budgets, and flat timing of the derivative passes every budget in both placements at both grades. A chip run that times the block through its Liberty view must take the derivative's own view.
+The views keep the module names ``snoop_filter`` and ``sf_bank``, so the files in the two folders have the same names. Of the top's files, the netlist, SPEF, SDC and spare list are the base top's byte for byte. The GDS differs in the banks' layouts and the Liberty views in their timing through the banks. Of the bank's files all differ but the LEF's pins and straps. The bank's port arcs are not part of the abstract: some derivative outputs come earlier at FF than the base bank's (``events[4]`` by up to 131 ps at a few fF in the timing views of release 2.1), within the bank's minimum output budgets, and flat timing of the derivative passes every budget in both placements at both grades. A chip run that times the block through its Liberty view must take the derivative's own view.
 
-The sign-off power of a bank adds the specification's 9.5 mW for its SRAM row to the Liberty power of each macro, which the kit states alike for every macro, so the derivative's bank counts one macro's share where release 2.0 counts three, and draws 4.7 mW less at 800 MHz. The bank's own drop is higher, because one macro draws its current through the two M5 straps nearest its centre, and it stays inside the bank's 0.6% share. The combined drop is lower, since the top's grid carries less current.
+The sign-off power of a bank adds the specification's 9.5 mW for its SRAM row to the Liberty power of each macro, which the kit states alike for every macro, so the derivative's bank counts one macro's share where the base bank counts three, and draws 4.9 mW less at 800 MHz. The bank's own drop is higher, because one macro draws its current through the two M5 straps nearest its centre, and it stays inside the bank's 0.6% share. The combined drop is lower, since the top's grid carries less current.
 
 Hand-off views
 ==============
@@ -520,7 +520,7 @@ Every view that contains the SRAMs rests on their typical-only Liberty, whose ar
 Weak points
 ===========
 
-These stand in release 2.1 (its release run; the base layouts are those of bank R11, top R19 and flat 9, the derivative those of bank W3, top W1 and flat W1).
+These stand in release 2.2 (its release run; the base layouts are those of bank R13, top R21 and flat 10, the derivative those of bank W5, top W3 and flat W2).
 
 .. list-table::
    :header-rows: 1
@@ -534,37 +534,34 @@ These stand in release 2.1 (its release run; the base layouts are those of bank 
      - all
    * - Throughput meets the specification's 2.5 lookups per cycle only under our reading of address-uniform traffic: bank, set and low tag uniform, the high tag from a pool of 63 values, one fewer than the prefix table, and no walk after warm-up. With more high tags than the table, allocations walk and the target is missed.
      - 3.107 lookups per cycle with 63 high tags, 0.055 with 95
-     - bench ``test=workload``
-   * - The top's clock trunk input slew is above the plan's own target. Its three trunk nets run on M7 beside each other for about 104 um and beside signal nets on the tracks 0.128 um away, the closest the trunk's rule allows, which adds 1.4 to 1.9 fF to each. An earlier build with other tracks read 55.9 ps. ``make clock-skew`` fails on it for both products.
-     - 61.7 ps at SS against 60 ps
-     - release 2.0
-   * - Sign-off hold at FF at the top on an input port into an ingress register (``req1_flit[16]``), read against the mean arrival at the spine's flops. The chip's minimum input delay of 0 is binding.
-     - +5.2 ps
-     - release 2.0
-   * - Flat hold at FF on the port-to-port path ``rst_n`` to ``req3_ready``, whose own hold check counts both ends from one reference
-     - +5.9 ps
-     - release 2.0
-   * - Flat setup at 900 MHz on the port-to-port path ``rst_n`` to ``req1_ready``, with 235.5 ps inside the block
-     - +35.1 ps (+69.6 ps at 800 MHz)
-     - release 2.0
-   * - Combined drop at the worst bank at 900 MHz, and the top's own cells against their 1.4% share
-     - 1.242% VDD at ``u_bank7``, 1.131% VSS
-     - release 2.0
-   * - The bank's clock stage made some hubs weaker to even its registers (``clkbuf_east_a_b`` a BUFx4), so those wires vary more with their driver. Every hub output stays under 60 ps, but the root's net brings the hubs' inputs 79 to 87 ps at SS (66 to 70 ps in the derivative), and the base bank's ``clkbuf_west_a`` net 67 ps to its loads, set by the wire.
-     - hub outputs up to 58.1 ps at SS
-     - release 2.0, ``make sf_bank-hub-slews``
+     - release 2.2, bench ``test=workload``
+   * - The top's clock trunk input slew and the spread of the banks' clock pins are above the plan's own targets, in both products. Banks 0 to 3 are clocked at 181.6 to 181.7 ps and banks 4 to 7 at 178.5 to 178.6 ps. Neither was traced in this layout. ``make clock-skew`` fails on both.
+     - 68.3 ps at SS against 60 ps, 3.2 ps against 2 ps
+     - release 2.2
+   * - Sign-off hold at FF at the top on an input port into an ingress register (``req1_flit[8]``), read against the mean arrival at the spine's flops. The chip's minimum input delay of 0 is binding.
+     - +4.5 ps
+     - release 2.2
+   * - Flat hold at FF inside a bank, from ``u_pipe.u_tag_row[63]`` to the write data of ``u_tag_lo`` in ``u_bank5``
+     - +6.2 ps (+6.1 ps in the derivative)
+     - release 2.2
+   * - Flat setup at 900 MHz on the port-to-port path ``rst_n`` to ``req2_ready``, with 235.5 ps inside the block
+     - +26.9 ps (+61.4 ps at 800 MHz)
+     - release 2.2
+   * - The top's own cells in the combined drop run at 900 MHz, against their 1.4% share, and the combined drop at the worst bank
+     - 1.345% VSS, 1.234% VDD at ``u_bank7``
+     - release 2.2
+   * - The root's net of the base bank's clock brings the inputs of the north and west hubs slews set by the wire. Every hub output and its loads stay under 60 ps.
+     - 99 to 108 ps at SS, up to 56.0 ps at the loads
+     - release 2.2, ``make sf_bank-hub-slews``
    * - The derivative bank's drop is higher than the base bank's, under one macro whose current takes the two straps nearest its centre.
-     - 0.487% VSS at 900 MHz against 0.6%
-     - release 2.1
-   * - The derivative bank has fewer spare cells.
-     - 220 a bank against 264
-     - release 2.1
+     - 0.486% VSS at 900 MHz against 0.6%
+     - release 2.2
    * - A change repeated in each of the prefix table's 64 entries is beyond the spares.
-     - 264 spare cells a bank, 322 at the top
-     - release 2.0
-   * - Chains were stitched afresh, so a test program of release 1.2 or 1.3 does not fit release 2.0
+     - 242 spare cells a bank, 346 at the top
+     - release 2.2
+   * - Each new base layout stitches the chains afresh, so a test program of an earlier release does not fit release 2.2
      - chain 4: 6,290 flops, not inverting
-     - release 2.0
+     - release 2.2
    * - The DRC deck of sign-off runs on a draw of windows, so the chip's own DRC must cover the whole block
      - 194 of 966 windows (top), 36 of 90 (bank)
-     - release 2.0
+     - release 2.2

@@ -104,6 +104,11 @@ FF, which lands it at 197.4 and 121.7 ps against the base bank's 196.8 and 123.2
    pass clk load at SS: capacitance 2.6493 and 2.5220 fF (difference 0.1273), tolerance 0.3 fF
    compare_abstracts: pass
 
+The second build was made twice, the second time on a new machine from commit ``7b69eda``, whose design, constraint
+and flow files are those of ``8672afd``. Every figure of this record read in both builds agreed (sign-off slacks,
+power and drop, cell counts, flat timing and the clock figures), and the rows of ``runs/signoff.csv`` come from
+the whole recording runs of the second.
+
 The top was built again on the new bank (R21), and the derivative top is its DEF byte for byte (W3). Every own
 check of both products passed at both grades but the top's clock targets, which ``make clock-skew`` holds:
 
@@ -145,10 +150,10 @@ Figures
      - +6.2 / +5.5 ps
    * - Top sign-off setup at SS
      - +127.8 / +93.3 ps
-     - TOP_SETUP
+     - +122.3 / +87.8 ps in both products (``rst_n`` to ``req2_ready``)
    * - Top sign-off hold at FF, base / derivative
      - +5.2 / +6.3 ps
-     - TOP_HOLD
+     - +4.5 / +4.5 ps (``req1_flit[8]`` into its ingress register)
    * - Flat setup at SS, base / derivative
      - +69.6 / +35.1 ps, +73.0 / +38.5 ps
      - +61.4 / +26.9 ps, +61.1 / +26.6 ps (``rst_n`` to ``req2_ready`` at 900 MHz)
@@ -166,7 +171,7 @@ Figures
      - 13.39 / 15.04 mW
    * - Block power, base / derivative
      - 152.96 / 171.60 mW, 115.60 / 129.87 mW
-     - TOP_POWER
+     - 152.13 / 170.68 mW, 113.02 / 126.96 mW
    * - Bank drop VSS, base / derivative
      - 0.403 / 0.452%, 0.434 / 0.487%
      - 0.402 / 0.451%, 0.433 / 0.486%

@@ -481,6 +481,105 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R11, R19 and W3
      - Release 2.1
+   * - bank R12
+     - ``5aa593c``
+     - ``sf_bank``
+     - final layout, whole sign-off at 800 and 900 MHz
+     - 0 (worst +72.2 at 800, +58.2 at 900 MHz, SS)
+     - 0
+     - +6.9 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2; register skew 29.2 ps at SS, over the plan's 25
+     - Response credit loop
+   * - bank W4
+     - ``5aa593c``
+     - ``sf_bank_w256``
+     - final layout, whole sign-off at 800 and 900 MHz
+     - 0 (worst +87.8 at 800, +73.8 at 900 MHz, SS)
+     - 0
+     - +6.3 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2; mean arrival 8.1 ps before R12's, over the abstract's 5
+     - Response credit loop
+   * - top R20
+     - ``5aa593c``
+     - ``snoop_filter``, ``snoop_filter_w256`` (W2)
+     - final layout on R12, not signed off
+     - 0 (flow's own worst +15.8 at 900 MHz, SS)
+     - 0
+     - +4.1 at FF (flow)
+     - not read
+     - not run
+     - 94,094 um2; trunk input slew 64.2 ps
+     - Response credit loop
+   * - bank R13
+     - ``8672afd``
+     - ``sf_bank``
+     - final layout with slower clock cells, whole sign-off at 800 and 900 MHz
+     - 0 (worst +77.5 at 800, +63.5 at 900 MHz, SS)
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2, 18,472 cells; register skew 15.1 ps at SS
+     - Response credit loop
+   * - bank W5
+     - ``8672afd``
+     - ``sf_bank_w256``
+     - final layout aimed 13 ps later, whole sign-off at 800 and 900 MHz
+     - 0 (worst +91.3 at 800, +77.3 at 900 MHz, SS)
+     - 0
+     - +5.5 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2, 18,059 cells; mean arrival 0.6 ps after R13's
+     - Response credit loop
+   * - top R21
+     - ``8672afd``
+     - ``snoop_filter``
+     - final layout on R13, whole sign-off at 800 and 900 MHz
+     - 0 (worst +122.3 at 800, +87.8 at 900 MHz, SS)
+     - 0
+     - +4.5 at FF
+     - 11 gcell edges over the adjusted capacity, none short
+     - 0 beyond stock classes
+     - 94,094 um2, 34,924 cells; trunk input slew 68.3 ps
+     - Response credit loop
+   * - top W3
+     - ``8672afd``
+     - ``snoop_filter_w256``
+     - R21's layout with eight W5 banks, whole sign-off at 800 and 900 MHz
+     - 0 (worst +122.3 at 800, +87.8 at 900 MHz, SS)
+     - 0
+     - +4.5 at FF
+     - as R21
+     - 0 beyond stock classes
+     - as R21
+     - Response credit loop
+   * - flat 10
+     - ``8672afd``
+     - both, flat
+     - routed
+     - 0 (worst +26.9 at 900, +61.4 at 800 MHz, SS)
+     - 0
+     - +6.2 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Response credit loop
+   * - flat W2
+     - ``8672afd``
+     - both, flat, derivative
+     - routed
+     - 0 (worst +26.6 at 900, +61.1 at 800 MHz, SS)
+     - 0
+     - +6.1 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Response credit loop
    * - function
      - ``e8d3480``
      - both
@@ -496,4 +595,4 @@ typical-only SRAM views, so all are estimates.
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
 with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
 with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte. R8, R15 and
-flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt.
+flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt. Bank R12 and W4 and top R20 and W2 are the first build with the response queue's change, and bank R13 and W5, top R21 and W3 and flat 10 and W2 the build with the banks' clock fixes, which release 2.2 rebuilt.
