@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all model bench synth place ci ci-function ci-flows ci-early clean signoff views pictures release-2.0-identity
+.PHONY: all model bench synth place ci ci-function ci-layout ci-flows ci-early clean signoff views pictures release-2.0-identity
 
 # Both products to their final layouts: the base one first, since the derivative's top is its layout
 all:
@@ -23,9 +23,16 @@ include flow/common.mk
 # its design and bench at the top, both products' banks through placement with the equivalence proof, early
 # sign-off and floorplan check, then the top's early sign-off on its synthesized netlist. The early sign-off runs at 800 MHz
 # and at the 900 MHz grade.
-CI_CORES ?= 14
+CI_CORES ?= 10
 
-ci: ci-function ci-flows ci-early
+# The layout steps run mostly on one to four threads, so they go side by side with the function checks, which take
+# the other cores
+ci:
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-layout:
+	$(MAKE) --no-print-directory ci-flows
+	$(MAKE) --no-print-directory ci-early
 
 # Both products' banks through placement side by side, four threads each
 ci-flows:
