@@ -280,7 +280,7 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
    * - DW-2
      - Nothing checked that the base product rebuilt at release 2.1 equals release 2.0. The derivative top's ``[frozen]`` section and its byte compare both start from the base top of the same build, so they pass whatever that build gives.
      - Medium
-     - ``make signoff`` compares the ten layout files of release 2.0 (synthesized and final netlists, DEFs, GDS and spare lists of both levels) with their full hashes and fails on any difference. The plan says that ``[frozen]`` is against the rebuilt base, which that check ties to release 2.0.
+     - ``make release-2.0-identity`` compares the ten layout files of release 2.0 (synthesized and final netlists, DEFs, GDS and spare lists of both levels) with their full hashes and fails on any difference. It was a step of ``make signoff`` in release 2.1 (``71b2970``), where it passes. Release 2.2 changes the banks' RTL, so both levels are new layouts and the check holds only at that commit. The plan says that ``[frozen]`` is against the rebuilt base of the same build.
      - ``make release-2.0-identity`` (seen failing on a changed spare list), release run
    * - DW-3
      - ``make w256-bench`` and ``w256-bench-sim`` ran the base design under the derivative's name, because the locked testbench's targets take neither the define nor the new model.

@@ -1280,7 +1280,7 @@ The spare stage runs on the derivative unchanged. It places 10 clusters of 220 c
 Checks
 ------
 
-Every own check of release 2.0 runs on the derivative at both grades (``make w256-checks``, ``make w256-flat-800`` and ``w256-flat-900``): flat timing of the top with eight derivative banks at SS and FF in both modes, the bank budgets in both placements, the clock targets, the combined drop with the derivative bank's power, scan flush of every chain, the four-state reset, latency to every bank, the SLVT share, the spares, the equivalence of the derivative bank's scanned netlist and the abstract comparison. ``make signoff`` runs them beside the eight sign-off configurations, and release 2.0's layouts rebuilt at release 2.1 must be identical to release 2.0's.
+Every own check of release 2.0 runs on the derivative at both grades (``make w256-checks``, ``make w256-flat-800`` and ``w256-flat-900``): flat timing of the top with eight derivative banks at SS and FF in both modes, the bank budgets in both placements, the clock targets, the combined drop with the derivative bank's power, scan flush of every chain, the four-state reset, latency to every bank, the SLVT share, the spares, the equivalence of the derivative bank's scanned netlist and the abstract comparison. ``make signoff`` runs them beside the eight sign-off configurations. In release 2.1 it also held release 2.0's rebuilt layouts to release 2.0's hashes, a check that ``make release-2.0-identity`` keeps at ``71b2970``, since release 2.2 changes the banks.
 
 RTL freeze
 ==========
@@ -1290,6 +1290,8 @@ The RTL was frozen after both levels had been taken to GDS and through whole sig
 Release 1.2 changed the frozen RTL once, with two new modules. ``sf_revision`` and ``sf_revision_bit`` now drive bits 7 to 0 of the identification register through one tie cell a bit, so that a metal-only change can set the revision (see Spare cells and revision). The register's value and every other function are unchanged, and both equivalence proofs and the testbench cover the change.
 
 Release 2.0 changed it again, with release 1.3's patch written into ``sf_cfg_regs``, ``sf_reset`` and ``snoop_filter`` (CONTROL bit 2, the ready term and ID 0x5346_0101), so that the new base layers carry the ingress hold. The testbench of release 1.3 passes on it unchanged, and no RTL change was made for timing.
+
+Release 2.2 changed it a third time, in ``sf_rsp_queue``, which now spends a returned credit in the cycle it arrives, so that a bank answers one lookup per cycle as the specification asks (run record Response credit loop). ``make check-rate`` holds that rate in every bank, and both levels of both products were laid out again within the same outlines.
 
 The outlines below follow from the frozen RTL by the rules of the floorplan above and are fixed values of the floorplan from then on.
 
