@@ -580,6 +580,17 @@ typical-only SRAM views, so all are estimates.
      - see the levels' rows
      - see the levels' rows
      - Response credit loop
+   * - release 2.2
+     - ``3a81bbc``
+     - both products, at 800 and 900 MHz
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone
+     - 0 (bank +77.5 / +63.5, derivative bank +91.3 / +77.3, top +122.3 / +87.8, flat +61.4 / +26.9 and +61.1 / +26.6 at 800 / 900 MHz, SS)
+     - 0
+     - +6.2 and +5.5 (banks), +4.5 (tops), +6.2 and +6.1 (flat) at FF
+     - as R13, R21 and W5
+     - 0 beyond stock classes
+     - as R13, R21 and W5
+     - Release 2.2
    * - function
      - ``e8d3480``
      - both

@@ -8,49 +8,52 @@ It is built in ASAP7 at the slow corner as two levels: the bank partition `sf_ba
 
 <img src="runs/sf_bank_w256_placed.png" alt="Placed derivative bank: one SRAM in the south-west corner, pins facing the logic" width="150">
 
-The pictures are the placed top of release 2.0, with eight banks in mirrored pairs, the spine between them and the foot band at the south edge, and the placed derivative bank, with its one SRAM in the south-west corner and its pin edge facing the logic. `make pictures` makes them.
+The pictures are the placed top of release 2.2, with eight banks in mirrored pairs, the spine between them and the foot band at the south edge, and the placed derivative bank, with its one SRAM in the south-west corner and its pin edge facing the logic. `make pictures` makes them.
 
-## Status: release 2.1
+## Status: release 2.2
 
-Release 2.1 is commit `71b2970`. It holds two products built by one flow. Release 2.0's product (`sf_bank`, `snoop_filter`) is rebuilt byte for byte (`make release-2.0-identity` checks its ten layout files against release 2.0's hashes), and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`) puts one `fakeram7_256x256` in each bank and release 2.0's top layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256; design review DW-1 to DW-11). Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
+Release 2.2 is commit `3a81bbc`. It holds two products built by one flow, the base product (`sf_bank`, `snoop_filter`) and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`), which puts one `fakeram7_256x256` in each bank and the base top's layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256). Release 2.2 changes the banks' response queue so that a bank answers one lookup per cycle, where release 2.1 answered 0.8, and both levels of both products were laid out again on that change (run record Response credit loop). Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `71b2970`, with the build folder empty and an empty home folder, rebuilt release 2.0's ten layout files identical to release 2.0's and the derivative's identical to the working build, and gave **SIGNOFF PASS** in release mode for `sf_bank`, `sf_bank_900`, `snoop_filter`, `snoop_filter_900`, `sf_bank_w256` and `sf_bank_w256_900` (run record Release 2.1). `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks each and failed one, `frozen`, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is release 2.0's DEF byte for byte by design. That check stays open in `tb/pending` as a fault of the command (row `snoop_filter_w256*:frozen`), and the assembly's byte compare of the two DEFs and `make release-2.0-identity` stand in, so **the derivative's top is not signed off**. Every own check passed at both grades for both products but the trunk slew of our own plan (below), so `make signoff` ends with FAIL at its steps `flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900`. CI passed on `71b2970` on clean clones with an empty home folder, in 1355 s alone (22.6 minutes, against the 20 it aims at, with the derivative's function checks and flow added), 1530 s beside the last two top sign-off runs and 1981 s beside the whole release run. `tb/pending` holds the locked row `*`, the open row `clock-skew` and the tool row of the derivative top's `frozen`.
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `3a81bbc`, with the build folder empty and an empty home folder, rebuilt every layout file identical to the working build and gave **SIGNOFF PASS** in release mode for `sf_bank`, `sf_bank_900`, `snoop_filter`, `snoop_filter_900`, `sf_bank_w256` and `sf_bank_w256_900` (run record Release 2.2). `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks each and failed one, `frozen`, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is the base top's DEF byte for byte by design. That check stays open in `tb/pending` as a fault of the command (row `snoop_filter_w256*:frozen`), and the assembly stage's byte compare of the two DEFs stands in, so **the derivative's top is not signed off**. Every own check passed at both grades for both products but two clock targets of our own plan (below), so `make signoff` ends with FAIL at its steps `flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900`. CI passed on `3a81bbc` on a clean clone with an empty home folder in 1162 s beside the release run, with the layout steps now side by side with the function checks (release 2.1's CI, with the two in turn, took 1981 s beside its release run and 1355 s alone). `tb/pending` holds the locked row `*`, the open row `clock-skew` and the tool row of the derivative top's `frozen`.
 
-How the derivative was planned, tried and closed, the table of release 2.0 against the derivative at both grades, and the traces of three clock figures of release 2.0 are in the run record Derivative W256. Release 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). Release 1.1 is `c7cef90`.
+Release 2.1 (`71b2970`), 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). `make release-2.0-identity`, which checks release 2.0's ten layout files against their hashes, passes at `71b2970` and is no longer part of `make signoff`, since the response queue's change alters both levels. Release 1.1 is `c7cef90`. Release 1.3's metal-only change (its ECO stage `flow/hold.mk` and `flow/hold/`, its patches, hashes and sign-off configuration in `eco/`, and its fault cases `tests/cases/fault_hold_*.patch`) stays in the tree outside the build and CI, and runs at `a080003` on release 1.2's layouts.
 
 Open, and written down in Mayville-SF integration notes (Weak points):
 
-- The top's clock trunk input slew is 61.7 ps at SS against the plan's own target of 60 ps, in both products, so `make clock-skew` fails, and with it `make flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900` and the four matching steps of `make signoff`. The cause lies in the top's layout (the trunk's M7 runs beside each other and beside signal nets on the nearest allowed track, 1.4 to 1.9 fF more than in an earlier build that read 55.9 ps), so it stays in `tb/pending` (row `clock-skew`) until the top is rebuilt.
-- The derivative top's sign-off `frozen` check cannot run on a layout equal to its start, a fault of sign-off 1.6d, so `snoop_filter_w256` and `snoop_filter_w256_900` end FAIL in release mode with every other check passed (row `snoop_filter_w256*:frozen` in `tb/pending`, whose reason starts 'tool:'). The assembly stage's byte compare of the derivative top's DEF with the base top's, and `make release-2.0-identity`, stand in.
+- Throughput is met only under our reading of address-uniform traffic, with the high tag drawn from a pool of 63 values, one fewer than the prefix table. With a pool of 95, more than the table, the bench measures 0.055 lookups per cycle against the 2.5 asked for, because the prefix table walks (row Throughput below).
+- Two clock targets of our own plan are missed at the top in both products: the trunk's input slew is 68.3 ps at SS against 60 ps, and the banks' clock pins spread over 3.2 ps against 2 ps (banks 0 to 3 at 181.6 to 181.7 ps, banks 4 to 7 at 178.5 to 178.6 ps). Neither was traced in this layout. `make clock-skew` fails on them, and with it `make flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900` and the four matching steps of `make signoff` (row `clock-skew` in `tb/pending`).
+- The derivative top's sign-off `frozen` check cannot run on a layout equal to its start, a fault of sign-off 1.6d, so `snoop_filter_w256` and `snoop_filter_w256_900` end FAIL in release mode with every other check passed (row `snoop_filter_w256*:frozen` in `tb/pending`, whose reason starts 'tool:'). The assembly stage's byte compare of the derivative top's DEF with the base top's stands in.
 - Every timing, drop and power figure rests on the typical-only SRAM views and is an estimate.
-- The thinnest margins are the top's sign-off hold at FF, +5.2 ps on `req1_flit[16]`, and flat hold at FF, +5.9 ps (base) and +6.6 ps (derivative). At 900 MHz flat setup is +35.1 ps (base) and +38.5 ps (derivative) on `rst_n` to `req1_ready`, and the combined drop is 1.242% (base) and 1.079% (derivative) of the 2% per rail.
-- The derivative bank's own drop is higher than the base bank's (0.487% VSS at 900 MHz against its 0.6% share), and it has 220 spare cells against 264.
-- The bank's clock stage made some hubs weaker (a BUFx4 where a BUFx16f stood). Every hub output stays under 60 ps at both corners in both banks (worst 58.1 ps at SS), but the root's net brings the hubs' inputs 79 to 87 ps at SS in the base bank and 66 to 70 ps in the derivative, set by the wire (`make sf_bank-hub-slews`).
+- The thinnest margins are the top's sign-off hold at FF, +4.5 ps on `req1_flit[8]` into its ingress register in both products, and flat hold at FF, +6.2 ps (base) and +6.1 ps (derivative). At 900 MHz flat setup is +26.9 ps (base) and +26.6 ps (derivative) on `rst_n` to `req2_ready`, the top's own cells reach 1.345% VSS of their 1.4% in the combined drop run, and the combined drop is 1.234% (base) and 1.061% (derivative) of the 2% per rail.
+- The back-invalidation credit loop is six cycles for two credits, one message every three cycles per bank. No document states a rate for these messages, and it was left as it is.
+- The derivative bank's own drop is higher than the base bank's (0.486% VSS at 900 MHz against its 0.6% share).
+- The root's net of the base bank's clock brings the north and west hubs' inputs 99 to 108 ps at SS, set by the wire. Every hub output and its loads stay under 60 ps (up to 56.0 ps, `make sf_bank-hub-slews`).
 - Sign-off's DRC runs on a draw of windows, and the kit has no LVS deck.
 - The flow reads setup on port-referenced paths worse than sign-off, on the safe side, because the two take the mean clock arrival over different registers.
 
 | Target | Specification | Measured at 800 MHz | Measured at 900 MHz (grade) | Derivative W256, 800 / 900 MHz | Source | State |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns (grade: 1.111 ns) | worst setup slack: bank +80.5 ps, top +127.8 ps (sign-off), flat +69.6 ps | bank +66.5 ps, top +93.3 ps (sign-off), flat +35.1 ps | bank +79.9 / +65.9 ps, top +127.8 / +93.3 ps (sign-off), flat +73.0 / +38.5 ps | release run | met (estimate) |
-| Hold, also at FF | no violation | worst hold at FF: bank +6.2 ps, top +5.2 ps (sign-off), flat +5.9 ps | the same | bank +6.7 ps, top +6.3 ps (sign-off), flat +6.6 ps | release run | met (estimate) |
-| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +310.0 ps | flat +171.0 ps (crossings bounded at 1.111 ns) | flat shift worst setup +310.0 / +171.0 ps | release run | met (estimate) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns (grade: 1.111 ns) | worst setup slack: bank +77.5 ps, top +122.3 ps (sign-off), flat +61.4 ps | bank +63.5 ps, top +87.8 ps (sign-off), flat +26.9 ps | bank +91.3 / +77.3 ps, top +122.3 / +87.8 ps (sign-off), flat +61.1 / +26.6 ps | release run | met (estimate) |
+| Hold, also at FF | no violation | worst hold at FF: bank +6.2 ps, top +4.5 ps (sign-off), flat +6.2 ps | the same | bank +5.5 ps, top +4.5 ps (sign-off), flat +6.1 ps | release run | met (estimate) |
+| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +338.3 ps | flat +199.3 ps (crossings bounded at 1.111 ns) | flat shift worst setup +338.3 / +199.3 ps | release run | met (estimate) |
 | Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | the same | the same constraints; `sdc` passes | release run | met |
 | Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring (grade: 35.2%, 40%, 50% of the period) | sign-off's `sdc`, `constrained` and `slack` pass at the top | the same at 391.1, 444.4 and 555.5 ps | the same top; `sdc`, `constrained` and `slack` pass | release run | met |
-| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside the 800 MHz budgets (`make flat-800`) | every flat figure inside the 900 MHz budgets (`make flat-900`); closest setup `rst_n` 627.2 of 750 ps, closest hold `rst_n` 41.5 ps against 30 ps | every flat figure inside both grades' budgets (`make w256-flat-800`, `w256-flat-900`) | release run | met |
-| Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,290 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | the same layout | the same chains (four of 932 flops per bank), flushed in simulation | `make check-scan`, release run | met |
-| SLVT share per level | at most 25% | bank 1.0%, top 6.9% of final cells (`make check-slvt`) | the same layout | bank 0.7%, top 6.9% | release run | met |
-| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.403% VSS; top 0.300% VDD, 0.348% VSS; combined 1.107% VDD at `u_bank7`, 0.669% VSS; top's own cells 1.005% | bank 0.393%, 0.452%; top 0.337%, 0.391%; combined 1.242% VDD, 0.750% VSS; top's own cells 1.131% | bank 0.421% / 0.434% and 0.473% / 0.487% (VDD / VSS); combined 0.960% and 1.079% VDD at `u_bank7`; top's own cells 1.005% and 1.131% | release run | met (estimate) |
+| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside the 800 MHz budgets (`make flat-800`) | every flat figure inside the 900 MHz budgets (`make flat-900`) | every flat figure inside both grades' budgets (`make w256-flat-800`, `w256-flat-900`) | release run | met |
+| Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,290 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | the same layout | the same chains, flushed in simulation | `make check-scan`, release run | met |
+| SLVT share per level | at most 25% | bank 0.3%, top 6.3% of final cells (`make check-slvt`) | the same layout | bank 0.6%, top 6.3% | release run | met |
+| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.402% VSS; top 0.318% VDD, 0.395% VSS; combined 1.100% VDD at `u_bank7`, 0.668% VSS; top's own cells 1.104% / 1.195% | bank 0.392%, 0.451%; top 0.358%, 0.444%; combined 1.234% VDD, 0.749% VSS; top's own cells 1.242% / 1.345% | bank 0.420% / 0.433% and 0.472% / 0.486% (VDD / VSS); combined 0.944% and 1.061% VDD at `u_bank7` | release run | met (estimate) |
 | Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | 8 cycles | 8 cycles | bench `test=latency`, `make check-latency` | met |
-| Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.079 (high-tag pool of 63) | 3.079 per cycle | 3.079 per cycle | bench `test=workload` | met |
+| Bank rate (one bank, every ready high) | one lookup per cycle, one every two cycles when writing | 1.000 lookups, 0.500 writes per cycle in every bank, from one port and from four | the same RTL | the same in every bank | `make check-rate` | met |
+| Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.107 with bank, set and low tag uniform and the high tag from a pool of 63, one fewer than the prefix table, no walk after warm-up; 0.055 with a pool of 95, more than the table | the same RTL | the same figures | bench `test=workload` | met only under that reading; missed (0.055) for traffic with more high tags than the prefix table |
 | DRC and LVS | clean, no class beyond a stock block's | no marker beyond the stock classes at either level (DRC on a draw of windows); LVS traced to the cells' pins, and at the top to the bank pins | the same layout | no marker beyond the stock classes at either level | release run | met |
 | Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level | the same runs in the 900 MHz configurations | bench and gate simulation pass; coverage 98.2% / 96.9% (bank); mutants 28 of 30 (bank); the survivor in the victim search that the locked bench misses is killed by `make check-victim` | release run | met |
-| Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | the same layout | bank placed netlist EQUIVALENT (`make sf_bank_w256-equiv`); the top is release 2.0's netlist | `make sf_bank-equiv`, `make snoop_filter-equiv` in the release run | met |
+| Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | the same layout | bank placed netlist EQUIVALENT (`make sf_bank_w256-equiv`); the top is the base top's netlist | `make sf_bank-equiv`, `make snoop_filter-equiv` in the release run | met |
 | Die area | at most 8,722.0 um² (bank), 94,095.0 um² (top) | 8,721.0 um² (87.534 x 99.630 um), 94,094.5 um² (206.334 x 456.030 um) | the same outlines | the same outlines | release run, `goals` | met |
-| Cells per bank | about 24,000 | 15,656 synthesized, 18,512 routed with 264 spare cells | the same layout | 15,493 synthesized, 18,199 routed with 220 spare cells | release run | recorded |
-| Spine cells | about 15,000 | 19,756 synthesized, 35,275 routed with taps, bus repeaters, the clock trunk, 1,923 hold cells and 338 spare and revision cells | the same layout | the same top | release run | recorded |
-| Power (own figure) | | block 152.96 mW, bank 18.33 mW | block 171.60 mW, bank 20.56 mW | block 115.60 / 129.87 mW, bank 13.66 / 15.34 mW | release run | recorded (estimate) |
-| Clock structure designed from the data flow | readable scripts, not stock settings | mean clock arrival of all 36,334 registers at SS 368.0 ps, bank register skew 23.4 ps (target 25), bank clock pins within 0.9 ps (target 2); trunk input slew 61.7 ps against the target of 60 ps | the same tree | bank register skew 14.9 ps, mean of all 36,302 registers 366.5 ps at SS, bank pins within 0.9 ps; trunk slew 61.7 ps | flat `make clock-skew` of the release run | missed (trunk slew), listed |
-| Spare cells and a metal-programmable revision (own target) | ready for metal-only changes | bank 12 clusters, 264 cells, every served register within 22.2 um of a spare gate; top 14 clusters, 322 cells, within 37.1 um; revision field on 8 tie-cell pairs, reading 0x01; `make check-spares` passes | the same layout | bank 10 clusters, 220 cells; top as release 2.0 | release run | met |
+| Cells per bank | about 24,000 | 15,420 synthesized, 18,472 routed with 242 spare cells | the same layout | 15,512 synthesized, 18,059 routed with 242 spare cells | release run | recorded |
+| Spine cells | about 15,000 | 20,193 synthesized, 34,924 routed with taps, bus repeaters, the clock trunk, hold cells and 362 spare and revision cells | the same layout | the same top | release run | recorded |
+| Power (own figure) | | block 152.13 mW, bank 18.28 mW, on the activity of the bench's workload run (3.107 lookups per cycle, clk at 1.25 ns) | block 170.68 mW, bank 20.51 mW | block 113.02 / 126.96 mW, bank 13.39 / 15.04 mW | release run | recorded (estimate) |
+| Clock structure designed from the data flow | readable scripts, not stock settings | mean clock arrival of all 36,320 registers at SS 375.6 ps, bank register skew 15.1 ps (target 25); trunk input slew 68.3 ps against the target of 60 ps, bank clock pins within 3.2 ps against 2 ps | the same tree | bank register skew 15.0 ps; trunk slew 68.3 ps, bank pins within 3.2 ps | flat `make clock-skew` of the release run | missed (trunk slew, bank pins), listed |
+| Spare cells and a metal-programmable revision (own target) | ready for metal-only changes | bank 11 clusters, 242 cells, every served register within 22.4 um of a spare gate; top 15 clusters, 346 cells and 16 revision tie cells, within 39.4 um; revision field reading 0x01; `make check-spares` passes | the same layout | bank 11 clusters, 242 cells, within 22.8 um; top as the base | release run | met |
 
 All timing and drop figures rest on the typical-only SRAM views and are estimates. The runs are listed in `runs/runs.rst`, each with its record.
 
@@ -78,8 +81,8 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels and on the derivative's bank (design and bench at its top), both products' banks through placement with the equivalence proof, early sign-off at both frequencies and floorplan check, and the top's early sign-off at both frequencies |
-| `make` | both products to their final layouts: release 2.0's levels, then the derivative's bank and its top |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels and on the derivative's bank (design and bench at its top), and beside them both products' banks through placement with the equivalence proof, early sign-off at both frequencies and floorplan check, then the top's early sign-off at both frequencies |
+| `make` | both products to their final layouts: the base product's levels, then the derivative's bank and its top |
 | `make bench` | the testbench's runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
 | `make model` | the protocol models (outside CI) |
@@ -88,13 +91,13 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make snoop_filter-clock` | the top's clock stage: trunk, bank taps, register groups and their delay chains, with the builder's levels below them |
 | `make sf_bank-eco`, `make snoop_filter-eco` | each level's ECO stage after routing, on parasitics extracted as sign-off extracts them |
 | `make sf_bank-final`, `make snoop_filter-final` | each level to GDS at the 900 MHz grade, with its database, DEF, netlist, parasitics and constraints |
-| `make signoff` | both products from a clean checkout to GDS and hand-off views, the equivalence proofs, the whole sign-off runs of all eight configurations (`sf_bank`, `snoop_filter`, their `_900` forms and the four `_w256` ones), the own checks of each product, the checks across both levels at each frequency, and release 2.0's layouts against their hashes, three steps at a time with a log each in `build/signoff/steps/`; `SIGNOFF_FLAGS=--release` runs sign-off in release mode |
+| `make signoff` | both products from a clean checkout to GDS and hand-off views, the equivalence proofs, the whole sign-off runs of all eight configurations (`sf_bank`, `snoop_filter`, their `_900` forms and the four `_w256` ones), the own checks of each product and the checks across both levels at each frequency, three steps at a time with a log each in `build/signoff/steps/`; `SIGNOFF_FLAGS=--release` runs sign-off in release mode |
 | `make sf_bank_w256-TARGET`, `make snoop_filter_w256-TARGET`, `make w256-TARGET` | any level or product target for the derivative, such as `sf_bank_w256-final`, `snoop_filter_w256_900-signoff`, `w256-views`, `w256-checks` (with the abstract compare), `w256-flat-900` |
-| `make release-2.0-identity` | release 2.0's synthesized and final netlists, DEFs, GDS and spare lists against `runs/release-2.0.sha256` |
+| `make release-2.0-identity` | release 2.0's synthesized and final netlists, DEFs, GDS and spare lists against `runs/release-2.0.sha256`, which holds at release 2.1 (`71b2970`) |
 | `make sf_bank-hub-slews` | each bank clock hub's cell, load and slews at SS and FF on the final layout |
 | `make sf_bank_900-signoff`, `make snoop_filter_900-signoff` | the whole sign-off run of a level at the 900 MHz grade (`make sf_bank-signoff`, `make snoop_filter-signoff` at 800 MHz) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, scanned netlist, SPEF at SS and FF, SDC of each mode at each grade) in `build/handoff/` |
-| `make checks` | own checks: four-state reset, scan flush of the final netlists, utilization, floorplan outlines, SLVT share, spare cells, latency, the two grades' bank budgets |
+| `make checks` | own checks: four-state reset, scan flush of the final netlists, utilization, floorplan outlines, SLVT share, spare cells, latency, the two grades' bank budgets, the victim search, and each bank's rate (`make check-rate`) |
 | `make flat-800`, `make flat-900` | the checks across both levels at one frequency: flat timing at SS and FF in both modes, the bank port budgets, the clock targets at each level and flat, and the combined static drop |
 | `make flat-timing`, `make bank-budgets`, `make clock-skew`, `make ir-combined` | each of those alone, at `FLAT_GRADE` (900 by default) |
 | `make sf_bank-histogram`, `make snoop_filter-histogram`, `make flat-histogram` | setup slack by path group at SS (placed level or flat) |
