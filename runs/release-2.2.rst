@@ -168,6 +168,6 @@ Not run
 * The kit has no LVS deck: sign-off traced metal and vias to the cells' pins.
 * The .odb databases were not compared byte for byte. Their DEFs, netlists and GDS were.
 * The derivative top's frozen check cannot run on a layout equal to its start (see Verdicts).
-* CI on ``3a81bbc`` passed on a clean clone with an empty home folder in 1162 s beside the release run, with the
-  layout steps side by side with the function checks. It was not run alone on this commit.
+* CI on ``3a81bbc`` passed on clean clones with an empty home folder, in 1162 s beside the release run and in
+  988 s alone after it, with the layout steps side by side with the function checks.
 * The hand-off views were built (``views`` and ``w256-views``) but not compared with the working build's.

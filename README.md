@@ -14,7 +14,7 @@ The pictures are the placed top of release 2.2, with eight banks in mirrored pai
 
 Release 2.2 is commit `3a81bbc`. It holds two products built by one flow, the base product (`sf_bank`, `snoop_filter`) and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`), which puts one `fakeram7_256x256` in each bank and the base top's layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256). Release 2.2 changes the banks' response queue so that a bank answers one lookup per cycle, where release 2.1 answered 0.8, and both levels of both products were laid out again on that change (run record Response credit loop). Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `3a81bbc`, with the build folder empty and an empty home folder, rebuilt every layout file identical to the working build and gave **SIGNOFF PASS** in release mode for `sf_bank`, `sf_bank_900`, `snoop_filter`, `snoop_filter_900`, `sf_bank_w256` and `sf_bank_w256_900` (run record Release 2.2). `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks each and failed one, `frozen`, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is the base top's DEF byte for byte by design. That check stays open in `tb/pending` as a fault of the command (row `snoop_filter_w256*:frozen`), and the assembly stage's byte compare of the two DEFs stands in, so **the derivative's top is not signed off**. Every own check passed at both grades for both products but two clock targets of our own plan (below), so `make signoff` ends with FAIL at its steps `flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900`. CI passed on `3a81bbc` on a clean clone with an empty home folder in 1162 s beside the release run, with the layout steps now side by side with the function checks (release 2.1's CI, with the two in turn, took 1981 s beside its release run and 1355 s alone). `tb/pending` holds the locked row `*`, the open row `clock-skew` and the tool row of the derivative top's `frozen`.
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `3a81bbc`, with the build folder empty and an empty home folder, rebuilt every layout file identical to the working build and gave **SIGNOFF PASS** in release mode for `sf_bank`, `sf_bank_900`, `snoop_filter`, `snoop_filter_900`, `sf_bank_w256` and `sf_bank_w256_900` (run record Release 2.2). `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks each and failed one, `frozen`, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is the base top's DEF byte for byte by design. That check stays open in `tb/pending` as a fault of the command (row `snoop_filter_w256*:frozen`), and the assembly stage's byte compare of the two DEFs stands in, so **the derivative's top is not signed off**. Every own check passed at both grades for both products but two clock targets of our own plan (below), so `make signoff` ends with FAIL at its steps `flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900`. CI passed on `3a81bbc` on clean clones with an empty home folder, in 988 s alone and 1162 s beside the release run, with the layout steps now side by side with the function checks (release 2.1's CI, with the two in turn, took 1981 s beside its release run and 1355 s alone). `tb/pending` holds the locked row `*`, the open row `clock-skew` and the tool row of the derivative top's `frozen`.
 
 Release 2.1 (`71b2970`), 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). `make release-2.0-identity`, which checks release 2.0's ten layout files against their hashes, passes at `71b2970` and is no longer part of `make signoff`, since the response queue's change alters both levels. Release 1.1 is `c7cef90`. Release 1.3's metal-only change (its ECO stage `flow/hold.mk` and `flow/hold/`, its patches, hashes and sign-off configuration in `eco/`, and its fault cases `tests/cases/fault_hold_*.patch`) stays in the tree outside the build and CI, and runs at `a080003` on release 1.2's layouts.
 
