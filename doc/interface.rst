@@ -345,7 +345,7 @@ These rules hold at the ports.
 * Once a line has been dropped by a victim choice or a walk, every later response for that line (in bank order) that reports it not tracked becomes valid only after the line's back-invalidation has been transferred at ``binv``.
 * Back-invalidations of one bank leave in the order in which the bank created them. Between banks the order is free.
 
-A back-invalidation is offered only while no response of its bank is waiting, so it can wait as long as its bank keeps answering requests to other sets. The wait ends at the latest when a request to its set reaches the head of the bank queue. That request stops the bank, the bank's remaining responses are transferred, and the back-invalidation is offered after them.
+A back-invalidation is offered once the responses of the requests its bank served before it have been transferred. A response of a later request holds it only while a later back-invalidation of the same bank waits for that response, so it waits no longer than a response port that the home node keeps not ready. With every ready high, a bank whose writes each victimize a way serves one write every two cycles and sends each write's back-invalidation about two cycles after the write's response.
 
 Ordering
 ========
@@ -717,7 +717,7 @@ Bank partition boundary
    * - ``binv_credit``
      - in
      - 1
-     - One pulse per message of this bank transferred at the top's ``binv`` port. The bank holds two credits.
+     - One pulse per message of this bank transferred at the top's ``binv`` port. The bank holds four credits.
    * - ``clear_done``
      - out
      - 1
@@ -739,7 +739,7 @@ Bank partition boundary
      - 4
      -
 
-The bank sends a back-invalidation across the boundary only when its response queue and response output register are empty. The foot offers a bank's back-invalidation at ``binv`` only when no response of that bank is in the foot buffer or in a response port's output register. Together these give the order stated under Back-invalidations. The bank keeps each message until its ``binv_credit`` returns, and until then holds requests to the message's set.
+The bank sends a back-invalidation across the boundary only in a cycle that starts with its response queue empty, so every response pushed before the message has crossed in an earlier cycle, and no response that crosses with it or after it is older. The foot counts, for each message it holds, the responses of that bank that reached its buffer before the message and are still there, and marks a response port's output register whose response is older than a message of the same bank. It offers the message at ``binv`` when that count is zero and no marked register holds a response of the bank, so after the responses of every request the bank served before it have been transferred. A marked register can hold a response that is older than a later message only, which delays the earlier message and never lets it pass a response. Together these give the order stated under Back-invalidations. The bank keeps each message until its ``binv_credit`` returns, and until then holds requests to the message's set.
 
 The bank takes no request before ``clear_done`` is high. The foot ANDs the eight ``clear_done`` flags into the flag that reopens the ports.
 

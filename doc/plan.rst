@@ -31,7 +31,7 @@ The spine logic sits mostly in a foot band at the south edge, next to the ports.
      - Four-entry response buffer per bank at the foot end of the boundary, round-robin arbiter per response port over the eight buffer heads, output register per port.
    * - ``sf_binv_arb``
      - 1
-     - Two message registers per bank, round-robin over the banks, insertion of the bank bits into the line address, output register.
+     - Four message registers per bank, each with its count of older responses still in the foot buffer, round-robin over the banks, insertion of the bank bits into the line address, output register.
    * - ``sf_reset``
      - 1
      - Core reset pipeline, the ``ports_open`` flag and the all-banks-clear flag.
@@ -62,7 +62,7 @@ The spine logic sits mostly in a foot band at the south edge, next to the ports.
    * - ``sf_bank_queue``
      - Four-entry request queue whose freed entries return credits to the foot.
    * - ``sf_rsp_queue``, ``sf_binv_queue``
-     - Output queues of four entries each. A back-invalidation stays in ``sf_binv_queue`` until the top's ``binv`` port has accepted it.
+     - Output queues. The response queue holds four responses. ``sf_binv_queue`` keeps the set of up to six back-invalidations until the top's ``binv`` port has accepted them, and the whole message of up to three until it crosses to the foot, which holds it from there on.
    * - Wrappers
      - ``sf_sram_256x64``, ``sf_sram_256x128``, ``sf_clock_gate`` (the kit's ``ICGx1_ASAP7_75t_R``) and ``sf_sync`` (two flops without reset).
 
@@ -94,7 +94,7 @@ When an allocation finds no free entry, the response goes out at the normal time
 
 For each set the walker reads the row, keeps it in a register (the macro's read data is defined only in the cycle after the read) and marks every valid way that points to the victim entry. A set without such a way costs two cycles. Otherwise the walker pushes one back-invalidation per cycle while ``sf_binv_queue`` has room, lowering the victim's count with each, and after the last one writes the row back with those ways cleared. A walk therefore takes 512 cycles, plus one cycle for each cleared way and each written set, plus any wait for queue room. The waiting request then re-reads its set through M under the same conditions as any request, the set hold included. It takes the freed entry and fills its way without a second response, and issue resumes.
 
-A set can hold up to eight ways on the victim entry, twice the depth of ``sf_binv_queue``, and the walk still finishes. The queue empties without the walker's help. The bank issues nothing during the walk, so once its earlier responses have been transferred, each held back-invalidation crosses to the foot, is offered at ``binv`` and frees its entry when its credit returns, and the walker pushes the next way in the following cycle. This needs only the ready duties of the home node and the snoop generator (Mayville-SF integration notes, Neighbours). The pipeline model in Mayville-SF protocol models differs here, because its walker writes a set back only when the queue has room for every way it clears, which with its two ways and two queue entries never stalls for good. The one-way-at-a-time walker of the RTL is therefore outside the model.
+A set can hold up to eight ways on the victim entry, more than ``sf_binv_queue`` holds, and the walk still finishes. The queue empties without the walker's help. The bank issues nothing during the walk, so each held back-invalidation crosses to the foot, is offered at ``binv`` once the responses of the requests before it have been transferred, and frees its entry when its credit returns, and the walker pushes the next way in the following cycle. This needs only the ready duties of the home node and the snoop generator (Mayville-SF integration notes, Neighbours). The pipeline model in Mayville-SF protocol models differs here, because its walker writes a set back only when the queue has room for every way it clears, which with its two ways and two queue entries never stalls for good. The one-way-at-a-time walker of the RTL is therefore outside the model.
 
 After reset the walker writes a zero row to each of the 256 sets, one per cycle, and then raises ``clear_done``. The contents of the SRAMs are never assumed at power-up.
 
@@ -538,7 +538,7 @@ Throughput
 
 The specification asks for at least 2.5 lookups per cycle under address-uniform traffic with half the requests writing. A bank serves a lookup in one SRAM cycle and a write in two, so with half writing it averages 1.5 cycles per request, 0.67 requests per cycle, and eight banks could take 5.3. The four ports limit the block to 4. Head-of-line blocking at the four ingress buffers, the bank queues and the foot response buffers takes it lower. A cycle model of four two-entry ingress buffers, eight four-entry bank queues, foot response buffers, a four-cycle credit loop and half the requests writing gives about 3.1 lookups per cycle. With one-entry foot response buffers it falls to about 2.1, so the foot has four entries per bank.
 
-The credit loops set how much of this survives. With four credits and a round trip of L cycles a bank can take at most 4/L requests per cycle. The request crossbar and the bank's response queue spend a returned credit in the cycle it arrives, so that their counters add no cycle to the loop. The two loops of four credits are four cycles each, so a bank can take and answer one request per cycle in a burst. A loop of five cycles would hold a bank to 0.8 lookups per cycle, below the specification's one.
+The credit loops set how much of this survives. With four credits and a round trip of L cycles a bank can take at most 4/L requests per cycle. The request crossbar and the bank's response and back-invalidation queues spend a returned credit in the cycle it arrives, so that their counters add no cycle to the loop. The two loops of four credits are four cycles each, so a bank can take and answer one request per cycle in a burst. A loop of five cycles would hold a bank to 0.8 lookups per cycle, below the specification's one.
 
 .. list-table::
    :header-rows: 1
@@ -554,10 +554,12 @@ The credit loops set how much of this survives. With four credits and a round tr
      - 4
      - the bank's output register, the foot buffer, a port's output register with the foot's credit register, the bank's credit input register
    * - Back-invalidation
-     - 2
-     - the bank's output register, the foot buffer, the ``binv`` output register, the foot's credit register at the transfer, the bank's credit input register, the bank's count of messages in flight
+     - 4
+     - the bank's output register, the foot's message register, the ``binv`` output register, the foot's credit register at the transfer, the bank's credit input register
 
-The back-invalidation queue counts a returned credit before it spends it, so its loop is six cycles for two credits and a bank sends at most one back-invalidation every three cycles. No document gives a rate for these messages, and a walk's time already allows for the wait for queue room.
+The back-invalidation loop is five cycles for four credits, so a bank can send four messages every five cycles when nothing else holds them. A write that victimizes a way sends one message, which also waits at the foot for its own write's response to be transferred: the message crosses the boundary in the cycle after the response, the response is transferred two cycles later, and the message is offered two cycles after that. Each such message is then about seven cycles from its push to its returned credit, and four credits carry one every 1.75 cycles, more than the one every two cycles that such writes need. The bank's queue keeps the sets of six messages, because a message's set stays in it from its push in U to its credit, about seven cycles, and the head enters M only while the queue has room for every fill in C and U as well. It keeps the whole message only until it is sent, and three such entries are enough, since a message is sent in the cycle after its push unless an earlier response still waits in the response queue. ``make check-rate`` measures it: every bank, filled and then fed writes of new lines from one port and from four, serves 0.500 writes per cycle and sends 0.500 back-invalidations per cycle.
+
+A request to a set whose back-invalidation the port has not yet accepted waits, with the requests behind it (Mayville-SF interface, Back-invalidations). With uniform sets such a request comes about once in 70 writes and costs up to seven cycles, so the same writes at uniform sets take 0.440 to 0.500 per cycle; ``make check-rate`` prints that rate beside the bounded one, which draws sets that do not recur within eight requests.
 
 We read "address-uniform" as uniform over banks, sets and low tags, with the high tags that a prefix-compressed filter is built for, drawn from a pool of at most ``PREFIX_ENTRIES`` - 1 values. With 21 uniform high-tag bits every fill would need a new prefix, the table would be full after 64 fills, and every later allocation would cost a walk of about 512 cycles, about 0.06 lookups per cycle (see Mayville-SF design review, DR-7). The workload that measures throughput draws bank, set and low tag uniformly and the high tag from such a pool, and keeps the tracked lines under half of the 16,384 by evicting lines it holds, so that walks do not occur after warm-up and way victims are rare. The run prints the pool size beside the figure. It then repeats the traffic with a pool larger than the table and prints the cost of walks as a second figure, which stands beside the target and not in its place.
 

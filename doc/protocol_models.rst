@@ -60,7 +60,7 @@ Pipeline model
 * M takes the queue head only when U does not write, C holds no write to its set, its set has no unaccepted back-invalidation, and the response and back-invalidation queues have room for every request in flight. M matches the prefix and allocates the lowest free entry, which the next request in M sees. An entry is free when it is invalid, or has count 0 and no request in C or U carries its index.
 * C compares the row read in M and picks the lowest invalid way or the LFSR way. U writes the row (every READ and EVICT writes), updates the counts, queues the response and queues a way victim.
 * An allocation that finds no free entry is answered at the normal time. The bank then drains, takes an entry freed meanwhile, or else walks the valid entry with the lowest non-zero count (lowest index on a tie). The walker reads a set in one cycle and writes it back in a later one, once the back-invalidation queue has room for every way it clears. The request is then re-read through M, C and U without a second response.
-* Responses cross to the foot against credits. A back-invalidation crosses only when the response queue is empty, is offered at the port only when the foot holds no response of the bank, and leaves the bank queue when its credit returns.
+* Responses cross to the foot against credits. A back-invalidation crosses only when the response queue is empty, counts the responses the foot holds as it crosses, is offered at the port once those have left the foot, and leaves the bank queue when its credit returns. Responses that reach the foot after it do not hold it.
 * A one-at-a-time reference of the rows is applied in issue order when each request reaches U, with the same LFSR way, and by the walker set by set.
 
 .. list-table:: Pipeline model sizes

@@ -101,6 +101,7 @@ type
   BinvEntry: record
     line: Line;
     sent: boolean;               -- in the foot, waiting for its credit
+    ahead: 0 .. FOOT_RSP_DEPTH;  -- older responses still in the foot
   end;
 
 var
@@ -314,6 +315,7 @@ begin
   assert binv_count < BINV_QUEUE_DEPTH "binv queue overflow";
   binv_queue[binv_count].line := l;
   binv_queue[binv_count].sent := false;
+  binv_queue[binv_count].ahead := 0;
   binv_count := binv_count + 1;
 end;
 
@@ -608,7 +610,7 @@ ruleset victim: Way; rsp_ready: boolean; binv_ready: boolean do
     !quiet()
     & (victim = 0 | c_needs_victim())
     & (!rsp_ready | foot_rsp > 0)
-    & (!binv_ready | (sent_binvs() > 0 & foot_rsp = 0))
+    & (!binv_ready | (sent_binvs() > 0 & binv_queue[0].ahead = 0))
   ==>
   var sram_read: boolean;
       sram_write: boolean;
@@ -818,8 +820,18 @@ ruleset victim: Way; rsp_ready: boolean; binv_ready: boolean do
     assert !(sram_read & sram_write) "SRAM read and write in one cycle";
 
     -- RESPONSE AND BINV PATHS
+    -- The foot offers a binv once the responses that reached it before the binv
+    -- have left; a response that leaves is older than every binv still waiting
+    -- for one.
     if rsp_ready then
       foot_rsp := foot_rsp - 1;
+      for i: 0 .. BINV_QUEUE_DEPTH - 1 do
+        if i < binv_count then
+          if binv_queue[i].sent & binv_queue[i].ahead > 0 then
+            binv_queue[i].ahead := binv_queue[i].ahead - 1;
+          end;
+        end;
+      end;
     end;
     if send_response then
       rsp_count := rsp_count - 1;
@@ -830,6 +842,7 @@ ruleset victim: Way; rsp_ready: boolean; binv_ready: boolean do
         if i < binv_count then
           if !binv_queue[i].sent & (i = 0 | binv_queue[i - 1].sent) then
             binv_queue[i].sent := true;
+            binv_queue[i].ahead := foot_rsp;
           end;
         end;
       end;

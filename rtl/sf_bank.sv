@@ -32,7 +32,8 @@ module sf_bank
 
 
   localparam int RSP_QUEUE_DEPTH  = 4;
-  localparam int BINV_QUEUE_DEPTH = 4;
+  localparam int BINV_QUEUE_DEPTH = 6;   // messages held until their credits return
+  localparam int BINV_DATA_DEPTH  = 3;   // messages not yet sent
 
   // BANK RESET
   // Registered once on entry, so every bank flop leaves reset on the same edge as the spine
@@ -241,15 +242,20 @@ module sf_bank
   logic                                   rsp_push;
   bank_rsp_t                              rsp_push_data;
   logic [$clog2(RSP_QUEUE_DEPTH+1)-1:0]   rsp_count;
-  logic                                   rsp_idle;
+  logic                                   rsp_empty;
   logic                                   binv_push;
   bank_binv_t                             binv_push_data;
   logic [$clog2(BINV_QUEUE_DEPTH+1)-1:0]  binv_count;
+  logic [$clog2(BINV_QUEUE_DEPTH+1)-1:0]  binv_pending;
   logic                                   binv_set_match;
+
+  // A back-invalidation leaves only when no earlier response waits in the response queue
+  assign rsp_empty = rsp_count == '0;
 
   sf_bank_pipe #(
     .RSP_QUEUE_DEPTH  (RSP_QUEUE_DEPTH),
-    .BINV_QUEUE_DEPTH (BINV_QUEUE_DEPTH)
+    .BINV_QUEUE_DEPTH (BINV_QUEUE_DEPTH),
+    .BINV_DATA_DEPTH  (BINV_DATA_DEPTH)
   ) u_pipe (
     .clk                   (clk),
     .rst_n                 (bank_rst_n),
@@ -310,6 +316,7 @@ module sf_bank
     .binv_push             (binv_push),
     .binv_push_data        (binv_push_data),
     .binv_count            (binv_count),
+    .binv_pending          (binv_pending),
     .binv_set_match        (binv_set_match),
     .events                (events)
   );
@@ -324,7 +331,6 @@ module sf_bank
     .push      (rsp_push),
     .push_data (rsp_push_data),
     .count     (rsp_count),
-    .idle      (rsp_idle),
     .credit    (rsp_credit_q),
     .rsp_valid (rsp_valid),
     .rsp_data  (rsp_data)
@@ -332,7 +338,8 @@ module sf_bank
 
   // BACK-INVALIDATION QUEUE
   sf_binv_queue #(
-    .DEPTH (BINV_QUEUE_DEPTH)
+    .DEPTH      (BINV_QUEUE_DEPTH),
+    .DATA_DEPTH (BINV_DATA_DEPTH)
   ) u_binv_queue (
     .clk        (clk),
     .rst_n      (bank_rst_n),
@@ -340,10 +347,11 @@ module sf_bank
     .push       (binv_push),
     .push_data  (binv_push_data),
     .count      (binv_count),
+    .pending    (binv_pending),
     .full       (binv_full),
     .match_set  (head.set),
     .set_match  (binv_set_match),
-    .rsp_idle   (rsp_idle),
+    .rsp_empty  (rsp_empty),
     .credit     (binv_credit_q),
     .binv_valid (binv_valid),
     .binv_data  (binv_data)

@@ -3,7 +3,8 @@ module sf_bank_pipe
   import sf_pkg::*;
 #(
   parameter int RSP_QUEUE_DEPTH  = 4,
-  parameter int BINV_QUEUE_DEPTH = 4
+  parameter int BINV_QUEUE_DEPTH = 6,
+  parameter int BINV_DATA_DEPTH  = 3
 )
 (
   input  logic                                   clk,
@@ -79,6 +80,7 @@ module sf_bank_pipe
   output logic                                   binv_push,
   output bank_binv_t                             binv_push_data,
   input  logic [$clog2(BINV_QUEUE_DEPTH+1)-1:0]  binv_count,
+  input  logic [$clog2(BINV_QUEUE_DEPTH+1)-1:0]  binv_pending,
   input  logic                                   binv_set_match,
 
   // EVENTS
@@ -156,6 +158,7 @@ module sf_bank_pipe
   logic                c_set_conflict;
   logic [ROOM_W-1:0]   rsp_demand;
   logic [ROOM_W-1:0]   binv_demand;
+  logic [ROOM_W-1:0]   binv_unsent;
   logic                rsp_room;
   logic                binv_room;
   logic                mode_issue;
@@ -169,8 +172,9 @@ module sf_bank_pipe
   // Each request in C or U can still add one response and one way victim
   assign rsp_demand  = ROOM_W'(rsp_count) + ROOM_W'(c_valid && c_respond) + ROOM_W'(u_valid && u_respond);
   assign binv_demand = ROOM_W'(binv_count) + ROOM_W'(c_valid && c_fill_op && c_prefix_valid) + ROOM_W'(u_valid && u_victim);
+  assign binv_unsent = ROOM_W'(binv_pending) + ROOM_W'(c_valid && c_fill_op && c_prefix_valid) + ROOM_W'(u_valid && u_victim);
   assign rsp_room    = rsp_demand < ROOM_W'(RSP_QUEUE_DEPTH);
-  assign binv_room   = binv_demand < ROOM_W'(BINV_QUEUE_DEPTH);
+  assign binv_room   = binv_demand < ROOM_W'(BINV_QUEUE_DEPTH) && binv_unsent < ROOM_W'(BINV_DATA_DEPTH);
 
   assign mode_issue = mode == MODE_RUN || mode == MODE_REPLAY;
   assign issue      = head_valid && mode_issue && !u_writing && !c_set_conflict && !binv_set_match

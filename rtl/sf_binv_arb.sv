@@ -12,7 +12,10 @@ module sf_binv_arb
   output logic       [NUM_BANKS-1:0]        bank_binv_credit,
 
   // ORDERING AGAINST RESPONSES
-  input  logic       [NUM_BANKS-1:0]        bank_rsp_pending,
+  input  logic       [NUM_BANKS-1:0][$clog2(FOOT_RSP_DEPTH+1)-1:0] bank_rsp_held,  // responses in the foot buffer
+  input  logic       [NUM_BANKS-1:0]        bank_rsp_pop,     // the buffer's oldest response moves to a port
+  input  logic       [NUM_BANKS-1:0]        bank_rsp_older,   // a port holds a response older than a message
+  output logic       [NUM_BANKS-1:0]        binv_behind,      // a message waits for a response in the buffer
 
   // BINV PORT
   output logic                              binv_valid_q,   // gated by ports_open at the port
@@ -20,11 +23,13 @@ module sf_binv_arb
   input  logic                              binv_accept     // port handshake
 );
 
-  localparam int COUNT_W = $clog2(FOOT_BINV_DEPTH + 1);
+  localparam int COUNT_W     = $clog2(FOOT_BINV_DEPTH + 1);
+  localparam int INDEX_W     = $clog2(FOOT_BINV_DEPTH);      // the depth is a power of two, so the indices wrap
+  localparam int RSP_COUNT_W = $clog2(FOOT_RSP_DEPTH + 1);
 
   logic       [NUM_BANKS-1:0][COUNT_W-1:0] count_q;
-  logic       [NUM_BANKS-1:0]              read_index_q;
-  logic       [NUM_BANKS-1:0]              write_index_q;
+  logic       [NUM_BANKS-1:0][INDEX_W-1:0] read_index_q;
+  logic       [NUM_BANKS-1:0][INDEX_W-1:0] write_index_q;
   bank_binv_t [NUM_BANKS-1:0]              head;
   logic       [NUM_BANKS-1:0]              eligible;
   logic       [NUM_BANKS-1:0]              grant;
@@ -46,7 +51,7 @@ module sf_binv_arb
       logic       entry_clk;
       bank_binv_t entry_q;
 
-      assign write_entry = bank_binv_valid[b] & (write_index_q[b] == 1'(i));
+      assign write_entry = bank_binv_valid[b] & (write_index_q[b] == INDEX_W'(i));
 
       sf_clock_gate u_gate (
         .clk         (clk),
@@ -68,8 +73,38 @@ module sf_binv_arb
 
     assign head[b] = entry[read_index_q[b]];
 
-    // A bank's message waits until every earlier response of that bank has left at its port
-    assign eligible[b] = (count_q[b] != '0) & ~bank_rsp_pending[b];
+    // RESPONSES AHEAD
+    // Every response of the bank that reached the foot before a message is older than it, and none that arrives
+    // with it or later is, because the bank sends a message only when no earlier response waits in its queue. Each
+    // entry counts the older responses still in the foot buffer, which leave it in order; the crossbar marks the
+    // older ones that a port holds. A message is offered when neither remains, so after the responses of every
+    // request its bank served before it have been transferred.
+    logic [FOOT_BINV_DEPTH-1:0][RSP_COUNT_W-1:0] ahead_q;
+    logic [FOOT_BINV_DEPTH-1:0]                  entry_valid;
+
+    for (genvar i = 0; i < FOOT_BINV_DEPTH; i++) begin : gen_ahead
+      // Entry i holds a message when it lies within count_q entries of the read index
+      assign entry_valid[i] = INDEX_W'(i - read_index_q[b]) < count_q[b];
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          ahead_q[i] <= '0;
+        end else if (bank_binv_valid[b] && write_index_q[b] == INDEX_W'(i)) begin
+          ahead_q[i] <= bank_rsp_held[b] - RSP_COUNT_W'(bank_rsp_pop[b]);
+        end else if (ahead_q[i] != '0) begin
+          ahead_q[i] <= ahead_q[i] - RSP_COUNT_W'(bank_rsp_pop[b]);
+        end
+      end
+    end
+
+    always_comb begin
+      binv_behind[b] = bank_binv_valid[b];
+      for (int i = 0; i < FOOT_BINV_DEPTH; i++) begin
+        binv_behind[b] = binv_behind[b] | (entry_valid[i] & (ahead_q[i] != '0));
+      end
+    end
+
+    assign eligible[b] = (count_q[b] != '0) & (ahead_q[read_index_q[b]] == '0) & ~bank_rsp_older[b];
 
     assign pop[b] = grant[b] & load;
 
@@ -82,8 +117,8 @@ module sf_binv_arb
         // The pop comes from the late binv_ready input, so it picks between two prepared counts
         count_q[b]       <= pop[b] ? count_q[b] + COUNT_W'(bank_binv_valid[b]) - 1'b1
                                    : count_q[b] + COUNT_W'(bank_binv_valid[b]);
-        read_index_q[b]  <= read_index_q[b] ^ pop[b];
-        write_index_q[b] <= write_index_q[b] ^ bank_binv_valid[b];
+        read_index_q[b]  <= read_index_q[b] + INDEX_W'(pop[b]);
+        write_index_q[b] <= write_index_q[b] + INDEX_W'(bank_binv_valid[b]);
       end
     end
 
@@ -94,7 +129,9 @@ module sf_binv_arb
     entries_no_overflow: assert property (@(posedge clk) rst_n !== 1'b1 ||
       !(bank_binv_valid[b] && count_q[b] == COUNT_W'(FOOT_BINV_DEPTH)));
     offered_after_responses: assert property (@(posedge clk) rst_n !== 1'b1 ||
-      !(pop[b] && bank_rsp_pending[b]));
+      !(pop[b] && (ahead_q[read_index_q[b]] != '0 || bank_rsp_older[b])));
+    ahead_within_buffer: assert property (@(posedge clk) rst_n !== 1'b1 ||
+      !(count_q[b] != '0 && ahead_q[read_index_q[b]] > bank_rsp_held[b]));
 `endif
   end
 

@@ -22,7 +22,7 @@ package sf_pkg;
   // QUEUE AND BUFFER DEPTHS
   parameter int BANK_QUEUE_DEPTH = 4;  // request credits held by the foot for each bank
   parameter int FOOT_RSP_DEPTH   = 4;  // response credits held by each bank
-  parameter int FOOT_BINV_DEPTH  = 2;  // back-invalidation credits held by each bank
+  parameter int FOOT_BINV_DEPTH  = 4;  // back-invalidation credits held by each bank
 
   // OPCODES
   typedef enum logic [2:0] {

@@ -13,7 +13,6 @@ module sf_rsp_queue
   input  logic                       push,
   input  bank_rsp_t                  push_data,
   output logic [$clog2(DEPTH+1)-1:0] count,
-  output logic                       idle,     // nothing held, sent this cycle or arriving
 
   // BOUNDARY
   input  logic                       credit,
@@ -41,7 +40,6 @@ module sf_rsp_queue
   assign send       = has_credit && (held || push);
   assign take       = send && held;
   assign store      = push && (held || !has_credit);
-  assign idle       = !held && !rsp_valid && !push;
 
   // STORAGE
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry

@@ -16,8 +16,14 @@ module sf_rsp_xbar
   output rsp_flit_t [NUM_PORTS-1:0]        rsp_flit,
   input  logic      [NUM_PORTS-1:0]        rsp_accept,     // port handshake
 
+  // ORDERING AGAINST BACK-INVALIDATIONS
+  output logic      [NUM_BANKS-1:0][$clog2(FOOT_RSP_DEPTH+1)-1:0] bank_rsp_held,  // responses in the buffer
+  output logic      [NUM_BANKS-1:0]        bank_rsp_pop,      // the buffer's oldest response moves to a port
+  output logic      [NUM_BANKS-1:0]        bank_rsp_older,    // a port holds a response older than a message
+  input  logic      [NUM_BANKS-1:0]        bank_binv_arrive,  // a message of the bank reaches the foot
+  input  logic      [NUM_BANKS-1:0]        binv_behind,       // a message waits for a response in the buffer
+
   // STATUS
-  output logic      [NUM_BANKS-1:0]        bank_rsp_pending,  // a response of the bank is still in the foot
   output logic      [NUM_BANKS-1:0]        buffer_full
 );
 
@@ -39,7 +45,8 @@ module sf_rsp_xbar
   logic      [NUM_PORTS-1:0]                out_valid_q;
   rsp_flit_t [NUM_PORTS-1:0]                out_flit;
   logic      [NUM_PORTS-1:0][NUM_BANKS-1:0] out_bank;       // one-hot source bank of each output register
-  logic      [NUM_BANKS-1:0][NUM_PORTS-1:0] held_by_port;
+  logic      [NUM_PORTS-1:0]                older_q;        // the output register's response is older than a message
+  logic      [NUM_BANKS-1:0][NUM_PORTS-1:0] older_by_port;
 
   // FOOT BUFFERS
   for (genvar b = 0; b < NUM_BANKS; b++) begin : gen_buffer
@@ -165,11 +172,27 @@ module sf_rsp_xbar
       end
     end
 
+    // A response taken from the buffer while a message of its bank waits for it, or as one arrives, is older than
+    // that message, and so is a response that the register still holds when a message of its bank arrives
+    logic load_older;
+    logic held_older;
+
+    always_comb begin
+      load_older = 1'b0;
+      held_older = 1'b0;
+      for (int b = 0; b < NUM_BANKS; b++) begin
+        load_older = load_older | (grant[p][b] & binv_behind[b]);
+        held_older = held_older | (out_bank[p][b] & bank_binv_arrive[b]);
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         out_valid_q[p] <= 1'b0;
+        older_q[p]     <= 1'b0;
       end else begin
         out_valid_q[p] <= load[p] | (out_valid_q[p] & ~rsp_accept[p]);
+        older_q[p]     <= load[p] ? load_older : (older_q[p] | held_older);
       end
     end
 
@@ -198,14 +221,16 @@ module sf_rsp_xbar
 `endif
   end
 
-  // ORDERING STATUS FOR BACK-INVALIDATIONS
+  // ORDERING AND STATUS
   always_comb begin
     for (int b = 0; b < NUM_BANKS; b++) begin
       for (int p = 0; p < NUM_PORTS; p++) begin
-        held_by_port[b][p] = out_valid_q[p] & out_bank[p][b];
+        older_by_port[b][p] = out_valid_q[p] & older_q[p] & out_bank[p][b];
       end
-      bank_rsp_pending[b] = head_valid[b] | (|held_by_port[b]);
-      buffer_full[b]      = count_q[b] == COUNT_W'(FOOT_RSP_DEPTH);
+      bank_rsp_held[b]  = count_q[b];
+      bank_rsp_pop[b]   = pop[b];
+      bank_rsp_older[b] = |older_by_port[b];
+      buffer_full[b]    = count_q[b] == COUNT_W'(FOOT_RSP_DEPTH);
     end
   end
 

@@ -93,7 +93,10 @@ module snoop_filter
   logic                                      binv_valid_q;
   logic                                      binv_accept;
   binv_flit_t                                binv_data;
-  logic       [NUM_BANKS-1:0]                bank_rsp_pending;
+  logic       [NUM_BANKS-1:0][$clog2(FOOT_RSP_DEPTH+1)-1:0] bank_rsp_held;
+  logic       [NUM_BANKS-1:0]                bank_rsp_pop;
+  logic       [NUM_BANKS-1:0]                bank_rsp_older;
+  logic       [NUM_BANKS-1:0]                binv_behind;
   logic       [NUM_BANKS-1:0]                buffer_full;
   logic                                      counters_enabled;
   logic                                      ingress_hold;
@@ -328,7 +331,11 @@ module snoop_filter
     .rsp_valid_q      (rsp_valid_q),
     .rsp_flit         (rsp_flit),
     .rsp_accept       (rsp_accept),
-    .bank_rsp_pending (bank_rsp_pending),
+    .bank_rsp_held    (bank_rsp_held),
+    .bank_rsp_pop     (bank_rsp_pop),
+    .bank_rsp_older   (bank_rsp_older),
+    .bank_binv_arrive (bank_binv_valid),
+    .binv_behind      (binv_behind),
     .buffer_full      (buffer_full)
   );
 
@@ -342,7 +349,10 @@ module snoop_filter
     .bank_binv_valid  (bank_binv_valid),
     .bank_binv_data   (bank_binv_data),
     .bank_binv_credit (bank_binv_credit),
-    .bank_rsp_pending (bank_rsp_pending),
+    .bank_rsp_held    (bank_rsp_held),
+    .bank_rsp_pop     (bank_rsp_pop),
+    .bank_rsp_older   (bank_rsp_older),
+    .binv_behind      (binv_behind),
     .binv_valid_q     (binv_valid_q),
     .binv_flit        (binv_data),
     .binv_accept      (binv_accept)
