@@ -82,33 +82,56 @@ proc feed {inst net} { [$inst findITerm A] connect $net }
 # TRUNK
 # The root sits at the clock port, one repeater halfway along the wire to the centre node between rows 1 and 2,
 # and the centre drives the foot's return and an H whose two halves each serve two rows. Every bank pin lies
-# 405 um of wire from the root. The trunk's few cells are SLVT, because every picosecond of the trunk is insertion
-# of every register.
+# about 405 um of wire from the root. The trunk's few cells are SLVT, because every picosecond of the trunk is
+# insertion of every register.
 set trunk_cell BUFx16f_ASAP7_75t_SL
 # The root stands four rows above the port, clear of the port buffers that fill the lowest three rows there.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set root [clock_buffer clk_root $trunk_cell $port_x [expr {$port_y + 4 * $row_height}]]
+set root_y [expr {$port_y + 4 * $row_height}]
+# COLUMNS
+# The vertical runs between rows 1 and 2 would otherwise share the spine's centre line: the feed from the port to
+# the centre, the centre's branch down to the lower half, and the foot's return. Each has a column of its own, two
+# microns apart, so that the lower half sees the same neighbours as the upper one: the H's halves east of the
+# line, the feed and the centre west of it, and the foot's return west of the feed. Each column holds both ends
+# of its nets, so every run is straight, and the centre's wire runs east to the H's column and west to the
+# return, so that neither half's branch passes the return's. The taps stay on the line, at equal wire from both
+# banks of their pair.
+set column_gap [expr {2 * $dbu}]
+set feed_x [expr {$spine_x - $column_gap}]
+set half_x [expr {$spine_x + $column_gap}]
+set return_x [expr {$spine_x - 2 * $column_gap}]
+set root [clock_buffer clk_root $trunk_cell $port_x $root_y]
 set root_net [clock_net $root]
-set middle [clock_buffer clk_trunk_middle $trunk_cell $spine_x [expr {($centre_y - ($port_x - $spine_x)) / 2}]]
+# Halfway: the root's wire runs across to the feed's column and up to the repeater, the repeater's wire on to the
+# centre
+set middle_y [expr {($centre_y + $root_y - abs($port_x - $feed_x)) / 2}]
+set middle [clock_buffer clk_trunk_middle $trunk_cell $feed_x $middle_y]
 feed $middle $root_net
 set middle_net [clock_net $middle]
-set centre [clock_buffer clk_trunk_centre $trunk_cell $spine_x $centre_y]
+set centre [clock_buffer clk_trunk_centre $trunk_cell $feed_x $centre_y]
 feed $centre $middle_net
 set centre_net [clock_net $centre]
 set half_nets {}
 foreach {name y} [list lower $lower_y upper $upper_y] {
-    set half [clock_buffer clk_trunk_$name $trunk_cell $spine_x $y]
+    set half [clock_buffer clk_trunk_$name $trunk_cell $half_x $y]
     feed $half $centre_net
     lappend half_nets [clock_net $half]
 }
+puts [format "clock: feed column %.2f um, middle repeater at %.2f um, halves' column %.2f um, foot return's %.2f um" \
+    [microns $feed_x] [microns $middle_y] [microns $half_x] [microns $return_x]]
 
 # BANK TAPS
 # One tap in the spine's centre for each row drives the clock pins of both banks of the pair, each at the end
-# of an equal wire.
+# of an equal wire. Below the centre the spine carries the upper rows' buses and its own nets down to the foot:
+# in the routed top about 140 M6 wires cross the lower half's wire, against about 20 over the upper half's, and
+# they add about 3.7 fF to the lower half's net (16.9 fF against 13.2 fF), which put the lower banks' pins 3.4 ps
+# after the upper ones. The upper rows' taps are therefore BUFx16f, whose larger inputs load the upper half's net
+# as the wiring loads the lower one's; on the routed top this brought the eight pins within 1.3 ps.
+set tap_cells {BUFx12f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set tap_nets {}
 foreach y $rows {
     set row [lsearch $rows $y]
-    set tap [clock_buffer clk_tap_row$row BUFx12f_ASAP7_75t_SL $spine_x $y]
+    set tap [clock_buffer clk_tap_row$row [lindex $tap_cells $row] $spine_x $y]
     feed $tap [lindex $half_nets [expr {$row / 2}]]
     set net [clock_net $tap]
     lappend tap_nets $net
@@ -140,10 +163,10 @@ foreach iterm [$clk_net getITerms] {
     lassign [$iterm getAvgXY] found x y
     dict lappend sinks [group_of $x $y] $iterm
 }
-set return [clock_buffer clk_foot_return $trunk_cell $spine_x $centre_y]
+set return [clock_buffer clk_foot_return $trunk_cell $return_x $centre_y]
 feed $return $centre_net
 set return_net [clock_net $return]
-set return [clock_buffer clk_foot_return_lower $trunk_cell $spine_x $lower_y]
+set return [clock_buffer clk_foot_return_lower $trunk_cell $return_x $lower_y]
 feed $return $return_net
 set return_net [clock_net $return]
 set groups {foot spine0 spine1 spine2 spine3}
@@ -168,6 +191,47 @@ foreach group $groups {
 set left [lmap iterm [$clk_net getITerms] { string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName] }]
 if {[llength $left] != 1} { error "clock: sinks left on the port's net: [lrange $left 0 5]" }
 detailed_placement
+
+# ALIGNED COLUMNS
+# Legalisation can move the two halves, or the four taps, to different sites, which puts one half's wires a few
+# tracks from the other's. Each set is moved to one x, the first of their legal x's whose sites hold no fixed
+# cell in any of their rows, and fixed there before the other cells are legalised again.
+proc fixed_overlap {inst x} {
+    lassign [$inst getLocation] old_x y
+    set box [$inst getBBox]
+    set x0 $x
+    set x1 [expr {$x + [$box xMax] - [$box xMin]}]
+    foreach other [$::block getInsts] {
+        if {$other eq $inst || [$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set b [$other getBBox]
+        if {[$b xMin] < $x1 && [$b xMax] > $x0 && [$b yMin] < [$box yMax] && [$b yMax] > [$box yMin]} { return 1 }
+    }
+    return 0
+}
+proc align_column {names} {
+    set insts [lmap name $names { $::block findInst $name }]
+    set xs [lsort -integer -unique [lmap inst $insts { lindex [$inst getLocation] 0 }]]
+    foreach x $xs {
+        set free 1
+        foreach inst $insts { if {[fixed_overlap $inst $x]} { set free 0; break } }
+        if {!$free} continue
+        foreach inst $insts {
+            $inst setLocation $x [lindex [$inst getLocation] 1]
+            $inst setPlacementStatus FIRM
+        }
+        puts [format "clock: %s aligned at %.3f um (legal x's: %s)" [join $names {, }] [microns $x] \
+            [lmap x $xs { format %.3f [microns $x] }]]
+        return
+    }
+    error "clock: no common free x for [join $names {, }] among [lmap x $xs { microns $x }] um"
+}
+align_column {clk_trunk_lower clk_trunk_upper}
+align_column {clk_tap_row0 clk_tap_row1 clk_tap_row2 clk_tap_row3}
+detailed_placement
+foreach set {{clk_trunk_lower clk_trunk_upper} {clk_tap_row0 clk_tap_row1 clk_tap_row2 clk_tap_row3}} {
+    set xs [lsort -unique [lmap name $set { lindex [[$block findInst $name] getLocation] 0 }]]
+    if {[llength $xs] != 1} { error "clock: $set left at x's $xs after legalisation" }
+}
 
 # UNTOUCHABLE TRUNK
 # Repairs size and remove the cells and wires of a tree made by hand unless they are untouchable.
@@ -360,10 +424,12 @@ detailed_placement
 check_placement
 
 # TRUNK ROUTING
-# The trunk and taps route at twice the spacing on M6 and M7, and go first in detailed routing. The kit allows
-# only widths of 32, 160, 288, 416 and 544 nm on these layers, with vias as wide as the wire, so the trunk keeps
-# the 32 nm width.
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+# The trunk and taps route at six times the spacing on M6 and M7, and go first in detailed routing. Below the
+# centre the spine carries the upper banks' buses and its own nets to the foot, and at twice the spacing those
+# nets took the nearest tracks beside the trunk: 5.6 fF of coupling on the lower half's net against 0.1 fF on the
+# upper half's, which put the lower banks' pins 3 to 4 ps after the upper ones. The kit allows only widths of 32,
+# 160, 288, 416 and 544 nm on these layers, with vias as wide as the wire, so the trunk keeps the 32 nm width.
+create_ndr -name clock_trunk -spacing {M6:M7 *6}
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
     keep_on_layers $name M6-M7
