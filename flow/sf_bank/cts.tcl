@@ -59,10 +59,16 @@ clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L \
 # through chains of single buffers. Its levels above the first gate or register are taken out here and built
 # again from the floorplan: a root at the pin, a trunk for the east part, and hubs of at most six leaves, those
 # of the channel at its mouth.
+# The descent stops at the first level with a gate or register among its loads. Where the builder hangs a gate
+# high in the tree, that level can be one of leaf buffers, hundreds of them; hubs of six over such a level stack
+# up and leave the registers far apart (the derivative bank, 273 leaves and 93.6 ps of skew). The descent then
+# keeps the level above, whose buffers stay the builder's, once the next level would hold over 64 loads.
+set max_branches 64
 set dbu [$block getDefUnits]
 set clock_net [$block findNet clk]
 set upper {}
 set branches {}
+set previous {}
 set level [list $clock_net]
 while {![llength $branches]} {
     set loads {}
@@ -76,10 +82,15 @@ while {![llength $branches]} {
         }
     }
     if {![llength $loads]} { error "cts: the tree of clk reaches no register" }
-    if {[llength $below] < [llength $loads]} {
+    if {[llength $loads] > $max_branches && [llength $previous]} {
+        set upper [lrange $upper 0 end-[llength $previous]]
+        set branches $previous
+        puts "cts: [llength $loads] loads below the builder's level of [llength $previous] buffers, which stays"
+    } elseif {[llength $below] < [llength $loads]} {
         set branches $loads
     } else {
         lappend upper {*}[lmap iterm $loads { $iterm getInst }]
+        set previous $loads
         set level $below
     }
 }
