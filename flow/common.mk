@@ -32,7 +32,7 @@ SNOOP_FILTER_LEVEL := snoop_filter_w256
 SF_BANK_SRAMS      := fakeram7_256x256
 SF_BANK_DEFINES    := SF_BANK_W256
 SF_BANK_CLOCK_SLOW := 1
-SF_BANK_CLOCK_SHIFT := 13
+SF_BANK_CLOCK_SHIFT := 8
 else
 $(error SF_PRODUCT is $(SF_PRODUCT): base or w256)
 endif

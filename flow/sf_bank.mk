@@ -87,7 +87,12 @@ $(SF_BANK)/placed.odb: $(SF_BANK)/stamps/placed.sha256
 	$(call flow_run,$(SF_BANK)/placed.log,$(SF_BANK_PNR) $(PNR_CMD) $(SF_BANK_SCRIPTS)/place_detail.tcl)
 
 # CLOCK TREE
-$(eval $(call content_stamp,$(SF_BANK),tree,$(SF_BANK)/placed.odb $(SF_BANK_SCRIPTS)/cts.tcl $(SF_BANK_LATE)))
+# The product's arrival shift is written to a file, rewritten only when it changes, so that the stage redoes on it.
+$(SF_BANK)/clock_shift: FORCE
+	@mkdir -p $(@D)
+	@echo "$(SF_BANK_CLOCK_SHIFT)" > $@.$$$$; if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
+
+$(eval $(call content_stamp,$(SF_BANK),tree,$(SF_BANK)/placed.odb $(SF_BANK_SCRIPTS)/cts.tcl $(SF_BANK)/clock_shift $(SF_BANK_LATE)))
 $(SF_BANK)/tree.odb: $(SF_BANK)/stamps/tree.sha256
 	$(call flow_run,$(SF_BANK)/tree.log,$(SF_BANK_PNR) $(SF_BANK_SCENES) $(PNR_CMD) $(SF_BANK_SCRIPTS)/cts.tcl)
 	grep '^cts:\|CTS-0901' $(SF_BANK)/tree.log
