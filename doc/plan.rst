@@ -263,7 +263,7 @@ The tree builder alone, as in release 1.0, centred its tree on the middle of the
 Trunk
 -----
 
-``clk`` enters on M3 at x = 118.99 um on the south edge, where the root buffer sits. The trunk climbs the spine's centre line at x = 103.17 um, midway between the clock pins of the left and right banks (87.53 and 118.80 um), and forms an H of two levels over the four rows of pairs.
+``clk`` enters on the south edge where the pin placer puts it (on M3 at x = 118.99 um in the present layout), and the root buffer sits four rows above it. The trunk climbs the spine around its centre line at x = 103.17 um, midway between the clock pins of the left and right banks (87.53 and 118.80 um), and forms an H of two levels over the four rows of pairs. Below the centre three vertical runs share the spine: the feed from the port to the centre, the centre's branch down to the lower half, and the foot's return. Each has a column of its own, two microns apart, so that the lower half has the same neighbours as the upper one: the feed and the centre at x = 101.17 um, the H's halves at 105.17 um, the foot's return at 99.17 um, and the taps on the centre line. Each column holds both ends of its nets, so that every run is straight, and the centre's wire runs east to the H's column and west to the return, so that neither half's branch passes the return's. The halves, and the four taps, are moved to one x after legalisation.
 
 .. list-table::
    :header-rows: 1
@@ -276,11 +276,11 @@ Trunk
    * - ``clk_root``
      - BUFx16f (SLVT)
      - 1
-     - 117 um to the middle repeater
+     - about 119 um across to the feed's column and up to the middle repeater
    * - ``clk_trunk_middle``
      - BUFx16f (SLVT)
-     - 101.7
-     - 117 um to the centre
+     - halfway along the wire from the root to the centre (101.2 in the present layout)
+     - about 119 um to the centre
    * - ``clk_trunk_centre``
      - BUFx16f (SLVT)
      - 219.2, between rows 1 and 2
@@ -289,12 +289,16 @@ Trunk
      - BUFx16f (SLVT)
      - 115.5 and 322.9
      - 52 um to the taps of two rows
-   * - ``clk_tap_row0`` to ``clk_tap_row3``
+   * - ``clk_tap_row0``, ``clk_tap_row1``
      - BUFx12f (SLVT)
-     - 63.66, 167.34, 271.02, 374.70
+     - 63.66, 167.34
      - 15.6 um of M6 to each bank pin of the pair, and the row's spine group beside the tap
+   * - ``clk_tap_row2``, ``clk_tap_row3``
+     - BUFx16f (SLVT)
+     - 271.02, 374.70
+     - the same; the larger inputs load the upper half as the lower spine's wiring loads the lower half (below)
 
-Every bank pin therefore lies 405 um of wire and five buffers from the port, and both banks of a mirrored pair see the same wire from the same tap. The trunk and taps route on M6 and M7 at the layers' 32 nm width and twice their spacing (rule ``clock_trunk``), ahead of the signal nets in detailed routing. The kit allows no width between 32 and 160 nm on these layers and wants every via as wide as its wire, so a wider rule is not drawable. The trunk's eleven cells are SLVT, because each picosecond on the trunk is insertion of every register. The clock stage places these cells from the floorplan by query (the port, the bank pins and the foot's edge) and makes them untouchable for the later repairs.
+Every bank pin therefore lies about 405 um of wire and five buffers from the port, and both banks of a mirrored pair see the same wire from the same tap. The trunk and taps route on M6 and M7 at the layers' 32 nm width and six times their spacing (rule ``clock_trunk``), ahead of the signal nets in detailed routing. Below the centre the spine carries the upper rows' buses and its own nets down to the foot. At twice the spacing those nets took the tracks beside the trunk there, 5.6 fF of coupling on the lower half's net against 0.1 fF on the upper half's; at six times it is 1.2 fF. The M6 wires that cross the lower half's run, about 140 against about 20 over the upper half's, still add about 3.7 fF to its net, and the upper rows' BUFx16f taps balance that load (run record Back-invalidation rate and clock figures). The kit allows no width between 32 and 160 nm on these layers and wants every via as wide as its wire, so a wider rule is not drawable. The trunk's eleven cells are SLVT, because each picosecond on the trunk is insertion of every register. The clock stage places these cells from the floorplan by query (the port, the bank pins and the foot's edge) and makes them untouchable for the later repairs.
 
 Register groups
 ---------------
@@ -693,12 +697,12 @@ A metal-only change routes around fixed cells on the free tracks, and we allow i
      - Served registers
    * - ``sf_bank``
      - 12 (8 for the groups, 4 for reach), 264 cells (2,112 in the eight banks)
-     - 22.0 and 21.2 um (25 um)
-     - 1,146, mean reach 7.9 and 8.4 um
+     - 22.8 and 22.0 um (25 um)
+     - 1,200, mean reach 8.2 and 8.6 um
    * - ``snoop_filter``
-     - 15 (12 for the groups, 3 for reach), 346 cells
-     - 35.5 and 35.3 um (40 um)
-     - 496, mean reach 10.3 and 10.9 um
+     - 14 (12 for the groups, 2 for reach), 322 cells
+     - 38.6 and 37.9 um (40 um)
+     - 525, mean reach 8.4 and 9.4 um
 
 The reach clusters of the bank serve the prefix table's far entries and the bottom of the compare channel. At the top they serve the ring nodes' event counters, which spread along the spine beside their bank pairs.
 
@@ -1277,7 +1281,7 @@ So the escape fits under the M5 ceiling, and the derivative needs no change of t
 Spare cells
 -----------
 
-The spare stage runs on the derivative unchanged. It places 10 clusters of 220 cells (8 for the register groups and 2 for reach) where the base bank has 12 of 264, because the compare channel and its pipeline cluster are gone, so the eight banks carry 1,760 spare cells instead of 2,112, with 20 spare flops a bank instead of 24. Every served register is within 22.1 um of a spare gate, against the 25 um rule. A change of a few gates in one bank's control logic fits as in the base bank, and a change repeated over the prefix table's 64 entries is beyond the spares in both.
+The spare stage runs on the derivative unchanged. It places 10 clusters of 220 cells (8 for the register groups and 2 for reach) where the base bank has 12 of 264, because the compare channel and its pipeline cluster are gone, so the eight banks carry 1,760 spare cells instead of 2,112, with 20 spare flops a bank instead of 24. Every served register is within 22.7 um of a spare gate and 22.1 um of a spare flop, against the 25 um rule. A change of a few gates in one bank's control logic fits as in the base bank, and a change repeated over the prefix table's 64 entries is beyond the spares in both.
 
 Checks
 ------

@@ -591,6 +591,72 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R13, R21 and W5
      - Release 2.2
+   * - bank R14
+     - ``ac47222``
+     - ``sf_bank``
+     - final layout on the new back-invalidation path, whole sign-off at 800 and 900 MHz
+     - 0 (worst +96.4 at 800, +80.0 at 900 MHz, SS)
+     - 0
+     - +6.2 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2, 18,354 cells; register skew 19.4 ps at SS
+     - Back-invalidation rate and clock figures
+   * - bank W6
+     - ``ac47222``
+     - ``sf_bank_w256``
+     - final layout aimed 8 ps later, whole sign-off at 800 and 900 MHz
+     - 0 (worst +85.4 at 800, +71.4 at 900 MHz, SS)
+     - 0
+     - +6.3 at FF
+     - 0
+     - 0 beyond stock classes
+     - 8,721 um2, 17,937 cells; mean arrival 3.5 ps after R14's at SS
+     - Back-invalidation rate and clock figures
+   * - top R22
+     - ``ac47222``
+     - ``snoop_filter``
+     - final layout on R14 with the trunk in columns, whole sign-off at 800 and 900 MHz
+     - 0 (worst +98.3 at 800, +47.1 at 900 MHz, SS)
+     - 0
+     - +2.8 at FF
+     - 13 gcell edges over the adjusted capacity, none short
+     - 0 beyond stock classes
+     - 94,094 um2, 37,822 cells; trunk input slew 58.8 ps, bank pins within 1.8 ps
+     - Back-invalidation rate and clock figures
+   * - top W4
+     - ``ac47222``
+     - ``snoop_filter_w256``
+     - R22's layout with eight W6 banks, whole sign-off at 800 and 900 MHz
+     - 0 (worst +98.3 at 800, +47.4 at 900 MHz, SS)
+     - 0
+     - +3.0 at FF
+     - as R22
+     - 0 beyond stock classes
+     - as R22
+     - Back-invalidation rate and clock figures
+   * - flat 11
+     - ``ac47222``
+     - both, flat
+     - routed
+     - 0 (worst +2.5 at 900, +37.0 at 800 MHz, SS)
+     - 0
+     - +5.7 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Back-invalidation rate and clock figures
+   * - flat W3
+     - ``ac47222``
+     - both, flat, derivative
+     - routed
+     - 0 (worst +3.0 at 900, +37.5 at 800 MHz, SS)
+     - 0
+     - +2.9 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - see the levels' rows
+     - Back-invalidation rate and clock figures
    * - function
      - ``e8d3480``
      - both
@@ -606,4 +672,4 @@ typical-only SRAM views, so all are estimates.
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
 with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
 with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte. R8, R15 and
-flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt. Bank R12 and W4 and top R20 and W2 are the first build with the response queue's change, and bank R13 and W5, top R21 and W3 and flat 10 and W2 the build with the banks' clock fixes, which release 2.2 rebuilt.
+flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt. Bank R12 and W4 and top R20 and W2 are the first build with the response queue's change, and bank R13 and W5, top R21 and W3 and flat 10 and W2 the build with the banks' clock fixes, which release 2.2 rebuilt. Bank R14 and W6, top R22 and W4 and flat 11 and W3 are the build with the new back-invalidation path and the top's trunk in columns.

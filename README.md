@@ -8,52 +8,54 @@ It is built in ASAP7 at the slow corner as two levels: the bank partition `sf_ba
 
 <img src="runs/sf_bank_w256_placed.png" alt="Placed derivative bank: one SRAM in the south-west corner, pins facing the logic" width="150">
 
-The pictures are the placed top of release 2.2, with eight banks in mirrored pairs, the spine between them and the foot band at the south edge, and the placed derivative bank, with its one SRAM in the south-west corner and its pin edge facing the logic. `make pictures` makes them.
+The pictures are the placed top of release 2.3, with eight banks in mirrored pairs, the spine between them and the foot band at the south edge, and the placed derivative bank, with its one SRAM in the south-west corner and its pin edge facing the logic. `make pictures` makes them.
 
-## Status: release 2.2
+## Status: release 2.3
 
-Release 2.2 is commit `3a81bbc`. It holds two products built by one flow, the base product (`sf_bank`, `snoop_filter`) and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`), which puts one `fakeram7_256x256` in each bank and the base top's layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256). Release 2.2 changes the banks' response queue so that a bank answers one lookup per cycle, where release 2.1 answered 0.8, and both levels of both products were laid out again on that change (run record Response credit loop). Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
+Release 2.3 is the commit named in run record Release 2.3. It holds two products built by one flow, the base product (`sf_bank`, `snoop_filter`) and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`), which puts one `fakeram7_256x256` in each bank and the base top's layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256). Release 2.3 changes the banks' back-invalidation path and the foot's order against responses, so that a bank whose writes each victimize a way serves one write every two cycles (0.300 in release 2.2), and rebuilds the top's clock trunk, which meets the plan's trunk slew and bank pin targets again. Both levels of both products were laid out again (run record Back-invalidation rate and clock figures). Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
 
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of `3a81bbc`, with the build folder empty and an empty home folder, rebuilt every layout file identical to the working build and gave **SIGNOFF PASS** in release mode for `sf_bank`, `sf_bank_900`, `snoop_filter`, `snoop_filter_900`, `sf_bank_w256` and `sf_bank_w256_900` (run record Release 2.2). `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks each and failed one, `frozen`, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is the base top's DEF byte for byte by design. That check stays open in `tb/pending` as a fault of the command (row `snoop_filter_w256*:frozen`), and the assembly stage's byte compare of the two DEFs stands in, so **the derivative's top is not signed off**. Every own check passed at both grades for both products but two clock targets of our own plan (below), so `make signoff` ends with FAIL at its steps `flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900`. CI passed on `3a81bbc` on clean clones with an empty home folder, in 988 s alone and 1162 s beside the release run, with the layout steps now side by side with the function checks (release 2.1's CI, with the two in turn, took 1981 s beside its release run and 1355 s alone). `tb/pending` holds the locked row `*`, the open row `clock-skew` and the tool row of the derivative top's `frozen`.
+The figures below come from whole `--record` sign-off runs of all eight configurations on the working build of `ac47222` (run rows bank R14, top R22 and flat 11, bank W6, top W4 and flat W3). Sign-off gave SIGNOFF PASS for `sf_bank`, `sf_bank_900`, `sf_bank_w256`, `sf_bank_w256_900`, `snoop_filter` and `snoop_filter_900`. `snoop_filter_w256` and `snoop_filter_w256_900` passed 29 checks and ended OPEN on `frozen` alone, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself") while the derivative top is the base top's DEF byte for byte by design; the check was tried again and stays a fault of the command (row `snoop_filter_w256*:frozen` in `tb/pending`), and the assembly stage's byte compare stands in, so **the derivative's top is not signed off**. Own checks pass at both grades for both products but the combined drop's share of the top's own cells at 900 MHz (below). `tb/pending` holds the locked row `*`, the open row `ir-combined` and the tool row of the derivative top's `frozen`.
 
-Release 2.1 (`71b2970`), 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). `make release-2.0-identity`, which checks release 2.0's ten layout files against their hashes, passes at `71b2970` and is no longer part of `make signoff`, since the response queue's change alters both levels. Release 1.1 is `c7cef90`. Release 1.3's metal-only change (its ECO stage `flow/hold.mk` and `flow/hold/`, its patches, hashes and sign-off configuration in `eco/`, and its fault cases `tests/cases/fault_hold_*.patch`) stays in the tree outside the build and CI, and runs at `a080003` on release 1.2's layouts.
+Release 2.2 (`3a81bbc`), 2.1 (`71b2970`), 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). `make release-2.0-identity`, which checks release 2.0's ten layout files against their hashes, passes at `71b2970` and is not part of `make signoff`. Release 1.1 is `c7cef90`. Release 1.3's metal-only change (its ECO stage `flow/hold.mk` and `flow/hold/`, its patches, hashes and sign-off configuration in `eco/`, and its fault cases `tests/cases/fault_hold_*.patch`) stays in the tree outside the build and CI, and runs at `a080003` on release 1.2's layouts.
 
 Open, and written down in Mayville-SF integration notes (Weak points):
 
+- At the 900 MHz grade the top's own cells reach 1.448% VSS in the combined drop run against the 1.4% share of our own plan, in both products (1.345% in release 2.2; 1.288% at 800 MHz, which passes). The worst cells are the output drivers of `rsp1_flit` at the west end of the south port strip, in the rows farthest from the chip grid's VSS feed points. The block's worst drop stays at 1.45% VSS of the specification's 2% per rail. `make flat-900` and `make w256-flat-900` fail on it, and with them the two matching steps of `make signoff` (row `ir-combined` in `tb/pending`).
 - Throughput is met only under our reading of address-uniform traffic, with the high tag drawn from a pool of 63 values, one fewer than the prefix table. With a pool of 95, more than the table, the bench measures 0.055 lookups per cycle against the 2.5 asked for, because the prefix table walks (row Throughput below).
-- Two clock targets of our own plan are missed at the top in both products: the trunk's input slew is 68.3 ps at SS against 60 ps, and the banks' clock pins spread over 3.2 ps against 2 ps (banks 0 to 3 at 181.6 to 181.7 ps, banks 4 to 7 at 178.5 to 178.6 ps). Neither was traced in this layout. `make clock-skew` fails on them, and with it `make flat-800`, `flat-900`, `w256-flat-800` and `w256-flat-900` and the four matching steps of `make signoff` (row `clock-skew` in `tb/pending`).
-- The derivative top's sign-off `frozen` check cannot run on a layout equal to its start, a fault of sign-off 1.6d, so `snoop_filter_w256` and `snoop_filter_w256_900` end FAIL in release mode with every other check passed (row `snoop_filter_w256*:frozen` in `tb/pending`, whose reason starts 'tool:'). The assembly stage's byte compare of the derivative top's DEF with the base top's stands in.
+- Writes that victimize ways run at one every two cycles when a set does not recur within eight requests. At uniform sets a request to a set whose back-invalidation the port has not yet accepted waits by the interface's rule, and the rate is 0.440 to 0.500 per cycle (`make check-rate` prints it).
+- The derivative top's sign-off `frozen` check cannot run on a layout equal to its start, a fault of sign-off 1.6d, so `snoop_filter_w256` and `snoop_filter_w256_900` end OPEN with every other check passed (row `snoop_filter_w256*:frozen` in `tb/pending`, whose reason starts 'tool:'). The assembly stage's byte compare of the derivative top's DEF with the base top's stands in.
 - Every timing, drop and power figure rests on the typical-only SRAM views and is an estimate.
-- The thinnest margins are the top's sign-off hold at FF, +4.5 ps on `req1_flit[8]` into its ingress register in both products, and flat hold at FF, +6.2 ps (base) and +6.1 ps (derivative). At 900 MHz flat setup is +26.9 ps (base) and +26.6 ps (derivative) on `rst_n` to `req2_ready`, the top's own cells reach 1.345% VSS of their 1.4% in the combined drop run, and the combined drop is 1.234% (base) and 1.061% (derivative) of the 2% per rail.
-- The back-invalidation credit loop is six cycles for two credits, one message every three cycles per bank. No document states a rate for these messages, and it was left as it is.
-- The derivative bank's own drop is higher than the base bank's (0.486% VSS at 900 MHz against its 0.6% share).
-- The root's net of the base bank's clock brings the north and west hubs' inputs 99 to 108 ps at SS, set by the wire. Every hub output and its loads stay under 60 ps (up to 56.0 ps, `make sf_bank-hub-slews`).
+- The thinnest margins are flat setup at 900 MHz, +2.5 ps (base) and +3.0 ps (derivative) on `rst_n` to `req3_ready` (+26.9 ps in release 2.2), the top's sign-off hold at FF, +2.8 ps on `req2_flit[32]` into its ingress register, and flat hold at FF, +5.7 ps (base) and +2.9 ps (derivative).
+- Sign-off's mutant draw leaves two survivors in each bank (28 of 30). One sticks a candidate of the victim search at 1, which `make check-victim` kills. The other inverts the clock of one reference-count entry's clock gate; in a simulation without delays it moves that entry's updates half a cycle earlier, which no own test detects.
+- The banks' own drop at 900 MHz comes closest to its 0.6% share at 0.506% VDD (base, 0.392% in release 2.2, not traced) and 0.486% VSS (derivative).
+- The base bank's register skew is 19.4 ps at SS (15.1 ps in release 2.2, not traced), inside the plan's 25 ps.
+- The root's net of the base bank's clock brings the north and west hubs' inputs 82.8 to 85.4 ps at SS, set by the wire. Every hub output and its loads stay under 60 ps (up to 52.6 ps, `make sf_bank-hub-slews`).
 - Sign-off's DRC runs on a draw of windows, and the kit has no LVS deck.
 - The flow reads setup on port-referenced paths worse than sign-off, on the safe side, because the two take the mean clock arrival over different registers.
 
 | Target | Specification | Measured at 800 MHz | Measured at 900 MHz (grade) | Derivative W256, 800 / 900 MHz | Source | State |
 |---|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns (grade: 1.111 ns) | worst setup slack: bank +77.5 ps, top +122.3 ps (sign-off), flat +61.4 ps | bank +63.5 ps, top +87.8 ps (sign-off), flat +26.9 ps | bank +91.3 / +77.3 ps, top +122.3 / +87.8 ps (sign-off), flat +61.1 / +26.6 ps | release run | met (estimate) |
-| Hold, also at FF | no violation | worst hold at FF: bank +6.2 ps, top +4.5 ps (sign-off), flat +6.2 ps | the same | bank +5.5 ps, top +4.5 ps (sign-off), flat +6.1 ps | release run | met (estimate) |
-| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +338.3 ps | flat +199.3 ps (crossings bounded at 1.111 ns) | flat shift worst setup +338.3 / +199.3 ps | release run | met (estimate) |
-| Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | the same | the same constraints; `sdc` passes | release run | met |
-| Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring (grade: 35.2%, 40%, 50% of the period) | sign-off's `sdc`, `constrained` and `slack` pass at the top | the same at 391.1, 444.4 and 555.5 ps | the same top; `sdc`, `constrained` and `slack` pass | release run | met |
-| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside the 800 MHz budgets (`make flat-800`) | every flat figure inside the 900 MHz budgets (`make flat-900`) | every flat figure inside both grades' budgets (`make w256-flat-800`, `w256-flat-900`) | release run | met |
-| Modes, scan and clock gating | func and shift, full scan | four chains of 932 flops per bank; top chains of 7,456 through the banks, 6,290 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | the same layout | the same chains, flushed in simulation | `make check-scan`, release run | met |
-| SLVT share per level | at most 25% | bank 0.3%, top 6.3% of final cells (`make check-slvt`) | the same layout | bank 0.6%, top 6.3% | release run | met |
-| Static IR drop per rail | 2% (bank 0.6%, top 1.4%) | bank 0.350% VDD, 0.402% VSS; top 0.318% VDD, 0.395% VSS; combined 1.100% VDD at `u_bank7`, 0.668% VSS; top's own cells 1.104% / 1.195% | bank 0.392%, 0.451%; top 0.358%, 0.444%; combined 1.234% VDD, 0.749% VSS; top's own cells 1.242% / 1.345% | bank 0.420% / 0.433% and 0.472% / 0.486% (VDD / VSS); combined 0.944% and 1.061% VDD at `u_bank7` | release run | met (estimate) |
+| Core clock at SS, 0.63 V, 100 C, 5% OCV | 1.25 ns (grade: 1.111 ns) | worst setup slack: bank +96.4 ps, top +98.3 ps (sign-off), flat +37.0 ps | bank +80.0 ps, top +47.1 ps (sign-off), flat +2.5 ps | bank +85.4 / +71.4 ps, top +98.3 / +47.4 ps (sign-off), flat +37.5 / +3.0 ps | record runs | met (estimate) |
+| Hold, also at FF | no violation | worst hold at FF: bank +6.2 ps, top +2.8 ps (sign-off), flat +5.7 ps | the same | bank +6.3 ps, top +3.0 ps (sign-off), flat +2.9 ps | record runs | met (estimate) |
+| Ring and scan-shift clocks | 10 ns | sign-off shift setup at SS met at both levels; flat shift worst setup +368.8 ps | flat +229.8 ps (crossings bounded at 1.111 ns) | flat shift worst setup +368.8 / +229.8 ps | record runs | met (estimate) |
+| Setup and hold uncertainty | 40 ps, 10 ps | in the constraints; sign-off's `sdc` check passes at both levels | the same | the same constraints; `sdc` passes | record runs | met |
+| Port budgets of the top | 440 ps in, 500 ps out, 625 ps binv, 5 ns ring (grade: 35.2%, 40%, 50% of the period) | sign-off's `sdc`, `constrained` and `slack` pass at the top | the same at 391.1, 444.4 and 555.5 ps | the same top; `sdc`, `constrained` and `slack` pass | record runs | met |
+| Bank port budgets, both placements | hold in R0 and MY | every flat figure inside the 800 MHz budgets (`make flat-800`) | every flat figure inside the 900 MHz budgets (`make bank-budgets` in `make flat-900`) | every flat figure inside both grades' budgets | record runs | met |
+| Modes, scan and clock gating | func and shift, full scan | four chains of 932, 932, 932 and 931 flops per bank; top chains of 7,456, 7,456, 7,456 and 7,448 through the banks, 7,294 on `clk`, 785 on `ring_clk`; each flushed in simulation of the final netlists | the same layout | the same chains, flushed in simulation | `make check-scan`, record runs | met |
+| SLVT share per level | at most 25% | bank 0.3%, top 5.9% of final cells (`make check-slvt`) | the same layout | bank 0.3%, top 5.9% | record runs | met |
+| Static IR drop per rail | 2% (own shares: bank 0.6%, top 1.4%) | bank 0.450% VDD, 0.430% VSS; top 0.306% VDD, 0.399% VSS; combined 1.146% VDD at `u_bank7`, 0.716% VSS; top's own cells 0.926% / 1.288% | bank 0.506%, 0.484%; top 0.344%, 0.449%; combined 1.287% VDD, 0.805% VSS; top's own cells 1.042% / 1.448%, over their 1.4% share | bank 0.420% / 0.433% and 0.471% / 0.486% (VDD / VSS); combined 0.941% and 1.057% VDD at `u_bank7`; top's own cells as the base | record runs | specification's 2% met (estimate); own share of the top's cells missed at 900 MHz (1.448% VSS), listed |
 | Farthest-bank latency | at most 12 cycles | 8 cycles to every bank | 8 cycles | 8 cycles | bench `test=latency`, `make check-latency` | met |
-| Bank rate (one bank, every ready high) | one lookup per cycle, one every two cycles when writing | 1.000 lookups, 0.500 writes per cycle in every bank, from one port and from four | the same RTL | the same in every bank | `make check-rate` | met |
+| Bank rate (one bank, every ready high) | one lookup per cycle, one every two cycles when writing | 1.000 lookups and 0.500 writes per cycle into an empty bank; 0.500 writes per cycle, each victimizing a way and sending its back-invalidation, into a full bank at sets that do not recur within eight requests (0.440 to 0.500 at uniform sets, where a request to a set with an unaccepted back-invalidation waits); every bank, from one port and from four | the same RTL | the same in every bank | `make check-rate` | met (writes with way victims at uniform sets 0.440 to 0.500) |
 | Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.107 with bank, set and low tag uniform and the high tag from a pool of 63, one fewer than the prefix table, no walk after warm-up; 0.055 with a pool of 95, more than the table | the same RTL | the same figures | bench `test=workload` | met only under that reading; missed (0.055) for traffic with more high tags than the prefix table |
-| DRC and LVS | clean, no class beyond a stock block's | no marker beyond the stock classes at either level (DRC on a draw of windows); LVS traced to the cells' pins, and at the top to the bank pins | the same layout | no marker beyond the stock classes at either level | release run | met |
-| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 29 of 30 at each level | the same runs in the 900 MHz configurations | bench and gate simulation pass; coverage 98.2% / 96.9% (bank); mutants 28 of 30 (bank); the survivor in the victim search that the locked bench misses is killed by `make check-victim` | release run | met |
-| Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | the same layout | bank placed netlist EQUIVALENT (`make sf_bank_w256-equiv`); the top is the base top's netlist | `make sf_bank-equiv`, `make snoop_filter-equiv` in the release run | met |
-| Die area | at most 8,722.0 um² (bank), 94,095.0 um² (top) | 8,721.0 um² (87.534 x 99.630 um), 94,094.5 um² (206.334 x 456.030 um) | the same outlines | the same outlines | release run, `goals` | met |
-| Cells per bank | about 24,000 | 15,420 synthesized, 18,472 routed with 242 spare cells | the same layout | 15,512 synthesized, 18,059 routed with 242 spare cells | release run | recorded |
-| Spine cells | about 15,000 | 20,193 synthesized, 34,924 routed with taps, bus repeaters, the clock trunk, hold cells and 362 spare and revision cells | the same layout | the same top | release run | recorded |
-| Power (own figure) | | block 152.13 mW, bank 18.28 mW, on the activity of the bench's workload run (3.107 lookups per cycle, clk at 1.25 ns) | block 170.68 mW, bank 20.51 mW | block 113.02 / 126.96 mW, bank 13.39 / 15.04 mW | release run | recorded (estimate) |
-| Clock structure designed from the data flow | readable scripts, not stock settings | mean clock arrival of all 36,320 registers at SS 375.6 ps, bank register skew 15.1 ps (target 25); trunk input slew 68.3 ps against the target of 60 ps, bank clock pins within 3.2 ps against 2 ps | the same tree | bank register skew 15.0 ps; trunk slew 68.3 ps, bank pins within 3.2 ps | flat `make clock-skew` of the release run | missed (trunk slew, bank pins), listed |
-| Spare cells and a metal-programmable revision (own target) | ready for metal-only changes | bank 11 clusters, 242 cells, every served register within 22.4 um of a spare gate; top 15 clusters, 346 cells and 16 revision tie cells, within 39.4 um; revision field reading 0x01; `make check-spares` passes | the same layout | bank 11 clusters, 242 cells, within 22.8 um; top as the base | release run | met |
+| DRC and LVS | clean, no class beyond a stock block's | no marker beyond the stock classes at either level (DRC on a draw of windows); LVS traced to the cells' pins, and at the top to the bank pins | the same layout | no marker beyond the stock classes at either level | record runs | met |
+| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 28 of 30 (bank) and 29 of 30 (top); of the bank's survivors `make check-victim` kills the victim search's, and the clock gate's inversion is listed | the same runs in the 900 MHz configurations | bench and gate simulation pass; coverage 98.2% / 96.9% (bank); mutants 28 of 30 (bank), the same two survivors | record runs | met |
+| Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | the same layout | bank placed netlist EQUIVALENT (`make sf_bank_w256-equiv`); the top is the base top's netlist | `make sf_bank-equiv`, `make snoop_filter-equiv` in record runs | met |
+| Die area | at most 8,722.0 um² (bank), 94,095.0 um² (top) | 8,721.0 um² (87.534 x 99.630 um), 94,094.5 um² (206.334 x 456.030 um) | the same outlines | the same outlines | record runs, `goals` | met |
+| Cells per bank | about 24,000 | 15,440 synthesized, 18,354 routed with 264 spare cells | the same layout | 15,555 synthesized, 17,937 routed with 220 spare cells | record runs | recorded |
+| Spine cells | about 15,000 | 22,459 synthesized, 37,822 routed with taps, bus repeaters, the clock trunk, hold cells and 338 spare and revision cells | the same layout | the same top | record runs | recorded |
+| Power (own figure) | | block 152.86 mW, bank 18.27 mW, on the activity of the bench's workload run (3.107 lookups per cycle, clk at 1.25 ns) | block 171.49 mW, bank 20.49 mW | block 113.36 / 127.34 mW, bank 13.33 / 14.98 mW | record runs | recorded (estimate) |
+| Clock structure designed from the data flow | readable scripts, not stock settings | mean clock arrival of all 37,330 registers at SS 360.6 ps, bank register skew 19.4 ps (target 25); trunk input slew 58.8 ps (target 60), bank clock pins within 1.8 ps (target 2) | the same tree | bank register skew 14.0 ps; trunk slew and bank pins as the base | flat `make clock-skew`, record runs | met |
+| Spare cells and a metal-programmable revision (own target) | ready for metal-only changes | bank 12 clusters, 264 cells, every served register within 22.8 um of a spare gate; top 14 clusters, 322 cells and 16 revision tie cells, within 38.6 um; revision field reading 0x01; `make check-spares` passes | the same layout | bank 10 clusters, 220 cells, within 22.7 um; top as the base | record runs | met |
 
 All timing and drop figures rest on the typical-only SRAM views and are estimates. The runs are listed in `runs/runs.rst`, each with its record.
 
@@ -98,6 +100,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make sf_bank_900-signoff`, `make snoop_filter_900-signoff` | the whole sign-off run of a level at the 900 MHz grade (`make sf_bank-signoff`, `make snoop_filter-signoff` at 800 MHz) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, scanned netlist, SPEF at SS and FF, SDC of each mode at each grade) in `build/handoff/` |
 | `make checks` | own checks: four-state reset, scan flush of the final netlists, utilization, floorplan outlines, SLVT share, spare cells, latency, the two grades' bank budgets, the victim search, and each bank's rate (`make check-rate`) |
+| `make check-rate-patch` | writes `tests/cases/throughput/binv_path_release_2_2.patch` anew from git: the committed RTL back to release 2.2's back-invalidation path, on which `make check-rate` must fail |
 | `make flat-800`, `make flat-900` | the checks across both levels at one frequency: flat timing at SS and FF in both modes, the bank port budgets, the clock targets at each level and flat, and the combined static drop |
 | `make flat-timing`, `make bank-budgets`, `make clock-skew`, `make ir-combined` | each of those alone, at `FLAT_GRADE` (900 by default) |
 | `make sf_bank-histogram`, `make snoop_filter-histogram`, `make flat-histogram` | setup slack by path group at SS (placed level or flat) |
