@@ -554,7 +554,7 @@ These stand in release 2.3 (the base layouts are those of bank R14, top R22 and 
    * - The combined drop at the worst bank
      - 1.287% VDD at ``u_bank7`` at 900 MHz
      - release 2.3
-   * - Sign-off's mutant draw leaves two survivors in each bank. ``make check-victim`` kills the one in the victim search. The other inverts the clock of one reference-count entry's clock gate, which in a simulation without delays moves that entry's updates half a cycle earlier; no own test detects it.
+   * - Sign-off's mutant draw leaves two survivors in each bank. ``make check-victim`` kills the one in the victim search. The other inverts the clock of one reference-count entry's clock gate, which in a simulation without delays moves that entry's updates half a cycle earlier. A count changes only in a cycle in which M issues nothing (a writing request in U, or a walk step with M stopped), and the victim search does not run while counts change, so no read sees the earlier value and no test without delays can detect it. This rests on reading the RTL, not on a proof.
      - 28 of 30 mutants caught in each bank
      - release 2.3
    * - The root's net of the base bank's clock brings the inputs of the north and west hubs slews set by the wire. Every hub output and its loads stay under 60 ps.

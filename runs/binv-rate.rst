@@ -229,5 +229,8 @@ Worse figures and their causes, where traced:
 * The bank's own drop (0.506% VDD at 900 MHz) and register skew (19.4 ps) rose; neither was traced, and both stay
   inside their targets.
 * The bank's second surviving mutant inverts the clock of one reference-count entry's clock gate; in a simulation
-  without delays it moves that entry's updates half a cycle earlier, and no own test detects it. The other
-  survivor, a victim-search candidate stuck at 1, is the one ``make check-victim`` kills.
+  without delays it moves that entry's updates half a cycle earlier. A count changes only in a cycle in which M
+  issues nothing (a writing request in U, or a walk step with M stopped), and the victim search does not run while
+  counts change, so no read sees the earlier value and no test without delays can detect it; this rests on reading
+  the RTL, not on a proof. The other survivor, a victim-search candidate stuck at 1, is the one ``make
+  check-victim`` kills.
