@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all model bench synth place ci ci-function ci-layout ci-flows ci-early clean signoff views pictures release-2.0-identity
+.PHONY: all model bench synth place ci ci-function ci-function-w256-top ci-layout ci-flows ci-early ci-early-800 ci-early-900 clean signoff views pictures release-2.0-identity
 
 # Both products to their final layouts: the base one first, since the derivative's top is its layout
 all:
@@ -26,9 +26,9 @@ include flow/common.mk
 CI_CORES ?= 10
 
 # The layout steps run mostly on one to four threads, so they go side by side with the function checks, which take
-# the other cores
+# the other cores. The derivative top's design and bench, one thread each, run beside both.
 ci:
-	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-function-w256-top
 
 ci-layout:
 	$(MAKE) --no-print-directory ci-flows
@@ -43,10 +43,18 @@ ci-function:
 	signoff run signoff/snoop_filter.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_function
 	signoff run signoff/sf_bank.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_function
 	signoff run signoff/sf_bank_w256.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) --out $(BUILD)/ci/sf_bank_w256_function
-	signoff run signoff/snoop_filter_w256.toml --only lock,design,bench -j $(CI_CORES) --out $(BUILD)/ci/snoop_filter_w256_function
 
+ci-function-w256-top:
+	signoff run signoff/snoop_filter_w256.toml --only lock,design,bench -j 2 --out $(BUILD)/ci/snoop_filter_w256_function
+
+# The top's early sign-off at both frequencies side by side, once the bank's views and the top's netlist exist
 ci-early: sf_bank-views snoop_filter-synth
+	$(MAKE) --no-print-directory -j 2 ci-early-800 ci-early-900
+
+ci-early-800:
 	signoff run signoff/snoop_filter.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_early
+
+ci-early-900:
 	signoff run signoff/snoop_filter_900.toml --early $(SNOOP_FILTER_NETLIST) --out $(BUILD)/ci/snoop_filter_900_early
 
 clean:
