@@ -4,7 +4,7 @@ Mayville-SF integration notes
 
 Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs on ``clk`` at 800 MHz, or at 900 MHz in its speed grade, and at 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
 
-This is release 2.3. It holds the base product and a derivative with one SRAM per bank under the same top (see Derivative W256). Release 2.3 changes the banks' back-invalidation path and the foot's order against responses, so that a bank whose writes each victimize a way serves one write every two cycles, and rebuilds the top's clock trunk; both levels of both products were laid out again. Everything else of the function is release 1.3's, with CONTROL bit 2 (INGRESS_HOLD) and revision 0x01. The layouts are closed at 900 MHz and each is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. The base product's layouts are those of bank R14, top R22 and flat 11 in the run table, the derivative's those of bank W6, top W4 and flat W3, and the release run, ``make signoff`` on a clean clone of the release commit, rebuilt them and signed them off in release mode. Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
+This is release 2.3. It holds the base product and a derivative with one SRAM per bank under the same top (see Derivative W256). Release 2.3 changes the banks' back-invalidation path and the foot's order against responses, so that a bank whose writes each victimize a way serves one write every two cycles, and rebuilds the top's clock trunk; both levels of both products were laid out again. Everything else of the function is release 1.3's, with CONTROL bit 2 (INGRESS_HOLD) and revision 0x01. The layouts are closed at 900 MHz and each is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. The base product's layouts are those of bank R14, top R22 and flat 11 in the run table, the derivative's those of bank W6, top W4 and flat W3, and the release run, ``make signoff`` on a clean clone of the release commit ``6d0de4b``, rebuilt them, with every recorded figure equal, and signed them off in release mode (run record Release 2.3). Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
 
 Placement
 =========

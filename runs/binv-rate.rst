@@ -148,7 +148,8 @@ The first derivative bank on the new RTL had 93.6 ps of register skew: the build
 its tree, and the bank's clock stage, which takes out the builder's levels down to the first level with a gate
 or register, found 273 leaf buffers there and stacked hubs of six over them. Commit ``40f35f5`` keeps the
 builder's level above once the next would hold over 64 loads (14.0 ps), and ``ac47222`` aims the derivative 8 ps
-later instead of 13, since its mean arrival then came 8.3 ps after the base bank's at SS. The base bank stops at
+later instead of 13, since its mean arrival then came 8.3 ps after the base bank's at SS; its register skew is
+16.3 ps at SS in this build. The base bank stops at
 20 loads as before and its files did not change. The floorplan check's scan trace now passes through CKINV cells,
 on which the derivative's placement had put a chain.
 
@@ -203,7 +204,7 @@ on which the derivative's placement had put a chain.
      - 56.13%
    * - Bank register skew at SS (base, derivative)
      - 15.1, 15.0 ps
-     - 19.4, 14.0 ps
+     - 19.4, 16.3 ps
    * - Spares: bank, derivative bank, top
      - 242, 242, 346 cells
      - 264, 220, 322 cells
