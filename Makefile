@@ -1,7 +1,7 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all model bench synth place ci ci-function ci-function-w256-top ci-layout ci-flows ci-early ci-early-800 ci-early-900 clean signoff views pictures release-2.0-identity
+.PHONY: all model bench synth place ci ci-function ci-function-w256-top ci-layout ci-base-layout ci-early ci-early-800 ci-early-900 clean signoff views pictures release-2.0-identity
 
 # Both products to their final layouts: the base one first, since the derivative's top is its layout
 all:
@@ -30,13 +30,15 @@ CI_CORES ?= 10
 ci:
 	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-function-w256-top
 
+# Both products' banks through placement side by side, four threads each. The base bank's tree, routing and views,
+# which the top's early sign-off reads, and the top's synthesis start once the bank is placed, beside its checks.
 ci-layout:
-	$(MAKE) --no-print-directory ci-flows
+	$(MAKE) --no-print-directory -j 2 ci-base-layout w256-ci-flow
 	$(MAKE) --no-print-directory ci-early
 
-# Both products' banks through placement side by side, four threads each
-ci-flows:
-	$(MAKE) --no-print-directory -j 2 ci-flow w256-ci-flow
+ci-base-layout:
+	$(MAKE) --no-print-directory ci-flow-place
+	$(MAKE) --no-print-directory -j 3 ci-flow-checks sf_bank-views snoop_filter-synth
 
 ci-function:
 	signoff lock

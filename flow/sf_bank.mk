@@ -189,7 +189,7 @@ sf_bank_900-signoff-timing: $(SF_BANK)/final/sf_bank.gds
 # TARGETS
 .PHONY: sf_bank_900-signoff sf_bank_900-signoff-timing sf_bank-synth sf_bank-floorplan sf_bank-scan sf_bank-pdn sf_bank-global sf_bank-spares sf_bank-place sf_bank-timing \
     sf_bank-cts sf_bank-route sf_bank-final sf_bank-signoff \
-    sf_bank-picture sf_bank-views sf_bank-equiv sf_bank-slvt sf_bank-check sf_bank-early ci-flow sf_bank-hub-slews
+    sf_bank-picture sf_bank-views sf_bank-equiv sf_bank-slvt sf_bank-check sf_bank-early ci-flow ci-flow-place ci-flow-checks sf_bank-hub-slews
 sf_bank-synth: $(SF_BANK)/synth/sf_bank.v
 sf_bank-floorplan: $(SF_BANK)/floorplan.odb
 sf_bank-scan: $(SF_BANK)/scan.odb
@@ -220,12 +220,22 @@ sf_bank-hub-slews:
 # CONTINUOUS INTEGRATION
 # The bank through placement, the equivalence proof of its placed netlist, the early sign-off of its placed
 # DEF at both frequencies and the floorplan check, each timed. The whole must stay within 20 minutes.
-SF_BANK_CI_STEPS := synth floorplan scan pdn global place timing slvt equiv early check
+# ci-flow-place takes the bank through placement and ci-flow-checks runs the checks on the placed bank, so that a
+# later stage may start beside the checks.
+SF_BANK_CI_PLACE  := synth floorplan scan pdn global place
+SF_BANK_CI_CHECKS := timing slvt equiv early check
 sf_bank_timed = ( start=$$(date +%s); $(MAKE) --no-print-directory sf_bank-$(1); status=$$?; \
     echo "$(1) $$(( $$(date +%s) - start )) s" | tee -a $(SF_BANK)/ci_times.txt; exit $$status )
 
 ci-flow:
+	$(MAKE) --no-print-directory ci-flow-place
+	$(MAKE) --no-print-directory ci-flow-checks
+
+ci-flow-place:
 	@mkdir -p $(SF_BANK)
 	@: > $(SF_BANK)/ci_times.txt
-	@$(foreach step,$(SF_BANK_CI_STEPS),$(call sf_bank_timed,$(step)) && ) true
+	@$(foreach step,$(SF_BANK_CI_PLACE),$(call sf_bank_timed,$(step)) && ) true
+
+ci-flow-checks:
+	@$(foreach step,$(SF_BANK_CI_CHECKS),$(call sf_bank_timed,$(step)) && ) true
 	@awk '{total += $$2} END {print "ci-flow total", total, "s"}' $(SF_BANK)/ci_times.txt
