@@ -563,8 +563,8 @@ These stand in release 2.3 (the base layouts are those of bank R14, top R22 and 
    * - The banks' own drop comes closest to its 0.6% share at 900 MHz. The base bank's VDD figure rose from 0.392% in release 2.2 and was not traced; the derivative's single macro draws its current through the two straps nearest its centre.
      - 0.506% VDD (base), 0.486% VSS (derivative)
      - release 2.3
-   * - The base bank's register skew rose from 15.1 ps in release 2.2 and was not traced; it stays inside the plan's 25 ps.
-     - 19.4 ps at SS, 12.2 ps at FF
+   * - The banks' register skew rose from 15.1 ps (base) and 15.0 ps (derivative) in release 2.2 to 19.4 and 16.3 ps and was not traced; both stay inside the plan's 25 ps.
+     - 19.4 ps at SS, 12.2 ps at FF (base); 16.3 and 12.8 ps (derivative)
      - release 2.3
    * - A change repeated in each of the prefix table's 64 entries is beyond the spares.
      - 264 spare cells a bank (220 in the derivative), 322 at the top

@@ -227,8 +227,8 @@ Worse figures and their causes, where traced:
   the output drivers and slew buffers of ``rsp1_flit`` at the west end of the south port strip (x = 72 to 77
   um), in the rows farthest from the chip grid's VSS feed points. Listed in ``tb/pending`` (row ``ir-combined``);
   release 2.2's worst cells were not compared.
-* The bank's own drop (0.506% VDD at 900 MHz) and register skew (19.4 ps) rose; neither was traced, and both stay
-  inside their targets.
+* The bank's own drop (0.506% VDD at 900 MHz) and the register skew of both banks (19.4 ps base, 16.3 ps
+  derivative, from 15.1 and 15.0 ps) rose; none was traced, and all stay inside their targets.
 * The bank's second surviving mutant inverts the clock of one reference-count entry's clock gate; in a simulation
   without delays it moves that entry's updates half a cycle earlier. A count changes only in a cycle in which M
   issues nothing (a writing request in U, or a walk step with M stopped), and the victim search does not run while

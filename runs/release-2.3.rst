@@ -178,6 +178,10 @@ Own checks
 The combined drop's failure is row ``ir-combined`` of ``tb/pending``, with its cause (run record Back-invalidation
 rate and clock figures).
 
+After the run, ``make sf_bank-hub-slews`` on the release run's build folder gave the base bank's north and west hub
+inputs 82.8 and 85.4 ps at SS (81.3 and 84.1 ps at FF), set by the root's wire, and every hub output and its loads
+under 60 ps (up to 52.6 ps, at ``clkbuf_west``'s loads).
+
 Not run
 -------
 

@@ -28,7 +28,7 @@ Open, and written down in Mayville-SF integration notes (Weak points):
 - The thinnest margins are flat setup at 900 MHz, +2.5 ps (base) and +3.0 ps (derivative) on `rst_n` to `req3_ready` (+26.9 ps in release 2.2), the top's sign-off hold at FF, +2.8 ps on `req2_flit[32]` into its ingress register, and flat hold at FF, +5.7 ps (base) and +2.9 ps (derivative).
 - Sign-off's mutant draw leaves two survivors in each bank (28 of 30). One sticks a candidate of the victim search at 1, which `make check-victim` kills. The other inverts the clock of one reference-count entry's clock gate; in a simulation without delays it moves that entry's updates half a cycle earlier. A count changes only in a cycle in which M issues nothing (a writing request in U, or a walk step with M stopped), and the victim search does not run while counts change, so no read sees the earlier value and no test without delays can detect it. This rests on reading the RTL, not on a proof.
 - The banks' own drop at 900 MHz comes closest to its 0.6% share at 0.506% VDD (base, 0.392% in release 2.2, not traced) and 0.486% VSS (derivative).
-- The base bank's register skew is 19.4 ps at SS (15.1 ps in release 2.2, not traced), inside the plan's 25 ps.
+- The banks' register skew is 19.4 ps (base) and 16.3 ps (derivative) at SS (15.1 and 15.0 ps in release 2.2, not traced), inside the plan's 25 ps.
 - The root's net of the base bank's clock brings the north and west hubs' inputs 82.8 to 85.4 ps at SS, set by the wire. Every hub output and its loads stay under 60 ps (up to 52.6 ps, `make sf_bank-hub-slews`).
 - Sign-off's DRC runs on a draw of windows, and the kit has no LVS deck.
 - The flow reads setup on port-referenced paths worse than sign-off, on the safe side, because the two take the mean clock arrival over different registers.
