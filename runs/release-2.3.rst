@@ -48,7 +48,7 @@ The eight whole sign-off runs of ``make signoff`` are the release runs: ``signof
    signoff: snoop_filter_900-signoff exit 0, 2028 s
    signoff: FAIL at flat-900 snoop_filter_w256-signoff snoop_filter_w256_900-signoff w256-flat-900
 
-The steps took 190 minutes in all, and CI ran beside them for the first 28. Each step took 1.4 to 2.2 times as
+The steps took 190 minutes in all, and CI ran beside them for the first 28 (see CI). Each step took 1.4 to 2.2 times as
 long as in release 2.2's run (``sf_bank-final`` 1003 s against 465 s, ``snoop_filter-signoff`` 2046 s against
 1298 s); the cause was not traced. Six of the eight sign-off runs passed in release mode. The two derivative tops
 failed on ``frozen`` alone, and the two flat steps at 900 MHz failed on one own check, the combined drop's share of
@@ -191,3 +191,24 @@ Not run
   (see Same databases).
 * The derivative top's frozen check cannot run on a layout equal to its start (see Verdicts).
 * The hand-off views were built (``views`` and ``w256-views``) but not compared with the working build's.
+
+CI
+--
+
+CI (``.ci/run`` on a clean clone with an empty home folder) passed on ``6d0de4b`` in 1656 s beside the release run
+and in 1267 s alone after it, over the 20 minutes that CI is given. Two later commits, which change the ``ci``
+target only, were each run alone on a clean clone and passed:
+
+.. code-block:: text
+
+   6d0de4b  1267 s  function chain (four sign-off runs one after another) last, layout chain done 2.5 minutes before
+   853956e  1238 s  the derivative top's design and bench as a third chain, the top's two early runs side by side;
+                    the layout chain now last (the bank's clock stage alone about 13 minutes)
+   03aedae  1260 s  the bank's tree, routing and views and the top's synthesis start once the bank is placed; the
+                    layout chain done after 18 minutes, the function chain last at 21
+
+The chains together ask for more threads than the 15 cores (ten for the mutants, four for each layout step, one or
+two for the other checks), so moving work between them moves the finish little. The three mutant runs of 30
+mutants each (up to about 190 core-minutes, from their times at ten at a time) and the base bank's layout up to
+its views (up to about 55) are most of the work; the load was not measured. CI stays over its 20 minutes on this machine by about one minute; its steps, like the release run's, ran
+longer than on the machine of release 2.2, where CI took 988 s alone.

@@ -14,7 +14,7 @@ The pictures are the placed top of release 2.3, with eight banks in mirrored pai
 
 Release 2.3 is commit `6d0de4b`. It holds two products built by one flow, the base product (`sf_bank`, `snoop_filter`) and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`), which puts one `fakeram7_256x256` in each bank and the base top's layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256). Release 2.3 changes the banks' back-invalidation path and the foot's order against responses, so that a bank whose writes each victimize a way serves one write every two cycles (0.300 in release 2.2), and rebuilds the top's clock trunk, which meets the plan's trunk slew and bank pin targets again. Both levels of both products were laid out again (run record Back-invalidation rate and clock figures). Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
 
-The figures below come from the release run of `6d0de4b` (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder and an empty home folder, 190 minutes; run record Release 2.3), whose every figure equalled the rows that whole `--record` runs on the working build of `ac47222` wrote to `runs/signoff.csv` (run rows bank R14, top R22 and flat 11, bank W6, top W4 and flat W3). Sign-off gave SIGNOFF PASS in release mode for `sf_bank`, `sf_bank_900`, `sf_bank_w256`, `sf_bank_w256_900`, `snoop_filter` and `snoop_filter_900`. `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks and failed `frozen` alone, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself") while the derivative top is the base top's DEF byte for byte by design; the check was tried again in this release and stays a fault of the command (row `snoop_filter_w256*:frozen` in `tb/pending`), and the assembly stage's byte compare stands in, so **the derivative's top is not signed off**. Own checks pass at both grades for both products but the combined drop's share of the top's own cells at 900 MHz (below), so `make signoff` ends with FAIL at `flat-900` and `w256-flat-900` besides the two derivative tops. `tb/pending` holds the locked row `*`, the open row `ir-combined` and the tool row of the derivative top's `frozen`. CI passed on `6d0de4b` in 1656 s beside the release run; its time alone is in run record Release 2.3.
+The figures below come from the release run of `6d0de4b` (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder and an empty home folder, 190 minutes; run record Release 2.3), whose every figure equalled the rows that whole `--record` runs on the working build of `ac47222` wrote to `runs/signoff.csv` (run rows bank R14, top R22 and flat 11, bank W6, top W4 and flat W3). Sign-off gave SIGNOFF PASS in release mode for `sf_bank`, `sf_bank_900`, `sf_bank_w256`, `sf_bank_w256_900`, `snoop_filter` and `snoop_filter_900`. `snoop_filter_w256` and `snoop_filter_w256_900` passed 30 checks and failed `frozen` alone, which sign-off 1.6d cannot run on a layout equal to its start ("frozen.start is the final layout itself") while the derivative top is the base top's DEF byte for byte by design; the check was tried again in this release and stays a fault of the command (row `snoop_filter_w256*:frozen` in `tb/pending`), and the assembly stage's byte compare stands in, so **the derivative's top is not signed off**. Own checks pass at both grades for both products but the combined drop's share of the top's own cells at 900 MHz (below), so `make signoff` ends with FAIL at `flat-900` and `w256-flat-900` besides the two derivative tops. `tb/pending` holds the locked row `*`, the open row `ir-combined` and the tool row of the derivative top's `frozen`. CI passed on `6d0de4b` in 1656 s beside the release run and in 1267 s alone, and on the present CI target (`03aedae`) in 1260 s alone (run record Release 2.3).
 
 Release 2.2 (`3a81bbc`), 2.1 (`71b2970`), 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). `make release-2.0-identity`, which checks release 2.0's ten layout files against their hashes, passes at `71b2970` and is not part of `make signoff`. Release 1.1 is `c7cef90`. Release 1.3's metal-only change (its ECO stage `flow/hold.mk` and `flow/hold/`, its patches, hashes and sign-off configuration in `eco/`, and its fault cases `tests/cases/fault_hold_*.patch`) stays in the tree outside the build and CI, and runs at `a080003` on release 1.2's layouts.
 
@@ -30,6 +30,7 @@ Open, and written down in Mayville-SF integration notes (Weak points):
 - The banks' own drop at 900 MHz comes closest to its 0.6% share at 0.506% VDD (base, 0.392% in release 2.2, not traced) and 0.486% VSS (derivative).
 - The banks' register skew is 19.4 ps (base) and 16.3 ps (derivative) at SS (15.1 and 15.0 ps in release 2.2, not traced), inside the plan's 25 ps.
 - The root's net of the base bank's clock brings the north and west hubs' inputs 82.8 to 85.4 ps at SS, set by the wire. Every hub output and its loads stay under 60 ps (up to 52.6 ps, `make sf_bank-hub-slews`).
+- CI takes 21 minutes alone on this machine (1238 to 1267 s over three commits), over its 20: the mutant runs of both banks and the top and the bank's layout up to its views ask for more threads than the 15 cores, and rearranging them gained under 30 s (run record Release 2.3, CI).
 - Sign-off's DRC runs on a draw of windows, and the kit has no LVS deck.
 - The flow reads setup on port-referenced paths worse than sign-off, on the safe side, because the two take the mean clock arrival over different registers.
 
