@@ -84,7 +84,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels and on the derivative's bank (design and bench at its top), and beside them both products' banks through placement with the equivalence proof, early sign-off at both frequencies and floorplan check, then the top's early sign-off at both frequencies |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels and on the derivative's bank (design and bench at its top), and beside them both products' banks through placement with the equivalence proof, early sign-off at both frequencies and floorplan check, then, from the placed base bank on, its tree, routing and views beside its checks, and the top's early sign-off at both frequencies; the derivative top's design and bench run beside both |
 | `make` | both products to their final layouts: the base product's levels, then the derivative's bank and its top |
 | `make bench` | the testbench's runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
