@@ -70,7 +70,7 @@ Test names are runs of the top-level testbench (``+test=NAME``), and the names i
    * - R2-1
      - Cluster 2 reads line X on port 0 while ``rsp0_ready`` is low, and a later fill in X's set victimizes X. The back-invalidation reached the snoop generator first, cluster 2 was invalidated before it had the line, and the grant that followed left an untracked copy.
      - High
-     - A bank sends a back-invalidation only when no earlier response waits in its response queue, and the foot offers it only when the responses of that bank that reached the foot before it have been transferred (Mayville-SF interface, Bank partition boundary). It therefore follows every earlier response of its bank.
+     - A bank sends a back-invalidation only when its response queue is empty, and the foot offers it only when the responses of that bank that reached the foot before it have been transferred (Mayville-SF interface, Bank partition boundary). It therefore follows every earlier response of its bank.
      - ``binv_hold`` and ``backpressure`` with the port-order assertion, ``cases`` (``cex_binv_overtakes_response``), the message model (``messages_binv_overtakes`` without the fix)
    * - R2-2
      - A one-cycle ``rst_n`` pulse. While the pipelined reset still held the core for three edges, the raw ``rst_n`` was high again and the ready and clear flags still showed the state before the reset, so a request was accepted and then lost.

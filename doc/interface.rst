@@ -345,7 +345,7 @@ These rules hold at the ports.
 * Once a line has been dropped by a victim choice or a walk, every later response for that line (in bank order) that reports it not tracked becomes valid only after the line's back-invalidation has been transferred at ``binv``.
 * Back-invalidations of one bank leave in the order in which the bank created them. Between banks the order is free.
 
-A back-invalidation is offered once the responses of the requests its bank served before it have been transferred. A response of a later request holds it only while a later back-invalidation of the same bank waits for that response, so it waits no longer than a response port that the home node keeps not ready. With every ready high, a bank whose writes each victimize a way serves one write every two cycles and sends each write's back-invalidation about two cycles after the write's response.
+A back-invalidation is offered after the responses of the requests its bank served before it have been transferred, and also waits for responses of later requests of its bank that reach the foot before it. While the bank keeps answering requests to other sets faster than its responses leave, it can wait as long as that lasts. At the latest, a request to its set stops the bank at the head of the bank queue, and the back-invalidation is offered once the bank's remaining responses have been transferred. With every ready high, a bank whose writes each victimize a way serves one write every two cycles and sends each write's back-invalidation about two cycles after the write's response.
 
 Ordering
 ========
