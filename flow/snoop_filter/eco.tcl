@@ -39,13 +39,58 @@ file mkdir $eco
 signoff_parasitics $eco/routed
 set before [eco_figures before]
 set layout [eco_layout]
+set figures $before
+
+# PORT STRIP ROWS
+# Legalization packs the port buffers, their slew buffers and the hold cells at the ports into the three rows
+# nearest the pins, and the VSS rail between them then carries the current of every output driver of the span
+# through the few via stacks on it (1.448% VSS at 900 MHz in release 2.3, over the top's 1.4%). In the first
+# pass the cells in the soft blockage under the south ports are dealt over its eight rows in order of x, and
+# their nets are routed again. The cells of the clock trunk stay where they are.
+if {$pass eq "budgets"} {
+    remove_fillers
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set strip ""
+    foreach blockage [$block getBlockages] {
+        if {[$blockage isSoft] && [[$blockage getBBox] yMin] == [$die yMin]} { set strip [$blockage getBBox] }
+    }
+    if {$strip eq ""} { error "eco: no soft blockage along the south edge" }
+    set row_orients {}
+    foreach row [$block getRows] {
+        lassign [$row getOrigin] x y
+        if {$y >= [$strip yMin] && $y < [$strip yMax]} { dict set row_orients $y [$row getOrient] }
+    }
+    set row_ys [lsort -integer [dict keys $row_orients]]
+    set strip_cells {}
+    foreach inst [$block getInsts] {
+        if {[$inst isFixed] || [$inst isDoNotTouch] || [[$inst getMaster] getType] ne "CORE"} continue
+        lassign [$inst getLocation] x y
+        if {$y < [$strip yMin] || $y >= [$strip yMax] || $x < [$strip xMin] || $x >= [$strip xMax]} continue
+        lappend strip_cells [list $x [$inst getName] $inst]
+    }
+
+    follow_edits
+    set dealt 0
+    foreach entry [lsort -integer -index 0 [lsort -index 1 $strip_cells]] {
+        lassign $entry x name inst
+        set y [lindex $row_ys [expr {$dealt % [llength $row_ys]}]]
+        $inst setOrient [dict get $row_orients $y]
+        $inst setLocation $x $y
+        incr dealt
+    }
+    set result [follow_edits -detailed -route_args {-bottom_routing_layer M2 -top_routing_layer M7}]
+    global_route -end_incremental
+    puts "eco: $dealt cells of the port strip dealt over its [llength $row_ys] rows, [join $result { }]"
+    signoff_parasitics $eco/strip
+    set figures [eco_figures "port strip"]
+}
 
 # REPAIR
 # Fillers come out for the repair and go back with the router's checks. As in routing, the first round leaves
 # the port-to-port paths alone, and a second round takes what the first left under the targets, those paths
 # included.
 remove_fillers
-set figures $before
 for {set round 1} {$round <= 2 && [eco_repair $figures $setup_target $hold_target M7 \
         [expr {$round == 1 ? "keep_port_paths" : ""}]]} {incr round} {
     signoff_parasitics $eco/round$round
