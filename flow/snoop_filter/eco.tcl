@@ -42,11 +42,10 @@ set layout [eco_layout]
 set figures $before
 
 # PORT STRIP ROWS
-# Legalization packs the port buffers, their slew buffers and the hold cells at the ports into the three rows
-# nearest the pins, and the VSS rail between them then carries the current of every output driver of the span
-# through the few via stacks on it (1.448% VSS at 900 MHz in release 2.3, over the top's 1.4%). In the first
-# pass the cells in the soft blockage under the south ports are dealt over its eight rows in order of x, and
-# their nets are routed again. The cells of the clock trunk stay where they are.
+# Legalization packs the port buffers, their slew buffers and the hold cells at the ports into the rows nearest
+# the pins, where one VSS rail would carry the current of every output driver of the span through the few via
+# stacks on it. In the first pass the movable cells in the soft blockage under the south ports are dealt over its
+# eight rows in order of x, and their nets are routed again. The cells of the clock trunk stay where they are.
 if {$pass eq "budgets"} {
     remove_fillers
     set block [ord::get_db_block]
