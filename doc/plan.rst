@@ -203,6 +203,8 @@ The bank has M1 and M2 rails along the rows and vertical M5 straps, 0.12 um wide
 
 The top has M1 and M2 rails and M5 straps every 4.32 um in the spine and the foot, and a mesh of M8 (horizontal) and M9 (vertical) over the whole die. Each rail has a 1.6 um strap every 10 um on both layers, and M8 drops onto the M5 straps of the spine and of every bank. Feed points on each M9 strap every 40 um stand for the chip grid above, with the VSS points halfway between the VDD points.
 
+The output drivers of the response and back-invalidation ports draw most of the foot's current per cell, because each drives its port's 10 fF load, and they stand under the south ports. Each rail there reaches M5 only through one single-cut via stack every 4.32 um, so the drop in the lowest rows grows with the current that one rail collects between two stacks. The top's ECO stage therefore deals the port buffers, slew buffers and port hold cells over the eight rows of the port strip, so that every VSS rail of the strip takes a share of their current.
+
 The M8 pitch sets the bank's feed pitch, because a bank's M5 strap is fed only where an M8 strap of the top crosses it. Along a strap segment fed at both ends and loaded evenly, the drop grows with the square of its length. At a 10 um M8 pitch the drop along the M5 straps is about 0.1%, which leaves 0.5% of the bank's share for its vias and rails, and at 30 um it would be about 0.9%, over the whole share (see Mayville-SF design review, DR-10). The bank's own IR run is therefore fed at the points where the top's M8 straps cross its M5 straps, so that this drop is counted in the bank's share.
 
 Floorplan

@@ -668,6 +668,61 @@ typical-only SRAM views, so all are estimates.
      - 0 beyond stock classes
      - as R14, R22 and W6
      - Release 2.3
+   * - top trial
+     - not committed (placement change on ``259efdc``)
+     - ``snoop_filter``
+     - final layout with the port strip dealt at placement, flat checks at 800 and 900 MHz
+     - 0 (flat worst +5.3 at 900 MHz, SS)
+     - 0
+     - +5.1 at FF (flat)
+     - not read
+     - not run
+     - bank pins' spread 3.1 ps over the plan's 2 ps; top's own cells 1.180% VSS at 900 MHz
+     - Drop under the south ports
+   * - top R23
+     - ``418c459``
+     - ``snoop_filter``
+     - R22's routed layout with the port strip dealt in the ECO stage, whole sign-off at 800 and 900 MHz
+     - 0 (worst +116.6 at 800, +47.1 at 900 MHz, SS)
+     - 0
+     - +4.1 at FF
+     - as R22; the ECO's reroute of 1,188 nets without overflow
+     - 0 beyond stock classes
+     - 94,094 um2, 37,832 cells; trunk input slew 58.8 ps, bank pins within 1.8 ps
+     - Drop under the south ports
+   * - top W5
+     - ``418c459``
+     - ``snoop_filter_w256``
+     - R23's layout with eight W6 banks, whole sign-off at 800 and 900 MHz
+     - 0 (worst +116.6 at 800, +47.1 at 900 MHz, SS)
+     - 0
+     - +4.2 at FF
+     - as R23
+     - 0 beyond stock classes
+     - as R23
+     - Drop under the south ports
+   * - flat 12
+     - ``418c459``
+     - both, flat
+     - routed
+     - 0 (worst +22.5 at 900, +57.0 at 800 MHz, SS)
+     - 0
+     - +6.1 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - top's own cells 0.892% / 1.211% at 900 MHz (VDD / VSS)
+     - Drop under the south ports
+   * - flat W4
+     - ``418c459``
+     - both, flat, derivative
+     - routed
+     - 0 (worst +23.1 at 900, +57.6 at 800 MHz, SS)
+     - 0
+     - +4.2 at FF
+     - see the levels' rows
+     - see the levels' rows
+     - top's own cells 0.885% / 1.211% at 900 MHz (VDD / VSS)
+     - Drop under the south ports
    * - function
      - ``e8d3480``
      - both
@@ -683,4 +738,4 @@ typical-only SRAM views, so all are estimates.
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
 with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
 with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte. R8, R15 and
-flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt. Bank R12 and W4 and top R20 and W2 are the first build with the response queue's change, and bank R13 and W5, top R21 and W3 and flat 10 and W2 the build with the banks' clock fixes, which release 2.2 rebuilt. Bank R14 and W6, top R22 and W4 and flat 11 and W3 are the build with the new back-invalidation path and the top's trunk in columns, which release 2.3 rebuilt (equal in every recorded figure; the working build was lost with its machine before a byte compare).
+flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt. Bank R12 and W4 and top R20 and W2 are the first build with the response queue's change, and bank R13 and W5, top R21 and W3 and flat 10 and W2 the build with the banks' clock fixes, which release 2.2 rebuilt. Bank R14 and W6, top R22 and W4 and flat 11 and W3 are the build with the new back-invalidation path and the top's trunk in columns, which release 2.3 rebuilt (equal in every recorded figure; the working build was lost with its machine before a byte compare). Top R23 and W5 and flat 12 and W4 are R22's routed layout with the port strip dealt in the ECO stage, on the banks of R14 and W6; the top trial, a new layout with the strip dealt at placement, was dropped.
