@@ -4,7 +4,7 @@ Mayville-SF integration notes
 
 Mayville-SF is the snoop filter of one home node. It is delivered as one hard block, ``snoop_filter``, 206.334 x 456.030 um in ASAP7. The block holds the spine logic in a foot band at its south edge and eight copies of the hardened bank ``sf_bank``, each with three SRAM macros. It runs on ``clk`` at 800 MHz, or at 900 MHz in its speed grade, and at 100 MHz on ``ring_clk``. The ports, flit formats, ordering and reset rules are specified in Mayville-SF interface, and the design in Mayville-SF plan.
 
-This is release 2.3. It holds the base product and a derivative with one SRAM per bank under the same top (see Derivative W256). Release 2.3 changes the banks' back-invalidation path and the foot's order against responses, so that a bank whose writes each victimize a way serves one write every two cycles, and rebuilds the top's clock trunk; both levels of both products were laid out again. Everything else of the function is release 1.3's, with CONTROL bit 2 (INGRESS_HOLD) and revision 0x01. The layouts are closed at 900 MHz and each is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. The base product's layouts are those of bank R14, top R22 and flat 11 in the run table, the derivative's those of bank W6, top W4 and flat W3, and the release run, ``make signoff`` on a clean clone of the release commit ``6d0de4b``, rebuilt them, with every recorded figure equal, and signed them off in release mode (run record Release 2.3). Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
+This is release 2.4. It holds the base product and a derivative with one SRAM per bank under the same top (see Derivative W256). Release 2.4 is release 2.3 with the port buffers under the south ports spread over the rows of the port strip in the top's ECO stage, so that the top's own cells keep their share of the drop at 900 MHz (Power). Release 2.3 changed the banks' back-invalidation path and the foot's order against responses, so that a bank whose writes each victimize a way serves one write every two cycles, and rebuilt the top's clock trunk. Everything else of the function is release 1.3's, with CONTROL bit 2 (INGRESS_HOLD) and revision 0x01. The layouts are closed at 900 MHz and each is signed off twice, at 800 MHz against the specification's targets and at 900 MHz against the grade's, which keeps every other target. The two grades differ only in the ``clk`` period and the budgets that follow from it, so the chip picks the grade by the constraints it times the block with. The base product's layouts are those of bank R14, top R23 and flat 12 in the run table, the derivative's those of bank W6, top W5 and flat W4. The release run, ``make signoff`` on a clean clone of the release commit ``4979eff``, rebuilt the banks byte for byte equal to release 2.3's and the tops equal to the working build's, and signed them off in release mode, one of the eight runs started by hand beside the others (run record Release 2.4). Every measured figure below names its run. The SRAM views exist for the typical corner only, so every timing, drop and power figure that passes through an SRAM is an estimate.
 
 Placement
 =========
@@ -172,7 +172,7 @@ The Liberty views carry the insertion delay from each clock pin as minimum and m
      - mean 358.0 to 360.1, 19.4
      - mean 244.5 to 246.1, 12.2
    * - ``clk``, mean over all 37,330 registers, flat
-     - 360.6
+     - 360.7
      - 244.6
    * - ``clk``, minimum / maximum clock-tree path in the Liberty view, at 10 ps input slew
      - 331.7 / 407.9
@@ -245,9 +245,9 @@ The specification allows 2% static drop per rail. Mayville-SF plan (Power) split
      - 1.287% (``u_bank7``) / 0.805% (``u_bank1``)
      - release 2.3
    * - Top's own cells in the combined run, against 1.4%
-     - 0.926% / 1.288%
-     - 1.042% / 1.448% (over, see Weak points)
-     - release 2.3
+     - 0.793% / 1.077%
+     - 0.892% / 1.211%
+     - release 2.4
 
 The specification gives the SRAM power at full rate, one access per cycle, as 2.5 mW for each ``fakeram_256x64`` and 4.5 mW for each ``fakeram_256x128`` at 800 MHz, and the grade's limits scale them with the clock to 2.8125 and 5.0625 mW. The sign-off power run adds these figures to what the macros' Liberty gives. In the bank's run the three SRAMs come to 16.41 mW of the bank's 18.27 mW at 800 MHz and to 18.41 mW of 20.49 mW at 900 MHz (release 2.3). The block draws 152.86 mW at 800 MHz and 171.49 mW at 900 MHz in the top's runs, with each bank counted at its own run's power. Both runs use the testbench's ``workload`` run at the typical corner in ``func``, at the grade's period, so the figures are averages on that traffic and estimates.
 
@@ -521,7 +521,7 @@ Every view that contains the SRAMs rests on their typical-only Liberty, whose ar
 Weak points
 ===========
 
-These stand in release 2.3 (the base layouts are those of bank R14, top R22 and flat 11, the derivative those of bank W6, top W4 and flat W3).
+These stand in release 2.4 (the base layouts are those of bank R14, top R23 and flat 12, the derivative those of bank W6, top W5 and flat W4).
 
 .. list-table::
    :header-rows: 1
@@ -533,24 +533,21 @@ These stand in release 2.3 (the base layouts are those of bank R14, top R22 and 
    * - Every timing, drop and power figure through an SRAM rests on its typical-only view and is an estimate.
      - 10% derate on the SRAM arcs
      - all
-   * - At the 900 MHz grade the top's own cells exceed their 1.4% share in the combined drop run, in both products. The worst are the output drivers of ``rsp1_flit`` at the west end of the south port strip, in the rows farthest from the chip grid's VSS feed points. The block's worst drop per rail stays inside the specification's 2%. ``make flat-900`` and ``make w256-flat-900`` fail on it.
-     - 1.448% VSS (1.288% at 800 MHz); block 1.45% VSS
-     - release 2.3
    * - Throughput meets the specification's 2.5 lookups per cycle only under our reading of address-uniform traffic: bank, set and low tag uniform, the high tag from a pool of 63 values, one fewer than the prefix table, and no walk after warm-up. With more high tags than the table, allocations walk and the target is missed.
      - 3.107 lookups per cycle with 63 high tags, 0.055 with 95
      - release 2.3, bench ``test=workload``
    * - Writes that each victimize a way run at one every two cycles only when a set does not recur while its back-invalidation waits for the port; at uniform sets such a request waits, with the requests behind it (Mayville-SF interface, Back-invalidations).
      - 0.500 writes per cycle with sets spaced by eight requests, 0.440 to 0.500 at uniform sets
      - release 2.3, ``make check-rate``
-   * - Flat setup at 900 MHz on the port-to-port path ``rst_n`` to ``req3_ready``, with 235.5 ps inside the block, of which the path's two hold delay cells take 64 ps at SS
-     - +2.5 ps (+3.0 ps in the derivative; +37.0 ps at 800 MHz)
-     - release 2.3
+   * - Flat setup at 900 MHz on the port-to-port path ``rst_n`` to ``req2_ready``, with 235.5 ps inside the block
+     - +22.5 ps (+23.1 ps in the derivative; +57.0 ps at 800 MHz)
+     - release 2.4
    * - Sign-off hold at FF at the top on an input port into an ingress register (``req2_flit[32]``), read against the mean arrival at the spine's flops. The chip's minimum input delay of 0 is binding.
-     - +2.8 ps
-     - release 2.3
-   * - Flat hold at FF inside the blocks
-     - +5.7 ps (+2.9 ps in the derivative)
-     - release 2.3
+     - +4.1 ps (+4.2 ps in the derivative)
+     - release 2.4
+   * - Flat hold at FF, inside bank 2 (base) and on the same input port into its ingress register (derivative)
+     - +6.1 ps (+4.2 ps in the derivative)
+     - release 2.4
    * - The combined drop at the worst bank
      - 1.287% VDD at ``u_bank7`` at 900 MHz
      - release 2.3

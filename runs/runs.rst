@@ -723,6 +723,17 @@ typical-only SRAM views, so all are estimates.
      - see the levels' rows
      - top's own cells 0.885% / 1.211% at 900 MHz (VDD / VSS)
      - Drop under the south ports
+   * - release 2.4
+     - ``4979eff``
+     - both products, at 800 and 900 MHz
+     - ``make signoff SIGNOFF_FLAGS=--release`` from a clean clone, ``snoop_filter_900`` run beside it by hand
+     - 0 (bank +96.4 / +80.0, derivative bank +85.4 / +71.4, top +116.6 / +47.1 and +116.6 / +47.1, flat +57.0 / +22.5 and +57.6 / +23.1 at 800 / 900 MHz, SS)
+     - 0
+     - +6.2 and +6.3 (banks), +4.1 and +4.2 (tops), +6.1 and +4.2 (flat) at FF
+     - as R14, R23 and W6
+     - 0 beyond stock classes
+     - as R14, R23 and W6
+     - Release 2.4
    * - function
      - ``e8d3480``
      - both
@@ -738,4 +749,4 @@ typical-only SRAM views, so all are estimates.
 Synthesis counts are in First synthesis, and the first whole sign-off runs in First whole sign-off runs. R5, R12 and flat 2 are the third build of both levels after the bank's port rebudget, and R6, R13 and flat 3 the rebuild
 with the ECO stage, the budget views and the lower hold margins. R7, R14 and flat 4 are the build of both levels
 with the clock distributions designed from the floorplans, which release 1.1 rebuilt byte for byte. R8, R15 and
-flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt. Bank R12 and W4 and top R20 and W2 are the first build with the response queue's change, and bank R13 and W5, top R21 and W3 and flat 10 and W2 the build with the banks' clock fixes, which release 2.2 rebuilt. Bank R14 and W6, top R22 and W4 and flat 11 and W3 are the build with the new back-invalidation path and the top's trunk in columns, which release 2.3 rebuilt (equal in every recorded figure; the working build was lost with its machine before a byte compare). Top R23 and W5 and flat 12 and W4 are R22's routed layout with the port strip dealt in the ECO stage, on the banks of R14 and W6; the top trial, a new layout with the strip dealt at placement, was dropped.
+flat 5 are the build with spare cells and the revision field, which release 1.2 rebuilt byte for byte. Top R16 and flat 6 are release 1.3's metal-only change on R15, made in the working build. R9, R17 and flat 7 are the first build at 900 MHz, R10, R18 and flat 8 the build on the rebudgeted bank ports, and R11, R19 and flat 9 the build with the bank's new clock sizing step, which release 2.0 rebuilt. Bank W1 to W3, top W1 and flat W1 are the derivative W256: W1 its placed trial, W2 its first final layout, and W3 the final layout with slower clock cells, which release 2.1 rebuilt. Bank R12 and W4 and top R20 and W2 are the first build with the response queue's change, and bank R13 and W5, top R21 and W3 and flat 10 and W2 the build with the banks' clock fixes, which release 2.2 rebuilt. Bank R14 and W6, top R22 and W4 and flat 11 and W3 are the build with the new back-invalidation path and the top's trunk in columns, which release 2.3 rebuilt (equal in every recorded figure; the working build was lost with its machine before a byte compare). Top R23 and W5 and flat 12 and W4 are R22's routed layout with the port strip dealt in the ECO stage, on the banks of R14 and W6; the top trial, a new layout with the strip dealt at placement, was dropped. Release 2.4 rebuilt R14, W6, R23 and W5 byte for byte.
