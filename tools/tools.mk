@@ -38,3 +38,7 @@ EQUIV_JOB_DIR  = tools/eqcheck
 # $(call check_simulation,TOP,FILES,PLUSARGS): two threads at most. Netlists start from X on the kit's cell
 # models, with the cells' timing blocks left out.
 check_simulation = $(SIM_CMD) --threads 2 --build-threads 2 -nospecify --top $(1) $(2) $(3)
+
+# $(call check_simulation_zero_start,TOP,FILES,PLUSARGS): the same with every register starting at 0, as in the
+# two-state bench
+check_simulation_zero_start = $(SIM_CMD) --threads 2 --build-threads 2 -nospecify --x-initial 0 --top $(1) $(2) $(3)
