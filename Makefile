@@ -20,15 +20,16 @@ include flow/common.mk
 
 # CONTINUOUS INTEGRATION
 # Sign-off's function checks on both levels (coverage since the RTL freeze), and on the derivative W256's bank and
-# its design and bench at the top, both products' banks through placement with the equivalence proof, early
-# sign-off and floorplan check, then the top's early sign-off on its synthesized netlist. The early sign-off runs at 800 MHz
+# its design and bench at the top, the ring check of make checks, both products' banks through placement with the
+# equivalence proof, early sign-off and floorplan check, then the top's early sign-off on its synthesized netlist. The early sign-off runs at 800 MHz
 # and at the 900 MHz grade.
 CI_CORES ?= 10
 
 # The layout steps run mostly on one to four threads, so they go side by side with the function checks, which take
-# the other cores. The derivative top's design and bench, one thread each, run beside both.
+# the other cores. The derivative top's design and bench, one thread each, and the ring's hold and reset check,
+# a few seconds on two threads, run beside both.
 ci:
-	$(MAKE) --no-print-directory -j 3 ci-function ci-layout ci-function-w256-top
+	$(MAKE) --no-print-directory -j 4 ci-function ci-layout ci-function-w256-top check-ring
 
 # Both products' banks through placement side by side, four threads each. The base bank's tree, routing and views,
 # which the top's early sign-off reads, and the top's synthesis start once the bank is placed, beside its checks.

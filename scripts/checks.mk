@@ -30,16 +30,17 @@ $(CHECKS)/cells/asap7sc7p5t_%.v: $(CHECKS_CELLS_RVT)
 	@mkdir -p $(@D)
 	sed -e '/^primitive/,/^endprimitive/d' -e 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $^ > $@
 
-# $(call checks_simulate,LOG,TOP,FILES,PLUSARGS,PASS LINE): one simulation, which passes only if it exits 0 and
-# prints the pass line. A failure sets failed=1 and shows the count and the first of the simulator's errors.
-checks_simulate = timeout 900 $(call check_simulation,$(2),$(3),$(4)) > $(1) 2>&1; status=$$?; \
-    grep -E '^(RESET_X|SCAN|VICTIM|RATE) ' $(1); \
+# $(call checks_simulate,LOG,TOP,FILES,PLUSARGS,PASS LINE[,SIMULATION]): one simulation, which passes only if it
+# exits 0 and prints the pass line. SIMULATION names the tool function, check_simulation unless given. A failure
+# sets failed=1 and shows the count and the first of the simulator's errors.
+checks_simulate = timeout 900 $(call $(strip $(or $(6),check_simulation)),$(2),$(3),$(4)) > $(1) 2>&1; status=$$?; \
+    grep -E '^(RESET_X|SCAN|VICTIM|RATE|RING) ' $(1); \
     if [ $$status -eq 0 ] && grep -qx '$(5)' $(1); then echo "pass $(1)"; \
     else echo "$$(grep -c -i -E 'error|fatal' $(1)) errors, the first:"; grep -i -E -A1 -m 4 'error|fatal' $(1); \
     echo "FAIL $(1) (exit $$status)"; failed=1; fi
 
 .PHONY: checks check-rate-patch check-abstract check-grades check-reset-x check-scan check-scan-bank check-scan-top check-utilization check-utilization-bank \
-    check-utilization-top check-slvt check-floorplan check-spares check-latency check-victim check-rate
+    check-utilization-top check-slvt check-floorplan check-spares check-latency check-victim check-rate check-ring
 
 # FOUR-STATE RESET
 # From X in every register and SRAM, with the specification's shortest resets (one cycle of each clock) and with
@@ -209,6 +210,39 @@ check-rate: $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_CELLS_RVT) $(CHECKS_RATE_TB)
 	$(call checks_simulate,$(CHECKS)/rate/rtl.log,bank_rate_tb,$(call checks_rate_files,rtl),,RATE PASS); \
 	exit $$failed
 
+# RING HOLD AFTER A RING RESET
+# Frames held at each node behind its reply, and ring resets at six offsets after a reply starts, each followed by
+# another held frame. The test is first seen to fail on a copy of the ring node whose holding buffer keeps its
+# write pointer through a ring reset, from a start of X and from a start of zeros.
+CHECKS_RING_TB := tests/cases/ring/ring_hold_tb.sv
+CHECKS_RING_MUTANT := s/^\( *\)hold_write_q <= 3'd0;$$/\1;/
+checks_ring_files = $(CHECKS_DEFINES) $(patsubst rtl/sf_ring_node.sv,$(1),$(CHECKS_RTL)) $(CHECKS_MACROS) \
+    $(CHECKS_CELLS_RVT) $(CHECKS_RING_TB)
+
+# $(call checks_ring_mutant,SIMULATION,LOG,START): the mutant must print RING FAIL and exit nonzero
+checks_ring_mutant = timeout 900 $(1) > $(2) 2>&1; status=$$?; \
+    grep -E '^RING .* errors' $(2) | head -n 3; \
+    if [ $$status -ne 0 ] && grep -qx 'RING FAIL' $(2); then echo "mutant fails from a start of $(3): $(strip $(2))"; \
+    else echo "FAIL mutant not caught from a start of $(3): $(strip $(2)) (exit $$status)"; failed=1; fi
+
+CHECKS_RING_COPY := $(CHECKS)/ring/mutant/sf_ring_node.sv
+
+check-ring: $(CHECKS_RTL) $(CHECKS_MACROS) $(CHECKS_CELLS_RVT) $(CHECKS_RING_TB)
+	@mkdir -p $(dir $(CHECKS_RING_COPY)); failed=0; \
+	sed -e "$(CHECKS_RING_MUTANT)" rtl/sf_ring_node.sv > $(CHECKS_RING_COPY); \
+	if [ "$$(diff rtl/sf_ring_node.sv $(CHECKS_RING_COPY) | grep -c '^>')" != 1 ]; then \
+	  echo "FAIL mutant: not exactly one line changed"; failed=1; \
+	else \
+	  $(call checks_ring_mutant,$(call check_simulation,ring_hold_tb,$(call checks_ring_files,$(CHECKS_RING_COPY)),), \
+	      $(CHECKS)/ring/mutant_x.log,X); \
+	  $(call checks_ring_mutant,$(call check_simulation_zero_start,ring_hold_tb,$(call checks_ring_files,$(CHECKS_RING_COPY)),), \
+	      $(CHECKS)/ring/mutant_zero.log,zeros); \
+	fi; \
+	$(call checks_simulate,$(CHECKS)/ring/rtl_x.log,ring_hold_tb,$(call checks_ring_files,rtl/sf_ring_node.sv),,RING PASS); \
+	$(call checks_simulate,$(CHECKS)/ring/rtl_zero.log,ring_hold_tb,$(call checks_ring_files,rtl/sf_ring_node.sv),,RING PASS, \
+	    check_simulation_zero_start); \
+	exit $$failed
+
 # DERIVATIVE ABSTRACT
 # The derivative bank against the base bank as the top sees them: outline, pins, supply straps, chains, port
 # budgets of both grades, the clock pin's load and mean register arrival, and obstructions no larger than the
@@ -231,4 +265,4 @@ check-abstract: $(ABSTRACT_BASE)/views/sf_bank.lef $(SF_BANK_VIEWS)/sf_bank.lef 
 # ALL CHECKS
 # make -k checks runs every check even when an earlier one fails; the derivative adds its abstract's.
 checks: check-reset-x check-scan check-utilization check-slvt check-floorplan check-spares check-latency check-grades \
-    check-victim check-rate $(if $(filter w256,$(SF_PRODUCT)),check-abstract)
+    check-victim check-rate check-ring $(if $(filter w256,$(SF_PRODUCT)),check-abstract)

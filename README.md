@@ -18,6 +18,8 @@ The figures below come from the release run of `4979eff` (`make signoff SIGNOFF_
 
 Release 2.2 (`3a81bbc`), 2.1 (`71b2970`), 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). `make release-2.0-identity`, which checks release 2.0's ten layout files against their hashes, passes at `71b2970` and is not part of `make signoff`. Release 1.1 is `c7cef90`. Release 1.3's metal-only change (its ECO stage `flow/hold.mk` and `flow/hold/`, its patches, hashes and sign-off configuration in `eco/`, and its fault cases `tests/cases/fault_hold_*.patch`) stays in the tree outside the build and CI, and runs at `a080003` on release 1.2's layouts.
 
+After release 2.4, `make check-ring` was added to `make checks` and to CI, with no change to the RTL or the layouts. At the top's ports it makes every ring node hold passing frames behind its reply, resets the ring at six offsets after a reply starts, and follows each reset with another held frame, which must leave `ring_out` once, in order and unchanged. Its clocks keep one phase, so each node's reply meets the stream at one point of a frame, while the resets meet it at all six. It fails on a copy of the ring node whose holding buffer keeps its write pointer through a ring reset, from a start of X and from a start of zeros, while the locked testbench passes all twelve of its runs on that copy.
+
 Open, and written down in Mayville-SF integration notes (Weak points):
 
 - Throughput is met only under our reading of address-uniform traffic, with the high tag drawn from a pool of 63 values, one fewer than the prefix table. With a pool of 95, more than the table, the bench measures 0.055 lookups per cycle against the 2.5 asked for, because the prefix table walks (row Throughput below).
@@ -83,7 +85,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels and on the derivative's bank (design and bench at its top), and beside them both products' banks through placement with the equivalence proof, early sign-off at both frequencies and floorplan check, then, from the placed base bank on, its tree, routing and views beside its checks, and the top's early sign-off at both frequencies; the derivative top's design and bench run beside both |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutant checks on both levels and on the derivative's bank (design and bench at its top), and beside them both products' banks through placement with the equivalence proof, early sign-off at both frequencies and floorplan check, then, from the placed base bank on, its tree, routing and views beside its checks, and the top's early sign-off at both frequencies; the derivative top's design and bench and `make check-ring` run beside both |
 | `make` | both products to their final layouts: the base product's levels, then the derivative's bank and its top |
 | `make bench` | the testbench's runs in Verilator |
 | `make bench-sim` | the same runs in the four-state simulator |
@@ -99,7 +101,7 @@ The project needs the machine's `signoff` command (the project's sign-off; only 
 | `make sf_bank-hub-slews` | each bank clock hub's cell, load and slews at SS and FF on the final layout |
 | `make sf_bank_900-signoff`, `make snoop_filter_900-signoff` | the whole sign-off run of a level at the 900 MHz grade (`make sf_bank-signoff`, `make snoop_filter-signoff` at 800 MHz) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, scanned netlist, SPEF at SS and FF, SDC of each mode at each grade) in `build/handoff/` |
-| `make checks` | own checks: four-state reset, scan flush of the final netlists, utilization, floorplan outlines, SLVT share, spare cells, latency, the two grades' bank budgets, the victim search, and each bank's rate (`make check-rate`) |
+| `make checks` | own checks: four-state reset, scan flush of the final netlists, utilization, floorplan outlines, SLVT share, spare cells, latency, the two grades' bank budgets, the victim search, each bank's rate (`make check-rate`), and frames held at the ring nodes across ring resets (`make check-ring`) |
 | `make check-rate-patch` | writes `tests/cases/throughput/binv_path_release_2_2.patch` anew from git: the committed RTL back to release 2.2's back-invalidation path, on which `make check-rate` must fail |
 | `make flat-800`, `make flat-900` | the checks across both levels at one frequency: flat timing at SS and FF in both modes, the bank port budgets, the clock targets at each level and flat, and the combined static drop |
 | `make flat-timing`, `make bank-budgets`, `make clock-skew`, `make ir-combined` | each of those alone, at `FLAT_GRADE` (900 by default) |
