@@ -554,6 +554,9 @@ These stand in release 2.4 (the base layouts are those of bank R14, top R23 and 
    * - Sign-off's mutant draw leaves two survivors in each bank. ``make check-victim`` kills the one in the victim search. The other inverts the clock of one reference-count entry's clock gate, which in a simulation without delays moves that entry's updates half a cycle earlier. A count changes only in a cycle in which M issues nothing (a writing request in U, or a walk step with M stopped), and the victim search does not run while counts change, so no read sees the earlier value and no test without delays can detect it. This rests on reading the RTL, not on a proof.
      - 28 of 30 mutants caught in each bank
      - release 2.3
+   * - Sign-off's mutant draw at the top leaves two survivors. In the draw over all modules, a ring node's ``collect_q`` is stuck at 0 in the term that clears ``request_seen_q``. It differs only in a cycle in which a ring reset has already dropped the request, and neither the uses of ``request_seen_q`` nor any output read that cycle, which rests on reading the RTL. In the control draw, bank 1's prefix table decrements entry 36 whenever the decrement index names it (``decrement`` stuck at 1). No test answers that one yet, and it has not been analysed.
+     - 29 of 30 and 19 of 20 mutants caught at the top
+     - CI at ``9d080d2``
    * - The root's net of the base bank's clock brings the inputs of the north and west hubs slews set by the wire. Every hub output and its loads stay under 60 ps.
      - 82.8 to 85.4 ps at SS, up to 52.6 ps at the loads
      - release 2.3, ``make sf_bank-hub-slews``

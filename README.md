@@ -14,11 +14,11 @@ The pictures are the placed top of release 2.4 (the placement of release 2.3), w
 
 Release 2.4 is commit `4979eff`. It holds two products built by one flow, the base product (`sf_bank`, `snoop_filter`) and the derivative W256 (`sf_bank_w256`, `snoop_filter_w256`), which puts one `fakeram7_256x256` in each bank and the base top's layout, with the same netlist, DEF and routes, over the derivative banks (Mayville-SF plan, Derivative W256). Release 2.4 is release 2.3 with one change in the top's ECO stage: the port buffers, slew buffers and port hold cells under the south ports are dealt over the eight rows of the port strip and their nets routed again, so that the top's own cells meet their 1.4% share of the drop at 900 MHz again (1.448% VSS in release 2.3; run record Drop under the south ports). The banks, the top's placement, clock stage and routing are release 2.3's. Both products are closed at 900 MHz at SS, 0.63 V and 100 C, and each layout is signed off at 800 MHz, the specification's targets, and at the 900 MHz speed grade, whose limits keep every other target. The derivative's limits (`signoff/sf_bank_w256.limits.toml` and the three beside it) differ only in the SRAM's power.
 
-The figures below come from the release run of `4979eff` (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder and an empty home folder, 173 minutes up to the last step it ran, with the `snoop_filter_900` run started by hand beside the serial top runs in the same build and with the same options; run record Release 2.4). It rebuilt both banks byte for byte equal to release 2.3's, and both tops byte for byte equal to the working build of `418c459` on release 2.3's routed top, whose whole `--record` runs wrote the top rows of `runs/signoff.csv` (run rows top R23 and W5, flat 12 and W4). Sign-off gave SIGNOFF PASS in release mode for `sf_bank`, `sf_bank_900`, `sf_bank_w256`, `sf_bank_w256_900`, `snoop_filter` and `snoop_filter_900`, and every own check passed at both grades for both products, so every step of the release run passed but the two derivative tops. Sign-off's `frozen` check of `snoop_filter_w256` and `snoop_filter_w256_900` cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is the base top's DEF byte for byte by design. It was tried again in this release and stays a fault of the command (row `snoop_filter_w256*:frozen` in `tb/pending`), and the assembly stage's byte compare stands in, so **the derivative's top is not signed off**. `tb/pending` holds the locked row `*` and the tool row of the derivative top's `frozen`. CI passed when release 2.3 landed (`a26d47e`, 1152 s). Of what CI reads, release 2.4 changes only `tb/pending`, and CI was not run on it by hand (run record Release 2.4).
+The figures below come from the release run of `4979eff` (`make signoff SIGNOFF_FLAGS=--release` in a clean clone with an empty build folder and an empty home folder, 173 minutes up to the last step it ran, with the `snoop_filter_900` run started by hand beside the serial top runs in the same build and with the same options; run record Release 2.4). It rebuilt both banks byte for byte equal to release 2.3's, and both tops byte for byte equal to the working build of `418c459` on release 2.3's routed top, whose whole `--record` runs wrote the top rows of `runs/signoff.csv` (run rows top R23 and W5, flat 12 and W4). Sign-off gave SIGNOFF PASS in release mode for `sf_bank`, `sf_bank_900`, `sf_bank_w256`, `sf_bank_w256_900`, `snoop_filter` and `snoop_filter_900`, and every own check passed at both grades for both products, so every step of the release run passed but the two derivative tops. Sign-off's `frozen` check of `snoop_filter_w256` and `snoop_filter_w256_900` cannot run on a layout equal to its start ("frozen.start is the final layout itself"), while the derivative top is the base top's DEF byte for byte by design. It was tried again in this release and stays a fault of the command (row `snoop_filter_w256*:frozen` in `tb/pending`), and the assembly stage's byte compare stands in, so **the derivative's top is not signed off**. `tb/pending` holds the locked row `*` and the tool row of the derivative top's `frozen`. CI passed when release 2.4 landed (`754bd3f`, 1242 s), and again on a clean clone of `9d080d2` with `make check-ring` (1011 s).
 
 Release 2.2 (`3a81bbc`), 2.1 (`71b2970`), 2.0 (`69a63ce`), 1.3 (`a080003`) and 1.2 (`a0db4ce`) are rebuilt from their own commits with `make signoff SIGNOFF_FLAGS=--release` in an empty build folder (release 1.3's also makes its metal-only change on release 1.2's layouts). `make release-2.0-identity`, which checks release 2.0's ten layout files against their hashes, passes at `71b2970` and is not part of `make signoff`. Release 1.1 is `c7cef90`. Release 1.3's metal-only change (its ECO stage `flow/hold.mk` and `flow/hold/`, its patches, hashes and sign-off configuration in `eco/`, and its fault cases `tests/cases/fault_hold_*.patch`) stays in the tree outside the build and CI, and runs at `a080003` on release 1.2's layouts.
 
-After release 2.4, `make check-ring` was added to `make checks` and to CI, with no change to the RTL or the layouts. At the top's ports it makes every ring node hold passing frames behind its reply, resets the ring at six offsets after a reply starts, and follows each reset with another held frame, which must leave `ring_out` once, in order and unchanged. Its clocks keep one phase, so each node's reply meets the stream at one point of a frame, while the resets meet it at all six. It fails on a copy of the ring node whose holding buffer keeps its write pointer through a ring reset, from a start of X and from a start of zeros, while the locked testbench passes all twelve of its runs on that copy.
+`make check-ring`, part of `make checks` and of CI on top of release 2.4 (the RTL and the layouts are release 2.4's), runs at the top's ports. It makes every ring node hold passing frames behind its reply, resets the ring at six offsets after a reply starts, and follows each reset with another such trial, in which every passing frame must leave `ring_out` once, in order and unchanged. Its clocks keep one phase, so each node's reply meets the stream at one point of a frame, while the resets meet it at all six. It fails on a copy of the ring node whose holding buffer keeps its write pointer through a ring reset, from a start of X and from a start of zeros, while the locked testbench passes all twelve of its runs on that copy.
 
 Open, and written down in Mayville-SF integration notes (Weak points):
 
@@ -28,10 +28,11 @@ Open, and written down in Mayville-SF integration notes (Weak points):
 - Every timing, drop and power figure rests on the typical-only SRAM views and is an estimate.
 - The thinnest margins are the top's sign-off hold at FF, +4.1 ps (base) and +4.2 ps (derivative) on `req2_flit[32]` into its ingress register, flat hold at FF, +6.1 ps (base, inside bank 2) and +4.2 ps (derivative, the same port path), and flat setup at 900 MHz, +22.5 ps (base) and +23.1 ps (derivative) on `rst_n` to `req2_ready`.
 - Sign-off's mutant draw leaves two survivors in each bank (28 of 30). One sticks a candidate of the victim search at 1, which `make check-victim` kills. The other inverts the clock of one reference-count entry's clock gate; in a simulation without delays it moves that entry's updates half a cycle earlier. A count changes only in a cycle in which M issues nothing (a writing request in U, or a walk step with M stopped), and the victim search does not run while counts change, so no read sees the earlier value and no test without delays can detect it. This rests on reading the RTL, not on a proof.
+- At the top the draw leaves two survivors. In the draw over all modules (29 of 30), a ring node's `collect_q` is stuck at 0 in the term that clears `request_seen_q` (`rtl/sf_ring_node.sv` line 321). It differs only in a cycle in which a ring reset has already dropped the request, and neither the uses of `request_seen_q` nor any output read that cycle, which rests on reading the RTL. In the control draw (19 of 20), bank 1's prefix table decrements entry 36 whenever the decrement index names it (`rtl/sf_prefix_table.sv` line 147, `decrement` stuck at 1). No test answers it yet, and it has not been analysed.
 - The banks' own drop at 900 MHz comes closest to its 0.6% share at 0.506% VDD (base, 0.392% in release 2.2, not traced) and 0.486% VSS (derivative).
 - The banks' register skew is 19.4 ps (base) and 16.3 ps (derivative) at SS (15.1 and 15.0 ps in release 2.2, not traced), inside the plan's 25 ps.
 - The root's net of the base bank's clock brings the north and west hubs' inputs 82.8 to 85.4 ps at SS, set by the wire. Every hub output and its loads stay under 60 ps (up to 52.6 ps, `make sf_bank-hub-slews`).
-- CI takes 21 minutes alone on this machine (1238 to 1267 s over three commits), over its 20: the mutant runs of both banks and the top and the bank's layout up to its views ask for more threads than the 15 cores, and rearranging them gained under 30 s (run record Release 2.3, CI).
+- CI is not held under its 20 minutes on every machine. It took 1011 s alone on this machine at `9d080d2`, but 1242 s when release 2.4 landed and 1238 to 1267 s alone on an earlier machine, where the mutant runs of both banks and the top and the bank's layout up to its views ask for more threads than the 15 cores (run record Release 2.3, CI).
 - Sign-off's DRC runs on a draw of windows, and the kit has no LVS deck.
 - The flow reads setup on port-referenced paths worse than sign-off, on the safe side, because the two take the mean clock arrival over different registers.
 
@@ -50,7 +51,7 @@ Open, and written down in Mayville-SF integration notes (Weak points):
 | Bank rate (one bank, every ready high) | one lookup per cycle, one every two cycles when writing | 1.000 lookups and 0.500 writes per cycle into an empty bank; 0.500 writes per cycle, each victimizing a way and sending its back-invalidation, into a full bank at sets that do not recur within eight requests (0.440 to 0.500 at uniform sets, where a request to a set with an unaccepted back-invalidation waits); every bank, from one port and from four | the same RTL | the same in every bank | `make check-rate` | met (writes with way victims at uniform sets 0.440 to 0.500) |
 | Throughput, address-uniform, half writes | at least 2.5 lookups per cycle | 3.107 with bank, set and low tag uniform and the high tag from a pool of 63, one fewer than the prefix table, no walk after warm-up; 0.055 with a pool of 95, more than the table | the same RTL | the same figures | bench `test=workload` | met only under that reading; missed (0.055) for traffic with more high tags than the prefix table |
 | DRC and LVS | clean, no class beyond a stock block's | no marker beyond the stock classes at either level (DRC on a draw of windows); LVS traced to the cells' pins, and at the top to the bank pins | the same layout | no marker beyond the stock classes at either level | release 2.4 | met |
-| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 28 of 30 (bank) and 29 of 30 (top); of the bank's survivors `make check-victim` kills the victim search's, and the clock gate's inversion is listed | the same runs in the 900 MHz configurations | bench and gate simulation pass; coverage 98.2% / 96.9% (bank); mutants 28 of 30 (bank), the same two survivors | release 2.4 | met |
+| Bench, gate simulation, coverage, mutants | pass | bench and gate simulation pass at both levels; coverage 98.2% of lines and 96.9% of branches (bank), 99.1% and 98.5% (top); mutants 28 of 30 (bank) and 29 of 30 (top), and 19 of 20 in the top's control draw (CI at `9d080d2`); of the bank's survivors `make check-victim` kills the victim search's, and the clock gate's inversion is listed | the same runs in the 900 MHz configurations | bench and gate simulation pass; coverage 98.2% / 96.9% (bank); mutants 28 of 30 (bank), the same two survivors | release 2.4 | met |
 | Equivalence of the scanned netlists | proved | bank and top placed netlists EQUIVALENT with `scan_en` at 0 | the same layout | bank placed netlist EQUIVALENT (`make sf_bank_w256-equiv`); the top is the base top's netlist | `make sf_bank-equiv`, `make snoop_filter-equiv` in release 2.4 | met |
 | Die area | at most 8,722.0 um² (bank), 94,095.0 um² (top) | 8,721.0 um² (87.534 x 99.630 um), 94,094.5 um² (206.334 x 456.030 um) | the same outlines | the same outlines | release 2.3, `goals` | met |
 | Cells per bank | about 24,000 | 15,440 synthesized, 18,354 routed with 264 spare cells | the same layout | 15,555 synthesized, 17,937 routed with 220 spare cells | release 2.4 | recorded |
